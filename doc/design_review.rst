@@ -1,0 +1,189 @@
+Gilia-RAS design review
+=======================
+
+Before design work started, the plan was given, with the requirements
+alone, to reviewers who had no part in it. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults
+that they could show with a failing case. Findings R1 to R13 come from that
+review. S1 to S3 come from a second review of the plan, made the same way by
+reading the plan and the requirements, in which nothing was run.
+
+Every fix below is in the design specification (Gilia-RAS design) or in
+Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
+the top-level testbench. The runs named there are written in the testbench
+but have not yet been run on the complete RTL, and the layout runs are
+still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One slot enabled and every die over budget. Each preemption keeps a
+       stack frame, the resume rule never fires while new dies wait, and
+       after eight preemptions the slot has no frame left, so it stalls or
+       overwrites a saved search.
+     - high
+     - New dies start in arrival order. A slot holds at most three saved
+       searches and resumes the oldest when it holds three, when no new die
+       waits, when four dies have finished since, or when its enable bit is
+       clear.
+     - ``+test=budget`` (one slot, budget factor 0, every die checked
+       against the model) and the scheduler's assertion of at most three
+       saved searches per slot.
+   * - R2
+     - A slot's enable bit is cleared while it holds a saved search. That
+       die never resumes, its place in the store is never freed, and ingest
+       stops in the end. An all-zero mask stops everything without a sign.
+     - high
+     - A cleared bit stops only new dies, and the slot still finishes its
+       saved searches. A write of 0 is refused with ``pslverr``.
+     - ``+test=enable``
+   * - R3
+     - ``rst_n`` falls after 20 of a die's 40 records. After reset ingest
+       opens the die at record 20 and repairs it without the first 20
+       fails. A packet cut by reset makes the host read the next header as
+       a spare word, and residency kept in the context SRAM survives the
+       reset.
+     - high
+     - Ingest drops records until one carries ``first``. Every result word
+       carries a 2-bit kind, so the next header is found. Residency is held
+       in flops that the reset clears.
+     - ``+test=reset`` (each reset alone, in mid-die and mid-packet, with a
+       record and an APB access in the first cycle after)
+   * - R4
+     - A die sent twice, or a stream without ``last``, gave outcomes that
+       depended on how busy the slots were: dropped, merged into the next
+       die, or a second result.
+     - medium
+     - Ingest compares each record's die with the open die, and a change or
+       a new ``first`` closes the open die with protocol-error status. A
+       record for a resident die waits until that die has been reported.
+     - ``+test=errors`` (repeated die, missing ``last`` and ``first``, 64
+       and 65 records, the same stream under two budget factors)
+   * - R5
+     - ``bist_start`` during traffic. March C- overwrites records, frames and
+       queued results, and zero words leave as results. With the core idle
+       the slot clock gates are shut, so eight memories see no clock.
+     - high
+     - MBIST starts only when the core is idle, and a start at any other
+       time is refused and flagged. ``rec_ready`` stays low while it runs,
+       and ``bist_active`` opens every unit clock gate.
+     - ``+test=mbist`` (pass at idle, refused under traffic) and
+       ``+test=mbist +sram_fault=1`` (fault reported)
+   * - R6
+     - The two-cycle node ignored stack traffic. A push writes three words
+       and a pop reads two on one port, so a typical die costs about 570
+       cycles a slot rather than 350, close to the 640 allowed.
+     - medium
+     - The slot keeps the top level's mask in flops and reads the next one
+       ahead of a pop. The specification derives the cycles of a typical
+       die with stack traffic and reloads.
+     - ``+test=workload`` (``FIGURE die_interval_cycles``, held to 80 at 8
+       slots by the sign-off goal)
+   * - R7
+     - Preempting only when another die waits broke the rule that every
+       search over its budget is preempted.
+     - low
+     - Every search over its budget is preempted. Its budget doubles, and
+       after three preemptions it runs to the end.
+     - ``+test=budget`` (a lone die with nothing waiting is preempted) and
+       the ``PREEMPTIONS`` figure of ``+test=quarter``
+   * - R8
+     - A row with six single-cell fails must be repaired by a spare row,
+       but the estimate counts only line-fail records, so such a die looks
+       cheap.
+     - low
+     - No change to the estimate, which only sets budgets. The search
+       forces a row with more uncovered fails than spare columns left, and
+       a column alike.
+     - ``+test=search`` (a row of six single-cell fails)
+   * - R9
+     - The SRAM read slack was given before the capture flop's setup, which
+       left 0.09 ns at 5.40 ns and a negative slack for the context table. An
+       early SRAM clock of 0.4 ns used two thirds of the skew limit.
+     - high
+     - Capture flops within 30 um of ``A_DOUT``, and each SRAM clock tapped
+       one buffer level earlier (0.25 ns), counted in skew, with skew among
+       flops held to 0.35 ns. The budget is recomputed from the Liberty
+       tables in the specification.
+     - slow-corner timing of every SRAM read on the routed database, and the
+       project's skew and insertion script (both to come)
+   * - R10
+     - The size rule applied to the plan's own estimates picks 7 slots, not
+       8, so the SRAM count, slot array and scan chains would change.
+     - medium
+     - The rule stands. The first synthesis sets ``SLOTS``, and the rest
+       follows it.
+     - the first synthesis at ``SLOTS`` = 8, with its cell count per unit
+       recorded in ``runs/`` (to come)
+   * - R11
+     - The result buffer turned by 90 degrees has its Metal4 supply bars
+       parallel to the Metal5 straps, so nothing joins them to the grid.
+     - medium
+     - No macro is turned. The result buffer lies unrotated at the east end
+       of the band between the slot rows.
+     - the floorplan check in CI (macro orientation) and the grid check of
+       the first routed run
+   * - R12
+     - About 610 crossbar wires cross the strip at mid-height, more than the
+       Metal4 tracks of a 250 um strip, and the plan put them on horizontal
+       layers.
+     - medium
+     - The strip is 330 um wide with vertical legs on Metal2 and Metal4, and
+       the stack SRAMs stand against the core edge with no outer halo. The
+       specification derives the width from 648 wires.
+     - the global-route congestion map of the first routed run, kept with
+       its run record (to come)
+   * - R13
+     - The crossbar wires were shorter in the plan than the floorplan makes
+       them. The request path runs about 2.6 mm and the return path 3 mm.
+     - low
+     - Lengths recomputed from the floorplan (2.7 mm for the request, which
+       the crossbar's request register splits over two cycles, and 3.1 mm
+       for the return), and either path may take a further stage within
+       the five-cycle fetch.
+     - placed slow-corner timing of the request and return paths (to come)
+   * - S1
+     - Two records for one cell. A region holds three column-line fails,
+       cell (9, 9) twice and row-line fails on rows 1 to 4. Counting both
+       copies, row 9 has two fails against one spare column left, so the
+       row is forced and the four row lines no longer fit. A repairable
+       region is reported unrepairable, and a model built from the same
+       rule agrees.
+     - high
+     - Exact repeats (same region, row, column and type) are left out of
+       the search. The slot finds them while loading with its own
+       comparators. The reference model asserts, on every region, that its
+       spare count equals that of an exhaustive search without forcing.
+     - ``+test=search`` (the example of the interface section "Repair
+       search")
+   * - S2
+     - MBIST starts while a die is open. Die 7 has sent 20 of 40 records
+       and the link pauses. No die is resident and the result buffer is
+       empty, so the start is accepted, and March C- leaves the 20 stored
+       records as zeros. The die then closes and gets a wrong repair with
+       no error flag.
+     - high
+     - The idle condition also requires no open die and no record held by
+       ingest. ``bist_hold`` lowers ``rec_ready`` for a cycle before the
+       condition is sampled, so no record enters between check and start.
+     - ``+test=mbist`` (refused with a die open and the link paused)
+   * - S3
+     - Referred to the ``clk`` pin, ``rec_ready`` has 6.25 - 2.8 - 0.19 =
+       3.26 ns. An insertion delay of 3.0 ns with 5% derate leaves 0.11 ns
+       for the flop, wire and buffer, and ``res_*`` would have 0.41 ns.
+       Hiding this with latency on the port clock would make the block
+       depend on a neighbour's insertion delay that nobody states.
+     - medium
+     - Port delays refer to the mean clock arrival at the port registers,
+       as the sign-off requires. Port registers are flops beside their
+       pins, and insertion has a target of 2.4 ns at the slow corner, with
+       the routed figure given to the chip in the integration notes.
+     - sign-off timing of port budgets and port-register skew on the routed
+       database (to come)

@@ -1,0 +1,173 @@
+Gilia-RAS integration notes
+===========================
+
+Gilia-RAS is handed to the chip as one hard block, ``gilia_ras``, with its
+GDS, LEF, Liberty, netlist, SPEF and SDC built by the project's Makefile.
+It takes fault records from the fail-capture block on its west edge and
+sends repair results to the host-link block on its east edge. Its function,
+ports and registers are specified in Gilia-RAS interface, and its inner
+design in Gilia-RAS design. These notes give what the chip team needs to
+place it, clock it, feed it and test it.
+
+Pins and edges
+--------------
+
+=======  ==========================================  ========================================
+edge     ports                                       where
+=======  ==========================================  ========================================
+west     ``rec_valid``, ``rec_data[63:0]``,          at the ingest strip, near the south-west
+         ``rec_ready``                               corner
+east     ``res_valid``, ``res_data[31:0]``,          at the result band, near the middle of
+         ``res_last``, ``res_ready``                 the edge
+north    ``clk``, ``rst_n``                          near the middle of the edge
+north    APB (``pclk``, ``presetn``, ``psel``,       over the control region, in the western
+         ``penable``, ``pwrite``, ``paddr[11:0]``,   part of the edge
+         ``pwdata[31:0]``, ``prdata[31:0]``,
+         ``pready``, ``pslverr``, ``irq``), scan
+         (``test_mode``, ``scan_en``,
+         ``scan_in[15:0]``, ``scan_out[15:0]``),
+         MBIST (``bist_start``, ``bist_done``,
+         ``bist_fail``)
+=======  ==========================================  ========================================
+
+The exact pin positions are set by the floorplan script and are those of
+the handed-off LEF. The outline is a 3:2 rectangle, wider than tall, sized
+from the first synthesis. Before that synthesis it is estimated at about
+2,873 x 1,916 um.
+
+Clocks
+------
+
+``clk`` is the core clock, 160 MHz (6.25 ns). ``pclk`` is the APB clock,
+50 MHz (20 ns), and may have any phase and frequency relation to ``clk``,
+since every crossing inside is synchronized. In scan shift the tester
+drives both at 25 MHz. The block generates and divides no clock, and it
+forwards none.
+
+The block's clock tree starts at its ``clk`` pin. Insertion delay is
+limited to 3.0 ns and skew to 0.6 ns, and our target for insertion is
+2.4 ns at the slow corner.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously, may be asserted alone at any time, and is released
+inside through a two-flop synchronizer on its own clock, so the chip need
+not align the release with a clock edge. The effect of each is given in
+the interface section "Resets". In short, ``rst_n`` drops all dies and
+queued results but keeps the APB registers, and ``presetn`` returns the
+APB registers to their defaults without losing a die. In scan test
+(``test_mode`` = 1) the synchronizers are bypassed and the reset pins act
+directly.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's own
+registers for that interface, and not from the ``clk`` or ``pclk`` pin.
+The ``rec_`` and ``res_`` ports are registered in flops beside their pins.
+
+=============================================  ===========  ==========  ========
+ports                                          clock        budget      edge
+=============================================  ===========  ==========  ========
+``rec_valid``, ``rec_data``, ``rec_ready``     ``clk``      2.8 ns      west
+``res_valid``, ``res_data``, ``res_last``,     ``clk``      2.5 ns      east
+``res_ready``
+APB inputs and outputs                         ``pclk``     9.0 ns      north
+``bist_done``, ``bist_fail``                   ``clk``      2.5 ns      north
+scan ports, in ``shift``                       shift        9.0 ns      north
+=============================================  ===========  ==========  ========
+
+A budget is the time that the outside may take. An input arrives at most
+that long after the clock edge, and an output must be valid that long
+before the next edge. Minimum delays are 0 ns. Inputs are timed as driven by an
+``sg13g2_buf_2`` and outputs into a 20 fF load.
+
+Because the reference is the register clock, the chip must clock the
+fail-capture and host-link blocks' port registers at nearly the same time
+as ours, and any difference comes out of the budgets above. The chip
+therefore needs our insertion delay from the ``clk`` pin to the mean
+arrival at the ``rec_`` and at the ``res_`` registers, and from the
+``pclk`` pin to the APB registers, at the slow and the fast corner. These
+figures will be taken from the slow- and fast-corner timing of the routed
+database that is handed off, and entered here with the name of that run.
+
+``bist_start``, ``rst_n`` and ``presetn`` are asynchronous. ``bist_start``
+is synchronized to ``clk`` and acts on its rising edge, so it must stay
+high and low for at least two ``clk`` periods each. ``bist_done`` and
+``bist_fail`` are levels in the ``clk`` domain, and logic on another clock
+must synchronize them. ``test_mode`` is static.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` pins are joined to VDD inside.
+
+The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps. Supply
+enters at five taps per rail on TopMetal1: one at the centre of the core
+and one at each quarter point of its diagonals. The VDD tap of each point
+lies on the nearest VDD TopMetal1 strap, and the VSS tap on the nearest VSS
+strap. On the estimated outline the points are (1437, 958), (718, 479),
+(2155, 479), (718, 1437) and (2155, 1437) um from the south-west corner
+of the core, and the handed-off LEF gives the final ones. The chip's
+TopMetal2 VDD and VSS straps must cross the block over these taps, which
+means straps at the height of the centre and of the quarter points.
+
+The block's static IR drop is held to 2% of the supply on each rail at 1.25
+times its full-load power, measured from these taps. The drop in the chip's
+own grid down to the taps adds to it, so the chip must budget its share
+separately.
+
+The power figures for full load, quarter load and idle come from the routed
+database with the activity of the testbench's workload runs. Note that
+MBIST accesses all 18 SRAMs in every cycle, and by estimate it can draw more
+than the full-load workload while it runs.
+
+Layers
+------
+
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
+grid, and it blocks those layers over its whole area. TopMetal2 is the
+chip's, and the chip may route over the block on it.
+
+Scan
+----
+
+The block has 16 muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 14 shift on ``clk`` and chain 15 on ``pclk``. For scan test the tester
+holds ``test_mode`` at 1, which opens every clock gate and bypasses the
+reset synchronizers, and shifts with ``scan_en`` at 1, both clocks at
+25 MHz. The chain lengths are those of the flow's stitching report. The
+``clk`` chains are balanced within 5%, near 1,400 flops each by estimate.
+The SRAMs are not in the chains and hold no useful data after scan test.
+
+In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
+
+MBIST
+-----
+
+MBIST runs March C- over all SRAMs at the core clock. It starts on a rising
+edge of ``bist_start`` or on an APB write of 1 to ``CONTROL`` bit 0, and
+only when the block is idle, as the interface section "MBIST" defines.
+Otherwise the request is refused and flagged in ``STATUS`` and
+``IRQ_STATUS``. A test takes about 2,580 ``clk`` cycles, or about 16 us.
+``bist_done`` then rises, and ``bist_fail`` shows whether any read differed.
+The memories hold no useful data afterwards, which has no effect on later
+traffic.
+
+What the chip provides
+----------------------
+
+* ``clk`` at 160 MHz and ``pclk`` at 50 MHz, each balanced at our port
+  registers against the neighbouring block's, using our insertion delay.
+* ``rst_n`` and ``presetn``, each of which may be asserted alone.
+* ``test_mode`` and ``scan_en`` tied to 0 outside scan test, and the tester
+  connection for the 16 chains in scan test.
+* Port registers in the fail-capture and host-link blocks that leave the
+  block the budgets above, and drivers and loads no worse than an
+  ``sg13g2_buf_2`` and 20 fF.
+* VDD and VSS TopMetal2 straps over the ten taps, with the chip's own IR
+  drop budgeted apart from the block's 2%.
+* TopMetal2 routing only over the block.
