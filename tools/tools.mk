@@ -1,0 +1,14 @@
+# Tools behind each step of the flow
+
+# synthesis
+SYNTHESIS := gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+
+# place and route: OpenROAD-flow-scripts run on laypnr
+LAYOUT_EXE := $(shell command -v laypnr)
+
+# simulation
+SIMULATOR := poppy
+
+# equivalence
+EQUIVALENCE := eqcheck
