@@ -1,0 +1,100 @@
+# Gilia-RAS build
+#
+# Each stage keeps its database and runs again only when the content of its
+# inputs changes: a stage's stamp holds the checksum of its inputs, which
+# include the stamp of the stage before it.
+
+include tools/tools.mk
+
+THREADS ?= 8
+RTL_DIR ?= rtl
+WORK ?= $(CURDIR)/build/gilia_ras
+SYNTH_DIR := $(WORK)/synth
+NETLIST := $(SYNTH_DIR)/gilia_ras.v
+RESULTS := $(WORK)/results/ihp-sg13g2/gilia_ras/base
+STAMPS := $(WORK)/stamps
+FUNCTIONAL_SDC := constraints/func.sdc
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+
+# $(1) stage, $(2) inputs, $(3) database that the stage leaves, $(4) recipe target
+define stage
+@mkdir -p $(STAMPS); \
+sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ]; then \
+  echo "$(1): inputs unchanged, $(3) kept"; \
+else \
+  rm -f $(STAMPS)/$(1) && $(MAKE) --no-print-directory $(4) && echo $$sum > $(STAMPS)/$(1); \
+fi
+endef
+
+SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/floorplan.tcl \
+  flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
+ROUTE_INPUTS := $(STAMPS)/cts
+FINAL_INPUTS := $(STAMPS)/route
+
+.PHONY: synth floorplan place cts route final gds signoff check-floorplan clean
+.PHONY: run-synth run-floorplan run-place run-cts run-route run-final
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),run-synth)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,run-floorplan)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/placed.def,run-place)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,run-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,run-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,run-final)
+
+gds: final
+
+signoff: final
+	signoff run signoff/gilia_ras.toml
+
+# floorplan and scan targets of the placed design
+check-floorplan: place
+	PLACED_DEF=$(RESULTS)/placed.def FLOW_CONFIG=flow/config.mk OUTLINE_FILE=$(WORK)/outline.mk \
+	  $(LAYOUT_EXE) -exit scripts/check_floorplan.tcl
+
+run-synth:
+	mkdir -p $(SYNTH_DIR)
+	TEST_PINS_FREE=1 $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(RTL_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log
+
+run-floorplan:
+	rm -rf $(RESULTS) $(WORK)/logs $(WORK)/reports $(WORK)/objects
+	mkdir -p $(RESULTS)
+	CORE_UTILIZATION=62 CORE_ASPECT_RATIO=0.6667 OUTLINE_FILE=$(WORK)/outline.mk \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNCTIONAL_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+run-place:
+	$(ORFS) do-place
+
+run-cts:
+	$(ORFS) do-cts
+
+run-route:
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+run-final:
+	$(ORFS) do-final
+
+clean:
+	rm -rf $(WORK)

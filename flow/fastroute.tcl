@@ -1,0 +1,8 @@
+# Global routing capacity by layer
+# Metal2 is crowded by cell pins, so its capacity is cut most to keep the
+# detailed router out of trouble there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
