@@ -1,0 +1,61 @@
+// Arrival-order queue of closed dies waiting for a first start
+module gilia_arrival_queue (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       push,
+  input  logic [7:0] push_die,
+  input  logic       pop,
+  output logic [7:0] head_die,
+  output logic       empty
+);
+
+  logic [31:0][7:0] queue_die;
+  logic [4:0]       read_pointer;
+  logic [4:0]       write_pointer;
+  logic [5:0]       count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_die <= '0;
+    end else if (push) begin
+      queue_die[write_pointer] <= push_die;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (push && !pop) begin
+      count <= count + 6'd1;
+    end else if (pop && !push) begin
+      count <= count - 6'd1;
+    end
+  end
+
+  assign head_die = queue_die[read_pointer];
+  assign empty    = count == 6'd0;
+
+  // at most 32 dies are resident
+  no_overflow : assert property (@(posedge clk)
+    push |-> (count != 6'd32 || pop));
+
+  no_underflow : assert property (@(posedge clk)
+    pop |-> !empty);
+
+endmodule
