@@ -5,7 +5,7 @@
 // The APB register file runs on pclk and reaches the core through three
 // handshake crossings, and MBIST tests every SRAM through its wrapper.
 module gilia_ras #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 6
 ) (
   // core clock and reset
   input  logic        clk,

@@ -107,6 +107,7 @@ module gilia_sram #(
 
   // read capture
   logic read_issued;
+  logic capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,10 +117,21 @@ module gilia_sram #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The capture flops load through their own gate, so A_DOUT reaches D
+  // with no hold mux in the way. Its test enable is tied low like that of
+  // every gate that synthesis infers, and the scan step ties it to
+  // test_mode.
+  gilia_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (1'b0),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_issued) begin
+    end else begin
       read_data <= macro_read_data;
     end
   end
