@@ -37,8 +37,8 @@ module gilia_bank #(
   logic             read;
   logic [7:0]       granted_entry;
   logic [7:0]       address;
-  logic [3:0]       grant_number;
   logic             issued_valid;
+  logic [SLOTS-1:0] issued_grant;
   logic [3:0]       issued_slot;
 
   // channel clock gate
@@ -62,14 +62,11 @@ module gilia_bank #(
     .grant   (grant)
   );
 
+  // the grant is one-hot, so the entry is a plain OR of terms
   always_comb begin
     granted_entry = '0;
-    grant_number  = '0;
     for (int s = 0; s < SLOTS; s++) begin
       granted_entry = granted_entry | (request_entry[s] & {8{grant[s]}});
-      if (grant[s]) begin
-        grant_number = 4'(s);
-      end
     end
   end
 
@@ -100,6 +97,8 @@ module gilia_bank #(
   );
 
   // delayed grant
+  // The grant is kept one-hot for a cycle and numbered in the next, which
+  // keeps the encoder out of the cycle that ends at the memory pins.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_valid <= 1'b0;
@@ -110,9 +109,16 @@ module gilia_bank #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued_slot <= '0;
+      issued_grant <= '0;
     end else if (read) begin
-      issued_slot <= grant_number;
+      issued_grant <= grant;
+    end
+  end
+
+  always_comb begin
+    issued_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      issued_slot = issued_slot | (4'(s) & {4{issued_grant[s]}});
     end
   end
 

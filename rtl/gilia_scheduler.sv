@@ -74,6 +74,7 @@ module gilia_scheduler #(
   logic                  gated_clk;
   logic                  clock_enable;
   logic                  release_busy;
+  logic [SLOTS-1:0]      enable_held;
 
   step_t                 step;
   logic [3:0]            operation_slot;
@@ -156,6 +157,17 @@ module gilia_scheduler #(
     .gated_clk   (gated_clk)
   );
 
+  // settings
+  // SLOT_ENABLE is taken into a register of our own, which keeps the long
+  // wire from the register file off the choice of the next start.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_held <= '1;
+    end else begin
+      enable_held <= slot_enable;
+    end
+  end
+
   // resident table
   gilia_resident_table u_resident_table (
     .clk            (gated_clk),
@@ -190,7 +202,7 @@ module gilia_scheduler #(
     gilia_slot_tracker u_tracker (
       .clk            (gated_clk),
       .rst_n          (rst_n),
-      .slot_enable    (slot_enable[s]),
+      .slot_enable    (enable_held[s]),
       .queue_empty    (queue_empty),
       .available      (available[s]),
       .resume_wanted  (resume_wanted[s]),
