@@ -227,7 +227,12 @@ counts types 1 and 2. A run of a die on a slot has a budget of
 ``(E x BUDGET) / 4`` cycles, doubled for every earlier preemption of the
 die. A run that passes its budget is preempted, its stack is saved on its
 slot and ``PREEMPTIONS`` is incremented. After three preemptions a die
-has no budget and runs to the end. A slot holds at most three saved
+has no budget and runs to the end. A preemption that falls while the slot
+is loading records takes effect as soon as they are loaded, and one that
+falls after the die's last packet has started is ignored. With ``BUDGET``
+at 0, every die that holds a fail record is therefore preempted exactly
+three times. A slot
+holds at most three saved
 searches. A free slot resumes its oldest saved search when it holds three,
 when no new die is waiting, when four dies have finished on it since that
 search was saved, or when its bit in ``SLOT_ENABLE`` is clear. Otherwise
