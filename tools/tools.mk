@@ -12,3 +12,6 @@ SIMULATOR := poppy
 
 # equivalence
 EQUIVALENCE := eqcheck
+
+# equivalence of a netlist against the RTL: NETLIST STAGES WORK
+EQUIVALENCE_SCRIPT := tools/equivalence.sh

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Proves a gate-level netlist of gilia_ras equal to the RTL.
+# Usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR
+# The netlist may carry scan: scan_en and test_mode are held low and the
+# scan outputs are taken off both sides.
+set -euo pipefail
+
+netlist=$(realpath "$1")
+stages=$(realpath "$2")
+mkdir -p "$3"
+work=$(realpath "$3")
+root=$(cd "$(dirname "$0")/.." && pwd)
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+macros=(RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist)
+
+# eqcheck takes no path through a link and no input in its own folder
+mkdir -p "$work/in"
+rm -f "$work/in"/*
+
+gatesyn ref --top gilia_ras --lib "$cells" \
+  $(for m in "${macros[@]}"; do echo --lib $kit/sg13g2_sram/lib/${m}_slow_1p08V_125C.lib; done) \
+  --remove-port scan_out \
+  --findings "$work/in/findings.txt" \
+  -o "$work/in/ref.v" \
+  $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root")
+
+# the netlist without its scan outputs
+python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)', r'\1wire\2', text, count=1, flags=re.M)
+text = re.sub(r'(module\s+gilia_ras\s*\()([^;]*?)\)\s*;',
+              lambda m: m.group(1) + re.sub(r'\s*,?\s*scan_out\b', '', m.group(2)) + ');', text, count=1, flags=re.S)
+open(sys.argv[2], 'w').write(text)
+PY
+
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'gilia_ras'
+verilog_design2_top: 'gilia_ras'
+liberty_files: ['$cells', $(for m in "${macros[@]}"; do printf "'%s', " $kit/sg13g2_sram/lib/${m}_slow_1p08V_125C.lib; done | sed 's/, $//')]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['$stages']
+budget_wall_s: 1800
+threads: 4
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+YAML
+
+cd "$work"
+eqcheck --config job.yaml
