@@ -98,3 +98,21 @@ run-final:
 
 clean:
 	rm -rf $(WORK)
+
+# equivalence of the last netlist of the flow against the RTL
+EQUIVALENCE_NETLIST ?= $(NETLIST)
+
+.PHONY: equivalence bench ci
+equivalence: synth
+	$(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(WORK)/equivalence
+
+# function checks of the sign-off: the bench on the RTL and its mutants
+bench:
+	rm -rf $(WORK)/signoff-function
+	signoff run signoff/gilia_ras.toml --only lock,design,bench,mutants --out $(WORK)/signoff-function
+
+# the test command of CI
+ci: bench place check-floorplan
+	rm -rf $(WORK)/signoff-early
+	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
+	$(MAKE) --no-print-directory equivalence
