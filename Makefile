@@ -32,14 +32,17 @@ endef
 
 SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl
+  flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl $(LAYOUT_SETTINGS)
+PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/pre_resize.tcl flow/capture_flops.tcl \
+  flow/control_trees.tcl flow/place_repair.tcl
 CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts
+GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts
+ROUTE_INPUTS := $(STAMPS)/global-route
 FINAL_INPUTS := $(STAMPS)/route
+FINAL_DIR := $(WORK)/final
 
-.PHONY: synth floorplan place cts route final gds signoff check-floorplan clean
-.PHONY: run-synth run-floorplan run-place run-cts run-route run-final
+.PHONY: synth floorplan place cts global-route route final gds signoff check-floorplan clean
+.PHONY: run-synth run-floorplan run-place run-cts run-global-route run-route run-final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),run-synth)
@@ -53,11 +56,14 @@ place: floorplan
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,run-cts)
 
-route: cts
+global-route: cts
+	$(call stage,global-route,$(GLOBAL_ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb,run-global-route)
+
+route: global-route
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,run-route)
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,run-final)
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/gilia_ras.gds,run-final)
 
 gds: final
 
@@ -90,11 +96,18 @@ run-place:
 run-cts:
 	$(ORFS) do-cts
 
-run-route:
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+run-global-route:
+	$(ORFS) do-5_1_grt
 
+run-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# sign-off reads the DEF and the GDS from the final folder
 run-final:
 	$(ORFS) do-final
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gilia_ras.def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/gilia_ras.gds
 
 clean:
 	rm -rf $(WORK)

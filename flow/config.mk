@@ -48,6 +48,7 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_CONFIG_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
 
 # clock tree

@@ -134,7 +134,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Slot stacks against the north and south edges, pins toward their slots.
-# Slots 0 to 3 are the north row.
+# The lower half of the slot indices is the north row.
 foreach index [lsort -integer [dict keys $stack_by_index]] {
   set column [expr {$index % $slot_columns}]
   set x [expr {$slots_x + $column * $column_w + ($column_w - $stack_w) / 2}]

@@ -18,19 +18,22 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps spread the current of the tapped TopMetal1 straps to the
-# others. They are a grid of their own because, in the grid of the rails,
-# pdngen takes them for the rails' next layer and fails to repair the
-# channels between them (PDN-0179). The pitch is 26 rows, so every strap
-# lies in the middle of a row, clear of the rails' via stacks.
+# others. They join the TopMetal1 straps of the core grid but are defined
+# apart from it, because pdngen takes Metal5 in the grid of the rails for
+# the rails' next layer and fails to repair the channels (PDN-0179). The
+# pitch is 26 rows, so that every strap lies in the middle of a row, clear
+# of the rails' via stacks.
 define_pdn_grid -name spread -voltage_domains CORE
 add_pdn_stripe -grid spread -layer Metal5 -width 2.0 -pitch 98.28 -offset 23.57
-add_pdn_stripe -grid spread -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # SRAMs
 # Their supply pins are upright Metal4 bars, which only horizontal Metal5
 # straps can cross. A 20 um pitch puts a VDD strap across every VDD! bar.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} -halo 2.0 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 9.0
+# The offset keeps strap edges off the ends of the bars, where no via
+# fits, and the narrow halo lets the first rail beside a macro keep its
+# vias.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} -halo 1.5 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -100,8 +100,9 @@ foreach inst $macros {
     lappend outside [$inst getName]
   }
 }
-::verdict [expr {[llength $macros] == 18 && [llength $turned] == 0}] macro_orientation \
-  "[llength $macros] macros, turned by 90 degrees: [expr {[llength $turned] ? [join $turned {, }] : {none}}]"
+set stacks [llength [lsearch -all -glob [lmap inst $macros { $inst getName }] {g_slot*}]]
+::verdict [expr {[llength $macros] == 10 + $stacks && $stacks >= 5 && [llength $turned] == 0}] macro_orientation \
+  "[llength $macros] macros for $stacks slots, turned by 90 degrees: [expr {[llength $turned] ? [join $turned {, }] : {none}}]"
 ::verdict [expr {[llength $outside] == 0}] macro_inside "outside the core: [expr {[llength $outside] ? [join $outside {, }] : {none}}]"
 
 set margin [expr {round($halo * $dbu)}]
