@@ -6,6 +6,14 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 
 # place and route: OpenROAD-flow-scripts run on laypnr
 LAYOUT_EXE := $(shell command -v laypnr)
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+export PRE_FLOORPLAN_TCL := $(CURDIR)/$(LAYOUT_SETTINGS)
+
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# flags stand in for the flow's CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER,
+# which CTS_ARGS replaces.
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -max_skew 0.30
 
 # simulation
 SIMULATOR := poppy
