@@ -11,11 +11,14 @@ set_clock_uncertainty -setup 0.19 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # test controls
-# Scan and the reset bypass are off in functional use. The layout flow sets
-# TEST_PINS_FREE so that it times and repairs the shift paths as well.
+# test_mode is tied low on the board outside scan test. It is held in the
+# layout flow too: left free it only adds paths through the reset bypass
+# and the clock gates' test pins that exist in no mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift is off in functional use. The layout flow sets TEST_PINS_FREE
+# so that it times and repairs the shift paths as well.
 if {![info exists ::env(TEST_PINS_FREE)]} {
-  # test_mode is tied low on the board outside scan test
-  set_case_analysis 0 [get_ports test_mode]
   # scan_en is tied low on the board outside scan test
   set_case_analysis 0 [get_ports scan_en]
 }
