@@ -129,3 +129,12 @@ ci: bench place check-floorplan
 	rm -rf $(WORK)/signoff-early
 	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
 	$(MAKE) --no-print-directory equivalence
+
+# picture of the placed layout, scaled for the README
+PICTURE_DEF ?= $(RESULTS)/placed.def
+.PHONY: picture
+picture:
+	mkdir -p $(WORK)
+	DEF=$(PICTURE_DEF) PICTURE=$(WORK)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(WORK)/picture.log 2>&1
+	convert $(WORK)/layout.png -resize 480x doc/pictures/layout.png
