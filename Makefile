@@ -5,6 +5,7 @@
 # include the stamp of the stage before it.
 
 include tools/tools.mk
+include scripts/targets.mk
 
 THREADS ?= 8
 RTL_DIR ?= rtl
@@ -35,7 +36,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/floorpl
   flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl $(LAYOUT_SETTINGS)
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/pre_resize.tcl flow/capture_flops.tcl \
   flow/control_trees.tcl flow/place_repair.tcl
-CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
+CTS_INPUTS := $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts
 ROUTE_INPUTS := $(STAMPS)/global-route
 FINAL_INPUTS := $(STAMPS)/route

@@ -1,0 +1,63 @@
+# Checks of the specification's targets that sign-off does not make.
+# Each takes its inputs from the variables below, which default to the
+# final layout of the flow. For an earlier stage, set them on the command
+# line, for example
+#   make check-clock-tree CLOCK_TREE_LAYOUT=$(RESULTS)/4_cts.odb CLOCK_TREE_SPEF=
+
+WORK ?= $(CURDIR)/build/gilia_ras
+RESULTS ?= $(WORK)/results/ihp-sg13g2/gilia_ras/base
+FUNCTIONAL_SDC ?= constraints/func.sdc
+CHECKS_DIR ?= $(WORK)/checks
+
+# Liberty by corner, cells first
+CHECK_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CHECK_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_TYPICAL_LIBERTY := $(CHECK_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_LIBS)/$(sram)_typ_1p20V_25C.lib)
+CHECK_SLOW_LIBERTY := $(CHECK_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)
+CHECK_FAST_LIBERTY := $(CHECK_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
+
+# inputs
+GATING_NETLIST ?= $(RESULTS)/6_final.v
+HOLD_LAYOUT ?= $(RESULTS)/6_final.odb
+CLOCK_TREE_LAYOUT ?= $(RESULTS)/6_final.odb
+CLOCK_TREE_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_TREE_SPEF_SLOW ?= $(CLOCK_TREE_SPEF)
+CLOCK_TREE_SPEF_FAST ?= $(CLOCK_TREE_SPEF)
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_LAYOUT ?= $(RESULTS)/6_final.odb
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_RECORD ?= $(RESULTS)/scan_chains.txt
+
+.PHONY: check-gating check-hold-buffers check-clock-tree check-power check-xcheck check-scan
+
+check-gating:
+	python3 scripts/clock_gating.py $(GATING_NETLIST) $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY))
+
+check-hold-buffers:
+	LAYOUT=$(HOLD_LAYOUT) $(LAYOUT_EXE) -threads 4 -exit scripts/hold_buffers.tcl
+
+# Both corners run, and either one can fail the target.
+check-clock-tree:
+	@status=0; \
+	LAYOUT=$(CLOCK_TREE_LAYOUT) CORNER=slow LIBERTY="$(CHECK_SLOW_LIBERTY)" SDC=$(FUNCTIONAL_SDC) \
+	  SPEF=$(CLOCK_TREE_SPEF_SLOW) $(LAYOUT_EXE) -threads 4 -exit scripts/clock_tree.tcl || status=1; \
+	LAYOUT=$(CLOCK_TREE_LAYOUT) CORNER=fast LIBERTY="$(CHECK_FAST_LIBERTY)" SDC=$(FUNCTIONAL_SDC) \
+	  SPEF=$(CLOCK_TREE_SPEF_FAST) $(LAYOUT_EXE) -threads 4 -exit scripts/clock_tree.tcl || status=1; \
+	exit $$status
+
+check-power:
+	python3 scripts/power_ratios.py --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
+	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --sdc $(FUNCTIONAL_SDC) --spef "$(POWER_SPEF)" \
+	  --layout-tool $(LAYOUT_EXE) --work $(CHECKS_DIR)/power
+
+check-xcheck:
+	tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck
+
+check-scan:
+	tools/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan $(SCAN_RECORD)
