@@ -31,9 +31,9 @@ if [ $# -ge 5 ]; then
   arguments+=(--activity "$work/$test_name.saif" --activity-scope "$top.dut"
     --activity-from "$from_ps" -timeout "$to_ps")
   poppy "${arguments[@]}" > "$work/$test_name.log" 2>&1 || true
-  # The run must end by the time-out at the window's end, which it gives as
-  # the time of its last event, and on no error.
-  ended=$(sed -n 's/^timeout \([0-9]*\)$/\1/p' "$work/$test_name.status")
+  # The run must end at the window's end, by the time-out or by its own
+  # finish, and on no error. The status gives the time of its last event.
+  ended=$(sed -n 's/^\(timeout\|finish\) \([0-9]*\)$/\2/p' "$work/$test_name.status")
   if [ -z "$ended" ] || [ "$ended" -gt "$to_ps" ] || [ $((to_ps - ended)) -gt 10000 ]; then
     echo "gatesim: $test_name did not run to ${5} ns: $(tr '\n' ' ' < "$work/$test_name.status")"
     exit 1

@@ -11,9 +11,10 @@ export PRE_FLOORPLAN_TCL := $(CURDIR)/$(LAYOUT_SETTINGS)
 
 # The tree builder spends skew on timing unless -max_skew bounds it. The
 # flags stand in for the flow's CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER,
-# which CTS_ARGS replaces.
-export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -max_skew 0.30
+# which CTS_ARGS replaces. Left to itself it keeps to the sg13g2_buf_1
+# family (CTS-0934), so the buffers are named, with sg13g2_buf_16 at the root.
+export CTS_ARGS := -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.30
 
 # simulation
 SIMULATOR := poppy

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Four-state check of gilia_ras, on the RTL and on a gate-level netlist.
+# Usage: tools/xcheck.sh NETLIST WORK_DIR
+# Both runs start from unknown registers and memories, and fail if a
+# control output is unknown in any cycle once the resets are asserted.
+set -euo pipefail
+
+netlist=$(realpath "$1")
+mkdir -p "$2"
+work=$(realpath "$2")
+root=$(cd "$(dirname "$0")/.." && pwd)
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+cd "$root"
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench="tb/gilia_ras_model.sv tb/gilia_ras_stimulus.sv tb/gilia_apb_master.sv tests/cases/xcheck_tb.sv"
+
+failed=0
+for design in rtl netlist; do
+  if [ "$design" = rtl ]; then
+    sources=$rtl
+    options=()
+  else
+    sources=$netlist
+    options=(-nospecify)
+  fi
+  if poppy sim --threads 4 --timescale 1ns/1ps "${options[@]}" \
+      -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" tb/models/*.sv $sources $bench \
+      --top xcheck_tb > "$work/$design.log" 2>&1 \
+      && grep -qx 'XCHECK PASS' "$work/$design.log"; then
+    echo "xcheck $design: pass"
+  else
+    grep -v 'warning:' "$work/$design.log" | tail -15
+    echo "xcheck $design: FAIL, see $work/$design.log"
+    failed=1
+  fi
+done
+exit $failed
