@@ -38,18 +38,22 @@ module gilia_arrival_queue (
     end
   end
 
+  // empty has a flop of its own, since the scheduler's choice of the next
+  // start begins there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
+      empty <= 1'b1;
     end else if (push && !pop) begin
       count <= count + 6'd1;
+      empty <= 1'b0;
     end else if (pop && !push) begin
       count <= count - 6'd1;
+      empty <= count == 6'd1;
     end
   end
 
   assign head_die = queue_die[read_pointer];
-  assign empty    = count == 6'd0;
 
   // at most 32 dies are resident
   no_overflow : assert property (@(posedge clk)
@@ -57,5 +61,8 @@ module gilia_arrival_queue (
 
   no_underflow : assert property (@(posedge clk)
     pop |-> !empty);
+
+  empty_count : assert property (@(posedge clk)
+    empty == (count == 6'd0));
 
 endmodule

@@ -1,8 +1,9 @@
 // One bank channel of the fail store.
 // In the cycle that a request reaches the channel, the arbiter picks the
-// ingest write or one slot read, and the chosen address goes straight to the
-// memory pins. The read data leaves the wrapper's capture flops two edges
-// later, together with the number of the slot that won, for the crossbar.
+// ingest write or one slot read, and the access is registered in flops beside
+// the memory, which drive its pins in the next cycle. The read data leaves the
+// wrapper's capture flops two edges after that, together with the number of
+// the slot that won, for the crossbar.
 module gilia_bank #(
   parameter int SLOTS = 8
 ) (
@@ -33,16 +34,27 @@ module gilia_bank #(
 
   logic             gated_clk;
   logic             clock_enable;
+  logic             write_clk;
   logic [SLOTS-1:0] grant;
   logic             read;
   logic [7:0]       granted_entry;
-  logic [7:0]       address;
-  logic             issued_valid;
+  logic             memory_read;
+  logic             memory_write;
+  logic [7:0]       memory_address;
+  logic [63:0]      memory_write_data;
   logic [SLOTS-1:0] issued_grant;
   logic [3:0]       issued_slot;
+  logic             pending_valid;
+  logic [3:0]       pending_slot;
 
   // channel clock gate
-  assign clock_enable = write_valid | (|request) | issued_valid | grant_valid | bist_active;
+  assign clock_enable = write_valid
+                      | (|request)
+                      | memory_read
+                      | memory_write
+                      | pending_valid
+                      | grant_valid
+                      | bist_active;
 
   gilia_clock_gate u_clock_gate (
     .clk         (clk),
@@ -71,8 +83,46 @@ module gilia_bank #(
   end
 
   // some slot wins whenever one asks and ingest does not write
-  assign read    = (|request) & ~write_valid;
-  assign address = write_valid ? write_entry : granted_entry;
+  assign read = (|request) & ~write_valid;
+
+  // memory inputs
+  // The pins are driven from these flops, because the request wires from
+  // the crossbar strip and the early SRAM clock leave too little of the
+  // cycle for the arbiter in front of A_MEN setup.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_read  <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_read  <= read;
+      memory_write <= write_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_address <= '0;
+    end else if (read | write_valid) begin
+      memory_address <= write_valid ? write_entry : granted_entry;
+    end
+  end
+
+  // The write data flops load through their own gate, which keeps the
+  // decoded write off 64 enable multiplexers.
+  gilia_clock_gate u_write_gate (
+    .clk         (gated_clk),
+    .enable      (write_valid),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_write_data <= '0;
+    end else begin
+      memory_write_data <= write_data;
+    end
+  end
 
   // memory
   gilia_sram #(
@@ -80,10 +130,10 @@ module gilia_bank #(
   ) u_sram (
     .clk             (gated_clk),
     .rst_n           (rst_n),
-    .read            (read),
-    .write           (write_valid),
-    .address         (address),
-    .write_data      (write_data),
+    .read            (memory_read),
+    .write           (memory_write),
+    .address         (memory_address),
+    .write_data      (memory_write_data),
     .read_data       (read_data),
     .read_data_valid (grant_valid),
     .bist_active     (bist_active),
@@ -97,21 +147,21 @@ module gilia_bank #(
   );
 
   // delayed grant
-  // The grant is kept one-hot for a cycle and numbered in the next, which
-  // keeps the encoder out of the cycle that ends at the memory pins.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issued_valid <= 1'b0;
-    end else begin
-      issued_valid <= read & ~bist_active;
-    end
-  end
-
+  // The grant is kept one-hot while the memory is accessed, numbered in the
+  // next cycle and handed to the crossbar with the read data.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_grant <= '0;
     end else if (read) begin
       issued_grant <= grant;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= memory_read & ~bist_active;
     end
   end
 
@@ -124,10 +174,22 @@ module gilia_bank #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_slot <= '0;
-    end else if (issued_valid) begin
-      grant_slot <= issued_slot;
+      pending_slot <= '0;
+    end else if (memory_read) begin
+      pending_slot <= issued_slot;
     end
   end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_slot <= '0;
+    end else if (pending_valid) begin
+      grant_slot <= pending_slot;
+    end
+  end
+
+  // the write and a read never share a cycle at the memory pins
+  one_access : assert property (@(posedge gated_clk)
+    !(memory_read && memory_write));
 
 endmodule

@@ -36,6 +36,10 @@ module gilia_context_table (
 
   logic [47:0] write_data;
   logic [47:0] read_data;
+  logic        memory_read;
+  logic        memory_write;
+  logic [7:0]  memory_address;
+  logic [47:0] memory_write_data;
 
   // entry layout
   // The die number is kept in the entry as well, so that a read of the wrong
@@ -58,15 +62,44 @@ module gilia_context_table (
           read_count,
           read_resident} = read_data;
 
+  // memory inputs
+  // The pins are driven from flops, so an entry reaches read_data three
+  // edges after its read, one more than through the wrapper alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_read  <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_read  <= read;
+      memory_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_address <= '0;
+    end else if (read | write) begin
+      memory_address <= die;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_write_data <= '0;
+    end else if (write) begin
+      memory_write_data <= write_data;
+    end
+  end
+
   gilia_sram #(
     .WIDTH (48)
   ) u_sram (
     .clk             (clk),
     .rst_n           (rst_n),
-    .read            (read),
-    .write           (write),
-    .address         (die),
-    .write_data      (write_data),
+    .read            (memory_read),
+    .write           (memory_write),
+    .address         (memory_address),
+    .write_data      (memory_write_data),
     .read_data       (read_data),
     .read_data_valid (read_valid),
     .bist_active     (bist_active),

@@ -1,8 +1,9 @@
 // Crossbar between the slots and the fail-store banks.
-// Each slot request is registered on its way to the banks and then carried
-// two more cycles, so that it lines up with the bank read data. In that third
-// cycle the slot gets the data of the bank that it asked, marked valid when
-// that bank granted this slot and refused (nack) otherwise.
+// Each slot request is registered on its way to the banks, already decoded
+// to its bank, and then carried three more cycles, so that it lines up with
+// the bank read data. In that fourth cycle the slot gets the data of the bank
+// that it asked, marked valid when that bank granted this slot and refused
+// (nack) otherwise.
 module gilia_crossbar #(
   parameter int SLOTS = 8
 ) (
@@ -13,9 +14,8 @@ module gilia_crossbar #(
   input  logic [SLOTS-1:0][4:0]  fetch_resident,
   input  logic [SLOTS-1:0][5:0]  fetch_index,
 
-  output logic [SLOTS-1:0]       request_valid,
-  output logic [SLOTS-1:0][4:0]  request_resident,
-  output logic [SLOTS-1:0][5:0]  request_index,
+  output logic [7:0][SLOTS-1:0]  bank_request,
+  output logic [SLOTS-1:0][7:0]  request_entry,
 
   input  logic [7:0][63:0]       bank_data,
   input  logic [7:0]             bank_grant_valid,
@@ -28,6 +28,11 @@ module gilia_crossbar #(
 );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic       request_valid;
+    logic [4:0] request_resident;
+    logic [5:0] request_index;
+    logic       access_valid;
+    logic [5:0] access_index;
     logic       waiting_valid;
     logic [5:0] waiting_index;
     logic       return_valid;
@@ -38,36 +43,67 @@ module gilia_crossbar #(
     // request stage
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        request_valid[s] <= 1'b0;
+        request_valid <= 1'b0;
       end else begin
-        request_valid[s] <= fetch_valid[s];
+        request_valid <= fetch_valid[s];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        request_resident[s] <= '0;
-        request_index[s]    <= '0;
+        request_resident <= '0;
+        request_index    <= '0;
       end else if (fetch_valid[s]) begin
-        request_resident[s] <= fetch_resident[s];
-        request_index[s]    <= fetch_index[s];
+        request_resident <= fetch_resident[s];
+        request_index    <= fetch_index[s];
       end
     end
 
-    // memory stage
+    // The bank is decoded ahead of the register, so each bank's arbiter
+    // takes its requests straight from flops.
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bank_request[b][s] <= 1'b0;
+        end else begin
+          bank_request[b][s] <= fetch_valid[s] & (fetch_index[s][2:0] == 3'(b));
+        end
+      end
+    end
+
+    assign request_entry[s] = {request_resident, request_index[5:3]};
+
+    // memory access stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_valid <= 1'b0;
+      end else begin
+        access_valid <= request_valid;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_index <= '0;
+      end else if (request_valid) begin
+        access_index <= request_index;
+      end
+    end
+
+    // capture stage
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_valid <= 1'b0;
       end else begin
-        waiting_valid <= request_valid[s];
+        waiting_valid <= access_valid;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_index <= '0;
-      end else if (request_valid[s]) begin
-        waiting_index <= request_index[s];
+      end else if (access_valid) begin
+        waiting_index <= access_index;
       end
     end
 

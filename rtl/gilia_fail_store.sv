@@ -1,7 +1,8 @@
 // Fail store: eight bank channels, interleaved by record index.
 // Record i of the die at resident index p lives in bank i % 8 at entry
-// 8 * p + i / 8. Each slot request and the ingest write are decoded to their
-// bank here, and every bank returns its read data with the slot it granted.
+// 8 * p + i / 8. Slot requests arrive decoded to their bank from the
+// crossbar, the ingest write is decoded here, and every bank returns its read
+// data with the slot it granted.
 module gilia_fail_store #(
   parameter int SLOTS = 8
 ) (
@@ -14,9 +15,8 @@ module gilia_fail_store #(
   input  logic [7:0]            store_write_entry,
   input  logic [63:0]           store_write_data,
 
-  input  logic [SLOTS-1:0]      request_valid,
-  input  logic [SLOTS-1:0][4:0] request_resident,
-  input  logic [SLOTS-1:0][5:0] request_index,
+  input  logic [7:0][SLOTS-1:0] bank_request,
+  input  logic [SLOTS-1:0][7:0] request_entry,
 
   output logic [7:0][63:0]      bank_data,
   output logic [7:0]            bank_grant_valid,
@@ -32,26 +32,11 @@ module gilia_fail_store #(
   output logic                  bist_fail
 );
 
-  logic [SLOTS-1:0][7:0] request_entry;
-  logic [7:0]            bank_fail;
-
-  // entry of each slot request
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      request_entry[s] = {request_resident[s], request_index[s][5:3]};
-    end
-  end
+  logic [7:0] bank_fail;
 
   // bank channels
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic [SLOTS-1:0] bank_request;
-    logic             bank_write;
-
-    always_comb begin
-      for (int s = 0; s < SLOTS; s++) begin
-        bank_request[s] = request_valid[s] & (request_index[s][2:0] == 3'(b));
-      end
-    end
+    logic bank_write;
 
     assign bank_write = store_write_valid & (store_write_bank == 3'(b));
 
@@ -64,7 +49,7 @@ module gilia_fail_store #(
       .write_valid   (bank_write),
       .write_entry   (store_write_entry),
       .write_data    (store_write_data),
-      .request       (bank_request),
+      .request       (bank_request[b]),
       .request_entry (request_entry),
       .read_data     (bank_data[b]),
       .grant_valid   (bank_grant_valid[b]),

@@ -1,10 +1,11 @@
 // Ingest of fault records into the fail store.
-// Records pass an input register and a processing register, which together
-// hold the two records that ingest has room for. A record with first spends
-// two cycles in the processing register: in the first its die goes to the
-// residency check, and in the second it opens that die once the die is not
-// resident and a place is free. Any other record is stored, dropped or closes
-// its die in one cycle, so a die takes two cycles more than its records.
+// Records pass an input register at the pins and a processing register,
+// which together hold the two records that ingest has room for. A record
+// with first spends two cycles in the processing register: in the first its
+// die goes to the residency check, and in the second it opens that die once
+// the die is not resident and a place is free. Any other record is stored,
+// dropped or closes its die in one cycle, so a die takes two cycles more
+// than its records.
 module gilia_ingest (
   input  logic        clk,
   input  logic        rst_n,
@@ -68,9 +69,13 @@ module gilia_ingest (
 
   logic        gated_clk;
   logic        clock_enable;
-  logic        accept;
   logic        hold_delayed;
 
+  logic        port_clk;
+  logic        current_clk;
+  logic        port_valid;
+  logic        ready_taken;
+  logic        input_held;
   logic        input_valid;
   record_t     input_record;
   logic        advance;
@@ -95,7 +100,8 @@ module gilia_ingest (
   logic        same_die;
   logic        continues_die;
   logic        open_after;
-  logic [7:0]  die_after;
+  logic        matches_current;
+  logic        matches_open;
   logic        entering_same_die;
   logic        conflict;
   logic        continue_die;
@@ -109,6 +115,9 @@ module gilia_ingest (
   logic        is_fail;
   logic        is_line;
   logic        new_region;
+  logic        region_unseen;
+  logic        same_region;
+  logic        entering_region_seen;
   logic [9:0]  estimate_step;
   logic [9:0]  first_step;
   logic [6:0]  continued_count;
@@ -124,10 +133,8 @@ module gilia_ingest (
   logic        event_pending;
 
   // unit clock gate
-  assign accept        = rec_valid & rec_ready;
   assign event_pending = die_closed_event | protocol_error_event | dropped_event | overflow_event;
-  assign clock_enable  = accept
-                       | input_valid
+  assign clock_enable  = input_valid
                        | current_valid
                        | open_valid
                        | close_valid
@@ -143,21 +150,43 @@ module gilia_ingest (
   );
 
   // input register
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // The pins are taken in every cycle in which rec_ready is high, through a
+  // gate that rec_ready opens, so that no logic lies between the pins and
+  // the flops. Whether a record came in is then known from flops alone.
+  gilia_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (rec_ready),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else if (accept) begin
-      input_valid <= 1'b1;
-    end else if (advance) begin
-      input_valid <= 1'b0;
+      port_valid   <= 1'b0;
+      input_record <= '0;
+    end else begin
+      port_valid   <= rec_valid;
+      input_record <= rec_data[63:20];
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_taken <= 1'b0;
+    end else begin
+      ready_taken <= rec_ready;
+    end
+  end
+
+  // a record that can't advance waits in the input register, whose gate
+  // rec_ready then keeps shut
+  assign input_valid = (port_valid & ready_taken) | input_held;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_record <= '0;
-    end else if (accept) begin
-      input_record <= rec_data[63:20];
+      input_held <= 1'b0;
+    end else begin
+      input_held <= input_valid & ~advance;
     end
   end
 
@@ -180,27 +209,45 @@ module gilia_ingest (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // The record moves through its own gate, which keeps advance off 44
+  // enable multiplexers.
+  gilia_clock_gate u_current_gate (
+    .clk         (gated_clk),
+    .enable      (advance),
+    .test_enable (test_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_record <= '0;
-    end else if (advance) begin
+    end else begin
       current_record <= input_record;
     end
   end
 
-  // The die compare is made on the way in, against the die that is open
-  // once this edge has passed, to keep it off the store and close paths.
+  // The die compare and the region lookup are made on the way in, against
+  // the die and the regions as they stand once this edge has passed, to keep
+  // them off the store and close paths. The region flag is used only by a
+  // record without first, which is handled in its first cycle here.
   assign open_after        = opening ? ~current_record.last : (open_valid & ~closing);
-  assign die_after         = opening ? current_record.die : open_die;
-  assign entering_same_die = input_record.die == die_after;
+  assign matches_current   = input_record.die == current_record.die;
+  assign matches_open      = input_record.die == open_die;
+  assign entering_same_die = opening ? matches_current : matches_open;
+
+  assign same_region          = input_record.region == current_record.region;
+  assign entering_region_seen = opening ? (is_fail & same_region)
+                                        : (regions_seen[input_record.region] | (store & is_fail & same_region));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       same_die      <= 1'b0;
       continues_die <= 1'b0;
+      region_unseen <= 1'b0;
     end else if (advance) begin
       same_die      <= entering_same_die;
       continues_die <= entering_same_die & open_after & ~input_record.first;
+      region_unseen <= ~entering_region_seen;
     end
   end
 
@@ -253,7 +300,7 @@ module gilia_ingest (
   // which then only select the result.
   assign is_fail    = current_record.fail_type != TYPE_NO_FAIL;
   assign is_line    = (current_record.fail_type == TYPE_ROW_LINE) | (current_record.fail_type == TYPE_COLUMN_LINE);
-  assign new_region = is_fail & ~regions_seen[current_record.region];
+  assign new_region = is_fail & region_unseen;
 
   always_comb begin
     first_step    = 10'd1;
@@ -322,6 +369,8 @@ module gilia_ingest (
   end
 
   // store write
+  // The fields of the write and of the close load in every cycle and mean
+  // something only with their valid, so store and closing drive no enables.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write_valid <= 1'b0;
@@ -335,7 +384,7 @@ module gilia_ingest (
       store_write_bank  <= '0;
       store_write_entry <= '0;
       store_write_data  <= '0;
-    end else if (store) begin
+    end else begin
       store_write_bank  <= index[2:0];
       store_write_entry <= {resident, index[5:3]};
       store_write_data  <= {current_record, 20'd0};
@@ -358,7 +407,7 @@ module gilia_ingest (
       close_count    <= '0;
       close_status   <= STATUS_NORMAL;
       close_estimate <= '0;
-    end else if (closing) begin
+    end else begin
       close_die      <= opening ? current_record.die : open_die;
       close_resident <= resident;
       close_count    <= count_next;
@@ -418,8 +467,12 @@ module gilia_ingest (
   assign ingest_busy = input_valid | current_valid | open_valid | close_valid;
   assign die_open    = open_valid;
 
-  // a record is never accepted into a full input register
+  // the region flag agrees with the regions of the open die
+  region_flag : assert property (@(posedge clk)
+    (continue_die & is_fail) |-> (region_unseen == ~regions_seen[current_record.region]));
+
+  // the input register is free, or frees itself, whenever rec_ready is high
   input_room : assert property (@(posedge clk)
-    accept |-> (~input_valid | advance));
+    rec_ready |-> (~input_valid | advance));
 
 endmodule

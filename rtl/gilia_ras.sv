@@ -144,9 +144,8 @@ module gilia_ras #(
   logic [SLOTS-1:0]       fetch_valid;
   logic [SLOTS-1:0][4:0]  fetch_resident;
   logic [SLOTS-1:0][5:0]  fetch_index;
-  logic [SLOTS-1:0]       request_valid;
-  logic [SLOTS-1:0][4:0]  request_resident;
-  logic [SLOTS-1:0][5:0]  request_index;
+  logic [7:0][SLOTS-1:0]  bank_request;
+  logic [SLOTS-1:0][7:0]  request_entry;
   logic [7:0][63:0]       bank_data;
   logic [7:0]             bank_grant_valid;
   logic [7:0][3:0]        bank_grant_slot;
@@ -165,9 +164,8 @@ module gilia_ras #(
     .store_write_bank  (store_write_bank),
     .store_write_entry (store_write_entry),
     .store_write_data  (store_write_data),
-    .request_valid     (request_valid),
-    .request_resident  (request_resident),
-    .request_index     (request_index),
+    .bank_request      (bank_request),
+    .request_entry     (request_entry),
     .bank_data         (bank_data),
     .bank_grant_valid  (bank_grant_valid),
     .bank_grant_slot   (bank_grant_slot),
@@ -189,9 +187,8 @@ module gilia_ras #(
     .fetch_valid        (fetch_valid),
     .fetch_resident     (fetch_resident),
     .fetch_index        (fetch_index),
-    .request_valid      (request_valid),
-    .request_resident   (request_resident),
-    .request_index      (request_index),
+    .bank_request       (bank_request),
+    .request_entry      (request_entry),
     .bank_data          (bank_data),
     .bank_grant_valid   (bank_grant_valid),
     .bank_grant_slot    (bank_grant_slot),

@@ -63,9 +63,8 @@ module gilia_scheduler #(
     START_CLAIM,
     START_READ,
     START_WAIT,
-    START_PRODUCT,
-    START_BUDGET,
     START_ISSUE,
+    SAVE_CLAIM,
     SAVE_READ,
     SAVE_WAIT,
     SAVE_WRITE
@@ -81,9 +80,6 @@ module gilia_scheduler #(
   logic                  operation_resume;
   logic [7:0]            operation_die;
   logic [2:0]            operation_frame;
-  logic [9:0]            operation_estimate;
-  logic [1:0]            operation_preemptions;
-  logic [7:0]            operation_factor;
 
   logic                  queue_empty;
   logic [7:0]            queue_head;
@@ -103,12 +99,17 @@ module gilia_scheduler #(
 
   logic [SLOTS-1:0]      start_grant;
   logic [SLOTS-1:0]      save_grant;
+  logic [SLOTS-1:0]      save_claim;
+  logic                  save_claiming;
+  logic [SLOTS-1:0]      claim;
+  logic [SLOTS-1:0]      claim_resume;
+  logic                  claiming;
+  logic                  claim_resumes;
+  logic [3:0]            claim_slot;
   logic                  start_chosen;
-  logic [3:0]            start_slot;
-  logic                  start_resume_wanted;
-  logic [7:0]            start_saved_die;
-  logic [2:0]            start_saved_frame;
-  logic [2:0]            start_new_frame;
+  logic [7:0]            claim_die;
+  logic [2:0]            claim_saved_frame;
+  logic [2:0]            claim_new_frame;
   logic                  save_chosen;
   logic [3:0]            save_slot;
   logic [7:0]            save_die;
@@ -135,10 +136,9 @@ module gilia_scheduler #(
   logic [2:0]            table_read_frame;
   logic [1:0]            preemptions_next;
 
-  logic [13:0]           product_low;
-  logic [13:0]           product_high;
-  logic [17:0]           budget_product;
-  logic [19:0]           launch_budget;
+  logic [9:0]            estimate_quarters;
+  logic [11:0]           launch_periods;
+  logic [7:0]            launch_reload;
   logic                  launch_limited;
 
   // unit clock gate
@@ -210,12 +210,13 @@ module gilia_scheduler #(
       .oldest_frame   (oldest_frame[s]),
       .new_frame      (new_frame[s]),
       .assign_valid   (assign_valid[s]),
-      .assign_resume  (operation_resume),
+      .assign_resume  (claim_resume[s]),
       .launch         (launch[s]),
       .launch_die     (operation_die),
       .launch_frame   (start_frame),
       .launch_limited (launch_limited),
-      .launch_budget  (launch_budget),
+      .launch_periods (launch_periods),
+      .launch_reload  (launch_reload),
       .preempt        (preempt[s]),
       .busy           (busy[s]),
       .done_valid     (done_valid[s]),
@@ -226,8 +227,7 @@ module gilia_scheduler #(
       .save_done      (save_done[s])
     );
 
-    assign assign_valid[s] = (step == START_CLAIM) & (operation_slot == 4'(s));
-    assign launch[s]       = (step == START_ISSUE) & (operation_slot == 4'(s));
+    assign assign_valid[s] = claim[s];
     assign save_done[s]    = (step == SAVE_WRITE) & ~close_valid & (operation_slot == 4'(s));
   end
 
@@ -255,35 +255,63 @@ module gilia_scheduler #(
   assign start_chosen = |available;
   assign save_chosen  = |save_pending;
 
-  always_comb begin
-    start_slot          = '0;
-    start_resume_wanted = 1'b0;
-    start_saved_die     = '0;
-    start_saved_frame   = '0;
-    start_new_frame     = '0;
-    save_slot           = '0;
-    save_die            = '0;
-    save_frame          = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      start_slot          = start_slot | (4'(s) & {4{start_grant[s]}});
-      start_resume_wanted = start_resume_wanted | (resume_wanted[s] & start_grant[s]);
-      start_saved_die     = start_saved_die | (oldest_die[s] & {8{start_grant[s]}});
-      start_saved_frame   = start_saved_frame | (oldest_frame[s] & {3{start_grant[s]}});
-      start_new_frame     = start_new_frame | (new_frame[s] & {3{start_grant[s]}});
-      save_slot           = save_slot | (4'(s) & {4{save_grant[s]}});
-      save_die            = save_die | (running_die[s] & {8{save_grant[s]}});
-      save_frame          = save_frame | (running_frame[s] & {3{save_grant[s]}});
+  // claims of the chosen save or start
+  // Each grant is held one-hot for a claim cycle, which then numbers the slot
+  // and takes the die and frame from the slot's run, its list or the queue.
+  // None of these can change in between, since a slot with a save pending
+  // does not start, a chosen slot is free and only a claim pops.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      save_claim    <= '0;
+      save_claiming <= 1'b0;
+      claim         <= '0;
+      claim_resume  <= '0;
+      claiming      <= 1'b0;
+    end else begin
+      save_claim    <= save_grant;
+      save_claiming <= (step == IDLE) & save_chosen;
+      claim         <= start_grant;
+      claim_resume  <= start_grant & resume_wanted;
+      claiming      <= (step == IDLE) & ~save_chosen & start_chosen;
     end
   end
 
-  assign queue_pop = (step == START_CLAIM) & ~operation_resume;
+  always_comb begin
+    save_slot  = '0;
+    save_die   = '0;
+    save_frame = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      save_slot  = save_slot | (4'(s) & {4{save_claim[s]}});
+      save_die   = save_die | (running_die[s] & {8{save_claim[s]}});
+      save_frame = save_frame | (running_frame[s] & {3{save_claim[s]}});
+    end
+  end
+
+  always_comb begin
+    claim_slot        = '0;
+    claim_die         = '0;
+    claim_saved_frame = '0;
+    claim_new_frame   = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      claim_slot        = claim_slot | (4'(s) & {4{claim[s]}});
+      claim_die         = claim_die | (oldest_die[s] & {8{claim[s]}});
+      claim_saved_frame = claim_saved_frame | (oldest_frame[s] & {3{claim[s]}});
+      claim_new_frame   = claim_new_frame | (new_frame[s] & {3{claim[s]}});
+    end
+    if (!claim_resumes) begin
+      claim_die = queue_head;
+    end
+  end
+
+  assign claim_resumes = |claim_resume;
+  assign queue_pop     = claiming & ~claim_resumes;
 
   // sequencer
   // Saves go first, so that a search is written back before it can be
-  // resumed. A start is chosen in one cycle and claimed from the slot's
-  // list or the queue in the next, to keep the choice off the list
-  // registers. A close from ingest owns the table port in its cycle, and a
-  // read or write of the sequencer waits for the next one.
+  // resumed. A save or a start is chosen in one cycle and claimed in the
+  // next, to keep the choice off the list and operation registers. A close
+  // from ingest owns the table port in its cycle, and a read or write of the
+  // sequencer waits for the next one.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
@@ -291,7 +319,7 @@ module gilia_scheduler #(
       case (step)
         IDLE: begin
           if (save_chosen) begin
-            step <= SAVE_READ;
+            step <= SAVE_CLAIM;
           end else if (start_chosen) begin
             step <= START_CLAIM;
           end
@@ -306,17 +334,14 @@ module gilia_scheduler #(
         end
         START_WAIT: begin
           if (table_read_valid) begin
-            step <= START_PRODUCT;
+            step <= START_ISSUE;
           end
-        end
-        START_PRODUCT: begin
-          step <= START_BUDGET;
-        end
-        START_BUDGET: begin
-          step <= START_ISSUE;
         end
         START_ISSUE: begin
           step <= IDLE;
+        end
+        SAVE_CLAIM: begin
+          step <= SAVE_READ;
         end
         SAVE_READ: begin
           if (!close_valid) begin
@@ -346,29 +371,32 @@ module gilia_scheduler #(
       operation_resume <= 1'b0;
       operation_die    <= '0;
       operation_frame  <= '0;
-    end else if (step == IDLE) begin
-      if (save_chosen) begin
-        operation_slot   <= save_slot;
-        operation_resume <= 1'b0;
-        operation_die    <= save_die;
-        operation_frame  <= save_frame;
-      end else if (start_chosen) begin
-        operation_slot   <= start_slot;
-        operation_resume <= start_resume_wanted;
-        operation_die    <= start_resume_wanted ? start_saved_die : queue_head;
-        operation_frame  <= start_resume_wanted ? start_saved_frame : start_new_frame;
-      end
+    end else if (claiming) begin
+      operation_slot   <= claim_slot;
+      operation_resume <= claim_resumes;
+      operation_die    <= claim_die;
+      operation_frame  <= claim_resumes ? claim_saved_frame : claim_new_frame;
+    end else if (save_claiming) begin
+      operation_slot   <= save_slot;
+      operation_resume <= 1'b0;
+      operation_die    <= save_die;
+      operation_frame  <= save_frame;
     end
   end
 
   // start
+  // launch is a copy of start_valid for the trackers, so that the start
+  // toward the slot drives no tracker load.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_valid <= '0;
-    end else if (step == START_BUDGET) begin
+      launch      <= '0;
+    end else if (step == START_WAIT && table_read_valid) begin
       start_valid <= SLOTS'(1) << operation_slot;
+      launch      <= SLOTS'(1) << operation_slot;
     end else begin
       start_valid <= '0;
+      launch      <= '0;
     end
   end
 
@@ -380,9 +408,6 @@ module gilia_scheduler #(
       start_count           <= '0;
       start_status          <= '0;
       start_frame           <= '0;
-      operation_estimate    <= '0;
-      operation_preemptions <= '0;
-      operation_factor      <= '0;
     end else if (step == START_WAIT && table_read_valid) begin
       start_resume          <= operation_resume;
       start_die             <= operation_die;
@@ -390,37 +415,28 @@ module gilia_scheduler #(
       start_count           <= table_read_count;
       start_status          <= table_read_status;
       start_frame           <= operation_frame;
-      operation_estimate    <= (|table_read_estimate[15:12]) ? 10'h3ff : table_read_estimate[11:2];
-      operation_preemptions <= table_read_preemptions;
-      operation_factor      <= budget_factor;
     end
   end
 
   // budget of the run
-  // (estimate x factor) / 4, doubled for each earlier preemption, and none
-  // after the third. The estimate is always a multiple of 4, so it is kept
-  // divided by 4 and the division is exact. The factor is sampled with the
-  // context, and the product is formed over two cycles from two 10 x 4
-  // partial products.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_low  <= '0;
-      product_high <= '0;
-    end else if (step == START_PRODUCT) begin
-      product_low  <= operation_estimate * operation_factor[3:0];
-      product_high <= operation_estimate * operation_factor[7:4];
-    end
-  end
-
-  assign budget_product = {4'd0, product_low} + {product_high, 4'd0};
+  // (estimate x factor) / 4 cycles, doubled for each earlier preemption, and
+  // none after the third. The estimate is always a multiple of 4, so it is
+  // taken in quarters and the division is exact. No product is formed. The
+  // slot's counter runs through estimate / 4 periods of factor cycles each,
+  // with the number of periods doubled for each preemption, and a factor of
+  // 0 gives no periods. The factor is sampled with the context, so a change
+  // applies from the next start.
+  assign estimate_quarters = (|table_read_estimate[15:12]) ? 10'h3ff : table_read_estimate[11:2];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      launch_budget  <= '0;
+      launch_periods <= '0;
+      launch_reload  <= '0;
       launch_limited <= 1'b0;
-    end else if (step == START_BUDGET) begin
-      launch_budget  <= {2'd0, budget_product} << operation_preemptions;
-      launch_limited <= operation_preemptions != 2'd3;
+    end else if (step == START_WAIT && table_read_valid) begin
+      launch_periods <= (budget_factor == 8'd0) ? 12'd0 : {2'd0, estimate_quarters} << table_read_preemptions;
+      launch_reload  <= budget_factor - 8'd1;
+      launch_limited <= table_read_preemptions != 2'd3;
     end
   end
 
@@ -491,6 +507,9 @@ module gilia_scheduler #(
       preempt_event <= (step == SAVE_WRITE) & ~close_valid;
     end
   end
+
+  claim_step : assert property (@(posedge gated_clk)
+    claiming == (step == START_CLAIM) && save_claiming == (step == SAVE_CLAIM));
 
   // the entry read is the one asked for, and a resumed search finds its own
   // slot and frame there

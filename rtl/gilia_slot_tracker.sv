@@ -25,7 +25,8 @@ module gilia_slot_tracker (
   input  logic [7:0]  launch_die,
   input  logic [2:0]  launch_frame,
   input  logic        launch_limited,
-  input  logic [19:0] launch_budget,
+  input  logic [11:0] launch_periods,
+  input  logic [7:0]  launch_reload,
   output logic        preempt,
 
   // slot status
@@ -44,10 +45,15 @@ module gilia_slot_tracker (
   logic             running;
   logic             limited;
   logic             preempt_sent;
-  logic [19:0]      budget_left;
+  logic [5:0]       periods_high;
+  logic [5:0]       periods_low;
+  logic [7:0]       cycles_left;
+  logic [7:0]       reload;
+  logic             reload_zero;
+  logic             high_zero;
+  logic             low_zero;
+  logic             cycles_zero;
   logic             budget_passed;
-  logic             budget_low_zero;
-  logic             budget_high_zero;
 
   logic [2:0]       saved_valid;
   logic [2:0][7:0]  saved_die;
@@ -118,24 +124,51 @@ module gilia_slot_tracker (
   end
 
   // budget
-  // The count down is split in two halves, so that the borrow into the
-  // upper half is a select rather than a 20-bit carry chain.
-  assign budget_low_zero  = budget_left[9:0] == 10'd0;
-  assign budget_high_zero = budget_left[19:10] == 10'd0;
-  assign budget_passed    = running & limited & ~preempt_sent & budget_low_zero & budget_high_zero;
+  // The budget is counted as a number of periods of reload + 1 cycles each,
+  // so the cycles left are {periods_high, periods_low} x (reload + 1) +
+  // cycles_left. A run starts at the end of a period, and the budget has
+  // passed once every count is zero. The period count is split in two
+  // halves, so that no borrow runs over more than eight bits, and each count
+  // keeps a flag of being zero, so that the choice of the next step waits
+  // for no comparison.
+  assign budget_passed = running & limited & ~preempt_sent & cycles_zero & low_zero & high_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      limited     <= 1'b0;
-      budget_left <= '0;
+      limited      <= 1'b0;
+      periods_high <= '0;
+      periods_low  <= '0;
+      cycles_left  <= '0;
+      reload       <= '0;
+      high_zero    <= 1'b1;
+      low_zero     <= 1'b1;
+      cycles_zero  <= 1'b1;
+      reload_zero  <= 1'b1;
     end else if (launch) begin
-      limited     <= launch_limited;
-      budget_left <= launch_budget;
-    end else if (running && !budget_low_zero) begin
-      budget_left[9:0] <= budget_left[9:0] - 10'd1;
-    end else if (running && !budget_high_zero) begin
-      budget_left[19:10] <= budget_left[19:10] - 10'd1;
-      budget_left[9:0]   <= 10'h3ff;
+      limited      <= launch_limited;
+      periods_high <= launch_periods[11:6];
+      periods_low  <= launch_periods[5:0];
+      cycles_left  <= '0;
+      reload       <= launch_reload;
+      high_zero    <= launch_periods[11:6] == 6'd0;
+      low_zero     <= launch_periods[5:0] == 6'd0;
+      cycles_zero  <= 1'b1;
+      reload_zero  <= launch_reload == 8'd0;
+    end else if (running && !cycles_zero) begin
+      cycles_left <= cycles_left - 8'd1;
+      cycles_zero <= cycles_left == 8'd1;
+    end else if (running && !low_zero) begin
+      periods_low <= periods_low - 6'd1;
+      low_zero    <= periods_low == 6'd1;
+      cycles_left <= reload;
+      cycles_zero <= reload_zero;
+    end else if (running && !high_zero) begin
+      periods_high <= periods_high - 6'd1;
+      high_zero    <= periods_high == 6'd1;
+      periods_low  <= 6'h3f;
+      low_zero     <= 1'b0;
+      cycles_left  <= reload;
+      cycles_zero  <= reload_zero;
     end
   end
 
@@ -196,6 +229,11 @@ module gilia_slot_tracker (
       save_pending <= 1'b0;
     end
   end
+
+  // the zero flags follow their counts
+  zero_flags : assert property (@(posedge clk)
+    cycles_zero == (cycles_left == 8'd0) && low_zero == (periods_low == 6'd0)
+      && high_zero == (periods_high == 6'd0) && reload_zero == (reload == 8'd0));
 
   // a slot never holds more than three saved searches
   saved_limit : assert property (@(posedge clk)
