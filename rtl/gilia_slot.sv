@@ -84,15 +84,15 @@ module gilia_slot #(
   assign accept      = start_valid & (state == IDLE);
   assign status_only = (start_status == STATUS_OVERFLOW) | (start_status == STATUS_PROTOCOL);
 
-  // The cache is cleared the cycle after the start, well before the first
-  // record returns, to keep the start port off its wide fan-out.
-  logic cache_clear;
+  // The load, with the cache clear, begins the cycle after the start, to
+  // keep the start port off their wide fan-out.
+  logic load_start;
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cache_clear <= 1'b0;
+      load_start <= 1'b0;
     end else begin
-      cache_clear <= accept & ~status_only;
+      load_start <= accept & ~status_only;
     end
   end
 
@@ -121,6 +121,7 @@ module gilia_slot #(
   logic [15:0]      region_occupied;
   logic [5:0]       select_index;
   logic [3:0]       region;
+  logic [3:0]       search_region;
   logic [15:0]      selected_row;
   logic [11:0]      selected_column;
   logic [1:0]       selected_type;
@@ -128,6 +129,7 @@ module gilia_slot #(
   logic [63:0]      column_hit;
   logic [63:0]      region_fail;
   logic [63:0]      single_cell;
+  logic             cache_settling;
   logic             search_start;
   logic             search_finished;
   logic             search_saved;
@@ -158,7 +160,8 @@ module gilia_slot #(
   gilia_slot_fetch u_fetch (
     .clk                (slot_clk),
     .rst_n              (rst_n),
-    .start              (accept & ~status_only),
+    .take               (accept),
+    .start              (load_start),
     .start_resident     (start_resident),
     .start_count        (start_count),
     .done               (load_done),
@@ -181,7 +184,7 @@ module gilia_slot #(
     .clk             (slot_clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
-    .clear           (cache_clear),
+    .clear           (load_start),
     .load_valid      (record_valid),
     .load_index      (record_index),
     .load_row        (record_row),
@@ -190,14 +193,15 @@ module gilia_slot #(
     .load_type       (record_type),
     .region_occupied (region_occupied),
     .select_index    (select_index),
-    .region          (region),
+    .search_region   (search_region),
     .selected_row    (selected_row),
     .selected_column (selected_column),
     .selected_type   (selected_type),
     .row_hit         (row_hit),
     .column_hit      (column_hit),
     .region_fail     (region_fail),
-    .single_cell     (single_cell)
+    .single_cell     (single_cell),
+    .settling        (cache_settling)
   );
 
   gilia_slot_search u_search (
@@ -212,6 +216,7 @@ module gilia_slot #(
     .region_occupied  (region_occupied),
     .select_index     (select_index),
     .region           (region),
+    .search_region    (search_region),
     .selected_row     (selected_row),
     .selected_column  (selected_column),
     .selected_type    (selected_type),
@@ -371,6 +376,9 @@ module gilia_slot #(
 
   start_while_free : assert property (@(posedge clk) disable iff (!rst_n)
     start_valid |-> !busy);
+
+  types_settled_for_search : assert property (@(posedge slot_clk) disable iff (!rst_n)
+    search_start |=> !cache_settling);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,8 +1,11 @@
 // Record cache of one die, with the row, column, region and type of up to
-// 64 records and one comparator per entry. While loading, the comparators
-// check each arriving record against the cached ones and keep the lowest
-// index of equal records, turning the others into type 3. While searching,
-// they compare every entry with the selected record and the current region.
+// 64 records and one comparator per entry. The comparators always take
+// their key from the selected-record register. While loading, an arriving
+// record is written to its entry and to that register, and in the next
+// cycle it is checked against every entry so that the lowest index of equal
+// records is kept and the others become type 3. While searching, the record
+// at select_index is registered, and the comparators then match every entry
+// against it and against the region that the search gave a cycle before.
 module gilia_slot_cache (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,14 +21,15 @@ module gilia_slot_cache (
   output logic [15:0]       region_occupied,
 
   input  logic [5:0]        select_index,
-  input  logic [3:0]        region,
+  input  logic [3:0]        search_region,
   output logic [15:0]       selected_row,
   output logic [11:0]       selected_column,
   output logic [1:0]        selected_type,
   output logic [63:0]       row_hit,
   output logic [63:0]       column_hit,
   output logic [63:0]       region_fail,
-  output logic [63:0]       single_cell
+  output logic [63:0]       single_cell,
+  output logic              settling
 );
 
   localparam logic [1:0] TYPE_CELL    = 2'd0;
@@ -79,7 +83,7 @@ module gilia_slot_cache (
     assign entry_region[entry] = stored_region;
   end
 
-  // selected record
+  // selected record, which is also the comparators' key
   logic [63:0] select_one_hot;
   logic [15:0] select_row;
   logic [11:0] select_column;
@@ -97,71 +101,97 @@ module gilia_slot_cache (
     end
   end
 
-  // comparators, shared by load and search
-  logic [15:0] key_row;
-  logic [11:0] key_column;
-  logic [3:0]  key_region;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected_row    <= '0;
+      selected_column <= '0;
+      selected_type   <= '0;
+    end else if (load_valid) begin
+      selected_row    <= load_row;
+      selected_column <= load_column;
+      selected_type   <= load_type;
+    end else begin
+      selected_row    <= select_row;
+      selected_column <= select_column;
+      selected_type   <= select_type;
+    end
+  end
+
+  // record under check, a cycle after it arrived, and the region key
+  logic       compare_valid;
+  logic [5:0] compare_index;
+  logic [3:0] key_region;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+      compare_index <= '0;
+      key_region    <= '0;
+    end else begin
+      compare_valid <= load_valid;
+      if (load_valid) begin
+        compare_index <= load_index;
+        key_region    <= load_region;
+      end else begin
+        key_region <= search_region;
+      end
+    end
+  end
+
+  // comparators
   logic [63:0] row_equal;
   logic [63:0] column_equal;
   logic [63:0] region_equal;
   logic [63:0] record_equal;
-  logic        load_fail;
+  logic        compare_fail;
 
-  assign load_fail  = load_type != TYPE_NO_FAIL;
-  assign key_row    = load_valid ? load_row : select_row;
-  assign key_column = load_valid ? load_column : select_column;
-  assign key_region = load_valid ? load_region : region;
+  assign compare_fail = selected_type != TYPE_NO_FAIL;
 
   always_comb begin
     for (int entry = 0; entry < 64; entry++) begin
-      row_equal[entry]    = entry_row[entry] == key_row;
-      column_equal[entry] = entry_column[entry] == key_column;
+      row_equal[entry]    = entry_row[entry] == selected_row;
+      column_equal[entry] = entry_column[entry] == selected_column;
       region_equal[entry] = entry_region[entry] == key_region;
       record_equal[entry] = row_equal[entry] & column_equal[entry] & region_equal[entry]
-                          & (entry_type[entry] == load_type) & load_fail;
+                          & (entry_type[entry] == selected_type) & compare_fail;
     end
   end
 
   assign region_fail = region_equal & entry_fail;
 
   // duplicates
-  logic [63:0] below_load;
   logic [63:0] lower_copy;
   logic [63:0] later_copy;
-  logic [7:0]  duplicate_groups;
   logic        duplicate_valid;
   logic        duplicate_pending;
   logic [5:0]  duplicate_index;
 
   always_comb begin
     for (int entry = 0; entry < 64; entry++) begin
-      below_load[entry] = 6'(entry) < load_index;
+      lower_copy[entry] = record_equal[entry] & (6'(entry) < compare_index);
+      later_copy[entry] = record_equal[entry] & (6'(entry) > compare_index);
     end
   end
 
-  assign lower_copy = record_equal & below_load;
-  assign later_copy = record_equal & ~below_load & ~entry_write;
-
-  // A record that turns out to be a copy of a lower one is written as it
-  // came and set to type 3 in the next cycle, with the last stage of the
-  // reduction there, which keeps the compare off the type inputs. A record
-  // that arrives in between and equals it also equals the lower one, so its
-  // own outcome is the same.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      duplicate_groups <= '0;
-      duplicate_valid  <= 1'b0;
-      duplicate_index  <= '0;
+      duplicate_valid <= 1'b0;
+      duplicate_index <= '0;
     end else begin
-      for (int group = 0; group < 8; group++) begin
-        duplicate_groups[group] <= |lower_copy[8*group +: 8];
-      end
-      duplicate_valid <= load_valid;
-      duplicate_index <= load_index;
+      duplicate_valid <= compare_valid;
+      duplicate_index <= compare_index;
     end
   end
 
-  assign duplicate_pending = duplicate_valid & (|duplicate_groups);
+  // The record under check is already in its entry, so it matches itself
+  // and only strictly lower or higher entries count. While loading, the hit
+  // registers hold its higher copies (row_hit) and its lower copies
+  // (column_hit), and a cycle later the higher copies are set to type 3, or
+  // the record itself if it has a lower copy. A record that arrives in
+  // between and equals it also equals the lower one, so its own outcome is
+  // the same.
+  assign duplicate_pending = duplicate_valid & (|column_hit);
+  assign settling          = compare_valid | duplicate_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,7 +202,7 @@ module gilia_slot_cache (
       for (int entry = 0; entry < 64; entry++) begin
         if (entry_write[entry]) begin
           entry_type[entry] <= load_type;
-        end else if (later_copy[entry] & load_valid
+        end else if (duplicate_valid & row_hit[entry]
                      | duplicate_pending & (duplicate_index == 6'(entry))) begin
           entry_type[entry] <= TYPE_NO_FAIL;
         end
@@ -185,7 +215,7 @@ module gilia_slot_cache (
       region_occupied <= '0;
     end else if (clear) begin
       region_occupied <= '0;
-    end else if (load_valid & load_fail) begin
+    end else if (load_valid & (load_type != TYPE_NO_FAIL)) begin
       region_occupied[load_region] <= 1'b1;
     end
   end
@@ -193,15 +223,12 @@ module gilia_slot_cache (
   // match registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      selected_row    <= '0;
-      selected_column <= '0;
-      selected_type   <= '0;
-      row_hit         <= '0;
-      column_hit      <= '0;
+      row_hit    <= '0;
+      column_hit <= '0;
+    end else if (compare_valid) begin
+      row_hit    <= later_copy;
+      column_hit <= lower_copy;
     end else begin
-      selected_row    <= select_row;
-      selected_column <= select_column;
-      selected_type   <= select_type;
       for (int entry = 0; entry < 64; entry++) begin
         row_hit[entry]    <= row_equal[entry] & ((entry_type[entry] == TYPE_CELL) | (entry_type[entry] == TYPE_ROW));
         column_hit[entry] <= column_equal[entry] & ((entry_type[entry] == TYPE_CELL) | (entry_type[entry] == TYPE_COLUMN));

@@ -1,11 +1,14 @@
-// Record load of one die from the fail store. Requests go out one a cycle
-// in index order, and a nacked request is issued again in the cycle after
-// its nack is registered, ahead of the next new index. Returns may come
-// back in any order, and the load ends once every index has returned data.
+// Record load of one die from the fail store. The resident index and the
+// count are taken with the start pulse, and loading begins in the next
+// cycle. Requests go out one a cycle in index order, and a nacked request
+// is issued again in the cycle after its nack is registered, ahead of the
+// next new index. Returns may come back in any order, and the load ends
+// once every index has returned data.
 module gilia_slot_fetch (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        take,
   input  logic        start,
   input  logic [4:0]  start_resident,
   input  logic [6:0]  start_count,
@@ -47,21 +50,17 @@ module gilia_slot_fetch (
     end
   end
 
+  // The return fields are taken in every cycle of a load and used only
+  // with their valid or nack, so the long return path ends at the flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_index <= '0;
-    end else if (fetch_return_valid | fetch_return_nack) begin
-      record_index <= fetch_return_index;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      record_index  <= '0;
       record_region <= '0;
       record_row    <= '0;
       record_column <= '0;
       record_type   <= '0;
-    end else if (fetch_return_valid) begin
+    end else if (loading) begin
+      record_index  <= fetch_return_index;
       record_region <= fetch_return_data[55:52];
       record_row    <= fetch_return_data[51:36];
       record_column <= fetch_return_data[35:24];
@@ -69,18 +68,24 @@ module gilia_slot_fetch (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count          <= '0;
+      fetch_resident <= '0;
+    end else if (take) begin
+      count          <= start_count;
+      fetch_resident <= start_resident;
+    end
+  end
+
   // load progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loading        <= 1'b0;
-      count          <= '0;
-      received       <= '0;
-      fetch_resident <= '0;
+      loading  <= 1'b0;
+      received <= '0;
     end else if (start) begin
-      loading        <= 1'b1;
-      count          <= start_count;
-      received       <= '0;
-      fetch_resident <= start_resident;
+      loading  <= 1'b1;
+      received <= '0;
     end else if (loading) begin
       if (received == count) begin
         loading <= 1'b0;
@@ -100,9 +105,9 @@ module gilia_slot_fetch (
       fetch_index <= '0;
       issued      <= '0;
     end else if (start) begin
-      fetch_valid <= start_count != 7'd0;
+      fetch_valid <= count != 7'd0;
       fetch_index <= '0;
-      issued      <= {6'd0, start_count != 7'd0};
+      issued      <= {6'd0, count != 7'd0};
     end else if (loading & record_nack) begin
       fetch_valid <= 1'b1;
       fetch_index <= record_index;

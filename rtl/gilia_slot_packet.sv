@@ -53,55 +53,60 @@ module gilia_slot_packet (
     end
   end
 
-  // next word
+  // Next spare word. The kind and index of the word to come are kept in
+  // counters, so that a word is only a selection from registers.
   logic        sending;
-  logic [3:0]  word_index;
-  logic [3:0]  word_total;
-  logic [3:0]  column_start;
-  logic [3:0]  word_next;
-  logic        last_next;
+  logic [2:0]  rows_left;
+  logic [2:0]  columns_left;
   logic [1:0]  spare_index;
-  logic [1:0]  column_index;
+  logic        last_spare;
   logic [31:0] header;
   logic [31:0] spare;
 
-  assign word_total   = 4'd1 + 4'(packet_rows) + 4'(packet_columns);
-  assign column_start = 4'd1 + 4'(packet_rows);
-  assign header       = {KIND_HEADER, die, packet_region, packet_status, packet_rows, packet_columns,
-                         packet_die_last, 8'd0};
-  assign word_next    = word_index + 4'd1;
-  assign last_next    = word_next + 4'd1 == word_total;
-  assign spare_index  = 2'(word_next - 4'd1);
-  assign column_index = 2'(word_next - column_start);
+  assign header     = {KIND_HEADER, die, packet_region, packet_status, packet_rows, packet_columns,
+                       packet_die_last, 8'd0};
+  assign last_spare = (rows_left == 3'd1) & (columns_left == 3'd0)
+                    | (rows_left == 3'd0) & (columns_left == 3'd1);
 
   always_comb begin
-    if (word_next < column_start) begin
+    if (rows_left != 3'd0) begin
       spare = {KIND_ROW, spare_index, 12'd0, spare_rows[spare_index]};
     end else begin
-      spare = {KIND_COLUMN, column_index, 12'd0, 4'd0, spare_columns[column_index]};
+      spare = {KIND_COLUMN, spare_index, 12'd0, 4'd0, spare_columns[spare_index]};
     end
   end
 
-  // request and words
+  // A start comes only while the unit is free, so it sets the request and
+  // leaves the word registers, which it would otherwise reach through its
+  // fan-out, to the grant and the words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_request <= 1'b0;
-      result_valid   <= 1'b0;
-      result_word    <= '0;
-      result_last    <= 1'b0;
-      sending        <= 1'b0;
-      word_index     <= '0;
     end else if (start) begin
       result_request <= 1'b1;
-    end else if (result_request) begin
-      if (result_grant) begin
-        result_request <= 1'b0;
-        result_valid   <= 1'b1;
-        result_word    <= header;
-        result_last    <= word_total == 4'd1;
-        sending        <= 1'b1;
-        word_index     <= '0;
-      end
+    end else if (result_grant) begin
+      result_request <= 1'b0;
+    end
+  end
+
+  // words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_word  <= '0;
+      result_last  <= 1'b0;
+      sending      <= 1'b0;
+      rows_left    <= '0;
+      columns_left <= '0;
+      spare_index  <= '0;
+    end else if (result_request & result_grant) begin
+      result_valid <= 1'b1;
+      result_word  <= header;
+      result_last  <= (packet_rows == 3'd0) & (packet_columns == 3'd0);
+      sending      <= 1'b1;
+      rows_left    <= packet_rows;
+      columns_left <= packet_columns;
+      spare_index  <= '0;
     end else if (sending) begin
       if (result_last) begin
         result_valid <= 1'b0;
@@ -109,8 +114,14 @@ module gilia_slot_packet (
         sending      <= 1'b0;
       end else begin
         result_word <= spare;
-        result_last <= last_next;
-        word_index  <= word_next;
+        result_last <= last_spare;
+        if (rows_left != 3'd0) begin
+          rows_left   <= rows_left - 3'd1;
+          spare_index <= (rows_left == 3'd1) ? 2'd0 : spare_index + 2'd1;
+        end else begin
+          columns_left <= columns_left - 3'd1;
+          spare_index  <= spare_index + 2'd1;
+        end
       end
     end
   end
@@ -122,6 +133,9 @@ module gilia_slot_packet (
   /* verilator lint_off SYNCASYNCNET */
   start_when_free : assert property (@(posedge clk) disable iff (!rst_n)
     start |-> !busy);
+
+  grant_when_requested : assert property (@(posedge clk) disable iff (!rst_n)
+    result_grant |-> result_request);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
