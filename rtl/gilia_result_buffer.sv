@@ -92,6 +92,8 @@ module gilia_result_buffer #(
   logic             skid_valid;
   logic [32:0]      skid_entry;
   logic             output_free;
+  logic             room;
+  logic             empty_flag;
   logic             taken;
   logic             header_out;
   logic [7:0]       packet_die;
@@ -126,7 +128,17 @@ module gilia_result_buffer #(
   assign masked_requests = result_request & ~((owner << 1) - SLOTS'(1));
   assign candidates      = (masked_requests != '0) ? masked_requests : result_request;
   assign choice          = candidates & (~candidates + SLOTS'(1));
-  assign grant_now       = (!receiving || finishing) && (stored_count <= GRANT_LIMIT) && (result_request != '0);
+  assign grant_now       = (!receiving || finishing) && room && (result_request != '0);
+
+  // The room flag is a cycle old, so it asks for one word more than the
+  // limit: at most one word is stored in a cycle.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= stored_count < GRANT_LIMIT;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,8 +174,18 @@ module gilia_result_buffer #(
   // input register and never depends on the bypass decision.
   // The pointers carry a wrap bit, and both only count up, which keeps the
   // late read and write decisions off any adder.
-  assign stored_empty = write_pointer == read_pointer;
+  assign stored_empty = empty_flag;
   assign stored_count = write_pointer - read_pointer;
+
+  // The empty flag is kept in a flop, because the bypass choice that reads
+  // it steers all 33 bits of the prefetch input.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty_flag <= 1'b1;
+    end else if (write_now != read_now) begin
+      empty_flag <= read_now && (stored_count == 9'd1);
+    end
+  end
   assign inflight     = {1'b0, read_issued} + {1'b0, memory_valid};
   assign pop          = (prefetch_count != 2'd0) && !skid_valid;
   assign bypass       = input_valid && stored_empty && (inflight == 2'd0)
@@ -256,29 +278,46 @@ module gilia_result_buffer #(
     end
   end
 
-  // output and skid registers, the only logic on res_ready
+  // output and skid registers
+  // res_ready reaches only the skid flag and the enable of the output
+  // register's own gate, so its 2.5 ns input budget leaves the data path
+  // alone. The output register may reload while res_valid is low.
+  logic output_clk;
+
   assign output_free = !res_valid || res_ready;
+
+  gilia_clock_gate u_output_gate (
+    .clk         (gated_clk),
+    .enable      (output_free),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_last  <= 1'b0;
+      res_data  <= 32'd0;
+    end else begin
+      res_valid            <= skid_valid || pop;
+      {res_last, res_data} <= skid_valid ? skid_entry : head_entry;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid  <= 1'b0;
-      res_last   <= 1'b0;
-      res_data   <= 32'd0;
       skid_valid <= 1'b0;
-      skid_entry <= 33'd0;
     end else if (output_free) begin
-      if (skid_valid) begin
-        res_valid  <= 1'b1;
-        {res_last, res_data} <= skid_entry;
-        skid_valid <= 1'b0;
-      end else if (pop) begin
-        res_valid <= 1'b1;
-        {res_last, res_data} <= head_entry;
-      end else begin
-        res_valid <= 1'b0;
-      end
+      skid_valid <= 1'b0;
     end else if (pop) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_entry <= 33'd0;
+    end else if (pop) begin
       skid_entry <= head_entry;
     end
   end
