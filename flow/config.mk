@@ -55,6 +55,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
 # Port budgets follow the tree, so timing repair after the tree runs in
 # the hook, once the constraints have been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
 export FUNCTIONAL_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
