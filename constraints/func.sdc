@@ -77,6 +77,15 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_clock -max 2.5 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
 
+if {[info exists ::env(TEST_PINS_FREE)]} {
+  # Layout flow only: scan_en switches in shift mode alone, where both
+  # clocks run at 40 ns, so its setup is timed over six core periods and
+  # repair spends nothing on paths that no mode has at 6.25 ns. Hold stays
+  # at the launch edge, so shift paths still get their hold repair.
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold 5 -from [get_ports scan_en]
+}
+
 # asynchronous inputs
 # rst_n, presetn and bist_start each enter through a two-stage synchronizer,
 # so only their delay to the first stage is bounded, by one core period, and
