@@ -1,22 +1,25 @@
 Gilia-RAS design review
 =======================
 
-Before design work started, the plan was given, with the requirements
-alone, to reviewers who had no part in it. They worked concrete cases
-through it step by step, recomputed its budgets, and reported only faults
-that they could show with a failing case. Findings R1 to R13 come from that
-review. S1 to S3 come from a second review of the plan, made the same way by
-reading the plan and the requirements, in which nothing was run.
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it step by step and recomputing its
+budgets, and a fault was reported only with a failing case. Findings R1 to
+R13 come from that review. S1 to S3 come from a second review of the plan,
+made the same way by reading the plan and the requirements, in which nothing
+was run.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
-the top-level testbench. The runs named there are written in the testbench
-but have not yet been run on the complete RTL, and the layout runs are
-still to come.
+the top-level testbench. All twelve bench runs (``workload``, ``quarter``,
+``idle``, ``budget``, ``enable``, ``reset``, ``errors``, ``mbist``,
+``mbist +sram_fault=1``, ``backpressure``, ``search`` and ``slots``) pass the
+sign-off's bench check on the RTL of commit cc9506d. The layout runs named
+below are still to come at ``SLOTS`` = 6: the placed timing, the clock tree,
+the global-route congestion map and the routed timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 28 22
+   :widths: 5 33 8 30 24
 
    * - id
      - failing case
@@ -32,10 +35,10 @@ still to come.
      - New dies start in arrival order. A slot holds at most three saved
        searches and resumes the oldest when it holds three, when no new die
        waits, when four dies have finished since, or when its enable bit is
-       clear.
+       clear. A saved search uses one of frames 0 to 3.
      - ``+test=budget`` (one slot, budget factor 0, every die checked
-       against the model) and the scheduler's assertion of at most three
-       saved searches per slot.
+       against the model), passing, and the tracker's assertion of at most
+       three saved searches per slot.
    * - R2
      - A slot's enable bit is cleared while it holds a saved search. That
        die never resumes, its place in the store is never freed, and ingest
@@ -43,7 +46,7 @@ still to come.
      - high
      - A cleared bit stops only new dies, and the slot still finishes its
        saved searches. A write of 0 is refused with ``pslverr``.
-     - ``+test=enable``
+     - ``+test=enable``, passing.
    * - R3
      - ``rst_n`` falls after 20 of a die's 40 records. After reset ingest
        opens the die at record 20 and repairs it without the first 20
@@ -55,7 +58,7 @@ still to come.
        carries a 2-bit kind, so the next header is found. Residency is held
        in flops that the reset clears.
      - ``+test=reset`` (each reset alone, in mid-die and mid-packet, with a
-       record and an APB access in the first cycle after)
+       record and an APB access in the first cycle after), passing.
    * - R4
      - A die sent twice, or a stream without ``last``, gave outcomes that
        depended on how busy the slots were: dropped, merged into the next
@@ -65,7 +68,7 @@ still to come.
        a new ``first`` closes the open die with protocol-error status. A
        record for a resident die waits until that die has been reported.
      - ``+test=errors`` (repeated die, missing ``last`` and ``first``, 64
-       and 65 records, the same stream under two budget factors)
+       and 65 records, the same stream under two budget factors), passing.
    * - R5
      - ``bist_start`` during traffic. March C- overwrites records, frames and
        queued results, and zero words leave as results. With the core idle
@@ -75,25 +78,28 @@ still to come.
        time is refused and flagged. ``rec_ready`` stays low while it runs,
        and ``bist_active`` opens every unit clock gate.
      - ``+test=mbist`` (pass at idle, refused under traffic) and
-       ``+test=mbist +sram_fault=1`` (fault reported)
+       ``+test=mbist +sram_fault=1`` (fault reported), both passing.
    * - R6
      - The two-cycle node ignored stack traffic. A push writes three words
        and a pop reads two on one port, so a typical die costs about 570
        cycles a slot rather than 350, close to the 640 allowed.
      - medium
-     - The slot keeps the top level's mask in flops and reads the next one
-       ahead of a pop. The specification derives the cycles of a typical
-       die with stack traffic and reloads.
-     - ``+test=workload`` (``FIGURE die_interval_cycles``, held to 80 at 8
-       slots by the sign-off goal)
+     - The slot keeps every waiting level's column and counts in flops, and
+       the top level's mask as well, so a push costs no cycle and most pops
+       need no read. The specification derives the cycles of a die from the
+       slot's pipeline, about 179 for a typical die.
+     - ``+test=workload``, passing, with a die every 50.18 cycles at 6
+       slots (37.6 scaled to 8 slots, against the goal's 80). Ingest sets
+       that rate, and the slot's own cycles come from its stand-alone
+       testbench.
    * - R7
      - Preempting only when another die waits broke the rule that every
        search over its budget is preempted.
      - low
      - Every search over its budget is preempted. Its budget doubles, and
        after three preemptions it runs to the end.
-     - ``+test=budget`` (a lone die with nothing waiting is preempted) and
-       the ``PREEMPTIONS`` figure of ``+test=quarter``
+     - ``+test=budget`` (a lone die with nothing waiting is preempted three
+       times at budget factor 0, read from ``PREEMPTIONS``), passing.
    * - R8
      - A row with six single-cell fails must be repaired by a spare row,
        but the estimate counts only line-fail records, so such a die looks
@@ -102,34 +108,39 @@ still to come.
      - No change to the estimate, which only sets budgets. The search
        forces a row with more uncovered fails than spare columns left, and
        a column alike.
-     - ``+test=search`` (a row of six single-cell fails)
+     - ``+test=search`` (a row of six single-cell fails), passing.
    * - R9
      - The SRAM read slack was given before the capture flop's setup, which
        left 0.09 ns at 5.40 ns and a negative slack for the context table. An
        early SRAM clock of 0.4 ns used two thirds of the skew limit.
      - high
-     - Capture flops within 30 um of ``A_DOUT``, and each SRAM clock tapped
-       one buffer level earlier (0.25 ns), counted in skew, with skew among
-       flops held to 0.35 ns. The budget is recomputed from the Liberty
-       tables in the specification.
-     - slow-corner timing of every SRAM read on the routed database, and the
-       project's skew and insertion script (both to come)
+     - Capture flops within 30 um of ``A_DOUT``, placed there by the flow
+       before repair, and each SRAM clock tapped earlier in the tree
+       (0.25 ns), counted in skew, with skew among flops held to 0.35 ns.
+       The budget is recomputed from the Liberty tables in the
+       specification.
+     - The synthesis of commit cc9506d has the context table's read as its
+       worst path, at 0.31 ns by its layout estimate without a clock tree.
+       The slow-corner timing of every SRAM read on the routed database and
+       the project's skew and insertion check are to come.
    * - R10
      - The size rule applied to the plan's own estimates picks 7 slots, not
        8, so the SRAM count, slot array and scan chains would change.
      - medium
      - The rule stands. The first synthesis sets ``SLOTS``, and the rest
        follows it.
-     - the first synthesis at ``SLOTS`` = 8, with its cell count per unit
-       recorded in ``runs/`` (to come)
+     - Run synth-01 (``SLOTS`` = 8, with its cell count per unit), which
+       set ``SLOTS`` to 6. Closed.
    * - R11
      - The result buffer turned by 90 degrees has its Metal4 supply bars
        parallel to the Metal5 straps, so nothing joins them to the grid.
      - medium
      - No macro is turned. The result buffer lies unrotated at the east end
        of the band between the slot rows.
-     - the floorplan check in CI (macro orientation) and the grid check of
-       the first routed run
+     - The floorplan run on the synthesis of commit cc9506d places all 16
+       macros R0 or MX. The floorplan check in CI (macro orientation) on the
+       placed design and the grid check of the first routed run are to
+       come.
    * - R12
      - About 610 crossbar wires cross the strip at mid-height, more than the
        Metal4 tracks of a 250 um strip, and the plan put them on horizontal
@@ -137,18 +148,20 @@ still to come.
      - medium
      - The strip is 330 um wide with vertical legs on Metal2 and Metal4, and
        the stack SRAMs stand against the core edge with no outer halo. The
-       specification derives the width from 648 wires.
-     - the global-route congestion map of the first routed run, kept with
-       its run record (to come)
+       specification derives the width from the wire count (624 at 6
+       slots).
+     - The global-route congestion map of the first routed run, kept with
+       its run record, to come.
    * - R13
      - The crossbar wires were shorter in the plan than the floorplan makes
        them. The request path runs about 2.6 mm and the return path 3 mm.
      - low
-     - Lengths recomputed from the floorplan (2.7 mm for the request, which
-       the crossbar's request register splits over two cycles, and 3.1 mm
-       for the return), and either path may take a further stage within
-       the five-cycle fetch.
-     - placed slow-corner timing of the request and return paths (to come)
+     - The crossbar's request register and the SRAM input flops split the
+       request path, so a fetch takes five stages with a latency of 4,
+       within the five cycles allowed. The specification estimates about
+       3.0 mm for the longest request over two cycles and 3.4 mm for the
+       longest return.
+     - Placed slow-corner timing of the request and return paths, to come.
    * - S1
      - Two records for one cell. A region holds three column-line fails,
        cell (9, 9) twice and row-line fails on rows 1 to 4. Counting both
@@ -162,7 +175,7 @@ still to come.
        comparators. The reference model asserts, on every region, that its
        spare count equals that of an exhaustive search without forcing.
      - ``+test=search`` (the example of the interface section "Repair
-       search")
+       search"), passing.
    * - S2
      - MBIST starts while a die is open. Die 7 has sent 20 of 40 records
        and the link pauses. No die is resident and the result buffer is
@@ -171,9 +184,11 @@ still to come.
        no error flag.
      - high
      - The idle condition also requires no open die and no record held by
-       ingest. ``bist_hold`` lowers ``rec_ready`` for a cycle before the
-       condition is sampled, so no record enters between check and start.
-     - ``+test=mbist`` (refused with a die open and the link paused)
+       ingest. ``bist_hold`` is raised for two cycles and lowers
+       ``rec_ready``, and the condition is sampled in both cycles and must
+       hold in both, so no record enters between check and start.
+     - ``+test=mbist`` (refused with a die open and the link paused),
+       passing.
    * - S3
      - Referred to the ``clk`` pin, ``rec_ready`` has 6.25 - 2.8 - 0.19 =
        3.26 ns. An insertion delay of 3.0 ns with 5% derate leaves 0.11 ns
@@ -181,9 +196,12 @@ still to come.
        Hiding this with latency on the port clock would make the block
        depend on a neighbour's insertion delay that nobody states.
      - medium
-     - Port delays refer to the mean clock arrival at the port registers,
-       as the sign-off requires. Port registers are flops beside their
-       pins, and insertion has a target of 2.4 ns at the slow corner, with
-       the routed figure given to the chip in the integration notes.
-     - sign-off timing of port budgets and port-register skew on the routed
-       database (to come)
+     - The constraints count port delays from the mean clock arrival at the
+       registers (``at_mean_arrival``), as the sign-off requires. The port
+       flops sit at the pins. The record port loads straight from the pins,
+       ``rec_ready`` and the ``res_`` outputs come from flops, and
+       ``res_ready`` reaches only the skid flag and a clock gate's enable.
+       The insertion delay that the chip needs for the neighbours is taken
+       from the routed run and given in the integration notes.
+     - Sign-off timing of port budgets and port-register skew on the routed
+       database, to come.

@@ -12,28 +12,32 @@ place it, clock it, feed it and test it.
 Pins and edges
 --------------
 
+The positions are those of the floorplan run on the synthesis of commit
+cc9506d, in micrometres from the south-west corner of the die. The
+handed-off LEF gives the final ones.
+
 =======  ==========================================  ========================================
 edge     ports                                       where
 =======  ==========================================  ========================================
-west     ``rec_valid``, ``rec_data[63:0]``,          at the ingest strip, near the south-west
-         ``rec_ready``                               corner
-east     ``res_valid``, ``res_data[31:0]``,          at the result band, near the middle of
-         ``res_last``, ``res_ready``                 the edge
-north    ``clk``, ``rst_n``                          near the middle of the edge
-north    APB (``pclk``, ``presetn``, ``psel``,       over the control region, in the western
-         ``penable``, ``pwrite``, ``paddr[11:0]``,   part of the edge
+west     ``rec_valid``, ``rec_data[63:0]``,          y = 150.8 to 210.8, at the ingest strip
+         ``rec_ready``                               near the south-west corner
+east     ``res_valid``, ``res_data[31:0]``,          y = 881.6 to 921.5, at the result band
+         ``res_last``, ``res_ready``                 near the middle of the edge
+north    ``clk``, ``rst_n``                          x = 1458.7 and 1468.8, near the middle
+north    APB (``pclk``, ``presetn``, ``psel``,       x = 33.6 to 831.4, over the control
+         ``penable``, ``pwrite``, ``paddr[11:0]``,   region
          ``pwdata[31:0]``, ``prdata[31:0]``,
-         ``pready``, ``pslverr``, ``irq``), scan
-         (``test_mode``, ``scan_en``,
-         ``scan_in[15:0]``, ``scan_out[15:0]``),
-         MBIST (``bist_start``, ``bist_done``,
-         ``bist_fail``)
+         ``pready``, ``pslverr``, ``irq``), MBIST
+         (``bist_start``, ``bist_done``,
+         ``bist_fail``), scan (``test_mode``,
+         ``scan_en``, ``scan_in[15:0]``,
+         ``scan_out[15:0]``)
 =======  ==========================================  ========================================
 
-The exact pin positions are set by the floorplan script and are those of
-the handed-off LEF. The outline is a 3:2 rectangle, wider than tall, sized
-from the first synthesis. Before that synthesis it is estimated at about
-2,873 x 1,916 um.
+The outline is a 3:2 rectangle, wider than tall, sized from the synthesized
+area. In the same run the die is 2,927.52 x 1,961.82 um, and the core is
+2,907.36 x 1,939.14 um, inset by 10.08 um on the west and east and 11.34 um
+on the south and north. The outline is fixed at RTL freeze.
 
 Clocks
 ------
@@ -65,8 +69,12 @@ Port timing
 -----------
 
 Every port budget counts from the mean clock arrival at the block's own
-registers for that interface, and not from the ``clk`` or ``pclk`` pin.
-The ``rec_`` and ``res_`` ports are registered in flops beside their pins.
+registers for that interface, and not from the ``clk`` or ``pclk`` pin. The
+handed-off constraints take that reference from the sign-off's
+``at_mean_arrival``. The ``rec_`` and ``res_`` ports are registered in flops
+beside their pins. ``rec_valid`` and ``rec_data`` load straight into flops,
+``rec_ready`` and the ``res_`` outputs come from flops, and ``res_ready``
+reaches only a skid flag and the enable of a clock gate.
 
 =============================================  ===========  ==========  ========
 ports                                          clock        budget      edge
@@ -77,6 +85,8 @@ ports                                          clock        budget      edge
 APB inputs and outputs                         ``pclk``     9.0 ns      north
 ``bist_done``, ``bist_fail``                   ``clk``      2.5 ns      north
 scan ports, in ``shift``                       shift        9.0 ns      north
+scan ports, ``test_mode`` and ``scan_en``,     ``clk``      2.5 ns      north
+in ``func`` (chain 15 on ``pclk``)
 =============================================  ===========  ==========  ========
 
 A budget is the time that the outside may take. An input arrives at most
@@ -105,25 +115,27 @@ Power
 The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins are joined to VDD inside.
 
-The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps. Supply
-enters at five taps per rail on TopMetal1: one at the centre of the core
-and one at each quarter point of its diagonals. The VDD tap of each point
-lies on the nearest VDD TopMetal1 strap, and the VSS tap on the nearest VSS
-strap. On the estimated outline the points are (1437, 958), (718, 479),
-(2155, 479), (718, 1437) and (2155, 1437) um from the south-west corner
-of the core, and the handed-off LEF gives the final ones. The chip's
-TopMetal2 VDD and VSS straps must cross the block over these taps, which
-means straps at the height of the centre and of the quarter points.
+The grid uses Metal1 rails, TopMetal1 straps at a 75.6 um pitch, Metal5
+straps at a 98.28 um pitch between them, and Metal5 straps at a 20 um pitch
+over every SRAM. Supply enters at five taps per rail on TopMetal1: one at
+the centre of the core and one at each quarter point of its diagonals. The
+VDD tap of each point lies on the nearest VDD TopMetal1 strap, and the VSS
+tap on the nearest VSS strap. On the outline of the floorplan run the points
+are (1453.7, 969.6), (726.8, 484.8), (2180.5, 484.8), (726.8, 1454.4) and
+(2180.5, 1454.4) um from the south-west corner of the core, and the
+handed-off LEF gives the final ones. The chip's TopMetal2 VDD and VSS straps
+must cross the block over these taps, which means straps at the height of
+the centre and of the quarter points.
 
-The block's static IR drop is held to 2% of the supply on each rail at 1.25
-times its full-load power, measured from these taps. The drop in the chip's
+The block's static IR drop is limited to 2% of the supply on each rail at
+1.25 times its full-load power, measured from these taps. The drop in the chip's
 own grid down to the taps adds to it, so the chip must budget its share
 separately.
 
 The power figures for full load, quarter load and idle come from the routed
-database with the activity of the testbench's workload runs. Note that
-MBIST accesses all 18 SRAMs in every cycle, and by estimate it can draw more
-than the full-load workload while it runs.
+database with the activity of the testbench's workload runs, and they are
+still to come. Note that MBIST accesses all 16 SRAMs in every cycle, and by
+estimate it can draw more than the full-load workload while it runs.
 
 Layers
 ------
@@ -140,7 +152,7 @@ to 14 shift on ``clk`` and chain 15 on ``pclk``. For scan test the tester
 holds ``test_mode`` at 1, which opens every clock gate and bypasses the
 reset synchronizers, and shifts with ``scan_en`` at 1, both clocks at
 25 MHz. The chain lengths are those of the flow's stitching report. The
-``clk`` chains are balanced within 5%, near 1,400 flops each by estimate.
+``clk`` chains are balanced within 5%, near 1,500 flops each by estimate.
 The SRAMs are not in the chains and hold no useful data after scan test.
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
@@ -152,7 +164,8 @@ MBIST runs March C- over all SRAMs at the core clock. It starts on a rising
 edge of ``bist_start`` or on an APB write of 1 to ``CONTROL`` bit 0, and
 only when the block is idle, as the interface section "MBIST" defines.
 Otherwise the request is refused and flagged in ``STATUS`` and
-``IRQ_STATUS``. A test takes about 2,580 ``clk`` cycles, or about 16 us.
+``IRQ_STATUS``. A test takes 2,577 ``clk`` cycles in the bench run
+``+test=mbist``, or about 16 us.
 ``bist_done`` then rises, and ``bist_fail`` shows whether any read differed.
 The memories hold no useful data afterwards, which has no effect on later
 traffic.

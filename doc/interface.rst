@@ -250,28 +250,28 @@ byte addresses of 32-bit registers. Bits not listed read as 0 and ignore
 writes. An address not in the table reads as 0, ignores writes and
 completes with ``pslverr``.
 
-======  =================  ======  ===========  =====================================
-offset  name               access  reset        content
-======  =================  ======  ===========  =====================================
-0x000   ``ID``             RO      see text     31:16 0x4752, 15:8 version 0x01,
-                                                7:0 SLOTS
-0x004   ``CONTROL``        RW      0            0 bist_start (write 1 to request,
-                                                reads 0)
-0x008   ``SLOT_ENABLE``    RW      all ones     SLOTS-1:0 slot may start new dies
-0x00C   ``BUDGET``         RW      8            7:0 budget factor, in quarters
-0x010   ``IRQ_STATUS``     RW1C    0            0 bist_done, 1 protocol_error,
-                                                2 dropped, 3 bist_refused
-0x014   ``IRQ_ENABLE``     RW      0            3:0 as ``IRQ_STATUS``
-0x100   ``STATUS``         RO, C   see text     0 bist_active, 1 bist_done,
-                                                2 bist_fail, 3 bist_refused,
-                                                4 idle, 5 die_open
-0x104   ``DIES_IN``        RO, C   0            15:0 dies closed by ingest
-0x108   ``DIES_OUT``       RO, C   0            15:0 dies whose last word left
-0x10C   ``PROTOCOL_ERRORS``RO, C   0            15:0 dies closed by a stream error
-0x110   ``DROPPED``        RO, C   0            15:0 records dropped without a die
-0x114   ``OVERFLOWS``      RO, C   0            15:0 dies closed with overflow
-0x118   ``PREEMPTIONS``    RO, C   0            15:0 searches preempted
-======  =================  ======  ===========  =====================================
+======  ===================  ======  ===========  =====================================
+offset  name                 access  reset        content
+======  ===================  ======  ===========  =====================================
+0x000   ``ID``               RO      see text     31:16 0x4752, 15:8 version 0x01,
+                                                  7:0 SLOTS
+0x004   ``CONTROL``          RW      0            0 bist_start (write 1 to request,
+                                                  reads 0)
+0x008   ``SLOT_ENABLE``      RW      all ones     SLOTS-1:0 slot may start new dies
+0x00C   ``BUDGET``           RW      8            7:0 budget factor, in quarters
+0x010   ``IRQ_STATUS``       RW1C    0            0 bist_done, 1 protocol_error,
+                                                  2 dropped, 3 bist_refused
+0x014   ``IRQ_ENABLE``       RW      0            3:0 as ``IRQ_STATUS``
+0x100   ``STATUS``           RO, C   see text     0 bist_active, 1 bist_done,
+                                                  2 bist_fail, 3 bist_refused,
+                                                  4 idle, 5 die_open
+0x104   ``DIES_IN``          RO, C   0            15:0 dies closed by ingest
+0x108   ``DIES_OUT``         RO, C   0            15:0 dies whose last word left
+0x10C   ``PROTOCOL_ERRORS``  RO, C   0            15:0 dies closed by a stream error
+0x110   ``DROPPED``          RO, C   0            15:0 records dropped without a die
+0x114   ``OVERFLOWS``        RO, C   0            15:0 dies closed with overflow
+0x118   ``PREEMPTIONS``      RO, C   0            15:0 searches preempted
+======  ===================  ======  ===========  =====================================
 
 Registers marked C are core registers: they are read from the core domain
 through a handshake, so the access takes up to about 12 ``pclk`` cycles
@@ -296,8 +296,8 @@ the functional port of each memory. It is requested by a rising edge of
 ``bist_start`` or by a write of 1 to ``CONTROL`` bit 0. A request is
 accepted only when the core is idle: no die open, no die resident, the
 result buffer empty and no record held by ingest. To decide, ingest first
-lowers ``rec_ready`` for one cycle and then the condition is sampled, so no
-record slips in between. A refused request sets ``bist_refused`` in
+lowers ``rec_ready`` and then the condition is sampled, so no record slips
+in between. A refused request sets ``bist_refused`` in
 ``STATUS`` and ``IRQ_STATUS`` and changes nothing else. An accepted one
 clears ``bist_done``, ``bist_fail`` and ``bist_refused``, sets
 ``bist_active`` and keeps ``rec_ready`` low until it ends. At the end

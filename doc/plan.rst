@@ -12,12 +12,17 @@ past its budget. Result packets leave on the east edge toward the host-link
 block.
 
 The block is one flat level, ``gilia_ras``, in IHP SG13G2 at 160 MHz. It
-holds about 100,000 cells and 10 + ``SLOTS`` SRAMs, which is 18 at the
-planned ``SLOTS`` = 8. What the ports and registers show is fixed in the
-document Gilia-RAS interface, and we refer to its sections by title.
-Figures marked as estimates come from the arithmetic in this document and
-not from a run. The first synthesis and the first placed and routed runs
-replace them, and each replacement names its run.
+has ``SLOTS`` = 6 solver slots and 10 + ``SLOTS`` = 16 SRAMs. What the ports
+and registers show is fixed in the document Gilia-RAS interface, and we
+refer to its sections by title. Every figure here names the run that made
+it, or is marked as an estimate when it comes from arithmetic in this
+document. Runs with a name such as synth-01 have a record in the runs table,
+and a bench run is a ``+test`` run of the top-level testbench.
+
+The synthesis of commit cc9506d, the RTL described here, has 110,044 cells
+in all (macros and buffers included) and 22,952 registers. By its own
+layout estimate it meets 6.25 ns with 0.31 ns to spare, and its worst paths
+are the SRAM reads into their capture flops.
 
 Data flow
 ---------
@@ -48,21 +53,57 @@ when it wants record 13.
 Units
 -----
 
-========================  ============================================  =============  ===========
-unit                      modules                                       memories       cells,
-                                                                                       estimate
-========================  ============================================  =============  ===========
-ingest                    ``gilia_ingest``                                             1,500
-fail store                ``gilia_fail_store``, ``gilia_bank`` x 8      8 x 256 x 64   2,500
-crossbar and arbiters     ``gilia_crossbar``, ``gilia_bank_arbiter``                   4,500
-solver slot (x SLOTS)     ``gilia_slot`` and its parts                  1 x 256 x 32   11,500 each
-scheduler                 ``gilia_scheduler`` and its tables                           1,500
-die-context table         ``gilia_context_table``                       1 x 256 x 48   300
-result buffer             ``gilia_result_buffer``                       1 x 256 x 32   600
-APB and core registers    ``gilia_apb_regs``, ``gilia_core_regs``,                     1,200
-                          ``gilia_cdc_handshake``
-MBIST                     ``gilia_mbist`` and the wrapper collars                      2,500
-========================  ============================================  =============  ===========
+The cell counts are logic cells of run synth-01, the first synthesis, made
+at ``SLOTS`` = 8 on the RTL of commit 464cb7b and counted as the sign-off's
+size check counts them, without buffers and tie cells. The RTL has changed
+since, and the cell count of each slot in the floorplan run at
+``SLOTS`` = 6 is given under Slot array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 16 20
+
+   * - unit
+     - modules
+     - memories
+     - logic cells, synth-01
+   * - ingest
+     - ``gilia_ingest``
+     -
+     - 1,232
+   * - fail store
+     - ``gilia_fail_store``, ``gilia_bank`` x 8 with ``gilia_round_robin``
+     - 8 x 256 x 64
+     - 3,794
+   * - crossbar
+     - ``gilia_crossbar``
+     -
+     - 594
+   * - solver slot (x ``SLOTS``)
+     - ``gilia_slot``, ``gilia_slot_fetch``, ``gilia_slot_cache``,
+       ``gilia_slot_search``, ``gilia_slot_count``, ``gilia_slot_priority``,
+       ``gilia_slot_packet``
+     - 1 x 256 x 32
+     - 13,554 each
+   * - scheduler
+     - ``gilia_scheduler``, ``gilia_resident_table``,
+       ``gilia_arrival_queue``, ``gilia_slot_tracker`` x ``SLOTS``,
+       ``gilia_context_table``
+     - 1 x 256 x 48
+     - 7,617
+   * - result buffer
+     - ``gilia_result_buffer``
+     - 1 x 256 x 32
+     - 1,465
+   * - APB and core registers, crossings, resets, MBIST
+     - ``gilia_apb_regs``, ``gilia_core_regs``, ``gilia_cdc_handshake`` x 3,
+       ``gilia_sync``, ``gilia_reset_sync``, ``gilia_mbist``
+     -
+     - 932
+   * - top level
+     - ``gilia_ras``
+     -
+     - 5,788
 
 The macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` for the banks,
 ``RM_IHPSG13_1P_256x48_c2_bm_bist`` for the context table and
@@ -72,6 +113,12 @@ OR of ``A_REN`` and ``A_WEN``, so no memory is enabled in a cycle without an
 access. The wrapper also holds the read capture flops and the MBIST collar,
 ties ``A_DLY`` high and keeps the macro's own BIST port inactive.
 
+The inputs of every SRAM come from flops, through the wrapper's MBIST
+select. The bank channels, the context table and the slots drive them
+straight from flops beside the macro. The result buffer drives them from
+its input register and FIFO pointers, through the short local decode that
+chooses between a read and a write.
+
 Every flop has an asynchronous reset, and every unit in the core domain runs
 on ``clk`` or a gated copy of it with the synchronized core reset.
 ``SLOTS`` is set only at the top and passed down.
@@ -79,62 +126,85 @@ on ``clk`` or a gated copy of it with the synchronized core reset.
 Ingest
 ~~~~~~
 
-Ingest registers ``rec_valid`` and ``rec_data`` in flops beside the west
-pins and drives ``rec_ready`` from a flop, so ``rec_ready`` never depends
-combinationally on the link's inputs. It has room for two records, which is
-why at most one record more than the one that waits is accepted before
-``rec_ready`` falls. The stream rules are those of the interface section
-"Stream rules", applied to every accepted record in order.
+Records pass two registers. The input register beside the west pins loads
+``rec_valid`` and ``rec_data`` straight from the pins in every cycle in
+which ``rec_ready`` is high, through a clock gate that ``rec_ready`` opens,
+so no logic lies between the pins and the flops. Whether a record came in is
+then known from flops alone. The processing register behind it applies the
+rules of the interface section "Stream rules" to every accepted record in
+order. ``rec_ready`` is a flop, computed a cycle ahead from the state of the
+two registers, so ingest holds at most two records and accepts at most one
+more than the one that waits before ``rec_ready`` falls.
 
-For every closed die ingest also computes the cost estimate E of the
-interface section "Scheduling and preemption" and saturates it at 16 bits.
-It asks the scheduler whether the die of an opening record is still
-resident, and holds the record until it is not. It also holds it while all
-32 places are taken.
+A record with ``first`` spends two cycles in the processing register. In
+the first its die goes to the scheduler's residency check, and in the second
+it opens the die, once that die is no longer resident and a place in the
+store is free. Any other record is stored, dropped or closes its die in one
+cycle, so a die of N records takes N + 2 cycles of ingest, 50 for a typical
+die.
+
+Ingest sums the cost estimate E of the interface section "Scheduling and
+preemption" while the die passes. Every term is a multiple of 4, so the sum
+is kept in quarters. A stored die has at most 64 records in 16 regions, so E
+is at most 2,560 and the 16-bit field never saturates.
 
 Fail store
 ~~~~~~~~~~
 
-The store has eight bank channels, one ``gilia_bank`` each. A channel holds
-a bank's arbiter, address multiplexer, wrapper with capture flops and
-collar, and the delayed grant that tells the crossbar which slot a read was
-for. The ingest write takes priority over every slot read, and the slots
-share the rest by round robin. A slot that loses is told so by a nack and
-issues the request again.
+The store has eight bank channels, one ``gilia_bank`` each beside its SRAM.
+A channel holds the bank's arbiter, the SRAM input flops, the wrapper with
+its capture flops and collar, and the delayed grant that tells the crossbar
+which slot a read was for. The ingest write takes priority over every slot
+read, and the slots share the rest by round robin. A slot that loses is told
+so by a nack and issues the request again. The write data flops load through
+their own clock gate, which the write opens, so the 64 bits need no enable
+multiplexer.
 
 Record fetch
 ^^^^^^^^^^^^
 
-A record reaches its slot through four pipeline cycles.
+A record reaches its slot through five pipeline stages.
 
-=====  =============  ==========================================================
-cycle  place          what happens
-=====  =============  ==========================================================
-0      slot,          The slot's request flops drive ``fetch_valid``,
-       crossbar       ``fetch_resident`` and ``fetch_index``. The crossbar
-                      registers the request on its way to the banks at the edge
-                      that ends the cycle.
-1      bank channel   The arbiter of bank ``fetch_index`` mod 8 sees every
-                      slot's request and the ingest write. The write wins, and
-                      otherwise the round robin picks one slot. The address
-                      {``fetch_resident``, ``fetch_index[5:3]``} reaches the
-                      SRAM pins before the edge that ends the cycle.
-2      bank channel   The SRAM reads, and the capture flops at ``A_DOUT`` take
-                      the data at the edge that ends the cycle.
-3      crossbar,      For each slot, the crossbar selects the data of the bank
-       slot           that the slot asked in cycle 0. ``fetch_return_valid`` is
-                      set if that bank granted the slot, and
-                      ``fetch_return_nack`` if it did not. The slot registers
-                      the return at the edge that ends the cycle.
-=====  =============  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
 
-The fetch latency L is the number of cycles from ``fetch_valid`` to its
-``fetch_return_valid`` or ``fetch_return_nack``. L is 3 in this pipeline,
-so the record sits in the slot's input register four edges after the edge
-that loaded the request flops. The crossbar carries each slot's request
-along the pipeline itself, to know which bank to select and which index to
-return. A further stage can go on the request or the return path if placed
-timing needs it, and the slot must work for L from 3 to 5.
+   * - cycle
+     - place
+     - what happens
+   * - 0
+     - slot, strip
+     - The slot's request flops drive ``fetch_valid``, ``fetch_resident`` and
+       ``fetch_index``. The crossbar decodes the bank (``fetch_index`` mod 8)
+       and registers the request in the strip at the end of the cycle, as a
+       request bit for each bank (``bank_request``) and the entry
+       {``fetch_resident``, ``fetch_index[5:3]``} (``request_entry``).
+   * - 1
+     - bank channel
+     - The request register drives the arbiter of its bank. The ingest write
+       wins, and otherwise the round robin picks one slot. The chosen access
+       loads the SRAM input flops beside the macro.
+   * - 2
+     - bank channel
+     - The input flops drive the SRAM pins, and the SRAM takes them at the
+       end of the cycle.
+   * - 3
+     - bank channel
+     - The SRAM reads, and the capture flops take ``A_DOUT`` at the end of
+       the cycle.
+   * - 4
+     - strip, slot
+     - For each slot, the crossbar selects the data of the bank that the slot
+       asked in cycle 0. ``fetch_return_valid`` is set if that bank's delayed
+       grant names the slot, and ``fetch_return_nack`` if it does not. The
+       slot registers the return at the end of the cycle.
+
+The fetch latency L, from ``fetch_valid`` to its ``fetch_return_valid`` or
+``fetch_return_nack``, is 4. The requirement allows five cycles, so one more
+stage can still go on the request or the return path if placed timing needs
+it, and the slot is written for any L from 3 to 5. The crossbar carries each
+slot's request index along the pipeline itself, to know which bank to select
+and which index to return.
 
 A slot issues at most one request a cycle, and a bank serves one access a
 cycle. Consecutive record indices fall in consecutive banks, so slots that
@@ -143,107 +213,178 @@ load at the same time rotate through the banks with few conflicts.
 Crossbar and arbiters
 ~~~~~~~~~~~~~~~~~~~~~
 
-There is one round-robin arbiter per bank over the ``SLOTS`` slot requests,
-with the ingest write ahead of them. The crossbar is a plain pipeline. It
-registers every slot's request in the strip, and it returns data through
-``SLOTS`` 8-to-1 multiplexers of 64 bits, selected by each slot's own
-delayed request. Its wires cross up to about 3 mm (see Timing budgets), so
-every path through it starts and ends at a flop.
+Each bank has one ``gilia_round_robin`` arbiter over the ``SLOTS`` slot
+requests, blocked by the ingest write. Its grant stays one-hot through the
+access and is numbered for the crossbar only in the next cycle. The crossbar
+itself is a plain pipeline of flops in
+the strip, with ``SLOTS`` 8-to-1 multiplexers of 64 bits on the return. Its
+wires cross up to about 3 mm (see Timing budgets), so every path through it
+starts and ends at a flop.
 
 Solver slots
 ~~~~~~~~~~~~
 
-A slot caches row (16 bits), column (12), region (4) and type (2) of up to
-64 records in flops, 2,176 flops in all. While it loads, it compares every
-arriving record with those already cached, using the 64 comparators that
-the search uses, and leaves an exact repeat (same region, row, column and
-type as a lower index) out of the search. Records may return in any order,
-so the lower index is the one kept.
+A slot owns one die from start to done. It loads the die's records into its
+cache, searches each region that holds a fail and sends one packet per
+region.
+
+The cache holds row (16 bits), column (12), region (4) and type (2) of up
+to 64 records in flops, 2,176 in all, and each entry sits behind its own
+clock gate, which only its write opens. Every entry has a comparator whose
+key is the selected-record register. While loading, an arriving record is
+written to its entry and to that register, and in the next cycle it is
+compared with every entry, so that of equal records (same region, row,
+column and type) the lowest index is kept and the others become type 3.
+Records may return in any order, which is why the lowest index and not the
+first arrival is kept.
+
+The fetch unit issues one request a cycle in index order. A nacked request
+is issued again in the cycle after its nack is registered, ahead of the next
+new index, and the load ends once every index has returned.
 
 The search is the branch and bound of the interface section "Repair
-search", one region at a time in ascending order. A node takes two cycles at
-least. In the first, the chosen row or column is broadcast to the 64
-comparators and every record that it covers is cleared from the uncovered
-mask. In the second, a priority encoder and a 64-to-1 multiplexer pick the
-next record. The forcing counts (uncovered single-cell records in that
-record's row and column) may take a third cycle if timing needs it.
+search", one region at a time in ascending order. A node takes three
+cycles:
 
-The stack lives in the slot's own 256 x 32 SRAM as eight frames of 32
-words. A search owns one frame with at most eight levels and a header. A
-push writes three words (the 64-bit mask and a word of decision and
-counts), and a pop reads two. The slot keeps the top level's mask in flops
-and reads the next level's mask ahead of a pop. Read data arrives two edges
-after the read, as for every wrapper.
+* MATCH. The selected record's row and column are compared with every
+  entry of the region, and the hits are registered.
+* COUNT. The forcing counts, the open branches, the record type and the
+  first record of each branch are registered, and the row branch's first
+  record is selected.
+* DECIDE. The branch is taken from those registers alone, a few gates deep.
 
-On ``preempt`` the slot stops at the next node boundary, writes its live
-registers into the frame header, and ends with ``done_saved`` set. A slot
-that is loading records, writing a packet or about to finish may finish
-instead. A resumed search reloads the records from the fail store with the
-same repeat removal, reads its header and goes on where it stopped, so its
-packets equal those of an uninterrupted run. Packets already written for
-earlier regions are not repeated. A die closed with overflow or protocol
-error (``start_status`` 2 or 3) loads nothing and writes one packet.
+A row branch goes straight on to the next MATCH. A column branch needs a
+fourth cycle, SELECT, to select its own first record.
+
+Two shortcuts save nodes, and neither changes the result. A child is entered
+only if the bound leaves room for it, which is one more spare if it repairs
+at once and two if not. When both branches are allowed and the column branch
+repairs at once, it is taken before the row branch, because any repair under
+the row branch needs at least one spare more.
+
+A level of the search waits only when both branches are open, so that the
+row branch is taken and the column branch pushed. Every waiting level
+therefore belongs to a row on the path, and at most four wait. The slot
+keeps each waiting level's column, counts and first record in flops, and its
+64-bit mask as two words in the stack SRAM. A push writes the low word in
+DECIDE and the high word in the next MATCH, so it costs no cycle. The top
+waiting level's mask is kept in flops as well, so a pop of that level needs
+no read, and after such a pop the next level's mask is read back into those
+flops while the search goes on. Every stack access is issued from the slot's
+request registers in the cycle after it is decided.
+
+The stack SRAM holds eight frames of 32 words, and the scheduler uses
+frames 0 to 3 of each slot. In a frame, words 0 to 7 hold the masks of up to
+four waiting levels, and words 16 to 29 hold the header that a save writes:
+the search context in words 16 to 27, the status in word 28 and the open
+levels in word 29.
+
+A ``preempt`` is registered and taken at the next node boundary, which is a
+MATCH or a POP. The slot writes the 14 header words, one a cycle, and ends
+with ``done_saved`` set. A preempt during the load takes effect once the
+records are loaded, and one that comes after the die's last packet has
+started is ignored. A resumed search reloads the records with the same
+repeat removal, reads its header back and goes on at the node or pop where
+it stopped, so its packets equal those of an uninterrupted run. Packets
+already written for earlier regions are not repeated. A die closed with
+overflow or protocol error (``start_status`` 2 or 3) loads nothing and
+writes one packet, and a clean die writes one packet once its load shows no
+fail.
+
+The packet unit takes the header fields when the packet starts, so the
+search can go on with the next region while the words go out. The spare
+addresses are read from the best-repair registers, so a pop after a new
+best repair, a save and the next packet wait until the previous packet has
+left.
 
 Each slot has its own clock gate at the root of its subtree.
 
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps the resident table in flops (32 entries of valid, die
-and state), an arrival-order queue of closed dies, a list of at most three
-saved searches per slot (die and resident index, frame, dies finished since
-it was saved), and one budget counter per slot. It applies the rules of the
-interface section "Scheduling and preemption" exactly. A saved search uses
-the lowest frame of its slot that holds no other saved search, so a slot
-uses at most four of its eight frames. New dies start only on slots whose
-enable bit is set, and a slot whose bit is clear still resumes its saved
-searches. An assertion in the scheduler checks that no slot ever holds more
-than three saved searches.
+The scheduler keeps the resident table in flops (32 places, each with its
+die and state), an arrival-order queue of closed dies, the die-context table
+and one tracker for each slot. A tracker holds the budget of the slot's run
+and up to three saved searches in save order, each with its frame and the
+number of dies finished on the slot since it was saved. The scheduler
+applies the rules of the interface section "Scheduling and preemption"
+exactly. A saved search uses the lowest of frames 0 to 3 that holds no other
+saved search. New dies start only on slots whose enable bit is set, and a
+slot whose bit is clear still resumes its saved searches. An assertion in
+the tracker checks that no slot ever holds more than three saved searches.
 
-The slot-enable mask and budget factor reach the scheduler from the core
-copy of the settings. A changed setting applies from the next start.
+One sequencer serves the context saves of preempted searches and the starts
+of free slots, one at a time. Saves go first, so that a search is written
+back before it can be resumed. A start is chosen by round robin among the
+slots that have work, claimed in the next cycle, and then reads the die's
+context. ``start_valid`` follows six cycles after the choice, or seven when
+ingest closes a die in the cycle of the read, because a close owns the
+table port in its cycle.
+
+The budget needs no multiplier. E is a multiple of 4, so the tracker counts
+E/4 periods of ``BUDGET`` cycles each, which is (E x ``BUDGET``) / 4 cycles.
+The number of periods is doubled for each earlier preemption of the die, and
+after the third the run has no budget. With ``BUDGET`` at 0 there are no
+periods, so the run is preempted at its first node boundary. A preempt goes
+only to a slot that is busy and not finishing in that cycle, and
+``PREEMPTIONS`` counts the saves.
+
+The slot-enable mask and budget factor reach the scheduler, registered, from
+the core copy of the settings. The factor is sampled with the context, so a
+changed setting applies from the next start.
 
 Die-context table
 ~~~~~~~~~~~~~~~~~
 
 ``gilia_context_table`` holds one 48-bit entry per die number in the
 256 x 48 SRAM: resident index, record count, status, cost estimate,
-preemption count, and the slot and frame of a saved search. It is written
-when a die closes and when it is preempted, and read when it starts or
-resumes. An entry means something only while the resident table marks its
-die resident, so the SRAM never needs clearing.
+preemption count, the slot and frame of a saved search, and the die number
+itself, which an assertion compares on every read. It is written when a die
+closes and when a search is saved, and read for a start and for a save. Its
+SRAM inputs come from flops, so an entry reaches the scheduler three edges
+after its read. An entry means something only while the resident table
+marks its die resident, so the SRAM never needs clearing.
 
 Result buffer
 ~~~~~~~~~~~~~
 
-A round-robin arbiter grants one slot's ``result_request`` at a time, and
-only when the FIFO has room for a whole packet (9 words). The granted slot
-sends its words on consecutive cycles, and they are registered and written
-into the 256 x 32 SRAM, which works as a FIFO. The SRAM has one port, so a
-few words are read ahead into flops, which lets ``res_valid`` stay high while
-the port is busy with a packet write.
+A round-robin arbiter grants one slot's ``result_request`` at a time. The
+grant waits on a registered room flag, which asks for room for twelve words
+in the FIFO: a whole packet of nine, two words that may still be on their
+way, and one more because the flag is a cycle old. The granted slot sends
+its words on consecutive cycles into the input register. From there a word
+is written into the 256 x 32 SRAM, which works as a FIFO, or, while the FIFO
+is empty, passed straight to a three-word prefetch queue, which FIFO reads
+otherwise fill ahead of the output register. The FIFO's empty flag is a
+flop, because the bypass choice that reads it steers all 33 bits into the
+queue.
 
-``res_valid``, ``res_data`` and ``res_last`` come straight from flops beside
-the east pins, and ``res_ready`` feeds only a small skid stage. The buffer
-watches headers, and when the last word of a packet with ``die_last`` leaves
-the port, it pulses ``report_valid`` with the die. ``buffer_empty`` goes to
-MBIST and to ``STATUS``.
+``res_valid``, ``res_data`` and ``res_last`` come straight from the output
+register beside the east pins. ``res_ready`` reaches only the skid flag and
+the enable of the output register's own clock gate, so it steers no data.
+The SRAM word has no room for the last-word flag, so the buffer finds the
+last word of each packet from the spare counts in its header. When the last
+word of a packet with ``die_last`` leaves the port, it pulses
+``report_valid`` with the die. ``buffer_empty`` goes to MBIST and to
+``STATUS``.
 
 APB and core registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The register map and the ``pslverr`` rules are those of the interface
 section "APB registers". ``gilia_apb_regs`` holds the APB registers in the
-``pclk`` domain behind its own clock gate. Settings (``SLOT_ENABLE``,
-``BUDGET``) and the ``CONTROL`` start request reach the core through
-``gilia_cdc_handshake``, a request and acknowledge crossing whose data is
-held stable while the request toggle passes two-flop synchronizers. A read
-of a core register (offset 0x100 and up) goes the same way to
-``gilia_core_regs``, which holds the 16-bit counters and ``STATUS`` in the
-core domain. Core events for ``IRQ_STATUS`` cross as toggles.
+``pclk`` domain behind its own clock gate, and ``gilia_core_regs`` holds the
+16-bit counters and ``STATUS`` in the core domain. Three
+``gilia_cdc_handshake`` crossings join them. Each holds its word in a source
+register while the request toggle passes a two-flop synchronizer and the
+acknowledge comes back. The command crossing carries the settings
+(``SLOT_ENABLE``, ``BUDGET``) and the ``CONTROL`` start request, the read
+crossing carries the index of a core register read (offset 0x100 and up),
+and the event crossing brings the core events for ``IRQ_STATUS``.
 
-After ``presetn`` the APB side sends its reset values again, and until the
-first settings arrive after a core reset the core uses the reset values.
+After ``presetn`` the APB side sends its reset values again. After a core
+reset the core uses the reset values until its first event word asks the
+APB side to send the settings again.
 
 Clock and reset logic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -262,20 +403,30 @@ are not 1.
 Shared wrappers
 ~~~~~~~~~~~~~~~
 
-=========================  ==================================================================
-module                     use
-=========================  ==================================================================
-``gilia_sram #(WIDTH)``    256 words of 64, 48 or 32 bits. A read issued in cycle k (address
-                           sampled at the edge that ends cycle k) gives ``read_data`` and
-                           ``read_data_valid`` during cycle k + 2, and ``read_data`` holds
-                           until the next read. Read and write are never asserted together.
-                           While ``bist_active`` is high the MBIST bus drives the memory.
-``gilia_clock_gate``       Latch-based integrated clock gate (``clk``, ``enable``,
-                           ``test_enable``, ``gated_clk``). The enable is sampled while
-                           ``clk`` is low.
-``gilia_sync``             Two-flop synchronizer for a level, with a reset value.
-``gilia_reset_sync``       Reset synchronizer with the scan-test bypass.
-=========================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - module
+     - use
+   * - ``gilia_sram #(WIDTH)``
+     - 256 words of 64, 48 or 32 bits. A read issued in cycle k (address
+       sampled at the edge that ends cycle k) gives ``read_data`` and
+       ``read_data_valid`` during cycle k + 2, and ``read_data`` holds until
+       the next read. Read and write are never asserted together. The
+       capture flops load through their own clock gate, so ``A_DOUT`` reaches
+       their D pins with no multiplexer. While ``bist_active`` is high the
+       MBIST bus drives the memory.
+   * - ``gilia_clock_gate``
+     - Latch-based integrated clock gate (``clk``, ``enable``,
+       ``test_enable``, ``gated_clk``). The enable is sampled while ``clk``
+       is low.
+   * - ``gilia_round_robin #(WIDTH)``
+     - One-hot round-robin grant with a blocking input.
+   * - ``gilia_sync``
+     - Two-flop synchronizer for a level, with a reset value.
+   * - ``gilia_reset_sync``
+     - Reset synchronizer with the scan-test bypass.
 
 Ingest, store, scheduler and result buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +444,7 @@ signal                      from, to                    meaning
 ``close_resident[4:0]``     ingest, scheduler           its resident index
 ``close_count[6:0]``        ingest, scheduler           records stored, 0 to 64
 ``close_status[2:0]``       ingest, scheduler           0 normal, 2 overflow, 3 protocol error
-``close_estimate[15:0]``    ingest, scheduler           cost estimate E, saturating
+``close_estimate[15:0]``    ingest, scheduler           cost estimate E
 ``free_valid``              scheduler, ingest           a place in the store is free
 ``free_resident[4:0]``      scheduler, ingest           the lowest free resident index
 ``allocate``                ingest, scheduler           pulse when ingest opens a die on
@@ -303,7 +454,9 @@ signal                      from, to                    meaning
                                                         decoded from the resident table for ingest
                                                         to register
 ``ingest_busy``             ingest, MBIST               a die is open or a record is held
-``bist_hold``               MBIST, ingest               lower ``rec_ready`` now
+``die_open``                ingest, core registers      a die is open, for ``STATUS``
+``bist_hold``               MBIST, ingest               lower ``rec_ready``, two cycles before the
+                                                        idle decision
 ``bist_active``             MBIST, every unit           MBIST runs, keep ``rec_ready`` low and open
                                                         every clock gate
 ``report_valid``            result buffer, scheduler    the last word of a die's last packet left
@@ -333,13 +486,14 @@ port                         dir    meaning
 ``start_status[2:0]``        in     0 normal, 2 overflow, 3 protocol error
 ``start_frame[2:0]``         in     stack frame of this search
 ``preempt``                  in     one-cycle pulse, the budget has passed
-``busy``                     out    high from the cycle after ``start_valid`` until ``done_valid``
-``done_valid``               out    one-cycle pulse, the slot is free again
+``busy``                     out    high from the cycle after ``start_valid`` through the cycle
+                                    of ``done_valid``
+``done_valid``               out    one-cycle pulse, the slot is free after this cycle
 ``done_saved``               out    with ``done_valid``, 1 if preempted and saved, 0 if finished
 ``fetch_valid``              out    registered request
 ``fetch_resident[4:0]``      out    resident index of the request
 ``fetch_index[5:0]``         out    record index of the request
-``fetch_return_valid``       in     data for a request, L cycles after its ``fetch_valid``
+``fetch_return_valid``       in     data for a request, L = 4 cycles after its ``fetch_valid``
 ``fetch_return_nack``        in     that request lost arbitration and must be issued again
 ``fetch_return_index[5:0]``  in     record index of the return
 ``fetch_return_data[63:0]``  in     the record
@@ -392,10 +546,9 @@ every queued result. Residency is held in flops, so no SRAM needs clearing.
 on with the default settings. No port accepts a transfer while the logic
 behind it is in reset.
 
-Every crossing between the domains is a handshake or a toggle with held
-data, or the synchronized ``bist_start``. The constraints bound each
-crossing and each asynchronous input by one core period (6.25 ns), with no
-hold check.
+Every crossing between the domains is a handshake with held data, or the
+synchronized ``bist_start``. The constraints bound each crossing and each
+asynchronous input by one core period (6.25 ns), with no hold check.
 
 Clock gating and power
 ----------------------
@@ -406,21 +559,25 @@ buffer, MBIST, core registers and the APB register file on ``pclk``. A unit
 gate is enabled while its unit has work, or while ``bist_active`` is high,
 and its ``test_enable`` is ``test_mode``, or ``test_mode | bist_active``
 where the unit owns a memory. Below the unit gates, synthesis infers gates
-for registers with an enable, and we add fine-grained gates by hand only
-where it cannot.
+for registers with an enable. We add gates by hand where a wide register
+would otherwise need an enable multiplexer on a late signal: the SRAM
+capture flops, the bank write data, the record port, the result output
+register and the 64 entries of each slot cache.
 
 The flops left ungated are the synchronizers and reset synchronizers, which
-must see their inputs in any cycle, and the few port flops that watch an
-input. By estimate they are fewer than 100 of about 21,000, against the
-target of at least 90% behind gates. A port register takes no enable from
-an input port, so no input path ends at a clock gate. At idle only the
-clock trunk up to the unit gates, the ungated flops and leakage draw power.
+must see their inputs in any cycle, and a few flops that watch an input. By
+estimate they are fewer than 100 of the 22,952 flops of the synthesis of
+commit cc9506d, against the target of at least 90% behind gates.
+``res_ready`` is the one input port that reaches a clock gate, as the enable
+of the result output register's gate, and its budget leaves more than 3 ns
+for that. At idle only the clock trunk up to the unit gates, the ungated
+flops and leakage draw power.
 
 ==============  ==============================================================================
 workload        definition
 ==============  ==============================================================================
 full load       every slot searching, ingest offered one record per cycle, ``res_ready`` high
-quarter load    a quarter of the slots (2 of 8, or ``SLOTS``/4 rounded) searching, ingest at
+quarter load    a quarter of the slots (2 of 6, ``SLOTS``/4 rounded up) searching, ingest at
                 the rate that keeps them fed, the other slots idle
 idle            clocks running, no record offered, no search, no APB traffic
 typical die     48 records over 6 regions, mostly single-cell fails clustered on 2 to 4 rows
@@ -428,17 +585,18 @@ typical die     48 records over 6 regions, mostly single-cell fails clustered on
                 unrepairable
 ==============  ==============================================================================
 
-The testbench runs ``+test=workload``, ``+test=quarter`` and
-``+test=idle`` for these workloads, and their activity on the routed
-netlist gives the three power figures. Standard-cell idle power must be at
-most 15% of full load, and quarter load at most 40%. The sustained workload
-run also prints ``FIGURE die_interval_cycles`` and ``FIGURE slots``.
+The bench runs ``+test=workload``, ``+test=quarter`` and ``+test=idle``
+drive these workloads, and their activity on the routed netlist gives the
+three power figures. Standard-cell idle power must be at most 15% of full
+load, and quarter load at most 40%. The workload run also prints ``FIGURE
+die_interval_cycles`` and ``FIGURE slots``, and the quarter-load run
+``FIGURE quarter_die_interval_cycles`` and ``FIGURE quarter_slots``.
 
 Note that MBIST accesses every SRAM in every cycle, while the full-load
 workload keeps only a few busy. From the typical Liberty's access energies
 (the 256 x 64 takes 49.6 pJ a read and 63.4 pJ a write, the 256 x 48 37.8
 and 48.4 pJ, the 256 x 32 26.0 and 33.4 pJ), March C- with equal reads and
-writes draws about 120 mW in the 18 SRAMs alone at 160 MHz. This is an
+writes draws about 112 mW in the 16 SRAMs alone at 160 MHz. This is an
 estimate, and it may exceed the full-load power on which the IR drop is
 signed off, so we also compute the power of the MBIST run and compare it
 with 1.25 times full load.
@@ -455,17 +613,16 @@ macros fill 62% of it:
     A_core = (A_cells + A_macros) / 0.62,  W = sqrt(1.5 A_core),  H = W / 1.5
 
 A_cells is the synthesized cell area with every flop counted at the area of
-its scan equivalent, because flops are swapped for scan flops after the
-floorplan. A_macros is 8 x 93,181 um2 (784.48 x 118.78 um each) for the
+its scan equivalent, because flops are swapped for scan flops right after
+the floorplan. A_macros is 8 x 93,181 um2 (784.48 x 118.78 um each) for the
 banks, 70,850 um2 (596.48 x 118.78 um) for the context table and
 (1 + ``SLOTS``) x 49,488 um2 (416.64 x 118.78 um) for the stacks and the
-result buffer, which is 1.262 mm2 at ``SLOTS`` = 8.
+result buffer, which is 1.163 mm2 at ``SLOTS`` = 6.
 
-The estimate until the first synthesis counts 21,000 flops at 63.5 um2
-(``sg13g2_sdfrbpq_1``) and 86,000 other cells at about 9.5 um2, or
-2.151 mm2 of cells. That gives A_core = 3.412 / 0.62 = 5.50 mm2, so the
-core is about 2,873 x 1,916 um. The first synthesis replaces this estimate,
-and the outline is then fixed at RTL freeze.
+The floorplan run on the synthesis of commit cc9506d counts 2.331 mm2 of
+cells with scan flops. That gives A_core = 3.494 / 0.62 = 5.64 mm2, and on
+the site grid the core is 2,907.36 x 1,939.14 um, in a die of
+2,927.52 x 1,961.82 um. The outline is fixed at RTL freeze.
 
 Arrangement
 ~~~~~~~~~~~
@@ -473,40 +630,40 @@ Arrangement
 ::
 
      north: APB, scan and BIST pins over the control region, clk near the middle
-    +-----------------+-------+--------------------------------------+
-    | control region  |       | stack0   stack1   stack2   stack3    |
-    |                 |       | slot0    slot1    slot2    slot3     |
-    | bank0  R0       |       |                                      |
-    |   channel       |       |                                      |
-    | bank1  MX       |       |                                      |
-    | bank2  R0       | cross |                                      |
-    |   channel       | bar   |  result band           [buffer] ---> | res_
-    | bank3  MX       | strip |                                      |
-    | bank4 / 5       |       | slot4    slot5    slot6    slot7     |
-    | bank6 / 7       |       |                                      |
-    | ingest strip    |       |                                      |
-    | context table   |       | stack4   stack5   stack6   stack7    |
-    +-----------------+-------+--------------------------------------+
-     west: rec_ pins at the ingest strip                  east: res_ pins
+    +-----------------+-------+-----------------------------------------+
+    | control region  |       |  stack0         stack1         stack2   |
+    |                 |       |  slot0          slot1          slot2    |
+    | bank0  R0       |       |                                         |
+    |   channel       |       |                                         |
+    | bank1  MX       |       |                                         |
+    | bank2  R0       | cross |                                         |
+    |   channel       | bar   |  result band                [buffer] -->| res_
+    | bank3  MX       | strip |                                         |
+    | bank4 / 5       |       |  slot3          slot4          slot5    |
+    | bank6 / 7       |       |                                         |
+    | ingest strip    |       |                                         |
+    | context table   |       |  stack3         stack4         stack5   |
+    +-----------------+-------+-----------------------------------------+
+     west: rec_ pins at the ingest strip                      east: res_ pins
 
-On the estimated outline the main items lie as follows. Coordinates are in
-micrometres from the south-west corner of the core.
+The items lie as follows in the floorplan run, in micrometres from the
+south-west corner of the core.
 
 =========================  ================  ================  ================================
 item                       x                 y                 note
 =========================  ================  ================  ================================
-west corridor              0 to 40           200 to 1520.3     routing to the channels
-bank column                40 to 824.5       220 to 1520.3     four facing pairs
-crossbar strip             844.5 to 1174.5   0 to 1916         no macro
-slot columns               1174.5 to 2873                      four of 424.6
+west corridor              0 to 40           200.0 to 1540.2   routing to the channels
+bank column                40 to 824.5       220.0 to 1520.2   four facing pairs
+crossbar strip             844.5 to 1174.5   0 to 1939.1       no macro
+slot columns               1174.5 to 2907.4                    three of 577.6
 context table              0 to 596.5        0 to 118.8        MX, pins up
-ingest strip               0 to 844.5        138.8 to 200      ``rec_`` pins on the west edge
-control region             0 to 844.5        1540.3 to 1916    below the north pins
-south stacks (slots 4-7)   slot columns      0 to 118.8        MX, pins up
-north stacks (slots 0-3)   slot columns      1797.2 to 1916    R0, pins down
-bottom slot row            slot columns      138.8 to 858.0
-result band                1174.5 to 2873    858.0 to 1058.0   buffer at the east end
-top slot row               slot columns      1058.0 to 1777.2
+ingest strip               0 to 844.5        138.8 to 200.0    ``rec_`` pins on the west edge
+control region             0 to 844.5        1540.2 to 1939.1  below the north pins
+south stacks (slots 3-5)   slot columns      0 to 118.8        MX, pins up
+north stacks (slots 0-2)   slot columns      1820.3 to 1939.1  R0, pins down
+bottom slot row            slot columns      138.8 to 869.6
+result band                1174.5 to 2907.4  869.6 to 1069.6   buffer at the east end
+top slot row               slot columns      1069.6 to 1800.4
 =========================  ================  ================  ================================
 
 Bank column
@@ -519,15 +676,16 @@ cells between them, which keeps the SRAM straps of neighbouring macros
 apart.
 
 The channel is 80 um high, which is a 20 um halo on each bank and 40 um (ten
-rows) of cells for the two banks' arbiters, address multiplexers, capture
-flops and collars. The capture flops sit in the first rows after the halo,
-within 30 um of ``A_DOUT``. Horizontal signals run on Metal3 and Metal5 at a
-0.42 um pitch, which is 190 tracks on each layer. The Metal5 core straps
-cross the channel once or twice and take about 6 tracks each, which leaves
-about 368 tracks. The busiest cut is at the channel's east end. It carries
-128 read data bits, 96 request wires (12 per slot at ``SLOTS`` = 8), 10
-grant wires and about 30 for the last write data bits, the MBIST bus and
-clock enables, which is about 260 signals, or 71% of the tracks.
+rows) of cells for the two banks' arbiters, input flops, capture flops and
+collars. The capture flops sit in the first rows after the halo, within
+30 um of ``A_DOUT``. Horizontal signals run on Metal3 and Metal5 at a
+0.42 um pitch, which is 190 tracks on each layer. The Metal5 straps of the
+grid cross the channel once or twice and take about 6 tracks each, which
+leaves about 368 tracks. The busiest cut is at the channel's east end. At
+``SLOTS`` = 6 it carries 128 read data bits, 60 request wires (the 48 entry
+bits of the six slots and a request bit per slot for each bank), 10 grant
+wires and about 30 for the last write data bits, the MBIST bus and clock
+enables, which is about 228 signals, or 62% of the tracks, by estimate.
 
 Over a bank, Metal1 to Metal3 are blocked and Metal4 carries the supply
 bars, so nothing crosses a bank from north to south. The ingest write bus
@@ -541,81 +699,92 @@ Crossbar strip
 The crossbar sits in a macro-free vertical strip between the bank column
 and the slot array, so no SRAM lies under its buses. The busiest cut is at
 mid-height, because the upper slots need the lower banks and the lower
-slots the upper ones. It carries 512 read data wires (four banks of 64 bits
-in each direction), 96 request wires (four slots of 12 in each direction)
-and 40 grant wires (a valid and a slot number of 4 bits from each bank), so
-648 wires in all at ``SLOTS`` = 8.
+slots the upper ones. At ``SLOTS`` = 6 it carries 512 read data wires (four
+banks of 64 bits in each direction), 72 request wires (three slots of 12 in
+each direction) and 40 grant wires (a valid and a slot number of 4 bits from
+each bank), so 624 wires in all, by estimate.
 
 The vertical legs use Metal2 and Metal4 at a 0.48 um pitch. We let them take
-about half of the tracks, because the crossbar's own multiplexers route in
-the same strip and need Metal2 for pin access. A strip of width w offers
-2 x w / 0.48 tracks, less the columns that the grid's via stacks block
-(about 6 tracks per TopMetal1 strap on each layer). At w = 330 um that is
-2 x 687 less about 110, or about 1,270 tracks, and the 648 wires use 51% of
-them. Horizontal runs use Metal3 and Metal5 between the straps.
+about half of the tracks, because the crossbar's own flops and multiplexers
+sit in the same strip and need Metal2 for pin access. A strip of width w
+offers 2 x w / 0.48 tracks, less the columns that the grid's via stacks
+block (about 6 tracks per TopMetal1 strap on each layer). At w = 330 um that
+is 2 x 687 less about 110, or about 1,270 tracks, and the 624 wires use 49%
+of them. Horizontal runs use Metal3 and Metal5 between the straps. The
+congestion map of the first routed run replaces these estimates.
 
 Slot array
 ~~~~~~~~~~
 
-The slots form two rows of ``SLOTS``/2 (4 x 2 at ``SLOTS`` = 8), each slot
-in its own placement region. The stack SRAMs stand against the north and
-south core edges over their slots, with their pins facing the slot and no
-halo on the edge side. Side by side, the stacks are 8 um apart with no
-cells between them.
+The slots form two rows of ``SLOTS``/2, which is 3 x 2 with slots 0 to 2 in
+the north row, and each slot has its own placement region. The stack SRAMs
+stand against the north and south core edges over their slots, with their
+pins facing the slot and no halo on the edge side. The slot columns are
+577.6 um wide, so the stacks stand about 161 um apart.
 
 A band 200 um high between the two rows carries the result words east. The
 result buffer lies unrotated at the east end of the band, pins down, with
 the output logic on its pin side and the ``res_`` pins beside it on the east
 edge.
 
-Each slot region is 424.6 x 719.2 um, or 0.305 mm2. A slot's cells take
-about 0.24 mm2 by estimate (about 2,500 flops at 63.5 um2 and 9,000 other
-cells at 9.5 um2), which is 80% of its region, or about 72% if the slots may
-use the free part of the band. The slot array is therefore the densest part
-of the block, while the bank column and the strip are far below 62%. The
-outline is fixed by the 62% rule, so if the first placement shows the slot
-rows congested, the relief must come from inside the outline, for example
-from a narrower strip once its routing is known.
+Each slot region is 574.6 x 730.8 um, or 0.42 mm2 (571.6 um wide in the
+middle column). The floorplan run puts about 15,360 cells and 0.280 mm2 of
+cells, with scan flops, in each region, which is 67%. The slot array is
+therefore the densest part of the block, while the bank column and the strip
+are far below 62%. The outline is fixed by the 62% rule, so if placement
+shows the slot rows congested, the relief must come from inside the
+outline, for example from a narrower strip once its routing is known.
 
 Halos and orientation
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every macro keeps a halo of at least 20 um toward the logic, for pin access
 on Metal2 and Metal3, and its pin edge faces the logic that uses it. The
-context table sits in the south-west corner with its pins up.
+halo is cut off at the core edge, and between macros that face each other it
+fills the gap. The context table sits in the south-west corner with its pins
+up.
 
 No macro is turned by 90 degrees. The SRAMs' supply pins are vertical
 Metal4 bars, and only the horizontal Metal5 straps can cross them. A turned
 macro would have its bars parallel to Metal5, and nothing would connect
-them to the grid. Only R0 and MX are used, and the floorplan check in CI
-must reject any other orientation.
+them to the grid. The floorplan places every macro R0 or MX, and the
+floorplan check (``make check-floorplan``) rejects any macro turned by
+90 degrees.
 
 Power grid
 ----------
+
+The grid is built in three parts. The core grid has the Metal1 rails and the
+TopMetal1 straps. A second grid adds the Metal5 straps that spread current
+between the TopMetal1 straps, and a grid of its own over each SRAM adds the
+Metal5 straps that cross its supply bars.
 
 =============  ==========  ==========  ===============  ========================================
 layer          direction   width       pitch per net    use
 =============  ==========  ==========  ===============  ========================================
 Metal1         horizontal  0.44 um     every row        cell rails
-Metal5         horizontal  2.0 um      100.8 um         core straps, joined to TopMetal1
-Metal5         horizontal  2.0 um      20 um            over each SRAM, crossing its Metal4 bars
 TopMetal1      vertical    2.2 um      75.6 um          main straps, the taps
+Metal5         horizontal  2.0 um      98.28 um         spreading straps, joined to TopMetal1
+Metal5         horizontal  2.0 um      20 um            over each SRAM, crossing its Metal4 bars
 =============  ==========  ==========  ===============  ========================================
 
 The Metal1 rails run the same way as Metal5, so they join the grid through
-stacked vias to TopMetal1. Over each SRAM, ``VDD!`` bars cover only the 38.8
-um next to the pin edge and ``VDDARRAY!`` bars the rest, and both are on
-VDD. A 20 um strap pitch puts at least one VDD strap across every ``VDD!``
-bar wherever the macro lies, because 20 + 2.0 is less than 38.8. TopMetal2
-is left to the chip.
+stacked vias to TopMetal1. The spreading straps are defined apart from the
+core grid, because the grid generator takes a Metal5 layer in the rails'
+grid for the rails' next layer. Their pitch is 26 rows, so that every strap
+lies in the middle of a row, clear of the rails' via stacks. Over each SRAM,
+``VDD!`` bars cover only the 38.8 um next to the pin edge and ``VDDARRAY!``
+bars the rest, and both are on VDD. A 20 um strap pitch puts at least one
+VDD strap across every ``VDD!`` bar wherever the macro lies, because
+20 + 2.0 is less than 38.8. TopMetal2 is left to the chip.
 
 Supply enters at five taps per rail on TopMetal1, under the chip's
 TopMetal2 straps: one at the centre of the core and one at each quarter
-point of its diagonals. On the estimated outline these are (1437, 958),
-(718, 479), (2155, 479), (718, 1437) and (2155, 1437) um. Each VDD tap
-lies on the VDD TopMetal1 strap nearest its point, and each VSS tap on the
-nearest VSS strap. The sign-off configuration names the ten taps as the
-power sources.
+point of its diagonals. On the outline of the floorplan run these are
+(1453.7, 969.6), (726.8, 484.8), (2180.5, 484.8), (726.8, 1454.4) and
+(2180.5, 1454.4) um. Each VDD tap lies on the VDD TopMetal1 strap nearest
+its point, and each VSS tap on the nearest VSS strap. The sign-off
+configuration must name the ten taps as the power sources.
 
 Only the straps that carry a tap take current from the chip directly, so
 Metal5 spreads it sideways to the other TopMetal1 straps, and the Metal5
@@ -624,6 +793,65 @@ pitch sets much of the drop. The limit is 2% of the supply on each rail at
 power that sign-off computes from the full-load run the limit is
 2 / 1.25 = 1.6%. If the first routed run misses it, denser Metal5 straps are
 the remedy, and they cost tracks in the bank channels.
+
+Layout flow
+-----------
+
+The flow is OpenROAD-flow-scripts with its settings in ``flow/config.mk``
+and these scripts of ours at its hooks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - stage
+     - script
+     - what it does
+   * - floorplan
+     - ``flow/outline.tcl``
+     - outline from the synthesized area at 62% and 3:2
+   * -
+     - ``flow/floorplan.tcl``
+     - macros, halos, west corridor, slot regions and pins
+   * -
+     - ``flow/scan_swap.tcl``
+     - scan twin for every flop
+   * -
+     - ``flow/pdn.tcl``
+     - the three parts of the grid
+   * - placement
+     - ``flow/scan_stitch.tcl``
+     - 16 chains stitched by location after global placement
+   * -
+     - ``flow/capture_flops.tcl``
+     - each SRAM capture flop moved beside its ``A_DOUT`` pin, before repair
+   * -
+     - ``flow/control_trees.tcl``
+     - buffer trees for the die-wide control nets, before repair
+   * -
+     - ``flow/place_repair.tcl``
+     - setup repair on the placed design
+   * - clock tree
+     - ``flow/pre_cts.tcl``
+     - slot regions removed, clock gates moved to their loads, fixed trunk
+   * -
+     - ``flow/post_cts.tcl``
+     - early SRAM clocks, then timing repair against the built tree
+
+Global placement draws a capture flop toward the logic that reads it, up to
+700 um from its SRAM, and the read has no time for that wire. The capture
+script moves each flop just past the macro's halo on the pin side and takes
+out the repeaters in between. Timing-driven placement also buffers the
+die-wide control nets (``scan_en``, ``test_mode``, the synchronized core
+reset) as chains of repeaters a dozen deep. The tree script takes those out
+and builds a tree that groups the loads by location into clusters of at
+most eight, with a buffer at the centre of each.
+
+Before the clock tree is built, the slot regions are removed, because the
+tree builder places its buffers only where a cell outside the regions may
+stand. Each clock gate then moves to the centroid of its loads, the
+innermost gates first, and three strong buffers carry ``clk`` from its pin
+straight down to a fixed root at the centre of the core.
 
 Timing budgets
 --------------
@@ -646,16 +874,19 @@ same, table corner              5.460      5.568      5.435      clock slew 0.59
 SRAM read
 ~~~~~~~~~
 
-The read binds. Each SRAM clock pin is tapped one buffer level higher in the
-tree than its capture flops, so it gets the edge Δ = 0.25 ns earlier. The
-offset is made by the earlier tap and never by delaying flops, which would
-add to insertion. The slack of the read is
+The read binds. Each SRAM clock pin gets the edge Δ = 0.25 ns earlier than
+its capture flops. The offset is made by tapping the SRAM clock pin earlier
+in the tree and never by delaying flops, which would add to insertion.
+After the clock tree, ``flow/post_cts.tcl`` measures each SRAM's lead over
+its capture flops, and where it is off 0.25 ns by more than 0.08 ns, it
+moves the SRAM clock pin to the stretch of the same gated clock whose edge
+comes nearest. The slack of the read is
 
     S = T - U - 1.05 t_co - t_wire - t_setup + Δ - δ
 
 with T = 6.25 ns, U = 0.19 ns, t_wire about 0.02 ns for at most 30 um to the
 capture flop, t_setup = 0.36 ns, and δ about 0.02 ns for the early derate on
-the clock branch that the SRAM skips.
+the clock branch that the SRAM skips. These slacks are estimates.
 
 ==========================  ========  ========  ========
 slack (ns)                  256 x 64  256 x 48  256 x 32
@@ -667,29 +898,33 @@ with the offset, corner     0.18      0.06      0.20
 
 So the SRAM clock pins must keep a slew of at most 0.19 ns, and ``A_DOUT``
 a load of at most 0.010 pF, which is one flop input and 30 um of wire. The
-context table's read has the least margin.
+context table's read has the least margin, and it is also the worst path of
+the synthesis of commit cc9506d, at 0.31 ns by that run's layout estimate,
+which has no clock tree.
 
 Request and return
 ~~~~~~~~~~~~~~~~~~
 
-On the estimated floorplan the longest fetch is from slot 3 to banks 6
-and 7, about 2.7 mm from the slot's request flops to the SRAM pins. The
-crossbar's request register splits that way. In cycle 0 the request runs
-from the slot to the register in the strip, about 1.5 mm with the register
-at mid-height. In cycle 1 it runs about 1.2 mm on to the channel of banks 6
-and 7 and through the arbiter and address multiplexer to the SRAM pins.
-After the uncertainty, the ``A_MEN`` setup and the early SRAM clock, cycle 1
-has 5.36 ns, or 5.01 ns if the register sees the edge up to 0.35 ns later
-than the channel.
+On the floorplan the longest fetch is from slot 2 to banks 6 and 7. With the
+slot's fetch flops at the west edge of its region and the crossbar's flops at
+mid-height in the strip, the request runs about 1.8 mm from the slot to the
+strip in cycle 0, and about 1.2 mm on to the channel of banks 6 and 7 and
+through the arbiter to the SRAM input flops in cycle 1, by estimate. Both
+cycles end at a flop, so after the uncertainty, the setup and
+1.05 x 0.37 ns of clock to output each has 5.31 ns for wire and logic, or
+4.96 ns with 0.35 ns of skew. Cycle 2 runs from the input flops beside the
+macro to its pins through the wrapper's MBIST select. It has 4.97 ns after
+the ``A_MEN`` setup and the early SRAM clock, for a few cells and a short
+wire.
 
-The return path (cycle 3) runs from the capture flops through the 8-to-1
-multiplexer to the slot's input register. The longest is from bank 6's
-westmost capture flop to slot 3, about 3.1 mm, and it is the longest wire
-that any cycle carries. After the uncertainty, the setup and 1.05 x 0.37 ns
-of clock to output it has 5.31 ns, or 4.96 ns with 0.35 ns of skew.
+The return path (cycle 4) runs from the capture flops through the 8-to-1
+multiplexer in the strip to the slot's input register. The longest is from
+bank 6's westmost capture flop to slot 2, about 3.4 mm by estimate, and it is
+the longest wire that any cycle carries. It has the same 5.31 ns, or 4.96 ns
+with 0.35 ns of skew.
 
-Either path may take a further stage if placed timing needs it. The
-placed timing at the slow corner gives the figures.
+The placed timing at the slow corner gives the figures, and either path may
+take one more stage within the five cycles that the requirement allows.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -699,19 +934,21 @@ At the slow corner the SRAMs need long hold times on ``A_DIN`` and
 needs 0.39 ns). The early SRAM clock gives back Δ, so a data input needs at
 least t_hold - Δ + 0.05 ns from the launching edge, or about 0.84 ns for
 ``A_DIN``, plus any lead of the launching flop's clock over the channel's.
-The wrapper's multiplexer and the wire give part of that, and hold buffers
-give the rest. One ``sg13g2_dlygate4sd3_1`` (16.3 um2) on each of the
-roughly 1,000 SRAM data and address pins would be 0.8% of the cell area by
-estimate, against the limit of 2% for hold buffers.
+The input flops sit beside their macro, so the wrapper's select and the wire
+give little of that, and hold buffers give the rest. One
+``sg13g2_dlygate4sd3_1`` (16.3 um2) on each of the 912 SRAM data and address
+pins would be 0.7% of the 2.0 mm2 of standard cells in the synthesis of
+commit cc9506d, by estimate, against the limit of 2% for hold buffers.
 
 Ports
 ~~~~~
 
 Port delays are referred to the mean clock arrival at the registers of each
 interface, as the sign-off requires, and not to the ``clk`` pin. The
-``rec_`` and ``res_`` ports are registered in flops beside their pins, and
-the registers of one interface sit on one branch of the tree so that they
-see nearly the same edge.
+constraints take that reference from the sign-off's ``at_mean_arrival``.
+The ``rec_`` and ``res_`` ports are registered in flops beside their pins,
+and the registers of one interface sit on one branch of the tree so that
+they see nearly the same edge.
 
 ==============================================  ==========  ============  ===========================
 port                                            budget      left in the   path inside
@@ -719,7 +956,8 @@ port                                            budget      left in the   path i
 ==============================================  ==========  ============  ===========================
 ``rec_valid``, ``rec_data``                     2.8 in      3.26          input buffer, wire, setup
 ``rec_ready``                                   2.8 out     3.26          clock to output, buffer
-``res_ready``                                   2.5 in      3.56          input buffer, skid stage
+``res_ready``                                   2.5 in      3.56          input buffer, skid flag,
+                                                                          output gate enable
 ``res_valid``, ``res_data``, ``res_last``       2.5 out     3.56          clock to output, buffer
 APB inputs and outputs                          9.0         10.81         on ``pclk``
 ``bist_done``, ``bist_fail``                    2.5 out     3.56          clock to output, buffer
@@ -728,7 +966,7 @@ APB inputs and outputs                          9.0         10.81         on ``p
 The third column is the period less the budget and the uncertainty. An
 output from a flop through an output buffer into the 20 fF load takes
 about 0.58 ns with derate (0.37 ns clock to output, 0.18 ns buffer), so
-every port has more than 2.5 ns in hand.
+every port has more than 2.5 ns in hand, by estimate.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -743,30 +981,34 @@ figure, and a shorter tree leaves less to balance.
 Sizing parameter
 ----------------
 
-``SLOTS`` (5 to 10, planned 8) is set at the first synthesis. That run is
-made at ``SLOTS`` = 8 and gives the cell count of one slot, C_slot, and of
-the crossbar, C_xbar. The rest is C_rest = C_total - 8 C_slot - C_xbar, and
-at any slot count
+``SLOTS`` may be 5 to 10, and the first synthesis set it to the count whose
+cell total comes nearest 100,000. Run synth-01 made that synthesis at
+``SLOTS`` = 8 on the RTL of commit 464cb7b, with cells counted as the
+sign-off's size check counts them, without buffers and tie cells. It gave
+129,864 logic cells, of which 13,554 are in each slot and 21,428 elsewhere,
+and the crossbar grows by about 74 cells a slot. Scaled to other counts,
+its record gives about 89,200 logic cells at 5 slots, 102,800 at 6 and
+116,300 at 7, so ``SLOTS`` is 6.
 
-    C(SLOTS) = C_rest + SLOTS x (C_slot + C_xbar / 8)
-
-We choose the ``SLOTS`` within 5 to 10 whose C(SLOTS) is nearest 100,000.
-By the estimates in the unit table (C_rest = 10,100, C_slot = 11,500,
-C_xbar = 4,500) that gives C(7) = 94,538 and C(8) = 106,600, so the rule
-would pick 7, and the first synthesis decides. The SRAM count (10 +
-``SLOTS``), the slot array, the outline, the scan chains and the throughput
-target follow the choice.
+The SRAM count (16), the slot array (3 x 2), the outline, the scan chains
+and the throughput goal follow from that choice.
 
 Scan
 ----
 
 The flow stitches 16 muxed-D chains by location after global placement.
 Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, so no chain crosses
-a clock and no lockup latch is needed. The ``clk`` chains are balanced
-within 5% of their mean length, near 1,400 flops each by estimate, which is
-56 us of shift at 25 MHz. A synchronizer's stages are stitched in order, so
-a first stage drives only its own second stage and no chain ends on a first
-stage. ``scan_en`` gets its own buffer tree.
+a clock and no lockup latch is needed. Each ``clk`` chain holds the flops of
+one of 15 stripes of equal count from west to east, down the west half of
+its stripe and back up the east half, so both of its ends lie toward the
+scan pins on the north edge. The ``clk`` chains are balanced within 5% of
+their mean length, about 1,500 flops each by estimate from the 22,952 flops
+of the synthesis of commit cc9506d, which is 60 us of shift at 25 MHz. A
+synchronizer's stages are stitched in order, so a first stage drives only
+its own second stage and no chain ends on a first stage. ``scan_en`` gets its
+own buffer tree. The layout flow leaves ``scan_en`` free so that the shift
+paths get their hold repair, and times its setup over six core periods,
+because it switches only in ``shift``, where both clocks run at 40 ns.
 
 The RTL declares the scan ports, drives ``scan_out`` low and leaves
 ``scan_in`` unused. The SRAMs are not in the chains, and since their enables
@@ -779,55 +1021,128 @@ MBIST
 ``gilia_mbist`` runs March C- over every SRAM in parallel through the
 functional port of its wrapper: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0). That is ten operations for each of 256 addresses, so a
-test takes 10 x 256 cycles plus about 20 to drain, or about 16 us at
-160 MHz. The controller only issues operations with the expected value,
-and each wrapper's collar compares its own read data two edges after the
-read and keeps a sticky fail. The controller waits for the pipeline to
-drain and then reads the OR of all ``bist_fail`` outputs.
+test takes 10 x 256 cycles plus a few to clear and drain, 2,577 cycles in
+all in the bench run ``+test=mbist`` on the RTL of commit cc9506d, or about
+16 us at 160 MHz. The controller only issues operations with the expected
+value, and each wrapper's collar compares its own read data and keeps a
+sticky fail. The controller waits for the pipeline to drain and then reads
+the OR of all ``bist_fail`` outputs.
 
 A request comes from a rising edge of ``bist_start`` or from a write to
-``CONTROL``. The controller first asserts ``bist_hold`` for one cycle, which
-lowers ``rec_ready``, and then samples the idle condition:
-``!ingest_busy & !resident_any & buffer_empty`` and no slot busy. Lowering
-``rec_ready`` first means no record can enter between the check and the
-start. A refused request sets ``bist_refused`` and changes nothing else.
-While the test runs, ``bist_active`` keeps ``rec_ready`` low and opens every
-unit clock gate, the slots' included, and the wrappers ignore their
-functional ports. A core reset ends the test.
+``CONTROL``. The controller first raises ``bist_hold`` for two cycles, and
+ingest lowers ``rec_ready`` from the cycle after it rises, for three cycles.
+The idle condition, ``!ingest_busy & !resident_any & buffer_empty`` and no slot
+busy, is sampled in both cycles, and the test starts only if it holds in
+both. The second sample falls when ``rec_ready`` is already low, so a record
+that entered on the last edge before it is seen. A refused request sets
+``bist_refused`` and changes nothing else. While the test runs,
+``bist_active`` keeps ``rec_ready`` low and opens every unit clock gate, the
+slots' included, and the wrappers ignore their functional ports. A core
+reset ends the test.
 
 Throughput
 ----------
 
 With every slot busy on typical dies, the block must retire a die every
-80 x 8 / ``SLOTS`` cycles, so each slot must finish a typical die in 640
-cycles or fewer at any slot count. The cycles of one die on one slot are
+80 x 8 / ``SLOTS`` cycles, which is 106.7 at ``SLOTS`` = 6, so each slot has
+640 cycles for a typical die at any slot count.
 
-    T_die = T_start + T_load + sum over regions (c_region + n c_node + p c_push + q c_pop + c_grant + w) + f (c_save + T_load + c_restore)
+The cycle costs of a slot follow from its pipeline.
 
-where T_load = N + L + r for N records, the fetch latency L and r
-requests issued again after a nack.
+=====================================================  ==============================
+step                                                   cycles
+=====================================================  ==============================
+scheduler's choice to ``start_valid``                  6, or 7 if a die closes then
+``start_valid`` to the first request                   2
+first request to the last                              N - 1, plus one for each nack
+last request to its record in the slot                 L + 1
+last record to the first region                        3
+region start (REGION, REGION_FIRST, SELECT)            3
+node (MATCH, COUNT, DECIDE)                            3
+column branch (SELECT)                                 +1
+push                                                   +0
+pop with the mask in flops                             +1
+pop that reads the mask from the SRAM                  +4
+region end (last POP, PACKET)                          2
+last packet to the free slot                           3 + w
+save                                                   14, a header word a cycle
+resume                                                 load + 17
+=====================================================  ==============================
 
-===============  ===========================================================
-symbol           meaning
-===============  ===========================================================
-T_start          cycles from ``start_valid`` to the first request
-N                records of the die (48 for a typical die)
-r                requests nacked and issued again, per load
-c_region         cycles to set up a region's mask and counts
-n, p, q          nodes, pushes and pops of the region's search
-c_node           cycles per node (2, or 3 if the forcing counts need a cycle)
-c_push, c_pop    cycles a push or a pop adds beyond its node
-c_grant          cycles from ``result_request`` to the first word
-w                words of the region's packet (1 + spares used)
-f                preemptions per die, on average
-c_save           cycles to write the frame header
-c_restore        cycles to read it back on resume
-===============  ===========================================================
+Counted from the cycle after ``start_valid``, as ``busy`` is, a slot is busy
+for
 
-The cycle costs come from the slot's pipeline and the search counts n, p,
-q and r from the workload run, which also measures T_die in the end. Their
-values are entered here, with the run that measured them, once the slot's
-pipeline is fixed. The other resources are not the limit. Ingest takes one
-record a cycle, so at least N = 48 cycles per die. The fail store
-serves eight accesses a cycle against 2N + fN per die. The ``res_`` link
-sends one word a cycle, against about 6 packets of a few words each.
+    T_die = (N + L + 4 + r) + sum over regions (5 + 3 n + s + q_1 + 4 q_2) + (3 + w)
+
+cycles on a die, with these symbols.
+
+=========  ===================================================================
+symbol     meaning
+=========  ===================================================================
+N          records of the die, 48 for a typical die
+L          fetch latency, 4
+r          nacks during the load
+n          nodes of the region's search
+s          column branches of the region's search
+q_1, q_2   pops of the region's search with the mask in flops, and with a read
+w          words of the die's last packet (1 + spares used)
+=========  ===================================================================
+
+Pushes cost nothing, and a preempted search adds its save and the resume.
+The search counts come from a stand-alone testbench of the slot, run with a
+fetch latency of 3 on the slot RTL of commit cc9506d. That testbench is not
+among the bench runs of the block. For its three sets of dies it measured
+these averages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - dies (all with no nack)
+     - regions a die
+     - n
+     - s
+     - q_1, q_2
+     - T_die
+   * - grid-style, 48 cells over 6 regions on 2 to 4 rows and columns each
+     - 6
+     - 3.81
+     - 0.04
+     - 0.30, 0.58
+     - 177.7
+   * - random, 1 to 64 records in 1 to 4 regions
+     - 2.31
+     - 7.77
+     - 0.93
+     - 2.00, 0.35
+     - 122.8
+   * - spread, 48 records over 6 regions, each cell on one of the region's 2
+       to 4 rows or columns with the other address random, one region in ten
+       with a line fail and one in twenty of scattered cells
+     - 6
+     - 25.3
+     - 1.68
+     - 9.62, 0.89
+     - 639.5
+
+The grid-style dies come closest to the typical die of the workload. For
+them the formula gives 55 cycles of load, 6 x 19.08 for the regions and 7.95
+for the last packet as measured, which is 177.4 against the 177.7 measured.
+The rest is pops that waited for the previous packet. In the block L is 4, so
+a typical die keeps a slot busy for about 179 cycles with no nack, and the
+scheduler's 6 or 7 cycles come between two dies. That is about 28% of the
+640 cycles. The spread dies are the costliest set. At L = 4 a stream of only
+such dies would be slot-bound at about (641 + 7) / 6 = 108 cycles a die, just
+over the 106.7 of the goal, by estimate, but they are not the typical die.
+
+Ingest, not the slots, sets the rate at full load. It takes N + 2 cycles a
+die, 50 for a typical die, while six slots could retire one every
+(179 + 7) / 6, about 31 cycles, by estimate. The bench run
+``+test=workload`` on the RTL of commit cc9506d measures a die every 50.18
+cycles at 6 slots, which scaled to 8 slots is 50.18 x 6 / 8 = 37.6 against
+the goal's 80. With two slots searching, ``+test=quarter`` measures a die
+every 97.79 cycles, where the slots are the limit.
+
+The other resources are not the limit. The fail store serves eight accesses
+a cycle against 2N accesses a die, plus N for each resume, and the ``res_``
+link sends one word a cycle against about 6 packets of a few words each.
