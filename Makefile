@@ -105,7 +105,7 @@ run-route:
 
 # sign-off reads the DEF and the GDS from the final folder
 run-final:
-	$(ORFS) do-final
+	$(ORFS) do-final do-gds
 	mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gilia_ras.def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/gilia_ras.gds
