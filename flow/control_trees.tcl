@@ -84,7 +84,7 @@ proc ::add_buffer {net loads cell x y} {
   set block [ord::get_db_block]
   set index [incr ::tree_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "control_tree_$index"]
-  set output [odb::dbNet_create $block "control_tree_$index"]
+  set output [odb::dbNet_create $block "control_tree_net_$index"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output

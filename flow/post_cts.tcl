@@ -63,7 +63,7 @@ proc ::tap {pin net cell name} {
   set block [ord::get_db_block]
   set box [[[$net getFirstOutput] getInst] getBBox]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output

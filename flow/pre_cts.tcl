@@ -101,7 +101,9 @@ set from [$clock_port getNet]
 set stages 3
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_trunk_$stage"]
-  set output [odb::dbNet_create $block "clock_trunk_$stage"]
+  # Nets take a name apart from their buffers: a netlist reader refuses a
+  # cell and a wire of one name.
+  set output [odb::dbNet_create $block "clock_trunk_net_$stage"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $from
   [$buffer findITerm X] connect $output
@@ -120,7 +122,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   [$block findInst clock_trunk_$stage] setPlacementStatus FIRM
   set_dont_touch [get_cells clock_trunk_$stage]
   if {$stage < $stages} {
-    set_dont_touch [get_nets clock_trunk_$stage]
+    set_dont_touch [get_nets clock_trunk_net_$stage]
   }
 }
 utl::info FLW 933 "clk trunk of $stages buffers from the port to the core centre"

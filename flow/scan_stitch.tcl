@@ -141,13 +141,29 @@ set chains $ended
 
 # wiring
 proc ::port_net {name} {
-  # The net behind an input port, past the flow's port buffer
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  # The net behind an input port, past its port buffer. A scan input that
+  # drove nothing got no buffer from the flow, so it gets one here: every
+  # port that switches needs a buffer between it and the logic.
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
-  return $net
+  if {[llength $loads] != 0} {
+    error "scan: $name already drives logic without a port buffer"
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${base}_buffer"]
+  set output [odb::dbNet_create $block "${base}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set box [lindex [$bterm getBPins] 0]
+  set pin_box [$box getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 proc ::tie_off_output {name net} {
