@@ -38,8 +38,6 @@ set_output_delay {*}$apb_clock -max 9.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_clock -max 9.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_input_delay {*}$apb_clock -max 9.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # functional ports, held to the default budget in this mode
 set core_inputs [get_ports {rec_valid rec_data[*] res_ready bist_start rst_n}]
@@ -57,11 +55,14 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # clock domain crossings
 # No chain crosses between clk and pclk. The functional crossings still
-# exist in the netlist and keep the functional bound of one core period.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# exist in the netlist and keep the functional bound of one core period,
+# between registers only: scan_en reaches the flops of both clocks from
+# one tester pin, and both clocks come from that tester in step, so it is
+# timed at 40 ns against each.
+set_max_delay 6.25 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # same bound in the other direction
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.25 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
 # no hold relation across the crossing, toward the core
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
 # no hold relation across the crossing, toward the APB registers
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]
