@@ -116,7 +116,7 @@ clean:
 # equivalence of the last netlist of the flow against the RTL
 EQUIVALENCE_NETLIST ?= $(NETLIST)
 
-.PHONY: equivalence bench ci
+.PHONY: equivalence bench check-route ci
 equivalence: synth
 	$(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(WORK)/equivalence
 
@@ -125,11 +125,17 @@ bench:
 	rm -rf $(WORK)/signoff-function
 	signoff run signoff/gilia_ras.toml --only lock,design,bench,mutants --out $(WORK)/signoff-function
 
+# the routed layout: placement, supplies, routing, constraints and slack
+check-route: final
+	LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  DRC_REPORT=$(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt SDC=$(FUNCTIONAL_SDC) \
+	  $(LAYOUT_EXE) -threads 4 -exit scripts/route_gate.tcl
+
 # the test command of CI
-ci: bench place check-floorplan
+ci: bench final check-floorplan check-route
 	rm -rf $(WORK)/signoff-early
 	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/6_final.v
 
 # picture of the placed layout, scaled for the README
 PICTURE_DEF ?= $(RESULTS)/placed.def
