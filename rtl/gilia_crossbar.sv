@@ -3,12 +3,15 @@
 // to its bank, and then carried three more cycles, so that it lines up with
 // the bank read data. In that fourth cycle the slot gets the data of the bank
 // that it asked, marked valid when that bank granted this slot and refused
-// (nack) otherwise.
+// (nack) otherwise. The whole unit runs on one gated clock, which is
+// open while a slot fetches, a request is in flight or MBIST runs.
 module gilia_crossbar #(
   parameter int SLOTS = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
+  input  logic                   bist_active,
 
   input  logic [SLOTS-1:0]       fetch_valid,
   input  logic [SLOTS-1:0][4:0]  fetch_resident,
@@ -27,6 +30,22 @@ module gilia_crossbar #(
   output logic [SLOTS-1:0][63:0] fetch_return_data
 );
 
+  // unit clock gate
+  logic             gated_clk;
+  logic             clock_enable;
+  logic [SLOTS-1:0] stage_valid;
+
+  // The return stage's valid is part of the enable, so that the gate stays
+  // open for the cycle in which the last return clears it.
+  assign clock_enable = (|fetch_valid) | (|stage_valid) | bist_active;
+
+  gilia_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic       request_valid;
     logic [4:0] request_resident;
@@ -41,7 +60,7 @@ module gilia_crossbar #(
     logic       granted;
 
     // request stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         request_valid <= 1'b0;
       end else begin
@@ -49,7 +68,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         request_resident <= '0;
         request_index    <= '0;
@@ -62,7 +81,7 @@ module gilia_crossbar #(
     // The bank is decoded ahead of the register, so each bank's arbiter
     // takes its requests straight from flops.
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
           bank_request[b][s] <= 1'b0;
         end else begin
@@ -74,7 +93,7 @@ module gilia_crossbar #(
     assign request_entry[s] = {request_resident, request_index[5:3]};
 
     // memory access stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         access_valid <= 1'b0;
       end else begin
@@ -82,7 +101,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         access_index <= '0;
       end else if (request_valid) begin
@@ -91,7 +110,7 @@ module gilia_crossbar #(
     end
 
     // capture stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_valid <= 1'b0;
       end else begin
@@ -99,7 +118,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_index <= '0;
       end else if (access_valid) begin
@@ -108,7 +127,7 @@ module gilia_crossbar #(
     end
 
     // return stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         return_valid <= 1'b0;
       end else begin
@@ -116,13 +135,15 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         return_index <= '0;
       end else if (waiting_valid) begin
         return_index <= waiting_index;
       end
     end
+
+    assign stage_valid[s] = request_valid | access_valid | waiting_valid | return_valid;
 
     // bank select
     assign bank    = return_index[2:0];

@@ -184,6 +184,8 @@ module gilia_ras #(
   ) u_crossbar (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .bist_active        (bist_active),
     .fetch_valid        (fetch_valid),
     .fetch_resident     (fetch_resident),
     .fetch_index        (fetch_index),

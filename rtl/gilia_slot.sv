@@ -125,8 +125,9 @@ module gilia_slot #(
   logic [15:0]      selected_row;
   logic [11:0]      selected_column;
   logic [1:0]       selected_type;
-  logic [63:0]      row_hit;
-  logic [63:0]      column_hit;
+  logic [63:0]      open_mask;
+  logic [63:0]      row_mask;
+  logic [63:0]      column_mask;
   logic [63:0]      region_fail;
   logic [63:0]      single_cell;
   logic             cache_settling;
@@ -194,11 +195,12 @@ module gilia_slot #(
     .region_occupied (region_occupied),
     .select_index    (select_index),
     .search_region   (search_region),
+    .open_mask       (open_mask),
     .selected_row    (selected_row),
     .selected_column (selected_column),
     .selected_type   (selected_type),
-    .row_hit         (row_hit),
-    .column_hit      (column_hit),
+    .row_mask        (row_mask),
+    .column_mask     (column_mask),
     .region_fail     (region_fail),
     .single_cell     (single_cell),
     .settling        (cache_settling)
@@ -217,11 +219,12 @@ module gilia_slot #(
     .select_index     (select_index),
     .region           (region),
     .search_region    (search_region),
+    .open_mask        (open_mask),
     .selected_row     (selected_row),
     .selected_column  (selected_column),
     .selected_type    (selected_type),
-    .row_hit          (row_hit),
-    .column_hit       (column_hit),
+    .row_mask         (row_mask),
+    .column_mask      (column_mask),
     .region_fail      (region_fail),
     .single_cell      (single_cell),
     .packet_start     (search_packet_start),

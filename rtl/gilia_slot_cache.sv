@@ -6,6 +6,8 @@
 // records is kept and the others become type 3. While searching, the record
 // at select_index is registered, and the comparators then match every entry
 // against it and against the region that the search gave a cycle before.
+// The matches clear the search's open mask in the same cycle, and the
+// registers keep what a row and what a column spare would leave open.
 module gilia_slot_cache (
   input  logic              clk,
   input  logic              rst_n,
@@ -22,11 +24,12 @@ module gilia_slot_cache (
 
   input  logic [5:0]        select_index,
   input  logic [3:0]        search_region,
+  input  logic [63:0]       open_mask,
   output logic [15:0]       selected_row,
   output logic [11:0]       selected_column,
   output logic [1:0]        selected_type,
-  output logic [63:0]       row_hit,
-  output logic [63:0]       column_hit,
+  output logic [63:0]       row_mask,
+  output logic [63:0]       column_mask,
   output logic [63:0]       region_fail,
   output logic [63:0]       single_cell,
   output logic              settling
@@ -184,13 +187,13 @@ module gilia_slot_cache (
   end
 
   // The record under check is already in its entry, so it matches itself
-  // and only strictly lower or higher entries count. While loading, the hit
-  // registers hold its higher copies (row_hit) and its lower copies
-  // (column_hit), and a cycle later the higher copies are set to type 3, or
+  // and only strictly lower or higher entries count. While loading, the mask
+  // registers hold its higher copies (row_mask) and its lower copies
+  // (column_mask), and a cycle later the higher copies are set to type 3, or
   // the record itself if it has a lower copy. A record that arrives in
   // between and equals it also equals the lower one, so its own outcome is
   // the same.
-  assign duplicate_pending = duplicate_valid & (|column_hit);
+  assign duplicate_pending = duplicate_valid & (|column_mask);
   assign settling          = compare_valid | duplicate_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,7 +205,7 @@ module gilia_slot_cache (
       for (int entry = 0; entry < 64; entry++) begin
         if (entry_write[entry]) begin
           entry_type[entry] <= load_type;
-        end else if (duplicate_valid & row_hit[entry]
+        end else if (duplicate_valid & row_mask[entry]
                      | duplicate_pending & (duplicate_index == 6'(entry))) begin
           entry_type[entry] <= TYPE_NO_FAIL;
         end
@@ -220,19 +223,27 @@ module gilia_slot_cache (
     end
   end
 
-  // match registers
+  // match and mask
+  logic [63:0] row_hit;
+  logic [63:0] column_hit;
+
+  always_comb begin
+    for (int entry = 0; entry < 64; entry++) begin
+      row_hit[entry]    = row_equal[entry] & ((entry_type[entry] == TYPE_CELL) | (entry_type[entry] == TYPE_ROW));
+      column_hit[entry] = column_equal[entry] & ((entry_type[entry] == TYPE_CELL) | (entry_type[entry] == TYPE_COLUMN));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_hit    <= '0;
-      column_hit <= '0;
+      row_mask    <= '0;
+      column_mask <= '0;
     end else if (compare_valid) begin
-      row_hit    <= later_copy;
-      column_hit <= lower_copy;
+      row_mask    <= later_copy;
+      column_mask <= lower_copy;
     end else begin
-      for (int entry = 0; entry < 64; entry++) begin
-        row_hit[entry]    <= row_equal[entry] & ((entry_type[entry] == TYPE_CELL) | (entry_type[entry] == TYPE_ROW));
-        column_hit[entry] <= column_equal[entry] & ((entry_type[entry] == TYPE_CELL) | (entry_type[entry] == TYPE_COLUMN));
-      end
+      row_mask    <= open_mask & ~row_hit;
+      column_mask <= open_mask & ~column_hit;
     end
   end
 

@@ -1,9 +1,10 @@
 // Branch-and-bound repair search of one die, region by region. A node takes
 // three cycles: MATCH compares the selected record's row and column with
-// every cache entry, COUNT registers the forcing counts, the open branches
-// and the first record of each branch, and DECIDE takes the branch from
-// those registers while the cache selects the row branch's first record. A
-// column branch takes a fourth cycle, SELECT, for its own. A node with both
+// every cache entry and clears the covered records from the open mask,
+// COUNT registers the forcing counts, the open branches and the first
+// record of each branch, and DECIDE takes the branch from those registers
+// while the cache selects the row branch's first record. A column branch
+// takes a fourth cycle, SELECT, for its own. A node with both
 // branches open pushes the column branch's mask to the stack SRAM and keeps
 // the rest of that level in flops, together with the top level's mask, so
 // most pops need no read. Every stack access is issued from registers in
@@ -23,11 +24,12 @@ module gilia_slot_search (
   output logic [5:0]       select_index,
   output logic [3:0]       region,
   output logic [3:0]       search_region,
+  output logic [63:0]      open_mask,
   input  logic [15:0]      selected_row,
   input  logic [11:0]      selected_column,
   input  logic [1:0]       selected_type,
-  input  logic [63:0]      row_hit,
-  input  logic [63:0]      column_hit,
+  input  logic [63:0]      row_mask,
+  input  logic [63:0]      column_mask,
   input  logic [63:0]      region_fail,
   input  logic [63:0]      single_cell,
 
@@ -220,17 +222,18 @@ module gilia_slot_search (
   assign arrival_status = stack_read_valid & (read_arrival.kind == READ_STATUS);
   assign arrival_open   = stack_read_valid & (read_arrival.kind == READ_OPEN);
 
-  // branch masks of the node
-  logic [63:0] row_mask;
-  logic [63:0] column_mask;
+  // Branch masks of the node, cleared by the cache in MATCH. The cache is
+  // given the top mask of the next cycle, because a taken branch or a fast
+  // pop writes it during MATCH and a slow pop during its last TOP_WAIT. The
+  // masks load every cycle, but the record and the top mask stay put until
+  // DECIDE ends, so they keep the node's values into the cycle after it.
   logic        row_open;
   logic        column_open;
   logic [5:0]  row_first;
   logic [5:0]  column_first;
   logic [5:0]  region_first;
 
-  assign row_mask    = context_q.top_mask & ~row_hit;
-  assign column_mask = context_q.top_mask & ~column_hit;
+  assign open_mask   = context_d.top_mask;
   assign row_open    = |row_mask;
   assign column_open = |column_mask;
 
@@ -254,12 +257,12 @@ module gilia_slot_search (
   logic [5:1] column_cells;
 
   gilia_slot_count u_row_count (
-    .bits     (context_q.top_mask & row_hit & single_cell),
+    .bits     (context_q.top_mask & ~row_mask & single_cell),
     .at_least (row_cells)
   );
 
   gilia_slot_count u_column_count (
-    .bits     (context_q.top_mask & column_hit & single_cell),
+    .bits     (context_q.top_mask & ~column_mask & single_cell),
     .at_least (column_cells)
   );
 
@@ -420,8 +423,8 @@ module gilia_slot_search (
                        & counted_row_open & counted_column_open;
 
   // The second word of a push goes out in the next cycle, and the top
-  // level's register takes the pushed mask then. The top mask and the hit
-  // registers still hold the pushing node's values in that cycle.
+  // level's register takes the pushed mask then. The top mask and the
+  // branch masks still hold the pushing node's values in that cycle.
   logic push_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -632,8 +635,8 @@ module gilia_slot_search (
   assign pop_fast = (top_level_valid | refill_done) & top_open;
 
   // The top mask of a taken branch or a fast pop, and the column of a pop,
-  // are written in the next cycle, away from the decision. The hit
-  // registers still hold the decided node's matches then.
+  // are written in the next cycle, away from the decision. The branch
+  // masks still hold the decided node's values then.
   logic       advance_row;
   logic       advance_column;
   logic       take_top_level;
