@@ -6,7 +6,9 @@ by working concrete cases through it step by step and recomputing its
 budgets, and a fault was reported only with a failing case. Findings R1 to
 R13 come from that review. S1 to S3 come from a second review of the plan,
 made the same way by reading the plan and the requirements, in which nothing
-was run.
+was run. A1 to A6 come from a review of the changes made since, given with
+the requirements and the specification to a reviewer who had no part in
+them; some of its cases were confirmed on the first routed layout.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
@@ -200,8 +202,67 @@ the global-route congestion map and the routed timing.
        registers (``at_mean_arrival``), as the sign-off requires. The port
        flops sit at the pins. The record port loads straight from the pins,
        ``rec_ready`` and the ``res_`` outputs come from flops, and
-       ``res_ready`` reaches only the skid flag and a clock gate's enable.
+       ``res_ready`` reaches the skid flag, the enable of the output
+       register's clock gate and the die-report flops (+1.03 ns on the
+       first routed layout, the shortest of these).
        The insertion delay that the chip needs for the neighbours is taken
        from the routed run and given in the integration notes.
      - Sign-off timing of port budgets and port-register skew on the routed
        database, to come.
+   * - A1
+     - The full-load run is set by ingest (a die every 50.18 cycles), so
+       only about 3.6 of the 6 slots search on average. Quarter load (2
+       slots, a die every 97.79 cycles) then costs at least 50.18 / 97.79
+       = 51% of full load for any fixed power, against the 40% target.
+     - high
+     - The full-load window is to be the one in which every slot searches:
+       the testbench fills the store with one slot enabled and then
+       enables all six, with ingest offered one record a cycle. Open until
+       the testbench has that window.
+     - ``+test=workload`` and ``make check-power``; open, listed in
+       signoff/pending.
+   * - A2
+     - The IR-drop workload and the throughput figure come from the same
+       ingest-bound run, so the power that the 1.6% bar applies to is lower
+       than that of every slot searching, and the die interval scaled to 8
+       slots (37.6 cycles) is not one that ingest can reach.
+     - medium
+     - Both are to be taken from the window of A1; the ingest limit (a die
+       every 50 cycles) is given apart.
+     - As A1; open.
+   * - A3
+     - In shift mode ``scan_en`` had an input delay against ``pclk`` too,
+       and the one-period bound between the clocks caught it, so every
+       scan-enable pin of a ``clk`` flop failed setup by up to 9.28 ns.
+     - high
+     - ``scan_en`` is timed against ``clk`` alone, both clocks come from
+       the tester in step at 40 ns, and the crossing bound and the hold
+       exceptions name the registers of the two domains.
+     - Sign-off setup in shift mode (first whole run: -8.57 ns before the
+       fix); the rerun is recorded in runs/.
+   * - A4
+     - The three-cycle node cleared covered records only in DECIDE, two
+       cycles after the broadcast, while the requirements fix the
+       match-and-mask step at one cycle.
+     - medium
+     - The cache registers the open mask with the covered records already
+       cleared at the end of MATCH. Results are unchanged, and the node
+       stays at three cycles.
+     - The slot's own regression (143 runs, results byte-identical) and the
+       twelve bench runs, passing.
+   * - A5
+     - ``res_ready`` also enables the die-report flops, 1.5 mm from the east
+       pins, which the specification did not say.
+     - low
+     - The path meets with +1.03 ns on the first routed layout, so the
+       documents were corrected and the RTL left alone.
+     - Routed setup timing of the ``res_ready`` paths.
+   * - A6
+     - The crossbar's 246 pipeline flops ran on the free clock, which added
+       about 0.9 mW at idle by estimate and made 340 flops ungated against
+       the plan's fewer than 100.
+     - low
+     - The crossbar has one unit gate, open while any request or return is
+       in flight or MBIST runs; 94 flops are ungated now.
+     - ``make check-gating`` on the netlist (98.5% gated on the first
+       routed layout, before the gate).

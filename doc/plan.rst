@@ -216,8 +216,9 @@ Crossbar and arbiters
 Each bank has one ``gilia_round_robin`` arbiter over the ``SLOTS`` slot
 requests, blocked by the ingest write. Its grant stays one-hot through the
 access and is numbered for the crossbar only in the next cycle. The crossbar
-itself is a plain pipeline of flops in
-the strip, with ``SLOTS`` 8-to-1 multiplexers of 64 bits on the return. Its
+itself is a pipeline of flops in the strip behind one unit clock gate, open
+while any request or return is in flight, with ``SLOTS`` 8-to-1
+multiplexers of 64 bits on the return. Its
 wires cross up to about 3 mm (see Timing budgets), so every path through it
 starts and ends at a flop.
 
@@ -247,7 +248,9 @@ search", one region at a time in ascending order. A node takes three
 cycles:
 
 * MATCH. The selected record's row and column are compared with every
-  entry of the region, and the hits are registered.
+  entry of the region, and the open mask with the covered records cleared
+  is registered for each branch, so the match-and-mask step takes this one
+  cycle.
 * COUNT. The forcing counts, the open branches, the record type and the
   first record of each branch are registered, and the row branch's first
   record is selected.
@@ -360,8 +363,9 @@ flop, because the bypass choice that reads it steers all 33 bits into the
 queue.
 
 ``res_valid``, ``res_data`` and ``res_last`` come straight from the output
-register beside the east pins. ``res_ready`` reaches only the skid flag and
-the enable of the output register's own clock gate, so it steers no data.
+register beside the east pins. ``res_ready`` reaches the skid flag, the
+enable of the output register's own clock gate and the die-report flops,
+and steers no result data.
 The SRAM word has no room for the last-word flag, so the buffer finds the
 last word of each packet from the spare counts in its header. When the last
 word of a packet with ``die_last`` leaves the port, it pulses
@@ -554,8 +558,9 @@ Clock gating and power
 ----------------------
 
 Every flop that can stop sits behind a unit gate: one per slot inside the
-slot, one per bank channel, and one each for ingest, scheduler, result
-buffer, MBIST, core registers and the APB register file on ``pclk``. A unit
+slot, one per bank channel, and one each for ingest, crossbar, scheduler,
+result buffer, MBIST, core registers and the APB register file on
+``pclk``. A unit
 gate is enabled while its unit has work, or while ``bist_active`` is high,
 and its ``test_enable`` is ``test_mode``, or ``test_mode | bist_active``
 where the unit owns a memory. Below the unit gates, synthesis infers gates
@@ -565,12 +570,12 @@ capture flops, the bank write data, the record port, the result output
 register and the 64 entries of each slot cache.
 
 The flops left ungated are the synchronizers and reset synchronizers, which
-must see their inputs in any cycle, and a few flops that watch an input. By
-estimate they are fewer than 100 of the 22,952 flops of the synthesis of
-commit cc9506d, against the target of at least 90% behind gates.
+must see their inputs in any cycle, and a few flops that watch an input.
+The synthesis of commit a4107cb leaves 94 of its 22,952 flops ungated (the
+gating check on its netlist), against the target of at least 90% behind
+gates.
 ``res_ready`` is the one input port that reaches a clock gate, as the enable
-of the result output register's gate, and its budget leaves more than 3 ns
-for that. At idle only the clock trunk up to the unit gates, the ungated
+of the result output register's gate. At idle only the clock trunk up to the unit gates, the ungated
 flops and leakage draw power.
 
 ==============  ==============================================================================
@@ -957,7 +962,7 @@ port                                            budget      left in the   path i
 ``rec_valid``, ``rec_data``                     2.8 in      3.26          input buffer, wire, setup
 ``rec_ready``                                   2.8 out     3.26          clock to output, buffer
 ``res_ready``                                   2.5 in      3.56          input buffer, skid flag,
-                                                                          output gate enable
+                                                                          gate enable, report flops
 ``res_valid``, ``res_data``, ``res_last``       2.5 out     3.56          clock to output, buffer
 APB inputs and outputs                          9.0         10.81         on ``pclk``
 ``bist_done``, ``bist_fail``                    2.5 out     3.56          clock to output, buffer
