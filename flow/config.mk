@@ -61,6 +61,10 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export HOLD_SLACK_MARGIN = 0.1
+# The flow extracts with nominal RC, and the sign-off's slow corner with the
+# maximum (1.12 times the capacitance): on the first 6-slot layout a slot
+# path read +0.12 ns here and -0.37 ns there, so setup is repaired to 0.5 ns.
+export SETUP_SLACK_MARGIN = 0.5
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -189,7 +189,22 @@ proc ::tie_off_output {name net} {
     break
   }
   $sink disconnect
-  $sink connect $net
+  if {$sink eq $bterm} {
+    # The output had no port buffer: the chain's last flop gets one, since
+    # every port that switches needs a buffer between it and the logic.
+    set block [ord::get_db_block]
+    set base [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${base}_buffer"]
+    set output [odb::dbNet_create $block "${base}_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $bterm connect $output
+  } else {
+    $sink connect $net
+  }
   if {[llength [$current getITerms]] == 1 && [llength [$current getBTerms]] == 0} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $current
