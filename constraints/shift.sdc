@@ -40,7 +40,7 @@ set_input_delay {*}$core_clock -max 9.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # functional ports, held to the default budget in this mode
-set core_inputs [get_ports {rec_valid rec_data[*] res_ready bist_start rst_n}]
+set core_inputs [get_ports {rec_valid rec_data[*] res_ready rst_n}]
 set core_outputs [get_ports {rec_ready res_valid res_data[*] res_last bist_done bist_fail}]
 set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] presetn}]
 set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
@@ -48,6 +48,15 @@ set_input_delay {*}$core_clock -max 2.5 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 2.5 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
+# bist_start is asynchronous in every mode and enters through its
+# synchronizer, so it keeps the functional bound of one core period and has
+# no hold check
+set_input_delay -clock clk -max 2.5 [get_ports bist_start]
+set_input_delay -clock clk -min 0.0 [get_ports bist_start]
+# bound of an asynchronous input: the synchronizer takes it in any cycle
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports bist_start]
+# no hold check on an asynchronous input, whose edge falls anywhere in the cycle
+set_false_path -hold -from [get_ports bist_start]
 set_input_delay {*}$apb_clock -max 2.5 $apb_inputs
 set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2.5 $apb_outputs
@@ -59,8 +68,9 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # between registers only: scan_en reaches the flops of both clocks from
 # one tester pin, and both clocks come from that tester in step, so it is
 # timed at 40 ns against each.
+# bound on the handshakes toward the core, register to register
 set_max_delay 6.25 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
-# same bound in the other direction
+# bound on the handshakes toward the APB registers, register to register
 set_max_delay 6.25 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
 # no hold relation across the crossing, toward the core
 set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
