@@ -48,8 +48,6 @@ coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-reset: {rst_n: 0, presetn: 0}
-reset_cycles: 4
 hints: ['$stages']
 budget_wall_s: 1800
 threads: 4
