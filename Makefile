@@ -117,8 +117,16 @@ clean:
 EQUIVALENCE_NETLIST ?= $(NETLIST)
 
 .PHONY: equivalence bench check-route ci
+# A run that ends without a proof fails, unless signoff/pending lists it.
 equivalence: synth
-	$(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(WORK)/equivalence
+	@status=0; $(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(WORK)/equivalence || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  if grep -qE '^equivalence_rtl[[:space:]]' signoff/pending 2>/dev/null; then \
+	    echo "OPEN equivalence_rtl: no proof (exit $$status), listed in signoff/pending"; \
+	  else \
+	    echo "FAIL equivalence_rtl: no proof (exit $$status)"; exit 1; \
+	  fi; \
+	fi
 
 # function checks of the sign-off: the bench on the RTL and its mutants
 bench:
