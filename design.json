@@ -77,7 +77,8 @@
       "+test=mbist",
       "+test=mbist +sram_fault=1",
       "+test=backpressure",
-      "+test=search"
+      "+test=search",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -144,6 +144,7 @@ module gilia_ras_tb;
   int retired;
   longint retire_cycle[$];
   realtime retire_time[$];
+  bit [7:0] retire_die[$];
   bit capture_enable;
   int capture_pass;
   word_t capture[2][256][$];
@@ -171,6 +172,10 @@ module gilia_ras_tb;
     #3.7;
     forever #10.0 pclk = ~pclk;
   end
+
+  // The design runs from an unknown state until the first reset, so its
+  // assertions and those of the memory models stay off until then.
+  initial $assertoff;
 
   // static inputs and initial values
   initial begin
@@ -331,6 +336,7 @@ module gilia_ras_tb;
         model.pending_dies--;
         retire_cycle.push_back(cycle);
         retire_time.push_back($realtime);
+        retire_die.push_back(packet_header[29:22]);
       end
     end
   endfunction
@@ -477,7 +483,7 @@ module gilia_ras_tb;
   // reset and identity
   // Both resets start high and fall after a few clocks. The synchronized
   // resets then fall too, so every flop sees a reset edge even behind a
-  // clock gate that has not opened yet.
+  // clock gate that has not opened yet. Nothing is judged before that edge.
   task automatic setup(input bit check_registers);
     repeat (4) @(posedge pclk);
     #3;
@@ -486,7 +492,9 @@ module gilia_ras_tb;
     @(posedge clk);
     armed = 1'b1;
 
-    repeat (4) @(posedge pclk);
+    repeat (2) @(posedge pclk);
+    $asserton;
+    repeat (2) @(posedge pclk);
     #7;
     presetn = 1'b1;
     repeat (4) @(posedge clk);
@@ -609,6 +617,7 @@ module gilia_ras_tb;
   endtask
 
   // One slot and the smallest budget factor, so every search is preempted
+  // three times
   task automatic test_budget();
     bit [31:0] count_before;
     bit [31:0] count_after;
@@ -626,9 +635,9 @@ module gilia_ras_tb;
     send_die();
     wait_drained(40000, "lone heavy die");
     apb_read(PREEMPTIONS, count_after);
-    if (count_after[15:0] - count_before[15:0] < 1 || count_after[15:0] - count_before[15:0] > 3)
-      fail($sformatf("lone die with budget 0 preempted %0d times, expected 1 to 3",
-                     count_after[15:0] - count_before[15:0]));
+    if (16'(count_after[15:0] - count_before[15:0]) != 3)
+      fail($sformatf("lone die with budget 0 preempted %0d times, expected 3",
+                     16'(count_after[15:0] - count_before[15:0])));
 
     // a queue of dies behind one slot
     searched = 0;
@@ -638,14 +647,16 @@ module gilia_ras_tb;
         1: builder.typical(i);
         default: builder.mixed(i, 40);
       endcase
+      if (builder.has_fail())
+        searched++;
       send_die();
-      searched++;
     end
     wait_drained(200000, "one slot, budget 0");
     apb_read(PREEMPTIONS, value);
     $display("FIGURE preemptions %0d", value[15:0]);
-    if (value[15:0] - count_after[15:0] < 1 || value[15:0] - count_after[15:0] > 3 * searched)
-      fail($sformatf("%0d preemptions for %0d dies with budget 0", value[15:0] - count_after[15:0], searched));
+    if (16'(value[15:0] - count_after[15:0]) != 3 * searched)
+      fail($sformatf("%0d preemptions for %0d dies with fail records under budget 0, expected %0d",
+                     16'(value[15:0] - count_after[15:0]), searched, 3 * searched));
     expect_counters("one slot, budget 0");
   endtask
 
@@ -950,7 +961,7 @@ module gilia_ras_tb;
     record_t stream[$];
     int held;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 500000;
 
     // unmapped addresses and unused bits
     foreach (unmapped[i]) begin
@@ -1008,6 +1019,8 @@ module gilia_ras_tb;
     ready_hold = 1'b0;
     wait_drained(20000, "store full");
 
+    reused_places();
+
     // the stream built once and sent twice, captured for comparison
     link_paused = 1'b1;
     error_stream();
@@ -1053,6 +1066,99 @@ module gilia_ras_tb;
     expect_register(IRQ_STATUS, 32'd1 << IRQ_DROPPED, '1, "after clearing the protocol error flag");
     apb_write(IRQ_STATUS, 32'hf);
     expect_register(IRQ_STATUS, 0, '1, "after clearing every flag");
+
+    counter_wrap();
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() != 0 || rec_valid)
+      @(posedge clk);
+  endtask
+
+  // A place of the store keeps the number of its last die until its next
+  // close. Here that die is resident in another place and reports its last
+  // word while a new die is still open in the first place, which must stay
+  // taken: the next die goes to the place above, and a copy of the open die
+  // then waits for it. Places are taken lowest first, so the die that goes
+  // above is the one to report in the next place.
+  task automatic reused_places();
+    record_t open_die[$];
+    int last_die;
+    int held;
+
+    // die 240 closes in place 1
+    ready_hold = 1'b1;
+    builder.clean(0, 1);
+    send_die();
+    builder.clean(240, 1);
+    send_die();
+    wait_sent();
+    wait_cycles(20);
+    ready_hold = 1'b0;
+    wait_drained(20000, "place 1, first fill");
+    last_die = 240;
+
+    for (int place = 1; place < 31; place++) begin
+      // the place's last die again in place 0, die 241 left open in the place
+      ready_hold = 1'b1;
+      builder.clean(last_die, 1);
+      send_die();
+      for (int i = 1; i < place; i++) begin
+        builder.clean(40 + i, 1);
+        send_die();
+      end
+      builder.start(241);
+      builder.add(0, 5, 6, CELL);
+      builder.add(0, 7, 8, CELL);
+      builder.frame();
+      open_die = builder.records;
+      send_queue.push_back(open_die[0]);
+      wait_sent();
+      wait_cycles(20);
+      ready_hold = 1'b0;
+      wait_drained(20000, $sformatf("place %0d, die 241 open", place));
+
+      // die 241 closed and kept resident, the places below it filled again
+      ready_hold = 1'b1;
+      send_queue.push_back(open_die[1]);
+      dies_sent++;
+      for (int i = 0; i <= place; i++) begin
+        builder.clean(80 + i, 1);
+        send_die();
+      end
+      last_die = 80 + place;
+      wait_sent();
+      wait_cycles(20);
+      held = accepted;
+      builder.start(241);
+      for (int i = 0; i < 6; i++)
+        builder.add(1, 100 + i, 200 + i, CELL);
+      builder.frame();
+      send_die();
+      wait_cycles(60);
+      if (accepted - held > 2)
+        fail($sformatf("place %0d: %0d records of die 241 accepted while it is resident, expected at most 2",
+                       place, accepted - held));
+      ready_hold = 1'b0;
+      wait_drained(20000, $sformatf("place %0d, die 241 again", place));
+    end
+  endtask
+
+  // DIES_IN and DIES_OUT past 2^13, and DROPPED past its wrap. Each pair of
+  // one-record dies has its first die closed by the second's first record,
+  // and 16 records without first follow the pair.
+  task automatic counter_wrap();
+    for (int pair = 0; pair < 4100; pair++) begin
+      send_queue.push_back(make_record(2 * pair, pair % 16, pair, 0, NO_FAIL, 1'b1, 1'b0));
+      send_queue.push_back(make_record(2 * pair + 1, pair % 16, pair, 1, NO_FAIL, 1'b1, 1'b1));
+      for (int i = 0; i < 16; i++)
+        send_queue.push_back(make_record(2 * pair + 1, i, pair, 2 + i, CELL, 1'b0, 1'b0));
+      dies_sent += 2;
+      while (send_queue.size() > 64)
+        @(posedge clk);
+    end
+    wait_drained(20000, "8200 dies for the counters");
+    expect_counters("after 8200 dies");
   endtask
 
   // MBIST: pass at idle, fault found, refused under traffic and with a die open
@@ -1210,6 +1316,27 @@ module gilia_ras_tb;
     end
     wait_drained(40000, "traffic after MBIST");
     expect_counters("MBIST");
+
+    // a start pin that rises just before a core reset and falls inside it
+    // starts nothing once the reset ends
+    @(negedge clk);
+    bist_start = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    bist_start = 1'b0;
+    #1;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    wait_cycles(8);
+    for (int i = 0; i < 300 && failures == 0; i++) begin
+      @(posedge clk);
+      if (!rec_ready || bist_done)
+        fail($sformatf("rec_ready %0d bist_done %0d after a core reset that bist_start fell in", rec_ready,
+                       bist_done));
+    end
+    expect_register(STATUS, 32'h10, '1, "after a core reset that bist_start fell in");
   endtask
 
   // Random res_ready and record gaps with settings changed under traffic
@@ -1253,6 +1380,205 @@ module gilia_ras_tb;
     join
 
     expect_counters("back-pressure");
+  endtask
+
+  // Whether the reference search of the die in the builder visits more
+  // nodes than its first run has cycles under the budget factor. A node
+  // takes at least a cycle, so such a die is preempted at least once.
+  function automatic bit outrun_budget(int factor);
+    stream_model probe = new();
+    foreach (builder.records[i])
+      probe.accept(builder.records[i]);
+    return probe.search_nodes > builder.estimate() * factor / 4;
+  endfunction
+
+  // The die in the builder once for each slot, back to back. The slots
+  // need the same time for each copy and so take the copies in turn.
+  task automatic send_copies(inout int die);
+    for (int copy = 0; copy < slots; copy++) begin
+      foreach (builder.records[i])
+        builder.records[i][63:56] = die[7:0];
+      die++;
+      send_die();
+    end
+    while (send_queue.size() > 256)
+      @(posedge clk);
+  endtask
+
+  // Dies whose spares depend on single records and single counts, sent to
+  // every slot: falling die sizes, copies of records at every index, one
+  // record at each index that decides the spares, forcing counts split every
+  // way over the count tree, no preemption far inside a budget, three
+  // preemptions of every die under budget 0, and searches preempted in
+  // mid-flight. Then each slot alone, with saved searches that resume once
+  // four dies have finished on it, and last several slots loading through
+  // the same banks.
+  task automatic test_slots();
+    localparam int COUNT_DIES = 24;
+    int column_offsets[6] = '{0, 1, 2, 48, 49, 50};
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int searched;
+    int die;
+    int saved_die[2];
+    int first;
+    int behind;
+
+    watchdog_cycles = 200000;
+    die = 0;
+
+    // Dies of 64 records down to 1, all cells on one row of region 0 that
+    // no other die uses. Every slot sees the sizes in falling order, so a
+    // cache entry left over from another die adds a second spare.
+    for (int count = STORE_RECORDS; count >= 1; count--) begin
+      for (int copy = 0; copy < slots; copy++) begin
+        builder.start(die);
+        for (int i = 0; i < count; i++)
+          builder.add(0, 1000 + die, 10 + i, CELL);
+        builder.frame();
+        send_die();
+        die++;
+      end
+      while (send_queue.size() > 256)
+        @(posedge clk);
+    end
+    wait_drained(40000, "falling die sizes");
+
+    // copies of records, forcing counts, then every record index deciding
+    // once
+    for (int phase = 0; phase < 8; phase++) begin
+      builder.duplicate_counts(0, phase);
+      send_copies(die);
+    end
+    builder.forget_splits();
+    for (int i = 0; i < COUNT_DIES; i++) begin
+      builder.forcing_counts(0);
+      send_copies(die);
+    end
+    for (int offset = 0; offset < 7; offset++) begin
+      builder.row_line_lead(0, offset);
+      send_copies(die);
+    end
+    foreach (column_offsets[i]) begin
+      builder.column_line_lead(0, column_offsets[i]);
+      send_copies(die);
+    end
+
+    // random shapes
+    for (int i = 0; i < 4; i++) begin
+      builder.mixed(0, 64);
+      send_copies(die);
+    end
+    wait_drained(100000, "dies on every slot, budget 8");
+
+    // Small dies under the largest factor have budgets of thousands of
+    // cycles, and none is preempted.
+    apb_write(BUDGET, 255);
+    apb_read(PREEMPTIONS, count_before);
+    for (int i = 0; i < 2; i++) begin
+      builder.start(0);
+      builder.cluster(i, 10, 3, 3);
+      builder.cluster(i + 4, 10, 3, 3);
+      builder.frame();
+      send_copies(die);
+    end
+    wait_drained(20000, "small dies on every slot, budget 255");
+    apb_read(PREEMPTIONS, count_after);
+    if (count_after[15:0] != count_before[15:0])
+      fail($sformatf("%0d preemptions of small dies under budget 255, expected none",
+                     16'(count_after[15:0] - count_before[15:0])));
+
+    // every record reloaded after each preemption
+    apb_write(BUDGET, 0);
+    apb_read(PREEMPTIONS, count_before);
+    searched = 0;
+    builder.full_diagonals(0);
+    send_copies(die);
+    searched += slots;
+    for (int i = 0; i < 2; i++) begin
+      builder.forcing(0);
+      send_copies(die);
+      searched += slots;
+    end
+    wait_drained(40000, "dies on every slot, budget 0");
+    apb_read(PREEMPTIONS, count_after);
+    if (16'(count_after[15:0] - count_before[15:0]) != 3 * searched)
+      fail($sformatf("%0d preemptions for %0d dies with fail records under budget 0, expected %0d",
+                     16'(count_after[15:0] - count_before[15:0]), searched, 3 * searched));
+
+    // preempted in mid-search
+    for (int budget = 1; budget <= 2; budget++) begin
+      apb_write(BUDGET, budget);
+      apb_read(PREEMPTIONS, count_before);
+      builder.heavy(0);
+      searched = outrun_budget(budget) ? slots : 0;
+      send_copies(die);
+      wait_drained(40000, $sformatf("heavy dies on every slot, budget %0d", budget));
+      apb_read(PREEMPTIONS, count_after);
+      if (16'(count_after[15:0] - count_before[15:0]) < searched)
+        fail($sformatf("%0d preemptions of %0d heavy dies that outrun their budget %0d",
+                       16'(count_after[15:0] - count_before[15:0]), searched, budget));
+    end
+
+    for (int slot = 0; slot < slots; slot++) begin
+      apb_write(SLOT_ENABLE, 32'd1 << slot);
+
+      // Two searches preempted in mid-flight take turns on the slot, so
+      // that each resumes over the other's state.
+      apb_write(BUDGET, 1);
+      apb_read(PREEMPTIONS, count_before);
+      searched = 0;
+      for (int i = 0; i < 2; i++) begin
+        builder.heavy(die++);
+        searched += outrun_budget(1);
+        send_die();
+      end
+      wait_drained(20000, $sformatf("slot %0d alone, budget 1", slot));
+      apb_read(PREEMPTIONS, count_after);
+      if (16'(count_after[15:0] - count_before[15:0]) < searched)
+        fail($sformatf("slot %0d alone: %0d preemptions of %0d heavy dies that outrun budget 1", slot,
+                       16'(count_after[15:0] - count_before[15:0]), searched));
+
+      // Two saved searches and 20 clean dies behind them. Under budget 0
+      // each search is preempted three times and resumes after every
+      // fourth clean die, so both finish after 12 of them.
+      apb_write(BUDGET, 0);
+      first = retire_die.size();
+      for (int i = 0; i < 2; i++) begin
+        saved_die[i] = die & 255;
+        builder.start(die++);
+        builder.cluster(i, 8, 3, 3);
+        builder.frame();
+        send_die();
+      end
+      for (int i = 0; i < 20; i++) begin
+        builder.clean(die++, 1);
+        send_die();
+      end
+      wait_drained(40000, $sformatf("slot %0d alone, resume order", slot));
+      foreach (saved_die[s]) begin
+        behind = 0;
+        for (int i = first; i < retire_die.size() && retire_die[i] != saved_die[s]; i++)
+          if (retire_die[i] != saved_die[0] && retire_die[i] != saved_die[1])
+            behind++;
+        if (behind > 16)
+          fail($sformatf("slot %0d alone: preempted die %0d finished after %0d of the 20 clean dies sent behind it",
+                         slot, saved_die[s], behind));
+      end
+    end
+
+    // Several slots contend for every bank. Records arrive with gaps while
+    // the slots load, and the store writes that they cause shift the
+    // slots' fetch sequences against each other.
+    apb_write(SLOT_ENABLE, (32'd1 << $urandom_range(3, slots)) - 1);
+    offer_percent = 60;
+    for (int i = 0; i < 24; i++) begin
+      builder.full_diagonals(die++);
+      send_die();
+    end
+    wait_drained(100000, "slots together");
+    offer_percent = 100;
+    expect_counters("slots");
   endtask
 
   // Directed repair searches and random region shapes
@@ -1376,6 +1702,7 @@ module gilia_ras_tb;
       "mbist": test_mbist();
       "backpressure": test_backpressure();
       "search": test_search();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
