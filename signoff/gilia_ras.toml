@@ -67,12 +67,14 @@ reason = "request and acknowledge toggles of the three handshakes between clk an
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 reason = "the core reset pin, asserted at once and released through its synchronizer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 reason = "the APB reset pin, asserted at once and released through its synchronizer"
@@ -93,3 +95,9 @@ scheme = "qualified"
 from = ["u_core_regs.read_answer"]
 to = ["u_apb_regs.prdata", "u_apb_regs.pslverr"]
 reason = "the core register answer is held until its acknowledge toggle has crossed, and the APB side loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in scan test the bypass drives every reset straight from its pin, and the tester holds both resets steady while it shifts"
