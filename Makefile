@@ -145,8 +145,8 @@ ci: bench final check-floorplan check-route
 	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/6_final.v
 
-# picture of the placed layout, scaled for the README
-PICTURE_DEF ?= $(RESULTS)/placed.def
+# picture of the final layout, scaled for the README
+PICTURE_DEF ?= $(FINAL_DIR)/gilia_ras.def
 .PHONY: picture
 picture:
 	mkdir -p $(WORK)

@@ -3,9 +3,10 @@ Runs
 
 One line for each run that decided something. WNS and TNS are setup at the
 slow corner in ns, hold is the worst hold slack at the fast corner in ns,
-overflow is global-route overflow, DRC is the router's violation count and
-area is standard-cell area in mm2. A dash means the stage did not produce
-that figure.
+overflow is the global-route edges short of tracks, DRC is the router's
+violation count and area is standard-cell area in mm2. A dash means the
+stage did not produce that figure. Slack marked (flow) comes from the
+flow's own extraction and the route gate; the others from the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -30,3 +31,33 @@ that figure.
      - -
      - 2.45
      - synth-01-slot-count.rst
+   * - route-01
+     - eebafa7
+     - GDS, whole sign-off stopped in the extra DRC rules
+     - +0.309 (flow)
+     - 0
+     - -0.007 (flow)
+     - 0
+     - 0
+     - 2.55
+     - route-01-first-routed.rst
+   * - route-02
+     - d6fb0a0
+     - GDS, whole sign-off
+     - -0.369
+     - -1.907
+     - +0.042 (flow)
+     - 0
+     - 0
+     - 2.57
+     - route-02-second-signoff.rst
+   * - route-03
+     - e158358
+     - GDS, sign-off of the failed checks
+     - -0.194
+     - -0.277
+     - +0.042 (flow)
+     - 0
+     - 0
+     - -
+     - route-03-setup-margin.rst
