@@ -15,9 +15,9 @@ Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
 the top-level testbench. All twelve bench runs (``workload``, ``quarter``,
 ``idle``, ``budget``, ``enable``, ``reset``, ``errors``, ``mbist``,
 ``mbist +sram_fault=1``, ``backpressure``, ``search`` and ``slots``) pass the
-sign-off's bench check on the RTL of commit cc9506d. The layout runs named
-below are still to come at ``SLOTS`` = 6: the placed timing, the clock tree,
-the global-route congestion map and the routed timing.
+sign-off's bench check on the RTL of commit 9ae8a68. The layout runs are
+recorded in runs/ as route-01 to route-03; the global-route congestion map
+is still to be committed.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +123,9 @@ the global-route congestion map and the routed timing.
        specification.
      - The synthesis of commit cc9506d has the context table's read as its
        worst path, at 0.31 ns by its layout estimate without a clock tree.
-       The slow-corner timing of every SRAM read on the routed database and
-       the project's skew and insertion check are to come.
+       At sign-off on route-02 and route-03 no SRAM read path fails at the
+       slow corner, and the clock check gives 2.90 ns insertion and 0.49 ns
+       skew (flop skew 0.34 ns) on route-02. Passing.
    * - R10
      - The size rule applied to the plan's own estimates picks 7 slots, not
        8, so the SRAM count, slot array and scan chains would change.
@@ -140,9 +141,8 @@ the global-route congestion map and the routed timing.
      - No macro is turned. The result buffer lies unrotated at the east end
        of the band between the slot rows.
      - The floorplan run on the synthesis of commit cc9506d places all 16
-       macros R0 or MX. The floorplan check in CI (macro orientation) on the
-       placed design and the grid check of the first routed run are to
-       come.
+       macros R0 or MX. The floorplan check in CI (macro orientation) and
+       the sign-off's grid and macro checks on route-02 pass.
    * - R12
      - About 610 crossbar wires cross the strip at mid-height, more than the
        Metal4 tracks of a 250 um strip, and the plan put them on horizontal
@@ -152,8 +152,10 @@ the global-route congestion map and the routed timing.
        the stack SRAMs stand against the core edge with no outer halo. The
        specification derives the width from the wire count (624 at 6
        slots).
-     - The global-route congestion map of the first routed run, kept with
-       its run record, to come.
+     - Global route of route-01 to route-03: no edge short of tracks, the
+       overflow over the adjusted capacity sits at the bank-channel mouths,
+       and detailed routing ends with no violation. The congestion map is
+       still to be committed.
    * - R13
      - The crossbar wires were shorter in the plan than the floorplan makes
        them. The request path runs about 2.6 mm and the return path 3 mm.
@@ -163,7 +165,8 @@ the global-route congestion map and the routed timing.
        within the five cycles allowed. The specification estimates about
        3.0 mm for the longest request over two cycles and 3.4 mm for the
        longest return.
-     - Placed slow-corner timing of the request and return paths, to come.
+     - Sign-off setup at the slow corner on route-03: no request or return
+       path fails. Passing.
    * - S1
      - Two records for one cell. A region holds three column-line fails,
        cell (9, 9) twice and row-line fails on rows 1 to 4. Counting both
@@ -207,8 +210,8 @@ the global-route congestion map and the routed timing.
        first routed layout, the shortest of these).
        The insertion delay that the chip needs for the neighbours is taken
        from the routed run and given in the integration notes.
-     - Sign-off timing of port budgets and port-register skew on the routed
-       database, to come.
+     - Sign-off clocks and slack on route-02 and route-03: port-register
+       skew and every port budget pass.
    * - A1
      - The full-load run is set by ingest (a die every 50.18 cycles), so
        only about 3.6 of the 6 slots search on average. Quarter load (2
