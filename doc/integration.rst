@@ -50,7 +50,7 @@ forwards none.
 
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
 limited to 3.0 ns and skew to 0.6 ns, and our target for insertion is
-2.4 ns at the slow corner.
+2.4 ns at the slow corner; route-02 reached 2.90 ns with 0.49 ns of skew.
 
 Resets
 ------
@@ -99,9 +99,12 @@ fail-capture and host-link blocks' port registers at nearly the same time
 as ours, and any difference comes out of the budgets above. The chip
 therefore needs our insertion delay from the ``clk`` pin to the mean
 arrival at the ``rec_`` and at the ``res_`` registers, and from the
-``pclk`` pin to the APB registers, at the slow and the fast corner. These
-figures will be taken from the slow- and fast-corner timing of the routed
-database that is handed off, and entered here with the name of that run.
+``pclk`` pin to the APB registers, at the slow and the fast corner. On the
+routed layout of run route-02 (commit d6fb0a0) the sign-off gives a mean
+``clk`` arrival at the registers of 2.84 ns at the slow corner, 1.82 ns at
+the typical and 1.23 ns at the fast one, and a mean ``pclk`` arrival of
+0.98, 0.62 and 0.42 ns. These figures move with each layout, and the ones
+of the database that is handed off are entered here with its run.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous. ``bist_start``
 is synchronized to ``clk`` and acts on its rising edge, so it must stay
