@@ -113,10 +113,12 @@ module gilia_result_buffer #(
   );
 
   // arbiter
+  // Only the owner's word is nonzero, so the words are merged without the
+  // owner select, whose fan-out to 32 bits set the longest path of the block.
   always_comb begin
     incoming_word = 32'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      incoming_word = incoming_word | (result_word[slot] & {32{owner[slot]}});
+      incoming_word = incoming_word | result_word[slot];
     end
   end
 
@@ -371,6 +373,18 @@ module gilia_result_buffer #(
   only_owner_sends: assert property (
     @(posedge gated_clk)
     (result_valid & ~(receiving ? owner : '0)) == '0);
+
+  logic [SLOTS-1:0] word_present;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      word_present[slot] = result_word[slot] != 32'd0;
+    end
+  end
+
+  only_owner_word: assert property (
+    @(posedge gated_clk)
+    (word_present & ~owner) == '0);
 
   prefetch_never_overflows: assert property (
     @(posedge gated_clk)

@@ -108,8 +108,11 @@ module gilia_slot_packet (
       columns_left <= packet_columns;
       spare_index  <= '0;
     end else if (sending) begin
+      // The word is cleared after the packet, because the result buffer
+      // merges the slots' words without a select.
       if (result_last) begin
         result_valid <= 1'b0;
+        result_word  <= '0;
         result_last  <= 1'b0;
         sending      <= 1'b0;
       end else begin
