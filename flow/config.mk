@@ -21,6 +21,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_t
 
 # corners
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_CONFIG_DIR)/parasitics.tcl
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -61,9 +62,10 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export HOLD_SLACK_MARGIN = 0.1
-# The flow extracts with nominal RC, and the sign-off's slow corner with the
-# maximum (1.12 times the capacitance): on the first 6-slot layout a slot
-# path read +0.12 ns here and -0.37 ns there, so setup is repaired to 0.5 ns.
+# The sign-off extracts the layout afresh from its DEF and finds about 11%
+# more capacitance on long nets than the flow does: on the first 6-slot
+# layout a slot path read +0.12 ns here and -0.37 ns there, so setup is
+# repaired to 0.5 ns, and the ECO stage extracts as the sign-off does.
 export SETUP_SLACK_MARGIN = 0.5
 
 # routing
