@@ -39,11 +39,12 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/pre_resize.tcl flo
 CTS_INPUTS := $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts
 ROUTE_INPUTS := $(STAMPS)/global-route
-FINAL_INPUTS := $(STAMPS)/route
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/extract.tcl flow/write_def.tcl
+FINAL_INPUTS := $(STAMPS)/eco
 FINAL_DIR := $(WORK)/final
 
-.PHONY: synth floorplan place cts global-route route final gds signoff check-floorplan clean
-.PHONY: run-synth run-floorplan run-place run-cts run-global-route run-route run-final
+.PHONY: synth floorplan place cts global-route route eco final gds signoff check-floorplan clean
+.PHONY: run-synth run-floorplan run-place run-cts run-global-route run-route run-eco run-final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),run-synth)
@@ -63,13 +64,27 @@ global-route: cts
 route: global-route
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,run-route)
 
-final: route
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/6_1_fill.odb,run-eco)
+
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/gilia_ras.gds,run-final)
 
 gds: final
 
+# The sign-off command, then the project's own checks on the same layout.
+# Every check runs, and the target fails if any of them failed. Their logs
+# stay in $(WORK)/checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+OWN_CHECKS := check-floorplan check-route check-gating check-hold-buffers check-clock-tree \
+  check-power check-xcheck check-scan
 signoff: final
-	signoff run signoff/gilia_ras.toml
+	@mkdir -p $(WORK)/checks; status=0; \
+	signoff run signoff/gilia_ras.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(WORK)/checks/$$check.log 2>&1 \
+	    && echo "PASS $$check" || { echo "FAIL $$check, see $(WORK)/checks/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
 
 # floorplan and scan targets of the placed design
 check-floorplan: place
@@ -103,12 +118,36 @@ run-global-route:
 run-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Parasitics as the sign-off reads them come from the open OpenROAD's
+# extraction of a DEF: $(1) database, $(2) DEF, $(3) folder of the SPEF files.
+# The flow's run target pipes the log through tee, which hides the tool's
+# exit code, so each step is judged by the file that it writes.
+EXTRACTOR := $(shell command -v openroad)
+define extract
+rm -rf $(3) && mkdir -p $(3)
+$(if $(1),rm -f $(2) && DEF_SOURCE=$(1) DEF_TARGET=$(2) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def && test -s $(2))
+EXTRACT_DEF=$(2) EXTRACT_DIR=$(3) $(ORFS) run OPENROAD_EXE=$(EXTRACTOR) \
+  RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract
+test -s $(3)/slow.spef && test -s $(3)/fast.spef
+endef
+
+# The ECO's database takes the place of the density fill step's.
+ECO_DIR := $(WORK)/eco
+run-eco:
+	$(call extract,$(RESULTS)/5_route.odb,$(ECO_DIR)/5_route.def,$(ECO_DIR))
+	rm -f $(RESULTS)/6_1_fill.odb
+	EXTRACT_DIR=$(ECO_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+
 # sign-off reads the DEF and the GDS from the final folder
 run-final:
-	$(ORFS) do-final do-gds
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gilia_ras.def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/gilia_ras.gds
+	$(call extract,,$(FINAL_DIR)/gilia_ras.def,$(FINAL_DIR)/parasitics)
 
 clean:
 	rm -rf $(WORK)
@@ -135,7 +174,7 @@ bench:
 
 # the routed layout: placement, supplies, routing, constraints and slack
 check-route: final
-	LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	LAYOUT=$(RESULTS)/6_final.odb SPEF_SLOW=$(FINAL_DIR)/parasitics/slow.spef SPEF_FAST=$(FINAL_DIR)/parasitics/fast.spef \
 	  DRC_REPORT=$(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt SDC=$(FUNCTIONAL_SDC) \
 	  $(LAYOUT_EXE) -threads 4 -exit scripts/route_gate.tcl
 
@@ -144,6 +183,16 @@ ci: bench final check-floorplan check-route
 	rm -rf $(WORK)/signoff-early
 	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/6_final.v
+
+# congestion of the placement after the clock tree (review R12)
+.PHONY: congestion-map
+congestion-map: cts
+	DEF_SOURCE=$(RESULTS)/4_cts.odb DEF_TARGET=$(WORK)/4_cts.def \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	DEF=$(WORK)/4_cts.def PICTURE=$(WORK)/congestion.png FASTROUTE=$(CURDIR)/flow/fastroute.tcl \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/congestion_map.tcl > $(WORK)/congestion.log 2>&1
+	grep -E 'Total|overflow' $(WORK)/congestion.log | tail -5
+	convert $(WORK)/congestion.png -resize 640x doc/pictures/congestion.png
 
 # picture of the final layout, scaled for the README
 PICTURE_DEF ?= $(FINAL_DIR)/gilia_ras.def

@@ -2,9 +2,10 @@
 # signal net routed, no router violation, no unconstrained endpoint, and
 # setup and hold slack at the slow and the fast corner. A failing figure
 # passes only when signoff/pending lists its key.
-# Inputs (environment): LAYOUT (routed database), SPEF, DRC_REPORT, SDC.
+# Inputs (environment): LAYOUT (routed database), SPEF_SLOW and SPEF_FAST
+# (flow/extract.tcl), DRC_REPORT, SDC.
 
-foreach name {LAYOUT SPEF DRC_REPORT SDC} {
+foreach name {LAYOUT SPEF_SLOW SPEF_FAST DRC_REPORT SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "ERROR: $name is not set or not readable"
     exit 2
@@ -27,8 +28,8 @@ read_db $::env(LAYOUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 
 # pending keys of the project's own checks
 set pending {}

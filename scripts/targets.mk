@@ -2,7 +2,7 @@
 # Each takes its inputs from the variables below, which default to the
 # final layout of the flow. For an earlier stage, set them on the command
 # line, for example
-#   make check-clock-tree CLOCK_TREE_LAYOUT=$(RESULTS)/4_cts.odb CLOCK_TREE_SPEF=
+#   make check-clock-tree CLOCK_TREE_LAYOUT=$(RESULTS)/4_cts.odb CLOCK_TREE_SPEF_SLOW= CLOCK_TREE_SPEF_FAST=
 
 WORK ?= $(CURDIR)/build/gilia_ras
 RESULTS ?= $(WORK)/results/ihp-sg13g2/gilia_ras/base
@@ -24,12 +24,12 @@ CHECK_FAST_LIBERTY := $(CHECK_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 GATING_NETLIST ?= $(RESULTS)/6_final.v
 HOLD_LAYOUT ?= $(RESULTS)/6_final.odb
 CLOCK_TREE_LAYOUT ?= $(RESULTS)/6_final.odb
-CLOCK_TREE_SPEF ?= $(RESULTS)/6_final.spef
-CLOCK_TREE_SPEF_SLOW ?= $(CLOCK_TREE_SPEF)
-CLOCK_TREE_SPEF_FAST ?= $(CLOCK_TREE_SPEF)
+FINAL_PARASITICS ?= $(WORK)/final/parasitics
+CLOCK_TREE_SPEF_SLOW ?= $(FINAL_PARASITICS)/slow.spef
+CLOCK_TREE_SPEF_FAST ?= $(FINAL_PARASITICS)/fast.spef
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_LAYOUT ?= $(RESULTS)/6_final.odb
-POWER_SPEF ?= $(RESULTS)/6_final.spef
+POWER_SPEF ?= $(FINAL_PARASITICS)/nominal.spef
 XCHECK_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_RECORD ?= $(RESULTS)/scan_chains.txt
