@@ -218,21 +218,29 @@ is still to be committed.
        slots, a die every 97.79 cycles) then costs at least 50.18 / 97.79
        = 51% of full load for any fixed power, against the 40% target.
      - high
-     - The full-load window is to be the one in which every slot searches:
-       the testbench fills the store with one slot enabled and then
-       enables all six, with ingest offered one record a cycle. Open until
-       the testbench has that window.
-     - ``+test=workload`` and ``make check-power``; open, listed in
-       signoff/pending.
+     - The full-load window is the one in which every slot searches. The
+       testbench fills the store (32 dies) with slot 0 alone enabled and
+       then enables all six, with ingest offered one record a cycle and
+       ``res_ready`` high. The window runs from the seventh retirement after
+       the enable to the last one that leaves eight dies resident with
+       records still queued, and the run prints it as ``load_start_ns`` and
+       ``load_end_ns``. By the same reckoning quarter load now costs at
+       least 36.19 / 97.79 = 37% of full load, close to the 40% target
+       before any fixed power is counted.
+     - ``+test=workload``, passing on the RTL of commit e3c68c5 (a die every 36.19 cycles from 15.47 to 31.75
+       us). The quarter-load ratio on this window has not been measured
+       yet, so the item stays open in signoff/pending.
    * - A2
      - The IR-drop workload and the throughput figure come from the same
        ingest-bound run, so the power that the 1.6% bar applies to is lower
        than that of every slot searching, and the die interval scaled to 8
        slots (37.6 cycles) is not one that ingest can reach.
      - medium
-     - Both are to be taken from the window of A1; the ingest limit (a die
-       every 50 cycles) is given apart.
-     - As A1; open.
+     - Both come from the window of A1, where the die interval scaled to 8
+       slots is 27.1 cycles. The ingest limit is measured apart in the same
+       run, after the backlog, as ``ingest_die_interval_cycles``.
+     - ``+test=workload``, as A1 (50.19 cycles a die where ingest is the
+       limit). The IR drop on this window has not been rerun.
    * - A3
      - In shift mode ``scan_en`` had an input delay against ``pclk`` too,
        and the one-period bound between the clocks caught it, so every

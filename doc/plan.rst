@@ -591,11 +591,30 @@ typical die     48 records over 6 regions, mostly single-cell fails clustered on
 ==============  ==============================================================================
 
 The bench runs ``+test=workload``, ``+test=quarter`` and ``+test=idle``
-drive these workloads, and their activity on the routed netlist gives the
-three power figures. Standard-cell idle power must be at most 15% of full
-load, and quarter load at most 40%. The workload run also prints ``FIGURE
-die_interval_cycles`` and ``FIGURE slots``, and the quarter-load run
-``FIGURE quarter_die_interval_cycles`` and ``FIGURE quarter_slots``.
+drive these workloads. Each prints the window that it measures as ``FIGURE
+load_start_ns`` and ``FIGURE load_end_ns``, and the activity on the routed
+netlist in those windows gives the three power figures. Standard-cell idle
+power must be at most 15% of full load, and quarter load at most 40%.
+
+Six slots retire typical dies faster than ingest closes them, so a plain
+stream of dies keeps only some of them searching. The workload run therefore
+fills the store first, all 32 places, with only slot 0 enabled. It then
+enables every slot while records are still offered in every cycle and
+``res_ready`` stays high, and the slots work through that backlog faster
+than ingest refills it. Once six dies have retired after the enable, every
+slot holds a die (the five new starts take about 35 cycles, and a typical
+die about 180). The window starts at the next retirement and ends at the
+last retirement that leaves at least eight dies resident (two more than the
+slots) with records still waiting to be sent. The bench judges residency
+from the ports alone: a die is resident from its last accepted record to its
+last result word. The run prints the die interval in the window as ``FIGURE
+die_interval_cycles``, and fails if it is above the 80 x 8 / SLOTS cycles of
+Gilia-RAS interface, Scheduling and preemption. Once fewer dies than slots
+are resident, ingest is the limit. Leaving out the six dies still searching
+from the backlog and the last six of the stream, the same run prints the
+interval there as ``FIGURE ingest_die_interval_cycles``. The quarter-load
+run prints ``FIGURE quarter_die_interval_cycles`` and ``FIGURE
+quarter_slots``.
 
 Note that MBIST accesses every SRAM in every cycle, while the full-load
 workload keeps only a few busy. From the typical Liberty's access energies
@@ -1140,13 +1159,20 @@ scheduler's 6 or 7 cycles come between two dies. That is about 28% of the
 such dies would be slot-bound at about (641 + 7) / 6 = 108 cycles a die, just
 over the 106.7 of the goal, by estimate, but they are not the typical die.
 
-Ingest, not the slots, sets the rate at full load. It takes N + 2 cycles a
-die, 50 for a typical die, while six slots could retire one every
-(179 + 7) / 6, about 31 cycles, by estimate. The bench run
-``+test=workload`` on the RTL of commit cc9506d measures a die every 50.18
-cycles at 6 slots, which scaled to 8 slots is 50.18 x 6 / 8 = 37.6 against
-the goal's 80. With two slots searching, ``+test=quarter`` measures a die
-every 97.79 cycles, where the slots are the limit.
+At full load the slots set the rate. A typical die keeps a slot busy for
+about 179 cycles and the scheduler adds 6 or 7 between two dies, so six
+slots could retire one every (179 + 7) / 6, about 31 cycles, by estimate.
+Ingest takes N + 2 cycles a die, 50 for a typical die, so the slots all
+search only while a backlog is resident. On the RTL of commit e3c68c5 the
+bench measures a die every 36.19 cycles in the full-load
+window of ``+test=workload`` (72 die intervals from 15.47 to 31.75 us), which
+scaled to 8 slots is 36.19 x 6 / 8 = 27.1 against the goal's 80. Each slot
+thus spends about 6 x 36.19 = 217 cycles a die, scheduler gaps included,
+against the 186 of the estimate, and the difference has not been broken
+down. After the backlog the same run measures a die every 50.19 cycles,
+the rate that ingest allows for typical dies at any slot count. With two
+slots searching, ``+test=quarter`` measures a die every 97.79 cycles in
+the same set of runs, where the slots are the limit.
 
 The other resources are not the limit. The fail store serves eight accesses
 a cycle against 2N accesses a die, plus N for each resume, and the ``res_``

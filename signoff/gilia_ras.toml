@@ -30,6 +30,9 @@ model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 [power]
 mode = "func"
 workload = "test=workload"
+# the window in which every slot searches (specification, Clock gating and power)
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 # Five taps per rail on TopMetal1, under the chip's TopMetal2 straps: the
 # core centre and the quarter points of its diagonals, each on the nearest
 # TopMetal1 wire of its net. Written by scripts/power_taps.py from the

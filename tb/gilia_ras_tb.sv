@@ -35,6 +35,7 @@ module gilia_ras_tb;
   localparam int IRQ_BIST_REFUSED = 3;
 
   localparam int MBIST_CYCLES = 10 * 256 + 20;
+  localparam int STORE_DIES = 32;
   localparam int FAILURE_PRINTS = 20;
 
   // ports
@@ -145,6 +146,8 @@ module gilia_ras_tb;
   longint retire_cycle[$];
   realtime retire_time[$];
   bit [7:0] retire_die[$];
+  int retire_resident[$];
+  int retire_queued[$];
   bit capture_enable;
   int capture_pass;
   word_t capture[2][256][$];
@@ -337,6 +340,8 @@ module gilia_ras_tb;
         retire_cycle.push_back(cycle);
         retire_time.push_back($realtime);
         retire_die.push_back(packet_header[29:22]);
+        retire_resident.push_back(model.pending_dies);
+        retire_queued.push_back(send_queue.size());
       end
     end
   endfunction
@@ -531,34 +536,83 @@ module gilia_ras_tb;
     rst_n = 1'b0;
   endtask
 
-  // Sustained full load of typical dies
+  // Full load of typical dies
+  // The slots retire dies faster than ingest closes them, so we fill the
+  // store behind slot 0 and then enable every slot. Every slot searches until
+  // that backlog is used up, and after it ingest sets the rate.
   task automatic test_workload();
     int dies;
+    int waited;
+    int enabled_at;
     int from;
     int to;
+    int ingest_from;
+    int ingest_to;
     real mean;
 
     dies = 240;
     void'($value$plusargs("dies=%d", dies));
     watchdog_cycles = 120 * dies + 20000;
-
     $display("FIGURE slots %0d", slots);
+
+    // backlog behind slot 0
+    apb_write(SLOT_ENABLE, 1);
+    expect_register(SLOT_ENABLE, 1, '1, "backlog");
     for (int i = 0; i < dies; i++) begin
       builder.typical(i);
       send_die();
     end
+    waited = 0;
+    while (model.pending_dies < STORE_DIES && waited < 100 * STORE_DIES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.pending_dies < STORE_DIES)
+      fail($sformatf("%0d dies resident after %0d cycles behind one slot, expected %0d", model.pending_dies,
+                     waited, STORE_DIES));
+
+    // every slot, records still offered in every cycle
+    apb_write(SLOT_ENABLE, all_slots);
+    enabled_at = retired;
     wait_drained(60 * dies + 20000, "workload");
 
-    from = slots;
-    to = dies - slots - 1;
+    // Every slot holds a die once as many dies as there are slots have
+    // retired since the enable. Resident dies include those whose packets are
+    // still leaving, so the window ends at the last retirement that leaves at
+    // least two dies more than slots resident, and records still queued.
+    from = enabled_at + slots;
+    to = from;
+    while (to + 1 < retire_resident.size() && retire_resident[to + 1] > slots + 1
+           && retire_queued[to + 1] != 0)
+      to++;
+
     mean = interval(from, to);
-    if (mean <= 0.0)
-      fail("too few dies retired to measure the interval");
-    else begin
+    if (to - from < 4 * slots) begin
+      fail($sformatf("full-load window holds %0d retirements", to - from));
+    end else begin
+      $display("full load from retirement %0d to %0d, %0d to %0d dies resident", from, to,
+               retire_resident[from], retire_resident[to]);
       $display("FIGURE die_interval_cycles %0.2f", mean);
       $display("FIGURE load_start_ns %0.0f", retire_time[from]);
       $display("FIGURE load_end_ns %0.0f", retire_time[to]);
+      if (mean > 640.0 / slots)
+        fail($sformatf("a die every %0.2f cycles with every slot searching, limit %0.2f", mean,
+                       640.0 / slots));
     end
+
+    // Once fewer dies than slots are resident, some slot has none and ingest
+    // is the limit. The dies still searching then came from the backlog, and
+    // the last ones retire after the stream has ended, so both are left out.
+    ingest_from = to;
+    while (ingest_from < retire_resident.size() && retire_resident[ingest_from] >= slots)
+      ingest_from++;
+    ingest_from += slots;
+    ingest_to = dies - slots - 1;
+    if (ingest_to >= retire_cycle.size() || ingest_to - ingest_from < 4 * slots)
+      fail($sformatf("ingest-bound stretch from retirement %0d to %0d of %0d", ingest_from, ingest_to,
+                     retire_cycle.size()));
+    else
+      $display("FIGURE ingest_die_interval_cycles %0.2f", interval(ingest_from, ingest_to));
 
     expect_counters("workload");
     apb_read(PREEMPTIONS, value);
