@@ -17,15 +17,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
 
 [power]
 mode = "func"

@@ -1,0 +1,63 @@
+// Behavioural model of the kit's 256-word single-port SRAM macros, of any word width
+module sram_single_port_model #(
+  parameter int WIDTH = 32
+) (
+  input  logic             A_CLK,
+  input  logic             A_MEN,
+  input  logic             A_WEN,
+  input  logic             A_REN,
+  input  logic [7:0]       A_ADDR,
+  input  logic [WIDTH-1:0] A_DIN,
+  input  logic             A_DLY,
+  output logic [WIDTH-1:0] A_DOUT,
+  input  logic [WIDTH-1:0] A_BM,
+  input  logic             A_BIST_CLK,
+  input  logic             A_BIST_EN,
+  input  logic             A_BIST_MEN,
+  input  logic             A_BIST_WEN,
+  input  logic             A_BIST_REN,
+  input  logic [7:0]       A_BIST_ADDR,
+  input  logic [WIDTH-1:0] A_BIST_DIN,
+  input  logic [WIDTH-1:0] A_BIST_BM
+);
+
+  // With +sram_fault=1 one bit of one word reads back inverted, so that
+  // MBIST has a fault to find.
+  localparam bit [7:0] FAULT_ADDRESS = 8'h5a;
+  localparam int FAULT_BIT = 3;
+
+  logic [WIDTH-1:0] memory [256];
+  logic [WIDTH-1:0] stored;
+  logic [WIDTH-1:0] fault_mask;
+  int fault;
+
+  initial begin
+    fault = 0;
+    void'($value$plusargs("sram_fault=%d", fault));
+    fault_mask = '0;
+    if (fault != 0)
+      fault_mask[FAULT_BIT] = 1'b1;
+  end
+
+  // enable and BIST port checks
+  always @(posedge A_CLK) begin
+    assert (!A_MEN || A_REN || A_WEN)
+    else $error("%m: A_MEN high in a cycle without a read or a write");
+    assert (!A_BIST_EN)
+    else $error("%m: A_BIST_EN high");
+  end
+
+  // write with bit mask, then read; both together is a write-through
+  always @(posedge A_CLK) begin
+    if (A_MEN && !A_BIST_EN) begin
+      stored = memory[A_ADDR];
+      if (A_WEN) begin
+        stored = (stored & ~A_BM) | (A_DIN & A_BM);
+        memory[A_ADDR] <= stored;
+      end
+      if (A_REN)
+        A_DOUT <= A_ADDR == FAULT_ADDRESS ? stored ^ fault_mask : stored;
+    end
+  end
+
+endmodule
