@@ -25,6 +25,19 @@ gatesyn ref --top gilia_ras --lib "$cells" \
   -o "$work/in/ref.v" \
   $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root")
 
+# The job lets an x of the reference take any value. Only the slot search's
+# state case needs that: it is a unique case, so the reference has x where
+# two of its items hold and synthesis fills those states as it likes. Any
+# other undriven net, three-state driver or full or parallel case stops the
+# run until the job has been looked at again.
+unexpected=$(grep -E '^(undriven|z|full_case|parallel_case) ' "$work/in/findings.txt" \
+  | grep -vE '^parallel_case .*/gilia_slot_search\.sv:[0-9]+$' || true)
+if [ -n "$unexpected" ]; then
+  echo "the reference holds an x that the job is not set for:"
+  echo "$unexpected"
+  exit 4
+fi
+
 # the netlist without its scan outputs
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
@@ -43,7 +56,7 @@ verilog_design1_top: 'gilia_ras'
 verilog_design2_top: 'gilia_ras'
 liberty_files: ['$cells', $(for m in "${macros[@]}"; do printf "'%s', " $kit/sg13g2_sram/lib/${m}_slow_1p08V_125C.lib; done | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
