@@ -2,6 +2,7 @@
 module gilia_arrival_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       push,
   input  logic [7:0] push_die,
   input  logic       pop,
@@ -13,8 +14,17 @@ module gilia_arrival_queue (
   logic [4:0]       read_pointer;
   logic [4:0]       write_pointer;
   logic [5:0]       count;
+  logic             die_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stored numbers change only at a push, so they take the clock only then.
+  gilia_clock_gate u_die_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (die_clk)
+  );
+
+  always_ff @(posedge die_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_die <= '0;
     end else if (push) begin

@@ -7,6 +7,7 @@
 module gilia_resident_table (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   input  logic       allocate,
   output logic       free_valid,
@@ -39,6 +40,9 @@ module gilia_resident_table (
   logic [31:0]      taken_next;
   logic [5:0]       first_free;
   logic [5:0]       second_free;
+  logic             die_clk;
+  logic             place_enable;
+  logic             place_clk;
 
   function automatic logic [5:0] lowest_free(input logic [31:0] used);
     lowest_free = '0;
@@ -59,8 +63,28 @@ module gilia_resident_table (
 
   assign check_resident = |check_match;
 
+  // clock gates
+  // The die numbers change only at a close, and the places only at an
+  // allocation, a close or a release, while the scheduler's own clock runs
+  // whenever a die is resident.
+  assign place_enable = allocate | close_valid | report_valid | report_pending | (|release_mask);
+
+  gilia_clock_gate u_die_gate (
+    .clk         (clk),
+    .enable      (close_valid),
+    .test_enable (test_enable),
+    .gated_clk   (die_clk)
+  );
+
+  gilia_clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (place_enable),
+    .test_enable (test_enable),
+    .gated_clk   (place_clk)
+  );
+
   // release after the last word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge place_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_pending  <= 1'b0;
       report_die_held <= '0;
@@ -70,7 +94,7 @@ module gilia_resident_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge place_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_mask <= '0;
     end else begin
@@ -85,7 +109,7 @@ module gilia_resident_table (
   assign second_free = lowest_free(taken_kept | allocated);
   assign taken_next  = allocate ? (taken_kept | allocated) : taken_kept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge place_clk or negedge rst_n) begin
     if (!rst_n) begin
       taken         <= '0;
       free_valid    <= 1'b1;
@@ -97,7 +121,7 @@ module gilia_resident_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge place_clk or negedge rst_n) begin
     if (!rst_n) begin
       closed <= '0;
     end else begin
@@ -111,7 +135,7 @@ module gilia_resident_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge die_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_die <= '0;
     end else if (close_valid) begin

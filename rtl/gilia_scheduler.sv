@@ -172,6 +172,7 @@ module gilia_scheduler #(
   gilia_resident_table u_resident_table (
     .clk            (gated_clk),
     .rst_n          (rst_n),
+    .test_enable    (test_mode | bist_active),
     .allocate       (allocate),
     .free_valid     (free_valid),
     .free_resident  (free_resident),
@@ -188,13 +189,14 @@ module gilia_scheduler #(
 
   // arrival queue
   gilia_arrival_queue u_queue (
-    .clk      (gated_clk),
-    .rst_n    (rst_n),
-    .push     (close_valid),
-    .push_die (close_die),
-    .pop      (queue_pop),
-    .head_die (queue_head),
-    .empty    (queue_empty)
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .test_enable (test_mode | bist_active),
+    .push        (close_valid),
+    .push_die    (close_die),
+    .pop         (queue_pop),
+    .head_die    (queue_head),
+    .empty       (queue_empty)
   );
 
   // slot state
@@ -202,6 +204,7 @@ module gilia_scheduler #(
     gilia_slot_tracker u_tracker (
       .clk            (gated_clk),
       .rst_n          (rst_n),
+      .test_enable    (test_mode | bist_active),
       .slot_enable    (enable_held[s]),
       .queue_empty    (queue_empty),
       .available      (available[s]),

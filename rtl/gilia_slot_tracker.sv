@@ -7,6 +7,7 @@
 module gilia_slot_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        slot_enable,
   input  logic        queue_empty,
@@ -65,9 +66,34 @@ module gilia_slot_tracker (
   logic             new_wanted;
   logic [3:0]       frame_used;
   logic [2:0]       append_at;
+  logic             run_enable;
+  logic             run_clk;
+  logic             list_enable;
+  logic             list_clk;
 
   assign finished = done_valid & assigned & ~done_saved;
   assign saved    = done_valid & assigned & done_saved;
+
+  // clock gates
+  // Every register holds while the slot has no run, no save to finish and
+  // no preemption to lower, so a slot without work takes no clock. The list
+  // of saved searches changes only at a resume, a save or a finish.
+  assign run_enable  = assign_valid | assigned | save_pending | preempt;
+  assign list_enable = (assign_valid & assign_resume) | saved | finished;
+
+  gilia_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_enable),
+    .test_enable (test_enable),
+    .gated_clk   (run_clk)
+  );
+
+  gilia_clock_gate u_list_gate (
+    .clk         (run_clk),
+    .enable      (list_enable),
+    .test_enable (test_enable),
+    .gated_clk   (list_clk)
+  );
 
   // choice of the next run
   // A slot is free from the edge after its done. Its busy is left out here,
@@ -99,7 +125,7 @@ module gilia_slot_tracker (
   end
 
   // run state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       assigned <= 1'b0;
       running  <= 1'b0;
@@ -113,7 +139,7 @@ module gilia_slot_tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_die   <= '0;
       running_frame <= '0;
@@ -133,7 +159,7 @@ module gilia_slot_tracker (
   // for no comparison.
   assign budget_passed = running & limited & ~preempt_sent & cycles_zero & low_zero & high_zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       limited      <= 1'b0;
       periods_high <= '0;
@@ -173,7 +199,7 @@ module gilia_slot_tracker (
   end
 
   // preempt only a slot that is busy and not finishing in this cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       preempt      <= 1'b0;
       preempt_sent <= 1'b0;
@@ -191,7 +217,7 @@ module gilia_slot_tracker (
   // saved searches, oldest first
   assign append_at = saved_valid ^ {saved_valid[1:0], 1'b1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       saved_valid    <= '0;
       saved_die      <= '0;
@@ -220,7 +246,7 @@ module gilia_slot_tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       save_pending <= 1'b0;
     end else if (saved) begin
