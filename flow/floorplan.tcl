@@ -212,7 +212,7 @@ foreach index [lsort -integer [dict keys $::slot_prefix]] {
 # Pins by interface edge. Records enter on the west at the ingest strip,
 # results leave on the east beside the result buffer's pins, and APB, scan,
 # MBIST and test pins sit on the north edge over the control region. The
-# clock and core reset enter at the middle of the north edge.
+# clock and core reset enter near the middle of the north edge.
 proc ::spread_pins {names edge from to} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -247,7 +247,13 @@ set north_pins [list pclk presetn psel penable pwrite {*}[::bus paddr 12] {*}[::
   {*}[::bus prdata 32] pready pslverr irq bist_start bist_done bist_fail test_mode scan_en \
   {*}[::bus scan_in 16] {*}[::bus scan_out 16]]
 ::spread_pins $north_pins north [expr {$core_x + $halo}] [expr {$bank_x + $bank_w}]
-::spread_pins {clk rst_n} north [expr {$core_x + $core_w / 2 - 10}] [expr {$core_x + $core_w / 2 + 10}]
+
+# The middle of the north edge lies over the first slot's stack SRAM, which
+# kept the clock trunk's first buffer 155 um from its port. The clock and
+# the core reset enter just west of that SRAM's keep-out instead, where no
+# macro lies under the pin and the trunk can start right at it.
+set clock_x [expr {$slots_x + ($column_w - $stack_w) / 2 - $halo}]
+::spread_pins {clk rst_n} north [expr {$clock_x - 20}] $clock_x
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

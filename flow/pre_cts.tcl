@@ -125,4 +125,9 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set_dont_touch [get_nets clock_trunk_net_$stage]
   }
 }
+
+# The port's own net is held too. Left free, it got the builder's root
+# buffer 166 um inside the core, and the way from the port to the trunk
+# took 0.37 ns at the slow corner (route-04).
+set_dont_touch [get_nets clk]
 utl::info FLW 933 "clk trunk of $stages buffers from the port to the core centre"
