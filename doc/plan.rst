@@ -643,10 +643,11 @@ banks, 70,850 um2 (596.48 x 118.78 um) for the context table and
 (1 + ``SLOTS``) x 49,488 um2 (416.64 x 118.78 um) for the stacks and the
 result buffer, which is 1.163 mm2 at ``SLOTS`` = 6.
 
-The floorplan run on the synthesis of commit cc9506d counts 2.331 mm2 of
-cells with scan flops. That gives A_core = 3.494 / 0.62 = 5.64 mm2, and on
-the site grid the core is 2,907.36 x 1,939.14 um, in a die of
-2,927.52 x 1,961.82 um. The outline is fixed at RTL freeze.
+The synthesis of the frozen RTL (commit 0373772) counts 2.339 mm2 of cells
+with scan flops. That gives A_core = (2.339 + 1.163) / 0.62 = 5.648 mm2,
+and on the site grid the core is 2,910.72 x 1,939.14 um (5.644 mm2), in a
+die of 2,930.88 x 1,961.82 um. This outline was fixed at RTL freeze and
+stands in flow/config.mk.
 
 Arrangement
 ~~~~~~~~~~~

@@ -28,8 +28,12 @@ export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fas
                         $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # floorplan
-# The outline comes from the synthesized area (flow/outline.tcl).
--include $(WORK_HOME)/outline.mk
+# The outline is frozen with the RTL. It is the one that flow/outline.tcl
+# derives from the synthesis of the frozen RTL (62% starting utilization
+# at 3:2), which the floorplan stage still writes to outline.mk for the
+# floorplan check.
+export DIE_AREA = 0 0 2930.88 1961.82
+export CORE_AREA = 10.08 11.34 2920.80 1950.48
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_CONFIG_DIR)/fastroute.tcl

@@ -18,6 +18,17 @@ The design is **not signed off**. The RTL, the testbench, the constraints
 and the flow are at full size; the layout reaches GDS, and a whole sign-off has run on it (runs/route-02-second-signoff.rst). What is
 open stands in `signoff/pending` with its figure.
 
+## RTL freeze
+
+The RTL is frozen at commit 0373772, after the bench's runs reached 99.3%
+of the RTL's lines and 99.1% of its branches (the sign-off's coverage
+check on that commit). The outline was fixed with it, at 62% starting
+utilization in a 3:2 rectangle as doc/plan.rst (Outline) derives it: the die
+is 2,930.88 x 1,961.82 um and the core 2,910.72 x 1,939.14 um, inset by
+10.08 um on the west and east and 11.34 um on the south and north. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, recorded in runs/.
+
 ## Targets
 
 Each figure names the run that made it; the runs are recorded in runs/.
