@@ -3,7 +3,7 @@
 # (the PNG to write) and FASTROUTE (the flow's layer adjustments). The open
 # global router routes the placement again with the flow's capacities, and
 # the picture shows the use of each routing cell over its capacity, with the
-# macros and no wires.
+# macros and without wires or cells.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lefs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
@@ -17,12 +17,11 @@ read_def $::env(DEF)
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $::env(FASTROUTE)
-global_route -allow_congestion -verbose
+global_route -allow_congestion
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap Routing ShowLegend 1
-save_image -resolution 3.0 $::env(PICTURE)
+# Display controls take effect through save_image alone without the GUI.
+save_image -resolution 3.0 \
+  -display_option {{Nets/*} false} \
+  -display_option {{Instances/StdCells/*} false} \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  $::env(PICTURE)
