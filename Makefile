@@ -2,7 +2,9 @@
 #
 # Each stage keeps its database and runs again only when the content of its
 # inputs changes: a stage's stamp holds the checksum of its inputs, which
-# include the stamp of the stage before it.
+# include the stamp of the stage before it. Only the checksums enter the
+# stamp, not the file names, so a checkout in another folder keeps the
+# stages of a copied build folder.
 
 include tools/tools.mk
 include scripts/targets.mk
@@ -23,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) stage, $(2) inputs, $(3) database that the stage leaves, $(4) recipe target
 define stage
 @mkdir -p $(STAMPS); \
-sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+sum=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
 if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ]; then \
   echo "$(1): inputs unchanged, $(3) kept"; \
 else \
