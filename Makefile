@@ -151,6 +151,74 @@ run-final:
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/gilia_ras.gds
 	$(call extract,,$(FINAL_DIR)/gilia_ras.def,$(FINAL_DIR)/parasitics)
 
+# Views for chip integration, from the final layout. Each corner's Liberty
+# model is written in a session of its own, with that corner's SPEF only.
+HANDOFF_DIR := $(WORK)/handoff
+FINAL_LAYOUT := $(RESULTS)/6_final.odb
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_LIBERTY_slow := $(CHECK_SLOW_LIBERTY)
+HANDOFF_LIBERTY_typ := $(CHECK_TYPICAL_LIBERTY)
+HANDOFF_LIBERTY_fast := $(CHECK_FAST_LIBERTY)
+HANDOFF_SPEF_slow := slow
+HANDOFF_SPEF_typ := nominal
+HANDOFF_SPEF_fast := fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gilia_ras_$(corner).lib $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc)
+
+.PHONY: handoff handoff-views check-handoff
+handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/gilia_ras.gds: $(STAMPS)/final
+	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/gilia_ras.gds $@
+
+$(HANDOFF_DIR)/gilia_ras.def: $(STAMPS)/final
+	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/gilia_ras.def $@
+
+$(HANDOFF_DIR)/gilia_ras.v: $(STAMPS)/final
+	mkdir -p $(HANDOFF_DIR) && cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF_DIR)/gilia_ras_%.spef: $(STAMPS)/final
+	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef $@
+
+$(HANDOFF_DIR)/gilia_ras.lef: $(STAMPS)/final flow/handoff_abstract.tcl
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	LAYOUT=$(FINAL_LAYOUT) ABSTRACT=$@ $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_abstract.tcl \
+	  > $(HANDOFF_DIR)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
+	test -s $@
+
+# The model times the functional mode as the layout flow does, with
+# scan_en free, so that the scan ports keep their arcs.
+$(HANDOFF_DIR)/gilia_ras_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	CORNER=$* LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
+	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
+	  > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
+	test -s $@
+	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_$*.log
+
+$(HANDOFF_DIR)/gilia_ras_%.sdc: $(STAMPS)/final flow/handoff_sdc.tcl constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	SLOW_LIBERTY="$(CHECK_SLOW_LIBERTY)" FAST_LIBERTY="$(CHECK_FAST_LIBERTY)" LAYOUT=$(FINAL_LAYOUT) \
+	  SLOW_SPEF=$(FINAL_DIR)/parasitics/slow.spef FAST_SPEF=$(FINAL_DIR)/parasitics/fast.spef \
+	  SDC=constraints/$*.sdc CONSTRAINTS=$@ $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/logs/constraints_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/constraints_$*.log; exit 1; }
+	test -s $@
+
+# ports, clocks and contents of the views against the netlist
+check-handoff:
+	python3 scripts/check_handoff.py --top gilia_ras --clock clk --clock pclk \
+	  --netlist $(HANDOFF_DIR)/gilia_ras.v --def $(HANDOFF_DIR)/gilia_ras.def \
+	  --lef $(HANDOFF_DIR)/gilia_ras.lef --gds $(HANDOFF_DIR)/gilia_ras.gds \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/gilia_ras_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc)
+
 clean:
 	rm -rf $(WORK)
 

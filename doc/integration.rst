@@ -187,3 +187,103 @@ What the chip provides
 * VDD and VSS TopMetal2 straps over the ten taps, with the chip's own IR
   drop budgeted apart from the block's 2%.
 * TopMetal2 routing only over the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final layout into
+``build/gilia_ras/handoff``, after ``make final`` has brought the layout up
+to date, and ``make check-handoff`` checks that they agree.
+
+=========================  ================================================
+file                       content
+=========================  ================================================
+``gilia_ras.gds``          the final GDS, SRAMs merged in
+``gilia_ras.def``          the final DEF
+``gilia_ras.v``            the final netlist, without filler cells
+``gilia_ras.lef``          abstract with pins, supply pins and obstructions
+``gilia_ras_slow.lib``     timing model at 1.08 V, 125 C
+``gilia_ras_typ.lib``      timing model at 1.2 V, 25 C
+``gilia_ras_fast.lib``     timing model at 1.32 V, -40 C (SRAMs at -55 C)
+``gilia_ras_slow.spef``    parasitics, nominal extraction with 1.12 x C
+``gilia_ras_typ.spef``     parasitics, nominal extraction
+``gilia_ras_fast.spef``    parasitics, nominal extraction with 0.88 x C
+``gilia_ras_func.sdc``     constraints of the functional mode
+``gilia_ras_shift.sdc``    constraints of scan shift
+=========================  ================================================
+
+The GDS, DEF, netlist and SPEF files are copies of what the final stage
+wrote. The SPEF files are the extraction that the sign-off reads, so the
+slow and fast files differ from the typical one in ``*C_UNIT`` alone. The
+flow writes no netlist with supply connections, and the block's netlist and
+DEF have no supply ports, so none is handed off.
+
+The LEF is the layout tool's abstract of the final database. Every layer
+that the block uses (Metal1 to Metal5 and TopMetal1) is blocked over the
+whole die, and only the signal pins and the VDD and VSS pins are drawn. The
+supply pins are the grid's shapes, and the chip reaches them on TopMetal1
+from its TopMetal2 straps as described under Power.
+
+Each Liberty model is written in a session of its own, with only that
+corner's cell and SRAM libraries and that corner's SPEF loaded. With several
+corners in one session, the layout tool is known to give the fast model
+the slow corner's clock-to-output delays. The models time the functional mode as the layout
+flow does, with ``test_mode`` at 0 and ``scan_en`` left free, so that the
+scan ports keep their setup, hold and output arcs. Each model holds the
+block's clock insertion delay as clock-tree arcs on ``clk`` and ``pclk``,
+and its setup, hold and output arcs count from those pins.
+
+The SDC of each mode is the mode's constraints read on the extracted final
+layout at the slow and the fast corner together and written back as plain
+SDC. Each port's reference is then a fixed register clock pin, the one
+nearest the mean arrival at both corners, and the file no longer needs the
+sign-off's helper. The name of the slow library is taken out of the
+``set_driving_cell`` lines, so that the file can be read at any one corner.
+The shift file is large (7.8 MB) because its crossing bounds list every
+register by name.
+
+``make check-handoff`` reads every view and fails on a missing, empty or
+unreadable file. The port names and directions of the DEF, the LEF, each
+Liberty model and each SPEF must equal the netlist's, the LEF must be as
+large as the DEF's die and have one power and one ground pin, and each
+model must hold exactly one cell ``gilia_ras`` with setup or hold checks,
+output arcs and clock-tree arcs for both clocks. The GDS must hold the
+structure ``gilia_ras`` and end properly, and each SDC must create both
+clocks and name only ports of the netlist. On a copy of the LEF without
+the pin ``rec_data[5]`` it failed with "LEF lacks port rec_data[5]", on a
+cut-off model with the line at which reading stopped, and on a missing
+model with its path.
+
+Run on the final layout of commit 1eabff7 at 4 threads, ``make handoff``
+took 54 s and 38 s in two runs (up to 12 s for each model, 6 s for each
+SDC and 1 s for the LEF), and ``make check-handoff`` took 6 to 9 s and
+passed on every view. The
+timing sessions gave these figures, with the extraction above.
+
+======  ==================  ===================  ======================
+corner  mean ``clk``        mean ``pclk``        ``clk`` tree arcs, at
+        arrival at the      arrival at the       the smallest slew
+        registers           registers            (min to max)
+======  ==================  ===================  ======================
+slow    2.556 ns            0.984 ns             2.132 to 2.601 ns
+typ     1.639 ns            0.625 ns             1.365 to 1.680 ns
+fast    1.112 ns            0.421 ns             0.915 to 1.154 ns
+======  ==================  ===================  ======================
+
+The views have these limits:
+
+* A model holds only the paths that reach the block's pins. It can't show
+  inner slack, and a top that times the block through it sees port paths
+  only. The layout tool leaves out path exceptions with ``-to`` or
+  ``-through``. In the functional constraints those are the bounds and
+  hold waivers of the crossings between ``clk`` and ``pclk``. Which port
+  arcs they would have changed was not checked, and the models were not
+  compared with a flat timing of netlist, SPEF and SDC.
+* The port budgets in the SDC count from inner register pins, which only a
+  flat timing of the block can use. With the models, the chip must take the
+  clock-tree arcs into account instead when it balances its clocks.
+* There is no model of the shift mode. With ``test_mode`` at 0 the reset
+  pins have no path that bypasses the synchronizers.
+* The views themselves were not put through the sign-off, the GDS was not
+  checked by DRC or LVS in this run, and the LEF was not tried in a chip
+  floorplan.

@@ -1,0 +1,31 @@
+# Liberty model of the final layout at one corner
+# Only this corner's libraries and SPEF are loaded, because a second corner
+# in the session gives the fast model the slow corner's clock-to-output.
+
+foreach name {CORNER LIBERTY LAYOUT SPEF SDC MODEL} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "ERROR: $name is not set"
+    exit 2
+  }
+}
+set corner $::env(CORNER)
+
+foreach liberty $::env(LIBERTY) {
+  read_liberty $liberty
+}
+read_db $::env(LAYOUT)
+read_spef $::env(SPEF)
+
+# port delays count from the mean arrival at the registers once a tree is built
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# mean register clock arrival, for the integration notes
+foreach clock {clk pclk} {
+  puts [format "handoff %s: mean %s arrival at the registers %.3f ns" $corner $clock [mean_clock_arrival $clock]]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_timing_model -library_name gilia_ras_$corner -cell_name gilia_ras $::env(MODEL)

@@ -84,6 +84,7 @@ link to a cache folder.
 | `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan` | the targets that the sign-off does not measure |
 | `make picture` | the layout picture above |
 | `make signoff` | the whole sign-off on the final layout |
+| `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners and SDC of both modes for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
 
 Each stage reruns only when the content of its inputs changes.
 
