@@ -15,9 +15,9 @@ Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
 the top-level testbench. All twelve bench runs (``workload``, ``quarter``,
 ``idle``, ``budget``, ``enable``, ``reset``, ``errors``, ``mbist``,
 ``mbist +sram_fault=1``, ``backpressure``, ``search`` and ``slots``) pass the
-sign-off's bench check on the RTL of commit 9ae8a68. The layout runs are
-recorded in runs/ as route-01 to route-03; the global-route congestion map
-is still to be committed.
+sign-off's bench check on the RTL of commit 9ae8a68, and on the frozen RTL
+and both of its netlists in route-05. The layout runs are recorded in runs/
+as route-01 to route-05.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +123,10 @@ is still to be committed.
        specification.
      - The synthesis of commit cc9506d has the context table's read as its
        worst path, at 0.31 ns by its layout estimate without a clock tree.
-       At sign-off on route-02 and route-03 no SRAM read path fails at the
-       slow corner, and the clock check gives 2.90 ns insertion and 0.49 ns
-       skew (flop skew 0.34 ns) on route-02. Passing.
+       At sign-off on route-05 no SRAM read path fails at the slow corner
+       (worst setup +0.128 ns, in a slot cache), and the clock check gives
+       2.823 ns insertion and 0.493 ns skew (flop skew 0.346 ns) at the
+       slow corner. Passing.
    * - R10
      - The size rule applied to the plan's own estimates picks 7 slots, not
        8, so the SRAM count, slot array and scan chains would change.
@@ -152,10 +153,14 @@ is still to be committed.
        the stack SRAMs stand against the core edge with no outer halo. The
        specification derives the width from the wire count (624 at 6
        slots).
-     - Global route of route-01 to route-03: no edge short of tracks, the
-       overflow over the adjusted capacity sits at the bank-channel mouths,
-       and detailed routing ends with no violation. The congestion map is
-       still to be committed.
+     - Global route of route-01 to route-05: no edge short of tracks, and
+       detailed routing ends with no violation. On route-05, 40.18% of the
+       routing resources are used, 770 tracks lie over the adjusted
+       capacity on 658 edges, each with free tracks left, and the tightest
+       spot is in the slot array's east half at 112% of what detailed
+       routing can fill (0.5% of the die above 100%). The congestion map
+       of route-05's clock-tree database is committed with the pictures
+       (``make congestion-map``). Passing.
    * - R13
      - The crossbar wires were shorter in the plan than the floorplan makes
        them. The request path runs about 2.6 mm and the return path 3 mm.
@@ -210,8 +215,8 @@ is still to be committed.
        first routed layout, the shortest of these).
        The insertion delay that the chip needs for the neighbours is taken
        from the routed run and given in the integration notes.
-     - Sign-off clocks and slack on route-02 and route-03: port-register
-       skew and every port budget pass.
+     - Sign-off clocks and slack on route-02, route-03 and route-05:
+       port-register skew and every port budget pass.
    * - A1
      - The full-load run is set by ingest (a die every 50.18 cycles), so
        only about 3.6 of the 6 slots search on average. Quarter load (2
@@ -228,8 +233,9 @@ is still to be committed.
        least 36.19 / 97.79 = 37% of full load, close to the 40% target
        before any fixed power is counted.
      - ``+test=workload``, passing on the RTL of commit e3c68c5 (a die every 36.19 cycles from 15.47 to 31.75
-       us). The quarter-load ratio on this window has not been measured
-       yet, so the item stays open in signoff/pending.
+       us). ``make check-power`` on route-05's final netlist with extracted
+       parasitics gives quarter load at 39.72% of full load, 0.28 points
+       under the target. Passing, with little margin.
    * - A2
      - The IR-drop workload and the throughput figure come from the same
        ingest-bound run, so the power that the 1.6% bar applies to is lower
@@ -240,7 +246,8 @@ is still to be committed.
        slots is 27.1 cycles. The ingest limit is measured apart in the same
        run, after the backlog, as ``ingest_die_interval_cycles``.
      - ``+test=workload``, as A1 (50.19 cycles a die where ingest is the
-       limit). The IR drop on this window has not been rerun.
+       limit). The sign-off's IR check on route-05 reads this window: 1.361%
+       on VDD and 1.331% on VSS against 1.6%. Passing.
    * - A3
      - In shift mode ``scan_en`` had an input delay against ``pclk`` too,
        and the one-period bound between the clocks caught it, so every

@@ -12,19 +12,21 @@ place it, clock it, feed it and test it.
 Pins and edges
 --------------
 
-The positions are those of the floorplan run on the synthesis of commit
-cc9506d, in micrometres from the south-west corner of the die. The
-handed-off LEF gives the final ones.
+The positions are those of the final layout of run route-05 (commit
+8f630e7), in micrometres from the south-west corner of the die, pin
+centres. The outline and the pins are fixed since RTL freeze; the
+handed-off LEF gives them exactly.
 
 =======  ==========================================  ========================================
 edge     ports                                       where
 =======  ==========================================  ========================================
-west     ``rec_valid``, ``rec_data[63:0]``,          y = 150.8 to 210.8, at the ingest strip
+west     ``rec_valid``, ``rec_data[63:0]``,          y = 150.78 to 210.84, at the ingest strip
          ``rec_ready``                               near the south-west corner
-east     ``res_valid``, ``res_data[31:0]``,          y = 881.6 to 921.5, at the result band
+east     ``res_valid``, ``res_data[31:0]``,          y = 881.58 to 921.48, at the result band
          ``res_last``, ``res_ready``                 near the middle of the edge
-north    ``clk``, ``rst_n``                          x = 1458.7 and 1468.8, near the middle
-north    APB (``pclk``, ``presetn``, ``psel``,       x = 33.6 to 831.4, over the control
+north    ``clk``, ``rst_n``                          x = 1230.72 and 1240.80, just west of
+                                                     slot 0's stack SRAM
+north    APB (``pclk``, ``presetn``, ``psel``,       x = 33.60 to 831.36, over the control
          ``penable``, ``pwrite``, ``paddr[11:0]``,   region
          ``pwdata[31:0]``, ``prdata[31:0]``,
          ``pready``, ``pslverr``, ``irq``), MBIST
@@ -35,9 +37,9 @@ north    APB (``pclk``, ``presetn``, ``psel``,       x = 33.6 to 831.4, over the
 =======  ==========================================  ========================================
 
 The outline is a 3:2 rectangle, wider than tall, sized from the synthesized
-area. In the same run the die is 2,927.52 x 1,961.82 um, and the core is
-2,907.36 x 1,939.14 um, inset by 10.08 um on the west and east and 11.34 um
-on the south and north. The outline is fixed at RTL freeze.
+area at 62% starting utilization. The die is 2,930.88 x 1,961.82 um, and
+the core is 2,910.72 x 1,939.14 um, inset by 10.08 um on the west and east
+and 11.34 um on the south and north. The outline was fixed at RTL freeze.
 
 Clocks
 ------
@@ -49,8 +51,10 @@ drives both at 25 MHz. The block generates and divides no clock, and it
 forwards none.
 
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
-limited to 3.0 ns and skew to 0.6 ns, and our target for insertion is
-2.4 ns at the slow corner; route-02 reached 2.90 ns with 0.49 ns of skew.
+limited to 3.0 ns and skew to 0.6 ns. On route-05 the ``clk`` tree reaches
+2.823 ns at the slow corner and 1.245 ns at the fast one, with 0.493 and
+0.251 ns of skew over flops and SRAM clock pins; the ``pclk`` tree reaches
+1.055 and 0.457 ns.
 
 Resets
 ------
@@ -100,11 +104,12 @@ as ours, and any difference comes out of the budgets above. The chip
 therefore needs our insertion delay from the ``clk`` pin to the mean
 arrival at the ``rec_`` and at the ``res_`` registers, and from the
 ``pclk`` pin to the APB registers, at the slow and the fast corner. On the
-routed layout of run route-02 (commit d6fb0a0) the sign-off gives a mean
-``clk`` arrival at the registers of 2.84 ns at the slow corner, 1.82 ns at
-the typical and 1.23 ns at the fast one, and a mean ``pclk`` arrival of
-0.98, 0.62 and 0.42 ns. These figures move with each layout, and the ones
-of the database that is handed off are entered here with its run.
+final layout of run route-05 (commit 8f630e7) the sign-off gives a mean
+``clk`` arrival at the port registers of 2.556 ns at the slow corner,
+1.640 ns at the typical and 1.112 ns at the fast one, with every port
+register within 0.138 ns of the mean, and a mean ``pclk`` arrival of
+0.984, 0.625 and 0.421 ns. These are the figures of the database that is
+handed off.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous. ``bist_start``
 is synchronized to ``clk`` and acts on its rising edge, so it must stay
@@ -123,10 +128,11 @@ straps at a 98.28 um pitch between them, and Metal5 straps at a 20 um pitch
 over every SRAM. Supply enters at five taps per rail on TopMetal1: one at
 the centre of the core and one at each quarter point of its diagonals. The
 VDD tap of each point lies on the nearest VDD TopMetal1 strap, and the VSS
-tap on the nearest VSS strap. On the outline of the floorplan run the points
-are (1453.7, 969.6), (726.8, 484.8), (2180.5, 484.8), (726.8, 1454.4) and
-(2180.5, 1454.4) um from the south-west corner of the core, and the
-handed-off LEF gives the final ones. The chip's TopMetal2 VDD and VSS straps
+tap on the nearest VSS strap. On the final layout the VDD taps lie at
+(1497.88, 980.91), (741.88, 496.12), (2178.28, 496.12), (741.88, 1465.69)
+and (2178.28, 1465.69) um from the south-west corner of the die, and the
+VSS taps at the same heights at x = 1460.08, 704.08, 2216.08, 704.08 and
+2216.08 um. The chip's TopMetal2 VDD and VSS straps
 must cross the block over these taps, which means straps at the height of
 the centre and of the quarter points.
 
@@ -135,10 +141,17 @@ The block's static IR drop is limited to 2% of the supply on each rail at
 own grid down to the taps adds to it, so the chip must budget its share
 separately.
 
-The power figures for full load, quarter load and idle come from the routed
-database with the activity of the testbench's workload runs, and they are
-still to come. Note that MBIST accesses all 16 SRAMs in every cycle, and by
-estimate it can draw more than the full-load workload while it runs.
+On route-05 the sign-off gives 113.51 mW in all at the typical corner over
+the full-load window of the testbench's workload run, in which every slot
+searches (internal 84.84, switching 28.64, leakage 0.03 mW; 29.93 mW of it
+in the clock network and 4.79 mW in the SRAMs), and a static IR drop of
+1.361% on VDD and 1.331% on VSS from the taps, against 1.6% at that power.
+The standard cells alone draw 84.26 mW at full load, 33.47 mW at quarter
+load and 2.47 mW idle, on the final netlist with extracted parasitics.
+These figures leave out glitch power, since the activity comes from a run
+without cell delays. MBIST accesses all 16 SRAMs in every cycle, and by
+estimate it can draw more than the full-load workload while it runs; it
+was not measured.
 
 Layers
 ------
@@ -154,8 +167,9 @@ The block has 16 muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 14 shift on ``clk`` and chain 15 on ``pclk``. For scan test the tester
 holds ``test_mode`` at 1, which opens every clock gate and bypasses the
 reset synchronizers, and shifts with ``scan_en`` at 1, both clocks at
-25 MHz. The chain lengths are those of the flow's stitching report. The
-``clk`` chains are balanced within 5%, near 1,500 flops each by estimate.
+25 MHz. In the final layout chains 0 to 14 hold 1,523 flops each and
+chain 15 holds 107; every chain shifts a pattern through on the final
+netlist (``make check-scan`` on route-05).
 The SRAMs are not in the chains and hold no useful data after scan test.
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.

@@ -538,8 +538,11 @@ core clock. In ``shift`` both clocks come from the tester at 25 MHz,
 are bypassed so that ``rst_n`` and ``presetn`` drive their domains
 directly.
 
-``clk`` enters on the north edge near the middle and is driven to a root
-near the centre of the core. Unit clock gates sit at the roots of their own
+``clk`` enters on the north edge just west of slot 0's stack SRAM, west of
+the middle (x = 1,230.7 um on the frozen outline, with ``rst_n`` beside it
+at 1,240.8 um), so that the trunk starts at the pin and not under the
+SRAM, and three strong buffers carry it to a root near the centre of the
+core. Unit clock gates sit at the roots of their own
 subtrees and not at the clock root, so that gating adds no stage to the
 shared trunk. ``pclk`` drives a small tree in the control region.
 
@@ -654,7 +657,7 @@ Arrangement
 
 ::
 
-     north: APB, scan and BIST pins over the control region, clk near the middle
+     north: APB, scan and BIST pins over the control region, clk west of stack0
     +-----------------+-------+-----------------------------------------+
     | control region  |       |  stack0         stack1         stack2   |
     |                 |       |  slot0          slot1          slot2    |
@@ -998,10 +1001,12 @@ Insertion and skew
 
 Clock insertion is limited to 3.0 ns and skew to 0.6 ns at every corner,
 over every flop and SRAM clock pin. The SRAM offset Δ counts in that skew,
-so the tree holds skew among flops to 0.35 ns. Our target for insertion is
-2.4 ns at the slow corner. The chip balances the neighbours' port
-registers against ours, so the integration notes give it the routed
-figure, and a shorter tree leaves less to balance.
+so the tree holds skew among flops to 0.35 ns. The aim for insertion was
+2.4 ns at the slow corner; the routed tree of run route-05 reaches
+2.823 ns there and 1.245 ns at the fast corner, inside the limit, with
+0.493 ns of skew and 0.346 ns among flops. The chip balances the
+neighbours' port registers against ours, so the integration notes give it
+the routed figure, and a shorter tree leaves less to balance.
 
 Sizing parameter
 ----------------

@@ -61,3 +61,23 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - -
      - route-03-setup-margin.rst
+   * - route-04
+     - 87c6f6d
+     - GDS with the ECO stage, whole sign-off
+     - +0.062
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2.57
+     - route-04-eco-stage.rst
+   * - route-05
+     - 8f630e7
+     - GDS, whole sign-off recorded (SIGNOFF OPEN: rtl, a tool row)
+     - +0.128
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 2.57
+     - route-05-recorded-signoff.rst

@@ -10,51 +10,65 @@ host-link block. The block is one flat level, `gilia_ras`, in IHP SG13G2 at
 
 ![Routed layout](doc/pictures/layout.png)
 
-The routed layout of run route-02 (commit d6fb0a0), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
+The routed layout of run route-05 (commit 8f630e7), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints
-and the flow are at full size; the layout reaches GDS, and a whole sign-off has run on it (runs/route-02-second-signoff.rst). What is
-open stands in `signoff/pending` with its figure.
+The design is **not signed off**: the whole sign-off of route-05 ends
+SIGNOFF OPEN, with every check passing but one. That one, the sign-off's
+rtl check, fails on a fault of the check itself (it numbers the bits of a
+`typedef logic [12:1]` register from 0 where the RTL and both netlists
+number them from 1); it stands open in `signoff/pending` with a reason that
+starts with "tool:", and the equivalence proof of the final netlist against
+the RTL (`make equivalence`, EQUIVALENT on route-05's netlist) stands in for
+it. Timing is closed in both modes at every corner, and every target below
+is met. The record of run route-05 in runs/ has the excerpts, the worst
+paths and the weaknesses that remain.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0373772, after the bench's runs reached 99.3%
 of the RTL's lines and 99.1% of its branches (the sign-off's coverage
-check on that commit). The outline was fixed with it, at 62% starting
-utilization in a 3:2 rectangle as doc/plan.rst (Outline) derives it: the die
-is 2,930.88 x 1,961.82 um and the core 2,910.72 x 1,939.14 um, inset by
-10.08 um on the west and east and 11.34 um on the south and north. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, recorded in runs/.
+check on that commit; route-05 gives 99.26% and 99.07%). The outline was
+fixed with it, at 62% starting utilization in a 3:2 rectangle as
+Gilia-RAS design (section Outline) derives it: the die is 2,930.88 x 1,961.82 um and
+the core 2,910.72 x 1,939.14 um, inset by 10.08 um on the west and east and
+11.34 um on the south and north. From here on an RTL change needs a reason
+from a report, a review or a failing test, recorded in runs/.
 
 ## Targets
 
-Each figure names the run that made it; the runs are recorded in runs/.
+Every figure is from run route-05 on commit 8f630e7, the final layout with
+the extraction that the sign-off reads, unless the row says otherwise. The
+runs are recorded in runs/.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | source |
 |---|---|---|---|
-| setup, both modes, slow corner with OCV | no negative slack | func -0.194 ns on 3 endpoints (**miss**); shift met | route-03, e158358 |
-| hold, both modes, slow and fast | no negative slack | met | route-03, e158358 |
-| idle standard-cell power | at most 15% of full load | 3.7% (estimated wires) | trial tree database, cc9506d |
-| quarter-load power | at most 40% of full load | 65.5% (**miss**, review A1) | trial tree database, cc9506d |
-| flops behind clock gates | at least 90% | 99.6% | route-02, d6fb0a0 |
-| no SRAM enabled without an access | asserted in the testbench | the SRAM models assert it; all 12 runs pass | bench, 9ae8a68 |
-| clock insertion delay | at most 3.0 ns | 2.90 ns slow, 1.28 ns fast | route-02, d6fb0a0 |
-| clock skew | at most 0.6 ns | 0.49 ns slow, 0.21 ns fast | route-02, d6fb0a0 |
-| hold buffers | under 2% of cell area | 0.59% | route-02, d6fb0a0 |
-| static IR drop | 2% at 1.25 x full load (1.6% at the workload) | 0.93% | route-02, d6fb0a0 |
-| throughput, all slots busy | a die every 80 cycles at 8 slots | 37.6 (50.18 at 6 slots, set by ingest; review A2) | route-02, d6fb0a0 |
-| size | about 100,000 cells | 98,596 logic cells, 16 SRAMs | route-02, d6fb0a0 |
-| utilization | 62% at the start | 62% start, 66.2% placed | route-02, d6fb0a0 |
-| DRC and LVS | clean | clean (main rules; the extra rules left out) | route-02, d6fb0a0 |
+| setup, both modes, every corner | no negative slack | +0.128 ns (func, slow); shift +3.26 ns | sign-off slack |
+| hold, both modes, every corner | no negative slack | +0.075 ns (fast); +0.146 ns at slow | sign-off slack |
+| idle standard-cell power | at most 15% of full load | 2.93% (2.47 of 84.26 mW) | check-power |
+| quarter-load power | at most 40% of full load | 39.72% (33.47 of 84.26 mW), 0.28 points in hand | check-power |
+| total power, full-load window | none | 113.51 mW, typical corner | sign-off power |
+| flops behind clock gates | at least 90% | 99.59% | check-gating |
+| no SRAM enabled without an access | asserted in the testbench | the SRAM models assert it; all 12 runs pass on the RTL and both netlists | sign-off bench, gatesim |
+| clock insertion delay | at most 3.0 ns | 2.823 ns slow, 1.245 ns fast | check-clock-tree |
+| clock skew, flops and SRAM pins | at most 0.6 ns | 0.493 ns slow, 0.251 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns | 0.346 ns slow, 0.195 ns fast | check-clock-tree |
+| hold buffers | under 2% of cell area | 0.727% (1,535 buffers) | check-hold-buffers |
+| static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.361% VDD, 1.331% VSS | sign-off ir |
+| throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
+| size | about 100,000 cells | 100,290 cells without buffers and ties, 16 SRAMs | sign-off size |
+| utilization | 62% at the start | 62.0% start, 63.4% placed | check-floorplan |
+| scan | 16 chains, clk chains within 5% | 15 x 1,523 flops on clk, 107 on pclk; all shift on the final netlist | check-floorplan, check-scan |
+| routing | no overflow, no router violation | 0 edges short of tracks, 0 violations | flow log, check-route |
+| DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.26% lines, 99.07% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (seven survivors without a test yet) | sign-off mutants |
+| equivalence, final netlist to RTL | proved | EQUIVALENT | make equivalence |
 
-The power figures come from `make check-power` on a trial database with
-wires estimated from placement, not yet from the final layout. The full
-load they divide by is the ingest-bound workload run, in which only about
-3.6 of the 6 slots search; review finding A1 asks for a window in which
-every slot searches, which is the next change to the testbench.
+The power ratios divide standard-cell power from the testbench's idle and
+quarter-load runs by that of the full-load window, in which every slot
+searches, all on the final netlist with extracted parasitics.
 
 ## Documents
 
@@ -90,7 +104,11 @@ Each stage reruns only when the content of its inputs changes.
 
 ## Test command
 
-CI runs `make ci`: the sign-off's function checks (`--only
-lock,design,bench,mutants`), the full-size flow as far as it goes, the
-floorplan check, the early sign-off on the placed design and the
-equivalence proof of the netlist.
+CI runs `.ci/run`, which calls `make ci`: the sign-off's function checks
+(`--only lock,design,bench,mutants`), the full-size flow from synthesis
+through detailed routing, the ECO stage and GDS, the floorplan check, the
+route gate (`make check-route`, which fails on any router violation,
+unrouted net, unconstrained endpoint or negative setup or hold slack at
+either corner that signoff/pending does not list), the early sign-off on
+the placed design and the equivalence proof of the final netlist. It takes
+about 25 minutes on 8 threads.
