@@ -217,6 +217,25 @@ package gilia_ras_stimulus;
       frame();
     endfunction
 
+    // Regions searched along one forced path. Four row lines and three
+    // column lines take seven spares, and of the two cells left on rows and
+    // columns of their own the first forces a column that would not repair
+    // at once, with room for only one more spare. Each region is then
+    // unrepairable after eight nodes, three of them entered as column
+    // branches.
+    function void forced_path(int die_number, int regions);
+      start(die_number);
+      for (int region = 0; region < regions; region++) begin
+        for (int row = 1; row <= 4; row++)
+          add(region, 1000 * row, $urandom_range(4095), ROW_LINE);
+        for (int column = 1; column <= 3; column++)
+          add(region, $urandom_range(65535), 100 * column, COLUMN_LINE);
+        add(region, 5000, 500, CELL);
+        add(region, 6000, 600, CELL);
+      end
+      frame();
+    endfunction
+
     // 64 cells, four on a diagonal in each region, so that every record
     // needs a spare of its own. No row or column is 0.
     function void full_diagonals(int die_number);

@@ -35,6 +35,10 @@ module gilia_ras_tb;
   localparam int IRQ_BIST_REFUSED = 3;
 
   localparam int MBIST_CYCLES = 10 * 256 + 20;
+  // forced-path regions: region start and end, eight nodes, three column
+  // branches
+  localparam int FORCED_REGIONS = 7;
+  localparam int FORCED_REGION_CYCLES = 5 + 3 * 8 + 3;
   localparam int STORE_DIES = 32;
   localparam int FAILURE_PRINTS = 20;
 
@@ -151,6 +155,7 @@ module gilia_ras_tb;
   bit capture_enable;
   int capture_pass;
   word_t capture[2][256][$];
+  longint header_cycle[256][16];
 
   // hold rule
   bit held_valid;
@@ -307,6 +312,8 @@ module gilia_ras_tb;
         end
       end
       packet_open = 1'b1;
+      if (word[31:30] == 2'd0)
+        header_cycle[word[29:22]][word[21:18]] = cycle;
     end
 
     if (capture_enable)
@@ -712,6 +719,17 @@ module gilia_ras_tb;
       fail($sformatf("%0d preemptions for %0d dies with fail records under budget 0, expected %0d",
                      16'(value[15:0] - count_after[15:0]), searched, 3 * searched));
     expect_counters("one slot, budget 0");
+  endtask
+
+  // The headers of a die's regions leave one region's cycles apart when the
+  // die runs alone on its slot and its packets are one word each
+  task automatic check_region_spacing(input int die, input int regions, input int cycles,
+                                      input string what);
+    for (int region = 1; region < regions; region++)
+      if (header_cycle[die][region] - header_cycle[die][region - 1] != cycles)
+        fail($sformatf("%s: die %0d region %0d header %0d cycles after region %0d, expected %0d", what, die,
+                       region, header_cycle[die][region] - header_cycle[die][region - 1], region - 1,
+                       cycles));
   endtask
 
   // Slot enable bits cleared under saved searches, and the all-zero write
@@ -1576,6 +1594,16 @@ module gilia_ras_tb;
 
     for (int slot = 0; slot < slots; slot++) begin
       apb_write(SLOT_ENABLE, 32'd1 << slot);
+
+      // Nodes that the bound leaves no room for are never entered, so
+      // forced-path regions cost exactly their cycles in the slot's table.
+      apb_write(BUDGET, 8);
+      builder.forced_path(die, FORCED_REGIONS);
+      send_die();
+      wait_drained(20000, $sformatf("slot %0d alone, forced paths", slot));
+      check_region_spacing(die & 255, FORCED_REGIONS, FORCED_REGION_CYCLES,
+                           $sformatf("slot %0d alone, forced paths", slot));
+      die++;
 
       // Two searches preempted in mid-flight take turns on the slot, so
       // that each resumes over the other's state.
