@@ -236,6 +236,19 @@ package gilia_ras_stimulus;
       frame();
     endfunction
 
+    // Diagonal regions with long searches, then row lines on one row of a
+    // region of their own, none of them the first record
+    function void diagonals_then_lines(int die_number, int diagonals, int lines);
+      int row;
+      start(die_number);
+      for (int region = 0; region < diagonals; region++)
+        diagonal(region, 9);
+      row = $urandom_range(65535);
+      for (int i = 0; i < lines; i++)
+        add(15, row, 10 * i, ROW_LINE);
+      frame();
+    endfunction
+
     // 64 cells, four on a diagonal in each region, so that every record
     // needs a spare of its own. No row or column is 0.
     function void full_diagonals(int die_number);

@@ -35,6 +35,7 @@ module gilia_ras_tb;
   localparam int IRQ_BIST_REFUSED = 3;
 
   localparam int MBIST_CYCLES = 10 * 256 + 20;
+  localparam int FETCH_LATENCY = 4;
   // forced-path regions: region start and end, eight nodes, three column
   // branches
   localparam int FORCED_REGIONS = 7;
@@ -134,6 +135,7 @@ module gilia_ras_tb;
   bit link_paused;
   int accepted;
   int dies_sent;
+  longint last_record_cycle;
 
   // result link
   int ready_percent;
@@ -256,6 +258,8 @@ module gilia_ras_tb;
       if (taken) begin
         model.accept(rec_data);
         accepted++;
+        if (record_last(rec_data))
+          last_record_cycle = cycle;
       end
 
       @(negedge clk);
@@ -718,6 +722,8 @@ module gilia_ras_tb;
     if (16'(value[15:0] - count_after[15:0]) != 3 * searched)
       fail($sformatf("%0d preemptions for %0d dies with fail records under budget 0, expected %0d",
                      16'(value[15:0] - count_after[15:0]), searched, 3 * searched));
+
+    budget_threshold();
     expect_counters("one slot, budget 0");
   endtask
 
@@ -730,6 +736,71 @@ module gilia_ras_tb;
         fail($sformatf("%s: die %0d region %0d header %0d cycles after region %0d, expected %0d", what, die,
                        region, header_cycle[die][region] - header_cycle[die][region - 1], region - 1,
                        cycles));
+  endtask
+
+  // A run's budget is (E x BUDGET) / 4 cycles. A die of forced-path
+  // regions, whose cycles follow from the slot's cycle table, sets the
+  // latency of the ports, and a die of long searches timed from the same
+  // ports must then be preempted under a factor whose budget ends well
+  // before its run, and not under one whose budget ends well after. Its
+  // row lines are not its first record, so each one's share of E counts.
+  task automatic budget_threshold();
+    localparam int MARGIN = 16;
+    int lines[3] = '{4, 7, 10};
+    int die;
+    longint forced_latency;
+    longint run_forced;
+    longint run;
+    int estimate;
+    int factor;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+
+    apb_write(BUDGET, 255);
+    die = 240;
+    builder.forced_path(die, FORCED_REGIONS);
+    send_die();
+    wait_drained(20000, "forced-path die");
+    forced_latency = header_cycle[die][FORCED_REGIONS - 1] - last_record_cycle;
+    run_forced = builder.records.size() + FETCH_LATENCY + 4 + (FORCED_REGIONS - 1) * FORCED_REGION_CYCLES;
+
+    foreach (lines[variant]) begin
+      builder.diagonals_then_lines(++die, 3, lines[variant]);
+      estimate = builder.estimate();
+      apb_write(BUDGET, 255);
+      apb_read(PREEMPTIONS, count_before);
+      send_die();
+      wait_drained(40000, "long searches timed");
+      apb_read(PREEMPTIONS, count_after);
+      if (count_after[15:0] != count_before[15:0])
+        fail($sformatf("die %0d preempted under budget 255", die));
+      run = header_cycle[die][15] - last_record_cycle - forced_latency + run_forced;
+
+      for (int side = 0; side < 2; side++) begin
+        if (side == 0)
+          factor = 4 * (run - MARGIN) / estimate;
+        else
+          factor = (4 * (run + MARGIN) + estimate - 1) / estimate;
+        if (factor < 1 || factor > 255)
+          continue;
+        apb_write(BUDGET, factor);
+        apb_read(PREEMPTIONS, count_before);
+        foreach (builder.records[i])
+          builder.records[i][63:56] = 8'(die + 1);
+        die++;
+        send_die();
+        wait_drained(40000, "long searches against their budget");
+        apb_read(PREEMPTIONS, count_after);
+        $display("E %0d, run of about %0d cycles, factor %0d: %0d preemptions", estimate, run, factor,
+                 16'(count_after[15:0] - count_before[15:0]));
+        if (side == 0 && count_after[15:0] == count_before[15:0])
+          fail($sformatf("die %0d with E %0d not preempted under factor %0d, budget %0d cycles for a run of about %0d",
+                         die, estimate, factor, estimate * factor / 4, run));
+        if (side == 1 && count_after[15:0] != count_before[15:0])
+          fail($sformatf("die %0d with E %0d preempted under factor %0d, budget %0d cycles for a run of about %0d",
+                         die, estimate, factor, estimate * factor / 4, run));
+      end
+    end
   endtask
 
   // Slot enable bits cleared under saved searches, and the all-zero write
