@@ -101,7 +101,9 @@ as route-01 to route-05.
      - Every search over its budget is preempted. Its budget doubles, and
        after three preemptions it runs to the end.
      - ``+test=budget`` (a lone die with nothing waiting is preempted three
-       times at budget factor 0, read from ``PREEMPTIONS``), passing.
+       times at budget factor 0, read from ``PREEMPTIONS``, and a die of long
+       searches is preempted under a factor whose budget ends before its run
+       and not under one whose budget ends after), passing.
    * - R8
      - A row with six single-cell fails must be repaired by a spare row,
        but the estimate counts only line-fail records, so such a die looks

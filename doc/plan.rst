@@ -1165,6 +1165,16 @@ scheduler's 6 or 7 cycles come between two dies. That is about 28% of the
 such dies would be slot-bound at about (641 + 7) / 6 = 108 cycles a die, just
 over the 106.7 of the goal, by estimate, but they are not the typical die.
 
+The bench checks the formula on one shape whose counts are known. A region
+of four row lines, three column lines and two cells on rows and columns of
+their own is searched along a forced path of 8 nodes with 3 column
+branches and no pop but the last, so it costs 5 + 3 x 8 + 3 = 32 cycles.
+The ``slots`` run checks that spacing between the region headers of such a
+die on every slot. The ``budget`` run times a die of long searches from the
+ports against such a die, and checks that it is preempted under a factor
+whose budget ends at least 16 cycles before its run and not under one whose
+budget ends at least 16 cycles after.
+
 At full load the slots set the rate. A typical die keeps a slot busy for
 about 179 cycles and the scheduler adds 6 or 7 between two dies, so six
 slots could retire one every (179 + 7) / 6, about 31 cycles, by estimate.

@@ -81,3 +81,13 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - route-05-recorded-signoff.rst
+   * - mutants-01
+     - 0f3fbc4
+     - bench, coverage and mutant checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-01-survivors.rst
