@@ -82,7 +82,7 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 2.57
      - route-05-recorded-signoff.rst
    * - mutants-01
-     - 0f3fbc4
+     - 4ec9a65
      - bench, coverage and mutant checks
      - -
      - -

@@ -9,11 +9,11 @@ what the ports show and now fail a bench run. Five change nothing that an
 output shows, by the reasoning below, and stay survivors. No proof was run
 for them beyond the sign-off's own, which did not decide them.
 
-Then ``--only lock,design,bench,coverage,mutants`` ran on commit 0f3fbc4,
+Then ``--only lock,design,bench,coverage,mutants`` ran on commit 4ec9a65,
 with every bench run passing and no mutant on.
 
 =====================  ===============  ===============
-figure                 commit 8f630e7   commit 0f3fbc4
+figure                 commit 8f630e7   commit 4ec9a65
 =====================  ===============  ===============
 all modules, caught    27 of 30         29 of 30
 control logic, caught  16 of 20         16 of 20

@@ -107,8 +107,9 @@ Open items and weaknesses
 * Seven mutants survive: 14 and 90 (the ingest's store-time estimate), 24
   (the MBIST start synchronizer's first stage without reset), 29, 97 and
   100 (the slot search's column fit, stack top and row room) and 105 (a
-  slot tracker's count of saved finishes). The bars pass, but none of them
-  has a test that catches it yet.
+  slot tracker's count of saved finishes). The bars pass. Run mutants-01
+  later added bench checks that catch 14 and 29; the other five stand as
+  survivors, with the reasons in its record.
 * The kit's extra DRC rules were not run (``decks.extra_rules = false``;
   they run on one core, and route-01's whole sign-off was stopped in them
   after 40 minutes),

@@ -63,7 +63,7 @@ runs are recorded in runs/.
 | routing | no overflow, no router violation | 0 edges short of tracks, 0 violations | flow log, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.26% lines, 99.07% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (seven survivors without a test yet) | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved | mutants-01 on commit 4ec9a65 (route-05: 27 and 16) |
 | equivalence, final netlist to RTL | proved | EQUIVALENT | make equivalence |
 
 The power ratios divide standard-cell power from the testbench's idle and
