@@ -89,8 +89,11 @@ signoff: final
 	exit $$status
 
 # floorplan and scan targets of the placed design
+PLACED_DEF ?= $(RESULTS)/placed.def
+FLOORPLAN_CONFIG ?= flow/config.mk
+FLOORPLAN_OUTLINE ?= $(WORK)/outline.mk
 check-floorplan: place
-	PLACED_DEF=$(RESULTS)/placed.def FLOW_CONFIG=flow/config.mk OUTLINE_FILE=$(WORK)/outline.mk \
+	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOORPLAN_CONFIG) OUTLINE_FILE=$(FLOORPLAN_OUTLINE) \
 	  $(LAYOUT_EXE) -exit scripts/check_floorplan.tcl
 
 run-synth:
@@ -224,11 +227,12 @@ clean:
 
 # equivalence of the last netlist of the flow against the RTL
 EQUIVALENCE_NETLIST ?= $(NETLIST)
+EQUIVALENCE_WORK ?= $(WORK)/equivalence
 
 .PHONY: equivalence bench check-route ci
 # A run that ends without a proof fails, unless signoff/pending lists it.
 equivalence: synth
-	@status=0; $(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(WORK)/equivalence || status=$$?; \
+	@status=0; $(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_WORK) || status=$$?; \
 	if [ $$status -ne 0 ]; then \
 	  if grep -qE '^equivalence_rtl[[:space:]]' signoff/pending 2>/dev/null; then \
 	    echo "OPEN equivalence_rtl: no proof (exit $$status), listed in signoff/pending"; \
@@ -243,9 +247,14 @@ bench:
 	signoff run signoff/gilia_ras.toml --only lock,design,bench,mutants --out $(WORK)/signoff-function
 
 # the routed layout: placement, supplies, routing, constraints and slack
+ROUTE_LAYOUT ?= $(RESULTS)/6_final.odb
+ROUTE_SPEF_SLOW ?= $(FINAL_DIR)/parasitics/slow.spef
+ROUTE_SPEF_FAST ?= $(FINAL_DIR)/parasitics/fast.spef
+ROUTE_DRC_REPORT ?= $(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt
+ROUTE_SDC ?= $(FUNCTIONAL_SDC)
 check-route: final
-	LAYOUT=$(RESULTS)/6_final.odb SPEF_SLOW=$(FINAL_DIR)/parasitics/slow.spef SPEF_FAST=$(FINAL_DIR)/parasitics/fast.spef \
-	  DRC_REPORT=$(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt SDC=$(FUNCTIONAL_SDC) \
+	LAYOUT=$(ROUTE_LAYOUT) SPEF_SLOW=$(ROUTE_SPEF_SLOW) SPEF_FAST=$(ROUTE_SPEF_FAST) \
+	  DRC_REPORT=$(ROUTE_DRC_REPORT) SDC=$(ROUTE_SDC) \
 	  $(LAYOUT_EXE) -threads 4 -exit scripts/route_gate.tcl
 
 # the test command of CI
