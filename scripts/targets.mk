@@ -61,3 +61,18 @@ check-xcheck:
 
 check-scan:
 	tools/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan $(SCAN_RECORD)
+
+# Each check above, the floorplan check, the route gate, the equivalence
+# proof and the hand-off check, run on a seeded fault of the final layout
+# that it must fail. Bad inputs and logs go to SELFTEST_DIR; SELFTEST_CASES
+# picks cases by name or by check, for example SELFTEST_CASES="scan route-period".
+SELFTEST_DIR ?= $(WORK)/selftest
+SELFTEST_CASES ?=
+
+.PHONY: check-selftest
+check-selftest: handoff
+	python3 scripts/check_selftest.py --work $(SELFTEST_DIR) --results $(RESULTS) \
+	  --placed-def $(RESULTS)/placed.def --flow-config flow/config.mk --final-def $(FINAL_DIR)/gilia_ras.def \
+	  --netlist $(RESULTS)/6_final.v --nominal-spef $(FINAL_PARASITICS)/nominal.spef --sdc $(FUNCTIONAL_SDC) \
+	  --drc-report $(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt \
+	  --scan-record $(RESULTS)/scan_chains.txt --handoff $(HANDOFF_DIR) $(addprefix --case ,$(SELFTEST_CASES))

@@ -1,0 +1,390 @@
+#!/usr/bin/env python3
+"""Runs each of the project's own checks on a seeded fault and expects it to fail."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+class SeedError(Exception):
+    pass
+
+
+def rewrite(source, target, edit):
+    """Copies a text file line by line through edit, which returns the new line"""
+    with open(source) as inp, open(target, "w") as out:
+        for line in inp:
+            out.write(edit(line))
+
+
+def count_edits(label, edits, wanted):
+    if edits != wanted:
+        raise SeedError("%s: %d edits made, %d wanted" % (label, edits, wanted))
+
+
+def substitute(source, target, pattern, replacement, wanted, flags=0):
+    text = open(source).read()
+    text, edits = re.subn(pattern, replacement, text, flags=flags)
+    if wanted is not None:
+        count_edits(os.path.basename(source), edits, wanted)
+    elif edits == 0:
+        raise SeedError("%s: no match for %s" % (source, pattern))
+    open(target, "w").write(text)
+    return edits
+
+
+class Seeds:
+    def __init__(self, inputs, folder):
+        self.inputs = inputs
+        self.folder = folder
+
+    def path(self, name):
+        return os.path.join(self.folder, name)
+
+    def missing(self):
+        return self.path("missing")
+
+    # placed DEF
+
+    def pin_off_edge(self):
+        """rec_valid moved from the west edge to the middle of the north edge of the placed DEF"""
+        die = None
+        in_pin = False
+        edits = 0
+
+        def edit(line):
+            nonlocal die, in_pin, edits
+            if line.startswith("DIEAREA"):
+                die = [int(word) for word in re.findall(r"-?\d+", line)]
+            if line.lstrip().startswith("- rec_valid + NET rec_valid"):
+                in_pin = True
+            elif in_pin and re.search(r"\+ (FIXED|PLACED) \(", line):
+                in_pin = False
+                edits += 1
+                # the pin's box reaches 100 units above its origin
+                return re.sub(r"\( -?\d+ -?\d+ \) \w+ ;", "( %d %d ) N ;" % (die[2] // 2 // 480 * 480, die[3] - 100), line)
+            return line
+
+        target = self.path("placed.def")
+        rewrite(self.inputs.placed_def, target, edit)
+        count_edits("rec_valid pin", edits, 1)
+        return {"PLACED_DEF": target}
+
+    def macro_in_halo(self):
+        """slot 0's stack SRAM moved 15 um south, toward the logic below it"""
+        name = r"g_slot\[0\].u_slot.u_stack.g_256x32.u_macro "
+        edits = 0
+
+        def edit(line):
+            nonlocal edits
+            if line.lstrip().startswith("- " + name):
+                match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+                edits += 1
+                return line.replace(match.group(0), "( %s %d )" % (match.group(1), int(match.group(2)) - 15000))
+            return line
+
+        target = self.path("placed.def")
+        rewrite(self.inputs.placed_def, target, edit)
+        count_edits("stack SRAM of slot 0", edits, 1)
+        return {"PLACED_DEF": target}
+
+    def routing_above_metal5(self):
+        """flow settings that route signals up to TopMetal1"""
+        target = self.path("config.mk")
+        substitute(self.inputs.flow_config, target, r"^(export MAX_ROUTING_LAYER =) Metal5$", r"\1 TopMetal1", 1, re.M)
+        return {"FLOORPLAN_CONFIG": target}
+
+    # route gate
+
+    def route_layout(self):
+        # The gate writes its list of unconstrained endpoints beside the
+        # layout, so the layout is linked into the scratch folder.
+        link = self.path("6_final.odb")
+        if not os.path.lexists(link):
+            os.symlink(os.path.realpath(os.path.join(self.inputs.results, "6_final.odb")), link)
+        return link
+
+    def unconstrained_outputs(self):
+        """SDC without the output delays of bist_done and bist_fail"""
+        target = self.path("func.sdc")
+        substitute(self.inputs.sdc, target, r"^set_output_delay .*\{bist_done bist_fail\}.*\n", "", 2, re.M)
+        return {"ROUTE_LAYOUT": self.route_layout(), "ROUTE_SDC": target}
+
+    def short_period(self):
+        """SDC with the clk period cut from 6.25 to 5.50 ns"""
+        target = self.path("func.sdc")
+        substitute(self.inputs.sdc, target, r"^(create_clock -name clk -period) 6\.25 ", r"\1 5.50 ", 1, re.M)
+        return {"ROUTE_LAYOUT": self.route_layout(), "ROUTE_SDC": target}
+
+    def router_violation(self):
+        """router report with one short added"""
+        target = self.path("5_route_drc.rpt")
+        shutil.copy(self.inputs.drc_report, target)
+        with open(target, "a") as out:
+            out.write("violation type: Short\n"
+                      "\tsrcs: net208 net209\n"
+                      "\tbbox = ( 598.46, 1950.1 ) - ( 598.66, 1950.3 ) on Layer Metal2\n")
+        return {"ROUTE_LAYOUT": self.route_layout(), "ROUTE_DRC_REPORT": target}
+
+    # netlist
+
+    def gates_bypassed(self):
+        """every clock gate replaced by a buffer from its CLK to its GCLK"""
+        def bypass(match):
+            pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
+            return "sg13g2_buf_1 %s (.A(%s), .X(%s));" % (match.group(1), pins["CLK"], pins["GCLK"])
+
+        target = self.path("gates_bypassed.v")
+        substitute(self.inputs.netlist, target, r"sg13g2_slgcp_1 (\S+)\s*\((.*?)\);", bypass, None, re.S)
+        return {"GATING_NETLIST": target}
+
+    def gates_tied_open(self):
+        """every clock gate's enable tied high"""
+        target = self.path("gates_open.v")
+        substitute(self.inputs.netlist, target, r"(sg13g2_slgcp_1 \S+\s*\(\.GATE\()[^()]*\)", r"\1 1'b1)", None)
+        return {"GATING_NETLIST": target}
+
+    def reset_removed(self):
+        """reset of the bist_done flop tied off"""
+        target = self.path("no_reset.v")
+        substitute(self.inputs.netlist, target,
+                   r"(\\u_mbist\.bist_done\$_DFFE_PP0P_\s*\([^;]*?\.RESET_B\()[^()]*\)", r"\1 1'b1)", 1)
+        return {"XCHECK_NETLIST": target}
+
+    def chain_flop(self):
+        """the tenth flop of chain 5 in the flow's record"""
+        chain = None
+        members = []
+        for line in open(self.inputs.scan_record):
+            if line.startswith("chain "):
+                chain = int(line.split()[1])
+            elif chain == 5 and line.strip():
+                members.append(line.strip())
+        if len(members) < 10:
+            raise SeedError("chain 5 of %s holds %d flops" % (self.inputs.scan_record, len(members)))
+        return members[9]
+
+    def tie_scan_pin(self, pin, value, name):
+        flop = self.chain_flop().replace("\\", "")
+        target = self.path(name)
+        substitute(self.inputs.netlist, target,
+                   r"(\\%s\s*\([^;]*?\.%s\()[^()]*\)" % (re.escape(flop), pin), r"\1 1'b%d)" % value, 1)
+        return target
+
+    def scan_input_tied(self):
+        """scan input of the tenth flop of chain 5 tied low"""
+        return {"SCAN_NETLIST": self.tie_scan_pin("SCD", 0, "scan_in_tied.v")}
+
+    def scan_enable_tied(self):
+        """scan enable of the tenth flop of chain 5 tied low"""
+        return {"SCAN_NETLIST": self.tie_scan_pin("SCE", 0, "scan_enable_tied.v")}
+
+    def record_swapped(self):
+        """the flow's record with the ninth and tenth flops of chain 5 swapped"""
+        lines = open(self.inputs.scan_record).readlines()
+        start = lines.index(next(line for line in lines if line.startswith("chain 5 ")))
+        lines[start + 9], lines[start + 10] = lines[start + 10], lines[start + 9]
+        target = self.path("scan_chains.txt")
+        open(target, "w").writelines(lines)
+        return {"SCAN_RECORD": target}
+
+    def gate_inverted(self):
+        """one NAND2 of the APB registers made an AND2"""
+        target = self.path("inverted.v")
+        substitute(self.inputs.netlist, target,
+                   r"sg13g2_nand2_1 (\\u_apb_regs\._222_\s*\([^;]*?)\.Y\(", r"sg13g2_and2_1 \1.X(", 1)
+        return {"EQUIVALENCE_NETLIST": target}
+
+    # final DEF
+
+    def swap_masters(self, name, choose, master, wanted):
+        edits = 0
+
+        def edit(line):
+            nonlocal edits
+            match = re.match(r"(\s*- (\S+) )(\S+)( .*)$", line, re.S)
+            if match and edits < wanted and choose(match.group(2), match.group(3)):
+                edits += 1
+                return match.group(1) + master + match.group(4)
+            return line
+
+        target = self.path(name)
+        in_components = False
+
+        def components_only(line):
+            nonlocal in_components
+            if line.startswith("COMPONENTS "):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            return edit(line) if in_components else line
+
+        rewrite(self.inputs.final_def, target, components_only)
+        count_edits(name, edits, wanted)
+        return target
+
+    def delay_cells_added(self):
+        """3,000 data buffers of the final DEF made delay cells"""
+        target = self.swap_masters("hold.def", lambda name, master: name.startswith("rebuffer")
+                                   and master == "sg13g2_buf_1", "sg13g2_dlygate4sd3_1", 3000)
+        return {"HOLD_LAYOUT": target}
+
+    def slow_trunk(self):
+        """the first clock trunk buffer of the final DEF made a delay cell"""
+        target = self.swap_masters("trunk.def", lambda name, master: name == "clock_trunk_1",
+                                   "sg13g2_dlygate4sd3_1", 1)
+        return {"CLOCK_TREE_LAYOUT": target}
+
+    def slow_leaf(self):
+        """the leaf buffer of the latest flop of clk in the final DEF made a delay cell"""
+        target = self.swap_masters("leaf.def", lambda name, master: name == "clkbuf_leaf_1_u_fail_store_g_bank_2__u_bank__001_",
+                                   "sg13g2_dlygate4sd3_1", 1)
+        return {"CLOCK_TREE_LAYOUT": target}
+
+    # parasitics
+
+    def loaded_trunk(self):
+        """100 pF added to the first clock trunk net in the nominal SPEF, at its driver"""
+        net = None
+        in_net = False
+        edits = 0
+
+        def edit(line):
+            nonlocal net, in_net, edits
+            if net is None and line.startswith("*") and line.endswith(" clock_trunk_net_1\n"):
+                net = line.split()[0]
+            if net and line.startswith("*D_NET "):
+                words = line.split()
+                in_net = words[1] == net
+                if in_net:
+                    edits += 1
+                    return "*D_NET %s %g\n" % (net, float(words[2]) + 100.0)
+            elif in_net and re.match(r"\d+ \*\d+:X 0\s*$", line):
+                in_net = False
+                edits += 1
+                return line.replace(" 0\n", " 100\n")
+            return line
+
+        target = self.path("nominal.spef")
+        rewrite(self.inputs.nominal_spef, target, edit)
+        count_edits("clock_trunk_net_1", edits, 2)
+        return {"POWER_SPEF": target}
+
+    # hand-off views
+
+    def pin_removed(self):
+        """LEF of the hand-off views without the pin irq"""
+        for name in os.listdir(self.inputs.handoff):
+            if name != "logs" and name != "gilia_ras.lef":
+                os.symlink(os.path.realpath(os.path.join(self.inputs.handoff, name)), self.path(name))
+        substitute(os.path.join(self.inputs.handoff, "gilia_ras.lef"), self.path("gilia_ras.lef"),
+                   r"^  PIN irq\n.*?^  END irq\n", "", 1, re.M | re.S)
+        return {"HANDOFF_DIR": self.folder}
+
+
+# case, make target, seed, expected line
+CASES = [
+    ("floorplan-pin", "check-floorplan", "pin_off_edge", r"^FAIL  pin_sides: .*rec_valid on north"),
+    ("floorplan-halo", "check-floorplan", "macro_in_halo", r"^FAIL  macro_halo: [1-9]"),
+    ("floorplan-layers", "check-floorplan", "routing_above_metal5", r"^FAIL  routing_layers: "),
+    ("floorplan-missing", "check-floorplan", {"PLACED_DEF": None}, r"^check_floorplan: cannot read"),
+    ("route-unconstrained", "check-route", "unconstrained_outputs", r"^FAIL route_unconstrained: 2 unconstrained"),
+    ("route-period", "check-route", "short_period", r"^FAIL route_setup_slow: setup WNS -"),
+    ("route-violation", "check-route", "router_violation", r"^FAIL route_drc: 1 router violations"),
+    ("route-missing", "check-route", {"ROUTE_LAYOUT": None}, r"^ERROR: LAYOUT is not set or not readable"),
+    ("gating-bypassed", "check-gating", "gates_bypassed", r"^FAIL gated flops"),
+    ("gating-open", "check-gating", "gates_tied_open", r"^FAIL gated flops"),
+    ("gating-missing", "check-gating", {"GATING_NETLIST": None}, r"^ERROR: .*No such file"),
+    ("hold-delay", "check-hold-buffers", "delay_cells_added", r"^FAIL hold buffers take"),
+    ("hold-missing", "check-hold-buffers", {"HOLD_LAYOUT": None}, r"^ERROR: cannot read"),
+    ("clock-trunk", "check-clock-tree", "slow_trunk", r"^FAIL slow clk: insertion"),
+    ("clock-leaf", "check-clock-tree", "slow_leaf", r"^FAIL slow clk: skew"),
+    ("clock-missing", "check-clock-tree", {"CLOCK_TREE_LAYOUT": None}, r"^ERROR: cannot read"),
+    ("power-trunk", "check-power", "loaded_trunk", r"^FAIL idle at"),
+    ("power-missing", "check-power", {"POWER_NETLIST": None}, r"^FAIL .*gatesim\.sh exited"),
+    ("xcheck-reset", "check-xcheck", "reset_removed", r"XCHECK FAIL: unknown control outputs"),
+    ("xcheck-missing", "check-xcheck", {"XCHECK_NETLIST": None}, r"^xcheck netlist: FAIL"),
+    ("scan-input", "check-scan", "scan_input_tied", r"chain 5: after 9 flops"),
+    ("scan-enable", "check-scan", "scan_enable_tied", r"SCAN FAIL: 1 of 16 chains"),
+    ("scan-record", "check-scan", "record_swapped", r"^FAIL chain 5: .* in another order"),
+    ("scan-missing", "check-scan", {"SCAN_NETLIST": None}, r"^ERROR: .*No such file"),
+    ("equivalence-inverted", "equivalence", "gate_inverted", r"^FAIL equivalence_rtl: no proof \(exit 1\)"),
+    ("equivalence-missing", "equivalence", {"EQUIVALENCE_NETLIST": None}, r"^FAIL equivalence_rtl: no proof"),
+    ("handoff-lef", "check-handoff", "pin_removed", r"^  LEF lacks port irq"),
+    ("handoff-missing", "check-handoff", {"HANDOFF_DIR": None}, r"gilia_ras\.v: missing"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True, help="scratch folder, emptied case by case")
+    parser.add_argument("--results", required=True, help="the flow's results folder")
+    parser.add_argument("--placed-def", required=True)
+    parser.add_argument("--final-def", required=True)
+    parser.add_argument("--flow-config", required=True)
+    parser.add_argument("--netlist", required=True, help="final netlist")
+    parser.add_argument("--nominal-spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--drc-report", required=True)
+    parser.add_argument("--scan-record", required=True)
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--case", action="append", default=[], help="run only cases of this name or prefix")
+    arguments = parser.parse_args()
+
+    cases = [case for case in CASES
+             if not arguments.case or any(case[0] == name or case[0].startswith(name + "-")
+                                          for name in arguments.case)]
+    if not cases:
+        print("FAIL no case matches %s" % " ".join(arguments.case))
+        return 1
+
+    caught = 0
+    missed = 0
+    for name, target, seed, expected in cases:
+        folder = os.path.join(os.path.abspath(arguments.work), name)
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        seeds = Seeds(arguments, folder)
+        log = os.path.join(folder, "check.log")
+        started = time.time()
+        try:
+            if isinstance(seed, dict):
+                overrides = {key: value or seeds.missing() for key, value in seed.items()}
+            else:
+                overrides = getattr(seeds, seed)()
+        except (OSError, SeedError, StopIteration, KeyError) as error:
+            print("FAIL %s: the bad input could not be built: %s" % (name, error))
+            missed += 1
+            continue
+        # Every run writes its reports and work files into the case's folder.
+        overrides.setdefault("CHECKS_DIR", os.path.join(folder, "checks"))
+        overrides.setdefault("EQUIVALENCE_WORK", os.path.join(folder, "equivalence"))
+        command = ["make", "--no-print-directory", "-C", ROOT, target] + \
+            ["%s=%s" % item for item in sorted(overrides.items())]
+        with open(log, "w") as out:
+            out.write(" ".join(command) + "\n")
+            out.flush()
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+        seconds = time.time() - started
+        text = open(log, errors="replace").read()
+        found = re.search(expected, text, re.M)
+        if status != 0 and found:
+            caught += 1
+            line = text[text.rfind("\n", 0, found.start()) + 1:].split("\n", 1)[0].strip()
+            print("PASS %s: %s failed in %.0f s with '%s'" % (name, target, seconds, line))
+        else:
+            missed += 1
+            verdict = "passed" if status == 0 else "failed (exit %d) without the expected line" % status
+            print("FAIL %s: %s %s on the bad input in %.0f s, see %s" % (name, target, verdict, seconds, log))
+    print("selftest: %d passed, %d failed" % (caught, missed))
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
