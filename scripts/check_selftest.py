@@ -247,6 +247,12 @@ class Seeds:
                                    "sg13g2_dlygate4sd3_1", 1)
         return {"CLOCK_TREE_LAYOUT": target}
 
+    def weak_leaf(self):
+        """the leaf buffer of the latest flop of clk in the final DEF made one size smaller"""
+        target = self.swap_masters("weak_leaf.def", lambda name, master: name == "clkbuf_leaf_1_u_fail_store_g_bank_2__u_bank__001_"
+                                   and master == "sg13g2_buf_2", "sg13g2_buf_1", 1)
+        return {"CLOCK_TREE_LAYOUT": target}
+
     # parasitics
 
     def loaded_trunk(self):
@@ -305,6 +311,7 @@ CASES = [
     ("hold-missing", "check-hold-buffers", {"HOLD_LAYOUT": None}, r"^ERROR: cannot read"),
     ("clock-trunk", "check-clock-tree", "slow_trunk", r"^FAIL slow clk: insertion"),
     ("clock-leaf", "check-clock-tree", "slow_leaf", r"^FAIL slow clk: skew"),
+    ("clock-flop-skew", "check-clock-tree", "weak_leaf", r"^FAIL slow clk: flop skew"),
     ("clock-missing", "check-clock-tree", {"CLOCK_TREE_LAYOUT": None}, r"^ERROR: cannot read"),
     ("power-trunk", "check-power", "loaded_trunk", r"^FAIL idle at"),
     ("power-missing", "check-power", {"POWER_NETLIST": None}, r"^FAIL .*gatesim\.sh exited"),

@@ -2,6 +2,9 @@
 
 set most_insertion_ns 3.0
 set most_skew_ns 0.6
+# The SRAM clocks are tapped 0.25 ns early and count in the skew above, so
+# the flops alone keep to the rest.
+set most_flop_skew_ns 0.35
 foreach name {CORNER LIBERTY SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
@@ -81,6 +84,10 @@ foreach clock [all_clocks] {
     puts [format "FAIL %s %s: skew %.3f ns, more than %.2f ns" $corner $clock_name $skew $most_skew_ns]
     incr failed
   }
+  if {$flop_skew > $most_flop_skew_ns} {
+    puts [format "FAIL %s %s: flop skew %.3f ns, more than %.2f ns" $corner $clock_name $flop_skew $most_flop_skew_ns]
+    incr failed
+  }
 }
 
 # Every SRAM must be a sink of some clock.
@@ -95,5 +102,5 @@ if {$failed > 0} {
   puts "FAIL $corner: $failed clock tree checks"
   exit 1
 }
-puts [format "PASS %s: insertion at most %.2f ns and skew at most %.2f ns on every clock" \
-  $corner $most_insertion_ns $most_skew_ns]
+puts [format "PASS %s: insertion at most %.2f ns, skew at most %.2f ns and flop skew at most %.2f ns on every clock" \
+  $corner $most_insertion_ns $most_skew_ns $most_flop_skew_ns]
