@@ -99,6 +99,7 @@ link to a cache folder.
 | `make picture` | the layout picture above |
 | `make signoff` | the whole sign-off on the final layout |
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners and SDC of both modes for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
+| `make check-selftest` | every own check above and the route gate, each run on seeded faults of the final layout that it must fail (29 cases in about 5 minutes on 4 threads, run checks-01); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
 
