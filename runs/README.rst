@@ -84,9 +84,6 @@ flow's own extraction and the route gate; the others from the sign-off.
    * - mutants-01
      - 4ec9a65
      - bench, coverage and mutant checks
-   * - checks-01
-     - 689baab
-     - own checks on seeded faults
      - -
      - -
      - -
@@ -94,4 +91,13 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - mutants-01-survivors.rst
+   * - checks-01
+     - 2ae92fe
+     - own checks on seeded faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - checks-01-seeded-failures.rst

@@ -2,7 +2,7 @@ checks-01: the own checks on seeded faults
 ==========================================
 
 Every check that the project writes must be seen to fail once on a bad
-input. ``make check-selftest THREADS=4`` ran on commit 689baab, on the final
+input. ``make check-selftest THREADS=4`` ran on commit 2ae92fe, on the final
 layout of route-05's flow inputs (every stage kept), and took 4 min 53 s.
 For each case it builds a bad input from the final layout's files in
 ``build/gilia_ras/selftest/<case>``, runs the check's own make target with
@@ -130,7 +130,7 @@ noted.
        (``sg13g2_buf_2`` to ``sg13g2_buf_1``)
      - 5 s
      - ``FAIL slow clk: flop skew 0.371 ns, more than 0.35 ns`` (passed
-       before commit 689baab, below)
+       before commit 2ae92fe, below)
    * - clock-missing
      - check-clock-tree, CLOCK_TREE_LAYOUT
      - no file
@@ -233,7 +233,7 @@ equivalence            16 s      exit 0 on the final netlist, the proof holding
 check-handoff          6 s       ``12 passed, 0 failed``
 =====================  ========  ==========================================================
 
-The clock-tree time is from a run before commit 689baab, and its line from
+The clock-tree time is from a run before commit 2ae92fe, and its line from
 a second run after it, with the same figures.
 
 Flop skew
@@ -244,11 +244,11 @@ insertion and the skew over flops and SRAM pins. The specification leaves
 the flops 0.35 ns (Insertion and skew) because the SRAM clocks are tapped
 0.25 ns early and count in the 0.6 ns limit. A tree whose flops spread
 further passed: route-04's did, at 0.373 ns, and so did the case
-clock-flop-skew. Commit 689baab adds the limit to the check, in a commit of
+clock-flop-skew. Commit 2ae92fe adds the limit to the check, in a commit of
 its own.
 
 ===================================  =====================  =====================
-case clock-flop-skew, slow corner    before (dbb1495)       after (689baab)
+case clock-flop-skew, slow corner    before (1b0eaac)       after (2ae92fe)
 ===================================  =====================  =====================
 insertion                            2.848 ns               2.848 ns
 skew, flops and SRAM pins            0.517 ns               0.517 ns
