@@ -101,3 +101,13 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - checks-01-seeded-failures.rst
+   * - route-06
+     - 5608cbb
+     - whole sign-off repeated on route-05's layout (SIGNOFF OPEN: rtl, a tool row)
+     - +0.128
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 2.57
+     - route-06-handin-signoff.rst

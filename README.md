@@ -14,8 +14,9 @@ The routed layout of run route-05 (commit 8f630e7), drawn by `make picture`: the
 
 ## Status
 
-The design is **not signed off**: the whole sign-off of route-05 ends
-SIGNOFF OPEN, with every check passing but one. That one, the sign-off's
+The design is **not signed off**: the whole sign-off of route-05, and its
+repeat route-06 on commit 5608cbb with the same figures, ends SIGNOFF OPEN,
+with every check passing but one. That one, the sign-off's
 rtl check, fails on a fault of the check itself (it numbers the bits of a
 `typedef logic [12:1]` register from 0 where the RTL and both netlists
 number them from 1); it stands open in `signoff/pending` with a reason that
@@ -53,7 +54,7 @@ runs are recorded in runs/.
 | no SRAM enabled without an access | asserted in the testbench | the SRAM models assert it; all 12 runs pass on the RTL and both netlists | sign-off bench, gatesim |
 | clock insertion delay | at most 3.0 ns | 2.823 ns slow, 1.245 ns fast | check-clock-tree |
 | clock skew, flops and SRAM pins | at most 0.6 ns | 0.493 ns slow, 0.251 ns fast | check-clock-tree |
-| clock skew among flops | at most 0.35 ns | 0.346 ns slow, 0.195 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.346 ns slow, 0.195 ns fast | check-clock-tree |
 | hold buffers | under 2% of cell area | 0.727% (1,535 buffers) | check-hold-buffers |
 | static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.361% VDD, 1.331% VSS | sign-off ir |
 | throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
@@ -63,7 +64,7 @@ runs are recorded in runs/.
 | routing | no overflow, no router violation | 0 edges short of tracks, 0 violations | flow log, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.26% lines, 99.07% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved | mutants-01 on commit 4ec9a65 (route-05: 27 and 16) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved | sign-off mutants of route-06, commit 5608cbb (route-05: 27 and 16) |
 | equivalence, final netlist to RTL | proved | EQUIVALENT | make equivalence |
 
 The power ratios divide standard-cell power from the testbench's idle and
