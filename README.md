@@ -93,12 +93,14 @@ link to a cache folder.
 |---|---|
 | `make synth` | the synthesized netlist |
 | `make floorplan`, `make place` | floorplan with macros, grid and scan flops; placed design with stitched chains |
-| `make cts`, `make global-route`, `make route`, `make final` | clock tree, routing, final DEF and GDS |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | clock tree, global and detailed routing, the ECO stage (setup and hold repaired against the sign-off's extraction of the routed layout), final DEF, GDS and SPEF |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make check-route` | the route gate on the final layout: placement, supplies, router violations, unrouted nets, unconstrained endpoints, setup and hold at both corners |
 | `make equivalence` | the netlist proved equal to the RTL |
 | `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan` | the targets that the sign-off does not measure |
-| `make picture` | the layout picture above |
-| `make signoff` | the whole sign-off on the final layout |
+| `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
+| `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make ci` | the test command below |
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners and SDC of both modes for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
 | `make check-selftest` | every own check above and the route gate, each run on seeded faults of the final layout that it must fail (29 cases in about 5 minutes on 4 threads, run checks-01); `SELFTEST_CASES` picks some |
 
