@@ -270,7 +270,7 @@ congestion-map: cts
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def
 	DEF=$(WORK)/4_cts.def PICTURE=$(WORK)/congestion.png FASTROUTE=$(CURDIR)/flow/fastroute.tcl \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/congestion_map.tcl > $(WORK)/congestion.log 2>&1
-	grep -E 'Total|overflow' $(WORK)/congestion.log | tail -5
+	grep -E '^Total|GRT-0096|overflow' $(WORK)/congestion.log || { echo "congestion-map: no congestion report in $(WORK)/congestion.log"; exit 1; }
 	convert $(WORK)/congestion.png -resize 640x doc/pictures/congestion.png
 
 # picture of the final layout, scaled for the README

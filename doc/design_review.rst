@@ -162,7 +162,9 @@ as route-01 to route-05.
        spot is in the slot array's east half at 112% of what detailed
        routing can fill (0.5% of the die above 100%). The congestion map
        of route-05's clock-tree database is committed with the pictures
-       (``make congestion-map``). Passing.
+       (``make congestion-map``); the open global router that draws it,
+       with the flow's capacities, uses 44.06% of the resources there with
+       no overflow. Passing.
    * - R13
      - The crossbar wires were shorter in the plan than the floorplan makes
        them. The request path runs about 2.6 mm and the return path 3 mm.

@@ -17,7 +17,7 @@ read_def $::env(DEF)
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $::env(FASTROUTE)
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 
 # Display controls take effect through save_image alone without the GUI.
 save_image -resolution 3.0 \
