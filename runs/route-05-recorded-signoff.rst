@@ -98,7 +98,7 @@ Open items and weaknesses
   [12:1]``, with its bits numbered 0 to 11, where both netlists number them
   1 to 12. It pairs eleven of the twelve bits with the wrong flop in each
   slot and then finds every register that depends on them different. The
-  command of version 1.6d gives the same result as 1.2 did on route-04. It
+  command of version 1.6d gives the same result as the one of route-04. It
   stays open in signoff/pending with a reason that starts with "tool:",
   and the equivalence proof stands in.
 * Quarter-load power stands at 39.72% of full load against 40%: a margin
