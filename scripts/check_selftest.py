@@ -110,6 +110,33 @@ class Seeds:
             os.symlink(os.path.realpath(os.path.join(self.inputs.results, "6_final.odb")), link)
         return link
 
+    def edited_layout(self, fault):
+        """copy of the final database with one fault, written by the layout tool"""
+        target = self.path("6_final.odb")
+        log = self.path("edit.log")
+        command = ["make", "--no-print-directory", "-C", ROOT, "selftest-layout",
+                   "EDIT_SOURCE=" + os.path.join(self.inputs.results, "6_final.odb"),
+                   "EDIT_FAULT=" + fault, "EDIT_TARGET=" + target]
+        with open(log, "w") as out:
+            out.write(" ".join(command) + "\n")
+            out.flush()
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+        if status != 0 or not os.path.isfile(target):
+            raise SeedError("layout edit %s exited with %d, see %s" % (fault, status, log))
+        return target
+
+    def misplaced_buffer(self):
+        """final database with the first clock trunk buffer half a site east"""
+        return {"ROUTE_LAYOUT": self.edited_layout("misplaced")}
+
+    def rail_cut(self):
+        """final database without the vias that join the lowest VDD rail to the grid"""
+        return {"ROUTE_LAYOUT": self.edited_layout("rail_cut")}
+
+    def wire_removed(self):
+        """final database without the wire of net rec_valid"""
+        return {"ROUTE_LAYOUT": self.edited_layout("unrouted")}
+
     def unconstrained_outputs(self):
         """SDC without the output delays of bist_done and bist_fail"""
         target = self.path("func.sdc")
@@ -303,6 +330,9 @@ CASES = [
     ("route-unconstrained", "check-route", "unconstrained_outputs", r"^FAIL route_unconstrained: 2 unconstrained"),
     ("route-period", "check-route", "short_period", r"^FAIL route_setup_slow: setup WNS -"),
     ("route-violation", "check-route", "router_violation", r"^FAIL route_drc: 1 router violations"),
+    ("route-placement", "check-route", "misplaced_buffer", r"^FAIL route_placement: check_placement"),
+    ("route-grid", "check-route", "rail_cut", r"^FAIL route_grid_VDD: check_power_grid VDD"),
+    ("route-unrouted", "check-route", "wire_removed", r"^FAIL route_unrouted: 1 signal nets without wires"),
     ("route-missing", "check-route", {"ROUTE_LAYOUT": None}, r"^ERROR: LAYOUT is not set or not readable"),
     ("gating-bypassed", "check-gating", "gates_bypassed", r"^FAIL gated flops"),
     ("gating-open", "check-gating", "gates_tied_open", r"^FAIL gated flops"),

@@ -76,3 +76,14 @@ check-selftest: handoff
 	  --netlist $(RESULTS)/6_final.v --nominal-spef $(FINAL_PARASITICS)/nominal.spef --sdc $(FUNCTIONAL_SDC) \
 	  --drc-report $(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt \
 	  --scan-record $(RESULTS)/scan_chains.txt --handoff $(HANDOFF_DIR) $(addprefix --case ,$(SELFTEST_CASES))
+
+# A copy of a routed database with one fault that the route gate must
+# find: EDIT_FAULT is misplaced, rail_cut or unrouted.
+EDIT_SOURCE ?= $(RESULTS)/6_final.odb
+EDIT_FAULT ?=
+EDIT_TARGET ?=
+
+.PHONY: selftest-layout
+selftest-layout: final
+	LAYOUT=$(EDIT_SOURCE) EDIT=$(EDIT_FAULT) TARGET=$(EDIT_TARGET) \
+	  $(LAYOUT_EXE) -threads 4 -exit scripts/selftest_edit_layout.tcl
