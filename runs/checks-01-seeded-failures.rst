@@ -22,6 +22,21 @@ so the database is linked into the case's folder. ``SELFTEST_CASES`` runs
 some of the cases only, by name or by check. The run closed with
 ``selftest: 29 passed, 0 failed``.
 
+Commit e3ed238 adds three cases for the route gate's placement, supply grid
+and unrouted-net figures, which need an edited database rather than an
+edited text file. ``make selftest-layout`` has the layout tool read the
+final database, make one named change with odb calls
+(scripts/selftest_edit_layout.tcl) and write the copy into the case's
+folder as ``6_final.odb``, in about a second. The case then runs
+check-route with ``ROUTE_LAYOUT`` pointed at the copy. The three cases ran
+alone first, and then the whole ``make check-selftest THREADS=4`` ran once
+on commit e3ed238, on the same kept layout (``make final`` kept every
+stage). It took 4 min 50 s and closed with ``selftest: 32 passed, 0
+failed``. The 29 older cases printed the lines below again, in times
+within 2 s of the first run except equivalence-inverted (99 s against
+121 s). The good layout passed ``make check-route`` on that commit with
+the figures given further down.
+
 Seeded faults
 -------------
 
@@ -77,6 +92,26 @@ noted.
      - the router's empty report with one short added
      - 5 s
      - ``FAIL route_drc: 1 router violations``
+   * - route-placement
+     - check-route, ROUTE_LAYOUT
+     - final database with the first clock trunk buffer
+       (``clock_trunk_1``) half a site (0.24 um) east
+     - 6 s
+     - ``[WARNING DPL-0006] Site aligned check failed (1).``, ``FAIL
+       route_placement: check_placement DPL-0033``
+   * - route-grid
+     - check-route, ROUTE_LAYOUT
+     - final database without the 8 vias that join the lowest VDD rail on
+       Metal1, from (608.64, 14.90) to (1262.88, 15.34) um, to the grid
+     - 7 s
+     - ``Cut off from the main part of net VDD: 1 part(s) with 322 cell
+       and 0 block pins``, ``FAIL route_grid_VDD: check_power_grid VDD
+       PSM-0069``
+   * - route-unrouted
+     - check-route, ROUTE_LAYOUT
+     - final database with the wire of net ``rec_valid`` destroyed
+     - 6 s
+     - ``FAIL route_unrouted: 1 signal nets without wires``
    * - route-missing
      - check-route, ROUTE_LAYOUT
      - no file
@@ -264,10 +299,16 @@ both, with 0.346 ns among flops at the slow corner.
 Not seen to fail
 ----------------
 
-* The route gate's placement, supply and unrouted-net figures have no case.
-  Each needs an edited database, which only the layout tool writes, and the
-  self-test edits only text files. The setup, unconstrained, router and
-  missing-file decisions were seen to fail.
+* The route gate's placement case moves a buffer off its site into free
+  space, so only the site check fired. An overlap of two cells has no
+  case; check_placement should end in the same DPL-0033 failure for it,
+  by reasoning, not seen. The grid case breaks VDD only. VSS is judged by the same loop of the gate
+  and has no case of its own, and neither has a macro's supply pin.
+* Each case of the edited database keeps a 263 MB copy in its folder
+  until the next run of that case.
+* The gate's placement and grid lines give only the message code of the
+  failed command (``DPL-0033``, ``PSM-0069``). The cells and shapes at
+  fault are in the lines that the tool printed above them.
 * The floorplan check's outline, utilization, macro orientation and scan
   chain figures, the hand-off check's Liberty, SPEF, SDC and GDS readers,
   the power check's annotation share and the equivalence script's stop on

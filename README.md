@@ -102,7 +102,7 @@ link to a cache folder.
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the test command below |
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners and SDC of both modes for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
-| `make check-selftest` | every own check above and the route gate, each run on seeded faults of the final layout that it must fail (29 cases in about 5 minutes on 4 threads, run checks-01); `SELFTEST_CASES` picks some |
+| `make check-selftest` | every own check above and the route gate, each run on seeded faults of the final layout that it must fail (32 cases in about 5 minutes on 4 threads, run checks-01); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
 
