@@ -22,7 +22,7 @@ so the database is linked into the case's folder. ``SELFTEST_CASES`` runs
 some of the cases only, by name or by check. The run closed with
 ``selftest: 29 passed, 0 failed``.
 
-Commit e3ed238 adds three cases for the route gate's placement, supply grid
+Commit d1e889e adds three cases for the route gate's placement, supply grid
 and unrouted-net figures, which need an edited database rather than an
 edited text file. ``make selftest-layout`` has the layout tool read the
 final database, make one named change with odb calls
@@ -30,7 +30,7 @@ final database, make one named change with odb calls
 folder as ``6_final.odb``, in about a second. The case then runs
 check-route with ``ROUTE_LAYOUT`` pointed at the copy. The three cases ran
 alone first, and then the whole ``make check-selftest THREADS=4`` ran once
-on commit e3ed238, on the same kept layout (``make final`` kept every
+on commit d1e889e, on the same kept layout (``make final`` kept every
 stage). It took 4 min 50 s and closed with ``selftest: 32 passed, 0
 failed``. The 29 older cases printed the lines below again, in times
 within 2 s of the first run except equivalence-inverted (99 s against
