@@ -89,3 +89,16 @@ load_ff = 20
 figure = "die_interval_at_8_slots"
 value = "bench_die_interval_cycles * bench_slots / 8"
 max = 80
+
+# Outline, fixed at RTL freeze: a 3:2 rectangle at 62% starting utilization,
+# which gave a die of 2,930.88 x 1,961.82 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5720000
+max = 5750000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
