@@ -94,7 +94,8 @@ module gilia_slot_search (
   } status_t;
 
   // The state has a bit for each step but IDLE, which is all zero, because
-  // its decodes select the wide registers.
+  // its decodes select the wide registers. The vector is numbered from 0,
+  // so a step's bit sits one below its number (RESTORE is bit 0).
   typedef enum logic [3:0] {
     IDLE,
     RESTORE,
@@ -113,12 +114,12 @@ module gilia_slot_search (
 
   localparam int STEPS = 13;
 
-  typedef logic [STEPS-1:1] state_t;
+  typedef logic [STEPS-2:0] state_t;
 
   function automatic state_t to_state(input step_t step);
     to_state = '0;
     if (step != IDLE) begin
-      to_state[step] = 1'b1;
+      to_state[step - 1] = 1'b1;
     end
   endfunction
 
@@ -369,7 +370,7 @@ module gilia_slot_search (
       counted_column_first <= '0;
       counted_repair_open  <= '0;
       counted_repair_top   <= 1'b0;
-    end else if (state[COUNT]) begin
+    end else if (state[COUNT - 1]) begin
       counted_row_over     <= row_over;
       counted_column_over  <= column_over;
       counted_row_open     <= row_open;
@@ -467,7 +468,7 @@ module gilia_slot_search (
     // opens its level in the next cycle, which is a MATCH, when the depth
     // already counts it. The top level is open after a push, and after a
     // pop whenever any level is.
-    hold = ~(deciding | push_second | popping | arrival_open | idle | state[REGION]);
+    hold = ~(deciding | push_second | popping | arrival_open | idle | state[REGION - 1]);
 
     level_open_next = {4{hold | deciding & ~repair | popping & ~pop}} & level_open
                     | {4{deciding & repair}} & counted_repair_open
@@ -479,7 +480,7 @@ module gilia_slot_search (
                     | push_second
                     | pop & level_open_popped[0]
                     | arrival_open & stack_read_data[4];
-    pop_first_next  = {6{hold | idle | state[REGION] | deciding & ~repair | popping & ~pop}} & pop_first
+    pop_first_next  = {6{hold | idle | state[REGION - 1] | deciding & ~repair | popping & ~pop}} & pop_first
                     | {6{deciding & repair}} & deepest_first(counted_repair_open, level_firsts)
                     | {6{push_second}} & counted_column_first
                     | {6{pop}} & deepest_first(level_open_popped, level_firsts)
@@ -519,7 +520,7 @@ module gilia_slot_search (
   always_comb begin
     if (idle & start & ~resume) begin
       search_region = lowest_region(region_occupied);
-    end else if (state[PACKET] & ~packet_was_busy & ~packet_die_last) begin
+    end else if (state[PACKET - 1] & ~packet_was_busy & ~packet_die_last) begin
       search_region = next_region;
     end else if (arrival_status) begin
       search_region = header_status.region;
@@ -675,7 +676,7 @@ module gilia_slot_search (
     if (!rst_n) begin
       context_shift <= '0;
     end else begin
-      context_shift <= {4{state_next[SAVE] | (read_stage.kind == READ_CONTEXT)}};
+      context_shift <= {4{state_next[SAVE - 1] | (read_stage.kind == READ_CONTEXT)}};
     end
   end
 
@@ -741,7 +742,7 @@ module gilia_slot_search (
         end
       end
 
-      state[RESTORE]: begin
+      state[RESTORE - 1]: begin
         if (word_count != HEADER_WORDS) begin
           word_count_next = word_count + 4'd1;
         end
@@ -753,7 +754,7 @@ module gilia_slot_search (
         end
       end
 
-      state[REGION]: begin
+      state[REGION - 1]: begin
         top_level_clear             = 1'b1;
         context_d.top_mask          = region_fail;
         status_d.rows_used          = '0;
@@ -766,16 +767,16 @@ module gilia_slot_search (
         state_next                  = to_state(REGION_FIRST);
       end
 
-      state[REGION_FIRST]: begin
+      state[REGION_FIRST - 1]: begin
         status_d.first_index = region_first;
         state_next           = to_state(SELECT);
       end
 
-      state[SELECT]: begin
+      state[SELECT - 1]: begin
         state_next = to_state(MATCH);
       end
 
-      state[MATCH]: begin
+      state[MATCH - 1]: begin
         if (save_now) begin
           status_d.resume_at_pop = 1'b0;
           word_count_next        = '0;
@@ -787,7 +788,7 @@ module gilia_slot_search (
 
       // Array slots at and above the counts are free, so they are written
       // here whatever the decision.
-      state[COUNT]: begin
+      state[COUNT - 1]: begin
         if (status_q.rows_used != 3'd4) begin
           context_d.path_rows[status_q.rows_used[1:0]] = selected_row;
         end
@@ -803,7 +804,7 @@ module gilia_slot_search (
         state_next           = to_state(DECIDE);
       end
 
-      state[DECIDE]: begin
+      state[DECIDE - 1]: begin
         if (status_q.depth != 3'd4) begin
           context_d.levels[status_q.depth[1:0]].first = counted_column_first;
         end
@@ -838,7 +839,7 @@ module gilia_slot_search (
         end
       end
 
-      state[POP]: begin
+      state[POP - 1]: begin
         if (save_now) begin
           status_d.resume_at_pop = 1'b1;
           word_count_next        = '0;
@@ -856,7 +857,7 @@ module gilia_slot_search (
 
       // The popped record is selected at the pop and matched while the
       // mask words arrive.
-      state[TOP_WAIT]: begin
+      state[TOP_WAIT - 1]: begin
         if (arrival_top) begin
           if (read_arrival.last) begin
             context_d.top_mask[63:32] = stack_read_data;
@@ -867,7 +868,7 @@ module gilia_slot_search (
         end
       end
 
-      state[PACKET]: begin
+      state[PACKET - 1]: begin
         if (~packet_was_busy) begin
           packet_start = 1'b1;
           if (packet_die_last) begin
@@ -879,14 +880,14 @@ module gilia_slot_search (
         end
       end
 
-      state[LAST_PACKET]: begin
+      state[LAST_PACKET - 1]: begin
         if (packet_done) begin
           finished   = 1'b1;
           state_next = to_state(IDLE);
         end
       end
 
-      state[SAVE]: begin
+      state[SAVE - 1]: begin
         word_count_next = word_count + 4'd1;
         if (word_count == HEADER_WORDS - 4'd1) begin
           saved      = 1'b1;
@@ -912,8 +913,8 @@ module gilia_slot_search (
     end else begin
       state      <= state_next;
       active     <= state_next != '0;
-      deciding   <= state_next[DECIDE];
-      popping    <= state_next[POP];
+      deciding   <= state_next[DECIDE - 1];
+      popping    <= state_next[POP - 1];
       context_q  <= context_d;
       status_q   <= status_d;
       word_count <= word_count_next;
@@ -944,22 +945,22 @@ module gilia_slot_search (
   // the sources. Every DECIDE loads the address and data of a push's low
   // word, and every POP the address of its pair's first word, so that only
   // the strobes wait for the decision or the pop.
-  assign restore_read         = state[RESTORE] & (word_count != HEADER_WORDS);
+  assign restore_read         = state[RESTORE - 1] & (word_count != HEADER_WORDS);
   assign request_read         = pair_pending | pair_start | restore_read;
-  assign request_write        = push | push_second | state[SAVE];
-  assign request_address_load = state[DECIDE] | push_second | pair_pending | popping | refill_start
-                              | state[SAVE] | restore_read;
-  assign request_data_load    = state[DECIDE] | push_second | state[SAVE];
+  assign request_write        = push | push_second | state[SAVE - 1];
+  assign request_address_load = state[DECIDE - 1] | push_second | pair_pending | popping | refill_start
+                              | state[SAVE - 1] | restore_read;
+  assign request_data_load    = state[DECIDE - 1] | push_second | state[SAVE - 1];
 
   always_comb begin
-    request_address = {8{state[DECIDE]}} & {frame, 2'b00, status_q.depth[1:0], 1'b0}
+    request_address = {8{state[DECIDE - 1]}} & {frame, 2'b00, status_q.depth[1:0], 1'b0}
                     | {8{push_second}} & {frame, 2'b00, status_q.depth[1:0] - 2'd1, 1'b1}
                     | {8{pair_pending}} & {frame, 2'b00, pair_pending_level, 1'b1}
                     | {8{popping | refill_start}} & {frame, 2'b00, pair_level, 1'b0}
-                    | {8{state[SAVE] | restore_read}} & {frame, 1'b1, word_count};
-    request_data    = {32{state[DECIDE]}} & column_mask[31:0]
+                    | {8{state[SAVE - 1] | restore_read}} & {frame, 1'b1, word_count};
+    request_data    = {32{state[DECIDE - 1]}} & column_mask[31:0]
                     | {32{push_second}} & column_mask[63:32]
-                    | {32{state[SAVE]}} & saved_word;
+                    | {32{state[SAVE - 1]}} & saved_word;
     read_tag_next   = '{READ_NONE, 1'b0};
     if (pair_pending) begin
       read_tag_next = '{pair_pending_to_level ? READ_LEVEL : READ_TOP, 1'b1};
@@ -1014,24 +1015,24 @@ module gilia_slot_search (
   // cycle late.
   logic context_live;
 
-  assign context_live = ~idle & ~state[SAVE] & ~state[RESTORE] & ~state[REGION] & ~push_second;
+  assign context_live = ~idle & ~state[SAVE - 1] & ~state[RESTORE - 1] & ~state[REGION - 1] & ~push_second;
 
   /* verilator lint_off SYNCASYNCNET */
   state_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(state));
 
   state_copies : assert property (@(posedge clk) disable iff (!rst_n)
-    {active, deciding, popping} == {state != '0, state[DECIDE], state[POP]});
+    {active, deciding, popping} == {state != '0, state[DECIDE - 1], state[POP - 1]});
 
   room_current : assert property (@(posedge clk) disable iff (!rst_n)
-    state[DECIDE] |-> rows_room == ((status_q.rows_used != 3'd4) && (used + 4'd1 < status_q.best_cost))
+    state[DECIDE - 1] |-> rows_room == ((status_q.rows_used != 3'd4) && (used + 4'd1 < status_q.best_cost))
                       && columns_room == ((status_q.columns_used != 3'd4)
                                           && (used + 4'd1 < status_q.best_cost))
                       && two_room == (used + 4'd2 < status_q.best_cost));
 
   deferred_after_decision : assert property (@(posedge clk) disable iff (!rst_n)
     (advance_row || advance_column || take_top_level || popped)
-    |-> state[MATCH] || state[SELECT] || state[TOP_WAIT]);
+    |-> state[MATCH - 1] || state[SELECT - 1] || state[TOP_WAIT - 1]);
 
   depth_within_rows : assert property (@(posedge clk) disable iff (!rst_n)
     status_q.depth <= status_q.rows_used);
@@ -1043,30 +1044,30 @@ module gilia_slot_search (
     !(stack_read & stack_write));
 
   one_requester : assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0({state[DECIDE], push_second, pair_pending, popping, refill_start, state[SAVE], restore_read}));
+    $onehot0({state[DECIDE - 1], push_second, pair_pending, popping, refill_start, state[SAVE - 1], restore_read}));
 
   pair_address_loaded : assert property (@(posedge clk) disable iff (!rst_n)
     pair_start |-> request_address == {frame, 2'b00, pair_level, 1'b0});
 
   context_shift_on_data : assert property (@(posedge clk) disable iff (!rst_n)
     (context_shift == '0)
-    || (context_shift == '1) && (state[SAVE] || stack_read_valid && (read_arrival.kind == READ_CONTEXT)));
+    || (context_shift == '1) && (state[SAVE - 1] || stack_read_valid && (read_arrival.kind == READ_CONTEXT)));
 
   push_then_match : assert property (@(posedge clk) disable iff (!rst_n)
-    push_second |-> state[MATCH]);
+    push_second |-> state[MATCH - 1]);
 
   level_words_done : assert property (@(posedge clk) disable iff (!rst_n)
-    (push_second || idle || state[REGION] || state[POP])
+    (push_second || idle || state[REGION - 1] || state[POP - 1])
     |-> (read_tag.kind != READ_LEVEL) && (read_stage.kind != READ_LEVEL));
 
   read_data_tagged : assert property (@(posedge clk) disable iff (!rst_n)
     stack_read_valid == (read_arrival.kind != READ_NONE));
 
   pop_without_refill : assert property (@(posedge clk) disable iff (!rst_n)
-    state[POP] |-> !pair_pending && !refill_queued);
+    state[POP - 1] |-> !pair_pending && !refill_queued);
 
   packet_busy_seen : assert property (@(posedge clk) disable iff (!rst_n)
-    (state[MATCH] || state[POP] || state[PACKET]) && packet_busy |-> packet_was_busy);
+    (state[MATCH - 1] || state[POP - 1] || state[PACKET - 1]) && packet_busy |-> packet_was_busy);
 
   top_open_current : assert property (@(posedge clk) disable iff (!rst_n)
     context_live |-> top_open == ((status_q.depth != 3'd0) && level_open[status_q.depth[1:0] - 2'd1]));
@@ -1081,7 +1082,7 @@ module gilia_slot_search (
     context_live && (level_open != '0) |-> pop_first == deepest_first(level_open, level_firsts));
 
   pop_first_selected : assert property (@(posedge clk) disable iff (!rst_n)
-    state[POP] && pop_any |-> status_q.first_index == pop_first);
+    state[POP - 1] && pop_any |-> status_q.first_index == pop_first);
 
   top_level_kept : assert property (@(posedge clk) disable iff (!rst_n)
     top_level_valid |-> (status_q.depth != 3'd0));
