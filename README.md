@@ -109,7 +109,7 @@ Each stage reruns only when the content of its inputs changes.
 ## Test command
 
 CI runs `.ci/run`, which calls `make ci`: the sign-off's function checks
-(`--only lock,design,bench,mutants`), the full-size flow from synthesis
+(`--only lock,design,bench,coverage,mutants`; coverage from RTL freeze on), the full-size flow from synthesis
 through detailed routing, the ECO stage and GDS, the floorplan check, the
 route gate (`make check-route`, which fails on any router violation,
 unrouted net, unconstrained endpoint or negative setup or hold slack at
