@@ -17,12 +17,19 @@ and registers show is fixed in the document Gilia-RAS interface, and we
 refer to its sections by title. Every figure here names the run that made
 it, or is marked as an estimate when it comes from arithmetic in this
 document. Runs with a name such as synth-01 have a record in the runs table,
-and a bench run is a ``+test`` run of the top-level testbench.
+and a bench run is a ``+test`` run of the top-level testbench. The measured
+figures come from run route-05 unless another run is named, and the
+values that they replaced are collected in the record plan-history.
 
-The synthesis of commit cc9506d, the RTL described here, has 110,044 cells
-in all (macros and buffers included) and 22,952 registers. By its own
-layout estimate it meets 6.25 ns with 0.31 ns to spare, and its worst paths
-are the SRAM reads into their capture flops.
+The RTL described here is the frozen RTL of commit 0373772. Run route-05,
+the latest recorded sign-off run, built it on commit 8f630e7 and ended
+SIGNOFF OPEN, for the reasons in its record. Its synthesis has 110,602
+standard cells besides the 16 SRAMs, 22,952 of them registers, and by its
+own layout estimate meets 6.25 ns with 0.31 ns to spare. The worst path
+there is the context table's read into its capture flops. The final layout
+has 100,290 cells with buffers and ties aside and 2.572 mm2 of cell area in
+a die of 5.750 mm2. It meets setup by 0.128 ns at the slow corner and hold
+by 0.075 ns at the fast corner.
 
 Data flow
 ---------
@@ -53,11 +60,10 @@ when it wants record 13.
 Units
 -----
 
-The cell counts are logic cells of run synth-01, the first synthesis, made
-at ``SLOTS`` = 8 on the RTL of commit 464cb7b and counted as the sign-off's
-size check counts them, without buffers and tie cells. The RTL has changed
-since, and the cell count of each slot in the floorplan run at
-``SLOTS`` = 6 is given under Slot array.
+The cell counts are the logic cells of run synth-01 at ``SLOTS`` = 8, the
+synthesis from which Sizing parameter derives ``SLOTS``. It ran on the RTL
+of commit 464cb7b, ahead of the frozen RTL, and no later run splits the
+count by unit. Slot array gives what each slot region holds in route-05.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +318,7 @@ and up to three saved searches in save order, each with its frame and the
 number of dies finished on the slot since it was saved. The scheduler
 applies the rules of the interface section "Scheduling and preemption"
 exactly. A saved search uses the lowest of frames 0 to 3 that holds no other
-saved search. New dies start only on slots whose enable bit is set, and a
-slot whose bit is clear still resumes its saved searches. An assertion in
+saved search. An assertion in
 the tracker checks that no slot ever holds more than three saved searches.
 
 One sequencer serves the context saves of preempted searches and the starts
@@ -539,19 +544,17 @@ are bypassed so that ``rst_n`` and ``presetn`` drive their domains
 directly.
 
 ``clk`` enters on the north edge just west of slot 0's stack SRAM, west of
-the middle (x = 1,230.7 um on the frozen outline, with ``rst_n`` beside it
-at 1,240.8 um), so that the trunk starts at the pin and not under the
+the middle (x = 1,230.7 um from the die's west edge, with ``rst_n`` beside
+it at 1,240.8 um), so that the trunk starts at the pin and not under the
 SRAM, and three strong buffers carry it to a root near the centre of the
 core. Unit clock gates sit at the roots of their own
 subtrees and not at the clock root, so that gating adds no stage to the
 shared trunk. ``pclk`` drives a small tree in the control region.
 
 Each reset acts on its own domain alone, with the visible behaviour of the
-interface section "Resets". ``rst_n`` drops every open and resident die and
-every queued result. Residency is held in flops, so no SRAM needs clearing.
-``presetn`` returns the APB registers to their defaults while the core goes
-on with the default settings. No port accepts a transfer while the logic
-behind it is in reset.
+interface section "Resets". Residency is held in flops, so no SRAM needs
+clearing after ``rst_n``. No port accepts a transfer while the logic behind
+it is in reset.
 
 Every crossing between the domains is a handshake with held data, or the
 synchronized ``bist_start``. The constraints bound each crossing and each
@@ -574,12 +577,11 @@ register and the 64 entries of each slot cache.
 
 The flops left ungated are the synchronizers and reset synchronizers, which
 must see their inputs in any cycle, and a few flops that watch an input.
-The synthesis of commit a4107cb leaves 94 of its 22,952 flops ungated (the
-gating check on its netlist), against the target of at least 90% behind
-gates.
-``res_ready`` is the one input port that reaches a clock gate, as the enable
-of the result output register's gate. At idle only the clock trunk up to the unit gates, the ungated
-flops and leakage draw power.
+On the final netlist of route-05 the gating check finds 94 of the 22,952
+flops ungated, which puts 99.59% behind gates against the target of at
+least 90%. ``res_ready`` is the one input port that reaches a clock gate,
+as the enable of the result output register's gate. At idle only the clock
+trunk up to the unit gates, the ungated flops and leakage draw power.
 
 ==============  ==============================================================================
 workload        definition
@@ -625,8 +627,8 @@ workload keeps only a few busy. From the typical Liberty's access energies
 and 48.4 pJ, the 256 x 32 26.0 and 33.4 pJ), March C- with equal reads and
 writes draws about 112 mW in the 16 SRAMs alone at 160 MHz. This is an
 estimate, and it may exceed the full-load power on which the IR drop is
-signed off, so we also compute the power of the MBIST run and compare it
-with 1.25 times full load.
+signed off, so the power of the MBIST run must also be compared with 1.25
+times full load. Run route-05 did not measure it.
 
 Floorplan
 ---------
@@ -674,7 +676,7 @@ Arrangement
     +-----------------+-------+-----------------------------------------+
      west: rec_ pins at the ingest strip                      east: res_ pins
 
-The items lie as follows in the floorplan run, in micrometres from the
+The items lie as follows on the frozen outline, in micrometres from the
 south-west corner of the core.
 
 =========================  ================  ================  ================================
@@ -683,7 +685,7 @@ item                       x                 y                 note
 west corridor              0 to 40           200.0 to 1540.2   routing to the channels
 bank column                40 to 824.5       220.0 to 1520.2   four facing pairs
 crossbar strip             844.5 to 1174.5   0 to 1939.1       no macro
-slot columns               1174.5 to 2907.4                    three of 577.6
+slot columns               1174.5 to 2910.7                    three of 578.7
 context table              0 to 596.5        0 to 118.8        MX, pins up
 ingest strip               0 to 844.5        138.8 to 200.0    ``rec_`` pins on the west edge
 control region             0 to 844.5        1540.2 to 1939.1  below the north pins
@@ -738,8 +740,13 @@ sit in the same strip and need Metal2 for pin access. A strip of width w
 offers 2 x w / 0.48 tracks, less the columns that the grid's via stacks
 block (about 6 tracks per TopMetal1 strap on each layer). At w = 330 um that
 is 2 x 687 less about 110, or about 1,270 tracks, and the 624 wires use 49%
-of them. Horizontal runs use Metal3 and Metal5 between the straps. The
-congestion map of the first routed run replaces these estimates.
+of them. Horizontal runs use Metal3 and Metal5 between the straps.
+
+In run route-05 the global route on the clock-tree database uses 40.18% of
+the routing resources with no edge short of tracks. Its tightest spot lies
+in the slot array's east half, not in the strip, at 112% of what detailed
+routing can fill, and detailed routing ends with no violation. The
+congestion map in doc/pictures is drawn from the same database.
 
 Slot array
 ~~~~~~~~~~
@@ -748,20 +755,22 @@ The slots form two rows of ``SLOTS``/2, which is 3 x 2 with slots 0 to 2 in
 the north row, and each slot has its own placement region. The stack SRAMs
 stand against the north and south core edges over their slots, with their
 pins facing the slot and no halo on the edge side. The slot columns are
-577.6 um wide, so the stacks stand about 161 um apart.
+578.7 um wide, so the stacks stand about 162 um apart.
 
 A band 200 um high between the two rows carries the result words east. The
 result buffer lies unrotated at the east end of the band, pins down, with
 the output logic on its pin side and the ``res_`` pins beside it on the east
 edge.
 
-Each slot region is 574.6 x 730.8 um, or 0.42 mm2 (571.6 um wide in the
-middle column). The floorplan run puts about 15,360 cells and 0.280 mm2 of
-cells, with scan flops, in each region, which is 67%. The slot array is
-therefore the densest part of the block, while the bank column and the strip
-are far below 62%. The outline is fixed by the 62% rule, so if placement
-shows the slot rows congested, the relief must come from inside the
-outline, for example from a narrower strip once its routing is known.
+Each slot region is 575.7 x 730.8 um, or 0.42 mm2 (572.7 um wide in the
+middle column). The floorplan stage of route-05 puts 15,007 to 15,119 cells
+and about 0.277 mm2 of cells in each region, or 66%, counted as synthesized,
+before the flow removes the synthesis buffers and swaps in the scan flops.
+The slot array is therefore the densest part of the block, while the bank
+column and the strip are far below 62%. The outline is fixed by the 62%
+rule, so if placement shows the slot rows congested, the relief must come
+from inside the outline, for example from a narrower strip once its routing
+is known.
 
 Halos and orientation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -808,9 +817,10 @@ VDD strap across every ``VDD!`` bar wherever the macro lies, because
 
 Supply enters at five taps per rail on TopMetal1, under the chip's
 TopMetal2 straps: one at the centre of the core and one at each quarter
-point of its diagonals. On the outline of the floorplan run these are
-(1453.7, 969.6), (726.8, 484.8), (2180.5, 484.8), (726.8, 1454.4) and
-(2180.5, 1454.4) um. Each VDD tap lies on the VDD TopMetal1 strap nearest
+point of its diagonals. On the frozen outline these points are
+(1455.4, 969.6), (727.7, 484.8), (2183.0, 484.8), (727.7, 1454.4) and
+(2183.0, 1454.4) um from the south-west corner of the core. Each VDD tap
+lies on the VDD TopMetal1 strap nearest
 its point, and each VSS tap on the nearest VSS strap. The sign-off
 configuration must name the ten taps as the power sources.
 
@@ -819,8 +829,9 @@ Metal5 spreads it sideways to the other TopMetal1 straps, and the Metal5
 pitch sets much of the drop. The limit is 2% of the supply on each rail at
 1.25 times the full-load power. Static drop scales with current, so at the
 power that sign-off computes from the full-load run the limit is
-2 / 1.25 = 1.6%. If the first routed run misses it, denser Metal5 straps are
-the remedy, and they cost tracks in the bank channels.
+2 / 1.25 = 1.6%. Run route-05 gives 1.361% on VDD and 1.331% on VSS. Denser
+Metal5 straps would lower the drop, at a cost of tracks in the bank
+channels.
 
 Layout flow
 -----------
@@ -865,6 +876,14 @@ and these scripts of ours at its hooks.
    * -
      - ``flow/post_cts.tcl``
      - early SRAM clocks, then timing repair against the built tree
+   * - ECO
+     - ``flow/extract.tcl``
+     - the routed layout read from its DEF and extracted as the sign-off
+       extracts it
+   * -
+     - ``flow/eco.tcl``
+     - setup and hold repaired against that extraction, in place of the
+       density fill step
 
 Global placement draws a capture flop toward the logic that reads it, up to
 700 um from its SRAM, and the read has no time for that wire. The capture
@@ -880,6 +899,15 @@ tree builder places its buffers only where a cell outside the regions may
 stand. Each clock gate then moves to the centroid of its loads, the
 innermost gates first, and three strong buffers carry ``clk`` from its pin
 straight down to a fixed root at the centre of the core.
+
+The flow's own extraction reads long nets lighter than the sign-off's,
+which extracts the layout afresh from its DEF with the technology LEF's cut
+resistance and 1.12 times the capacitance at the slow corner. The flow
+therefore repairs setup to 0.5 ns before routing, and the ECO stage
+extracts the routed layout the way the sign-off does and repairs the last
+setup and hold misses against that, with 0.05 ns of setup and 0.03 ns of
+hold margin. Only new and resized cells move. The route gate and the
+clock-tree and power checks read the same extraction of the final layout.
 
 Timing budgets
 --------------
@@ -927,8 +955,9 @@ with the offset, corner     0.18      0.06      0.20
 So the SRAM clock pins must keep a slew of at most 0.19 ns, and ``A_DOUT``
 a load of at most 0.010 pF, which is one flop input and 30 um of wire. The
 context table's read has the least margin, and it is also the worst path of
-the synthesis of commit cc9506d, at 0.31 ns by that run's layout estimate,
-which has no clock tree.
+route-05's synthesis, at 0.31 ns by its layout estimate, which has no clock
+tree. At sign-off on route-05 the worst setup path of all lies in a slot
+cache, at +0.128 ns, so every SRAM read has at least that.
 
 Request and return
 ~~~~~~~~~~~~~~~~~~
@@ -965,8 +994,9 @@ least t_hold - Δ + 0.05 ns from the launching edge, or about 0.84 ns for
 The input flops sit beside their macro, so the wrapper's select and the wire
 give little of that, and hold buffers give the rest. One
 ``sg13g2_dlygate4sd3_1`` (16.3 um2) on each of the 912 SRAM data and address
-pins would be 0.7% of the 2.0 mm2 of standard cells in the synthesis of
-commit cc9506d, by estimate, against the limit of 2% for hold buffers.
+pins would be 0.7% of the 2.0 mm2 of standard cells in route-05's
+synthesis, by estimate, against the limit of 2% for hold buffers. The final
+layout of route-05 has 1,535 hold buffers in all, 0.727% of its cell area.
 
 Ports
 ~~~~~
@@ -1001,12 +1031,13 @@ Insertion and skew
 
 Clock insertion is limited to 3.0 ns and skew to 0.6 ns at every corner,
 over every flop and SRAM clock pin. The SRAM offset Δ counts in that skew,
-so the tree holds skew among flops to 0.35 ns. The aim for insertion was
-2.4 ns at the slow corner; the routed tree of run route-05 reaches
-2.823 ns there and 1.245 ns at the fast corner, inside the limit, with
-0.493 ns of skew and 0.346 ns among flops. The chip balances the
+so the tree holds skew among flops to 0.35 ns. The chip balances the
 neighbours' port registers against ours, so the integration notes give it
-the routed figure, and a shorter tree leaves less to balance.
+the routed figure, and a shorter tree leaves less to balance. The tree
+therefore aims at 2.4 ns of insertion at the slow corner. The routed tree
+of route-05 reaches 2.823 ns there and 1.245 ns at the fast corner, inside
+the limit but above the aim, with 0.493 ns of skew and 0.346 ns among
+flops.
 
 Sizing parameter
 ----------------
@@ -1032,8 +1063,8 @@ a clock and no lockup latch is needed. Each ``clk`` chain holds the flops of
 one of 15 stripes of equal count from west to east, down the west half of
 its stripe and back up the east half, so both of its ends lie toward the
 scan pins on the north edge. The ``clk`` chains are balanced within 5% of
-their mean length, about 1,500 flops each by estimate from the 22,952 flops
-of the synthesis of commit cc9506d, which is 60 us of shift at 25 MHz. A
+their mean length. In route-05 they hold 1,523 flops each and chain 15
+holds 107, so a full shift takes 61 us at 25 MHz. A
 synchronizer's stages are stitched in order, so a first stage drives only
 its own second stage and no chain ends on a first stage. ``scan_en`` gets its
 own buffer tree. The layout flow leaves ``scan_en`` free so that the shift
@@ -1052,20 +1083,18 @@ MBIST
 functional port of its wrapper: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0). That is ten operations for each of 256 addresses, so a
 test takes 10 x 256 cycles plus a few to clear and drain, 2,577 cycles in
-all in the bench run ``+test=mbist`` on the RTL of commit cc9506d, or about
-16 us at 160 MHz. The controller only issues operations with the expected
-value, and each wrapper's collar compares its own read data and keeps a
+all in the bench run ``+test=mbist`` of route-05, or about 16 us at
+160 MHz. The controller only issues operations with the expected value,
+and each wrapper's collar compares its own read data and keeps a
 sticky fail. The controller waits for the pipeline to drain and then reads
 the OR of all ``bist_fail`` outputs.
 
-A request comes from a rising edge of ``bist_start`` or from a write to
-``CONTROL``. The controller first raises ``bist_hold`` for two cycles, and
+On a request the controller first raises ``bist_hold`` for two cycles, and
 ingest lowers ``rec_ready`` from the cycle after it rises, for three cycles.
 The idle condition, ``!ingest_busy & !resident_any & buffer_empty`` and no slot
 busy, is sampled in both cycles, and the test starts only if it holds in
 both. The second sample falls when ``rec_ready`` is already low, so a record
-that entered on the last edge before it is seen. A refused request sets
-``bist_refused`` and changes nothing else. While the test runs,
+that entered on the last edge before it is seen. While the test runs,
 ``bist_active`` keeps ``rec_ready`` low and opens every unit clock gate, the
 slots' included, and the wrappers ignore their functional ports. A core
 reset ends the test.
@@ -1175,20 +1204,19 @@ ports against such a die, and checks that it is preempted under a factor
 whose budget ends at least 16 cycles before its run and not under one whose
 budget ends at least 16 cycles after.
 
-At full load the slots set the rate. A typical die keeps a slot busy for
-about 179 cycles and the scheduler adds 6 or 7 between two dies, so six
-slots could retire one every (179 + 7) / 6, about 31 cycles, by estimate.
-Ingest takes N + 2 cycles a die, 50 for a typical die, so the slots all
-search only while a backlog is resident. On the RTL of commit e3c68c5 the
-bench measures a die every 36.19 cycles in the full-load
-window of ``+test=workload`` (72 die intervals from 15.47 to 31.75 us), which
-scaled to 8 slots is 36.19 x 6 / 8 = 27.1 against the goal's 80. Each slot
+At full load the slots set the rate. With about 179 busy cycles and up to 7
+scheduler cycles a die, six slots could retire one every (179 + 7) / 6,
+about 31 cycles, by estimate. Ingest takes N + 2 cycles a die, 50 for a typical die, so the slots all
+search only while a backlog is resident. In route-05 the bench measures a
+die every 36.19 cycles in the full-load window of ``+test=workload`` (72
+die intervals from 15.47 to 31.75 us), which scaled to 8 slots is
+36.19 x 6 / 8 = 27.1 against the goal's 80. Each slot
 thus spends about 6 x 36.19 = 217 cycles a die, scheduler gaps included,
 against the 186 of the estimate, and the difference has not been broken
 down. After the backlog the same run measures a die every 50.19 cycles,
 the rate that ingest allows for typical dies at any slot count. With two
 slots searching, ``+test=quarter`` measures a die every 97.79 cycles in
-the same set of runs, where the slots are the limit.
+the same sign-off, where the slots are the limit.
 
 The other resources are not the limit. The fail store serves eight accesses
 a cycle against 2N accesses a die, plus N for each resume, and the ``res_``
