@@ -166,9 +166,13 @@ HANDOFF_LIBERTY_fast := $(CHECK_FAST_LIBERTY)
 HANDOFF_SPEF_slow := slow
 HANDOFF_SPEF_typ := nominal
 HANDOFF_SPEF_fast := fast
+SHIFT_SDC := constraints/shift.sdc
+HANDOFF_SHIFT_CORNERS := slow fast
+HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gilia_ras_$(corner).lib $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
+  $(HANDOFF_SHIFT_MODELS)
 
 .PHONY: handoff handoff-views check-handoff
 handoff: final
@@ -198,12 +202,23 @@ $(HANDOFF_DIR)/gilia_ras.lef: $(STAMPS)/final flow/handoff_abstract.tcl
 # scan_en free, so that the scan ports keep their arcs.
 $(HANDOFF_DIR)/gilia_ras_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
-	CORNER=$* LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
 	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
 	test -s $@
 	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_$*.log
+
+# Scan shift as the tester runs it: the shift constraints alone, so
+# test_mode is held at 1 and scan_en keeps its input delay.
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(SHIFT_SDC)
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(SHIFT_SDC) \
+	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
+	  > $(HANDOFF_DIR)/logs/timing_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_shift_$*.log; exit 1; }
+	test -s $@
+	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_shift_$*.log
 
 $(HANDOFF_DIR)/gilia_ras_%.sdc: $(STAMPS)/final flow/handoff_sdc.tcl constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@

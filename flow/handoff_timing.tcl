@@ -2,13 +2,15 @@
 # Only this corner's libraries and SPEF are loaded, because a second corner
 # in the session gives the fast model the slow corner's clock-to-output.
 
-foreach name {CORNER LIBERTY LAYOUT SPEF SDC MODEL} {
+foreach name {LIBERTY LAYOUT SPEF SDC MODEL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
     exit 2
   }
 }
-set corner $::env(CORNER)
+
+# library named after the file, such as gilia_ras_shift_slow
+set library [file rootname [file tail $::env(MODEL)]]
 
 foreach liberty $::env(LIBERTY) {
   read_liberty $liberty
@@ -23,9 +25,9 @@ set_propagated_clock [all_clocks]
 
 # mean register clock arrival, for the integration notes
 foreach clock {clk pclk} {
-  puts [format "handoff %s: mean %s arrival at the registers %.3f ns" $corner $clock [mean_clock_arrival $clock]]
+  puts [format "handoff %s: mean %s arrival at the registers %.3f ns" $library $clock [mean_clock_arrival $clock]]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name gilia_ras_$corner -cell_name gilia_ras $::env(MODEL)
+write_timing_model -library_name $library -cell_name gilia_ras $::env(MODEL)
