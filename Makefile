@@ -169,10 +169,11 @@ HANDOFF_SPEF_fast := fast
 SHIFT_SDC := constraints/shift.sdc
 HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib)
+HANDOFF_SCAN := $(HANDOFF_DIR)/gilia_ras_scan.def
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gilia_ras_$(corner).lib $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
-  $(HANDOFF_SHIFT_MODELS)
+  $(HANDOFF_SHIFT_MODELS) $(HANDOFF_SCAN)
 
 .PHONY: handoff handoff-views check-handoff
 handoff: final
@@ -219,6 +220,15 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(STAMPS)/final f
 	  > $(HANDOFF_DIR)/logs/timing_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_shift_$*.log; exit 1; }
 	test -s $@
 	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_shift_$*.log
+
+# Chains traced on the final netlist, and written only if they match the
+# flow's record and cover every scan flop.
+$(HANDOFF_SCAN): $(STAMPS)/final scripts/scan_chains.py scripts/netlist.py
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	python3 scripts/scan_chains.py $(RESULTS)/6_final.v --chains 16 --report $(RESULTS)/scan_chains.txt \
+	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --def $@ \
+	  > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan.log; exit 1; }
+	test -s $@
 
 $(HANDOFF_DIR)/gilia_ras_%.sdc: $(STAMPS)/final flow/handoff_sdc.tcl constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@

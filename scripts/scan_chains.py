@@ -2,6 +2,7 @@
 """Scan chains of a netlist, traced from each scan_in port to its scan_out."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -95,6 +96,48 @@ def read_report(path):
     return chains
 
 
+def def_name(name):
+    return re.sub(r"([\[\]/])", r"\\\1", name)
+
+
+def write_def(path, top, design, cells, chains, clocks, arguments):
+    """Chains as the SCANCHAINS section of a DEF, each flop with its scan pins"""
+    lines = [
+        "# Scan chains of %s in shift order, each from its scan_in port to its scan_out port." % top,
+        "# Written by scripts/scan_chains.py from the netlist %s, traced from each scan_in" % os.path.basename(arguments.netlist),
+        "# through buffers, inverters and the flops' scan inputs%s." % (
+            ", and compared with the layout flow's record %s" % os.path.basename(arguments.report)
+            if arguments.report else ""),
+        "# PARTITION names the clock that shifts the chain. Instance names are escaped as in the final DEF.",
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN %s ;" % top,
+        "",
+        "SCANCHAINS %d ;" % len(chains),
+    ]
+    for index, (chain, inverted) in enumerate(chains):
+        lines.append("# chain %d: %s[%d] to %s[%d], clock %s, %d flops, %s" % (
+            index, arguments.input_port, index, arguments.output_port, index, clocks[index],
+            len(chain), "inverted" if inverted else "not inverted"))
+        lines.append("  - chain_%d" % index)
+        lines.append("    + PARTITION %s" % clocks[index])
+        lines.append("    + START PIN %s[%d]" % (arguments.input_port, index))
+        lines.append("    + ORDERED")
+        for name in chain:
+            cell_name, pins = design.instances[name]
+            scan_pins = cells[cell_name].scan_pins
+            output = scan_pins.get("test_scan_out")
+            if not pins.get(output):
+                output = scan_pins["test_scan_out_inverted"]
+            lines.append("      %s ( IN %s ) ( OUT %s )" % (def_name(name), scan_pins["test_scan_in"], output))
+        lines.append("    + STOP PIN %s[%d] ;" % (arguments.output_port, index))
+    lines += ["END SCANCHAINS", "", "END DESIGN", ""]
+    with open(path + ".tmp", "w") as out:
+        out.write("\n".join(lines))
+    os.replace(path + ".tmp", path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -104,6 +147,7 @@ def main():
     parser.add_argument("--output-port", default="scan_out")
     parser.add_argument("--report", help="the flow's record of the chains, to compare")
     parser.add_argument("--plusargs", help="file for the shift testbench's lengths and inversions")
+    parser.add_argument("--def", dest="def_file", help="DEF to write the chains into, only if every check passes")
     arguments = parser.parse_args()
 
     try:
@@ -118,6 +162,7 @@ def main():
     scan_flops = {name for name, (cell_name, _) in design.instances.items()
                   if "test_scan_in" in cells[cell_name].scan_pins}
     chained = set()
+    clocks = []
     print("chain  flops  inverted  clock  first flop")
     for index, (chain, inverted) in enumerate(chains):
         roots = set()
@@ -126,6 +171,7 @@ def main():
             clock = cells[cell_name].clock_pins[0]
             roots.add(netlist.clock_path(design, cells, pins[clock][0])[1] if pins.get(clock) else "none")
         clock = " ".join(sorted(root.replace("port ", "") for root in roots))
+        clocks.append(clock)
         print("%5d  %5d  %8s  %5s  %s" % (index, len(chain), "yes" if inverted else "no", clock,
                                           chain[0] if chain else "-"))
         if not chain:
@@ -163,6 +209,9 @@ def main():
     if errors:
         return 1
     print("PASS %d chains traced, %d scan flops on them" % (arguments.chains, len(chained)))
+    if arguments.def_file:
+        write_def(arguments.def_file, design.module, design, cells, chains, clocks, arguments)
+        print("wrote %s" % arguments.def_file)
     return 0
 
 
