@@ -245,7 +245,9 @@ check-handoff:
 	  --lef $(HANDOFF_DIR)/gilia_ras.lef --gds $(HANDOFF_DIR)/gilia_ras.gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/gilia_ras_$(corner).lib) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc)
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
+	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--shift-liberty $(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib) \
+	  --scan $(HANDOFF_SCAN) $(addprefix --cell-liberty ,$(CHECK_TYPICAL_LIBERTY))
 
 clean:
 	rm -rf $(WORK)

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import netlist
+
 
 class ViewError(Exception):
     pass
@@ -243,7 +245,8 @@ CONSTRAINT_TYPES = ("setup_rising", "setup_falling", "hold_rising", "hold_fallin
                     "recovery_rising", "recovery_falling", "removal_rising", "removal_falling")
 
 
-def liberty_view(path, top, clocks):
+def liberty_cell(path, top):
+    """Library, ports and timing groups of the one cell that models the block"""
     library = parse_liberty(path)
     cells = [cell for cell in library.find("cell") if cell.arguments == [top]]
     if len(cells) != 1:
@@ -279,7 +282,11 @@ def liberty_view(path, top, clocks):
                     raise ViewError(f"{path}: bus {name} holds a foreign pin {pin.arguments[0]}")
                 direction = pin.attributes.get("direction", group.attributes["direction"])
                 arcs += [(pin.arguments[0], direction, timing) for timing in pin.find("timing")]
+    return library, ports, arcs
 
+
+def liberty_view(path, top, clocks):
+    library, ports, arcs = liberty_cell(path, top)
     findings = []
     for clock in clocks:
         if ports.get(clock) != "input":
@@ -301,6 +308,274 @@ def liberty_view(path, top, clocks):
 def arcs_of(arcs, pin_name):
     return [(pin, direction, timing.attributes.get("timing_type", ""))
             for pin, direction, timing in arcs if pin == pin_name]
+
+
+def shift_liberty_view(path, top, port_clocks, held):
+    """Clocks of the scan ports' arcs in a shift model, against those that
+    the netlist gives each port"""
+    library, ports, arcs = liberty_cell(path, top)
+    problems = []
+    name = library.arguments[0]
+    if "shift" not in name or name != os.path.splitext(os.path.basename(path))[0]:
+        problems.append(f"library {name} is not named as a shift model after its file")
+    for port, expected in sorted(port_clocks.items()):
+        kinds = CONSTRAINT_TYPES if ports.get(port) == "input" else ("rising_edge", "falling_edge")
+        found = {timing.attributes.get("related_pin") for pin, direction, timing in arcs
+                 if pin == port and timing.attributes.get("timing_type") in kinds}
+        if found != expected:
+            problems.append(f"{port} is timed against {' '.join(sorted(found)) or 'no clock'}, "
+                            f"the netlist shifts it on {' '.join(sorted(expected))}")
+    for port in held:
+        count = sum(1 for pin, direction, timing in arcs
+                    if pin == port or timing.attributes.get("related_pin") == port)
+        if count:
+            problems.append(f"{port} has {count} arcs, where the shift constraints hold it constant")
+    return ports, problems
+
+
+# scan chains
+
+def scan_view(path, top):
+    """Chains of the SCANCHAINS section of a DEF, each with the attributes
+    of the comment line above it"""
+    text = read_text(path)
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not design or design.group(1) != top:
+        raise ViewError(f"{path}: design is {design.group(1) if design else None}, not {top}")
+    section = re.search(r"^SCANCHAINS\s+(\d+)\s*;(.*?)^END\s+SCANCHAINS\b", text, re.S | re.M)
+    if not section:
+        raise ViewError(f"{path}: no SCANCHAINS section")
+    header = re.compile(r"# chain (\d+): (\S+) to (\S+), clock (\S+), (\d+) flops, (inverted|not inverted)$")
+    chains = []
+    pending = None
+    entry = None
+    for number, line in enumerate(section.group(2).split("\n"), text[:section.start(2)].count("\n") + 1):
+        stripped = line.strip()
+        if stripped.startswith("#"):
+            match = header.match(stripped)
+            if not match:
+                raise ViewError(f"{path}:{number}: unreadable comment '{stripped}'")
+            pending = {"index": int(match.group(1)), "input": match.group(2), "output": match.group(3),
+                       "clock": match.group(4), "length": int(match.group(5)),
+                       "inverted": match.group(6) == "inverted"}
+            continue
+        if not stripped:
+            continue
+        if entry is None:
+            if not stripped.startswith("- "):
+                raise ViewError(f"{path}:{number}: expected a chain, found '{stripped}'")
+            if pending is None:
+                raise ViewError(f"{path}:{number}: chain {stripped[2:]} has no comment line above it")
+            entry = {"line": number, "header": pending, "words": []}
+            pending = None
+        entry["words"] += stripped.split()
+        if entry["words"][-1] == ";":
+            chains.append(entry)
+            entry = None
+    if entry is not None:
+        raise ViewError(f"{path}:{entry['line']}: chain without a closing ';'")
+    if len(chains) != int(section.group(1)):
+        raise ViewError(f"{path}: SCANCHAINS says {section.group(1)}, read {len(chains)}")
+
+    for chain in chains:
+        words = chain["words"][:-1]
+        chain["name"] = words[1]
+        chain["flops"] = []
+        chain["partition"] = chain["start"] = chain["stop"] = None
+        position = 2
+        while position < len(words):
+            if words[position] != "+" or position + 1 >= len(words):
+                raise ViewError(f"{path}:{chain['line']}: unreadable chain {chain['name']} at '{words[position]}'")
+            keyword = words[position + 1]
+            position += 2
+            if keyword == "PARTITION":
+                chain["partition"] = words[position]
+                position += 1
+            elif keyword in ("START", "STOP"):
+                if words[position] != "PIN":
+                    raise ViewError(f"{path}: chain {chain['name']} {keyword.lower()}s at instance {words[position]}, not at a port")
+                chain[keyword.lower()] = words[position + 1]
+                position += 2
+            elif keyword == "ORDERED":
+                while position < len(words) and words[position] != "+":
+                    name = words[position].replace("\\", "")
+                    pins = {}
+                    position += 1
+                    while position + 3 < len(words) and words[position] == "(":
+                        if words[position + 3] != ")":
+                            raise ViewError(f"{path}: chain {chain['name']}: unreadable pins of {name}")
+                        pins[words[position + 1]] = words[position + 2]
+                        position += 4
+                    if set(pins) != {"IN", "OUT"}:
+                        raise ViewError(f"{path}: chain {chain['name']}: {name} lacks its IN or OUT pin")
+                    chain["flops"].append((name, pins["IN"], pins["OUT"]))
+            else:
+                raise ViewError(f"{path}: chain {chain['name']}: unexpected + {keyword}")
+        if not (chain["partition"] and chain["start"] and chain["stop"]):
+            raise ViewError(f"{path}: chain {chain['name']} lacks its PARTITION, START or STOP")
+    return chains
+
+
+def source(design, cells, bit):
+    """What drives a net, through buffers and inverters: kind, name, pin and inversion"""
+    inverted = False
+    seen = set()
+    while bit not in seen:
+        seen.add(bit)
+        kind, *where = design.driver(bit)
+        if kind != "cell":
+            return kind, where[0], None, inverted
+        instance, pin = where
+        cell_name, pins = design.instances[instance]
+        repeater = cells[cell_name].repeater()
+        if repeater is None or not pins.get(repeater[0]):
+            return kind, instance, pin, inverted
+        inverted ^= repeater[1]
+        bit = pins[repeater[0]][0]
+    return "loop", bit, None, inverted
+
+
+def reached(design, cells, bit):
+    """Cell pins that a net reaches through buffers and inverters"""
+    found = []
+    pending = [bit]
+    seen = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for load in design.loads.get(bit, []):
+            if load[0] == "assign":
+                pending.append(load[1])
+            elif load[0] == "cell":
+                cell_name, pins = design.instances[load[1]]
+                cell = cells[cell_name]
+                repeater = cell.repeater()
+                if repeater is not None and repeater[0] == load[2] and pins.get(cell.outputs()[0]):
+                    pending.append(pins[cell.outputs()[0]][0])
+                else:
+                    found.append((load[1], load[2]))
+    return found
+
+
+def describe(kind, name, pin):
+    if kind == "const":
+        return f"constant {name}"
+    if kind == "none":
+        return f"the undriven net {name}"
+    if kind == "loop":
+        return f"a loop of buffers at {name}"
+    return f"{name}.{pin}" if pin else name
+
+
+def clock_of(design, cells, instance):
+    cell_name, pins = design.instances[instance]
+    clock_pins = cells[cell_name].clock_pins
+    if not clock_pins or not pins.get(clock_pins[0]):
+        return "none"
+    return netlist.clock_path(design, cells, pins[clock_pins[0]][0])[1].replace("port ", "")
+
+
+def check_chains(chains, design, cells, input_port, output_port, enable_port):
+    """Each chain's ends, clock, length and flop order against the netlist"""
+    problems = []
+    scan_flops = {name for name, (cell_name, _) in design.instances.items()
+                  if "test_scan_in" in cells[cell_name].scan_pins}
+    inputs = {bit for bit, driver in design.drivers.items()
+              if driver[0] == "port" and bit.startswith(input_port + "[")}
+    outputs = {bit for bit, loads in design.loads.items()
+               if bit.startswith(output_port + "[") and ("port", bit) in loads}
+    started = [chain["start"] for chain in chains]
+    stopped = [chain["stop"] for chain in chains]
+    for bit in sorted(inputs - set(started)):
+        problems.append(f"no chain starts at {bit}")
+    for bit in sorted(outputs - set(stopped)):
+        problems.append(f"no chain stops at {bit}")
+    seen = {}
+    for chain in chains:
+        label = f"chain {chain['header']['index']}"
+        header = chain["header"]
+        flops = chain["flops"]
+        own = []
+        if (chain["start"], chain["stop"]) != (header["input"], header["output"]):
+            own.append(f"runs from {chain['start']} to {chain['stop']}, its comment from {header['input']} to {header['output']}")
+        if chain["start"] not in inputs:
+            own.append(f"starts at {chain['start']}, which is no {input_port} port of the netlist")
+        if started.count(chain["start"]) > 1:
+            own.append(f"shares its start {chain['start']} with another chain")
+        if stopped.count(chain["stop"]) > 1:
+            own.append(f"shares its stop {chain['stop']} with another chain")
+        if chain["partition"] != header["clock"]:
+            own.append(f"PARTITION {chain['partition']} differs from its comment's clock {header['clock']}")
+        if header["length"] != len(flops):
+            own.append(f"lists {len(flops)} flops, its comment says {header['length']}")
+
+        expected = ("port", chain["start"], None)
+        inverted = False
+        for position, (name, scan_input, scan_output) in enumerate(flops, 1):
+            if name in seen:
+                own.append(f"flop {position} {name} is also in chain {seen[name]}")
+            seen[name] = header["index"]
+            if name not in design.instances:
+                own.append(f"flop {position} {name} is not in the netlist")
+                expected = None
+                continue
+            cell_name, pins = design.instances[name]
+            scan_pins = cells[cell_name].scan_pins
+            if scan_input != scan_pins.get("test_scan_in") or \
+                    scan_output not in (scan_pins.get("test_scan_out"), scan_pins.get("test_scan_out_inverted")):
+                own.append(f"flop {position} {name} ({cell_name}) has no scan pins {scan_input} and {scan_output}")
+                expected = None
+                continue
+            kind, driver, pin, flipped = source(design, cells, pins[scan_input][0]) if pins.get(scan_input) else ("none", "-", None, False)
+            if expected is not None and (kind, driver, pin) != expected:
+                own.append(f"flop {position} {name} takes {scan_input} from {describe(kind, driver, pin)}, "
+                           f"not from {describe(*expected)}")
+            inverted ^= flipped ^ (scan_output == scan_pins.get("test_scan_out_inverted"))
+            enable = scan_pins.get("test_scan_enable")
+            kind, driver, pin, flipped = source(design, cells, pins[enable][0]) if pins.get(enable) else ("none", "-", None, False)
+            if (kind, driver, flipped) != ("port", enable_port, False):
+                own.append(f"flop {position} {name} takes {enable} from {describe(kind, driver, pin)}"
+                           f"{' inverted' if flipped else ''}, not from {enable_port}")
+            clock = clock_of(design, cells, name)
+            if clock != chain["partition"]:
+                own.append(f"flop {position} {name} is clocked from {clock}, the chain from {chain['partition']}")
+            expected = ("cell", name, scan_output)
+
+        if chain["stop"] not in outputs:
+            own.append(f"stops at {chain['stop']}, which is no {output_port} port of the netlist")
+        elif expected is not None:
+            kind, driver, pin, flipped = source(design, cells, chain["stop"])
+            if (kind, driver, pin) != expected:
+                own.append(f"{chain['stop']} is driven from {describe(kind, driver, pin)}, "
+                           f"not from the last flop {expected[1]}")
+            inverted ^= flipped
+        if inverted != header["inverted"]:
+            own.append(f"inverts {'' if inverted else 'not '}from end to end, its comment says otherwise")
+        problems += [f"{label}: {problem}" for problem in own]
+    missing = scan_flops - set(seen)
+    if missing:
+        problems.append(f"{len(missing)} scan flops of the netlist are in no chain, such as {sorted(missing)[0]}")
+    return problems
+
+
+def scan_port_clocks(design, cells, input_port, output_port, enable_port):
+    """Clocks of the flops that each scan port meets in the netlist"""
+    clocks = {}
+    for bit, driver in design.drivers.items():
+        if driver[0] == "port" and (bit.startswith(input_port + "[") or bit == enable_port):
+            scan_pin = "test_scan_in" if bit != enable_port else "test_scan_enable"
+            clocks[bit] = {clock_of(design, cells, instance) for instance, pin in reached(design, cells, bit)
+                           if cells[design.instances[instance][0]].scan_pins.get(scan_pin) == pin}
+    for bit, loads in design.loads.items():
+        if bit.startswith(output_port + "[") and ("port", bit) in loads:
+            kind, driver, pin, flipped = source(design, cells, bit)
+            clocks[bit] = {clock_of(design, cells, driver)} if kind == "cell" else set()
+    for bit, found in clocks.items():
+        if not found or "none" in found:
+            raise ViewError(f"netlist: {bit} meets no clocked scan flop")
+    return clocks
 
 
 # GDS, SPEF, SDC
@@ -404,6 +679,10 @@ def main():
     parser.add_argument("--spef", action="append", required=True)
     parser.add_argument("--sdc", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--shift-liberty", action="append", required=True, help="model of scan shift")
+    parser.add_argument("--scan", required=True, help="DEF with the scan chains")
+    parser.add_argument("--cell-liberty", action="append", required=True,
+                        help="Liberty of the netlist's cells and SRAMs, for its connectivity")
     arguments = parser.parse_args()
 
     passed = 0
@@ -480,6 +759,42 @@ def main():
             unknown = sorted(named - set(reference))
             return [f"names unknown port {name}" for name in unknown], f"{len(named)} ports named, all in the netlist"
         judge(f"SDC {os.path.basename(path)}", check_sdc)
+
+    # scan shift, against the netlist's connectivity
+    connected = {}
+
+    def check_connectivity():
+        cells, design = netlist.load(arguments.netlist, arguments.cell_liberty)
+        connected["clocks"] = scan_port_clocks(design, cells, "scan_in", "scan_out", "scan_en")
+        connected["design"] = (cells, design)
+        chains = sum(1 for port in connected["clocks"] if port.startswith("scan_in["))
+        return [], f"{len(design.instances)} instances, {chains} scan inputs traced"
+
+    judge("netlist connectivity", check_connectivity)
+
+    def check_scan():
+        if "design" not in connected:
+            return ["the netlist's connectivity could not be read"], ""
+        chains = scan_view(arguments.scan, arguments.top)
+        cells, design = connected["design"]
+        problems = check_chains(chains, design, cells, "scan_in", "scan_out", "scan_en")
+        lengths = sorted({len(chain["flops"]) for chain in chains})
+        clocks = sorted({chain["partition"] for chain in chains})
+        return problems, (f"{len(chains)} chains of {', '.join(map(str, lengths))} flops on {' '.join(clocks)}, "
+                          f"{sum(len(chain['flops']) for chain in chains)} flops in netlist order")
+
+    judge(f"scan chains {os.path.basename(arguments.scan)}", check_scan)
+
+    for path in arguments.shift_liberty:
+        def check_shift(path=path):
+            if "clocks" not in connected:
+                return ["the netlist's connectivity could not be read"], ""
+            ports, findings = liberty_view(path, arguments.top, arguments.clock)
+            problems = compare(reference, ports, os.path.basename(path))
+            ports, more = shift_liberty_view(path, arguments.top, connected["clocks"], ["test_mode"])
+            return problems + more, (f"{len(ports)} ports agree, " + ", ".join(findings) +
+                                     f", {len(connected['clocks'])} scan ports on their chains' clocks")
+        judge(f"shift Liberty {os.path.basename(path)}", check_shift)
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
