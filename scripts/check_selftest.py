@@ -311,13 +311,84 @@ class Seeds:
 
     # hand-off views
 
+    def handoff_views(self, changed):
+        """links to every view but the one that the case changes"""
+        for name in os.listdir(self.inputs.handoff):
+            if name not in ("logs", changed):
+                os.symlink(os.path.realpath(os.path.join(self.inputs.handoff, name)), self.path(name))
+        return os.path.join(self.inputs.handoff, changed), self.path(changed)
+
     def pin_removed(self):
         """LEF of the hand-off views without the pin irq"""
-        for name in os.listdir(self.inputs.handoff):
-            if name != "logs" and name != "gilia_ras.lef":
-                os.symlink(os.path.realpath(os.path.join(self.inputs.handoff, name)), self.path(name))
-        substitute(os.path.join(self.inputs.handoff, "gilia_ras.lef"), self.path("gilia_ras.lef"),
-                   r"^  PIN irq\n.*?^  END irq\n", "", 1, re.M | re.S)
+        source, target = self.handoff_views("gilia_ras.lef")
+        substitute(source, target, r"^  PIN irq\n.*?^  END irq\n", "", 1, re.M | re.S)
+        return {"HANDOFF_DIR": self.folder}
+
+    def shift_port_removed(self):
+        """slow shift model without the pin scan_en"""
+        source, target = self.handoff_views("gilia_ras_shift_slow.lib")
+        substitute(source, target, r'^    pin\("scan_en"\) \{\n.*?\n    \}\n', "", 1, re.M | re.S)
+        return {"HANDOFF_DIR": self.folder}
+
+    def shift_clock_swapped(self):
+        """slow shift model with the arcs of scan_in[15] on clk, where chain 15 shifts on pclk"""
+        source, target = self.handoff_views("gilia_ras_shift_slow.lib")
+        substitute(source, target, r'(    pin\("scan_in\[15\]"\) \{\n.*?\n    \}\n)',
+                   lambda match: match.group(1).replace('related_pin : "pclk"', 'related_pin : "clk"'), 1, re.S)
+        if open(target).read().count('related_pin : "pclk"') == open(source).read().count('related_pin : "pclk"'):
+            raise SeedError("no arc of scan_in[15] was on pclk")
+        return {"HANDOFF_DIR": self.folder}
+
+    def shift_model_functional(self):
+        """the functional slow model in place of the slow shift model"""
+        source, target = self.handoff_views("gilia_ras_shift_slow.lib")
+        shutil.copy(os.path.join(self.inputs.handoff, "gilia_ras_slow.lib"), target)
+        return {"HANDOFF_DIR": self.folder}
+
+    def edit_chain(self, index, edit):
+        """scan view with the lines of one chain, from its comment to its STOP, passed through edit"""
+        source, target = self.handoff_views("gilia_ras_scan.def")
+        lines = open(source).read().split("\n")
+        start = lines.index(next(line for line in lines if line.startswith("# chain %d: " % index)))
+        stop = next(number for number in range(start, len(lines)) if "+ STOP " in lines[number])
+        lines[start:stop + 1] = edit(lines[start:stop + 1])
+        open(target, "w").write("\n".join(lines))
+        return {"HANDOFF_DIR": self.folder}
+
+    def chain_swapped(self):
+        """scan view with the ninth and tenth flops of chain 5 swapped"""
+        def edit(lines):
+            first = lines.index("    + ORDERED") + 1
+            lines[first + 8], lines[first + 9] = lines[first + 9], lines[first + 8]
+            return lines
+        return self.edit_chain(5, edit)
+
+    def chain_length_wrong(self):
+        """scan view whose comment gives chain 3 one flop more than it lists"""
+        def edit(lines):
+            count = sum(1 for line in lines if "( IN " in line)
+            lines[0] = lines[0].replace(", %d flops," % count, ", %d flops," % (count + 1))
+            return lines
+        return self.edit_chain(3, edit)
+
+    def chain_end_moved(self):
+        """scan view with chain 7 ending at scan_out[8], its comment too"""
+        def edit(lines):
+            return [line.replace("scan_out[7]", "scan_out[8]") for line in lines]
+        return self.edit_chain(7, edit)
+
+    def chain_clock_wrong(self):
+        """scan view with chain 3 on pclk, in its PARTITION and its comment"""
+        def edit(lines):
+            return [line.replace("clock clk,", "clock pclk,").replace("+ PARTITION clk", "+ PARTITION pclk")
+                    for line in lines]
+        return self.edit_chain(3, edit)
+
+    def chain_enable_tied(self):
+        """hand-off netlist with the scan enable of the tenth flop of chain 5 tied low"""
+        source, target = self.handoff_views("gilia_ras.v")
+        flop = self.chain_flop().replace("\\", "")
+        substitute(source, target, r"(\\%s\s*\([^;]*?\.SCE\()[^()]*\)" % re.escape(flop), r"\1 1'b0)", 1)
         return {"HANDOFF_DIR": self.folder}
 
 
@@ -355,6 +426,16 @@ CASES = [
     ("equivalence-missing", "equivalence", {"EQUIVALENCE_NETLIST": None}, r"^FAIL equivalence_rtl: no proof"),
     ("handoff-lef", "check-handoff", "pin_removed", r"^  LEF lacks port irq"),
     ("handoff-missing", "check-handoff", {"HANDOFF_DIR": None}, r"gilia_ras\.v: missing"),
+    ("handoff-shift-port", "check-handoff", "shift_port_removed", r"^  gilia_ras_shift_slow\.lib lacks port scan_en"),
+    ("handoff-shift-clock", "check-handoff", "shift_clock_swapped",
+     r"^  scan_in\[15\] is timed against clk, the netlist shifts it on pclk"),
+    ("handoff-shift-functional", "check-handoff", "shift_model_functional",
+     r"^  library gilia_ras_slow is not named as a shift model"),
+    ("handoff-scan-order", "check-handoff", "chain_swapped", r"^  chain 5: flop 9 .* takes SCD from "),
+    ("handoff-scan-length", "check-handoff", "chain_length_wrong", r"^  chain 3: lists 1523 flops, its comment says 1524"),
+    ("handoff-scan-end", "check-handoff", "chain_end_moved", r"^  chain 7: scan_out\[8\] is driven from "),
+    ("handoff-scan-clock", "check-handoff", "chain_clock_wrong", r"^  chain 3: flop 1 .* is clocked from clk, the chain from pclk"),
+    ("handoff-scan-enable", "check-handoff", "chain_enable_tied", r"^  chain 5: flop 10 .* takes SCE from constant 0"),
 ]
 
 
