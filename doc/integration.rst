@@ -2,44 +2,45 @@ Gilia-RAS integration notes
 ===========================
 
 Gilia-RAS is handed to the chip as one hard block, ``gilia_ras``, with its
-GDS, LEF, Liberty, netlist, SPEF and SDC built by the project's Makefile.
-It takes fault records from the fail-capture block on its west edge and
-sends repair results to the host-link block on its east edge. Its function,
-ports and registers are specified in Gilia-RAS interface, and its inner
-design in Gilia-RAS design. These notes give what the chip team needs to
-place it, clock it, feed it and test it.
+GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain views built by the
+project's Makefile. It takes fault records from the fail-capture block on its
+west edge and sends repair results to the host-link block on its east edge.
+Its function, ports and registers are specified in Gilia-RAS interface, and
+its inner design in Gilia-RAS design. These notes give what the chip team
+needs to place it, clock it, feed it and test it.
+
+Unless a figure names another source, it comes from the final layout of run
+route-05 (commit 8f630e7), the layout that is handed off.
 
 Pins and edges
 --------------
 
-The positions are those of the final layout of run route-05 (commit
-8f630e7), in micrometres from the south-west corner of the die, pin
-centres. The outline and the pins are fixed since RTL freeze; the
+The positions are pin centres in micrometres from the south-west corner of
+the die. The outline and the pins are fixed since RTL freeze, and the
 handed-off LEF gives them exactly.
 
-=======  ==========================================  ========================================
-edge     ports                                       where
-=======  ==========================================  ========================================
-west     ``rec_valid``, ``rec_data[63:0]``,          y = 150.78 to 210.84, at the ingest strip
-         ``rec_ready``                               near the south-west corner
-east     ``res_valid``, ``res_data[31:0]``,          y = 881.58 to 921.48, at the result band
-         ``res_last``, ``res_ready``                 near the middle of the edge
-north    ``clk``, ``rst_n``                          x = 1230.72 and 1240.80, just west of
-                                                     slot 0's stack SRAM
-north    APB (``pclk``, ``presetn``, ``psel``,       x = 33.60 to 831.36, over the control
-         ``penable``, ``pwrite``, ``paddr[11:0]``,   region
-         ``pwdata[31:0]``, ``prdata[31:0]``,
-         ``pready``, ``pslverr``, ``irq``), MBIST
-         (``bist_start``, ``bist_done``,
-         ``bist_fail``), scan (``test_mode``,
-         ``scan_en``, ``scan_in[15:0]``,
-         ``scan_out[15:0]``)
-=======  ==========================================  ========================================
+=====  =========  ==========================================  ========================================
+edge   layer      ports                                       where
+=====  =========  ==========================================  ========================================
+west   Metal3     ``rec_valid``, ``rec_data[63:0]``,          y = 150.78 to 210.84, at the ingest strip
+                  ``rec_ready``                               near the south-west corner
+east   Metal3     ``res_valid``, ``res_data[31:0]``,          y = 881.58 to 921.48, at the result band
+                  ``res_last``, ``res_ready``                 near the middle of the edge
+north  Metal2     ``clk``, ``rst_n``                          x = 1230.72 and 1240.80, just west of
+                                                              slot 0's stack SRAM
+north  Metal2     APB (``pclk``, ``presetn``, ``psel``,       x = 33.60 to 618.72, over the control
+                  ``penable``, ``pwrite``, ``paddr[11:0]``,   region
+                  ``pwdata[31:0]``, ``prdata[31:0]``,
+                  ``pready``, ``pslverr``, ``irq``), MBIST
+                  (``bist_start``, ``bist_done``,
+                  ``bist_fail``), ``test_mode``, ``scan_en``
+north  Metal2     ``scan_in[15:0]``, ``scan_out[15:0]``       x = 624.96 to 724.80 and 731.52 to 831.36
+=====  =========  ==========================================  ========================================
 
 The outline is a 3:2 rectangle, wider than tall, sized from the synthesized
 area at 62% starting utilization. The die is 2,930.88 x 1,961.82 um, and
 the core is 2,910.72 x 1,939.14 um, inset by 10.08 um on the west and east
-and 11.34 um on the south and north. The outline was fixed at RTL freeze.
+and 11.34 um on the south and north.
 
 Clocks
 ------
@@ -53,7 +54,7 @@ forwards none.
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
 limited to 3.0 ns and skew to 0.6 ns. On route-05 the ``clk`` tree reaches
 2.823 ns at the slow corner and 1.245 ns at the fast one, with 0.493 and
-0.251 ns of skew over flops and SRAM clock pins; the ``pclk`` tree reaches
+0.251 ns of skew over flops and SRAM clock pins. The ``pclk`` tree reaches
 1.055 and 0.457 ns.
 
 Resets
@@ -65,20 +66,24 @@ inside through a two-flop synchronizer on its own clock, so the chip need
 not align the release with a clock edge. The effect of each is given in
 the interface section "Resets". In short, ``rst_n`` drops all dies and
 queued results but keeps the APB registers, and ``presetn`` returns the
-APB registers to their defaults without losing a die. In scan test
-(``test_mode`` = 1) the synchronizers are bypassed and the reset pins act
-directly.
+APB registers to their defaults without losing a die.
+
+In scan test (``test_mode`` = 1) the synchronizers are bypassed and the
+reset pins drive the flops' resets directly, so they are no longer
+asynchronous. The section Scan test below gives what that asks of the
+tester.
 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's own
-registers for that interface, and not from the ``clk`` or ``pclk`` pin. The
-handed-off constraints take that reference from the sign-off's
-``at_mean_arrival``. The ``rec_`` and ``res_`` ports are registered in flops
-beside their pins. ``rec_valid`` and ``rec_data`` load straight into flops,
-``rec_ready`` and the ``res_`` outputs come from flops, and ``res_ready``
-reaches only a skid flag and the enable of a clock gate.
+Every port budget counts from the clock arrival at the block's own
+registers, and not from the ``clk`` or ``pclk`` pin. The handed-off
+constraints take as that reference the register clock pin nearest the mean
+arrival over all registers of the clock. The ``rec_`` and ``res_`` ports
+are registered in flops beside their pins. ``rec_valid`` and ``rec_data``
+load straight into flops, ``rec_ready`` and the ``res_`` outputs come from
+flops, and ``res_ready`` reaches only a skid flag and the enable of a clock
+gate.
 
 =============================================  ===========  ==========  ========
 ports                                          clock        budget      edge
@@ -95,27 +100,45 @@ in ``func`` (chain 15 on ``pclk``)
 
 A budget is the time that the outside may take. An input arrives at most
 that long after the clock edge, and an output must be valid that long
-before the next edge. Minimum delays are 0 ns. Inputs are timed as driven by an
-``sg13g2_buf_2`` and outputs into a 20 fF load.
+before the next edge. Minimum delays are 0 ns. Inputs are timed as driven
+by an ``sg13g2_buf_2`` and outputs into a 20 fF load.
 
 Because the reference is the register clock, the chip must clock the
 fail-capture and host-link blocks' port registers at nearly the same time
-as ours, and any difference comes out of the budgets above. The chip
-therefore needs our insertion delay from the ``clk`` pin to the mean
-arrival at the ``rec_`` and at the ``res_`` registers, and from the
-``pclk`` pin to the APB registers, at the slow and the fast corner. On the
-final layout of run route-05 (commit 8f630e7) the sign-off gives a mean
-``clk`` arrival at the port registers of 2.556 ns at the slow corner,
-1.640 ns at the typical and 1.112 ns at the fast one, with every port
-register within 0.138 ns of the mean, and a mean ``pclk`` arrival of
-0.984, 0.625 and 0.421 ns. These are the figures of the database that is
-handed off.
+as ours, and any difference comes out of the budgets above. The table gives
+the rising-edge arrival from each clock pin at the registers behind each
+group of ports, midway between early and late as the budgets take it, and
+the mean over all registers of the clock that sets the reference. Each
+corner was timed in its own session with that corner's libraries and SPEF
+(slow 1.08 V and 125 C with the slow extraction, typical 1.2 V and 25 C
+with the nominal one, fast 1.32 V and -40 C with the fast one). The figures
+are those that ``make handoff-views`` printed into its timing logs, run at
+commit 066ea73 on route-05's final layout. The sign-off of route-05 gave
+the same means over all registers, to within 1 ps.
 
-``bist_start``, ``rst_n`` and ``presetn`` are asynchronous. ``bist_start``
-is synchronized to ``clk`` and acts on its rising edge, so it must stay
-high and low for at least two ``clk`` periods each. ``bist_done`` and
-``bist_fail`` are levels in the ``clk`` domain, and logic on another clock
-must synchronize them. ``test_mode`` is static.
+======  ======================  =======================  =======================  ==============
+corner  ``clk``, 46 ``rec_``    ``clk``, 54 ``res_``     ``pclk``, 69 APB         mean over all
+        registers, mean         registers, mean          registers, mean          registers,
+        (range)                 (range)                  (range)                  ``clk`` / ``pclk``
+======  ======================  =======================  =======================  ==============
+slow    2.538 (2.507 to 2.551)  2.617 (1.918 to 2.644)   0.968 (0.300 to 1.005)   2.556 / 0.984
+typ     1.623 (1.601 to 1.632)  1.682 (1.246 to 1.702)   0.619 (0.192 to 0.647)   1.639 / 0.625
+fast    1.100 (1.082 to 1.107)  1.143 (0.858 to 1.158)   0.417 (0.132 to 0.435)   1.112 / 0.421
+======  ======================  =======================  =======================  ==============
+
+All times are in ns. The early end of the ``res_`` and APB ranges is a
+clock gate, not a flop. ``res_ready`` enables the result output register's
+gate and the APB inputs enable the APB unit gates, whose clock pins lie
+higher in the tree than the flops. The ``rec_`` registers are 46 and not
+66, because ``rec_data[19:0]`` is reserved and read by nothing.
+``pwdata[31:8]`` reaches no register either, so the models hold no arc for
+these inputs.
+
+``bist_start``, ``rst_n`` and ``presetn`` are asynchronous in functional
+use. ``bist_start`` is synchronized to ``clk`` and acts on its rising edge,
+so it must stay high and low for at least two ``clk`` periods each.
+``bist_done`` and ``bist_fail`` are levels in the ``clk`` domain, and logic
+on another clock must synchronize them. ``test_mode`` is static.
 
 Power
 -----
@@ -125,33 +148,60 @@ The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!`` and
 
 The grid uses Metal1 rails, TopMetal1 straps at a 75.6 um pitch, Metal5
 straps at a 98.28 um pitch between them, and Metal5 straps at a 20 um pitch
-over every SRAM. Supply enters at five taps per rail on TopMetal1: one at
+over every SRAM. Supply enters at five taps per rail on TopMetal1, one at
 the centre of the core and one at each quarter point of its diagonals. The
 VDD tap of each point lies on the nearest VDD TopMetal1 strap, and the VSS
-tap on the nearest VSS strap. On the final layout the VDD taps lie at
-(1497.88, 980.91), (741.88, 496.12), (2178.28, 496.12), (741.88, 1465.69)
-and (2178.28, 1465.69) um from the south-west corner of the die, and the
-VSS taps at the same heights at x = 1460.08, 704.08, 2216.08, 704.08 and
-2216.08 um. The chip's TopMetal2 VDD and VSS straps
-must cross the block over these taps, which means straps at the height of
-the centre and of the quarter points.
+tap on the nearest VSS strap, 37.8 um away.
 
-The block's static IR drop is limited to 2% of the supply on each rail at
-1.25 times its full-load power, measured from these taps. The drop in the chip's
-own grid down to the taps adds to it, so the chip must budget its share
-separately.
+======  ===============  ===============  ==========
+point   VDD tap          VSS tap          height (y)
+======  ===============  ===============  ==========
+centre  x = 1497.88      x = 1460.08      980.91
+SW      x = 741.88       x = 704.08       496.12
+SE      x = 2178.28      x = 2216.08      496.12
+NW      x = 741.88       x = 704.08       1465.69
+NE      x = 2178.28      x = 2216.08      1465.69
+======  ===============  ===============  ==========
 
-On route-05 the sign-off gives 113.51 mW in all at the typical corner over
-the full-load window of the testbench's workload run, in which every slot
-searches (internal 84.84, switching 28.64, leakage 0.03 mW; 29.93 mW of it
-in the clock network and 4.79 mW in the SRAMs), and a static IR drop of
-1.361% on VDD and 1.331% on VSS from the taps, against 1.6% at that power.
-The standard cells alone draw 84.26 mW at full load, 33.47 mW at quarter
-load and 2.47 mW idle, on the final netlist with extracted parasitics.
-These figures leave out glitch power, since the activity comes from a run
-without cell delays. MBIST accesses all 16 SRAMs in every cycle, and by
-estimate it can draw more than the full-load workload while it runs; it
-was not measured.
+TopMetal1 runs vertically and TopMetal2 horizontally. The chip's TopMetal2
+VDD and VSS straps must cross the block at the three heights of the table,
+and each must be joined by TopVia2 to the block's TopMetal1 strap of its own
+net at the tap's x. The VDD and VSS taps of a point share one height, so
+the two straps there lie side by side, as close to that height as the
+chip's strap width and spacing allow.
+
+The block takes 1.6% of each rail as its static IR drop at the full-load
+power, measured from these taps. That is the limit of 2% at 1.25 times the
+full-load power, since static drop scales with current. On route-05 the
+sign-off gives 1.361% on VDD and 1.331% on VSS at its full-load power of
+113.51 mW (typical corner). The drop in the chip's own grid down to the
+taps adds to the block's, so the chip must budget its share separately.
+
+The project's power check computes the power of three bench runs on the
+final netlist, each over the load window that the run prints. The table
+gives its figures from the logs of route-05 (``checks/power`` of that
+build, commit 8f630e7). They will be renewed from the closing run. Every
+run is at the typical corner (1.2 V, 25 C) with the nominal extraction of
+the final DEF, and the activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+=============  ===================  ====================  ==========  ==========  ==============  ==========
+load           bench run            window (ns)           cells (mW)  clock tree  SRAMs (mW,      total (mW)
+                                                                      (mW)        estimate)
+=============  ===================  ====================  ==========  ==========  ==============  ==========
+full load      ``+test=workload``   15,341 to 29,828      84.26       30.45       5.30            89.56
+quarter load   ``+test=quarter``    5,647 to 29,422       33.47       13.50       0.92            34.38
+idle           ``+test=idle``       1,822 to 33,072       2.47        2.06        0.00            2.47
+=============  ===================  ====================  ==========  ==========  ==============  ==========
+
+The clock tree is part of the cells' figure. Leakage is 0.03 mW in each
+run. The sign-off's own power check on the same layout gives 113.51 mW for
+the full-load window (internal 84.84, switching 28.64, leakage 0.03 mW),
+where the project's check gives 89.56 mW (internal 60.24, switching 29.28,
+leakage 0.03 mW). The difference lies in internal power and has not been
+traced. The IR drop above is signed off at the higher figure. MBIST
+accesses all 16 SRAMs in every cycle and, by estimate, can draw more than
+the full-load workload while it runs. It was not measured.
 
 Layers
 ------
@@ -159,20 +209,6 @@ Layers
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid, and it blocks those layers over its whole area. TopMetal2 is the
 chip's, and the chip may route over the block on it.
-
-Scan
-----
-
-The block has 16 muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 shift on ``clk`` and chain 15 on ``pclk``. For scan test the tester
-holds ``test_mode`` at 1, which opens every clock gate and bypasses the
-reset synchronizers, and shifts with ``scan_en`` at 1, both clocks at
-25 MHz. In the final layout chains 0 to 14 hold 1,523 flops each and
-chain 15 holds 107; every chain shifts a pattern through on the final
-netlist (``make check-scan`` on route-05).
-The SRAMs are not in the chains and hold no useful data after scan test.
-
-In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
 MBIST
 -----
@@ -182,49 +218,107 @@ edge of ``bist_start`` or on an APB write of 1 to ``CONTROL`` bit 0, and
 only when the block is idle, as the interface section "MBIST" defines.
 Otherwise the request is refused and flagged in ``STATUS`` and
 ``IRQ_STATUS``. A test takes 2,577 ``clk`` cycles in the bench run
-``+test=mbist``, or about 16 us.
-``bist_done`` then rises, and ``bist_fail`` shows whether any read differed.
-The memories hold no useful data afterwards, which has no effect on later
-traffic.
+``+test=mbist``, or about 16 us. ``bist_done`` then rises, and
+``bist_fail`` shows whether any read differed. The memories hold no useful
+data afterwards, which has no effect on later traffic. A core reset ends a
+running test.
+
+Scan test
+---------
+
+The block has 16 muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 14 shift on ``clk`` and hold 1,523 flops each, and chain 15 shifts on
+``pclk`` and holds 107. No chain crosses a clock, and none inverts.
+
+For scan test the tester sets these pins.
+
+======================  ==================================================
+pin                     in scan test
+======================  ==================================================
+``test_mode``           1 for the whole test, which opens every clock gate
+                        and bypasses the reset synchronizers
+``scan_en``             1 to shift, 0 for a capture cycle
+``clk``, ``pclk``       both from the tester, in step, at 25 MHz (40 ns)
+``rst_n``, ``presetn``  held high through shift
+``scan_in[15:0]``       chain inputs, each timed against its chain's clock
+======================  ==================================================
+
+With ``test_mode`` at 1 the reset pins reach every flop's reset, so they
+have recovery and removal checks. At the smallest slews the slow shift
+model asks that ``rst_n`` be released at least 2.46 ns before the ``clk``
+pin's edge and held 1.98 ns after it, and the tester must not move it
+during shift. The SRAMs are not in the chains. Their enables come from
+flops that shift, so they may be accessed during shift and hold no useful
+data after scan test.
+
+The chain description is the hand-off view ``gilia_ras_scan.def``, the
+SCANCHAINS section of a DEF. Each chain names its ports, its clock (as
+``PARTITION``) and its flops in shift order, the first being the one that
+``scan_in`` feeds. A comment line above each chain gives its length and
+whether it inverts, for example::
+
+    # chain 15: scan_in[15] to scan_out[15], clock pclk, 107 flops, not inverted
+      - chain_15
+        + PARTITION pclk
+        + START PIN scan_in[15]
+        + ORDERED
+          u_apb_reset_sync.stage1$_DFF_PN0_ ( IN SCD ) ( OUT Q )
+          u_apb_reset_sync.stage2$_DFF_PN0_ ( IN SCD ) ( OUT Q )
+
+Instance names are escaped as in the final DEF. Every chain shifts a
+pattern through on the final netlist (``make check-scan`` on route-05).
+
+In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
 What the chip provides
 ----------------------
 
 * ``clk`` at 160 MHz and ``pclk`` at 50 MHz, each balanced at our port
-  registers against the neighbouring block's, using our insertion delay.
+  registers against the neighbouring block's, using the arrivals above.
 * ``rst_n`` and ``presetn``, each of which may be asserted alone.
-* ``test_mode`` and ``scan_en`` tied to 0 outside scan test, and the tester
-  connection for the 16 chains in scan test.
+* ``test_mode`` and ``scan_en`` tied to 0 outside scan test, and held at 0
+  by case analysis in the chip's functional timing (see Exceptions that the
+  models drop).
+* The tester connection for the 16 chains in scan test, with both clocks at
+  25 MHz and the resets held high during shift.
 * Port registers in the fail-capture and host-link blocks that leave the
   block the budgets above, and drivers and loads no worse than an
   ``sg13g2_buf_2`` and 20 fF.
 * VDD and VSS TopMetal2 straps over the ten taps, with the chip's own IR
-  drop budgeted apart from the block's 2%.
+  drop budgeted apart from the block's 1.6% at full load.
 * TopMetal2 routing only over the block.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into
-``build/gilia_ras/handoff``, after ``make final`` has brought the layout up
-to date, and ``make check-handoff`` checks that they agree.
+``make handoff`` brings the layout up to date with ``make final`` and then
+builds the views into ``build/gilia_ras/handoff`` with ``make
+handoff-views``, which needs only the final stage's stamp. ``make
+check-handoff`` checks that they agree.
 
-=========================  ================================================
-file                       content
-=========================  ================================================
-``gilia_ras.gds``          the final GDS, SRAMs merged in
-``gilia_ras.def``          the final DEF
-``gilia_ras.v``            the final netlist, without filler cells
-``gilia_ras.lef``          abstract with pins, supply pins and obstructions
-``gilia_ras_slow.lib``     timing model at 1.08 V, 125 C
-``gilia_ras_typ.lib``      timing model at 1.2 V, 25 C
-``gilia_ras_fast.lib``     timing model at 1.32 V, -40 C (SRAMs at -55 C)
-``gilia_ras_slow.spef``    parasitics, nominal extraction with 1.12 x C
-``gilia_ras_typ.spef``     parasitics, nominal extraction
-``gilia_ras_fast.spef``    parasitics, nominal extraction with 0.88 x C
-``gilia_ras_func.sdc``     constraints of the functional mode
-``gilia_ras_shift.sdc``    constraints of scan shift
-=========================  ================================================
+==============================  ================================================  ========================================
+file                            content                                           built by
+==============================  ================================================  ========================================
+``gilia_ras.gds``               the final GDS, SRAMs merged in                    copy of the final stage's GDS
+``gilia_ras.def``               the final DEF                                     copy of the final stage's DEF
+``gilia_ras.v``                 the final netlist, without filler cells           copy of ``6_final.v``
+``gilia_ras.lef``               abstract with pins, supply pins and               ``flow/handoff_abstract.tcl``
+                                obstructions
+``gilia_ras_slow.lib``          functional timing model at 1.08 V, 125 C          ``flow/handoff_timing.tcl`` with the
+``gilia_ras_typ.lib``           functional timing model at 1.2 V, 25 C            functional constraints, one session
+``gilia_ras_fast.lib``          functional timing model at 1.32 V, -40 C          a corner
+                                (SRAMs at -55 C)
+``gilia_ras_shift_slow.lib``    shift timing model at 1.08 V, 125 C               ``flow/handoff_timing.tcl`` with the
+``gilia_ras_shift_fast.lib``    shift timing model at 1.32 V, -40 C               shift constraints, one session a
+                                (SRAMs at -55 C)                                  corner
+``gilia_ras_slow.spef``         parasitics, nominal extraction with 1.12 x C      copies of the final stage's extraction
+``gilia_ras_typ.spef``          parasitics, nominal extraction
+``gilia_ras_fast.spef``         parasitics, nominal extraction with 0.88 x C
+``gilia_ras_func.sdc``          constraints of the functional mode                ``flow/handoff_sdc.tcl``, slow and
+``gilia_ras_shift.sdc``         constraints of scan shift                         fast corner in one session
+``gilia_ras_scan.def``          scan chains in shift order                        ``scripts/scan_chains.py --def`` on
+                                                                                  ``6_final.v``
+==============================  ================================================  ========================================
 
 The GDS, DEF, netlist and SPEF files are copies of what the final stage
 wrote. The SPEF files are the extraction that the sign-off reads, so the
@@ -240,12 +334,23 @@ from its TopMetal2 straps as described under Power.
 
 Each Liberty model is written in a session of its own, with only that
 corner's cell and SRAM libraries and that corner's SPEF loaded. With several
-corners in one session, the layout tool is known to give the fast model
-the slow corner's clock-to-output delays. The models time the functional mode as the layout
-flow does, with ``test_mode`` at 0 and ``scan_en`` left free, so that the
-scan ports keep their setup, hold and output arcs. Each model holds the
-block's clock insertion delay as clock-tree arcs on ``clk`` and ``pclk``,
-and its setup, hold and output arcs count from those pins.
+corners in one session, the layout tool is known to give the fast model the
+slow corner's clock-to-output delays. The library inside each file is named
+after the file, so a shift model reads ``gilia_ras_shift_slow`` or
+``gilia_ras_shift_fast`` and can't be taken for a functional one. The cell
+is ``gilia_ras`` in every model. Each model holds the block's clock
+insertion delay as clock-tree arcs on ``clk`` and ``pclk``, and its setup,
+hold and output arcs count from those pins.
+
+The functional models time the functional mode as the layout flow does,
+with ``test_mode`` at 0 and ``scan_en`` left free, so that the scan ports
+keep their setup, hold and output arcs. The shift models read the shift
+constraints as they stand, with both clocks at 40 ns, ``test_mode`` held at
+1 and ``scan_en`` under its input delay. They carry the same clock-tree
+arcs as the functional models of their corner. Their worst slack in the
+session was +3.260 ns setup and +0.147 ns hold at slow, and +3.560 and
++0.076 ns at fast, against +0.127 and +0.076 ns for the functional models
+at those corners.
 
 The SDC of each mode is the mode's constraints read on the extracted final
 layout at the slow and the fast corner together and written back as plain
@@ -256,48 +361,146 @@ sign-off's helper. The name of the slow library is taken out of the
 The shift file is large (7.8 MB) because its crossing bounds list every
 register by name.
 
+The scan view is traced on the final netlist, from each ``scan_in`` port
+through buffers, inverters and each flop's ``SCD`` pin to ``scan_out``. The
+script writes it only if the chains equal the layout flow's record of them,
+stay on one clock and cover every scan flop. OpenROAD's DEF reader read it
+once, joined to the final DEF, with all 16 chains and 22,952 flops, but
+dropped the ``PARTITION`` lines when it wrote the chains back.
+
+Exceptions that the models drop
+-------------------------------
+
+The layout tool leaves out of a model every path exception with ``-to`` or
+``-through`` and says so in its log. Exceptions with ``-from`` alone stay,
+which shows in the functional models, where ``rst_n``, ``presetn`` and
+``bist_start`` have no hold arc. Neither mode's constraints use
+``-through``. The lines with ``-to`` are the crossing bounds and hold
+waivers between ``clk`` and ``pclk``.
+
+In the functional constraints they run from clock to clock, so they cover
+port paths too. A port path crosses when its port's budget clock differs
+from the clock of the register at its other end. In the functional models
+every port has arcs against its budget clock only, except ``scan_en``.
+Its budget counts from ``clk``, and it also reaches the scan enables of
+chain 15's flops on ``pclk``. Flat timing bounds that path by 6.25 ns with
+no hold check. The models hold plain setup and hold arcs of ``scan_en``
+against ``pclk`` instead (-0.215 and 0.484 ns at slow), which the chip's
+timing would judge by whatever relation its clocks have. The layout flow's
+multicycle of six core periods on ``scan_en`` can't be held in a Liberty
+model either, so its setup arc against ``clk`` is a single-cycle check.
+The chip must therefore hold ``scan_en`` and ``test_mode`` at 0 by case
+analysis in its functional timing, which removes these arcs, as the
+block's own functional constraints do. If the chip drives ``scan_en`` from
+logic that can switch in functional use, it must bound that logic's path to
+our ``pclk`` registers by 6.25 ns with no hold check in its own
+constraints.
+
+In the shift constraints the four lines run from registers to registers
+(``all_registers``), so they change no port path of the shift models.
+``scan_en`` is timed there at 40 ns against both clocks, in flat timing and
+in the models alike. The inner crossings are in no model, and the chip
+relies on the sign-off of the block for them.
+
+Checks of the views
+-------------------
+
 ``make check-handoff`` reads every view and fails on a missing, empty or
-unreadable file. The port names and directions of the DEF, the LEF, each
-Liberty model and each SPEF must equal the netlist's, the LEF must be as
-large as the DEF's die and have one power and one ground pin, and each
-model must hold exactly one cell ``gilia_ras`` with setup or hold checks,
-output arcs and clock-tree arcs for both clocks. The GDS must hold the
-structure ``gilia_ras`` and end properly, and each SDC must create both
-clocks and name only ports of the netlist. On a copy of the LEF without
-the pin ``rec_data[5]`` it failed with "LEF lacks port rec_data[5]", on a
-cut-off model with the line at which reading stopped, and on a missing
-model with its path.
+unreadable file. These are its checks.
 
-Run on the final layout of commit 1eabff7 at 4 threads, ``make handoff``
-took 54 s and 38 s in two runs (up to 12 s for each model, 6 s for each
-SDC and 1 s for the LEF), and ``make check-handoff`` took 6 to 9 s and
-passed on every view. The
-timing sessions gave these figures, with the extraction above.
+* The port names and directions of the DEF, the LEF, each Liberty model and
+  each SPEF equal the netlist's. The LEF is as large as the DEF's die and
+  has one power and one ground pin.
+* Each model holds exactly one cell ``gilia_ras`` with setup or hold
+  checks, output arcs and clock-tree arcs for both clocks.
+* Each shift model is named as a shift library after its file, times every
+  scan port against the clock that the netlist gives its chain (``scan_en``
+  against both), and has no arc on ``test_mode``.
+* The GDS holds the structure ``gilia_ras`` and ends properly, and each SDC
+  creates both clocks and names only ports of the netlist.
+* In the scan view, every chain starts at a ``scan_in`` port and stops at a
+  ``scan_out`` port, each port ends exactly one chain, and its length,
+  clock and inversion are those of its flops. Each flop's ``SCD`` is
+  driven, through buffers and inverters only, by the flop before it or by
+  the chain's ``scan_in``, the ``scan_out`` port by the last flop, and each
+  flop's ``SCE`` by ``scan_en``. Every scan flop of the netlist lies in
+  exactly one chain.
 
-======  ==================  ===================  ======================
-corner  mean ``clk``        mean ``pclk``        ``clk`` tree arcs, at
-        arrival at the      arrival at the       the smallest slew
-        registers           registers            (min to max)
-======  ==================  ===================  ======================
-slow    2.556 ns            0.984 ns             2.132 to 2.601 ns
-typ     1.639 ns            0.625 ns             1.365 to 1.680 ns
-fast    1.112 ns            0.421 ns             0.915 to 1.154 ns
-======  ==================  ===================  ======================
+At commit 066ea73 on route-05's final layout, ``make handoff-views
+THREADS=3`` built all 15 views into an empty folder in 67 s, and a second
+build gave the same bytes in every view. ``make check-handoff`` then took
+15 s and closed with ``16 passed, 0 failed``. These lines are from it::
 
-The views have these limits:
+    PASS scan chains gilia_ras_scan.def: 16 chains of 107, 1523 flops on clk pclk, 22952 flops in netlist order
+    PASS shift Liberty gilia_ras_shift_slow.lib: 224 ports agree, clk 127 checks, 104 output arcs,
+         pclk 52 checks, 72 output arcs, 33 scan ports on their chains' clocks
+
+Every check must be seen to fail once. ``make check-selftest
+SELFTEST_CASES=handoff`` builds each bad input in the case's folder, with
+links to the other views, and expects check-handoff to fail with the line
+given. The RTL at that commit differs from route-05's build, so it ran as
+``make -o final check-selftest``, which keeps the final stage from being
+rebuilt. It closed with ``selftest: 10 passed, 0 failed`` in 152 s, each
+case but handoff-missing taking 15 to 19 s.
+
+========================  ==============================================  ==================================================
+case                      bad input                                       line printed
+========================  ==============================================  ==================================================
+handoff-lef               LEF without ``PIN irq``                         ``LEF lacks port irq``
+handoff-missing           an empty folder                                 ``.../gilia_ras.v: missing``
+handoff-shift-port        slow shift model without ``pin("scan_en")``     ``gilia_ras_shift_slow.lib lacks port scan_en``
+handoff-shift-clock       slow shift model with the arcs of               ``scan_in[15] is timed against clk, the netlist
+                          ``scan_in[15]`` on ``clk``                      shifts it on pclk``
+handoff-shift-functional  the functional slow model in place of the       ``library gilia_ras_slow is not named as a shift
+                          slow shift model                                model after its file``
+handoff-scan-order        scan view with the ninth and tenth flops of     ``chain 5: flop 9 ... takes SCD from
+                          chain 5 swapped                                 ...stored_row[3]$_DFF_PN0_.Q, not from
+                                                                          ...stored_row[0]$_DFF_PN0_.Q``
+handoff-scan-length       scan view whose comment gives chain 3           ``chain 3: lists 1523 flops, its comment says
+                          1,524 flops                                     1524``
+handoff-scan-end          scan view with chain 7 ending at                ``chain 7: scan_out[8] is driven from
+                          ``scan_out[8]``                                 ...read_data[18]$_DFF_PP0_.Q, not from the last
+                                                                          flop ...``
+handoff-scan-clock        scan view with chain 3 on ``pclk``              ``chain 3: flop 1 ... is clocked from clk, the
+                                                                          chain from pclk``
+handoff-scan-enable       netlist with the ``SCE`` of chain 5's tenth     ``chain 5: flop 10 ... takes SCE from constant 0,
+                          flop tied low                                   not from scan_en``
+========================  ==============================================  ==================================================
+
+In each of the new cases only the check named failed, and the other 15
+passed.
+
+Weaknesses
+----------
 
 * A model holds only the paths that reach the block's pins. It can't show
   inner slack, and a top that times the block through it sees port paths
-  only. The layout tool leaves out path exceptions with ``-to`` or
-  ``-through``. In the functional constraints those are the bounds and
-  hold waivers of the crossings between ``clk`` and ``pclk``. Which port
-  arcs they would have changed was not checked, and the models were not
-  compared with a flat timing of netlist, SPEF and SDC.
+  only. The models were not compared with a flat timing of netlist, SPEF
+  and SDC.
 * The port budgets in the SDC count from inner register pins, which only a
   flat timing of the block can use. With the models, the chip must take the
   clock-tree arcs into account instead when it balances its clocks.
-* There is no model of the shift mode. With ``test_mode`` at 0 the reset
-  pins have no path that bypasses the synchronizers.
+* The models were written with ``set_driving_cell`` on every input, the
+  clock pins included. The layout tool has been seen on another process to
+  count the clock pin's driving cell into every arc, which a top then counts
+  again with its own clock driver. Whether it does so here was not
+  measured.
+* There is no model and no constraint of the capture cycles of scan test,
+  and no ATPG was run, so the fault coverage of the chains is unknown. The
+  SRAMs are not in the chains and have no bypass, so by reasoning the paths
+  into and out of them are left to MBIST and functional test.
+* The scan view gives length and inversion in comment lines, since DEF has
+  no field for them, and the clock as ``PARTITION``, which OpenROAD's reader
+  did not keep. It has not been loaded into a test tool.
+* The VDD and VSS taps of each point share one height, so the chip's two
+  straps there can't both lie on it. The TopMetal1 length from a strap that
+  lies off the tap's height adds drop that the sign-off did not compute.
+* The project's power check and the sign-off differ by 24 mW at full load,
+  in internal power, for reasons not traced. Glitch power is left out of
+  both, and MBIST power was not measured.
+* The arrival table comes from the layout tool's timing of the handed-off
+  extraction. Its range for the ``res_`` and APB ports includes the clock
+  gates that those inputs enable.
 * The views themselves were not put through the sign-off, the GDS was not
   checked by DRC or LVS in this run, and the LEF was not tried in a chip
   floorplan.
