@@ -166,9 +166,14 @@ HANDOFF_LIBERTY_fast := $(CHECK_FAST_LIBERTY)
 HANDOFF_SPEF_slow := slow
 HANDOFF_SPEF_typ := nominal
 HANDOFF_SPEF_fast := fast
+SHIFT_SDC := constraints/shift.sdc
+HANDOFF_SHIFT_CORNERS := slow fast
+HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib)
+HANDOFF_SCAN := $(HANDOFF_DIR)/gilia_ras_scan.def
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gilia_ras_$(corner).lib $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
+  $(HANDOFF_SHIFT_MODELS) $(HANDOFF_SCAN)
 
 .PHONY: handoff handoff-views check-handoff
 handoff: final
@@ -198,12 +203,32 @@ $(HANDOFF_DIR)/gilia_ras.lef: $(STAMPS)/final flow/handoff_abstract.tcl
 # scan_en free, so that the scan ports keep their arcs.
 $(HANDOFF_DIR)/gilia_ras_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
-	CORNER=$* LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
 	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
 	test -s $@
 	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_$*.log
+
+# Scan shift as the tester runs it: the shift constraints alone, so
+# test_mode is held at 1 and scan_en keeps its input delay.
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(SHIFT_SDC)
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(SHIFT_SDC) \
+	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
+	  > $(HANDOFF_DIR)/logs/timing_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_shift_$*.log; exit 1; }
+	test -s $@
+	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_shift_$*.log
+
+# Chains traced on the final netlist, and written only if they match the
+# flow's record and cover every scan flop.
+$(HANDOFF_SCAN): $(STAMPS)/final scripts/scan_chains.py scripts/netlist.py
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	python3 scripts/scan_chains.py $(RESULTS)/6_final.v --chains 16 --report $(RESULTS)/scan_chains.txt \
+	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --def $@ \
+	  > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan.log; exit 1; }
+	test -s $@
 
 $(HANDOFF_DIR)/gilia_ras_%.sdc: $(STAMPS)/final flow/handoff_sdc.tcl constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
@@ -220,7 +245,9 @@ check-handoff:
 	  --lef $(HANDOFF_DIR)/gilia_ras.lef --gds $(HANDOFF_DIR)/gilia_ras.gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/gilia_ras_$(corner).lib) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc)
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
+	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--shift-liberty $(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib) \
+	  --scan $(HANDOFF_SCAN) $(addprefix --cell-liberty ,$(CHECK_TYPICAL_LIBERTY))
 
 clean:
 	rm -rf $(WORK)
