@@ -20,7 +20,22 @@ read_spef $::env(SPEF)
 
 # port delays count from the mean arrival at the registers once a tree is built
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# The model's arcs start at the pins, because the chip's timing puts its
+# own driver in front of each one. A driving cell left in the constraints
+# would be counted into every arc, clock pins included, so its lines are
+# dropped from the copy that this session reads.
+set source [open $::env(SDC)]
+set constraints [open $::env(MODEL).sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trimleft $line]]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $::env(MODEL).sdc
+file delete $::env(MODEL).sdc
 set_propagated_clock [all_clocks]
 
 # mean register clock arrival, for the integration notes
