@@ -56,6 +56,14 @@ check-power:
 	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --sdc $(FUNCTIONAL_SDC) --spef "$(POWER_SPEF)" \
 	  --layout-tool $(LAYOUT_EXE) --work $(CHECKS_DIR)/power
 
+# Power by unit and kind of cell, from the activity that check-power left
+POWER_BREAKDOWN_DIR ?= $(CHECKS_DIR)/power-breakdown
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
+	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --sdc $(FUNCTIONAL_SDC) --spef "$(POWER_SPEF)" \
+	  --layout-tool $(LAYOUT_EXE) --activity $(CHECKS_DIR)/power --work $(POWER_BREAKDOWN_DIR)
+
 check-xcheck:
 	tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck
 

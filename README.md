@@ -98,6 +98,7 @@ link to a cache folder.
 | `make check-route` | the route gate on the final layout: placement, supplies, router violations, unrouted nets, unconstrained endpoints, setup and hold at both corners |
 | `make equivalence` | the netlist proved equal to the RTL |
 | `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan` | the targets that the sign-off does not measure |
+| `make power-breakdown` | standard-cell power at idle, quarter and full load by unit and by clock tree, clock gates, registers and logic, from the activity that `check-power` left |
 | `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the test command below |
