@@ -31,7 +31,10 @@ module gilia_context_table (
   input  logic        bist_data,
   input  logic        bist_expect,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+
+  // an access is registered for the memory pins
+  output logic        port_busy
 );
 
   logic [47:0] write_data;
@@ -74,6 +77,8 @@ module gilia_context_table (
       memory_write <= write;
     end
   end
+
+  assign port_busy = memory_read | memory_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -72,6 +72,9 @@ module gilia_scheduler #(
 
   logic                  gated_clk;
   logic                  clock_enable;
+  logic                  sequence_clk;
+  logic                  sequence_enable;
+  logic                  table_busy;
   logic                  release_busy;
   logic [SLOTS-1:0]      enable_held;
 
@@ -157,6 +160,26 @@ module gilia_scheduler #(
     .gated_clk   (gated_clk)
   );
 
+  // sequencer clock gate
+  // The unit clock runs while any slot is busy, for the trackers' budget
+  // counts, and that is nearly always under load. The sequencer, the queue
+  // and the context table's port change only while a save, a start or a
+  // close is under way, so they take the clock only then. preempt_event and
+  // the table's write flop are pulses that must see the edge that clears them.
+  assign sequence_enable = (step != IDLE)
+                         | save_chosen
+                         | start_chosen
+                         | close_valid
+                         | table_busy
+                         | preempt_event;
+
+  gilia_clock_gate u_sequence_gate (
+    .clk         (gated_clk),
+    .enable      (sequence_enable),
+    .test_enable (test_mode | bist_active),
+    .gated_clk   (sequence_clk)
+  );
+
   // settings
   // SLOT_ENABLE is taken into a register of our own, which keeps the long
   // wire from the register file off the choice of the next start.
@@ -189,7 +212,7 @@ module gilia_scheduler #(
 
   // arrival queue
   gilia_arrival_queue u_queue (
-    .clk         (gated_clk),
+    .clk         (sequence_clk),
     .rst_n       (rst_n),
     .test_enable (test_mode | bist_active),
     .push        (close_valid),
@@ -238,7 +261,7 @@ module gilia_scheduler #(
   gilia_round_robin #(
     .WIDTH (SLOTS)
   ) u_start_choice (
-    .clk     (gated_clk),
+    .clk     (sequence_clk),
     .rst_n   (rst_n),
     .block   ((step != IDLE) | save_chosen),
     .request (available),
@@ -248,7 +271,7 @@ module gilia_scheduler #(
   gilia_round_robin #(
     .WIDTH (SLOTS)
   ) u_save_choice (
-    .clk     (gated_clk),
+    .clk     (sequence_clk),
     .rst_n   (rst_n),
     .block   (step != IDLE),
     .request (save_pending),
@@ -263,7 +286,7 @@ module gilia_scheduler #(
   // and takes the die and frame from the slot's run, its list or the queue.
   // None of these can change in between, since a slot with a save pending
   // does not start, a chosen slot is free and only a claim pops.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       save_claim    <= '0;
       save_claiming <= 1'b0;
@@ -315,7 +338,7 @@ module gilia_scheduler #(
   // next, to keep the choice off the list and operation registers. A close
   // from ingest owns the table port in its cycle, and a read or write of the
   // sequencer waits for the next one.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
     end else begin
@@ -368,7 +391,7 @@ module gilia_scheduler #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       operation_slot   <= '0;
       operation_resume <= 1'b0;
@@ -390,7 +413,7 @@ module gilia_scheduler #(
   // start
   // launch is a copy of start_valid for the trackers, so that the start
   // toward the slot drives no tracker load.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_valid <= '0;
       launch      <= '0;
@@ -403,7 +426,7 @@ module gilia_scheduler #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_resume          <= 1'b0;
       start_die             <= '0;
@@ -431,7 +454,7 @@ module gilia_scheduler #(
   // applies from the next start.
   assign estimate_quarters = (|table_read_estimate[15:12]) ? 10'h3ff : table_read_estimate[11:2];
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_periods <= '0;
       launch_reload  <= '0;
@@ -471,7 +494,7 @@ module gilia_scheduler #(
   end
 
   gilia_context_table u_context_table (
-    .clk               (gated_clk),
+    .clk               (sequence_clk),
     .rst_n             (rst_n),
     .read              (table_read),
     .write             (table_write),
@@ -499,17 +522,24 @@ module gilia_scheduler #(
     .bist_data         (bist_data),
     .bist_expect       (bist_expect),
     .bist_clear        (bist_clear),
-    .bist_fail         (bist_fail)
+    .bist_fail         (bist_fail),
+    .port_busy         (table_busy)
   );
 
   // counter event
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       preempt_event <= 1'b0;
     end else begin
       preempt_event <= (step == SAVE_WRITE) & ~close_valid;
     end
   end
+
+  // With the sequencer's gate shut, no pulse is left set and no choice is
+  // pending, so every register behind it holds what it would have loaded.
+  sequence_quiet : assert property (@(posedge gated_clk)
+    !sequence_enable |-> (claim == '0 && save_claim == '0 && !claiming && !save_claiming
+                          && start_valid == '0 && launch == '0));
 
   claim_step : assert property (@(posedge gated_clk)
     claiming == (step == START_CLAIM) && save_claiming == (step == SAVE_CLAIM));
