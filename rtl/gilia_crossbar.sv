@@ -3,8 +3,9 @@
 // to its bank, and then carried three more cycles, so that it lines up with
 // the bank read data. In that fourth cycle the slot gets the data of the bank
 // that it asked, marked valid when that bank granted this slot and refused
-// (nack) otherwise. The whole unit runs on one gated clock, which is
-// open while a slot fetches, a request is in flight or MBIST runs.
+// (nack) otherwise. The unit gate is open while any slot fetches, a request
+// is in flight or MBIST runs, and each slot's pipeline has a gate of its own
+// below it, which only that slot's requests open.
 module gilia_crossbar #(
   parameter int SLOTS = 8
 ) (
@@ -47,6 +48,7 @@ module gilia_crossbar #(
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic       slot_clk;
     logic       request_valid;
     logic [4:0] request_resident;
     logic [5:0] request_index;
@@ -59,8 +61,17 @@ module gilia_crossbar #(
     logic [2:0] bank;
     logic       granted;
 
+    // A slot that does not fetch leaves its stages empty, so they hold
+    // without the clock.
+    gilia_clock_gate u_slot_gate (
+      .clk         (gated_clk),
+      .enable      (fetch_valid[s] | stage_valid[s] | bist_active),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
     // request stage
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         request_valid <= 1'b0;
       end else begin
@@ -68,7 +79,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         request_resident <= '0;
         request_index    <= '0;
@@ -81,7 +92,7 @@ module gilia_crossbar #(
     // The bank is decoded ahead of the register, so each bank's arbiter
     // takes its requests straight from flops.
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
           bank_request[b][s] <= 1'b0;
         end else begin
@@ -93,7 +104,7 @@ module gilia_crossbar #(
     assign request_entry[s] = {request_resident, request_index[5:3]};
 
     // memory access stage
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         access_valid <= 1'b0;
       end else begin
@@ -101,7 +112,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         access_index <= '0;
       end else if (request_valid) begin
@@ -110,7 +121,7 @@ module gilia_crossbar #(
     end
 
     // capture stage
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_valid <= 1'b0;
       end else begin
@@ -118,7 +129,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting_index <= '0;
       end else if (access_valid) begin
@@ -127,7 +138,7 @@ module gilia_crossbar #(
     end
 
     // return stage
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         return_valid <= 1'b0;
       end else begin
@@ -135,7 +146,7 @@ module gilia_crossbar #(
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         return_index <= '0;
       end else if (waiting_valid) begin
