@@ -72,6 +72,7 @@ module gilia_ingest (
   logic        hold_delayed;
 
   logic        port_clk;
+  logic        record_clk;
   logic        current_clk;
   logic        port_valid;
   logic        ready_taken;
@@ -162,10 +163,26 @@ module gilia_ingest (
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_valid   <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= rec_valid;
+    end
+  end
+
+  // The record bits are read only with port_valid, so they load only when
+  // a record comes. rec_valid opens their gate below the port gate, and
+  // still no logic lies in front of a D pin.
+  gilia_clock_gate u_record_gate (
+    .clk         (port_clk),
+    .enable      (rec_valid),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       input_record <= '0;
     end else begin
-      port_valid   <= rec_valid;
       input_record <= rec_data[63:20];
     end
   end
