@@ -165,6 +165,31 @@ def unit_order(unit):
     return (1, fixed.index(unit) if unit in fixed else len(fixed))
 
 
+def write_table(path, units, tables):
+    """Quarter load by kind, and the totals of both loads"""
+    columns = ["unit", "tree", "gates", "registers", "logic", "quarter", "full", "q/f %"]
+    rows = []
+    for unit in units + ["all"]:
+        if unit == "all":
+            quarter = [sum(value for (_, kind), value in tables["quarter"].items() if kind == wanted)
+                       for wanted in KINDS]
+            full = sum(tables["full"].values())
+        else:
+            quarter = [tables["quarter"][unit, kind] for kind in KINDS]
+            full = sum(tables["full"][unit, kind] for kind in KINDS)
+        rows.append([unit] + ["%.3f" % value for value in quarter + [sum(quarter), full]] +
+                    ["%.1f" % (100.0 * sum(quarter) / full if full else 0.0)])
+    widths = [max(len(row[index]) for row in rows + [columns]) for index in range(len(columns))]
+    rule = "  ".join("=" * width for width in widths)
+    with open(path, "w") as out:
+        out.write(rule + "\n")
+        out.write("  ".join(name.ljust(width) for name, width in zip(columns, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+        for row in rows:
+            out.write("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist of the layout")
@@ -177,6 +202,7 @@ def main():
     parser.add_argument("--activity", required=True,
                         help="work folder of the power check, which holds TEST.pins.saif")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--table", help="also write the unit table here, as reStructuredText")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
@@ -255,6 +281,9 @@ def main():
     for label in ("quarter", "full"):
         line += "".join("%8.3f" % sums[label][kind] for kind in KINDS) + "  %8.3f" % sum(sums[label].values())
     print(line + "  %7.1f" % (100.0 * sum(sums["quarter"].values()) / sum(sums["full"].values())))
+
+    if arguments.table:
+        write_table(arguments.table, units, tables)
 
     # the clock root by the units that a branch serves alone
     print()

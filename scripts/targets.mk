@@ -62,7 +62,8 @@ POWER_BREAKDOWN_DIR ?= $(CHECKS_DIR)/power-breakdown
 power-breakdown:
 	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
 	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --sdc $(FUNCTIONAL_SDC) --spef "$(POWER_SPEF)" \
-	  --layout-tool $(LAYOUT_EXE) --activity $(CHECKS_DIR)/power --work $(POWER_BREAKDOWN_DIR)
+	  --layout-tool $(LAYOUT_EXE) --activity $(CHECKS_DIR)/power --work $(POWER_BREAKDOWN_DIR) \
+	  --table $(POWER_BREAKDOWN_DIR)/units.rst
 
 check-xcheck:
 	tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck
