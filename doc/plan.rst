@@ -126,15 +126,18 @@ on ``clk`` or a gated copy of it with the synchronized core reset.
 Ingest
 ~~~~~~
 
-Records pass two registers. The input register beside the west pins loads
-``rec_valid`` and ``rec_data`` straight from the pins in every cycle in
-which ``rec_ready`` is high, through a clock gate that ``rec_ready`` opens,
-so no logic lies between the pins and the flops. Whether a record came in is
-then known from flops alone. The processing register behind it applies the
-rules of the interface section "Stream rules" to every accepted record in
-order. ``rec_ready`` is a flop, computed a cycle ahead from the state of the
-two registers, so ingest holds at most two records and accepts at most one
-more than the one that waits before ``rec_ready`` falls.
+Records pass two registers. The input register beside the west pins takes
+``rec_valid`` straight from its pin in every cycle in which ``rec_ready`` is
+high, through a clock gate that ``rec_ready`` opens. The record bits load
+straight from ``rec_data`` through a second gate below it, which
+``rec_valid`` opens, so they take no clock between records and nothing reads
+them without the valid flop. No logic lies between the pins and the flops,
+and whether a record came in is known from flops alone. The processing
+register behind it applies the rules of the interface section "Stream
+rules" to every accepted record in order. ``rec_ready`` is a flop, computed
+a cycle ahead from the state of the two registers, so ingest holds at most
+two records and accepts at most one more than the one that waits before
+``rec_ready`` falls.
 
 A record with ``first`` spends two cycles in the processing register. In
 the first its die goes to the scheduler's residency check, and in the second
@@ -218,7 +221,9 @@ requests, blocked by the ingest write. Its grant stays one-hot through the
 access and is numbered for the crossbar only in the next cycle. The crossbar
 itself is a pipeline of flops in the strip behind one unit clock gate, open
 while any request or return is in flight, with ``SLOTS`` 8-to-1
-multiplexers of 64 bits on the return. Its
+multiplexers of 64 bits on the return. Each slot's stages have a gate of
+their own below the unit gate, which only that slot's requests open, so a
+slot that does not load clocks none of its crossbar flops. Its
 wires cross up to about 3 mm (see Timing budgets), so every path through it
 starts and ends at a flop.
 
@@ -323,6 +328,14 @@ slots that have work, claimed in the next cycle, and then reads the die's
 context. ``start_valid`` follows six cycles after the choice, or seven when
 ingest closes a die in the cycle of the read, because a close owns the
 table port in its cycle.
+
+The scheduler's unit gate stays open while any slot is busy, because each
+busy slot's tracker counts its budget in every cycle. The sequencer, the
+arrival queue, the two slot choices and the context table's port therefore
+sit behind a gate of their own below it, which opens only while a save or
+a start is chosen or under way, a die closes, a table access is in flight
+or the preemption event is set. Under load the sequencer is idle in most
+cycles, and its 200 flops then take no clock.
 
 The budget needs no multiplier. E is a multiple of 4, so the tracker counts
 E/4 periods of ``BUDGET`` cycles each, which is (E x ``BUDGET``) / 4 cycles.
@@ -569,16 +582,19 @@ and its ``test_enable`` is ``test_mode``, or ``test_mode | bist_active``
 where the unit owns a memory. Below the unit gates, synthesis infers gates
 for registers with an enable. We add gates by hand where a wide register
 would otherwise need an enable multiplexer on a late signal: the SRAM
-capture flops, the bank write data, the record port, the result output
-register and the 64 entries of each slot cache.
+capture flops, the bank write data, the record port and its record bits,
+the result output register and the 64 entries of each slot cache. Further
+gates keep an open unit from clocking what has no work under load: one for
+the scheduler's sequencer, and one for each slot's stages in the crossbar.
 
 The flops left ungated are the synchronizers and reset synchronizers, which
 must see their inputs in any cycle, and a few flops that watch an input.
 The synthesis of commit a4107cb leaves 94 of its 22,952 flops ungated (the
 gating check on its netlist), against the target of at least 90% behind
 gates.
-``res_ready`` is the one input port that reaches a clock gate, as the enable
-of the result output register's gate. At idle only the clock trunk up to the unit gates, the ungated
+Two input ports reach a clock gate: ``res_ready`` as the enable of the
+result output register's gate, and ``rec_valid`` as that of the record
+bits' gate. At idle only the clock trunk up to the unit gates, the ungated
 flops and leakage draw power.
 
 ==============  ==============================================================================
