@@ -111,3 +111,13 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - route-06-handin-signoff.rst
+   * - power-01
+     - de41455
+     - GDS twice, power breakdown and three RTL gates; own checks, slack and clocks (quarter load 37.57%)
+     - +0.055
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - power-01-quarter-breakdown.rst

@@ -47,8 +47,8 @@ runs are recorded in runs/.
 |---|---|---|---|
 | setup, both modes, every corner | no negative slack | +0.128 ns (func, slow); shift +3.26 ns | sign-off slack |
 | hold, both modes, every corner | no negative slack | +0.075 ns (fast); +0.146 ns at slow | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.93% (2.47 of 84.26 mW) | check-power |
-| quarter-load power | at most 40% of full load | 39.72% (33.47 of 84.26 mW), 0.28 points in hand | check-power |
+| idle standard-cell power | at most 15% of full load | 2.27% (1.89 of 83.21 mW), run power-01 on commit de41455 (route-05: 2.93%) | check-power |
+| quarter-load power | at most 40% of full load | 37.57% (31.26 of 83.21 mW), 2.43 points in hand, run power-01 on commit de41455 (route-05: 39.72%) | check-power |
 | total power, full-load window | none | 113.51 mW, typical corner | sign-off power |
 | flops behind clock gates | at least 90% | 99.59% | check-gating |
 | no SRAM enabled without an access | asserted in the testbench | the SRAM models assert it; all 12 runs pass on the RTL and both netlists | sign-off bench, gatesim |
