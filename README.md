@@ -47,8 +47,8 @@ runs are recorded in runs/.
 |---|---|---|---|
 | setup, both modes, every corner | no negative slack | +0.128 ns (func, slow); shift +3.26 ns | sign-off slack |
 | hold, both modes, every corner | no negative slack | +0.075 ns (fast); +0.146 ns at slow | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.93% (2.47 of 84.26 mW) | check-power |
-| quarter-load power | at most 40% of full load | 39.72% (33.47 of 84.26 mW), 0.28 points in hand | check-power |
+| idle standard-cell power | at most 15% of full load | 2.27% (1.89 of 83.21 mW), run power-01 on commit de41455 (route-05: 2.93%) | check-power |
+| quarter-load power | at most 40% of full load | 37.57% (31.26 of 83.21 mW), 2.43 points in hand, run power-01 on commit de41455 (route-05: 39.72%) | check-power |
 | total power, full-load window | none | 113.51 mW, typical corner | sign-off power |
 | flops behind clock gates | at least 90% | 99.59% | check-gating |
 | no SRAM enabled without an access | asserted in the testbench | the SRAM models assert it; all 12 runs pass on the RTL and both netlists | sign-off bench, gatesim |
@@ -98,6 +98,7 @@ link to a cache folder.
 | `make check-route` | the route gate on the final layout: placement, supplies, router violations, unrouted nets, unconstrained endpoints, setup and hold at both corners |
 | `make equivalence` | the netlist proved equal to the RTL |
 | `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan` | the targets that the sign-off does not measure |
+| `make power-breakdown` | standard-cell power at idle, quarter and full load by unit and by clock tree, clock gates, registers and logic, from the activity that `check-power` left |
 | `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the test command below |
