@@ -9,7 +9,9 @@
 include tools/tools.mk
 include scripts/targets.mk
 
-THREADS ?= 8
+# The placer and router give the same layout again only at the same thread
+# count. The released layout was built at 4 threads.
+THREADS ?= 4
 RTL_DIR ?= rtl
 WORK ?= $(CURDIR)/build/gilia_ras
 SYNTH_DIR := $(WORK)/synth
