@@ -111,6 +111,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - route-06-handin-signoff.rst
+   * - rtl-01
+     - a13c828
+     - GDS at 8 threads, sign-off's rtl check alone on the final netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rtl-01-state-numbering.rst
    * - power-01
      - de41455
      - GDS twice, power breakdown and three RTL gates; own checks, slack and clocks (quarter load 37.57%)
@@ -121,3 +131,6 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - power-01-quarter-breakdown.rst
+
+plan-history.rst is not a run. It keeps the figures that earlier versions
+of the design specification gave, with the values that replaced them.
