@@ -35,7 +35,47 @@ proc ::eco_report {when} {
 lassign [::eco_slacks] setup slow_hold fast_hold
 set block [ord::get_db_block]
 
-if {$setup >= $setup_margin && min($slow_hold, $fast_hold) >= $hold_margin} {
+# Input port buffers
+# Setup repair after the clock tree can hang a load straight on an input
+# port, past the port's buffer (the record gate's enable on rec_valid, in
+# power-01's layout), and the chip then sees logic at the pin. Such loads
+# move behind the port's buffer, and their nets are routed again below.
+# Antenna diodes beside the port stay where they are.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set buffers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_antenna* $master]} continue
+    lappend loads $iterm
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend buffers $iterm
+    }
+  }
+  if {[llength $loads] <= 1} continue
+  if {[llength $buffers] == 0} {
+    utl::error FLW 934 "ECO: input [$bterm getName] drives [llength $loads] loads and no buffer"
+  }
+  set buffer [[lindex $buffers 0] getInst]
+  set buffered [[$buffer findITerm X] getNet]
+  foreach iterm $loads {
+    if {[$iterm getInst] eq $buffer} continue
+    utl::info FLW 935 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from input [$bterm getName] behind [$buffer getName]"
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  dict set port_nets [$net getName] $net
+  dict set port_nets [$buffered getName] $buffered
+}
+if {[dict size $port_nets] != 0} {
+  ::eco_report "after the port loads moved"
+  lassign [::eco_slacks] setup slow_hold fast_hold
+}
+
+if {[dict size $port_nets] == 0 && $setup >= $setup_margin && min($slow_hold, $fast_hold) >= $hold_margin} {
   utl::info FLW 931 "ECO: timing met with margin, the routed design is kept as it is"
 } else {
   remove_fillers
@@ -68,7 +108,7 @@ if {$setup >= $setup_margin && min($slow_hold, $fast_hold) >= $hold_margin} {
   }
 
   # wires of every net on a new, resized or moved cell
-  set touched [dict create]
+  set touched $port_nets
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
