@@ -8,7 +8,14 @@ R13 come from that review. S1 to S3 come from a second review of the plan,
 made the same way by reading the plan and the requirements, in which nothing
 was run. A1 to A6 come from a review of the changes made since, given with
 the requirements and the specification to a reviewer who had no part in
-them; some of its cases were confirmed on the first routed layout.
+them; some of its cases were confirmed on the first routed layout. C1 to
+C12 come from a review of the three clock gates that run power-01 added
+(the scheduler's sequencer gate, a gate for each slot in the crossbar, and
+ingest's record gate), given only the specification, the interface and the
+RTL change. It worked each case through the RTL cycle by cycle, ran the
+twelve bench runs on the RTL before and after the change with the same
+port and handshake traces in each, and ran five hand-made mutants of the
+gate enables.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
@@ -288,3 +295,104 @@ as route-01 to route-05.
        in flight or MBIST runs; 94 flops are ungated now.
      - ``make check-gating`` on the netlist (98.5% gated on the first
        routed layout, before the gate).
+   * - C1
+     - Sequencer gate shut at idle. Every register behind it (the claims,
+       both round robins' ``last``, the operation and start registers, the
+       queue pointers, the table port's read, write, address and data
+       flops, the wrapper's read flags and ``preempt_event``) holds its
+       value while nothing is pending.
+     - none
+     - No fault.
+     - All twelve bench runs, traces equal to the RTL without the gates.
+   * - C2
+     - A save and then a resume of the same die. The gate stays open from
+       SAVE_CLAIM through the two-cycle table read, and in SAVE_WRITE the
+       write and ``preempt_event`` are set as the step returns to idle; the
+       next edge is open through ``table_busy`` and writes the table. A
+       close during a table read or write holds the step and the gate.
+     - none
+     - No fault.
+     - ``+test=budget`` (57 preemptions) and ``+test=enable`` (144), traces
+       equal.
+   * - C3
+     - A die closes while every slot is busy and the sequencer is idle. The
+       close's own cycle is open for the queue push and the table write's
+       address and data, and the next cycle is open through ``table_busy``
+       for the SRAM write.
+     - none
+     - No fault.
+     - A mutant without ``close_valid`` in the enable fails all six runs
+       it was tried on.
+   * - C4
+     - Gate nesting, reset and MBIST. The sequencer enable rises only
+       inside the scheduler's unit enable, reset is asynchronous on every
+       flop, and the child gate takes the same test enable (``test_mode``
+       or ``bist_active``) as its parent, which stays high through the
+       collar's drain.
+     - none
+     - No fault.
+     - ``+test=mbist`` with and without ``+sram_fault=1``, traces equal.
+   * - C5
+     - The ``preempt_event`` term of the sequencer enable is redundant,
+       since the cycle that sets it also has ``table_busy`` high.
+     - none
+     - No fault. The term stays.
+     - A mutant without it survives the six runs, as expected of an
+       equivalent change.
+   * - C6
+     - The ``table_busy`` term is needed but no test sees it. Without it,
+       the write of a close with every slot busy waits for the next open
+       edge, which always comes before the next table read, so no result
+       changes. The mutant draw's survivor that inverts the context
+       table's ``port_busy`` is the same case.
+     - low
+     - No fault in the RTL. The testbench bounds the cycles from a die
+       event to its context-table write at the SRAM model's port.
+     - To be filled in from the bench record of the closing commit.
+   * - C7
+     - A slot's crossbar gate. After a slot's last request the stage
+       valids keep the gate open until the return clears, index registers
+       load only with their valid, and a nack's reissue, a load during a
+       preemption and a resume are all driven by ``fetch_valid``.
+     - none
+     - No fault.
+     - A mutant without ``stage_valid`` in the enable fails all six runs;
+       ``+test=backpressure`` and ``+test=slots``, traces equal.
+   * - C8
+     - Ingest's record gate. ``input_record`` loads only with ``rec_ready``
+       and ``rec_valid`` high, and every reader acts only on an advance. The
+       gate is the kit's latch-based cell, so ``rec_valid`` changing while
+       ``clk`` is high cannot glitch the gated clock.
+     - none
+     - No fault.
+     - A mutant that clocks the record from ``clk`` fails all six runs.
+   * - C9
+     - In test mode all three gates are forced open, as their parents are,
+       so every flop shifts. The enable logic of the new gates is then not
+       observable in capture.
+     - low
+     - No fault. Stuck-at coverage of the enable logic is not measured.
+     - ``make check-scan`` on the final netlist; no fault simulation.
+   * - C10
+     - The timing of the new enables was unchecked: ``rec_valid`` from its
+       pin to the record gate, ``fetch_valid`` across the die to each slot
+       gate, and one more gate level in front of the context table.
+     - low
+     - The whole sign-off of power-01's layout found the first of these.
+       Setup repair after the tree had tied the record gate straight to
+       the ``rec_valid`` pin, and the electrical check failed on the
+       unbuffered port. The ECO stage now moves such loads behind the
+       port's buffer.
+     - The sign-off's electrical and slack checks of the closing run.
+   * - C11
+     - The specification's port table gave ``rec_valid`` only an input
+       buffer, wire and setup, though it now also drives a gate enable.
+     - low
+     - The row names the record gate's enable.
+     - Document change only.
+   * - C12
+     - The specification gave the sequencer's flops as 200 with no source.
+     - low
+     - The figure is now about 240, by a count of the RTL, with the queue's
+       die numbers behind their own gate.
+     - Document change only.

@@ -340,7 +340,8 @@ arrival queue, the two slot choices and the context table's port therefore
 sit behind a gate of their own below it, which opens only while a save or
 a start is chosen or under way, a die closes, a table access is in flight
 or the preemption event is set. Under load the sequencer is idle in most
-cycles, and its 200 flops then take no clock.
+cycles, and its flops (about 240 by a count of the RTL, besides the
+queue's die numbers behind their own push gate) then take no clock.
 
 The budget needs no multiplier. E is a multiple of 4, so the tracker counts
 E/4 periods of ``BUDGET`` cycles each, which is (E x ``BUDGET``) / 4 cycles.
@@ -1028,7 +1029,9 @@ they see nearly the same edge.
 port                                            budget      left in the   path inside
                                                 (ns)        block (ns)
 ==============================================  ==========  ============  ===========================
-``rec_valid``, ``rec_data``                     2.8 in      3.26          input buffer, wire, setup
+``rec_valid``, ``rec_data``                     2.8 in      3.26          input buffer, wire, setup;
+                                                                          ``rec_valid`` also the
+                                                                          record gate's enable
 ``rec_ready``                                   2.8 out     3.26          clock to output, buffer
 ``res_ready``                                   2.5 in      3.56          input buffer, skid flag,
                                                                           gate enable, report flops
