@@ -11,6 +11,11 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# The leaf buffer above the latest flop of clk at the slow corner in the
+# final layout (check-clock-tree names the flop). It follows the layout, so
+# it is looked up again whenever the tree is built anew.
+LATEST_LEAF = "clkbuf_leaf_5_u_fail_store_g_bank_7__u_bank__001_"
+
 
 class SeedError(Exception):
     pass
@@ -225,7 +230,7 @@ class Seeds:
         """one NAND2 of the APB registers made an AND2"""
         target = self.path("inverted.v")
         substitute(self.inputs.netlist, target,
-                   r"sg13g2_nand2_1 (\\u_apb_regs\._222_\s*\([^;]*?)\.Y\(", r"sg13g2_and2_1 \1.X(", 1)
+                   r"sg13g2_nand2_1 (\\u_apb_regs\._212_\s*\([^;]*?)\.Y\(", r"sg13g2_and2_1 \1.X(", 1)
         return {"EQUIVALENCE_NETLIST": target}
 
     # final DEF
@@ -270,14 +275,14 @@ class Seeds:
 
     def slow_leaf(self):
         """the leaf buffer of the latest flop of clk in the final DEF made a delay cell"""
-        target = self.swap_masters("leaf.def", lambda name, master: name == "clkbuf_leaf_1_u_fail_store_g_bank_2__u_bank__001_",
+        target = self.swap_masters("leaf.def", lambda name, master: name == LATEST_LEAF,
                                    "sg13g2_dlygate4sd3_1", 1)
         return {"CLOCK_TREE_LAYOUT": target}
 
     def weak_leaf(self):
-        """the leaf buffer of the latest flop of clk in the final DEF made one size smaller"""
-        target = self.swap_masters("weak_leaf.def", lambda name, master: name == "clkbuf_leaf_1_u_fail_store_g_bank_2__u_bank__001_"
-                                   and master == "sg13g2_buf_2", "sg13g2_buf_1", 1)
+        """the leaf buffer of the latest flop of clk in the final DEF made two sizes smaller (buf_4 to buf_1)"""
+        target = self.swap_masters("weak_leaf.def", lambda name, master: name == LATEST_LEAF
+                                   and master == "sg13g2_buf_4", "sg13g2_buf_1", 1)
         return {"CLOCK_TREE_LAYOUT": target}
 
     # parasitics
@@ -298,10 +303,11 @@ class Seeds:
                 if in_net:
                     edits += 1
                     return "*D_NET %s %g\n" % (net, float(words[2]) + 100.0)
-            elif in_net and re.match(r"\d+ \*\d+:X 0\s*$", line):
+            elif in_net and re.match(r"\d+ \*\d+:X \S+\s*$", line):
                 in_net = False
                 edits += 1
-                return line.replace(" 0\n", " 100\n")
+                words = line.split()
+                return "%s %s %g\n" % (words[0], words[1], float(words[2]) + 100.0)
             return line
 
         target = self.path("nominal.spef")
