@@ -312,6 +312,14 @@ package gilia_ras_model;
 
   endclass
 
+  // a die as ingest closes it
+  typedef struct {
+    int       run;
+    bit [7:0] die;
+    bit [2:0] status;
+    int       count;
+  } close_t;
+
   // Ingest rules, packet building and the counters that follow from them
   class stream_model;
 
@@ -321,6 +329,13 @@ package gilia_ras_model;
     bit [7:0] open_die;
     bit overflowed;
     record_t stored[$];
+
+    // Each opened die is a run with its own number. The last accepted
+    // record's place among its run's stored records is -1 if it was not
+    // stored, and the closes since the last look are kept in order.
+    int open_run;
+    int last_stored_index;
+    close_t closes[$];
 
     // expected words of every die, in order: {res_last, word}
     bit [32:0] expected[256][$];
@@ -351,6 +366,9 @@ package gilia_ras_model;
       open_die = '0;
       overflowed = 1'b0;
       stored.delete();
+      open_run = 0;
+      last_stored_index = -1;
+      closes.delete();
       for (int die = 0; die < 256; die++)
         expected[die].delete();
       pending_words = 0;
@@ -362,6 +380,7 @@ package gilia_ras_model;
     endfunction
 
     function void accept(record_t record);
+      last_stored_index = -1;
       if (open && (record_first(record) || record_die(record) != open_die))
         close(PROTOCOL_ERROR);
 
@@ -371,14 +390,16 @@ package gilia_ras_model;
           return;
         end
         open = 1'b1;
+        open_run++;
         open_die = record_die(record);
         overflowed = 1'b0;
         stored.delete();
       end
 
-      if (stored.size() < STORE_RECORDS)
+      if (stored.size() < STORE_RECORDS) begin
         stored.push_back(record);
-      else
+        last_stored_index = stored.size() - 1;
+      end else
         overflowed = 1'b1;
 
       if (record_last(record))
@@ -406,6 +427,7 @@ package gilia_ras_model;
       dies_in++;
       pending_dies++;
       open = 1'b0;
+      closes.push_back('{open_run, open_die, status, int'(stored.size())});
 
       if (status == PROTOCOL_ERROR || status == OVERFLOW) begin
         if (status == PROTOCOL_ERROR)

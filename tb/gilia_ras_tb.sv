@@ -3,6 +3,7 @@ module gilia_ras_tb;
 
   import gilia_ras_model::*;
   import gilia_ras_stimulus::*;
+  import gilia_sram_checks::*;
 
   // register map
   localparam bit [11:0] ID = 12'h000;
@@ -118,6 +119,7 @@ module gilia_ras_tb;
   // bench state
   stream_model model = new();
   die_builder builder = new();
+  sram_checker sram = new();
 
   string test_name;
   longint cycle;
@@ -225,10 +227,12 @@ module gilia_ras_tb;
   end
 
   // failures
-  function automatic void fail(string message);
+  // The SRAM checks limit their own messages, each to its first few, and
+  // are printed past the bench's limit.
+  function automatic void fail(string message, bit always_print = 1'b0);
     if (failures == 0)
       first_failure = message;
-    if (failures < FAILURE_PRINTS)
+    if (failures < FAILURE_PRINTS || always_print)
       $display("BENCH ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
     failures++;
   endfunction
@@ -257,6 +261,7 @@ module gilia_ras_tb;
       taken = rec_valid && rec_ready;
       if (taken) begin
         model.accept(rec_data);
+        sram.accepted(rec_data, model);
         accepted++;
         if (record_last(rec_data))
           last_record_cycle = cycle;
@@ -322,6 +327,7 @@ module gilia_ras_tb;
 
     if (capture_enable)
       capture[capture_pass][packet_header[29:22]].push_back(word);
+    sram.taken(word);
 
     if (packet_expected.size() == 0) begin
       if (packet_header[31:30] == 2'd0)
@@ -348,6 +354,7 @@ module gilia_ras_tb;
         dies_out++;
         retired++;
         model.pending_dies--;
+        sram.retired(packet_header[29:22]);
         retire_cycle.push_back(cycle);
         retire_time.push_back($realtime);
         retire_die.push_back(packet_header[29:22]);
@@ -395,10 +402,26 @@ module gilia_ras_tb;
   // Core reset drops every die and partly sent packet
   always @(negedge rst_n) begin
     model.core_reset();
+    sram.core_reset();
     packet_open = 1'b0;
     packet_expected.delete();
     held_valid = 1'b0;
     dies_out = 0;
+  end
+
+  // SRAM accesses of each cycle, judged between clock edges, once the
+  // first reset has acted
+  initial begin : sram_monitor
+    forever begin
+      @(negedge clk);
+      if (armed) begin
+        sram.step(bist_done, !rst_n);
+        while (sram.errors.size() != 0)
+          fail(sram.errors.pop_front(), 1'b1);
+      end else begin
+        sram_activity::accesses.delete();
+      end
+    end
   end
 
   // register access
@@ -431,6 +454,7 @@ module gilia_ras_tb;
     expect_register(PROTOCOL_ERRORS, model.protocol_errors, 32'hffff, {what, ", PROTOCOL_ERRORS"});
     expect_register(DROPPED, model.dropped, 32'hffff, {what, ", DROPPED"});
     expect_register(OVERFLOWS, model.overflows, 32'hffff, {what, ", OVERFLOWS"});
+    expect_register(PREEMPTIONS, sram.saves, 32'hffff, {what, ", PREEMPTIONS against the context saves"});
   endtask
 
   // stimulus
@@ -467,7 +491,18 @@ module gilia_ras_tb;
         return;
       end
     end
+
+    // the last records reach the store, and then no SRAM is enabled
+    waited = 0;
+    while (sram.writes_due.size() != 0 && waited < 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    sram.drained();
+    sram.quiet = 1'b1;
+    sram.quiet_reason = $sformatf("after %s drained", what);
     wait_cycles(20);
+    sram.quiet = 1'b0;
   endtask
 
   task automatic finish_bench(input bit complete);
@@ -482,6 +517,11 @@ module gilia_ras_tb;
     $display("checked %0d packets, %0d words, %0d dies retired; model: %0d regions repaired, %0d unrepairable, %0d search nodes",
              packets_checked, words_checked, retired, model.regions_repaired, model.regions_unrepairable,
              model.search_nodes);
+    $display("SRAM accesses checked: %0d bank reads, %0d bank writes, %0d context, %0d stack, %0d result buffer; %0d MBIST tests",
+             sram.bank_reads, sram.bank_writes, sram.context_accesses, sram.stack_accesses, sram.buffer_accesses,
+             sram.mbist_tests);
+    if (sram.error_count != 0)
+      $display("SRAM check errors by check:%s", sram.error_summary());
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -507,6 +547,10 @@ module gilia_ras_tb;
     presetn = 1'b0;
     @(posedge clk);
     armed = 1'b1;
+    sram.bind_memories();
+    sram_activity::recording = 1'b1;
+    sram.quiet = 1'b1;
+    sram.quiet_reason = test_name == "idle" ? "in the idle run" : "before any stimulus";
 
     repeat (2) @(posedge pclk);
     $asserton;
@@ -527,6 +571,7 @@ module gilia_ras_tb;
       slots = 8;
     end
     all_slots = (32'd1 << slots) - 1;
+    sram.expect_slots(slots);
 
     if (check_registers) begin
       expect_register(CONTROL, 0, '1, "after reset");
@@ -538,6 +583,7 @@ module gilia_ras_tb;
       expect_counters("after reset");
       expect_register(PREEMPTIONS, 0, '1, "after reset");
     end
+    sram.quiet = 1'b0;
   endtask
 
   // Core reset asserted and released between clock edges
@@ -665,6 +711,8 @@ module gilia_ras_tb;
   // Clocks running and nothing else
   task automatic test_idle();
     watchdog_cycles = 8000;
+    sram.quiet = 1'b1;
+    sram.quiet_reason = "in the idle run";
     wait_cycles(50);
     $display("FIGURE load_start_ns %0.0f", $realtime);
     for (int i = 0; i < 5000; i++) begin
@@ -1338,6 +1386,7 @@ module gilia_ras_tb;
 
     // at idle from the pin, with a record held off until it ends
     started = cycle;
+    sram.expect_mbist();
     fork
       pulse_bist_start();
     join_none
@@ -1375,6 +1424,7 @@ module gilia_ras_tb;
       wait_drained(20000, "die held during MBIST");
 
     // at idle from CONTROL: done and fail clear at the start
+    sram.expect_mbist();
     apb_write(CONTROL, 1);
     falls = 1'b0;
     count = 0;
@@ -1390,6 +1440,8 @@ module gilia_ras_tb;
       fail($sformatf("bist_fail %0d with sram_fault %0d after a CONTROL start", bist_fail, sram_fault));
     expect_register(CONTROL, 0, '1, "CONTROL bit 0 reads 0");
     apb_write(IRQ_STATUS, 32'hf);
+    if (sram.mbist_tests != 2)
+      fail($sformatf("%0d MBIST tests seen at the memories, expected 2", sram.mbist_tests));
     if (sram_fault != 0)
       return;
 
@@ -1430,6 +1482,7 @@ module gilia_ras_tb;
 
     // pin and CONTROL together start one test
     apb_write(IRQ_STATUS, 32'hf);
+    sram.expect_mbist();
     fork
       pulse_bist_start();
     join_none
@@ -1451,6 +1504,8 @@ module gilia_ras_tb;
     end
     if (!bist_done)
       fail("a second MBIST ran after the pin and CONTROL started one together");
+    if (sram.mbist_tests != 3)
+      fail($sformatf("%0d MBIST tests seen at the memories, expected 3", sram.mbist_tests));
 
     // then traffic again over the memories that MBIST left
     for (int i = 0; i < 10; i++) begin

@@ -1,4 +1,42 @@
 // Behavioural model of the kit's 256-word single-port SRAM macros, of any word width
+
+// Accesses of every model instance, for the testbench to judge
+package sram_activity;
+
+  typedef struct {
+    int        memory;
+    bit        write;
+    bit        read;
+    bit [7:0]  address;
+    bit [63:0] data;
+  } access_t;
+
+  string   names[$];
+  int      widths[$];
+  bit      recording = 1'b0;
+  access_t accesses[$];
+
+  function automatic int register(string name, int width);
+    names.push_back(name);
+    widths.push_back(width);
+    return names.size() - 1;
+  endfunction
+
+  // data is the word written, or the word read
+  function automatic void record(int memory, bit write, bit read, bit [7:0] address, bit [63:0] data);
+    access_t access;
+    if (!recording)
+      return;
+    access.memory = memory;
+    access.write = write;
+    access.read = read;
+    access.address = address;
+    access.data = data;
+    accesses.push_back(access);
+  endfunction
+
+endpackage
+
 module sram_single_port_model #(
   parameter int WIDTH = 32
 ) (
@@ -30,6 +68,7 @@ module sram_single_port_model #(
   logic [WIDTH-1:0] stored;
   logic [WIDTH-1:0] fault_mask;
   int fault;
+  int memory_id;
 
   initial begin
     fault = 0;
@@ -37,17 +76,18 @@ module sram_single_port_model #(
     fault_mask = '0;
     if (fault != 0)
       fault_mask[FAULT_BIT] = 1'b1;
+    memory_id = sram_activity::register($sformatf("%m"), WIDTH);
   end
 
-  // enable and BIST port checks
+  // BIST port check
   always @(posedge A_CLK) begin
-    assert (!A_MEN || A_REN || A_WEN)
-    else $error("%m: A_MEN high in a cycle without a read or a write");
     assert (!A_BIST_EN)
     else $error("%m: A_BIST_EN high");
   end
 
-  // write with bit mask, then read; both together is a write-through
+  // Write with bit mask, then read; both together is a write-through.
+  // Every enabled cycle goes to the activity record, where the testbench
+  // judges whether the function needed it.
   always @(posedge A_CLK) begin
     if (A_MEN && !A_BIST_EN) begin
       stored = memory[A_ADDR];
@@ -57,6 +97,8 @@ module sram_single_port_model #(
       end
       if (A_REN)
         A_DOUT <= A_ADDR == FAULT_ADDRESS ? stored ^ fault_mask : stored;
+      sram_activity::record(memory_id, A_WEN, A_REN, A_ADDR,
+                            64'(A_REN && A_ADDR == FAULT_ADDRESS ? stored ^ fault_mask : stored));
     end
   end
 
