@@ -96,3 +96,12 @@ EDIT_TARGET ?=
 selftest-layout: final
 	LAYOUT=$(EDIT_SOURCE) EDIT=$(EDIT_FAULT) TARGET=$(EDIT_TARGET) \
 	  $(LAYOUT_EXE) -threads 4 -exit scripts/selftest_edit_layout.tcl
+
+# seeded RTL faults that the bench's SRAM checks must report (run bench-01);
+# SRAM_FAULT_CASES picks cases by name
+SRAM_FAULT_DIR ?= $(WORK)/sram-faults
+SRAM_FAULT_CASES ?=
+
+.PHONY: check-sram-faults
+check-sram-faults:
+	JOBS=$(THREADS) scripts/sram_fault_cases.sh $(SRAM_FAULT_DIR) $(SRAM_FAULT_CASES)
