@@ -121,3 +121,13 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - power-01-quarter-breakdown.rst
+   * - bench-01
+     - 59d91ac
+     - bench, coverage and mutant checks with SRAM access checks; 15 seeded RTL faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-01-sram-checks.rst

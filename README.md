@@ -51,7 +51,7 @@ runs are recorded in runs/.
 | quarter-load power | at most 40% of full load | 37.57% (31.26 of 83.21 mW), 2.43 points in hand, run power-01 on commit de41455 (route-05: 39.72%) | check-power |
 | total power, full-load window | none | 113.51 mW, typical corner | sign-off power |
 | flops behind clock gates | at least 90% | 99.59% | check-gating |
-| no SRAM enabled without an access | asserted in the testbench | the SRAM models assert it; all 12 runs pass on the RTL and both netlists | sign-off bench, gatesim |
+| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against the access that needs it; all 12 runs pass on the RTL, not yet run on the netlists | sign-off bench of run bench-01, commit 59d91ac |
 | clock insertion delay | at most 3.0 ns | 2.823 ns slow, 1.245 ns fast | check-clock-tree |
 | clock skew, flops and SRAM pins | at most 0.6 ns | 0.493 ns slow, 0.251 ns fast | check-clock-tree |
 | clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.346 ns slow, 0.195 ns fast | check-clock-tree |
@@ -103,6 +103,7 @@ link to a cache folder.
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the test command below |
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners and SDC of both modes for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
+| `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (15 cases in under a minute, run bench-01) |
 | `make check-selftest` | every own check above and the route gate, each run on seeded faults of the final layout that it must fail (32 cases in about 5 minutes on 4 threads, run checks-01); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
