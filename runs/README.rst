@@ -131,6 +131,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - power-01-quarter-breakdown.rst
+   * - bench-01
+     - 59d91ac
+     - bench, coverage and mutant checks with SRAM access checks; 15 seeded RTL faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-01-sram-checks.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
