@@ -348,7 +348,9 @@ as route-01 to route-05.
      - low
      - No fault in the RTL. The testbench bounds the cycles from a die
        event to its context-table write at the SRAM model's port.
-     - To be filled in from the bench record of the closing commit.
+     - The testbench's close bound (run bench-01): the fault case
+       context-close-late fails it, and the mutant draw's inverted
+       ``port_busy`` now fails ``+test=quarter``.
    * - C7
      - A slot's crossbar gate. After a slot's last request the stage
        valids keep the gate open until the return clears, index registers
