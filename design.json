@@ -59,7 +59,7 @@
     "files": [
       "tb/gilia_ras_model.sv",
       "tb/gilia_ras_stimulus.sv",
-      "tb/gilia_sram_checks.sv",
+      "tb/sram_access_checks.sv",
       "tb/gilia_apb_master.sv",
       "tb/gilia_ras_tb.sv"
     ],

@@ -11,7 +11,7 @@ in every cycle, would have passed.
 We now count an access only where the function needs it: a read whose data
 some unit takes, or a write that the function needs. Each model logs its
 enabled cycles (address, read or write, and the word) into the package
-``sram_activity`` beside it. The package ``gilia_sram_checks`` of the
+``sram_activity`` beside it. The package ``sram_access_checks`` of the
 testbench takes the log at every falling edge of ``clk`` and judges it
 against what the ports show: the records accepted, the closes that the
 reference model derives from them, the words taken at ``res_`` and the
@@ -185,10 +185,17 @@ run and 11.6 s in an earlier run of the same bench on a busier machine
 Not checked
 -----------
 
-* The gate-level runs (gatesim) were not run. The checks find each model
-  by its instance name, and a flattened netlist may name them in a way
-  that the checks don't recognize, which the bench reports as "SRAM model
-  ... has no place in the design".
+* The checks' package first stood in ``tb/gilia_sram_checks.sv``. The
+  sign-off's gatesim left that file out of its netlist benches, which then
+  did not build (``Reference to 'sram_checker' before declaration``),
+  while its RTL bench took it. The file name began with that of the
+  design's module ``gilia_sram``, and once the file and package were
+  renamed ``sram_access_checks`` the gatesim took it. Run alone on the
+  layout of commit ea03aaa (``--only gatesim``, own output folder), it then
+  passed 24 of 24 in 492 s, with the checks finding every model by its
+  flattened name, for example in the workload run on the final netlist::
+
+      SRAM accesses checked: 11520 bank reads, 11520 bank writes, 480 context, 8128 stack, 0 result buffer; 0 MBIST tests
 * A push is checked for its frame, its level and its pair of words, but not
   against the search: a push that the search did not need would pass.
 * Result-buffer writes are not counted against the words sent, because a

@@ -3,7 +3,7 @@ module gilia_ras_tb;
 
   import gilia_ras_model::*;
   import gilia_ras_stimulus::*;
-  import gilia_sram_checks::*;
+  import sram_access_checks::*;
 
   // register map
   localparam bit [11:0] ID = 12'h000;

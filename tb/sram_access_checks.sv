@@ -1,5 +1,5 @@
 // SRAM accesses of gilia_ras against the accesses that its function needs
-package gilia_sram_checks;
+package sram_access_checks;
 
   import gilia_ras_model::*;
 
