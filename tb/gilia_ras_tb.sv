@@ -1480,6 +1480,70 @@ module gilia_ras_tb;
                        bist_done));
     end
     expect_register(STATUS, 32'h10, '1, "after a core reset that bist_start fell in");
+
+    start_across_reset();
+  endtask
+
+  // The start pin rises at each half-cycle phase from two cycles before the
+  // core reset pin rises to seven after it, and stays high past the release.
+  // A pin already high at the release must start nothing, a rise well after
+  // it must start exactly one test, and the phases in between may start one
+  // only if every later phase does too.
+  task automatic start_across_reset();
+    localparam int EARLIEST = -4;
+    localparam int LATEST = 14;
+    localparam int CERTAIN = 12;
+    int first_start;
+    bit started;
+    int cycles;
+
+    watchdog_cycles += (LATEST - EARLIEST + 1) * (MBIST_CYCLES + 100);
+    first_start = LATEST + 1;
+    for (int offset = EARLIEST; offset <= LATEST; offset++) begin
+      @(negedge clk);
+      #1;
+      rst_n = 1'b0;
+      wait_cycles(2);
+      @(negedge clk);
+      #1;
+      fork
+        begin
+          #((8 + offset) * clk_period_ns / 2.0);
+          bist_start = 1'b1;
+        end
+        begin
+          #(4 * clk_period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      wait_cycles(30);
+      bist_start = 1'b0;
+
+      // MBIST holds rec_ready low from its start to its end
+      started = !rec_ready;
+      if (started) begin
+        wait_bist_done($sformatf("bist_start rising %0d half cycles after the core reset", offset), cycles);
+        if (bist_fail)
+          fail($sformatf("bist_fail after a start %0d half cycles after the core reset", offset));
+        wait_cycles(8);
+        if (!rec_ready)
+          fail($sformatf("rec_ready low after the test that bist_start started %0d half cycles after the core reset",
+                         offset));
+      end else if (bist_done) begin
+        fail($sformatf("bist_done without a test, bist_start %0d half cycles after the core reset", offset));
+      end
+
+      if (started && offset < 0)
+        fail($sformatf("bist_start high %0d half cycles before the core reset ended started MBIST", -offset));
+      if (!started && offset >= CERTAIN)
+        fail($sformatf("bist_start rising %0d half cycles after the core reset started no MBIST", offset));
+      if (!started && offset > first_start)
+        fail($sformatf("bist_start rising %0d half cycles after the core reset started no MBIST, %0d did",
+                       offset, first_start));
+      if (started && first_start > offset)
+        first_start = offset;
+    end
+    $display("bist_start across the core reset: tests from a rise %0d half cycles after it", first_start);
   endtask
 
   // Random res_ready and record gaps with settings changed under traffic
