@@ -273,7 +273,7 @@ equivalence: synth
 # function checks of the sign-off: the bench on the RTL, its coverage and its mutants
 bench:
 	rm -rf $(WORK)/signoff-function
-	signoff run signoff/gilia_ras.toml --only lock,design,bench,coverage,mutants --out $(WORK)/signoff-function
+	signoff run signoff/gilia_ras.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(WORK)/signoff-function
 
 # the routed layout: placement, supplies, routing, constraints and slack
 ROUTE_LAYOUT ?= $(RESULTS)/6_final.odb
