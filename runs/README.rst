@@ -121,3 +121,13 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - power-01-quarter-breakdown.rst
+   * - mutants-02
+     - 8341f3a
+     - bench, coverage and mutant checks, with the survivors probed from the ports
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-02-directed-checks.rst

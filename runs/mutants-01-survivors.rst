@@ -103,3 +103,8 @@ four-finishes rule reads is never the mutated one.
 These five are weaknesses of the mutant bars rather than of the bench, but
 they are written down as survivors: no run fails on them, and only the
 reasoning above says that none can.
+
+Run mutants-02 later drove each of the five from the ports with directed
+stimulus and compared every port value with and without the mutant. None
+changed an output, and they stay survivors under their new numbers 25, 90,
+98, 101 and 106.

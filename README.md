@@ -64,7 +64,7 @@ runs are recorded in runs/.
 | routing | no overflow, no router violation | 0 edges short of tracks, 0 violations | flow log, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.26% lines, 99.07% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved | sign-off mutants of route-06, commit 5608cbb (route-05: 27 and 16) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; six survivors that by reasoning change no output, none proved, five of them also driven from the ports without effect (run mutants-02) | make bench of run mutants-02, commit 8341f3a (route-06: 29 and 16) |
 | equivalence, final netlist to RTL | proved | EQUIVALENT | make equivalence |
 
 The power ratios divide standard-cell power from the testbench's idle and
