@@ -141,6 +141,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - bench-01-sram-checks.rst
+   * - mutants-02
+     - 8341f3a
+     - bench, coverage and mutant checks, with the survivors probed from the ports
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-02-directed-checks.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
