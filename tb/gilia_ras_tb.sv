@@ -1559,6 +1559,8 @@ module gilia_ras_tb;
       #1;
       rst_n = 1'b0;
       wait_cycles(2);
+      // the SRAM checks take the accesses of a test that this phase may start
+      sram.expect_mbist();
       @(negedge clk);
       #1;
       fork
