@@ -3,22 +3,23 @@ gilia_ras,bench_die_interval_cycles,36.19
 gilia_ras,bench_ingest_die_interval_cycles,50.19
 gilia_ras,bench_load_end_ns,31753
 gilia_ras,bench_load_start_ns,15466
-gilia_ras,bench_mbist_cycles,2577
+gilia_ras,bench_mbist_cycles,2578
 gilia_ras,bench_preemptions,0
 gilia_ras,bench_quarter_die_interval_cycles,97.79
 gilia_ras,bench_quarter_slots,2
 gilia_ras,bench_slots,6
-gilia_ras,cell_area_um2,2.57221e+06
+gilia_ras,cell_area_um2,2.56584e+06
 gilia_ras,core_area_um2,5.64429e+06
 gilia_ras,die_area_um2,5.74986e+06
 gilia_ras,die_interval_at_8_slots,27.1425
 gilia_ras,excepted_endpoints,204
 gilia_ras,exceptions,15
-gilia_ras,hold_slack_ns,0.07526
+gilia_ras,hold_slack_ns,0.054141
 gilia_ras,max_delays_ns,6.25
+gilia_ras,outline_aspect,1.49396
 gilia_ras,period_ns,6.25
-gilia_ras,power_mw,113.51
-gilia_ras,setup_slack_ns,0.128123
-gilia_ras,synth_cells,110602
-gilia_ras,timed_endpoints,163633
-gilia_ras,wire_length_um,1.01171e+07
+gilia_ras,power_mw,112
+gilia_ras,setup_slack_ns,0.055087
+gilia_ras,synth_cells,108817
+gilia_ras,timed_endpoints,163650
+gilia_ras,wire_length_um,1.10291e+07
