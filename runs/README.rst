@@ -151,6 +151,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - mutants-02-directed-checks.rst
+   * - route-07
+     - 58c35a1
+     - GDS from a clean checkout, whole sign-off recorded (SIGNOFF PASS) and every own check
+     - +0.055
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - route-07-closing-signoff.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

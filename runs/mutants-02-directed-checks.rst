@@ -30,7 +30,8 @@ mutants-01  today  file                       line  change
 ==========  =====  =========================  ====  ==========================================
 
 The draw's other survivor over all modules, 19, is the one that power-01
-records, and it is not treated here.
+records, and it is not treated here. The SRAM access checks of bench-01
+catch it, and the closing run route-07 counts it caught (29 of 30).
 
 How the mutants were run
 ------------------------

@@ -10,21 +10,19 @@ host-link block. The block is one flat level, `gilia_ras`, in IHP SG13G2 at
 
 ![Routed layout](doc/pictures/layout.png)
 
-The routed layout of run route-05 (commit 8f630e7), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
+The routed layout of the closing run route-07 (commit 58c35a1), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off of route-05, and its
-repeat route-06 on commit 5608cbb with the same figures, ends SIGNOFF OPEN,
-with every check passing but one. That one, the sign-off's
-rtl check, fails on a fault of the check itself (it numbers the bits of a
-`typedef logic [12:1]` register from 0 where the RTL and both netlists
-number them from 1); it stands open in `signoff/pending` with a reason that
-starts with "tool:", and the equivalence proof of the final netlist against
-the RTL (`make equivalence`, EQUIVALENT on route-05's netlist) stands in for
-it. Timing is closed in both modes at every corner, and every target below
-is met. The record of run route-05 in runs/ has the excerpts, the worst
-paths and the weaknesses that remain.
+The design is **signed off**. From a clean checkout of commit 58c35a1,
+`make signoff SIGNOFF_ARGS=--record` (run route-07) ended with
+`SIGNOFF PASS gilia_ras: 29 passed`, the locked outline goals among them,
+and every own check passed on the same final layout. Timing is closed in
+both modes at every corner, and every target below is met. The record of
+route-07 in runs/ has the excerpts and the weaknesses that remain, of which
+the thinnest margins are the clock tree's at the slow corner (insertion
+2.953 ns against 3.0 ns, flop skew 0.344 ns against 0.35 ns). signoff/pending
+is empty.
 
 ## RTL freeze
 
@@ -39,37 +37,41 @@ from a report, a review or a failing test, recorded in runs/.
 
 ## Targets
 
-Every figure is from run route-05 on commit 8f630e7, the final layout with
-the extraction that the sign-off reads, unless the row says otherwise. The
-runs are recorded in runs/.
+Every figure is from the closing run route-07 on commit 58c35a1: the
+whole sign-off and the own checks on one final layout, with the extraction
+that the sign-off reads. The runs are recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, both modes, every corner | no negative slack | +0.128 ns (func, slow); shift +3.26 ns | sign-off slack |
-| hold, both modes, every corner | no negative slack | +0.075 ns (fast); +0.146 ns at slow | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.27% (1.89 of 83.21 mW), run power-01 on commit de41455 (route-05: 2.93%) | check-power |
-| quarter-load power | at most 40% of full load | 37.57% (31.26 of 83.21 mW), 2.43 points in hand, run power-01 on commit de41455 (route-05: 39.72%) | check-power |
-| total power, full-load window | none | 113.51 mW, typical corner | sign-off power |
-| flops behind clock gates | at least 90% | 99.59% | check-gating |
-| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against the access that needs it; all 12 runs pass on the RTL, not yet run on the netlists | sign-off bench of run bench-01, commit 59d91ac |
-| clock insertion delay | at most 3.0 ns | 2.823 ns slow, 1.245 ns fast | check-clock-tree |
-| clock skew, flops and SRAM pins | at most 0.6 ns | 0.493 ns slow, 0.251 ns fast | check-clock-tree |
-| clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.346 ns slow, 0.195 ns fast | check-clock-tree |
-| hold buffers | under 2% of cell area | 0.727% (1,535 buffers) | check-hold-buffers |
-| static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.361% VDD, 1.331% VSS | sign-off ir |
+| setup, both modes, every corner | no negative slack | +0.055 ns (func, slow); shift +3.220 ns | sign-off slack |
+| hold, both modes, every corner | no negative slack | +0.054 ns (fast); +0.180 ns at slow | sign-off slack |
+| idle standard-cell power | at most 15% of full load | 2.31% (1.885 of 81.631 mW) | check-power |
+| quarter-load power | at most 40% of full load | 38.36% (31.313 of 81.631 mW), 1.64 points in hand | check-power |
+| total power, full-load window | none | 112.00 mW, typical corner | sign-off power |
+| flops behind clock gates | at least 90% | 99.59% (22,858 of 22,952) | check-gating |
+| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against the access that needs it (run bench-01); all 12 runs pass on the RTL and on both netlists | sign-off bench and gatesim |
+| clock insertion delay | at most 3.0 ns | 2.953 ns slow, 1.227 ns fast | check-clock-tree |
+| clock skew, flops and SRAM pins | at most 0.6 ns | 0.520 ns slow, 0.189 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.344 ns slow, 0.139 ns fast | check-clock-tree |
+| hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
+| static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.318% VDD, 1.300% VSS | sign-off ir |
 | throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
-| size | about 100,000 cells | 100,290 cells without buffers and ties, 16 SRAMs | sign-off size |
-| utilization | 62% at the start | 62.0% start, 63.4% placed | check-floorplan |
+| size | about 100,000 cells | 98,683 cells without buffers and ties, 16 SRAMs | sign-off size |
+| outline | die area 5,720,000 to 5,750,000 um2, aspect 1.485 to 1.515 | 5,749,859 um2, 1.494 | sign-off goals |
+| utilization | 62% at the start | 61.8% start, 63.4% placed | check-floorplan |
 | scan | 16 chains, clk chains within 5% | 15 x 1,523 flops on clk, 107 on pclk; all shift on the final netlist | check-floorplan, check-scan |
 | routing | no overflow, no router violation | 0 edges short of tracks, 0 violations | flow log, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.26% lines, 99.07% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; six survivors that by reasoning change no output, none proved, five of them also driven from the ports without effect (run mutants-02) | make bench of run mutants-02, commit 8341f3a (route-06: 29 and 16) |
-| equivalence, final netlist to RTL | proved | EQUIVALENT | make equivalence |
+| coverage | 90% of lines and branches | 99.49% lines, 99.21% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved, all five driven from the ports without effect (run mutants-02) | sign-off mutants |
+| equivalence, final netlist to RTL | proved | 6 of 6 items, and the rtl check's 22,969 registers proved equal to the RTL | sign-off equiv, rtl |
+| MBIST and scan on the final netlist | pass | the mbist runs pass in gatesim on both netlists; all 16 chains shift | sign-off gatesim, check-scan |
 
 The power ratios divide standard-cell power from the testbench's idle and
 quarter-load runs by that of the full-load window, in which every slot
-searches, all on the final netlist with extracted parasitics.
+searches, all on the final netlist with extracted parasitics. The quarter
+ratio read 37.57% in run power-01 on the same layout, and moved with the
+load windows of the testbench's netlist runs (record route-07).
 
 ## Documents
 
@@ -102,9 +104,9 @@ link to a cache folder.
 | `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the test command below |
-| `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners and SDC of both modes for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
+| `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes, Liberty of scan shift at the slow and fast corners and the scan chain view, for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
 | `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (15 cases in under a minute, run bench-01) |
-| `make check-selftest` | every own check above and the route gate, each run on seeded faults of the final layout that it must fail (32 cases in about 5 minutes on 4 threads, run checks-01); `SELFTEST_CASES` picks some |
+| `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (40 cases, run route-07); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
 
