@@ -9,8 +9,11 @@ Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it.
 
-Unless a figure names another source, it comes from the final layout of run
-route-05 (commit 8f630e7), the layout that is handed off.
+Unless a figure names another source, it comes from run route-07 (commit
+58c35a1), the closing run, whose whole sign-off ended SIGNOFF PASS. Its
+final layout is the one handed off. The views and their checks were built
+at commit ea03aaa, on a layout whose final DEF is byte-identical to
+route-07's.
 
 Pins and edges
 --------------
@@ -52,10 +55,10 @@ drives both at 25 MHz. The block generates and divides no clock, and it
 forwards none.
 
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
-limited to 3.0 ns and skew to 0.6 ns. On route-05 the ``clk`` tree reaches
-2.823 ns at the slow corner and 1.245 ns at the fast one, with 0.493 and
-0.251 ns of skew over flops and SRAM clock pins. The ``pclk`` tree reaches
-1.055 and 0.457 ns.
+limited to 3.0 ns and skew to 0.6 ns. On route-07 the ``clk`` tree reaches
+2.953 ns at the slow corner and 1.227 ns at the fast one, with 0.520 and
+0.189 ns of skew over flops and SRAM clock pins, and 0.344 and 0.139 ns
+among the flops alone. The ``pclk`` tree reaches 1.157 and 0.504 ns.
 
 Resets
 ------
@@ -81,9 +84,10 @@ registers, and not from the ``clk`` or ``pclk`` pin. The handed-off
 constraints take as that reference the register clock pin nearest the mean
 arrival over all registers of the clock. The ``rec_`` and ``res_`` ports
 are registered in flops beside their pins. ``rec_valid`` and ``rec_data``
-load straight into flops, ``rec_ready`` and the ``res_`` outputs come from
-flops, and ``res_ready`` reaches only a skid flag and the enable of a clock
-gate.
+load straight into flops, and ``rec_valid`` also enables the clock gate of
+ingest's record bits, behind the port's input buffer. ``rec_ready`` and the
+``res_`` outputs come from flops, and ``res_ready`` reaches only a skid
+flag and the enable of a clock gate.
 
 =============================================  ===========  ==========  ========
 ports                                          clock        budget      edge
@@ -112,27 +116,34 @@ the mean over all registers of the clock that sets the reference. Each
 corner was timed in its own session with that corner's libraries and SPEF
 (slow 1.08 V and 125 C with the slow extraction, typical 1.2 V and 25 C
 with the nominal one, fast 1.32 V and -40 C with the fast one). The figures
-are those that ``make handoff-views`` printed into its timing logs, run at
-commit 066ea73 on route-05's final layout. The sign-off of route-05 gave
-the same means over all registers, to within 1 ps.
+are those that ``make handoff`` printed into its timing logs at commit
+ea03aaa, on the closing layout.
 
 ======  ======================  =======================  =======================  ==============
-corner  ``clk``, 46 ``rec_``    ``clk``, 54 ``res_``     ``pclk``, 69 APB         mean over all
+corner  ``clk``, 47 ``rec_``    ``clk``, 54 ``res_``     ``pclk``, 69 APB         mean over all
         registers, mean         registers, mean          registers, mean          registers,
         (range)                 (range)                  (range)                  ``clk`` / ``pclk``
 ======  ======================  =======================  =======================  ==============
-slow    2.538 (2.507 to 2.551)  2.617 (1.918 to 2.644)   0.968 (0.300 to 1.005)   2.556 / 0.984
-typ     1.623 (1.601 to 1.632)  1.682 (1.246 to 1.702)   0.619 (0.192 to 0.647)   1.639 / 0.625
-fast    1.100 (1.082 to 1.107)  1.143 (0.858 to 1.158)   0.417 (0.132 to 0.435)   1.112 / 0.421
+slow    2.545 (1.541 to 2.655)  2.524 (1.766 to 2.576)   0.975 (0.213 to 1.019)   2.542 / 0.997
+typ     1.613 (0.980 to 1.667)  1.609 (1.136 to 1.639)   0.625 (0.138 to 0.659)   1.624 / 0.635
+fast    1.072 (0.659 to 1.096)  1.079 (0.775 to 1.097)   0.426 (0.098 to 0.448)   1.095 / 0.433
 ======  ======================  =======================  =======================  ==============
 
-All times are in ns. The early end of the ``res_`` and APB ranges is a
-clock gate, not a flop. ``res_ready`` enables the result output register's
-gate and the APB inputs enable the APB unit gates, whose clock pins lie
-higher in the tree than the flops. The ``rec_`` registers are 46 and not
-66, because ``rec_data[19:0]`` is reserved and read by nothing.
+All times are in ns. The early end of each range is a clock gate, not a
+flop. ``rec_valid`` enables the gate of ingest's record bits, ``res_ready``
+the result output register's gate and the APB inputs the APB unit gates,
+and the clock pins of these gates lie higher in the tree than the flops.
+The ``rec_`` registers are 46 flops and the record gate, and not 66 flops,
+because ``rec_data[19:0]`` is reserved and read by nothing.
 ``pwdata[31:8]`` reaches no register either, so the models hold no arc for
 these inputs.
+
+The sign-off of route-07 gives later means over all registers, 2.632,
+1.679 and 1.129 ns on ``clk`` and 1.080, 0.687 and 0.465 ns on ``pclk`` at
+the slow, typical and fast corners. The hand-off sessions read the
+constraints without their ``set_driving_cell`` lines (see Hand-off views),
+while the sign-off times the clock pins behind the driving cell. We
+expect that to account for the difference, but it was not checked.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous in functional
 use. ``bist_start`` is synchronized to ``clk`` and acts on its rising edge,
@@ -172,43 +183,50 @@ chip's strap width and spacing allow.
 
 The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
-full-load power, since static drop scales with current. On route-05 the
-sign-off gives 1.361% on VDD and 1.331% on VSS at its full-load power of
-113.51 mW (typical corner). The drop in the chip's own grid down to the
-taps adds to the block's, so the chip must budget its share separately.
+full-load power, since static drop scales with current. On route-07 the
+sign-off gives 1.32% (15.8 mV) on VDD and 1.30% (15.6 mV) on VSS at its
+full-load power of 112.00 mW (typical corner). The worst point of each
+rail lies near the east edge of the core, at (2904.53, 1451.03) um on VDD
+and (2868.92, 1470.12) um on VSS. The drop in the chip's own grid down to
+the taps adds to the block's, so the chip must budget its share
+separately.
 
 The project's power check computes the power of three bench runs on the
 final netlist, each over the load window that the run prints. The table
-gives its figures from the logs of route-05 (``checks/power`` of that
-build, commit 8f630e7). They will be renewed from the closing run. Every
-run is at the typical corner (1.2 V, 25 C) with the nominal extraction of
-the final DEF, and the activity comes from a simulation without cell
-delays, so glitch power is left out.
+gives its figures from the logs of route-07 (``checks/power`` of that
+build). Every run is at the typical corner (1.2 V, 25 C) with the nominal
+extraction of the final DEF, and the activity comes from a simulation
+without cell delays, so glitch power is left out.
 
-=============  ===================  ====================  ==========  ==========  ==============  ==========
-load           bench run            window (ns)           cells (mW)  clock tree  SRAMs (mW,      total (mW)
-                                                                      (mW)        estimate)
-=============  ===================  ====================  ==========  ==========  ==============  ==========
-full load      ``+test=workload``   15,341 to 29,828      84.26       30.45       5.30            89.56
-quarter load   ``+test=quarter``    5,647 to 29,422       33.47       13.50       0.92            34.38
-idle           ``+test=idle``       1,822 to 33,072       2.47        2.06        0.00            2.47
-=============  ===================  ====================  ==========  ==========  ==============  ==========
+=============  ===================  ====================  ==========  ==========  ==============
+load           bench run            window (ns)           cells (mW)  clock       SRAMs (mW,
+                                                                      group (mW)  estimate)
+=============  ===================  ====================  ==========  ==========  ==============
+full load      ``+test=workload``   15,184 to 31,091      81.631      29.09       4.576
+quarter load   ``+test=quarter``    5,984 to 29,228       31.313      11.93       0.978
+idle           ``+test=idle``       1,966 to 33,216       1.885       1.63        0.002
+=============  ===================  ====================  ==========  ==========  ==============
 
-The clock tree is part of the cells' figure. Leakage is 0.03 mW in each
-run. The sign-off's own power check on the same layout gives 113.51 mW for
-the full-load window (internal 84.84, switching 28.64, leakage 0.03 mW),
-where the project's check gives 89.56 mW (internal 60.24, switching 29.28,
-leakage 0.03 mW). The difference lies in internal power and has not been
-traced. The IR drop above is signed off at the higher figure. MBIST
-accesses all 16 SRAMs in every cycle and, by estimate, can draw more than
-the full-load workload while it runs. It was not measured.
+Quarter load draws 38.36% of the full-load cell power and idle 2.31%. The
+clock group is the power report's and is part of the cells' figure.
+Leakage is 0.03 mW in each run. The sign-off's own power check on the same
+layout gives 112.00 mW for its full-load window, 15,466 to 31,753 ns of
+its own bench run (internal 83.00, switching 28.97, leakage 0.03 mW).
+Over its own window the project's check gives 86.21 mW with the SRAMs
+(internal 57.46, switching 28.71, leakage 0.03 mW). Nearly all of the
+difference lies in internal power, and it has not been traced. The IR drop
+above is signed off at the higher figure. MBIST accesses all 16 SRAMs in
+every cycle and, by estimate, can draw more than the full-load workload
+while it runs. It was not measured.
 
 Layers
 ------
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid, and it blocks those layers over its whole area. TopMetal2 is the
-chip's, and the chip may route over the block on it.
+chip's, and the chip may route over the block on it. On route-07 the signal
+wires lie on Metal2 to Metal5, with 1,940, 3,258, 3,203 and 2,628 mm on
+them (11,029 mm in all), and none on Metal1 or TopMetal1.
 
 MBIST
 -----
@@ -217,9 +235,9 @@ MBIST runs March C- over all SRAMs at the core clock. It starts on a rising
 edge of ``bist_start`` or on an APB write of 1 to ``CONTROL`` bit 0, and
 only when the block is idle, as the interface section "MBIST" defines.
 Otherwise the request is refused and flagged in ``STATUS`` and
-``IRQ_STATUS``. A test takes 2,577 ``clk`` cycles in the bench run
-``+test=mbist``, or about 16 us. ``bist_done`` then rises, and
-``bist_fail`` shows whether any read differed. The memories hold no useful
+``IRQ_STATUS``. A test takes 2,578 ``clk`` cycles in the bench run
+``+test=mbist`` of route-07's sign-off, or about 16 us. ``bist_done`` then
+rises, and ``bist_fail`` shows whether any read differed. The memories hold no useful
 data afterwards, which has no effect on later traffic. A core reset ends a
 running test.
 
@@ -245,8 +263,8 @@ pin                     in scan test
 
 With ``test_mode`` at 1 the reset pins reach every flop's reset, so they
 have recovery and removal checks. At the smallest slews the slow shift
-model asks that ``rst_n`` be released at least 2.46 ns before the ``clk``
-pin's edge and held 1.98 ns after it, and the tester must not move it
+model asks that ``rst_n`` be released at least 3.00 ns before the ``clk``
+pin's edge and held 1.70 ns after it, and the tester must not move it
 during shift. The SRAMs are not in the chains. Their enables come from
 flops that shift, so they may be accessed during shift and hold no useful
 data after scan test.
@@ -266,7 +284,7 @@ whether it inverts, for example::
           u_apb_reset_sync.stage2$_DFF_PN0_ ( IN SCD ) ( OUT Q )
 
 Instance names are escaped as in the final DEF. Every chain shifts a
-pattern through on the final netlist (``make check-scan`` on route-05).
+pattern through on the final netlist (``make check-scan`` on route-07).
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
@@ -340,17 +358,35 @@ after the file, so a shift model reads ``gilia_ras_shift_slow`` or
 ``gilia_ras_shift_fast`` and can't be taken for a functional one. The cell
 is ``gilia_ras`` in every model. Each model holds the block's clock
 insertion delay as clock-tree arcs on ``clk`` and ``pclk``, and its setup,
-hold and output arcs count from those pins.
+hold and output arcs count from those pins. The session reads the
+constraints without their ``set_driving_cell`` lines, so every arc starts
+at the pin, the clock pins included, and the chip's timing puts its own
+driver in front of each one.
 
 The functional models time the functional mode as the layout flow does,
 with ``test_mode`` at 0 and ``scan_en`` left free, so that the scan ports
 keep their setup, hold and output arcs. The shift models read the shift
 constraints as they stand, with both clocks at 40 ns, ``test_mode`` held at
 1 and ``scan_en`` under its input delay. They carry the same clock-tree
-arcs as the functional models of their corner. Their worst slack in the
-session was +3.260 ns setup and +0.147 ns hold at slow, and +3.560 and
-+0.076 ns at fast, against +0.127 and +0.076 ns for the functional models
-at those corners.
+arcs as the functional models of their corner.
+
+The worst slack in each model's session is given below beside the
+sign-off's of route-07 for the same mode and corner. There is no typical
+shift model. The sessions time without the driving cells, so the two need
+not agree.
+
+=====  =======  ==============  =============  ==============  =============
+mode   corner   sign-off setup  sign-off hold  session setup   session hold
+=====  =======  ==============  =============  ==============  =============
+func   slow     +0.055          +0.180         +0.055          +0.181
+func   typ      +1.796          +0.132         +1.628          +0.121
+func   fast     +2.350          +0.054         +2.325          +0.054
+shift  slow     +3.220          +0.180         +3.258          +0.181
+shift  typ      +3.428          +0.132         (no model)      (no model)
+shift  fast     +3.546          +0.054         +3.558          +0.054
+=====  =======  ==============  =============  ==============  =============
+
+All slacks are in ns.
 
 The SDC of each mode is the mode's constraints read on the extracted final
 layout at the slow and the fast corner together and written back as plain
@@ -364,9 +400,10 @@ register by name.
 The scan view is traced on the final netlist, from each ``scan_in`` port
 through buffers, inverters and each flop's ``SCD`` pin to ``scan_out``. The
 script writes it only if the chains equal the layout flow's record of them,
-stay on one clock and cover every scan flop. OpenROAD's DEF reader read it
-once, joined to the final DEF, with all 16 chains and 22,952 flops, but
-dropped the ``PARTITION`` lines when it wrote the chains back.
+stay on one clock and cover every scan flop. OpenROAD's DEF reader read
+route-05's scan view once, joined to the final DEF, with all 16 chains and
+22,952 flops, but dropped the ``PARTITION`` lines when it wrote the chains
+back. The chains of route-07 have the same lengths and flop count.
 
 Exceptions that the models drop
 -------------------------------
@@ -385,10 +422,11 @@ every port has arcs against its budget clock only, except ``scan_en``.
 Its budget counts from ``clk``, and it also reaches the scan enables of
 chain 15's flops on ``pclk``. Flat timing bounds that path by 6.25 ns with
 no hold check. The models hold plain setup and hold arcs of ``scan_en``
-against ``pclk`` instead (-0.215 and 0.484 ns at slow), which the chip's
-timing would judge by whatever relation its clocks have. The layout flow's
-multicycle of six core periods on ``scan_en`` can't be held in a Liberty
-model either, so its setup arc against ``clk`` is a single-cycle check.
+against ``pclk`` instead (-0.313 and 0.578 ns at the smallest slews in the
+slow model), which the chip's timing would judge by whatever relation its
+clocks have. The layout flow's multicycle of six core periods on
+``scan_en`` can't be held in a Liberty model either, so its setup arc
+against ``clk`` is a single-cycle check.
 The chip must therefore hold ``scan_en`` and ``test_mode`` at 0 by case
 analysis in its functional timing, which removes these arcs, as the
 block's own functional constraints do. If the chip drives ``scan_en`` from
@@ -426,22 +464,32 @@ unreadable file. These are its checks.
   flop's ``SCE`` by ``scan_en``. Every scan flop of the netlist lies in
   exactly one chain.
 
-At commit 066ea73 on route-05's final layout, ``make handoff-views
-THREADS=3`` built all 15 views into an empty folder in 67 s, and a second
-build gave the same bytes in every view. ``make check-handoff`` then took
-15 s and closed with ``16 passed, 0 failed``. These lines are from it::
+At commit ea03aaa, on the closing layout, ``make handoff check-handoff``
+took 84 s at 4 threads. Every stage of the layout was kept by its content
+stamp, all 15 views were built, and the check closed with ``16 passed, 0
+failed``. The views were not built a second time to compare their bytes.
+These lines are from the check::
 
     PASS scan chains gilia_ras_scan.def: 16 chains of 107, 1523 flops on clk pclk, 22952 flops in netlist order
     PASS shift Liberty gilia_ras_shift_slow.lib: 224 ports agree, clk 127 checks, 104 output arcs,
          pclk 52 checks, 72 output arcs, 33 scan ports on their chains' clocks
 
-Every check must be seen to fail once. ``make check-selftest
-SELFTEST_CASES=handoff`` builds each bad input in the case's folder, with
-links to the other views, and expects check-handoff to fail with the line
-given. The RTL at that commit differs from route-05's build, so it ran as
-``make -o final check-selftest``, which keeps the final stage from being
-rebuilt. It closed with ``selftest: 10 passed, 0 failed`` in 152 s, each
-case but handoff-missing taking 15 to 19 s.
+Every check must be seen to fail once. ``make check-selftest`` builds
+each handoff case's bad input in the case's folder, with links to the other
+views, and expects check-handoff to fail with the line given
+(``SELFTEST_CASES=handoff`` runs these cases alone). The whole self-test
+ran at commit ea03aaa on the closing layout and closed with ``selftest: 36
+passed, 4 failed`` in 290 s. All ten handoff cases passed, each but
+handoff-missing taking 17 to 27 s.
+
+The four failed cases were clock-leaf, clock-flop-skew, power-trunk and
+equivalence-inverted. Their seeded faults named cells and a SPEF line of
+route-05's layout, so on the closing layout two bad inputs could not be
+built, clock-flop-skew's passed the check, and clock-leaf's failed it
+without the expected line. Commit d866e43 aims them at the closing layout,
+and in a run of their own on the same layout all four cases then passed,
+each check failing on its bad input as it must. The whole self-test was not
+run again after that commit.
 
 ========================  ==============================================  ==================================================
 case                      bad input                                       line printed
@@ -454,8 +502,8 @@ handoff-shift-clock       slow shift model with the arcs of               ``scan
 handoff-shift-functional  the functional slow model in place of the       ``library gilia_ras_slow is not named as a shift
                           slow shift model                                model after its file``
 handoff-scan-order        scan view with the ninth and tenth flops of     ``chain 5: flop 9 ... takes SCD from
-                          chain 5 swapped                                 ...stored_row[3]$_DFF_PN0_.Q, not from
-                                                                          ...stored_row[0]$_DFF_PN0_.Q``
+                          chain 5 swapped                                 ...stored_row[10]$_DFF_PN0_.Q, not from
+                                                                          ...stored_row[2]$_DFF_PN0_.Q``
 handoff-scan-length       scan view whose comment gives chain 3           ``chain 3: lists 1523 flops, its comment says
                           1,524 flops                                     1524``
 handoff-scan-end          scan view with chain 7 ending at                ``chain 7: scan_out[8] is driven from
@@ -467,8 +515,8 @@ handoff-scan-enable       netlist with the ``SCE`` of chain 5's tenth     ``chai
                           flop tied low                                   not from scan_en``
 ========================  ==============================================  ==================================================
 
-In each of the new cases only the check named failed, and the other 15
-passed.
+In every case but handoff-missing only the check named failed, and the
+other 15 passed.
 
 Weaknesses
 ----------
@@ -480,11 +528,6 @@ Weaknesses
 * The port budgets in the SDC count from inner register pins, which only a
   flat timing of the block can use. With the models, the chip must take the
   clock-tree arcs into account instead when it balances its clocks.
-* The models were written with ``set_driving_cell`` on every input, the
-  clock pins included. The layout tool has been seen on another process to
-  count the clock pin's driving cell into every arc, which a top then counts
-  again with its own clock driver. Whether it does so here was not
-  measured.
 * There is no model and no constraint of the capture cycles of scan test,
   and no ATPG was run, so the fault coverage of the chains is unknown. The
   SRAMs are not in the chains and have no bypass, so by reasoning the paths
@@ -495,12 +538,32 @@ Weaknesses
 * The VDD and VSS taps of each point share one height, so the chip's two
   straps there can't both lie on it. The TopMetal1 length from a strap that
   lies off the tap's height adds drop that the sign-off did not compute.
-* The project's power check and the sign-off differ by 24 mW at full load,
-  in internal power, for reasons not traced. Glitch power is left out of
-  both, and MBIST power was not measured.
+* The project's power check and the sign-off differ by 25.8 mW at full
+  load, nearly all in internal power, for reasons not traced. Their load
+  windows differ as well. Glitch power is left out of both, and MBIST power
+  was not measured.
+* The power check's quarter-load ratio moved from 37.57% (run power-01) to
+  38.36% on the same RTL and nearly the same layout, which differs only by
+  the ECO stage's move of the record gate behind ``rec_valid``'s buffer.
+  The cause is the load window of the netlist simulation, which moved with
+  the testbench. The full-load window was 15,341 to 29,828 ns in route-05's
+  check and is 15,184 to 31,091 ns now. The ratio can move again with the
+  next testbench change, and 1.64 points remain to the 40% limit.
+* The clock tree has little margin at the slow corner. Flop skew stands at
+  0.344 ns against the 0.35 ns share that the design specification gives
+  it, and insertion at 2.953 ns against 3.0 ns. In a trial build, keeping
+  the port nets out of timing repair after the tree moved the flop skew
+  past its share. That build's clock-tree figures were not kept with this
+  run. A rebuild can miss either limit without any change to the RTL.
+* The SRAMs are black boxes. Timing and power see them only through the
+  kit's Liberty models (the power check's SRAM figures are estimates), and
+  the sign-off's DRC and LVS do not look inside them.
 * The arrival table comes from the layout tool's timing of the handed-off
-  extraction. Its range for the ``res_`` and APB ports includes the clock
-  gates that those inputs enable.
-* The views themselves were not put through the sign-off, the GDS was not
-  checked by DRC or LVS in this run, and the LEF was not tried in a chip
-  floorplan.
+  extraction without driving cells. Its range for each group of ports
+  includes the clock gates that those inputs enable, and its means are 32
+  to 90 ps earlier than the sign-off's.
+* The views themselves were not put through the sign-off. The handed-off
+  netlist equals route-07's final netlist and the DEF is byte-identical,
+  but the GDS differs in its bytes from the one that route-07's sign-off
+  checked by DRC and LVS, and the difference was not examined. The LEF was
+  not tried in a chip floorplan.
