@@ -11,9 +11,8 @@ needs to place it, clock it, feed it and test it.
 
 Unless a figure names another source, it comes from run route-07 (commit
 58c35a1), the closing run, whose whole sign-off ended SIGNOFF PASS. Its
-final layout is the one handed off. The views and their checks were built
-at commit ea03aaa, on a layout whose final DEF is byte-identical to
-route-07's.
+final layout is the one handed off, and the views were built and checked
+from that same build.
 
 Pins and edges
 --------------
@@ -116,8 +115,8 @@ the mean over all registers of the clock that sets the reference. Each
 corner was timed in its own session with that corner's libraries and SPEF
 (slow 1.08 V and 125 C with the slow extraction, typical 1.2 V and 25 C
 with the nominal one, fast 1.32 V and -40 C with the fast one). The figures
-are those that ``make handoff`` printed into its timing logs at commit
-ea03aaa, on the closing layout.
+are those that ``make handoff`` printed into its timing logs in route-07's
+build.
 
 ======  ======================  =======================  =======================  ==============
 corner  ``clk``, 47 ``rec_``    ``clk``, 54 ``res_``     ``pclk``, 69 APB         mean over all
@@ -464,11 +463,13 @@ unreadable file. These are its checks.
   flop's ``SCE`` by ``scan_en``. Every scan flop of the netlist lies in
   exactly one chain.
 
-At commit ea03aaa, on the closing layout, ``make handoff check-handoff``
-took 84 s at 4 threads. Every stage of the layout was kept by its content
-stamp, all 15 views were built, and the check closed with ``16 passed, 0
-failed``. The views were not built a second time to compare their bytes.
-These lines are from the check::
+In route-07's build, ``make handoff check-handoff picture`` took 98 s at
+4 threads after the sign-off. Every stage of the layout was kept by its
+content stamp, all 15 views were built, and the check closed with ``16
+passed, 0 failed``. The five Liberty models equal, byte for byte, those
+that a trial build of the same layout (commit ea03aaa) wrote, and the
+handed-off GDS is the very file that the sign-off checked. These lines are
+from the check::
 
     PASS scan chains gilia_ras_scan.def: 16 chains of 107, 1523 flops on clk pclk, 22952 flops in netlist order
     PASS shift Liberty gilia_ras_shift_slow.lib: 224 ports agree, clk 127 checks, 104 output arcs,
@@ -477,19 +478,16 @@ These lines are from the check::
 Every check must be seen to fail once. ``make check-selftest`` builds
 each handoff case's bad input in the case's folder, with links to the other
 views, and expects check-handoff to fail with the line given
-(``SELFTEST_CASES=handoff`` runs these cases alone). The whole self-test
-ran at commit ea03aaa on the closing layout and closed with ``selftest: 36
-passed, 4 failed`` in 290 s. All ten handoff cases passed, each but
-handoff-missing taking 17 to 27 s.
+(``SELFTEST_CASES=handoff`` runs these cases alone). In route-07's build
+the whole self-test closed with ``selftest: 40 passed, 0 failed`` in 7.3
+minutes at 4 threads.
 
-The four failed cases were clock-leaf, clock-flop-skew, power-trunk and
-equivalence-inverted. Their seeded faults named cells and a SPEF line of
+Before that, a run on the trial build of commit ea03aaa had closed with
+``selftest: 36 passed, 4 failed``. The cases clock-leaf, clock-flop-skew,
+power-trunk and equivalence-inverted named cells and a SPEF line of
 route-05's layout, so on the closing layout two bad inputs could not be
 built, clock-flop-skew's passed the check, and clock-leaf's failed it
-without the expected line. Commit d866e43 aims them at the closing layout,
-and in a run of their own on the same layout all four cases then passed,
-each check failing on its bad input as it must. The whole self-test was not
-run again after that commit.
+without the expected line. Commit d866e43 aims them at the closing layout.
 
 ========================  ==============================================  ==================================================
 case                      bad input                                       line printed
@@ -546,8 +544,7 @@ Weaknesses
   38.36% on the same RTL and nearly the same layout, which differs only by
   the ECO stage's move of the record gate behind ``rec_valid``'s buffer.
   The cause is the load window of the netlist simulation, which moved with
-  the testbench. The full-load window was 15,341 to 29,828 ns in route-05's
-  check and is 15,184 to 31,091 ns now. The ratio can move again with the
+  the testbench. The full-load window was 15,341 to 29,828 ns in power-01's check and is 15,184 to 31,091 ns now. The ratio can move again with the
   next testbench change, and 1.64 points remain to the 40% limit.
 * The clock tree has little margin at the slow corner. Flop skew stands at
   0.344 ns against the 0.35 ns share that the design specification gives
@@ -562,8 +559,6 @@ Weaknesses
   extraction without driving cells. Its range for each group of ports
   includes the clock gates that those inputs enable, and its means are 32
   to 90 ps earlier than the sign-off's.
-* The views themselves were not put through the sign-off. The handed-off
-  netlist equals route-07's final netlist and the DEF is byte-identical,
-  but the GDS differs in its bytes from the one that route-07's sign-off
-  checked by DRC and LVS, and the difference was not examined. The LEF was
-  not tried in a chip floorplan.
+* The views themselves were not put through the sign-off, beyond the GDS,
+  which is the file that route-07's DRC and LVS checked. The LEF was not
+  tried in a chip floorplan.
