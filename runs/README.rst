@@ -161,6 +161,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - route-07-closing-signoff.rst
+   * - release-01
+     - 58c35a1
+     - sign-off with the release bars on route-07's build (SIGNOFF PASS)
+     - +0.055
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - release-01.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

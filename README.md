@@ -24,6 +24,43 @@ the thinnest margins are the clock tree's at the slow corner (insertion
 2.953 ns against 3.0 ns, flop skew 0.344 ns against 0.35 ns). signoff/pending
 is empty.
 
+## Release 1.0
+
+Release 1.0 is the build of commit 58c35a1 that the closing run route-07
+made from a clean checkout, and every figure of the targets below comes
+from it. On that build, `signoff run signoff/gilia_ras.toml --release`
+ended with `SIGNOFF PASS gilia_ras: 30 passed`, its record check finding
+all 26 figures within 2% of runs/signoff.csv (record release-01). The
+release leaves out what the sign-off leaves out at this size: the kit's
+extra DRC rules, which are not run over 10,000 cells, the density rules,
+and the SRAMs' own layouts, which DRC and LVS take as black boxes.
+
+Closed: timing in both modes at every corner, every target of the
+specification with its margin, the sign-off's rtl check on the final
+netlist, SRAM access checks that a design fault breaks, coverage in CI and
+the hand-off views below.
+
+Open, each with its reason in the records of route-07 and mutants-02 and
+in the integration notes: the clock tree's small margins at the slow
+corner, five mutant survivors that rest on reasoning, the unexplained gap
+between the project's power check and the sign-off's, glitch and MBIST
+power not measured, no ATPG run, and the extra DRC rules and density not
+run.
+
+Every view is built by `make handoff` into `build/gilia_ras/handoff/` and
+checked by `make check-handoff`:
+
+| view | file |
+|---|---|
+| layout | `gilia_ras.gds` (the sign-off's GDS), `gilia_ras.def` |
+| abstract | `gilia_ras.lef` |
+| netlist | `gilia_ras.v` (final, with scan) |
+| timing, functional | `gilia_ras_slow.lib`, `gilia_ras_typ.lib`, `gilia_ras_fast.lib` |
+| timing, scan shift | `gilia_ras_shift_slow.lib`, `gilia_ras_shift_fast.lib` |
+| parasitics | `gilia_ras_slow.spef`, `gilia_ras_typ.spef`, `gilia_ras_fast.spef` |
+| constraints | `gilia_ras_func.sdc`, `gilia_ras_shift.sdc` |
+| scan chains | `gilia_ras_scan.def` |
+
 ## RTL freeze
 
 The RTL is frozen at commit 0373772, after the bench's runs reached 99.3%
