@@ -23,8 +23,10 @@ the top-level testbench. All twelve bench runs (``workload``, ``quarter``,
 ``idle``, ``budget``, ``enable``, ``reset``, ``errors``, ``mbist``,
 ``mbist +sram_fault=1``, ``backpressure``, ``search`` and ``slots``) pass the
 sign-off's bench check on the RTL of commit 9ae8a68, and on the frozen RTL
-and both of its netlists in route-05. The layout runs are recorded in runs/
-as route-01 to route-05.
+and both of its netlists in route-05. In the closing run route-07 (commit
+58c35a1) they pass on the RTL and both netlists with the SRAM access checks
+of bench-01. The layout runs are recorded in runs/ as route-01 to
+route-07.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,8 @@ as route-01 to route-05.
      - ``+test=workload``, passing on the RTL of commit e3c68c5 (a die every 36.19 cycles from 15.47 to 31.75
        us). ``make check-power`` on route-05's final netlist with extracted
        parasitics gives quarter load at 39.72% of full load, 0.28 points
-       under the target. Passing, with little margin.
+       under the target. After the clock gates of power-01, route-07's
+       check gives 38.36%, 1.64 points under it. Passing.
    * - A2
      - The IR-drop workload and the throughput figure come from the same
        ingest-bound run, so the power that the 1.6% bar applies to is lower
@@ -258,7 +261,8 @@ as route-01 to route-05.
        run, after the backlog, as ``ingest_die_interval_cycles``.
      - ``+test=workload``, as A1 (50.19 cycles a die where ingest is the
        limit). The sign-off's IR check on route-05 reads this window: 1.361%
-       on VDD and 1.331% on VSS against 1.6%. Passing.
+       on VDD and 1.331% on VSS against 1.6%, and on route-07 1.318% and
+       1.300%. Passing.
    * - A3
      - In shift mode ``scan_en`` had an input delay against ``pclk`` too,
        and the one-period bound between the clocks caught it, so every

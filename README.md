@@ -156,4 +156,6 @@ route gate (`make check-route`, which fails on any router violation,
 unrouted net, unconstrained endpoint or negative setup or hold slack at
 either corner that signoff/pending does not list), the early sign-off on
 the placed design and the equivalence proof of the final netlist. It takes
-about 12 to 21 minutes on 8 threads in a fresh clone with an empty HOME (passed on commits 400615f, 0dcd10d and e36fcbf).
+about 12 to 21 minutes on 8 threads in a fresh clone with an empty HOME
+(passed on commits 400615f, 0dcd10d and e36fcbf, and in 15.1 minutes on
+commit bcad202, with coverage and mutants).
