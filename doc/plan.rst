@@ -21,9 +21,13 @@ and a bench run is a ``+test`` run of the top-level testbench. The measured
 figures come from run route-05 unless another run is named, and the
 values that they replaced are collected in the record plan-history.
 
-The RTL described here is the frozen RTL of commit 0373772. Run route-05,
-the latest recorded sign-off run, built it on commit 8f630e7 and ended
-SIGNOFF OPEN, for the reasons in its record. Its synthesis has 110,602
+The RTL described here is the frozen RTL of commit 0373772 with the two
+changes recorded since: the slot search's state vector numbered from 0
+(rtl-01) and the three clock gates of power-01. Run route-05 built the
+frozen RTL on commit 8f630e7 and ended SIGNOFF OPEN, for the reasons in
+its record, and its figures below describe that layout. The released
+layout is that of run route-07 (commit 58c35a1), whose sign-off passed,
+and the README's targets table and route-07's record give its figures. Its synthesis has 110,602
 standard cells besides the 16 SRAMs, 22,952 of them registers, and by its
 own layout estimate meets 6.25 ns with 0.31 ns to spare. The worst path
 there is the context table's read into its capture flops. The final layout
