@@ -70,7 +70,9 @@ fixed with it, at 62% starting utilization in a 3:2 rectangle as
 Gilia-RAS design (section Outline) derives it: the die is 2,930.88 x 1,961.82 um and
 the core 2,910.72 x 1,939.14 um, inset by 10.08 um on the west and east and
 11.34 um on the south and north. From here on an RTL change needs a reason
-from a report, a review or a failing test, recorded in runs/.
+from a report, a review or a failing test, recorded in runs/. Two have
+been made: the slot search's state vector numbered from 0 (rtl-01) and
+three clock gates for quarter-load power (power-01).
 
 ## Targets
 
