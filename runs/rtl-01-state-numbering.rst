@@ -1,5 +1,5 @@
 rtl-01: the slot search's state vector numbered from 0
-=====================================================
+======================================================
 
 The sign-off's rtl check of route-05 (commit 8f630e7, version 1.6d of the
 command) found 3,258 of 22,914 registers' next states different from the
