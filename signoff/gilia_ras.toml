@@ -1,6 +1,17 @@
 include = "signoff/gilia_ras.limits.toml"
+name = "gilia_ras$variant"
 design = "design.json"
 patience = 3
+
+# The plain run signs off the full-load workload. The test modes are
+# measured as variants with their own name and workload (make power-mbist,
+# make power-shift), for example
+#   -D variant=-mbist -D workload=test=mbist -D window=mbist
+[vars]
+variant = ""
+power_mode = "func"
+workload = "test=workload"
+window = "load"
 
 [files]
 synth = "build/gilia_ras/synth/gilia_ras.v"
@@ -28,11 +39,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
 
 [power]
-mode = "func"
-workload = "test=workload"
-# the window in which every slot searches (specification, Clock gating and power)
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+mode = "$power_mode"
+workload = "$workload"
+# At full load, the window in which every slot searches (specification,
+# Clock gating and power). Each test mode prints its own window.
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 # Five taps per rail on TopMetal1, under the chip's TopMetal2 straps: the
 # core centre and the quarter points of its diagonals, each on the nearest
 # TopMetal1 wire of its net. Written by scripts/power_taps.py from the

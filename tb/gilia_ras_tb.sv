@@ -130,6 +130,7 @@ module gilia_ras_tb;
   int slots;
   bit [31:0] all_slots;
   int sram_fault;
+  realtime mbist_start;
 
   // record link
   record_t send_queue[$];
@@ -170,19 +171,23 @@ module gilia_ras_tb;
   bit [31:0] value;
 
   // clocks, pclk with its own phase
+  // The shift run stops both and drives them itself, in step.
   real clk_period_ns;
+  bit tester_clocks;
 
   initial begin
     clk_period_ns = 6.25;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk = 1'b0;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    while (!tester_clocks)
+      #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
     pclk = 1'b0;
     #3.7;
-    forever #10.0 pclk = ~pclk;
+    while (!tester_clocks)
+      #10.0 pclk = ~pclk;
   end
 
   // The design runs from an unknown state until the first reset, so its
@@ -1385,10 +1390,17 @@ module gilia_ras_tb;
     apb_write(IRQ_ENABLE, (32'd1 << IRQ_BIST_DONE) | (32'd1 << IRQ_BIST_REFUSED));
 
     // at idle from the pin, with a record held off until it ends
+    // MBIST holds rec_ready low from its start, which opens the power window.
     started = cycle;
     sram.expect_mbist();
     fork
       pulse_bist_start();
+      begin
+        @(posedge clk);
+        while (rec_ready)
+          @(posedge clk);
+        mbist_start = $realtime;
+      end
     join_none
     count = 0;
     do begin
@@ -1410,6 +1422,8 @@ module gilia_ras_tb;
     end
     wait_bist_done("MBIST at idle", cycles);
     $display("FIGURE mbist_cycles %0d", cycle - started);
+    $display("FIGURE mbist_start_ns %0.0f", mbist_start);
+    $display("FIGURE mbist_end_ns %0.0f", $realtime);
     if (first_accept != 0 && first_accept + 2 < cycle)
       fail($sformatf("record accepted %0d cycles before bist_done rose", cycle - first_accept));
     if (bist_fail != (sram_fault != 0))
@@ -1953,6 +1967,58 @@ module gilia_ras_tb;
     return 1;
   endfunction
 
+  // Scan shift as the tester runs it, for its power: test_mode and scan_en
+  // high, both clocks at 25 MHz in step and random data into every chain.
+  // The window opens once the longest chain holds only shifted data. The
+  // bench judges no output, since scan_out follows the stitching of the
+  // netlist, and the RTL has no chains.
+  task automatic test_shift();
+    localparam real SHIFT_PERIOD_NS = 40.0;
+    localparam int LONGEST_CHAIN = 1523;
+    int fill;
+    int window;
+
+    fill = LONGEST_CHAIN + 16;
+    window = 1024;
+    void'($value$plusargs("shift_cycles=%d", window));
+    watchdog_cycles = cycle + fill + window + 100;
+
+    // Shifting loads every flop and memory enable with random data, so the
+    // output and SRAM checks stand down.
+    armed = 1'b0;
+    sram_activity::recording = 1'b0;
+
+    // stop the functional clocks after their last edge
+    tester_clocks = 1'b1;
+    #25;
+    clk = 1'b0;
+    pclk = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD_NS / 2.0);
+    fork
+      forever begin
+        clk = 1'b1;
+        pclk = 1'b1;
+        #(SHIFT_PERIOD_NS / 2.0);
+        clk = 1'b0;
+        pclk = 1'b0;
+        #(SHIFT_PERIOD_NS / 2.0);
+      end
+    join_none
+
+    // new data a quarter period after each rising edge
+    for (int shift = 0; shift < fill + window; shift++) begin
+      if (shift == fill)
+        $display("FIGURE shift_start_ns %0.0f", $realtime);
+      @(posedge clk);
+      #(SHIFT_PERIOD_NS / 4.0);
+      scan_in = 16'($urandom);
+    end
+    $display("FIGURE shift_end_ns %0.0f", $realtime);
+    $display("FIGURE shift_cycles %0d", window);
+  endtask
+
   initial begin : main
     int seed;
 
@@ -1977,6 +2043,7 @@ module gilia_ras_tb;
       "backpressure": test_backpressure();
       "search": test_search();
       "slots": test_slots();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
