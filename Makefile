@@ -80,7 +80,7 @@ gds: final
 # Every check runs, and the target fails if any of them failed. Their logs
 # stay in $(WORK)/checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-route check-gating check-hold-buffers check-clock-tree \
-  check-power check-xcheck check-scan
+  check-power check-xcheck check-scan check-taps
 signoff: final
 	@mkdir -p $(WORK)/checks; status=0; \
 	signoff run signoff/gilia_ras.toml $(SIGNOFF_ARGS) || status=1; \

@@ -315,6 +315,15 @@ class Seeds:
         count_edits("clock_trunk_net_1", edits, 2)
         return {"POWER_SPEF": target}
 
+    # supply taps
+
+    def tap_off_wire(self):
+        """sign-off configuration with one VDD tap moved onto the VSS strap beside it"""
+        target = self.path("gilia_ras.toml")
+        substitute(os.path.join(ROOT, "signoff", "gilia_ras.toml"), target,
+                   r'(sources\.VDD = \[\["TopMetal1", [0-9.]+, [0-9.]+\], \["TopMetal1", )741\.88', r"\g<1>704.08", 1)
+        return {"TAPS_CONFIG": target}
+
     # hand-off views
 
     def handoff_views(self, changed):
@@ -422,6 +431,9 @@ CASES = [
     ("clock-missing", "check-clock-tree", {"CLOCK_TREE_LAYOUT": None}, r"^ERROR: cannot read"),
     ("power-trunk", "check-power", "loaded_trunk", r"^FAIL idle at"),
     ("power-missing", "check-power", {"POWER_NETLIST": None}, r"^FAIL .*gatesim\.sh exited"),
+    ("taps-off-wire", "check-taps", "tap_off_wire",
+     r"^FAIL VDD tap 1 at \(704\.08, 486\.12\) lies off every TopMetal1 wire of VDD"),
+    ("taps-missing", "check-taps", {"TAPS_LAYOUT": None}, r"^FAIL .*No such file"),
     ("xcheck-reset", "check-xcheck", "reset_removed", r"XCHECK FAIL: unknown control outputs"),
     ("xcheck-missing", "check-xcheck", {"XCHECK_NETLIST": None}, r"^xcheck netlist: FAIL"),
     ("scan-input", "check-scan", "scan_input_tied", r"chain 5: after 9 flops"),

@@ -1,59 +1,166 @@
 #!/usr/bin/env python3
-"""Prints the supply taps of the sign-off configuration for a layout.
+"""Supply taps of the sign-off configuration, from the chip's strap plan.
 
-The chip feeds each rail at five points on TopMetal1, under its own
-TopMetal2 straps: the core centre and the quarter points of the core's
-diagonals. Each point is moved to the nearest TopMetal1 wire of the net.
-Usage: power_taps.py LAYOUT.def
+The chip feeds each rail from TopMetal2 straps that cross the block at
+three heights. A tap lies where a strap of its net crosses a TopMetal1
+strap of the same net, near the core centre and the quarter points of the
+core's diagonals.
+
+  power_taps.py LAYOUT.def            prints the plan and the sources lines
+  power_taps.py LAYOUT.def --check F  checks the sources in configuration F
 """
+import argparse
 import re
 import sys
+import tomllib
 
-text = open(sys.argv[1]).read()
-units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-rows = [tuple(int(v) / units for v in m.groups())
-        for m in re.finditer(r'^ROW \S+ \S+ (\d+) (\d+) ', text, re.M)]
-if not rows:
-    sys.exit('no rows in the layout')
-left = min(x for x, _ in rows)
-bottom = min(y for _, y in rows)
-width_match = re.search(r'DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)', text)
-die = [int(v) / units for v in width_match.groups()]
-right = die[2] - left
-top = die[3] - bottom
-width = right - left
-height = top - bottom
-points = [(left + width * fx, bottom + height * fy)
-          for fx, fy in ((0.5, 0.5), (0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75))]
+# chip straps on TopMetal2
+# Wider than 5 um, so the kit's recommended spacing of 5 um applies to the
+# pair, and under 30 um, so no slits are needed. VDD lies below VSS.
+STRAP_WIDTH = 10.0
+STRAP_SPACE = 10.0
+STRAP_HEIGHTS = (0.25, 0.5, 0.75)
+KIT_MIN_WIDTH = 2.0
+KIT_WIDE_SPACE = 5.0
+KIT_SLIT_WIDTH = 30.0
 
-section = text[text.index('\nSPECIALNETS'):text.index('END SPECIALNETS')]
-wires = {}
-net = None
-for line in section.split('\n'):
-    start = re.match(r'\s*- (\S+)', line)
-    if start:
-        net = start.group(1)
-        wires.setdefault(net, [])
-        continue
-    stripe = re.search(r'TopMetal1 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)', line)
-    if stripe and net:
-        x1, y1, x2, y2 = stripe.groups()
-        x1, y1 = int(x1), int(y1)
-        x2 = x1 if x2 == '*' else int(x2)
-        y2 = y1 if y2 == '*' else int(y2)
-        wires[net].append((x1 / units, y1 / units, x2 / units, y2 / units))
+# tap points, as fractions of the core
+POINTS = ((0.5, 0.5), (0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75))
+NETS = ("VDD", "VSS")
 
-for net in ('VDD', 'VSS'):
-    if not wires.get(net):
-        sys.exit(f'no TopMetal1 wire on {net}')
-    taps = []
-    for px, py in points:
-        best = None
-        for x1, y1, x2, y2 in wires[net]:
-            cx = min(max(px, min(x1, x2)), max(x1, x2))
-            cy = min(max(py, min(y1, y2)), max(y1, y2))
-            distance = abs(cx - px) + abs(cy - py)
-            if best is None or distance < best[0]:
-                best = (distance, cx, cy)
-        taps.append(f'["TopMetal1", {best[1]:.2f}, {best[2]:.2f}]')
-    print(f'sources.{net} = [{", ".join(taps)}]')
+
+class TapError(Exception):
+    pass
+
+
+def read_layout(path):
+    text = open(path).read()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    rows = [tuple(int(v) / units for v in m.groups())
+            for m in re.finditer(r'^ROW \S+ \S+ (\d+) (\d+) ', text, re.M)]
+    if not rows:
+        raise TapError('no rows in the layout')
+    die = [int(v) / units for v in
+           re.search(r'DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)', text).groups()]
+    left = min(x for x, _ in rows)
+    bottom = min(y for _, y in rows)
+    core = (left, bottom, die[2] - left, die[3] - bottom)
+
+    start = text.find('\nSPECIALNETS')
+    if start < 0:
+        raise TapError('no SPECIALNETS in the layout')
+    section = text[start:text.index('END SPECIALNETS', start)]
+    wires = {net: [] for net in NETS}
+    net = None
+    for line in section.split('\n'):
+        name = re.match(r'\s*- (\S+)', line)
+        if name:
+            net = name.group(1)
+            continue
+        stripe = re.search(r'TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)', line)
+        if stripe and net in wires:
+            width, x1, y1, x2, y2 = stripe.groups()
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == '*' else int(x2)
+            y2 = y1 if y2 == '*' else int(y2)
+            if x1 != x2:
+                raise TapError(f'{net}: TopMetal1 stripe at y = {y1 / units} is not upright')
+            half = int(width) / units / 2
+            wires[net].append((x1 / units - half, min(y1, y2) / units, x1 / units + half, max(y1, y2) / units))
+    for net in NETS:
+        if not wires[net]:
+            raise TapError(f'no TopMetal1 wire on {net}')
+    return core, wires
+
+
+def strap_plan(core):
+    """Centre height of each TopMetal2 strap, by net"""
+    if STRAP_WIDTH < KIT_MIN_WIDTH or STRAP_WIDTH >= KIT_SLIT_WIDTH:
+        raise TapError(f'strap width {STRAP_WIDTH} um is outside {KIT_MIN_WIDTH} to {KIT_SLIT_WIDTH} um')
+    if STRAP_SPACE < KIT_WIDE_SPACE:
+        raise TapError(f'strap spacing {STRAP_SPACE} um is under {KIT_WIDE_SPACE} um')
+    left, bottom, right, top = core
+    offset = (STRAP_WIDTH + STRAP_SPACE) / 2
+    plan = {'VDD': [], 'VSS': []}
+    for fraction in STRAP_HEIGHTS:
+        middle = bottom + (top - bottom) * fraction
+        plan['VDD'].append(round(middle - offset, 2))
+        plan['VSS'].append(round(middle + offset, 2))
+    return plan
+
+
+def crosses(wire, height):
+    """True when a strap at this height lies wholly on the TopMetal1 wire"""
+    return wire[1] <= height - STRAP_WIDTH / 2 and height + STRAP_WIDTH / 2 <= wire[3]
+
+
+def nearest_strap(plan, net, y):
+    return min(plan[net], key=lambda height: abs(height - y))
+
+
+def taps(core, wires, plan):
+    left, bottom, right, top = core
+    result = {}
+    for net in NETS:
+        result[net] = []
+        for fx, fy in POINTS:
+            px = left + (right - left) * fx
+            height = nearest_strap(plan, net, bottom + (top - bottom) * fy)
+            crossing = [wire for wire in wires[net] if crosses(wire, height)]
+            if not crossing:
+                raise TapError(f'{net}: no TopMetal1 wire crosses the strap at y = {height}')
+            wire = min(crossing, key=lambda w: abs((w[0] + w[2]) / 2 - px))
+            result[net].append((round((wire[0] + wire[2]) / 2, 2), height))
+    return result
+
+
+def check(config, core, wires, plan):
+    sources = tomllib.load(open(config, 'rb')).get('power', {}).get('sources', {})
+    faults = []
+    for net in NETS:
+        listed = sources.get(net, [])
+        if len(listed) != len(POINTS):
+            faults.append(f'{net}: {len(listed)} taps listed, {len(POINTS)} wanted')
+        for index, (layer, x, y) in enumerate(listed):
+            where = f'{net} tap {index} at ({x}, {y})'
+            if layer != 'TopMetal1':
+                faults.append(f'{where} is on {layer}, not TopMetal1')
+            if not any(w[0] <= x <= w[2] and w[1] <= y <= w[3] for w in wires[net]):
+                faults.append(f'{where} lies off every TopMetal1 wire of {net}')
+            elif not any(w[0] <= x <= w[2] and crosses(w, y) for w in wires[net]):
+                faults.append(f'{where} lies where a strap would run off the end of its TopMetal1 wire')
+            if abs(nearest_strap(plan, net, y) - y) > STRAP_WIDTH / 2:
+                faults.append(f'{where} lies off every TopMetal2 strap of {net}')
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument('layout', help='final DEF')
+    parser.add_argument('--check', metavar='CONFIG', help='sign-off configuration whose taps are checked')
+    arguments = parser.parse_args()
+    try:
+        core, wires = read_layout(arguments.layout)
+        plan = strap_plan(core)
+        if arguments.check:
+            faults = check(arguments.check, core, wires, plan)
+            for fault in faults:
+                print(f'FAIL {fault}')
+            if faults:
+                return 1
+            print(f'PASS {2 * len(POINTS)} taps of {arguments.check} lie on TopMetal1 wires and TopMetal2 straps of their nets')
+            return 0
+        print(f'# TopMetal2 straps {STRAP_WIDTH} um wide, {STRAP_SPACE} um apart')
+        for net in NETS:
+            print(f'# {net} straps at y = {", ".join(str(h) for h in plan[net])}')
+        for net, points in taps(core, wires, plan).items():
+            listed = ', '.join('["TopMetal1", %.2f, %.2f]' % point for point in points)
+            print(f'sources.{net} = [{listed}]')
+        return 0
+    except (OSError, ValueError, TapError, tomllib.TOMLDecodeError) as error:
+        print(f'FAIL {error}')
+        return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())

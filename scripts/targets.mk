@@ -34,7 +34,7 @@ XCHECK_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_RECORD ?= $(RESULTS)/scan_chains.txt
 
-.PHONY: check-gating check-hold-buffers check-clock-tree check-power check-xcheck check-scan
+.PHONY: check-gating check-hold-buffers check-clock-tree check-power check-xcheck check-scan check-taps
 
 check-gating:
 	python3 scripts/clock_gating.py $(GATING_NETLIST) $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY))
@@ -64,6 +64,12 @@ power-breakdown:
 	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --sdc $(FUNCTIONAL_SDC) --spef "$(POWER_SPEF)" \
 	  --layout-tool $(LAYOUT_EXE) --activity $(CHECKS_DIR)/power --work $(POWER_BREAKDOWN_DIR) \
 	  --table $(POWER_BREAKDOWN_DIR)/units.rst
+
+# supply taps of the sign-off configuration on the chip's strap plan
+TAPS_CONFIG ?= signoff/gilia_ras.toml
+TAPS_LAYOUT ?= $(WORK)/final/gilia_ras.def
+check-taps:
+	python3 scripts/power_taps.py $(TAPS_LAYOUT) --check $(TAPS_CONFIG)
 
 check-xcheck:
 	tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck

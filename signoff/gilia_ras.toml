@@ -33,12 +33,13 @@ workload = "test=workload"
 # the window in which every slot searches (specification, Clock gating and power)
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Five taps per rail on TopMetal1, under the chip's TopMetal2 straps: the
-# core centre and the quarter points of its diagonals, each on the nearest
-# TopMetal1 wire of its net. Written by scripts/power_taps.py from the
-# final DEF; run it again when the outline changes.
-sources.VDD = [["TopMetal1", 1497.88, 980.91], ["TopMetal1", 741.88, 496.12], ["TopMetal1", 2178.28, 496.12], ["TopMetal1", 741.88, 1465.69], ["TopMetal1", 2178.28, 1465.69]]
-sources.VSS = [["TopMetal1", 1460.08, 980.91], ["TopMetal1", 704.08, 496.12], ["TopMetal1", 2216.08, 496.12], ["TopMetal1", 704.08, 1465.69], ["TopMetal1", 2216.08, 1465.69]]
+# Five taps per rail on TopMetal1, where the chip's TopMetal2 straps of
+# each net cross its TopMetal1 straps: near the core centre and the quarter
+# points of its diagonals. VDD and VSS straps lie at different heights.
+# Written by scripts/power_taps.py from the final DEF, which also checks
+# them (make check-taps); run it again when the outline or grid changes.
+sources.VDD = [["TopMetal1", 1497.88, 970.91], ["TopMetal1", 741.88, 486.12], ["TopMetal1", 2178.28, 486.12], ["TopMetal1", 741.88, 1455.69], ["TopMetal1", 2178.28, 1455.69]]
+sources.VSS = [["TopMetal1", 1460.08, 990.91], ["TopMetal1", 704.08, 506.12], ["TopMetal1", 2216.08, 506.12], ["TopMetal1", 704.08, 1475.69], ["TopMetal1", 2216.08, 1475.69]]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
