@@ -158,37 +158,57 @@ The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!`` and
 
 The grid uses Metal1 rails, TopMetal1 straps at a 75.6 um pitch, Metal5
 straps at a 98.28 um pitch between them, and Metal5 straps at a 20 um pitch
-over every SRAM. Supply enters at five taps per rail on TopMetal1, one at
-the centre of the core and one at each quarter point of its diagonals. The
-VDD tap of each point lies on the nearest VDD TopMetal1 strap, and the VSS
-tap on the nearest VSS strap, 37.8 um away.
+over every SRAM. TopMetal1 runs vertically, and its VDD and VSS straps
+alternate, 37.8 um apart. TopMetal2 is the chip's and runs horizontally.
 
-======  ===============  ===============  ==========
-point   VDD tap          VSS tap          height (y)
-======  ===============  ===============  ==========
-centre  x = 1497.88      x = 1460.08      980.91
-SW      x = 741.88       x = 704.08       496.12
-SE      x = 2178.28      x = 2216.08      496.12
-NW      x = 741.88       x = 704.08       1465.69
-NE      x = 2178.28      x = 2216.08      1465.69
-======  ===============  ===============  ==========
+Supply enters from the chip's TopMetal2 straps, which must follow the plan
+below. At a quarter, a half and three quarters of the core height, the
+chip runs one VDD and one VSS strap across the block, VDD below. Each strap
+is 10 um wide and the two are 10 um apart. That is well over the kit's
+minimum width of 2 um, under the 30 um at which TopMetal2 needs slits, and
+at least the 5 um that the kit recommends beside a line wider than 5 um.
+Heights are centre lines, in um from the block's lower left corner.
 
-TopMetal1 runs vertically and TopMetal2 horizontally. The chip's TopMetal2
-VDD and VSS straps must cross the block at the three heights of the table,
-and each must be joined by TopVia2 to the block's TopMetal1 strap of its own
-net at the tap's x. The VDD and VSS taps of a point share one height, so
-the two straps there lie side by side, as close to that height as the
-chip's strap width and spacing allow.
+======  =====================  =====================
+height  VDD strap              VSS strap
+======  =====================  =====================
+low     486.12 (481.12 to      506.12 (501.12 to
+        491.12)                511.12)
+middle  970.91 (965.91 to      990.91 (985.91 to
+        975.91)                995.91)
+high    1455.69 (1450.69 to    1475.69 (1470.69 to
+        1460.69)               1480.69)
+======  =====================  =====================
+
+A tap lies where a strap crosses the block's TopMetal1 strap of its own net
+nearest the centre of the core or a quarter point of its diagonals. There
+the chip puts TopVia2 between its strap and ours. The sign-off feeds each
+rail at these five points and nowhere else, so vias at further crossings
+of the same net can only lower the drop.
+
+======  ====================  ====================
+point   VDD tap (x, y)        VSS tap (x, y)
+======  ====================  ====================
+centre  1497.88, 970.91       1460.08, 990.91
+SW      741.88, 486.12        704.08, 506.12
+SE      2178.28, 486.12       2216.08, 506.12
+NW      741.88, 1455.69       704.08, 1475.69
+NE      2178.28, 1455.69      2216.08, 1475.69
+======  ====================  ====================
+
+``scripts/power_taps.py`` writes the taps into the sign-off configuration
+from the final DEF and the plan, and ``make check-taps`` refuses a tap that
+lies off a TopMetal1 wire or a TopMetal2 strap of its net.
 
 The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
-full-load power, since static drop scales with current. On route-07 the
-sign-off gives 1.32% (15.8 mV) on VDD and 1.30% (15.6 mV) on VSS at its
-full-load power of 112.00 mW (typical corner). The worst point of each
-rail lies near the east edge of the core, at (2904.53, 1451.03) um on VDD
-and (2868.92, 1470.12) um on VSS. The drop in the chip's own grid down to
-the taps adds to the block's, so the chip must budget its share
-separately.
+full-load power, since static drop scales with current. On route-07's
+layout the sign-off gives 1.31% (15.7 mV) on VDD and 1.29% (15.5 mV) on VSS
+at its full-load power of 112.00 mW (typical corner, run taps-01). The
+worst point of each rail lies near the east edge of the core, at
+(2904.53, 1451.03) um on VDD and (2868.92, 1470.12) um on VSS. The drop in
+the chip's own grid down to the taps adds to the block's, so the chip must
+budget its share separately.
 
 The project's power check computes the power of three bench runs on the
 final netlist, each over the load window that the run prints. The table
@@ -301,8 +321,9 @@ What the chip provides
 * Port registers in the fail-capture and host-link blocks that leave the
   block the budgets above, and drivers and loads no worse than an
   ``sg13g2_buf_2`` and 20 fF.
-* VDD and VSS TopMetal2 straps over the ten taps, with the chip's own IR
-  drop budgeted apart from the block's 1.6% at full load.
+* VDD and VSS TopMetal2 straps on the plan in the section Power, with
+  TopVia2 at the ten taps, and the chip's own IR drop budgeted apart from
+  the block's 1.6% at full load.
 * TopMetal2 routing only over the block.
 
 Hand-off views
@@ -533,9 +554,9 @@ Weaknesses
 * The scan view gives length and inversion in comment lines, since DEF has
   no field for them, and the clock as ``PARTITION``, which OpenROAD's reader
   did not keep. It has not been loaded into a test tool.
-* The VDD and VSS taps of each point share one height, so the chip's two
-  straps there can't both lie on it. The TopMetal1 length from a strap that
-  lies off the tap's height adds drop that the sign-off did not compute.
+* The drop is computed from the ten taps alone. The chip's TopMetal2
+  straps, their vias and their own drop are not part of the sign-off's
+  grid, so the chip adds its share on top.
 * The project's power check and the sign-off differ by 25.8 mW at full
   load, nearly all in internal power, for reasons not traced. Their load
   windows differ as well. Glitch power is left out of both, and MBIST power

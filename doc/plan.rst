@@ -840,10 +840,13 @@ Supply enters at five taps per rail on TopMetal1, under the chip's
 TopMetal2 straps: one at the centre of the core and one at each quarter
 point of its diagonals. On the frozen outline these points are
 (1455.4, 969.6), (727.7, 484.8), (2183.0, 484.8), (727.7, 1454.4) and
-(2183.0, 1454.4) um from the south-west corner of the core. Each VDD tap
-lies on the VDD TopMetal1 strap nearest
-its point, and each VSS tap on the nearest VSS strap. The sign-off
-configuration must name the ten taps as the power sources.
+(2183.0, 1454.4) um from the south-west corner of the core. The chip's
+straps cross the block at three heights, a quarter, a half and three
+quarters of the core height, each height carrying a VDD strap 10 um below
+its centre line and a VSS strap 10 um above it, since two straps can't lie
+on one line. Each VDD tap lies where the VDD strap nearest its point
+crosses the VDD TopMetal1 strap nearest it, and each VSS tap likewise. The
+sign-off configuration must name the ten taps as the power sources.
 
 Only the straps that carry a tap take current from the chip directly, so
 Metal5 spreads it sideways to the other TopMetal1 straps, and the Metal5
