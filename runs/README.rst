@@ -171,6 +171,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-01.rst
+   * - taps-01
+     - 12217b7
+     - power and ir on route-07's layout from taps on a TopMetal2 strap plan (drop 1.306% VDD, 1.291% VSS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - taps-01-strap-plan.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
