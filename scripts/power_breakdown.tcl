@@ -8,6 +8,10 @@ foreach name {LIBERTY SDC SAIF SCOPE GROUP_JSON INSTANCE_JSON} {
 }
 
 source [file join [file dirname [info script]] read_layout.tcl]
+
+# The layout has its clock tree, so the clock pins take the tree's slews and
+# not those of an ideal clock.
+set_propagated_clock [all_clocks]
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 puts "parasitics $parasitics"
 

@@ -9,6 +9,10 @@ foreach name {LIBERTY SDC SAIF SCOPE POWER_JSON} {
 set least_annotated_pct 95.0
 
 source [file join [file dirname [info script]] read_layout.tcl]
+
+# The layout has its clock tree, so the clock pins take the tree's slews and
+# not those of an ideal clock.
+set_propagated_clock [all_clocks]
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 
 # share of pins with activity from the file
