@@ -171,6 +171,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-01.rst
+   * - power-02
+     - a202c62
+     - power check against the sign-off's power on route-07's layout, with the clocks propagated (quarter load 38.36%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-02-signoff-gap.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
