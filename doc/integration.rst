@@ -192,31 +192,52 @@ separately.
 
 The project's power check computes the power of three bench runs on the
 final netlist, each over the load window that the run prints. The table
-gives its figures from the logs of route-07 (``checks/power`` of that
-build). Every run is at the typical corner (1.2 V, 25 C) with the nominal
-extraction of the final DEF, and the activity comes from a simulation
-without cell delays, so glitch power is left out.
+gives its figures from run power-02 (commit a202c62) on route-07's final
+layout. Every run is at the typical corner (1.2 V, 25 C) with the nominal
+extraction of the final DEF and the clocks propagated through the tree,
+and the activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 =============  ===================  ====================  ==========  ==========  ==============
 load           bench run            window (ns)           cells (mW)  clock       SRAMs (mW,
                                                                       group (mW)  estimate)
 =============  ===================  ====================  ==========  ==========  ==============
-full load      ``+test=workload``   15,184 to 31,091      81.631      29.09       4.576
-quarter load   ``+test=quarter``    5,984 to 29,228       31.313      11.93       0.978
-idle           ``+test=idle``       1,966 to 33,216       1.885       1.63        0.002
+full load      ``+test=workload``   15,184 to 31,091      80.934      28.85       4.576
+quarter load   ``+test=quarter``    5,984 to 29,228       31.047      11.82       0.978
+idle           ``+test=idle``       1,966 to 33,216       1.867       1.62        0.002
 =============  ===================  ====================  ==========  ==========  ==============
 
 Quarter load draws 38.36% of the full-load cell power and idle 2.31%. The
 clock group is the power report's and is part of the cells' figure.
-Leakage is 0.03 mW in each run. The sign-off's own power check on the same
-layout gives 112.00 mW for its full-load window, 15,466 to 31,753 ns of
-its own bench run (internal 83.00, switching 28.97, leakage 0.03 mW).
-Over its own window the project's check gives 86.21 mW with the SRAMs
-(internal 57.46, switching 28.71, leakage 0.03 mW). Nearly all of the
-difference lies in internal power, and it has not been traced. The IR drop
-above is signed off at the higher figure. MBIST accesses all 16 SRAMs in
-every cycle and, by estimate, can draw more than the full-load workload
-while it runs. It was not measured.
+Leakage is 0.03 mW in each run. Route-07's own check timed the clocks as
+ideal and gave 81.631, 31.313 and 1.885 mW, with the same ratios.
+
+The sign-off's power check on the same layout gives 112.00 mW for its
+full-load window, 15,466 to 31,753 ns of its own bench run (internal
+83.00, switching 28.97, leakage 0.03 mW). The project's check gives
+85.51 mW with the SRAMs over its own window (internal 56.76, switching
+28.71, leakage 0.03 mW). Run power-02 traced the difference. With the
+sign-off's activity read into the project's check, the two agree within a
+microwatt in switching power, leakage, the SRAMs and the clock tree, and
+in every cell whose Liberty has one internal power table for each pin and
+arc. They differ by 25.8 mW of internal power in the cells whose Liberty
+has a default table without a ``when`` condition beside state-dependent
+tables, 25.5 mW of it in the scan flops. The project's figures fit a
+default table that takes only the states that the others leave out, and
+the sign-off's fit adding it at full weight on top, which counts most
+clock edges of a flop one and a half to two times. A flop whose data stays low, for
+example, draws 10.9 fJ per clock edge in the project's check and 21.7 fJ
+in the sign-off, where no table of the cell gives more than 11.1 fJ.
+
+The chip should take the sign-off's 112.00 mW as the block's full-load
+power at the typical corner when it sizes its supply, its grid and its
+package. It is the signed-off figure, the IR drop above was checked at
+it, and by the trace above it counts about 26 mW more than the Liberty
+tables give for the full-load workload, which also leaves room for the
+glitch power that neither figure counts. For an estimate of the average
+power or heat of that workload, 85.5 mW is the closer figure. MBIST accesses all
+16 SRAMs in every cycle and, by estimate, can draw more than the full-load
+workload while it runs. It was not measured, and neither figure covers it.
 
 Layers
 ------
@@ -536,10 +557,14 @@ Weaknesses
 * The VDD and VSS taps of each point share one height, so the chip's two
   straps there can't both lie on it. The TopMetal1 length from a strap that
   lies off the tap's height adds drop that the sign-off did not compute.
-* The project's power check and the sign-off differ by 25.8 mW at full
-  load, nearly all in internal power, for reasons not traced. Their load
-  windows differ as well. Glitch power is left out of both, and MBIST power
-  was not measured.
+* The sign-off's power stands 26.5 mW above the project's check at full
+  load (run power-02). Of that, 25.8 mW comes from counting the default
+  internal power tables of the scan flops and 17 other library cells on top
+  of their state tables, and the rest from the two load windows and
+  simulations. The cause
+  was found from the sign-off's table of every instance's power, and not
+  from its code. Glitch power is left out of both, and MBIST power was
+  not measured.
 * The power check's quarter-load ratio moved from 37.57% (run power-01) to
   38.36% on the same RTL and nearly the same layout, which differs only by
   the ECO stage's move of the record gate behind ``rec_valid``'s buffer.
