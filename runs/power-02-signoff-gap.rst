@@ -22,12 +22,13 @@ in the build folder and are not committed.
 Comparison
 ----------
 
-Four sessions that read the layout as our check does were set against the
-sign-off's table. "Before" is the check as released, over its own full-load window (15,184
-to 31,091 ns of the netlist simulation). "After" is the same activity with
-the clocks propagated. The next column simulates the netlist over the
-sign-off's window (15,466 to 31,753 ns), and the last but one reads the
-sign-off's own activity into our session, converted pin by pin to SAIF.
+Four power reports that read the layout as our check does were set
+against the sign-off's table. "Before" is the check as released, over its
+own full-load window (15,184 to 31,091 ns of the netlist simulation).
+"After" is the same activity with the clocks propagated. The next column
+simulates the netlist over the sign-off's window (15,466 to 31,753 ns), and
+the last but one reads the sign-off's own activity into our report,
+converted pin by pin to SAIF.
 All figures are in mW at full load, leakage included.
 
 ===========  =======  =======  =======  ===============  =================  ========
@@ -43,9 +44,23 @@ all                   86.207   85.510   85.771           86.154             112.
 ===========  =======  =======  =======  ===============  =================  ========
 
 The fill, decap, tap and antenna cells of the layout draw nothing
-measurable in either report. The sign-off's own groups read the same:
-``sequential_power_mw`` 61.76, ``clock_power_mw`` 28.97 (tree and gates),
-``combinational_power_mw`` 16.48 and ``macro_power_mw`` 4.78.
+measurable in either report. The sign-off's figures (in mW) and our
+report's groups with its activity (in W) give the same sums as the
+table::
+
+    "power_mw": 111.99976781440367,
+    "internal_power_mw": 82.99722795153741,
+    "switching_power_mw": 28.96778682376351,
+    "clock_power_mw": 28.974127823909456,
+    "sequential_power_mw": 61.7637136358305,
+    "combinational_power_mw": 16.482678322854593,
+    "macro_power_mw": 4.779248031809402,
+
+    Sequential           3.4279e-02 1.9752e-03 1.6283e-05 3.6271e-02  42.1%
+    Combinational        4.0134e-03 1.2125e-02 1.2890e-05 1.6151e-02  18.7%
+    Clock                1.4102e-02 1.4848e-02 3.1549e-06 2.8953e-02  33.6%
+    Macro                4.7569e-03 1.9914e-05 2.4257e-06 4.7792e-03   5.5%
+    Total                5.7151e-02 2.8968e-02 3.4753e-05 8.6154e-02 100.0%
 
 With the sign-off's activity the two reports agree to the microwatt in
 switching power (28.968 mW), in leakage (0.035 mW), in the SRAMs and in
@@ -54,9 +69,9 @@ the clock tree. What remains is 25.846 mW of internal power, of which
 clock gates. The window and the simulator move the total by 0.64 mW
 between them.
 
-Activity reached the pins the same way in every session. The sign-off
+Activity reached the pins the same way in every report. The sign-off
 annotated all 497,652 pins that it counted and listed none without
-activity. Our sessions read 497,336 pins from the activity file and 300 pins
+activity. Our reports read 497,336 pins from the activity file and 300 pins
 of the free-running clock network (clock gates' and registers' clock pins
 and their tree buffers) from the constraints' clocks, at 320 and 100
 million transitions a second and a duty of 0.5, which the simulation
@@ -69,11 +84,11 @@ Cause
 
 Every instance whose internal power differs is of a cell whose Liberty
 gives, for one pin and arc, state-dependent tables with a ``when``
-condition and a default table without one. In IHP's typical library these
-are the scan flops (``sg13g2_sdfrbpq_1`` and ``_2``), the clock gate
-``sg13g2_slgcp_1`` and 16 logic cells (``a21o``, ``a21oi``, ``a221oi``,
-``a22oi``, ``mux2``, ``nand2b``, ``nand3b``, ``nor2b``, ``o21ai``, ``xnor2``
-and ``xor2``). Every other cell agrees within 0.2 uW in all. The clock pin
+condition and a default table without one. In this netlist these are the
+scan flops (``sg13g2_sdfrbpq_1`` and ``_2``), the clock gate
+``sg13g2_slgcp_1`` and 16 logic cells, sizes of ``a21o``, ``a21oi``,
+``a221oi``, ``a22oi``, ``mux2``, ``nand2b``, ``nand3b``, ``nor2b``,
+``o21ai``, ``xnor2`` and ``xor2``. Every other cell agrees within 0.2 uW in all. The clock pin
 of ``sg13g2_sdfrbpq_1`` has seven state tables and a default, and each
 gives 9.5 to 11.1 fJ per clock edge, rise and fall averaged, at this
 layout's slews.
@@ -87,18 +102,21 @@ and giving the default table what is left. The sign-off's table fits adding
 the default table at full weight on top. For each flop we multiplied our
 power by one plus the probability of the clock pin's state conditions,
 taken from the sign-off's own pin activity. That gives 58.19 mW for the
-registers against the sign-off's 59.77 mW of internal power, and the data
-and scan pins' tables of the same cells make up the rest. A flop whose data
-input and output stay low through the window shows it plainly:
+registers against the sign-off's 59.77 mW of internal power. The rest
+lies in the same flops, whose data and scan pins also have a default table
+beside state tables, and was not modelled. A flop whose data input and
+output stay low through the window shows it plainly. The sign-off's
+activity gives its clock pin 311.8 million transitions a second at a duty
+of 0.487, and its ``D`` and ``Q`` pins none, at a duty of 0. These are its
+lines in the sign-off's instance table and in ours with that activity
+(internal, switching, leakage and total power in W)::
 
-::
+    g_slot[0].u_slot.die[7]$_DFFE_PP0P_  sg13g2_sdfrbpq_1  6.7797564042848535e-6  0.0  6.570249344584056e-10  6.7804135142068844e-6
+    g_slot[0].u_slot.die[7]$_DFFE_PP0P_  sg13g2_sdfrbpq_1  3.405906619332504e-6   0.0  6.570249348181391e-10  3.406563644267322e-6
 
-    ours      g_slot[0].u_slot.die[7]$_DFFE_PP0P_  sg13g2_sdfrbpq_1  internal 3.406e-6 W  CLK 3.11782e+08 /s
-    sign-off  g_slot[0].u_slot.die[7]$_DFFE_PP0P_  sg13g2_sdfrbpq_1  internal 6.780e-6 W  CLK 3.11782e+08 /s
-
-That is 10.9 and 21.7 fJ per clock edge, while no table of the cell gives
-more than 11.1 fJ. The 2,274 flops whose data stays low read a median of
-2.02 times our figure in the sign-off.
+That is 21.7 and 10.9 fJ per clock edge, while no table of the cell
+gives more than 11.1 fJ. The 2,274 flops whose data stays low read a
+median of 2.02 times our figure in the sign-off.
 
 =============================  =======  =======  =================  ========
 share of the clock pin's       flops    ours     ours x (1 + p)     sign-off
