@@ -181,6 +181,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - taps-01-strap-plan.rst
+   * - power-02
+     - a202c62
+     - power check against the sign-off's power on route-07's layout, with the clocks propagated (quarter load 38.36%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-02-signoff-gap.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
