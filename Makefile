@@ -90,6 +90,20 @@ signoff: final
 	done; \
 	exit $$status
 
+# Power and static drop of MBIST and scan shift: the sign-off's own power
+# and ir checks, with the test mode's run as their workload (run modes-01).
+# Each variant names itself gilia_ras-mbist or gilia_ras-shift and keeps
+# its reports in its own folder.
+MODES_DIR ?= $(WORK)/modes
+.PHONY: power-mbist power-shift
+power-mbist: final
+	signoff run signoff/gilia_ras.toml -j $(THREADS) --only power,ir --out $(MODES_DIR)/signoff-mbist \
+	  -D variant=-mbist -D workload=test=mbist -D window=mbist
+
+power-shift: final
+	signoff run signoff/gilia_ras.toml -j $(THREADS) --only power,ir --out $(MODES_DIR)/signoff-shift \
+	  -D variant=-shift -D power_mode=shift -D workload=+test=shift -D window=shift
+
 # floorplan and scan targets of the placed design
 PLACED_DEF ?= $(RESULTS)/placed.def
 FLOORPLAN_CONFIG ?= flow/config.mk
