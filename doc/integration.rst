@@ -210,27 +210,57 @@ worst point of each rail lies near the east edge of the core, at
 the chip's own grid down to the taps adds to the block's, so the chip must
 budget its share separately.
 
-The project's power check computes the power of three bench runs on the
-final netlist, each over the load window that the run prints. The table
-gives its figures from run power-02 (commit a202c62) on route-07's final
-layout. Every run is at the typical corner (1.2 V, 25 C) with the nominal
-extraction of the final DEF and the clocks propagated through the tree,
-and the activity comes from a simulation without cell delays, so glitch
-power is left out.
+The table gives the block's power in each mode. Each row is a bench run on
+route-07's final netlist, measured over a window that the run prints, at
+the typical corner (1.2 V, 25 C), from a simulation without cell delays,
+so glitch power is left out of all of them. Two checks measure them. The
+sign-off's power check reads its own typical extraction of the final DEF,
+and its ir check solves the static drop of each rail at that power from
+the ten taps. The project's power check (``make check-power``) reads the
+nominal extraction of the same DEF, which equals the sign-off's, and
+estimates the SRAMs. MBIST and scan shift were measured by the sign-off's
+own checks, each as a variant of the sign-off configuration with its run
+as the workload (``make power-mbist`` and ``make power-shift``, run
+modes-01 on commit 3a1f1b2).
 
-=============  ===================  ====================  ==========  ==========  ==============
-load           bench run            window (ns)           cells (mW)  clock       SRAMs (mW,
-                                                                      group (mW)  estimate)
-=============  ===================  ====================  ==========  ==========  ==============
-full load      ``+test=workload``   15,184 to 31,091      80.934      28.85       4.576
-quarter load   ``+test=quarter``    5,984 to 29,228       31.047      11.82       0.978
-idle           ``+test=idle``       1,966 to 33,216       1.867       1.62        0.002
-=============  ===================  ====================  ==========  ==========  ==============
+============  ======================  =================  ========  =================  ======  ======  ======  ======  ===========
+mode          bench run               window (ns)        clocks    corner,            total   cells   clock   SRAMs   check, run
+                                                         (MHz)     parasitics         (mW)    (mW)    (mW)    (mW)
+============  ======================  =================  ========  =================  ======  ======  ======  ======  ===========
+full load     ``+test=workload``      15,466 to 31,753   160, 50   typical, sign-off  112.00  107.22  28.97   4.78    sign-off,
+                                                                   extraction                                         taps-01
+full load     ``+test=workload``      15,184 to 31,091   160, 50   typical, nominal   85.51   80.93   28.85   4.58    power check,
+                                                                   extraction                                         power-02
+quarter load  ``+test=quarter``       5,984 to 29,228    160, 50   typical, nominal   32.03   31.05   11.82   0.98    power check,
+                                                                   extraction                                         power-02
+idle          ``+test=idle``          1,966 to 33,216    160, 50   typical, nominal   1.87    1.87    1.62    0.00    power check,
+                                                                   extraction                                         power-02
+MBIST         ``+test=mbist``, its    1,747 to 17,822    160, 50   typical, sign-off  213.08  107.57  35.05   105.51  sign-off,
+              first March C- pass                                  extraction                                         modes-01
+              at idle
+scan shift    ``+test=shift``         63,230 to 104,190  25, 25    typical, sign-off  94.05   81.70   15.25   12.36   sign-off,
+                                                                   extraction                                         modes-01
+============  ======================  =================  ========  =================  ======  ======  ======  ======  ===========
 
-Quarter load draws 38.36% of the full-load cell power and idle 2.31%. The
-clock group is the power report's and is part of the cells' figure.
-Leakage is 0.03 mW in each run. Route-07's own check timed the clocks as
-ideal and gave 81.631, 31.313 and 1.885 mW, with the same ratios.
+The clocks are ``clk`` and ``pclk``. The clock column is each report's
+clock group, and is part of the cells' figure. The power check's SRAM
+figures are estimates from the kit's Liberty, and so are the sign-off's,
+which reads the same models. Leakage is 0.03 mW in each run.
+
+Quarter load draws 38.36% of the full-load cell power and idle 2.31%, by
+the power check's figures. Route-07's own check timed the clocks as ideal
+and gave 81.631, 31.313 and 1.885 mW, with the same ratios.
+
+The MBIST window is the first March C- pass of ``+test=mbist``, which
+starts at idle with a record held at the port until it ends. It opens at
+the first ``clk`` edge at which ``rec_ready`` is low after ``bist_start``,
+and closes when ``bist_done`` is seen, 2,572 cycles. The scan shift run
+holds ``test_mode`` and ``scan_en`` at 1, drives both clocks in step at
+25 MHz, and shifts random data into every chain. Its window is the 1,024
+cycles after the first 1,539, by which time the longest chain holds only
+shifted data. Every flop's output then toggles at half the clock rate, and
+every SRAM is enabled at random by the flops that drive it, as on a
+tester. The run has no capture cycle.
 
 The sign-off's power check on the same layout gives 112.00 mW for its
 full-load window, 15,466 to 31,753 ns of its own bench run (internal
@@ -255,9 +285,40 @@ package. It is the signed-off figure, the IR drop above was checked at
 it, and by the trace above it counts about 26 mW more than the Liberty
 tables give for the full-load workload, which also leaves room for the
 glitch power that neither figure counts. For an estimate of the average
-power or heat of that workload, 85.5 mW is the closer figure. MBIST accesses all
-16 SRAMs in every cycle and, by estimate, can draw more than the full-load
-workload while it runs. It was not measured, and neither figure covers it.
+power or heat of that workload, 85.5 mW is the closer figure.
+
+MBIST draws the most of any mode, 213.08 mW at the typical corner, which
+is 1.9 times full load. The chip's supply must carry it (178 mA at 1.2 V)
+for the 16 us that a test takes. March C- reads or writes all 16
+SRAMs in every cycle, so they draw 105.51 mW, close to the 112 mW that the
+design specification estimates from their access energies. The cells draw
+as much as at full load, because ``bist_active`` opens the unit clock gate
+of every slot and all six slots' flops take the clock, though no slot
+searches. Scan shift draws 94.05 mW, below full load, since its clocks run
+at 25 MHz.
+
+The static drop of each mode, from the ten taps above:
+
+==========  ==========  ================  ================  ======================  ======================  ========
+mode        power (mW)  VDD drop          VSS drop          worst VDD point (um)    worst VSS point (um)    run
+==========  ==========  ================  ================  ======================  ======================  ========
+full load   112.00      1.31% (15.7 mV)   1.29% (15.5 mV)   2904.53, 1451.03,       2868.92, 1470.12,       taps-01
+                                                            east edge               east edge
+MBIST       213.08      1.82% (21.9 mV)   1.82% (21.8 mV)   2631.36, 48.00, slot    1473.60, 1891.01, slot  modes-01
+                                                            5's stack SRAM          0's stack SRAM
+scan shift  94.05       1.11% (13.3 mV)   1.07% (12.9 mV)   2911.73, 1368.85,       2845.20, 1462.47,       modes-01
+                                                            east edge               east edge
+==========  ==========  ================  ================  ======================  ======================  ========
+
+MBIST goes over the 1.6% share on both rails, by 0.22 points, and
+signoff/pending lists it against the variant ``gilia_ras-mbist``. Its drop
+is nearly even over the core. On VDD it is 8.8 mV at the centre tap, 18.9
+mV at the median pin, 21.5 mV at worst in the bank column and 21.9 mV at
+the stack SRAMs on the north and south edges. The total current through
+five taps per rail sets it, and no one group of memories does. Until the
+block's MBIST power comes down, the chip must allow for 1.82% of drop
+inside the block while MBIST runs, or feed the rails at more crossings of
+its straps, which the sign-off has not measured.
 
 Layers
 ------
@@ -584,8 +645,12 @@ Weaknesses
   of their state tables, and the rest from the two load windows and
   simulations. The cause
   was found from the sign-off's table of every instance's power, and not
-  from its code. Glitch power is left out of both, and MBIST power was
-  not measured.
+  from its code. Glitch power is left out of both.
+* MBIST and scan shift were measured by the sign-off alone (run modes-01),
+  whose flop figures count the same default tables on top, so their cell
+  power is high by the same mechanism. Both were measured at the typical
+  corner only, on one March C- pass and 1,024 shift cycles, and scan test's
+  capture cycles were not simulated. MBIST's drop is over its share.
 * The power check's quarter-load ratio moved from 37.57% (run power-01) to
   38.36% on the same RTL and nearly the same layout, which differs only by
   the ECO stage's move of the record gate behind ``rec_valid``'s buffer.

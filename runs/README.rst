@@ -191,6 +191,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - power-02-signoff-gap.rst
+   * - modes-01
+     - 3a1f1b2
+     - power and ir of MBIST and scan shift on route-07's layout as sign-off variants (MBIST 213.08 mW, drop 1.82% on both rails, missed; shift 94.05 mW, 1.11%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - modes-01-test-mode-power.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

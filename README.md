@@ -22,7 +22,8 @@ both modes at every corner, and every target below is met. The record of
 route-07 in runs/ has the excerpts and the weaknesses that remain, of which
 the thinnest margins are the clock tree's at the slow corner (insertion
 2.953 ns against 3.0 ns, flop skew 0.344 ns against 0.35 ns). signoff/pending
-is empty.
+holds one row, for the static drop of the MBIST variant below, which the
+plain sign-off does not run.
 
 ## Release 1.0
 
@@ -43,8 +44,8 @@ the hand-off views below.
 Open, each with its reason in the records of route-07 and mutants-02 and
 in the integration notes: the clock tree's small margins at the slow
 corner, five mutant survivors that rest on reasoning, the unexplained gap
-between the project's power check and the sign-off's, glitch and MBIST
-power not measured, no ATPG run, and the extra DRC rules and density not
+between the project's power check and the sign-off's, glitch power not
+measured, MBIST's static drop over its share (run modes-01), no ATPG run, and the extra DRC rules and density not
 run.
 
 Every view is built by `make handoff` into `build/gilia_ras/handoff/` and
@@ -94,6 +95,8 @@ that the sign-off reads. The runs are recorded in runs/.
 | clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.344 ns slow, 0.139 ns fast | check-clock-tree |
 | hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
 | static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.318% VDD, 1.300% VSS | sign-off ir |
+| static IR drop in MBIST and scan shift | 1.6% | MBIST 1.82% VDD, 1.82% VSS, **missed** (signoff/pending); shift 1.11%, 1.07% (run modes-01, taps of the strap plan) | sign-off ir, variants gilia_ras-mbist and gilia_ras-shift |
+| largest power of any mode | none | 213.08 mW in MBIST, typical corner (run modes-01) | sign-off power, variant gilia_ras-mbist |
 | throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
 | size | about 100,000 cells | 98,683 cells without buffers and ties, 16 SRAMs | sign-off size |
 | outline | die area 5,720,000 to 5,750,000 um2, aspect 1.485 to 1.515 | 5,749,859 um2, 1.494 | sign-off goals |
@@ -139,6 +142,7 @@ link to a cache folder.
 | `make check-route` | the route gate on the final layout: placement, supplies, router violations, unrouted nets, unconstrained endpoints, setup and hold at both corners |
 | `make equivalence` | the netlist proved equal to the RTL |
 | `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan` | the targets that the sign-off does not measure |
+| `make power-mbist`, `make power-shift` | the sign-off's power and ir checks with the MBIST or the scan shift run as the workload, as the variants gilia_ras-mbist and gilia_ras-shift (run modes-01) |
 | `make power-breakdown` | standard-cell power at idle, quarter and full load by unit and by clock tree, clock gates, registers and logic, from the activity that `check-power` left |
 | `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
