@@ -26,9 +26,10 @@ The testbench gives each mode a window (commit 6a9a159).
   after each rising edge. The window is the 1,024 cycles after the first
   1,539, so that the longest chain (1,523 flops) holds only shifted data:
   63,230 to 104,190 ns. The output and SRAM checks stand down, since the
-  flops and the SRAM enables hold random data. It passes on the RTL, which
-  has no chains, and on the final netlist, where the sign-off's run of it
-  must pass too.
+  flops and the SRAM enables hold random data. It passed on the RTL, which
+  has no chains, in the bench check's build (``BENCH PASS`` after
+  104,190 ns, 0.3 s), and on the final netlist in both of the sign-off's
+  runs of it, which must pass.
 
 The sign-off configuration takes the power check's mode, workload and
 window from ``[vars]``, and its name from ``variant``. The plain run keeps
@@ -47,8 +48,9 @@ activity that it counted, each of the 22,952 flops' outputs toggled at
 12.5 million times a second, half the clock rate, and every ``scan_out`` the
 same, so every chain shifted random data.
 
-Each variant ran twice, first with release 1.0's taps and then, after main
-brought the taps of the strap plan (commit 12217b7), with those. Each run
+Each variant ran twice, first with release 1.0's taps and then with the
+taps of the strap plan (commit 12217b7, run taps-01), merged in at commit
+3a1f1b2. Each run
 took 13 to 15 minutes at 4 threads, with up to four side by side.
 
 Figures
@@ -150,8 +152,8 @@ edge. The bank column on the west reaches 21.5 mV on VDD and 20.7 mV on
 VSS, and the stack rows on the north and south edges 21.9 and 21.8 mV. So
 the drop comes from the total current through five taps per rail, much of
 it already in the path from each tap down to the rails, and not from the
-grid over one group of memories. A denser grid over the bank column would
-leave the worst points where they are. Scan shift peaks at the east edge,
+grid over one group of memories. By this map, a denser grid over the bank
+column would leave the worst points where they are. Scan shift peaks at the east edge,
 as full load does, at 13.3 mV.
 
 Proposed fix, not made: MBIST power must come down by roughly 40 mW for the
@@ -169,8 +171,8 @@ of these was measured.
 Not checked
 -----------
 
-* Only the typical corner. The fast corner's power, and so its drop, is
-  higher.
+* Only the typical corner was run, as the sign-off's power check does.
+  The slow and fast corners' power and drop were not computed.
 * Both figures come from the sign-off, whose flop power counts the
   default clock-pin tables on top of the state tables (run power-02). The
   project's power check was not run on these windows.
@@ -179,6 +181,7 @@ Not checked
 * The shift run has no capture cycles and 1,024 shift cycles. Its SRAM
   power comes from random enables and is an estimate from the kit's
   Liberty, as every SRAM figure is.
-* The shift run judges no output. The chains themselves are checked by
-  ``make check-scan``.
+* The shift run judges no output. ``make check-scan`` shifts a known
+  pattern through every chain of the same final netlist (route-07), and
+  was not run again here.
 * Static drop only, and the chip's straps and vias are not part of it.

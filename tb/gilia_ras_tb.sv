@@ -1967,11 +1967,11 @@ module gilia_ras_tb;
     return 1;
   endfunction
 
-  // Scan shift as the tester runs it, for its power: test_mode and scan_en
-  // high, both clocks at 25 MHz in step and random data into every chain.
-  // The window opens once the longest chain holds only shifted data. The
-  // bench judges no output, since scan_out follows the stitching of the
-  // netlist, and the RTL has no chains.
+  // Scan shift as the tester runs it, for its power. test_mode and scan_en
+  // are high, both clocks run in step at 25 MHz, and every chain takes
+  // random data. The window opens once the longest chain of the layout
+  // holds only shifted data. The bench judges no output, since scan_out
+  // follows the stitching of the netlist, and the RTL has no chains.
   task automatic test_shift();
     localparam real SHIFT_PERIOD_NS = 40.0;
     localparam int LONGEST_CHAIN = 1523;
