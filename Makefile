@@ -176,12 +176,13 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gilia_ras_$(corner).lib $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
   $(HANDOFF_SHIFT_MODELS) $(HANDOFF_SCAN)
+HANDOFF_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/logs/arrivals_$(corner).log)
 
-.PHONY: handoff handoff-views check-handoff
+.PHONY: handoff handoff-views check-handoff check-views
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
-handoff-views: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_ARRIVALS)
 
 $(HANDOFF_DIR)/gilia_ras.gds: $(STAMPS)/final
 	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/gilia_ras.gds $@
@@ -223,6 +224,18 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(STAMPS)/final f
 	test -s $@
 	grep '^handoff ' $(HANDOFF_DIR)/logs/timing_shift_$*.log
 
+# Register clock arrivals for the integration notes, timed as the sign-off
+# times the block: its timer, the final DEF and the constraints with their
+# driving cells, which the models leave out.
+SIGNOFF_TIMER := $(shell command -v openroad)
+$(HANDOFF_ARRIVALS): $(HANDOFF_DIR)/logs/arrivals_%.log: $(STAMPS)/final flow/handoff_arrivals.tcl $(FUNCTIONAL_SDC)
+	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_DIR)/gilia_ras.def SDC=$(FUNCTIONAL_SDC) CORNER=$* \
+	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef \
+	  $(SIGNOFF_TIMER) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_arrivals.tcl \
+	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	grep '^arrivals ' $@.part && mv $@.part $@
+
 # Chains traced on the final netlist, and written only if they match the
 # flow's record and cover every scan flop.
 $(HANDOFF_SCAN): $(STAMPS)/final scripts/scan_chains.py scripts/netlist.py
@@ -250,6 +263,20 @@ check-handoff:
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
 	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--shift-liberty $(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib) \
 	  --scan $(HANDOFF_SCAN) $(addprefix --cell-liberty ,$(CHECK_TYPICAL_LIBERTY))
+
+# Arcs of every Liberty model against flat timing of the final layout at
+# the model's corner and mode; VIEWS picks some, such as VIEWS=func-slow.
+VIEWS_HANDOFF ?= $(HANDOFF_DIR)
+VIEWS_LAYOUT ?= $(FINAL_DIR)/gilia_ras.def
+VIEWS_PARASITICS ?= $(FINAL_DIR)/parasitics
+VIEWS_WORK ?= $(CHECKS_DIR)/views
+VIEWS ?=
+check-views:
+	python3 scripts/check_views.py --top gilia_ras --handoff $(VIEWS_HANDOFF) --layout $(VIEWS_LAYOUT) \
+	  --parasitics $(VIEWS_PARASITICS) --sdc-func $(FUNCTIONAL_SDC) --sdc-shift $(SHIFT_SDC) \
+	  --liberty-slow "$(CHECK_SLOW_LIBERTY)" --liberty-typ "$(CHECK_TYPICAL_LIBERTY)" \
+	  --liberty-fast "$(CHECK_FAST_LIBERTY)" --work $(VIEWS_WORK) \
+	  --timer $(SIGNOFF_TIMER) --threads $(THREADS) $(addprefix --view ,$(VIEWS))
 
 clean:
 	rm -rf $(WORK)
