@@ -397,6 +397,21 @@ class Seeds:
         substitute(source, target, r"(\\%s\s*\([^;]*?\.SCE\()[^()]*\)" % re.escape(flop), r"\1 1'b0)", 1)
         return {"HANDOFF_DIR": self.folder}
 
+    def view_arc_altered(self):
+        """slow functional model with the rise setup of rec_valid 0.2 ns smaller, which asks too little of the chip"""
+        source = os.path.join(self.inputs.handoff, "gilia_ras_slow.lib")
+        target = self.path("gilia_ras_slow.lib")
+
+        def lower(match):
+            rows = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: "%.5f" % (float(number.group(0)) - 0.2),
+                          match.group(2))
+            return match.group(1) + rows
+
+        substitute(source, target,
+                   r'(    pin\("rec_valid"\) \{\n(?:(?!    pin\().)*?timing_type : setup_rising;\n'
+                   r'\s*rise_constraint\(\w+\) \{\n)(\s*values\([^;]*\);)', lower, 1, re.S)
+        return {"VIEWS_HANDOFF": self.folder, "VIEWS": "func-slow"}
+
 
 # case, make target, seed, expected line
 CASES = [
@@ -442,6 +457,8 @@ CASES = [
     ("handoff-scan-end", "check-handoff", "chain_end_moved", r"^  chain 7: scan_out\[8\] is driven from "),
     ("handoff-scan-clock", "check-handoff", "chain_clock_wrong", r"^  chain 3: flop 1 .* is clocked from clk, the chain from pclk"),
     ("handoff-scan-enable", "check-handoff", "chain_enable_tied", r"^  chain 5: flop 10 .* takes SCE from constant 0"),
+    ("views-arc", "check-views", "view_arc_altered", r"^FAIL func-slow setup rec_valid clk rise: model "),
+    ("views-missing", "check-views", {"VIEWS_HANDOFF": None}, r"^FAIL func-slow: .*missing or empty"),
 ]
 
 
