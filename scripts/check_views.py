@@ -18,7 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ABSOLUTE_NS = 0.010
 RELATIVE = 0.02
 
-# mode, corner, model file, SPEF file, constraints, environment of the view's session
+# mode, corner, model file and SPEF file of each view
 VIEWS = {
     "func-slow": ("func", "slow", "gilia_ras_slow.lib", "slow.spef"),
     "func-typ": ("func", "typ", "gilia_ras_typ.lib", "nominal.spef"),
@@ -164,7 +164,7 @@ def view_arcs(path, top, chip):
             skipped[kind] = skipped.get(kind, 0) + 1
         else:
             raise CheckError(f"{where}: arc type {kind} is not known to the comparison")
-    return library.arguments[0], ports, found, skipped
+    return ports, found, skipped
 
 
 # flat timing
@@ -205,7 +205,6 @@ def flat_arcs(path):
     checked = {}
     bounded = {}
     unclocked = 0
-    registers = {}
 
     def keep(found, key, value, worst):
         if key not in found or (value > found[key] if worst == "max" else value < found[key]):
@@ -221,7 +220,6 @@ def flat_arcs(path):
             elif words[0] == "latency":
                 clock, source, side, kind, time, pin = words[1:7]
                 keep(checked, (f"latency {side}", clock, clock, source), float(time), side)
-                registers.setdefault((clock, kind, pin), {}).setdefault(source, {})[side] = float(time)
             elif words[0] == "input":
                 port, edge, side, clock, role, kind = words[1:7]
                 start, arrival, required, slack, edge_time = (float(word) for word in words[7:12])
@@ -245,7 +243,7 @@ def flat_arcs(path):
                 raise CheckError(f"{path}:{number}: unknown line '{words[0]}'")
         except (IndexError, ValueError, KeyError):
             raise CheckError(f"{path}:{number}: unreadable line")
-    return checked, bounded, ports, unclocked, registers
+    return checked, bounded, ports, unclocked
 
 
 def chip_conditions(sdc):
@@ -286,8 +284,8 @@ def judge(kind, view, flat):
 
 def compare(view, model_path, arcs_path, arguments):
     chip = chip_conditions(getattr(arguments, f"sdc_{VIEWS[view][0]}"))
-    name, model_ports, model, skipped = view_arcs(model_path, arguments.top, chip)
-    flat, bounded, flat_ports, unclocked, registers = flat_arcs(arcs_path)
+    model_ports, model, skipped = view_arcs(model_path, arguments.top, chip)
+    flat, bounded, flat_ports, unclocked = flat_arcs(arcs_path)
     lines = []
     counts = {"agrees": 0, "pessimistic": 0, "bounded": 0, "differs": 0, "missing": 0}
     if model_ports != flat_ports:
@@ -317,7 +315,7 @@ def compare(view, model_path, arcs_path, arguments):
         lines.append(f"NOTE {view}: {count} {kind} arcs not compared")
     if unclocked:
         lines.append(f"NOTE {view}: {unclocked} input path ends without a capturing clock left out")
-    return lines, counts, registers
+    return lines, counts
 
 
 def main():
@@ -369,7 +367,7 @@ def main():
         if view not in timings:
             continue
         try:
-            lines, counts, registers = compare(view, os.path.join(arguments.handoff, VIEWS[view][2]),
+            lines, counts = compare(view, os.path.join(arguments.handoff, VIEWS[view][2]),
                                                timings[view], arguments)
         except (CheckError, check_handoff.ViewError) as error:
             print(f"FAIL {view}: {error}")
