@@ -111,21 +111,25 @@ fail-capture and host-link blocks' port registers at nearly the same time
 as ours, and any difference comes out of the budgets above. The table gives
 the rising-edge arrival from each clock pin at the registers behind each
 group of ports, midway between early and late as the budgets take it, and
-the mean over all registers of the clock that sets the reference. Each
-corner was timed in its own session with that corner's libraries and SPEF
-(slow 1.08 V and 125 C with the slow extraction, typical 1.2 V and 25 C
-with the nominal one, fast 1.32 V and -40 C with the fast one). The figures
-are those that ``make handoff`` printed into its timing logs in route-07's
-build.
+the mean over all registers of the clock that sets the reference. They are
+timed as the sign-off times the block, with its timer on the final DEF and
+extraction and with the constraints whole, so each clock pin is driven by
+the ``sg13g2_buf_2`` that the constraints name. Each corner was timed in
+its own session with that corner's libraries and SPEF (slow 1.08 V and
+125 C with the slow extraction, typical 1.2 V and 25 C with the nominal
+one, fast 1.32 V and -40 C with the fast one). The figures are those that
+``make handoff-views`` wrote into ``logs/arrivals_CORNER.log`` in run
+views-01, on route-07's layout (commit 58c35a1), and the means over all
+registers equal those of route-07's sign-off.
 
 ======  ======================  =======================  =======================  ==============
 corner  ``clk``, 47 ``rec_``    ``clk``, 54 ``res_``     ``pclk``, 69 APB         mean over all
         registers, mean         registers, mean          registers, mean          registers,
         (range)                 (range)                  (range)                  ``clk`` / ``pclk``
 ======  ======================  =======================  =======================  ==============
-slow    2.545 (1.541 to 2.655)  2.524 (1.766 to 2.576)   0.975 (0.213 to 1.019)   2.542 / 0.997
-typ     1.613 (0.980 to 1.667)  1.609 (1.136 to 1.639)   0.625 (0.138 to 0.659)   1.624 / 0.635
-fast    1.072 (0.659 to 1.096)  1.079 (0.775 to 1.097)   0.426 (0.098 to 0.448)   1.095 / 0.433
+slow    2.635 (1.631 to 2.745)  2.614 (1.856 to 2.666)   1.059 (0.296 to 1.102)   2.632 / 1.080
+typ     1.668 (1.035 to 1.722)  1.664 (1.191 to 1.694)   0.677 (0.190 to 0.710)   1.679 / 0.687
+fast    1.105 (0.692 to 1.129)  1.112 (0.808 to 1.130)   0.458 (0.130 to 0.480)   1.129 / 0.465
 ======  ======================  =======================  =======================  ==============
 
 All times are in ns. The early end of each range is a clock gate, not a
@@ -137,12 +141,14 @@ because ``rec_data[19:0]`` is reserved and read by nothing.
 ``pwdata[31:8]`` reaches no register either, so the models hold no arc for
 these inputs.
 
-The sign-off of route-07 gives later means over all registers, 2.632,
-1.679 and 1.129 ns on ``clk`` and 1.080, 0.687 and 0.465 ns on ``pclk`` at
-the slow, typical and fast corners. The hand-off sessions read the
-constraints without their ``set_driving_cell`` lines (see Hand-off views),
-while the sign-off times the clock pins behind the driving cell. We
-expect that to account for the difference, but it was not checked.
+The Liberty models count from the bare pin instead, because the chip puts
+its own driver in front of it (see Hand-off views). Their clock-tree arcs
+are earlier than the table by the delay of the ``sg13g2_buf_2``, which is
+0.090, 0.055 and 0.034 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on ``pclk`` at the slow, typical
+and fast corners. Release 1.0 gave the model sessions' arrivals here,
+which were early by just that much. If the chip's driver of ``clk`` or
+``pclk`` is faster or slower than an ``sg13g2_buf_2`` into our pin, the
+arrivals move by the difference.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous in functional
 use. ``bist_start`` is synchronized to ``clk`` and acts on its rising edge,
@@ -301,6 +307,10 @@ What the chip provides
 * Port registers in the fail-capture and host-link blocks that leave the
   block the budgets above, and drivers and loads no worse than an
   ``sg13g2_buf_2`` and 20 fF.
+* Clock uncertainty of at least 0.19 ns for setup and 0.05 ns for hold on
+  ``clk`` and ``pclk``, and cell-delay derates of 0.95 early and 1.05 late
+  on the block instance, in the chip's timing with the models (see Hand-off
+  views).
 * VDD and VSS TopMetal2 straps over the ten taps, with the chip's own IR
   drop budgeted apart from the block's 1.6% at full load.
 * TopMetal2 routing only over the block.
@@ -337,6 +347,10 @@ file                            content                                         
                                                                                   ``6_final.v``
 ==============================  ================================================  ========================================
 
+``make handoff-views`` also writes ``logs/arrivals_CORNER.log`` at each
+corner, the register arrivals of Port timing, from
+``flow/handoff_arrivals.tcl`` in the sign-off's timer.
+
 The GDS, DEF, netlist and SPEF files are copies of what the final stage
 wrote. The SPEF files are the extraction that the sign-off reads, so the
 slow and fast files differ from the typical one in ``*C_UNIT`` alone. The
@@ -361,6 +375,21 @@ hold and output arcs count from those pins. The session reads the
 constraints without their ``set_driving_cell`` lines, so every arc starts
 at the pin, the clock pins included, and the chip's timing puts its own
 driver in front of each one.
+
+The models leave three things to the chip's timing, which must give them
+as the block's own constraints do. A setup or hold arc holds no clock
+uncertainty, so the chip's constraints must put at least 0.19 ns for setup
+and 0.05 ns for hold on the clocks that reach ``clk`` and ``pclk``. The
+clock-to-output and clock-tree arcs are nominal delays, without on-chip
+variation, so the chip must derate the block instance's cell delays by
+0.95 early and 1.05 late. The setup and hold arcs already hold the block's
+derates, and a cell-delay derate does not touch them. Each output's table
+counts the load from the pin's own capacitance (56 fF on ``res_last``, for
+example), which a timer adds to the chip's load by itself. With these, the
+models give every port arc that flat timing of the block gives, within the
+10 ps or 2% that ``make check-views`` allows (see Checks of the views).
+Without them, each setup arc is 190 ps and each hold arc 50 ps short, and
+the late clock-to-output arcs 5% short, all on the optimistic side.
 
 The functional models time the functional mode as the layout flow does,
 with ``test_mode`` at 0 and ``scan_en`` left free, so that the scan ports
@@ -475,6 +504,42 @@ from the check::
     PASS shift Liberty gilia_ras_shift_slow.lib: 224 ports agree, clk 127 checks, 104 output arcs,
          pclk 52 checks, 72 output arcs, 33 scan ports on their chains' clocks
 
+``make check-views`` compares the Liberty models with flat timing of the
+layout that they stand for. For each model it times the final DEF with the
+extraction of the model's corner (the files that the sign-off reads) and
+the constraints of the model's mode, in the sign-off's timer and in a
+session of its own. The session reads the constraints as the model's was
+read, without ``set_driving_cell`` and with every port delay counted from
+the clock pin's edge, so that inputs see no slew and outputs the 20 fF of
+``set_load``. From each path it takes the constraint that gives a
+single-cycle check at the pin the path's flat slack. Every arc of the model
+is then read as the chip's timing reads it (zero slew, the load beside the
+pin's capacitance, the block's derates and uncertainty) and compared: the
+setup and hold of each input (recovery and removal among them), each
+output's clock-to-output, early and late, and the clock pins' latency.
+
+An arc passes within 10 ps or 2% of the flat value. Beyond both, it passes
+only where the model asks more of the chip than the layout does: a larger
+setup or hold constraint, a later late clock-to-output or an earlier early
+one. The clock-tree latency has no such side, because the chip balances its
+clocks against it and an error either way moves the edges that the port
+budgets count from. An arc that the model holds and flat timing does not
+asks more of the chip, and passes. A flat arc that the model lacks fails,
+and so does a missing or unreadable model or a timer error. Arcs that flat
+timing bounds by ``set_max_delay -ignore_clock_latency`` (the asynchronous
+inputs and ``scan_en`` toward ``pclk``) are listed as bounded. The model
+holds them as clocked checks at the pin, and since the chip times these
+inputs as asynchronous (see Port timing and Exceptions that the models
+drop), the bound inside the block is the sign-off's and not the chip's.
+Pulse width and minimum period arcs are not compared.
+
+In run views-01 all five models passed, with ``views: 3564 passed, 0
+failed``. The largest difference of an arc that agreed was 8 ps. The
+pessimistic arcs are the single-cycle setup of ``scan_en`` against ``clk``
+in the functional models (31.25 ns more than the flat multicycle path),
+the hold of ``scan_en`` against ``pclk``, which flat timing waives, and the
+falling hold of ``res_ready`` (16 to 38 ps more).
+
 Every check must be seen to fail once. ``make check-selftest`` builds
 each handoff case's bad input in the case's folder, with links to the other
 views, and expects check-handoff to fail with the line given
@@ -511,18 +576,23 @@ handoff-scan-clock        scan view with chain 3 on ``pclk``              ``chai
                                                                           chain from pclk``
 handoff-scan-enable       netlist with the ``SCE`` of chain 5's tenth     ``chain 5: flop 10 ... takes SCE from constant 0,
                           flop tied low                                   not from scan_en``
+views-arc                 slow model with the rise setup of               ``FAIL func-slow setup rec_valid clk rise: model
+                          ``rec_valid`` 0.2 ns smaller                    -0.649, flat -0.449, difference -0.200 ns``
+views-missing             a folder without models                         ``FAIL func-slow: .../gilia_ras_slow.lib: missing
+                                                                          or empty``
 ========================  ==============================================  ==================================================
 
 In every case but handoff-missing only the check named failed, and the
-other 15 passed.
+other 15 passed. The two views cases ran alone in run views-01 and passed
+(``selftest: 2 passed, 0 failed``). In views-arc only that arc of the 712
+failed.
 
 Weaknesses
 ----------
 
 * A model holds only the paths that reach the block's pins. It can't show
   inner slack, and a top that times the block through it sees port paths
-  only. The models were not compared with a flat timing of netlist, SPEF
-  and SDC.
+  only.
 * The port budgets in the SDC count from inner register pins, which only a
   flat timing of the block can use. With the models, the chip must take the
   clock-tree arcs into account instead when it balances its clocks.
@@ -555,10 +625,22 @@ Weaknesses
 * The SRAMs are black boxes. Timing and power see them only through the
   kit's Liberty models (the power check's SRAM figures are estimates), and
   the sign-off's DRC and LVS do not look inside them.
-* The arrival table comes from the layout tool's timing of the handed-off
-  extraction without driving cells. Its range for each group of ports
-  includes the clock gates that those inputs enable, and its means are 32
-  to 90 ps earlier than the sign-off's.
+* The models agree with flat timing of the layout only when the chip's
+  timing gives them the block's clock uncertainty and derates (see Hand-off
+  views). ``make check-views`` reads the models under those conditions and
+  can't see whether the chip's constraints hold them.
+* ``make check-views`` reads each table at zero slew and at the 20 fF load
+  alone, which is where flat timing of the block can be compared. The
+  other points of the tables, and the pulse width and minimum period arcs,
+  were not compared. The conversion of a model arc to the chip's view of
+  it was seen in a chip timer on two arcs (the late clock-to-output of
+  ``res_last`` and the hold of ``rec_valid``), not on all.
+* The setup arcs of ``rst_n``, ``presetn`` and ``bist_start``, and in the
+  functional models those of ``scan_en`` against ``pclk``, are clocked
+  checks at the pin, while flat timing bounds these paths without clock
+  latency. At the slow corner the model lets ``rst_n`` arrive 2.1 ns later
+  than the block's bound does. The chip must time these inputs as
+  asynchronous and not read the arcs as a bound.
 * The views themselves were not put through the sign-off, beyond the GDS,
   which is the file that route-07's DRC and LVS checked. The LEF was not
   tried in a chip floorplan.

@@ -171,6 +171,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-01.rst
+   * - views-01
+     - 288b4db
+     - Liberty models of route-07's layout against flat timing of it (check-views), arrivals with the driving cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views-01-timing-views.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

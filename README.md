@@ -48,7 +48,10 @@ power not measured, no ATPG run, and the extra DRC rules and density not
 run.
 
 Every view is built by `make handoff` into `build/gilia_ras/handoff/` and
-checked by `make check-handoff`:
+checked by `make check-handoff`, and every arc of the Liberty models agrees
+with flat timing of the final layout under `make check-views` (run
+views-01), provided the chip's timing gives the models the block's clock
+uncertainty and derates (integration notes, Hand-off views):
 
 | view | file |
 |---|---|
@@ -144,8 +147,9 @@ link to a cache folder.
 | `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the test command below |
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes, Liberty of scan shift at the slow and fast corners and the scan chain view, for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
+| `make check-views` | every port arc of the five Liberty models against flat timing of the final DEF and extraction in the sign-off's timer, at the model's corner and mode (run views-01); `VIEWS` picks some |
 | `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (15 cases in under a minute, run bench-01) |
-| `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (40 cases, run route-07); `SELFTEST_CASES` picks some |
+| `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (40 cases in run route-07, and the two check-views cases in run views-01); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
 
