@@ -144,8 +144,8 @@ these inputs.
 The Liberty models count from the bare pin instead, because the chip puts
 its own driver in front of it (see Hand-off views). Their clock-tree arcs
 are earlier than the table by the delay of the ``sg13g2_buf_2``, which is
-0.090, 0.055 and 0.034 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on ``pclk`` at the slow, typical
-and fast corners. Release 1.0 gave the model sessions' arrivals here,
+0.090, 0.055 and 0.034 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on
+``pclk`` at the slow, typical and fast corners. Release 1.0 gave the model sessions' arrivals here,
 which were early by just that much. If the chip's driver of ``clk`` or
 ``pclk`` is faster or slower than an ``sg13g2_buf_2`` into our pin, the
 arrivals move by the difference.
