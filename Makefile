@@ -271,12 +271,13 @@ VIEWS_LAYOUT ?= $(FINAL_DIR)/gilia_ras.def
 VIEWS_PARASITICS ?= $(FINAL_DIR)/parasitics
 VIEWS_WORK ?= $(CHECKS_DIR)/views
 VIEWS ?=
+VIEWS_JOBS ?= 1
 check-views:
 	python3 scripts/check_views.py --top gilia_ras --handoff $(VIEWS_HANDOFF) --layout $(VIEWS_LAYOUT) \
 	  --parasitics $(VIEWS_PARASITICS) --sdc-func $(FUNCTIONAL_SDC) --sdc-shift $(SHIFT_SDC) \
 	  --liberty-slow "$(CHECK_SLOW_LIBERTY)" --liberty-typ "$(CHECK_TYPICAL_LIBERTY)" \
 	  --liberty-fast "$(CHECK_FAST_LIBERTY)" --work $(VIEWS_WORK) \
-	  --timer $(SIGNOFF_TIMER) --threads $(THREADS) $(addprefix --view ,$(VIEWS))
+	  --timer $(SIGNOFF_TIMER) --threads $(THREADS) --jobs $(VIEWS_JOBS) $(addprefix --view ,$(VIEWS))
 
 clean:
 	rm -rf $(WORK)

@@ -333,7 +333,7 @@ def main():
     parser.add_argument("--view", action="append", default=[], help="some of " + " ".join(VIEWS))
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=1, help="views timed at once")
     parser.add_argument("--keep-timing", action="store_true", help="compare with the flat arcs of an earlier run")
     arguments = parser.parse_args()
 
