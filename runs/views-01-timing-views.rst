@@ -60,8 +60,8 @@ arcs failing, all five models              not compared                0 of 3,56
 =========================================  ==========================  ==========================
 
 ``make check-views`` on the rebuilt models took 7.5 minutes, with two
-views timed at once at 4 threads each (``VIEWS_JOBS=2`` now, one at a time
-by default). The sign-off of route-07 gives the same means, 2.632, 1.679 and 1.129 ns
+views timed at once at 4 threads each. The target now times one view at a
+time unless ``VIEWS_JOBS`` asks for more. The sign-off of route-07 gives the same means, 2.632, 1.679 and 1.129 ns
 and 1.080, 0.687 and 0.465 ns. Lines from the check::
 
     OK   func-slow output max res_last clk rise: model 4.980, flat 4.978, difference +0.001 ns
