@@ -303,6 +303,12 @@ of every slot and all six slots' flops take the clock, though no slot
 searches. Scan shift draws 94.05 mW, below full load, since its clocks run
 at 25 MHz.
 
+Both test-mode figures come from the sign-off's power check, which counts
+the flops' default clock-pin tables on top of their state tables as run
+power-02 found at full load. By that reasoning their register power is
+high as well, but the project's check was not run on their windows, so by
+how much was not measured.
+
 The static drop of each mode, from the ten taps above:
 
 ==========  ==========  ================  ================  ======================  ======================  ========
