@@ -4,6 +4,8 @@ gilia_ras,bench_ingest_die_interval_cycles,50.19
 gilia_ras,bench_load_end_ns,31753
 gilia_ras,bench_load_start_ns,15466
 gilia_ras,bench_mbist_cycles,2578
+gilia_ras,bench_mbist_end_ns,17822
+gilia_ras,bench_mbist_start_ns,1747
 gilia_ras,bench_preemptions,0
 gilia_ras,bench_quarter_die_interval_cycles,97.79
 gilia_ras,bench_quarter_slots,2
