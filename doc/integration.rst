@@ -9,10 +9,12 @@ Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it.
 
-Unless a figure names another source, it comes from run route-07 (commit
-58c35a1), the closing run, whose whole sign-off ended SIGNOFF PASS. Its
-final layout is the one handed off, and the views were built and checked
-from that same build.
+These notes go with release 1.1 (commit 4eccf49, run route-08). Its
+final DEF is release 1.0's byte for byte, from run route-07 (commit
+58c35a1), so a figure of either run holds for both. Unless a figure names
+another source, it comes from route-07, whose whole sign-off ended SIGNOFF
+PASS, as did route-08's. The views were built and checked in route-08's
+build.
 
 Pins and edges
 --------------

@@ -211,6 +211,26 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - views-01-timing-views.rst
+   * - route-08
+     - 4eccf49
+     - GDS from a clean checkout, whole sign-off recorded (SIGNOFF PASS) and every own check; release 1.1
+     - +0.055
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - route-08-release-signoff.rst
+   * - release-02
+     - f0a4a4e
+     - sign-off with the release bars on route-08's build (SIGNOFF PASS); release 1.1
+     - +0.055
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - release-02.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

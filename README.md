@@ -10,20 +10,70 @@ host-link block. The block is one flat level, `gilia_ras`, in IHP SG13G2 at
 
 ![Routed layout](doc/pictures/layout.png)
 
-The routed layout of the closing run route-07 (commit 58c35a1), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
+The routed layout of releases 1.0 and 1.1 (runs route-07 and route-08 built the same final DEF, byte for byte), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
 
 ## Status
 
-The design is **signed off**. From a clean checkout of commit 58c35a1,
-`make signoff SIGNOFF_ARGS=--record` (run route-07) ended with
+The design is **signed off**. From a clean checkout of commit 4eccf49,
+`make signoff SIGNOFF_ARGS=--record` (run route-08) ended with
 `SIGNOFF PASS gilia_ras: 29 passed`, the locked outline goals among them,
-and every own check passed on the same final layout. Timing is closed in
-both modes at every corner, and every target below is met. The record of
-route-07 in runs/ has the excerpts and the weaknesses that remain, of which
-the thinnest margins are the clock tree's at the slow corner (insertion
-2.953 ns against 3.0 ns, flop skew 0.344 ns against 0.35 ns). signoff/pending
-holds one row, for the static drop of the MBIST variant below, which the
-plain sign-off does not run.
+and all nine own checks passed on the same final layout. Timing is closed
+in both modes at every corner, and every target of the specification
+below is met. signoff/pending holds one row, for the static drop of the
+MBIST variant `gilia_ras-mbist`, which the plain sign-off does not run:
+MBIST draws 213.08 mW and its drop is 1.82% on each rail, over the 1.6%
+share (run modes-01). The thinnest margins are still the clock tree's at
+the slow corner (insertion 2.953 ns against 3.0 ns, flop skew 0.344 ns
+against 0.35 ns).
+
+## Release 1.1
+
+Release 1.1 is the build of commit 4eccf49 that run route-08 made from a
+clean checkout. Its RTL, layout scripts and final DEF are release 1.0's, so the
+layout, netlist and timing are unchanged, and what changed is how the
+block is fed, measured and described to the chip:
+
+* Supply taps on a strap plan that the chip can build (run taps-01). The
+  VDD and VSS taps of release 1.0 shared one height at each point, where
+  two TopMetal2 straps can't both lie. The taps now lie where 10 um VDD and
+  VSS straps, 10 um apart at three heights, cross a TopMetal1 strap of their
+  own net, and `make check-taps` refuses a tap off a wire of its net. The
+  full-load drop from them is 1.306% on VDD and 1.291% on VSS.
+* Power and drop of MBIST and scan shift, measured by the sign-off's own
+  power and ir checks with each test mode's bench run as the workload
+  (`make power-mbist`, `make power-shift`, run modes-01). MBIST draws
+  213.08 mW, the most of any mode, and its drop of 1.82% misses the 1.6%
+  share. It is listed in signoff/pending. Scan shift draws 94.05 mW and
+  drops 1.11%.
+* The gap between the project's power check (85.51 mW) and the sign-off's
+  (112.00 mW) is traced (run power-02): the sign-off counts the scan flops'
+  default internal power tables on top of their state tables. The chip
+  should size its supply from the sign-off's figure. The project's check
+  now propagates the clocks, and its ratios stay 2.31% and 38.36%.
+* The Liberty models agree with flat timing of the final layout under
+  `make check-views`, every arc within 10 ps or 2% or on the side that asks
+  more of the chip, once the chip's timing applies the block's uncertainty
+  and 5% derates, which the integration notes now ask for (run views-01).
+  The register arrival table now matches the sign-off's timing. The 32 to
+  90 ps that it lay early were the driving cell on the clock pins.
+
+On route-08's build, `signoff run signoff/gilia_ras.toml --release`
+ended with `SIGNOFF PASS gilia_ras: 30 passed`, its record check finding
+all 28 figures within 2% of runs/signoff.csv (record release-02). It
+leaves out what release 1.0 left out: the kit's extra DRC rules, density
+and the SRAMs' own layouts. `make handoff check-handoff check-views`
+built every view, byte for byte the same as release 1.0's, and ended with
+`16 passed, 0 failed` and `views: 3564 passed, 0 failed`. `make
+check-selftest` ended with `selftest: 44 passed, 0 failed`.
+
+Open: MBIST's drop over its share, whose fix is less MBIST power (two
+groups of eight memories, or the slots' clock gates kept shut during
+MBIST), an RTL change to be made after release, or more vias at the
+chip's strap crossings, which the sign-off has not measured. The sign-off's
+power counts the flops' clock pins high, by reasoning in MBIST and scan
+shift as well. The clock tree's small margins, five mutant survivors that
+rest on reasoning, glitch power, ATPG, the extra DRC rules and density,
+and the SRAMs' insides remain as in release 1.0.
 
 ## Release 1.0
 
@@ -41,12 +91,12 @@ specification with its margin, the sign-off's rtl check on the final
 netlist, SRAM access checks that a design fault breaks, coverage in CI and
 the hand-off views below.
 
-Open, each with its reason in the records of route-07 and mutants-02 and
-in the integration notes: the clock tree's small margins at the slow
-corner, five mutant survivors that rest on reasoning, the unexplained gap
-between the project's power check and the sign-off's, glitch power not
-measured, MBIST's static drop over its share (run modes-01), no ATPG run, and the extra DRC rules and density not
-run.
+Open at release 1.0, each with its reason in the records of route-07 and
+mutants-02: the clock tree's small margins at the slow corner, five mutant
+survivors that rest on reasoning, the gap between the project's power
+check and the sign-off's, glitch and MBIST power not measured, taps that
+two straps could not both reach, models never compared with the layout, no
+ATPG run, and the extra DRC rules and density not run.
 
 Every view is built by `make handoff` into `build/gilia_ras/handoff/` and
 checked by `make check-handoff`, and every arc of the Liberty models agrees
@@ -80,25 +130,27 @@ three clock gates for quarter-load power (power-01).
 
 ## Targets
 
-Every figure is from the closing run route-07 on commit 58c35a1: the
-whole sign-off and the own checks on one final layout, with the extraction
-that the sign-off reads. The runs are recorded in runs/.
+Every figure is from run route-08 on commit 4eccf49, the release 1.1
+sign-off: the whole sign-off and the own checks on one final layout, with
+the extraction that the sign-off reads. The test modes' figures are from
+run modes-01 on route-07's build, whose final DEF route-08 rebuilt byte
+for byte. The runs are recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, both modes, every corner | no negative slack | +0.055 ns (func, slow); shift +3.220 ns | sign-off slack |
 | hold, both modes, every corner | no negative slack | +0.054 ns (fast); +0.180 ns at slow | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.31% (1.885 of 81.631 mW) | check-power |
-| quarter-load power | at most 40% of full load | 38.36% (31.313 of 81.631 mW), 1.64 points in hand | check-power |
-| total power, full-load window | none | 112.00 mW, typical corner | sign-off power |
+| idle standard-cell power | at most 15% of full load | 2.31% (1.867 of 80.934 mW) | check-power |
+| quarter-load power | at most 40% of full load | 38.36% (31.047 of 80.934 mW), 1.64 points in hand | check-power |
+| total power, full-load window | none | 112.00 mW, typical corner (the project's check gives 85.51 mW with the SRAMs; run power-02 traces the difference) | sign-off power |
 | flops behind clock gates | at least 90% | 99.59% (22,858 of 22,952) | check-gating |
 | no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against the access that needs it (run bench-01); all 12 runs pass on the RTL and on both netlists | sign-off bench and gatesim |
 | clock insertion delay | at most 3.0 ns | 2.953 ns slow, 1.227 ns fast | check-clock-tree |
 | clock skew, flops and SRAM pins | at most 0.6 ns | 0.520 ns slow, 0.189 ns fast | check-clock-tree |
 | clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.344 ns slow, 0.139 ns fast | check-clock-tree |
 | hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
-| static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.318% VDD, 1.300% VSS | sign-off ir |
-| static IR drop in MBIST and scan shift | 1.6% | MBIST 1.82% VDD, 1.82% VSS, **missed** (signoff/pending); shift 1.11%, 1.07% (run modes-01, taps of the strap plan) | sign-off ir, variants gilia_ras-mbist and gilia_ras-shift |
+| static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.306% VDD, 1.291% VSS, from the taps of the strap plan | sign-off ir |
+| static IR drop in MBIST and scan shift | 1.6% | MBIST 1.822% VDD, 1.817% VSS, **missed** (signoff/pending); shift 1.109%, 1.074% (run modes-01, taps of the strap plan) | sign-off ir, variants gilia_ras-mbist and gilia_ras-shift |
 | largest power of any mode | none | 213.08 mW in MBIST, typical corner (run modes-01) | sign-off power, variant gilia_ras-mbist |
 | throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
 | size | about 100,000 cells | 98,683 cells without buffers and ties, 16 SRAMs | sign-off size |
@@ -111,12 +163,17 @@ that the sign-off reads. The runs are recorded in runs/.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved, all five driven from the ports without effect (run mutants-02) | sign-off mutants |
 | equivalence, final netlist to RTL | proved | 6 of 6 items, and the rtl check's 22,969 registers proved equal to the RTL | sign-off equiv, rtl |
 | MBIST and scan on the final netlist | pass | the mbist runs pass in gatesim on both netlists; all 16 chains shift | sign-off gatesim, check-scan |
+| supply taps | five per rail, under the chip's TopMetal2 straps | ten taps on TopMetal1 wires and TopMetal2 straps of their nets | check-taps |
+| Liberty models against the layout | every arc within 10 ps or 2%, or on the safe side | 3,564 arcs of five models, none outside the rule (run route-08), once the chip applies the block's uncertainty and derates | check-views |
 
 The power ratios divide standard-cell power from the testbench's idle and
 quarter-load runs by that of the full-load window, in which every slot
 searches, all on the final netlist with extracted parasitics. The quarter
 ratio read 37.57% in run power-01 on the same layout, and moved with the
-load windows of the testbench's netlist runs (record route-07).
+load windows of the testbench's netlist runs (record route-07). Since
+commit a202c62 the check propagates the clocks through the tree, which
+lowered each figure by up to 1% and left both ratios as they were (run
+power-02).
 
 ## Documents
 
@@ -144,7 +201,7 @@ link to a cache folder.
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make check-route` | the route gate on the final layout: placement, supplies, router violations, unrouted nets, unconstrained endpoints, setup and hold at both corners |
 | `make equivalence` | the netlist proved equal to the RTL |
-| `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan` | the targets that the sign-off does not measure |
+| `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan`, `check-taps` | the targets that the sign-off does not measure, and the supply taps of the sign-off configuration against the final layout and the chip's strap plan |
 | `make power-mbist`, `make power-shift` | the sign-off's power and ir checks with the MBIST or the scan shift run as the workload, as the variants gilia_ras-mbist and gilia_ras-shift (run modes-01) |
 | `make power-breakdown` | standard-cell power at idle, quarter and full load by unit and by clock tree, clock gates, registers and logic, from the activity that `check-power` left |
 | `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
@@ -153,7 +210,7 @@ link to a cache folder.
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes, Liberty of scan shift at the slow and fast corners and the scan chain view, for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
 | `make check-views` | every port arc of the five Liberty models against flat timing of the final DEF and extraction in the sign-off's timer, at the model's corner and mode (run views-01); `VIEWS` picks some |
 | `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (15 cases in under a minute, run bench-01) |
-| `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (40 cases in run route-07, and the two check-views cases in run views-01); `SELFTEST_CASES` picks some |
+| `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (44 cases in run route-08, the taps and views cases among them); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
 
