@@ -225,4 +225,5 @@ either corner that signoff/pending does not list), the early sign-off on
 the placed design and the equivalence proof of the final netlist. It takes
 about 12 to 21 minutes on 8 threads in a fresh clone with an empty HOME
 (passed on commits 400615f, 0dcd10d and e36fcbf, and in 15.1 minutes on
-commit bcad202, with coverage and mutants).
+commit bcad202 and in 16.2 minutes on commit 2f27112, with coverage and
+mutants).
