@@ -329,10 +329,13 @@ signoff/pending lists it against the variant ``gilia_ras-mbist``. Its drop
 is nearly even over the core. On VDD it is 8.8 mV at the centre tap, 18.9
 mV at the median pin, 21.5 mV at worst in the bank column and 21.9 mV at
 the stack SRAMs on the north and south edges. The total current through
-five taps per rail sets it, and no one group of memories does. Until the
-block's MBIST power comes down, the chip must allow for 1.82% of drop
-inside the block while MBIST runs, or feed the rails at more crossings of
-its straps, which the sign-off has not measured.
+five taps per rail sets it, and no one group of memories does. Taking off
+the 26 mW that the sign-off counted high in the flops at full load (run
+power-02), and drawing a line through the drops of full load, scan shift
+and MBIST, MBIST would still drop about 1.7%, an estimate that no run has
+checked. Until the block's MBIST power comes down, the chip must allow
+for 1.82% of drop inside the block while MBIST runs, or feed the rails at
+more crossings of its straps, which the sign-off has not measured.
 
 Layers
 ------
