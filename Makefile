@@ -352,3 +352,30 @@ picture:
 	DEF=$(PICTURE_DEF) PICTURE=$(WORK)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(WORK)/picture.log 2>&1
 	convert $(WORK)/layout.png -resize 480x doc/pictures/layout.png
+
+# ECO 1 after release 1.1: MBIST over two groups of memories. The patch in
+# eco/ changes a copy of rtl/ and tb/ in the ECO's build folder, so that the
+# release's own sources and layout stay as they are. The copy's design file
+# names the patched files.
+ECO1_WORK ?= $(CURDIR)/build/gilia_ras_eco1
+ECO1_SOURCE := $(ECO1_WORK)/source
+ECO1_PATCH := eco/eco1.patch
+ECO1_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) design.json $(ECO1_PATCH)
+ECO1_STAMPS := $(ECO1_WORK)/stamps
+
+.PHONY: eco1-source run-eco1-source
+eco1-source:
+	@mkdir -p $(ECO1_STAMPS); \
+	sum=$$(sha256sum $(ECO1_SOURCE_INPUTS) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO1_SOURCE)/design.json ] && [ "$$(cat $(ECO1_STAMPS)/source 2>/dev/null)" = "$$sum" ]; then \
+	  echo "eco1-source: inputs unchanged, $(ECO1_SOURCE) kept"; \
+	else \
+	  rm -f $(ECO1_STAMPS)/source && $(MAKE) --no-print-directory run-eco1-source && echo $$sum > $(ECO1_STAMPS)/source; \
+	fi
+
+run-eco1-source:
+	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	sed -e 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(ECO1_SOURCE))/rtl/#; s#"tb/#"$(patsubst $(CURDIR)/%,%,$(ECO1_SOURCE))/tb/#' \
+	  design.json > $(ECO1_SOURCE)/design.json
