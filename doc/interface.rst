@@ -291,8 +291,9 @@ the same bit of ``IRQ_ENABLE`` are both set.
 MBIST
 -----
 
-MBIST runs March C- over all SRAMs in parallel, at the core clock, through
-the functional port of each memory. It is requested by a rising edge of
+MBIST runs March C- over the 16 SRAMs in two groups of eight, one group
+after the other, at the core clock, through the functional port of each
+memory. It is requested by a rising edge of
 ``bist_start`` or by a write of 1 to ``CONTROL`` bit 0. A request is
 accepted only when the core is idle: no die open, no die resident, the
 result buffer empty and no record held by ingest. To decide, ingest first
@@ -302,9 +303,26 @@ in between. A refused request sets ``bist_refused`` in
 clears ``bist_done``, ``bist_fail`` and ``bist_refused``, sets
 ``bist_active`` and keeps ``rec_ready`` low until it ends. At the end
 ``bist_active`` falls, ``bist_done`` rises (on the port and in
-``STATUS``) and ``bist_fail`` shows whether any read differed. The test
-takes about 10 x 256 + 20 cycles. The memories hold no useful data
-afterwards, which is harmless since residency is held in flip-flops.
+``STATUS``) and ``bist_fail`` shows whether any read differed, in either
+group. The memories hold no useful data afterwards, which is harmless
+since residency is held in flip-flops.
+
+=======  ==========================================================  =====================
+group    memories                                                    March C-
+=======  ==========================================================  =====================
+0        banks 0, 2, 4 and 6, the stacks of slots 0, 2 and 4, and    first
+         the context table
+1        banks 1, 3, 5 and 7, the stacks of slots 1, 3 and 5, and    second
+         the result buffer
+=======  ==========================================================  =====================
+
+Within a group all eight memories take the same operation in the same
+cycle. A memory of the other group is never enabled while a group's march
+runs, and the stacks and banks of the other group get no clock edge then.
+The test takes 2 x 10 x 256 + 40 cycles or fewer from the request to
+``bist_done``: two start cycles, three to clear the fail flags, 2,560 for
+each group, eight between the groups and eight to drain the last
+compares.
 
 Resets
 ------
