@@ -379,3 +379,65 @@ run-eco1-source:
 	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
 	sed -e 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(ECO1_SOURCE))/rtl/#; s#"tb/#"$(patsubst $(CURDIR)/%,%,$(ECO1_SOURCE))/tb/#' \
 	  design.json > $(ECO1_SOURCE)/design.json
+
+# The ECO's stages, each kept until the content of its inputs changes:
+# synthesis of the patched copy, the plan of cell edits against release
+# 1.1's final netlist, the edits on release 1.1's final database, and then
+# the release's own timing ECO and final stages in the ECO's build folder.
+ECO1_SYNTH := $(ECO1_WORK)/synth
+ECO1_RESULTS := $(ECO1_WORK)/results/ihp-sg13g2/gilia_ras/base
+ECO1_CONFIG := signoff/gilia_ras_eco1.toml
+ECO1_PLAN := $(ECO1_WORK)/plan/edits.tcl
+ECO1_SYNTH_INPUTS := $(ECO1_STAMPS)/source $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
+ECO1_PLAN_INPUTS := $(ECO1_STAMPS)/synth $(STAMPS)/final scripts/eco_plan.py scripts/netlist.py $(ECO1_CONFIG)
+ECO1_LAYOUT_INPUTS := $(ECO1_STAMPS)/plan flow/eco1.tcl flow/config.mk $(LAYOUT_SETTINGS)
+ECO1_FINAL_INPUTS := $(ECO1_STAMPS)/layout flow/eco.tcl flow/extract.tcl flow/write_def.tcl
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+
+# $(1) stage, $(2) inputs, $(3) file that the stage leaves, $(4) recipe target
+define eco1_stage
+@mkdir -p $(ECO1_STAMPS); \
+sum=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+if [ -f $(3) ] && [ "$$(cat $(ECO1_STAMPS)/$(1) 2>/dev/null)" = "$$sum" ]; then \
+  echo "eco1-$(1): inputs unchanged, $(3) kept"; \
+else \
+  rm -f $(ECO1_STAMPS)/$(1) && $(MAKE) --no-print-directory $(4) && echo $$sum > $(ECO1_STAMPS)/$(1); \
+fi
+endef
+
+.PHONY: eco1 eco1-synth eco1-plan eco1-layout run-eco1-synth run-eco1-plan run-eco1-layout run-eco1-final
+eco1-synth: eco1-source
+	$(call eco1_stage,synth,$(ECO1_SYNTH_INPUTS),$(ECO1_SYNTH)/gilia_ras.v,run-eco1-synth)
+
+eco1-plan: eco1-synth final
+	$(call eco1_stage,plan,$(ECO1_PLAN_INPUTS),$(ECO1_PLAN),run-eco1-plan)
+
+eco1-layout: eco1-plan
+	$(call eco1_stage,layout,$(ECO1_LAYOUT_INPUTS),$(ECO1_RESULTS)/5_route.odb,run-eco1-layout)
+
+eco1: eco1-layout
+	$(call eco1_stage,final,$(ECO1_FINAL_INPUTS),$(ECO1_WORK)/final/gilia_ras.gds,run-eco1-final)
+
+run-eco1-synth:
+	$(MAKE) --no-print-directory run-synth RTL_DIR=$(ECO1_SOURCE)/rtl SYNTH_DIR=$(ECO1_SYNTH)
+
+# The plan's removed cells must be the ones that the frozen table of the
+# ECO's configuration lets go.
+run-eco1-plan:
+	mkdir -p $(dir $(ECO1_PLAN))
+	python3 scripts/eco_plan.py --layout-netlist $(RESULTS)/6_final.v --new-netlist $(ECO1_SYNTH)/gilia_ras.v \
+	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --inserted-port scan_out --frozen-config $(ECO1_CONFIG) \
+	  --plan $(ECO1_PLAN) --report $(dir $(ECO1_PLAN))/report.txt
+
+run-eco1-layout:
+	rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
+	ECO_PLAN=$(ECO1_PLAN) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
+	test -s $(ECO1_RESULTS)/5_route.odb
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+
+run-eco1-final:
+	$(MAKE) --no-print-directory run-eco run-final WORK=$(ECO1_WORK)

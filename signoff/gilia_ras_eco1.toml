@@ -54,6 +54,240 @@ to_ns = "${window}_end_ns"
 sources.VDD = [["TopMetal1", 1497.88, 970.91], ["TopMetal1", 741.88, 486.12], ["TopMetal1", 2178.28, 486.12], ["TopMetal1", 741.88, 1455.69], ["TopMetal1", 2178.28, 1455.69]]
 sources.VSS = [["TopMetal1", 1460.08, 990.91], ["TopMetal1", 704.08, 506.12], ["TopMetal1", 2216.08, 506.12], ["TopMetal1", 704.08, 1475.69], ["TopMetal1", 2216.08, 1475.69]]
 
+# ECO 1 starts from release 1.1's final layout. Ports, pins, outline, the
+# clock tree and every placed cell stay as they were. The cells listed
+# under except are the ones that drive nothing once the changed endpoints
+# take their new logic, and are removed. The list is the ECO plan's
+# (scripts/eco_plan.py), which fails the ECO stage if the two differ.
+[frozen]
+start = "build/gilia_ras/final/gilia_ras.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the logic of the two MBIST groups left dead by the ECO's new cones, removed with it"
+except = [
+  "_10721_",
+  "_11007_",
+  "_11008_",
+  "_11019_",
+  "_11206_",
+  "_11207_",
+  "_11208_",
+  "_12985_",
+  "_14161_",
+  "_15295_",
+  "g_slot\\[0\\].u_slot.u_stack._207_",
+  "g_slot\\[0\\].u_slot.u_stack._208_",
+  "g_slot\\[0\\].u_slot.u_stack._209_",
+  "g_slot\\[1\\].u_slot.u_stack._159_",
+  "g_slot\\[1\\].u_slot.u_stack._160_",
+  "g_slot\\[1\\].u_slot.u_stack._161_",
+  "g_slot\\[2\\].u_slot.u_stack._155_",
+  "g_slot\\[2\\].u_slot.u_stack._157_",
+  "g_slot\\[3\\].u_slot.u_stack._203_",
+  "g_slot\\[3\\].u_slot.u_stack._204_",
+  "g_slot\\[3\\].u_slot.u_stack._205_",
+  "g_slot\\[3\\].u_slot.u_stack._206_",
+  "g_slot\\[4\\].u_slot.u_stack._158_",
+  "g_slot\\[4\\].u_slot.u_stack._160_",
+  "g_slot\\[4\\].u_slot.u_stack._161_",
+  "g_slot\\[4\\].u_slot.u_stack._162_",
+  "g_slot\\[5\\].u_slot.u_stack._157_",
+  "g_slot\\[5\\].u_slot.u_stack._158_",
+  "load_slew34934",
+  "load_slew34935",
+  "load_slew35081",
+  "load_slew35083",
+  "load_slew35098",
+  "rebuffer10318",
+  "rebuffer10319",
+  "rebuffer10320",
+  "rebuffer10321",
+  "rebuffer10323",
+  "rebuffer10324",
+  "rebuffer10369",
+  "rebuffer11136",
+  "rebuffer13259",
+  "rebuffer13260",
+  "rebuffer13280",
+  "rebuffer13293",
+  "rebuffer13307",
+  "rebuffer13386",
+  "rebuffer13387",
+  "rebuffer24071",
+  "rebuffer24223",
+  "rebuffer24272",
+  "rebuffer24273",
+  "rebuffer24274",
+  "rebuffer24416",
+  "rebuffer26013",
+  "rebuffer26014",
+  "rebuffer26015",
+  "rebuffer27342",
+  "rebuffer27847",
+  "rebuffer27848",
+  "rebuffer27849",
+  "rebuffer28124",
+  "rebuffer42963",
+  "rebuffer42964",
+  "rebuffer43173",
+  "rebuffer43175",
+  "rebuffer43176",
+  "rebuffer43307",
+  "rebuffer43308",
+  "rebuffer43309",
+  "rebuffer43350",
+  "rebuffer43368",
+  "rebuffer43369",
+  "rebuffer43378",
+  "rebuffer43379",
+  "rebuffer43385",
+  "rebuffer43386",
+  "rebuffer43393",
+  "rebuffer46858",
+  "rebuffer46897",
+  "rebuffer47013",
+  "rebuffer47858",
+  "rebuffer63153",
+  "remap40750",
+  "remap40757",
+  "remap40931",
+  "remap46248",
+  "remap46249",
+  "remap46278",
+  "remap46279",
+  "remap46280",
+  "remap46281",
+  "remap46282",
+  "remap46296",
+  "remap46297",
+  "remap46307",
+  "remap46308",
+  "remap46309",
+  "remap46310",
+  "remap46313",
+  "remap46314",
+  "remap46340",
+  "remap46341",
+  "remap46386",
+  "u_fail_store.g_bank\\[0\\].u_bank._153_",
+  "u_fail_store.g_bank\\[0\\].u_bank.u_sram._295_",
+  "u_fail_store.g_bank\\[0\\].u_bank.u_sram._296_",
+  "u_fail_store.g_bank\\[0\\].u_bank.u_sram._297_",
+  "u_fail_store.g_bank\\[1\\].u_bank._161_",
+  "u_fail_store.g_bank\\[1\\].u_bank.u_sram._298_",
+  "u_fail_store.g_bank\\[1\\].u_bank.u_sram._299_",
+  "u_fail_store.g_bank\\[1\\].u_bank.u_sram._300_",
+  "u_fail_store.g_bank\\[2\\].u_bank._160_",
+  "u_fail_store.g_bank\\[2\\].u_bank.u_sram._295_",
+  "u_fail_store.g_bank\\[2\\].u_bank.u_sram._296_",
+  "u_fail_store.g_bank\\[2\\].u_bank.u_sram._297_",
+  "u_fail_store.g_bank\\[3\\].u_bank._161_",
+  "u_fail_store.g_bank\\[3\\].u_bank._162_",
+  "u_fail_store.g_bank\\[3\\].u_bank._163_",
+  "u_fail_store.g_bank\\[3\\].u_bank.u_sram._289_",
+  "u_fail_store.g_bank\\[3\\].u_bank.u_sram._290_",
+  "u_fail_store.g_bank\\[3\\].u_bank.u_sram._291_",
+  "u_fail_store.g_bank\\[4\\].u_bank._159_",
+  "u_fail_store.g_bank\\[4\\].u_bank.u_sram._294_",
+  "u_fail_store.g_bank\\[4\\].u_bank.u_sram._295_",
+  "u_fail_store.g_bank\\[4\\].u_bank.u_sram._296_",
+  "u_fail_store.g_bank\\[5\\].u_bank._164_",
+  "u_fail_store.g_bank\\[5\\].u_bank.u_sram._295_",
+  "u_fail_store.g_bank\\[5\\].u_bank.u_sram._296_",
+  "u_fail_store.g_bank\\[5\\].u_bank.u_sram._297_",
+  "u_fail_store.g_bank\\[6\\].u_bank._154_",
+  "u_fail_store.g_bank\\[6\\].u_bank.u_sram._293_",
+  "u_fail_store.g_bank\\[6\\].u_bank.u_sram._294_",
+  "u_fail_store.g_bank\\[6\\].u_bank.u_sram._295_",
+  "u_fail_store.g_bank\\[7\\].u_bank._156_",
+  "u_fail_store.g_bank\\[7\\].u_bank.u_sram._311_",
+  "u_fail_store.g_bank\\[7\\].u_bank.u_sram._312_",
+  "u_mbist._181_",
+  "u_mbist._182_",
+  "u_mbist._183_",
+  "u_mbist._184_",
+  "u_mbist._185_",
+  "u_mbist._186_",
+  "u_mbist._187_",
+  "u_mbist._188_",
+  "u_mbist._189_",
+  "u_mbist._190_",
+  "u_mbist._192_",
+  "u_mbist._193_",
+  "u_mbist._194_",
+  "u_mbist._196_",
+  "u_mbist._197_",
+  "u_mbist._198_",
+  "u_mbist._201_",
+  "u_mbist._203_",
+  "u_mbist._204_",
+  "u_mbist._205_",
+  "u_mbist._206_",
+  "u_mbist._207_",
+  "u_mbist._208_",
+  "u_mbist._211_",
+  "u_mbist._212_",
+  "u_mbist._222_",
+  "u_mbist._225_",
+  "u_mbist._226_",
+  "u_mbist._227_",
+  "u_mbist._233_",
+  "u_mbist._234_",
+  "u_mbist._235_",
+  "u_mbist._236_",
+  "u_mbist._237_",
+  "u_mbist._238_",
+  "u_mbist._239_",
+  "u_mbist._240_",
+  "u_mbist._241_",
+  "u_mbist._242_",
+  "u_mbist._244_",
+  "u_mbist._245_",
+  "u_mbist._247_",
+  "u_mbist._248_",
+  "u_mbist._249_",
+  "u_mbist._250_",
+  "u_mbist._251_",
+  "u_mbist._252_",
+  "u_mbist._254_",
+  "u_mbist._255_",
+  "u_mbist._257_",
+  "u_mbist._258_",
+  "u_mbist._262_",
+  "u_mbist._263_",
+  "u_mbist._264_",
+  "u_mbist._265_",
+  "u_mbist._269_",
+  "u_mbist._270_",
+  "u_mbist._271_",
+  "u_result_buffer.u_buffer._212_",
+  "u_result_buffer.u_buffer._213_",
+  "u_result_buffer.u_buffer._214_",
+  "u_scheduler.u_context_table.u_sram._228_",
+  "u_scheduler.u_context_table.u_sram._229_",
+  "u_scheduler.u_context_table.u_sram._230_",
+]
+
+# Goals of the ECO, set from its plan before it was run: 180 new cells,
+# 201 removed, 402 nets of the layout and 180 new ones touched. The
+# allowance above the plan is for the timing ECO stage, which repairs only
+# if the change costs slack: up to 40 buffers or resized cells, 10 of them
+# moved by legalisation, and the router's reroutes of neighbouring nets.
+[[goal]]
+figure = "cells_added"
+max = 220
+
+[[goal]]
+figure = "cells_removed"
+max = 201
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,248 @@
+# Functional ECO on release 1.1's routed database
+# The edits come from scripts/eco_plan.py: new cells and their nets, the
+# endpoints that move to them, and the cells that then drive nothing. New
+# cells go next to the pins that they join, only they move in legalisation,
+# and only the nets whose pins changed are routed again. Timing is judged
+# and, where needed, repaired afterwards by the timing ECO stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco1_start.odb eco1_start.sdc
+source $::env(FASTROUTE_TCL)
+source $::env(ECO_PLAN)
+set ::eco_tie_cells $eco_tie_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Names with brackets are held escaped in the database.
+proc ::eco_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 940 "ECO: no instance $name"
+  }
+  return $inst
+}
+
+proc ::eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 941 "ECO: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+set ::touched [dict create]
+proc ::eco_touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getId] $net
+  }
+}
+
+# net that a source of the plan names
+set ::tie_count 0
+proc ::eco_net {source near} {
+  set block [ord::get_db_block]
+  lassign $source kind first second
+  switch $kind {
+    pin {
+      set iterm [::eco_iterm [::eco_inst $first] $second]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco1_net_[[$iterm getInst] getName]_$second"]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $first]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 942 "ECO: no port $first"
+      }
+      return [$bterm getNet]
+    }
+    new {
+      set net [$block findNet $first]
+      if {$net eq "NULL"} {
+        utl::error FLW 943 "ECO: net $first is used before its cell is made"
+      }
+      return $net
+    }
+    constant {
+      lassign $::eco_tie_cells low_master low_pin high_master high_pin
+      set master [expr {$first ? $high_master : $low_master}]
+      set pin [expr {$first ? $high_pin : $low_pin}]
+      incr ::tie_count
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco1_tie_$::tie_count"]
+      set net [odb::dbNet_create $block "eco1_tie_net_$::tie_count"]
+      [$tie findITerm $pin] connect $net
+      return $net
+    }
+  }
+  utl::error FLW 944 "ECO: unknown source $source"
+}
+
+remove_fillers
+global_route -start_incremental
+
+# new cells, outputs first so that cells of one cone can name each other
+set new_insts {}
+foreach cell $eco_new_cells {
+  lassign $cell name master inputs outputs
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 945 "ECO: could not make $name ($master)"
+  }
+  lappend new_insts $inst
+  foreach {pin net_name} $outputs {
+    set net [odb::dbNet_create $block $net_name]
+    [::eco_iterm $inst $pin] connect $net
+  }
+}
+foreach cell $eco_new_cells {
+  lassign $cell name master inputs outputs
+  set inst [$block findInst $name]
+  foreach {pin source} $inputs {
+    set net [::eco_net $source $name]
+    [::eco_iterm $inst $pin] connect $net
+    ::eco_touch $net
+  }
+  foreach iterm [$inst getITerms] {
+    ::eco_touch [$iterm getNet]
+  }
+}
+
+# endpoints to their new sources
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin source
+  set iterm [::eco_iterm [::eco_inst $name] $pin]
+  ::eco_touch [$iterm getNet]
+  $iterm disconnect
+  set net [::eco_net $source $name]
+  $iterm connect $net
+  ::eco_touch $net
+}
+
+# cells that drive nothing now
+foreach name $eco_removed {
+  set inst [::eco_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      ::eco_touch $net
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+set emptied 0
+dict for {id net} $::touched {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset ::touched $id
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+utl::info FLW 946 [format "ECO: %d cells added, %d removed, %d endpoints moved, %d nets emptied and removed" \
+  [expr {[llength $new_insts] + $::tie_count}] [llength $eco_removed] [llength $eco_endpoints] $emptied]
+
+# Each new cell starts at the mean of the placed pins on its nets. Cells
+# that meet only other new cells take their places in later rounds.
+proc ::eco_pin_centre {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach inst [$block getInsts] {
+  if {[string match eco1_* [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+set new_insts [lsort -unique $new_insts]
+set placed [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} continue
+        if {[string match eco1_* [$peer getName]]} {
+          if {![dict exists $placed [$peer getName]]} continue
+          lassign [dict get $placed [$peer getName]] x y
+        } else {
+          lassign [::eco_pin_centre $other] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] == 0} continue
+    dict set placed [$inst getName] [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $placed [$inst getName]]} {
+    utl::error FLW 947 "ECO: [$inst getName] meets no placed pin"
+  }
+  lassign [dict get $placed [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Only the new cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set displacement 0
+foreach inst $new_insts {
+  lassign [dict get $placed [$inst getName]] x y
+  set box [$inst getBBox]
+  set moved [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  set displacement [expr {max($displacement, $moved)}]
+}
+utl::info FLW 948 [format "ECO: new cells legalised, largest move %.1f um" \
+  [expr {$displacement / double([$block getDbUnitsPerMicron])}]]
+
+# wires of the nets whose pins changed
+dict for {id net} $::touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 949 "ECO: [dict size $::touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -verbose 1
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_route.odb
