@@ -14,15 +14,20 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cd "$root"
 
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# DESIGN_SOURCES names a patched copy of the sources (an ECO's), which
+# holds its own design file and testbench.
+sources_dir=${DESIGN_SOURCES:-.}
+design_file=$sources_dir/design.json
+
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_file"'"))["bench"]["files"]))')
+top=$(python3 -c 'import json; print(json.load(open("'"$design_file"'"))["bench"]["top"])')
 
 # Registers, cell flops and the SRAM models start at 0, so that nothing is
 # unknown before the reset has acted and the memories read back zeros
 # where nothing was written.
 arguments=(sim --threads 4 --timescale 1ns/1ps -nospecify -initreg 0 --x-initial 0
   -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v"
-  tb/models/*.sv "$netlist" $bench --top "$top" "+test=$test_name"
+  "$sources_dir"/tb/models/*.sv "$netlist" $bench --top "$top" "+test=$test_name"
   --status "$work/$test_name.status" --status-ended)
 
 if [ $# -ge 5 ]; then

@@ -12,8 +12,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cd "$root"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench="tb/gilia_ras_model.sv tb/gilia_ras_stimulus.sv tb/gilia_apb_master.sv tests/cases/xcheck_tb.sv"
+# DESIGN_SOURCES names a patched copy of the sources (an ECO's), which
+# holds its own design file and testbench.
+sources_dir=${DESIGN_SOURCES:-.}
+design_file=$sources_dir/design.json
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_file"'"))["files"]))')
+bench="$sources_dir/tb/gilia_ras_model.sv $sources_dir/tb/gilia_ras_stimulus.sv $sources_dir/tb/gilia_apb_master.sv tests/cases/xcheck_tb.sv"
 
 failed=0
 for design in rtl netlist; do
@@ -25,7 +30,7 @@ for design in rtl netlist; do
     options=(-nospecify)
   fi
   if poppy sim --threads 4 --timescale 1ns/1ps "${options[@]}" \
-      -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" tb/models/*.sv $sources $bench \
+      -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" "$sources_dir"/tb/models/*.sv $sources $bench \
       --top xcheck_tb > "$work/$design.log" 2>&1 \
       && grep -qx 'XCHECK PASS' "$work/$design.log"; then
     echo "xcheck $design: pass"
