@@ -47,7 +47,7 @@ ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/extract.tcl flow/write_def.tcl
 FINAL_INPUTS := $(STAMPS)/eco
 FINAL_DIR := $(WORK)/final
 
-.PHONY: synth floorplan place cts global-route route eco final gds signoff check-floorplan clean
+.PHONY: synth floorplan place cts global-route route eco final gds signoff signoff-release check-floorplan clean
 .PHONY: run-synth run-floorplan run-place run-cts run-global-route run-route run-eco run-final
 
 synth:
@@ -76,12 +76,19 @@ final: eco
 
 gds: final
 
-# The sign-off command, then the project's own checks on the same layout.
+# The sign-off command, then the project's own checks on the same layout,
+# for release 1.1's layout and then for the ECO's.
 # Every check runs, and the target fails if any of them failed. Their logs
 # stay in $(WORK)/checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-route check-gating check-hold-buffers check-clock-tree \
   check-power check-xcheck check-scan check-taps
 signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: final
 	@mkdir -p $(WORK)/checks; status=0; \
 	signoff run signoff/gilia_ras.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -427,7 +434,8 @@ run-eco1-synth:
 # ECO's configuration lets go.
 run-eco1-plan:
 	mkdir -p $(dir $(ECO1_PLAN))
-	python3 scripts/eco_plan.py --layout-netlist $(RESULTS)/6_final.v --new-netlist $(ECO1_SYNTH)/gilia_ras.v \
+	python3 scripts/eco_plan.py --layout-netlist $(RESULTS)/6_final.v --layout-def $(FINAL_DIR)/gilia_ras.def \
+	  --new-netlist $(ECO1_SYNTH)/gilia_ras.v \
 	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --inserted-port scan_out --frozen-config $(ECO1_CONFIG) \
 	  --plan $(ECO1_PLAN) --report $(dir $(ECO1_PLAN))/report.txt
 
@@ -441,3 +449,43 @@ run-eco1-layout:
 
 run-eco1-final:
 	$(MAKE) --no-print-directory run-eco run-final WORK=$(ECO1_WORK)
+
+# Sign-off of the ECO's layout: the command on the ECO's configuration and
+# the project's own checks, each given the ECO's files. The scan chains
+# are release 1.1's, which the ECO leaves as they are.
+ECO1_FINAL := $(ECO1_WORK)/final
+ECO1_REPORTS := $(ECO1_WORK)/reports/ihp-sg13g2/gilia_ras/base
+ECO1_CHECK_VARIABLES := CHECKS_DIR=$(ECO1_WORK)/checks DESIGN_SOURCES=$(ECO1_SOURCE) \
+  PLACED_DEF=$(ECO1_FINAL)/gilia_ras.def ROUTE_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
+  ROUTE_SPEF_SLOW=$(ECO1_FINAL)/parasitics/slow.spef ROUTE_SPEF_FAST=$(ECO1_FINAL)/parasitics/fast.spef \
+  GATING_NETLIST=$(ECO1_RESULTS)/6_final.v HOLD_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
+  CLOCK_TREE_LAYOUT=$(ECO1_RESULTS)/6_final.odb FINAL_PARASITICS=$(ECO1_FINAL)/parasitics \
+  POWER_NETLIST=$(ECO1_RESULTS)/6_final.v POWER_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
+  XCHECK_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v \
+  SCAN_RECORD=$(RESULTS)/scan_chains.txt TAPS_CONFIG=$(ECO1_CONFIG) TAPS_LAYOUT=$(ECO1_FINAL)/gilia_ras.def
+
+.PHONY: signoff-eco1 eco1-checks power-mbist-eco1 power-shift-eco1
+signoff-eco1: eco1
+	@status=0; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+# The route gate reads the violations of the ECO's last routing step.
+eco1-checks: eco1
+	@mkdir -p $(ECO1_WORK)/checks; status=0; \
+	drc=$$(ls -t $(ECO1_REPORTS)/5_4_eco_drc.rpt $(ECO1_REPORTS)/5_4_eco1_drc.rpt 2>/dev/null | head -1); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARIABLES) ROUTE_DRC_REPORT=$$drc \
+	    > $(ECO1_WORK)/checks/$$check.log 2>&1 \
+	    && echo "PASS $$check (eco1)" || { echo "FAIL $$check (eco1), see $(ECO1_WORK)/checks/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
+
+power-mbist-eco1: eco1
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only power,ir --out $(ECO1_WORK)/modes/signoff-mbist \
+	  -D variant=-mbist -D workload=test=mbist -D window=mbist
+
+power-shift-eco1: eco1
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only power,ir --out $(ECO1_WORK)/modes/signoff-shift \
+	  -D variant=-shift -D power_mode=shift -D workload=+test=shift -D window=shift

@@ -6,6 +6,9 @@
 # and, where needed, repaired afterwards by the timing ECO stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco1_start.odb eco1_start.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_PLAN)
 set ::eco_tie_cells $eco_tie_cells
@@ -86,6 +89,14 @@ proc ::eco_net {source near} {
 
 remove_fillers
 global_route -start_incremental
+
+# cells before the edits
+set start_masters [dict create]
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_places [$inst getName] [$inst getLocation]
+}
 
 # new cells, outputs first so that cells of one cone can name each other
 set new_insts {}
@@ -202,10 +213,37 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Only the new cells move in legalisation.
+# The new nets can span the die (the group clocks reach fourteen unit
+# gates), so they are buffered and their drivers sized as the placement
+# calls for. Every other net keeps its routed form: by the placement's
+# estimates some of them would be repaired too, which sign-off's
+# extraction of the routed nets does not ask for.
+# Cells of the release are not resized either, so that none of them moves.
+set_dont_touch [get_nets *]
+set_dont_touch [get_cells *]
+dict for {id net} $::touched {
+  unset_dont_touch [get_nets [$net getName]]
+}
+foreach inst $new_insts {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+estimate_parasitics -placement
+repair_design
+
+# The group clocks reach the slots' gates at the roots of their subtrees,
+# whose clock comes 1.6 ns before that of the MBIST controller's flops, so
+# the new cones are sized and buffered for setup too, with the release's
+# cells still held.
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+
+# Only new and resized cells move in legalisation.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_masters $name]
+      && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -215,6 +253,27 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
+
+# nets on every new, resized or moved cell
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name]} {
+    if {[dict get $start_masters $name] eq [[$inst getMaster] getName]
+        && [dict get $start_places $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr resized
+    utl::info FLW 951 "ECO: $name of the release resized or moved"
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    ::eco_touch [$iterm getNet]
+  }
+}
+utl::info FLW 950 "ECO: $added cells added in all, $resized resized or moved"
 
 set displacement 0
 foreach inst $new_insts {

@@ -287,11 +287,32 @@ def tcl_plan(plan):
     return "\n".join(lines) + "\n"
 
 
+def read_places(path):
+    """Lower-left corner of every component of a DEF, by its netlist name"""
+    places = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = pattern.match(line)
+                if match:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    if not places:
+        nl.fail("no placed components in %s" % path)
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--layout-netlist", required=True, help="netlist of the routed database")
     parser.add_argument("--new-netlist", required=True, help="netlist synthesised from the changed RTL")
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--layout-def", required=True, help="DEF of the routed database, for cell places")
     parser.add_argument("--plan", required=True, help="edits, as Tcl lists for the ECO script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
@@ -409,23 +430,25 @@ def main():
     def unit(name):
         return name.rsplit(".", 1)[0] if "." in name else ""
 
+    places = read_places(arguments.layout_def)
+
     def layout_source(value, near):
-        """net spec of the layout net that carries a value, nearest by name"""
+        """net spec of the layout net that carries a value, the one whose
+        driver lies nearest to the endpoint"""
         candidates = by_value.get(value)
         if not candidates:
             return None
-        target = unit(near)
+        target = places.get(near)
 
         def score(candidate):
             bit, kind, where = candidate
             name = where[0]
-            common = 0
-            for a, b in zip(name, target):
-                if a != b:
-                    break
-                common += 1
-            repeater = kind == "cell" and cells[layout_design.instances[where[0]][0]].repeater() is not None
-            return (-common, repeater, name)
+            place = places.get(name) if kind == "cell" else None
+            if target is None or place is None:
+                distance = float("inf")
+            else:
+                distance = abs(place[0] - target[0]) + abs(place[1] - target[1])
+            return (distance, name)
 
         bit, kind, where = min(candidates, key=score)
         if kind == "port":
