@@ -21,9 +21,13 @@ and a bench run is a ``+test`` run of the top-level testbench. The measured
 figures come from run route-05 unless another run is named, and the
 values that they replaced are collected in the record plan-history.
 
-The RTL described here is the frozen RTL of commit 0373772 with the two
+The RTL described here is the frozen RTL of commit 0373772 with the
 changes recorded since: the slot search's state vector numbered from 0
-(rtl-01) and the three clock gates of power-01. Run route-05 built the
+(rtl-01), the three clock gates of power-01 and, for release 1.2, MBIST
+over two groups of memories, which the build applies as a patch to a copy
+of the RTL. Release 1.1's layout implements the earlier form of MBIST, in
+which every SRAM is tested at once, and release 1.2 is an ECO of that
+routed layout. Run route-05 built the
 frozen RTL on commit 8f630e7 and ended SIGNOFF OPEN, for the reasons in
 its record, and its figures below describe that layout. The released
 layout is that of run route-07 (commit 58c35a1), whose sign-off passed,
@@ -484,8 +488,14 @@ signal                      from, to                    meaning
 ``die_open``                ingest, core registers      a die is open, for ``STATUS``
 ``bist_hold``               MBIST, ingest               lower ``rec_ready``, two cycles before the
                                                         idle decision
-``bist_active``             MBIST, every unit           MBIST runs, keep ``rec_ready`` low and open
-                                                        every clock gate
+``bist_active``             MBIST, every unit           MBIST runs, keep ``rec_ready`` low, select the
+                                                        MBIST bus in every wrapper, and open the
+                                                        gates of ingest, crossbar, scheduler and
+                                                        result buffer
+``bist_group``              MBIST, top level            memory group of the operation on the bus,
+                                                        which selects the group's strobes
+``bist_clock[1:0]``         MBIST, slots and banks      bit g opens the unit gates of group g's slots
+                                                        and bank channels
 ``report_valid``            result buffer, scheduler    the last word of a die's last packet left
 ``report_die[7:0]``         result buffer, scheduler    that die
 ``resident_any``            scheduler, MBIST            some die is resident
@@ -500,7 +510,8 @@ Slot
 ~~~~
 
 ``gilia_slot #(SLOT)`` has these ports besides ``clk``, ``rst_n``,
-``test_mode`` and the MBIST bus to its stack.
+``test_mode``, the MBIST bus to its stack and the ``bist_clock`` bit of
+its memory group.
 
 ===========================  =====  ==============================================================
 port                         dir    meaning
@@ -533,15 +544,28 @@ port                         dir    meaning
 
 A search that ends after a preempt with ``done_saved`` = 0 counts as
 finished. The slot's clock gate is enabled by ``busy | start_valid |
-bist_active``.
+bist_clock`` and its test enable is ``test_mode | bist_clock``, where
+``bist_clock`` is bit ``SLOT`` mod 2 of the controller's output. In MBIST
+a slot's flops therefore take the clock only while its own group is
+cleared or tested, and not through the other group's march.
 
 MBIST bus
 ~~~~~~~~~
 
-``gilia_mbist`` broadcasts ``bist_active``, ``bist_read``, ``bist_write``,
-``bist_address[7:0]``, ``bist_data``, ``bist_expect`` and ``bist_clear`` to
-all 10 + ``SLOTS`` wrappers. Each wrapper returns a sticky ``bist_fail``,
-and a unit with several memories returns the OR of theirs.
+``gilia_mbist`` broadcasts ``bist_active``, ``bist_address[7:0]``,
+``bist_data``, ``bist_expect`` and ``bist_clear`` to all 10 + ``SLOTS``
+wrappers. The read and write strobes are split by memory group at the
+top level. Group g's memories take ``bist_read & (bist_group == g)`` and
+``bist_write & (bist_group == g)``, so the other group's memories are
+never enabled during a march. Slot i and bank b belong to group i mod 2
+and b mod 2, the context table to group 0 and the result buffer to
+group 1. Each wrapper returns a sticky ``bist_fail``, and a unit with
+several memories returns the OR of theirs.
+
+Note that the split adds an AND gate and the decode of ``bist_group`` to
+the strobe paths, which otherwise run from the bus register to the
+wrappers' MBIST select. Both are single-cycle ``clk`` paths with no
+timing exception.
 
 Clocks, resets and modes
 ------------------------
@@ -585,9 +609,16 @@ Every flop that can stop sits behind a unit gate: one per slot inside the
 slot, one per bank channel, and one each for ingest, crossbar, scheduler,
 result buffer, MBIST, core registers and the APB register file on
 ``pclk``. A unit
-gate is enabled while its unit has work, or while ``bist_active`` is high,
-and its ``test_enable`` is ``test_mode``, or ``test_mode | bist_active``
-where the unit owns a memory. Below the unit gates, synthesis infers gates
+gate is enabled while its unit has work or while MBIST needs the unit, and
+its ``test_enable`` is ``test_mode``, with the MBIST term ORed in where the
+unit owns a memory. Ingest and the crossbar take ``bist_active`` in the
+enable, and the scheduler and the result buffer in the enable and in
+``test_mode | bist_active``. A slot's gate and a bank channel's gate take
+``bist_clock`` of their memory group in place of ``bist_active``, in the
+enable and in ``test_mode | bist_clock[g]``, so in MBIST the slots and
+banks of the group that waits take no clock. The context table and the
+result buffer sit in units that stay clocked through the whole test.
+Below the unit gates, synthesis infers gates
 for registers with an enable. We add gates by hand where a wide register
 would otherwise need an enable multiplexer on a late signal: the SRAM
 capture flops, the bank write data, the record port and its record bits,
@@ -642,14 +673,21 @@ interval there as ``FIGURE ingest_die_interval_cycles``. The quarter-load
 run prints ``FIGURE quarter_die_interval_cycles`` and ``FIGURE
 quarter_slots``.
 
-Note that MBIST accesses every SRAM in every cycle, while the full-load
-workload keeps only a few busy. From the typical Liberty's access energies
-(the 256 x 64 takes 49.6 pJ a read and 63.4 pJ a write, the 256 x 48 37.8
-and 48.4 pJ, the 256 x 32 26.0 and 33.4 pJ), March C- with equal reads and
-writes draws about 112 mW in the 16 SRAMs alone at 160 MHz. This is an
-estimate, and it may exceed the full-load power on which the IR drop is
-signed off, so the power of the MBIST run must also be compared with 1.25
-times full load. Run route-05 did not measure it.
+Note that MBIST accesses the eight SRAMs of one group in every cycle,
+while the full-load workload keeps only a few busy. From the typical
+Liberty's access energies (the 256 x 64 takes 49.6 pJ a read and 63.4 pJ a
+write, the 256 x 48 37.8 and 48.4 pJ, the 256 x 32 26.0 and 33.4 pJ),
+March C- with equal reads and writes draws about 57 mW in group 0's SRAMs
+and 55 mW in group 1's at 160 MHz, against about 112 mW for all 16 at
+once. These are estimates. MBIST power may exceed the full-load power on
+which the IR drop is signed off, so the power of the MBIST run must also
+be compared with 1.25 times full load. With all 16 SRAMs in one march and
+every slot clocked, release 1.1 drew 213.08 mW in MBIST, and its static
+drop of 1.82% missed the 1.6% share (run modes-01). That miss is why
+MBIST now tests the groups in turn. Release 1.2 draws
+@@FIGURE:MBIST power of release 1.2, sign-off power check, variant gilia_ras-mbist@@
+in MBIST, with a drop of
+@@FIGURE:MBIST static IR drop of release 1.2 on VDD and VSS@@.
 
 Floorplan
 ---------
@@ -1105,15 +1143,75 @@ contents mean nothing after scan test.
 MBIST
 -----
 
-``gilia_mbist`` runs March C- over every SRAM in parallel through the
-functional port of its wrapper: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
-down(r1,w0), up(r0). That is ten operations for each of 256 addresses, so a
-test takes 10 x 256 cycles plus a few to clear and drain, 2,577 cycles in
-all in the bench run ``+test=mbist`` of route-05, or about 16 us at
-160 MHz. The controller only issues operations with the expected value,
-and each wrapper's collar compares its own read data and keeps a
-sticky fail. The controller waits for the pipeline to drain and then reads
-the OR of all ``bist_fail`` outputs.
+``gilia_mbist`` runs March C- through the functional port of each SRAM's
+wrapper: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
+That is ten operations for each of 256 addresses, so one march takes
+2,560 cycles. The 16 SRAMs are tested in two groups of eight, one group
+after the other, and every memory of a group takes the same operation in
+the same cycle.
+
+=======  ==================================================================
+group    memories
+=======  ==================================================================
+0        banks 0, 2, 4 and 6, the stacks of slots 0, 2 and 4, and the
+         context table
+1        banks 1, 3, 5 and 7, the stacks of slots 1, 3 and 5, and the
+         result buffer
+=======  ==================================================================
+
+Testing one group at a time halves the SRAM access power, and the slots
+and banks of the group that waits take no clock (see Clock gating and
+power). Slots 0 to 2 lie in the north row and 3 to 5 in the south row,
+and the banks run from 0 at the top of the west column to 7 at its
+bottom, so each group is spread over the die.
+
+The controller steps through these states. Its 3-bit state register held
+six states before, so GROUP_SWITCH and SECOND_MARCH take its two free codes
+and add no flop.
+
+=================  ======  ===============================================================
+state              cycles  what happens
+=================  ======  ===============================================================
+IDLE                       waits for a request
+HOLD, CHECK        2       ``bist_hold`` high, the idle condition sampled in both cycles
+CLEAR              3       every wrapper's fail flag cleared
+MARCH              2,560   March C- on group 0
+GROUP_SWITCH       8       group 0's last operation leaves the bus and its compares finish
+SECOND_MARCH       2,560   March C- on group 1
+DRAIN              8       group 1's last compares finish, then the fail flags are read
+=================  ======  ===============================================================
+
+The test therefore takes 2 x 2,560 + 21 cycles in the controller, within
+the 2 x 10 x 256 + 40 cycles from the request to ``bist_done`` that the
+interface section "MBIST" allows, or about 32 us at 160 MHz. The single
+march over every SRAM took 2,577 cycles (about 16 us) in the bench run
+``+test=mbist`` of route-05, and the bench run of release 1.2 takes
+@@FIGURE:MBIST cycles of the +test=mbist bench run on release 1.2@@.
+
+The controller only issues operations with the expected value, and each
+wrapper's collar compares its own read data and keeps a sticky fail. The
+controller waits for the pipeline to drain and then reads the OR of all
+16 ``bist_fail`` outputs, so a fault in either group sets ``bist_fail``.
+
+Two outputs, decoded from the state, steer the groups.
+
+==================  ============================================  ==========================================
+output              definition                                    meaning
+==================  ============================================  ==========================================
+``bist_group``      ``state == SECOND_MARCH || state == DRAIN``   the group whose strobes the bus drives
+``bist_clock[0]``   ``bist_active && !bist_group``                group 0 clocked, from the clear to the end
+                                                                  of the switch
+``bist_clock[1]``   ``bist_active && state != MARCH``             group 1 clocked, in the clear, the switch,
+                                                                  the second march and the drain
+==================  ============================================  ==========================================
+
+An operation leaves the bus register one cycle after the state that
+issues it, so ``bist_group`` follows the state with that delay. Group 0's
+last operation goes out in the first cycle of GROUP_SWITCH, and group 1's
+in the first cycle of DRAIN. Group 0 keeps its clock through the whole
+switch so that its last compares set their fail flags before its clock
+stops, and both groups take the clock in the clear so that every flag is
+cleared. A flag of the group that waits keeps its value without a clock.
 
 On a request the controller first raises ``bist_hold`` for two cycles, and
 ingest lowers ``rec_ready`` from the cycle after it rises, for three cycles.
@@ -1121,9 +1219,11 @@ The idle condition, ``!ingest_busy & !resident_any & buffer_empty`` and no slot
 busy, is sampled in both cycles, and the test starts only if it holds in
 both. The second sample falls when ``rec_ready`` is already low, so a record
 that entered on the last edge before it is seen. While the test runs,
-``bist_active`` keeps ``rec_ready`` low and opens every unit clock gate, the
-slots' included, and the wrappers ignore their functional ports. A core
-reset ends the test.
+``bist_active`` keeps ``rec_ready`` low, the wrappers ignore their
+functional ports, and the unit gates of ingest, the crossbar, the
+scheduler and the result buffer stay open. The slots and bank channels
+take the clock from ``bist_clock`` of their group instead. A core reset
+ends the test.
 
 Throughput
 ----------
