@@ -1,0 +1,152 @@
+Gilia-RAS release notes
+=======================
+
+Gilia-RAS is handed to the chip as one hard block, ``gilia_ras``, in IHP
+SG13G2 at 160 MHz. A release is the build of one commit from a clean
+checkout, signed off by the project's sign-off command, and the releases
+are given here newest first. Every figure names the run that made it, and
+each run has its record in Runs.
+
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit @@FIGURE:commit of release 1.2@@ in
+run @@FIGURE:run that built and signed off release 1.2@@. It changes only
+how MBIST runs, and it is made as an ECO on the routed layout of release
+1.1.
+
+In release 1.1, MBIST ran one March C- over all 16 SRAMs at once, and
+``bist_active`` opened the unit clock gate of every slot and bank, so every
+slot's flops took the clock though no slot searched. MBIST drew 213.08 mW,
+105.51 mW of it in the SRAMs and 46.89 mW in the slots, and its static drop
+of 1.82% on each rail missed the 1.6% share (run modes-01). That miss was
+the one row of signoff/pending at release 1.1. Release 1.2 brings MBIST
+power down by testing half of the memories at a time and stopping the
+clock of the slots and banks that wait:
+
+* MBIST runs March C- over two groups of eight memories, one group after
+  the other. Group 0 holds banks 0, 2, 4 and 6, the stacks of slots 0, 2
+  and 4, and the context table. Group 1 holds banks 1, 3, 5 and 7, the
+  stacks of slots 1, 3 and 5, and the result buffer. Each group is spread
+  over the die.
+* The controller runs the first march on group 0, waits eight cycles in
+  GROUP_SWITCH, runs the second march on group 1 (SECOND_MARCH) and then
+  drains as before. The two new states take free codes of the 3-bit state
+  register, so no flip-flop is added.
+* The MBIST bus stays shared, and the read and write strobes are split by
+  group at the top level with the new controller output ``bist_group``.
+  The controller ORs all 16 sticky fail flags at the end of the drain as
+  before.
+* The new output ``bist_clock[1:0]`` takes the place of ``bist_active`` in
+  the enable and the test enable of each slot's and each bank channel's
+  unit clock gate, one bit for each group. The gates of the scheduler, the
+  result buffer, ingest and the crossbar keep ``bist_active``.
+* A test takes at most 2 x 10 x 256 + 40 cycles, about 32 us at 160 MHz,
+  in place of about 16 us.
+
+The ports, registers, ``STATUS`` and ``IRQ_STATUS`` bits, the start rule,
+``rec_ready`` held low during MBIST, the ``bist_start`` synchronizer and
+its rising-edge rule, the ``CONTROL`` start, ``bist_done`` and
+``bist_fail``, and the reset behaviour are unchanged. Gilia-RAS interface
+(section MBIST) and Gilia-RAS design (sections MBIST and Clock gating and
+power) give the change in full.
+
+By arithmetic on modes-01's breakdown, the SRAMs' access power halves
+(about 53 mW less) and the slots of the group that waits take no clock
+(about 23 mW less). No run has checked these estimates.
+
+The change is made as an ECO so that release 1.1's placement, clock tree
+and routing are kept wherever the new logic does not reach. The RTL and
+testbench of release 1.1 stay as released, and the build applies the patch
+in eco/ to a copy of both. ``make eco1`` synthesizes the patched copy,
+edits the cells whose logic changed into release 1.1's final database
+without adding or removing a flip-flop or a clock gate, places only the
+new cells, reroutes only the nets that they touch, and then runs the
+release's own timing ECO and final stages.
+
+==========================================  =============================================================
+figure                                      release 1.2
+==========================================  =============================================================
+MBIST power, typical corner                 @@FIGURE:MBIST power of release 1.2 in mW, with run@@
+MBIST static IR drop, VDD and VSS           @@FIGURE:MBIST static drop of release 1.2 per rail, with run@@
+cells added and removed by the ECO          @@FIGURE:cells added and removed by the ECO, with run@@
+MBIST cycles, bench run ``+test=mbist``     @@FIGURE:MBIST cycles of release 1.2's bench run@@
+sign-off                                    @@FIGURE:sign-off result of release 1.2, with record@@
+==========================================  =============================================================
+
+Open at release 1.2: @@FIGURE:what stayed open at release 1.2@@.
+
+Release 1.1
+-----------
+
+Release 1.1 is the build of commit 4eccf49 that run route-08 made from a
+clean checkout. Its RTL, layout scripts and final DEF are release 1.0's, so
+the layout, netlist and timing are unchanged, and what changed is how the
+block is fed, measured and described to the chip:
+
+* Supply taps on a strap plan that the chip can build (run taps-01). The
+  VDD and VSS taps of release 1.0 shared one height at each point, where
+  two TopMetal2 straps can't both lie. The taps now lie where 10 um VDD and
+  VSS straps, 10 um apart at three heights, cross a TopMetal1 strap of
+  their own net, and ``make check-taps`` refuses a tap off a wire of its
+  net. The full-load drop from them is 1.306% on VDD and 1.291% on VSS.
+* Power and drop of MBIST and scan shift, measured by the sign-off's own
+  power and ir checks with each test mode's bench run as the workload
+  (``make power-mbist``, ``make power-shift``, run modes-01). MBIST draws
+  213.08 mW, the most of any mode, and its drop of 1.82% misses the 1.6%
+  share. It is listed in signoff/pending. Scan shift draws 94.05 mW and
+  drops 1.11%.
+* The gap between the project's power check (85.51 mW) and the sign-off's
+  (112.00 mW) is traced (run power-02): the sign-off counts the scan
+  flops' default internal power tables on top of their state tables. The
+  chip should size its supply from the sign-off's figure. The project's
+  check now propagates the clocks, and its ratios stay 2.31% and 38.36%.
+* The Liberty models agree with flat timing of the final layout under
+  ``make check-views``, every arc within 10 ps or 2% or on the side that
+  asks more of the chip, once the chip's timing applies the block's
+  uncertainty and 5% derates, which the integration notes now ask for (run
+  views-01). The register arrival table now matches the sign-off's timing.
+  The 32 to 90 ps that it lay early were the driving cell on the clock
+  pins.
+
+On route-08's build, ``signoff run signoff/gilia_ras.toml --release`` ended
+with ``SIGNOFF PASS gilia_ras: 30 passed``, its record check finding all 28
+figures within 2% of runs/signoff.csv (record release-02). It leaves out
+what release 1.0 left out: the kit's extra DRC rules, density and the
+SRAMs' own layouts. ``make handoff check-handoff check-views`` built every
+view, byte for byte the same as release 1.0's, and ended with ``16 passed,
+0 failed`` and ``views: 3564 passed, 0 failed``. ``make check-selftest``
+ended with ``selftest: 44 passed, 0 failed``.
+
+Open at release 1.1: MBIST's drop over its share, whose fix is less MBIST
+power (two groups of eight memories, or the slots' clock gates kept shut
+during MBIST), an RTL change to be made after release, or more vias at the
+chip's strap crossings, which the sign-off has not measured. The
+sign-off's power counts the flops' clock pins high, by reasoning in MBIST
+and scan shift as well. The clock tree's small margins, five mutant
+survivors that rest on reasoning, glitch power, ATPG, the extra DRC rules
+and density, and the SRAMs' insides remain as in release 1.0.
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit 58c35a1 that the closing run route-07
+made from a clean checkout, and every figure of its targets table came
+from it. On that build, ``signoff run signoff/gilia_ras.toml --release``
+ended with ``SIGNOFF PASS gilia_ras: 30 passed``, its record check finding
+all 26 figures within 2% of runs/signoff.csv (record release-01). The
+release leaves out what the sign-off leaves out at this size: the kit's
+extra DRC rules, which are not run over 10,000 cells, the density rules,
+and the SRAMs' own layouts, which DRC and LVS take as black boxes.
+
+Closed: timing in both modes at every corner, every target of the
+specification with its margin, the sign-off's rtl check on the final
+netlist, SRAM access checks that a design fault breaks, coverage in CI and
+the hand-off views (Gilia-RAS integration notes, Hand-off views).
+
+Open at release 1.0, each with its reason in the records of route-07 and
+mutants-02: the clock tree's small margins at the slow corner, five mutant
+survivors that rest on reasoning, the gap between the project's power
+check and the sign-off's, glitch and MBIST power not measured, taps that
+two straps could not both reach, models never compared with the layout, no
+ATPG run, and the extra DRC rules and density not run.

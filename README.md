@@ -26,77 +26,7 @@ share (run modes-01). The thinnest margins are still the clock tree's at
 the slow corner (insertion 2.953 ns against 3.0 ns, flop skew 0.344 ns
 against 0.35 ns).
 
-## Release 1.1
-
-Release 1.1 is the build of commit 4eccf49 that run route-08 made from a
-clean checkout. Its RTL, layout scripts and final DEF are release 1.0's, so the
-layout, netlist and timing are unchanged, and what changed is how the
-block is fed, measured and described to the chip:
-
-* Supply taps on a strap plan that the chip can build (run taps-01). The
-  VDD and VSS taps of release 1.0 shared one height at each point, where
-  two TopMetal2 straps can't both lie. The taps now lie where 10 um VDD and
-  VSS straps, 10 um apart at three heights, cross a TopMetal1 strap of their
-  own net, and `make check-taps` refuses a tap off a wire of its net. The
-  full-load drop from them is 1.306% on VDD and 1.291% on VSS.
-* Power and drop of MBIST and scan shift, measured by the sign-off's own
-  power and ir checks with each test mode's bench run as the workload
-  (`make power-mbist`, `make power-shift`, run modes-01). MBIST draws
-  213.08 mW, the most of any mode, and its drop of 1.82% misses the 1.6%
-  share. It is listed in signoff/pending. Scan shift draws 94.05 mW and
-  drops 1.11%.
-* The gap between the project's power check (85.51 mW) and the sign-off's
-  (112.00 mW) is traced (run power-02): the sign-off counts the scan flops'
-  default internal power tables on top of their state tables. The chip
-  should size its supply from the sign-off's figure. The project's check
-  now propagates the clocks, and its ratios stay 2.31% and 38.36%.
-* The Liberty models agree with flat timing of the final layout under
-  `make check-views`, every arc within 10 ps or 2% or on the side that asks
-  more of the chip, once the chip's timing applies the block's uncertainty
-  and 5% derates, which the integration notes now ask for (run views-01).
-  The register arrival table now matches the sign-off's timing. The 32 to
-  90 ps that it lay early were the driving cell on the clock pins.
-
-On route-08's build, `signoff run signoff/gilia_ras.toml --release`
-ended with `SIGNOFF PASS gilia_ras: 30 passed`, its record check finding
-all 28 figures within 2% of runs/signoff.csv (record release-02). It
-leaves out what release 1.0 left out: the kit's extra DRC rules, density
-and the SRAMs' own layouts. `make handoff check-handoff check-views`
-built every view, byte for byte the same as release 1.0's, and ended with
-`16 passed, 0 failed` and `views: 3564 passed, 0 failed`. `make
-check-selftest` ended with `selftest: 44 passed, 0 failed`.
-
-Open: MBIST's drop over its share, whose fix is less MBIST power (two
-groups of eight memories, or the slots' clock gates kept shut during
-MBIST), an RTL change to be made after release, or more vias at the
-chip's strap crossings, which the sign-off has not measured. The sign-off's
-power counts the flops' clock pins high, by reasoning in MBIST and scan
-shift as well. The clock tree's small margins, five mutant survivors that
-rest on reasoning, glitch power, ATPG, the extra DRC rules and density,
-and the SRAMs' insides remain as in release 1.0.
-
-## Release 1.0
-
-Release 1.0 is the build of commit 58c35a1 that the closing run route-07
-made from a clean checkout, and every figure of the targets below comes
-from it. On that build, `signoff run signoff/gilia_ras.toml --release`
-ended with `SIGNOFF PASS gilia_ras: 30 passed`, its record check finding
-all 26 figures within 2% of runs/signoff.csv (record release-01). The
-release leaves out what the sign-off leaves out at this size: the kit's
-extra DRC rules, which are not run over 10,000 cells, the density rules,
-and the SRAMs' own layouts, which DRC and LVS take as black boxes.
-
-Closed: timing in both modes at every corner, every target of the
-specification with its margin, the sign-off's rtl check on the final
-netlist, SRAM access checks that a design fault breaks, coverage in CI and
-the hand-off views below.
-
-Open at release 1.0, each with its reason in the records of route-07 and
-mutants-02: the clock tree's small margins at the slow corner, five mutant
-survivors that rest on reasoning, the gap between the project's power
-check and the sign-off's, glitch and MBIST power not measured, taps that
-two straps could not both reach, models never compared with the layout, no
-ATPG run, and the extra DRC rules and density not run.
+## Hand-off views
 
 Every view is built by `make handoff` into `build/gilia_ras/handoff/` and
 checked by `make check-handoff`, and every arc of the Liberty models agrees
@@ -183,6 +113,7 @@ power-02).
 | doc/interface.rst | ports, record and result formats, the repair search, registers, resets |
 | doc/design_review.rst | review findings and the test or run that covers each |
 | doc/integration.rst | notes for chip integration |
+| doc/release_notes.rst | the releases, newest first: commit, runs, what changed and why, and what stayed open |
 | runs/README.rst | the table of runs and a record of each run that decided something |
 | tools/README.rst | the tools behind each step, with versions |
 
