@@ -230,13 +230,26 @@ foreach inst $new_insts {
 estimate_parasitics -placement
 repair_design
 
-# The group clocks reach the slots' gates at the roots of their subtrees,
-# whose clock comes 1.6 ns before that of the MBIST controller's flops, so
-# the new cones are sized and buffered for setup too, with the release's
-# cells still held.
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+# Synthesis gave the new cones its smallest cells, which are slow on wires
+# that cross the die (the group select reaches all sixteen memories), so
+# they are sized for setup, with the release's cells still held.
+repair_timing -setup -setup_margin 0.1 -sequence "size"
 unset_dont_touch [get_nets *]
 unset_dont_touch [get_cells *]
+utl::info FLW 952 [format "ECO: after the repair of the new cones, setup %.3f ns by the placement's estimates" \
+  [worst_slack -max]]
+
+# The repairs make room for their cells by shifting neighbours. Cells of
+# the release go back to their places, and only new cells are legalised.
+set returned 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+    $inst setLocation {*}[dict get $start_places $name]
+    incr returned
+  }
+}
+utl::info FLW 953 "ECO: $returned cells of the release put back in their places"
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -265,7 +278,7 @@ foreach inst [$block getInsts] {
       continue
     }
     incr resized
-    utl::info FLW 951 "ECO: $name of the release resized or moved"
+    utl::info FLW 951 "ECO: $name of the release resized or moved: [dict get $start_masters $name] at [dict get $start_places $name] is [[$inst getMaster] getName] at [$inst getLocation], [$inst getPlacementStatus]"
   } else {
     incr added
   }
@@ -275,8 +288,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "ECO: $added cells added in all, $resized resized or moved"
 
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_masters [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
 set displacement 0
 foreach inst $new_insts {
+  if {![dict exists $placed [$inst getName]]} continue
   lassign [dict get $placed [$inst getName]] x y
   set box [$inst getBBox]
   set moved [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]

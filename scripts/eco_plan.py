@@ -433,8 +433,9 @@ def main():
     places = read_places(arguments.layout_def)
 
     def layout_source(value, near):
-        """net spec of the layout net that carries a value, the one whose
-        driver lies nearest to the endpoint"""
+        """net spec of the layout net that carries a value: the root of a
+        buffer tree before its branches, since the branches arrive late,
+        and of several roots the one that lies nearest to the endpoint"""
         candidates = by_value.get(value)
         if not candidates:
             return None
@@ -448,7 +449,8 @@ def main():
                 distance = float("inf")
             else:
                 distance = abs(place[0] - target[0]) + abs(place[1] - target[1])
-            return (distance, name)
+            repeater = kind == "cell" and cells[layout_design.instances[name][0]].repeater() is not None
+            return (repeater, distance, name)
 
         bit, kind, where = min(candidates, key=score)
         if kind == "port":

@@ -64,9 +64,9 @@ start = "build/gilia_ras/final/gilia_ras.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the logic of the two MBIST groups left dead by the ECO's new cones, removed with it"
 except = [
-  "_10719_",
   "_10721_",
   "_11007_",
+  "_11008_",
   "_11019_",
   "_11206_",
   "_11207_",
@@ -101,6 +101,7 @@ except = [
   "rebuffer10319",
   "rebuffer10320",
   "rebuffer10321",
+  "rebuffer10323",
   "rebuffer10324",
   "rebuffer10369",
   "rebuffer11136",
@@ -143,6 +144,7 @@ except = [
   "rebuffer43393",
   "rebuffer46858",
   "rebuffer46897",
+  "rebuffer47013",
   "rebuffer47858",
   "rebuffer63153",
   "remap40750",
@@ -157,6 +159,7 @@ except = [
   "remap46282",
   "remap46296",
   "remap46297",
+  "remap46307",
   "remap46308",
   "remap46309",
   "remap46310",
