@@ -159,8 +159,11 @@ dict for {id net} $::touched {
 utl::info FLW 946 [format "ECO: %d cells added, %d removed, %d endpoints moved, %d nets emptied and removed" \
   [expr {[llength $new_insts] + $::tie_count}] [llength $eco_removed] [llength $eco_endpoints] $emptied]
 
-# Each new cell starts at the mean of the placed pins on its nets. Cells
-# that meet only other new cells take their places in later rounds.
+# Each new cell starts at the weighted mean of the placed pins on its
+# nets. The release's pins that a new cell drives weigh four times as much
+# as the others, so that a cone ends beside the endpoint that it drives
+# and the long wire comes before it. Cells that meet only other new cells
+# take their places in later rounds.
 proc ::eco_pin_centre {iterm} {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -175,32 +178,37 @@ set new_insts [lsort -unique $new_insts]
 set placed [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
-    set xs {}
-    set ys {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set total 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set driving [$iterm isOutputSignal]
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
         if {[string match eco1_* [$peer getName]]} {
           if {![dict exists $placed [$peer getName]]} continue
           lassign [dict get $placed [$peer getName]] x y
+          set weight 1.0
         } else {
           lassign [::eco_pin_centre $other] x y
+          set weight [expr {$driving ? 4.0 : 1.0}]
         }
-        lappend xs $x
-        lappend ys $y
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set total [expr {$total + $weight}]
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        set total [expr {$total + 1.0}]
       }
     }
-    if {[llength $xs] == 0} continue
-    dict set placed [$inst getName] [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    if {$total == 0} continue
+    dict set placed [$inst getName] [list [expr {int($sum_x / $total)}] [expr {int($sum_y / $total)}]]
   }
 }
 foreach inst $new_insts {
@@ -215,7 +223,9 @@ foreach inst $new_insts {
 
 # The new nets can span the die (the group clocks reach fourteen unit
 # gates), so they are buffered and their drivers sized as the placement
-# calls for. Every other net keeps its routed form: by the placement's
+# calls for, with margins on slew and load because a routed wire reads
+# slower than the placement's estimate of it. Every other net keeps its
+# routed form: by the placement's
 # estimates some of them would be repaired too, which sign-off's
 # extraction of the routed nets does not ask for.
 # Cells of the release are not resized either, so that none of them moves.
@@ -228,7 +238,7 @@ foreach inst $new_insts {
   unset_dont_touch [get_cells [$inst getName]]
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 60 -cap_margin 60
 
 # Synthesis gave the new cones its smallest cells, which are slow on wires
 # that cross the die (the group select reaches all sixteen memories), so
