@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gilia_bank.sv b/rtl/gilia_bank.sv
---- a/rtl/gilia_bank.sv	2026-12-23 03:45:43.606729407 +0000
-+++ b/rtl/gilia_bank.sv	2026-12-23 03:47:35.112689170 +0000
+--- a/rtl/gilia_bank.sv	2026-12-23 04:00:23.669319975 +0000
++++ b/rtl/gilia_bank.sv	2026-12-23 04:00:23.676597517 +0000
 @@ -23,6 +23,7 @@
    output logic [3:0]            grant_slot,
  
@@ -25,8 +25,8 @@ diff -ruN a/rtl/gilia_bank.sv b/rtl/gilia_bank.sv
    );
  
 diff -ruN a/rtl/gilia_fail_store.sv b/rtl/gilia_fail_store.sv
---- a/rtl/gilia_fail_store.sv	2026-12-23 03:45:43.607102485 +0000
-+++ b/rtl/gilia_fail_store.sv	2026-12-23 03:47:43.389071087 +0000
+--- a/rtl/gilia_fail_store.sv	2026-12-23 04:00:23.669577076 +0000
++++ b/rtl/gilia_fail_store.sv	2026-12-23 04:00:23.676850370 +0000
 @@ -2,7 +2,8 @@
  // Record i of the die at resident index p lives in bank i % 8 at entry
  // 8 * p + i / 8. Slot requests arrive decoded to their bank from the
@@ -62,8 +62,8 @@ diff -ruN a/rtl/gilia_fail_store.sv b/rtl/gilia_fail_store.sv
        .bist_data     (bist_data),
        .bist_expect   (bist_expect),
 diff -ruN a/rtl/gilia_mbist.sv b/rtl/gilia_mbist.sv
---- a/rtl/gilia_mbist.sv	2026-12-23 03:45:43.607229363 +0000
-+++ b/rtl/gilia_mbist.sv	2026-12-23 03:47:35.111147735 +0000
+--- a/rtl/gilia_mbist.sv	2026-12-23 04:00:23.669684507 +0000
++++ b/rtl/gilia_mbist.sv	2026-12-23 04:00:23.677009468 +0000
 @@ -1,10 +1,11 @@
 -// March C- controller for every SRAM of the block, all run in parallel.
 -// A request (rising edge of the bist_start pin or a CONTROL write) first
@@ -175,8 +175,8 @@ diff -ruN a/rtl/gilia_mbist.sv b/rtl/gilia_mbist.sv
    always_ff @(posedge gated_clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
---- a/rtl/gilia_ras.sv	2026-12-23 03:45:43.607286429 +0000
-+++ b/rtl/gilia_ras.sv	2026-12-23 03:47:46.970076774 +0000
+--- a/rtl/gilia_ras.sv	2026-12-23 04:00:23.669728339 +0000
++++ b/rtl/gilia_ras.sv	2026-12-23 04:00:23.677201678 +0000
 @@ -80,11 +80,22 @@
    logic       bist_expect;
    logic       bist_clear;
@@ -256,8 +256,8 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .bist_done     (bist_done),
      .bist_fail     (bist_fail),
 diff -ruN a/rtl/gilia_slot.sv b/rtl/gilia_slot.sv
---- a/rtl/gilia_slot.sv	2026-12-23 03:45:43.607643678 +0000
-+++ b/rtl/gilia_slot.sv	2026-12-23 03:47:35.111775059 +0000
+--- a/rtl/gilia_slot.sv	2026-12-23 04:00:23.670039792 +0000
++++ b/rtl/gilia_slot.sv	2026-12-23 04:00:23.677387195 +0000
 @@ -40,6 +40,7 @@
    output logic        result_last,
  
@@ -277,3 +277,243 @@ diff -ruN a/rtl/gilia_slot.sv b/rtl/gilia_slot.sv
      .gated_clk   (slot_clk)
    );
  
+diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
+--- a/tb/gilia_ras_tb.sv	2026-12-23 04:00:23.670728291 +0000
++++ b/tb/gilia_ras_tb.sv	2026-12-23 04:00:46.393131880 +0000
+@@ -35,7 +35,8 @@
+   localparam int IRQ_DROPPED = 2;
+   localparam int IRQ_BIST_REFUSED = 3;
+ 
+-  localparam int MBIST_CYCLES = 10 * 256 + 20;
++  // March C- of two groups of memories, one after the other
++  localparam int MBIST_CYCLES = 2 * 10 * 256 + 40;
+   localparam int FETCH_LATENCY = 4;
+   // forced-path regions: region start and end, eight nodes, three column
+   // branches
+@@ -1422,6 +1423,9 @@
+     end
+     wait_bist_done("MBIST at idle", cycles);
+     $display("FIGURE mbist_cycles %0d", cycle - started);
++    if (cycle - started > MBIST_CYCLES)
++      fail($sformatf("MBIST took %0d cycles from the bist_start rise to bist_done, at most %0d allowed",
++                     cycle - started, MBIST_CYCLES));
+     $display("FIGURE mbist_start_ns %0.0f", mbist_start);
+     $display("FIGURE mbist_end_ns %0.0f", $realtime);
+     if (first_accept != 0 && first_accept + 2 < cycle)
+diff -ruN a/tb/models/sram_single_port_model.sv b/tb/models/sram_single_port_model.sv
+--- a/tb/models/sram_single_port_model.sv	2026-12-23 04:00:23.671001492 +0000
++++ b/tb/models/sram_single_port_model.sv	2026-12-23 04:00:26.292505016 +0000
+@@ -15,13 +15,21 @@
+   int      widths[$];
+   bit      recording = 1'b0;
+   access_t accesses[$];
++  int      edges[$];
+ 
+   function automatic int register(string name, int width);
+     names.push_back(name);
+     widths.push_back(width);
++    edges.push_back(0);
+     return names.size() - 1;
+   endfunction
+ 
++  // rising edges of A_CLK, counted per memory until the testbench takes them
++  function automatic void clock_edge(int memory);
++    if (recording)
++      edges[memory]++;
++  endfunction
++
+   // data is the word written, or the word read
+   function automatic void record(int memory, bit write, bit read, bit [7:0] address, bit [63:0] data);
+     access_t access;
+@@ -85,6 +93,9 @@
+     else $error("%m: A_BIST_EN high");
+   end
+ 
++  always @(posedge A_CLK)
++    sram_activity::clock_edge(memory_id);
++
+   // Write with bit mask, then read; both together is a write-through.
+   // Every enabled cycle goes to the activity record, where the testbench
+   // judges whether the function needed it.
+diff -ruN a/tb/sram_access_checks.sv b/tb/sram_access_checks.sv
+--- a/tb/sram_access_checks.sv	2026-12-23 04:00:23.671041087 +0000
++++ b/tb/sram_access_checks.sv	2026-12-23 04:06:36.914161264 +0000
+@@ -13,6 +13,7 @@
+   localparam int MAX_SAVED = 3;
+   localparam int MARCH_READS = 5;
+   localparam int MARCH_WRITES = 5;
++  localparam int GROUPS = 2;
+   localparam int MEMORIES = 32;
+   localparam int REPORTED = 3;
+ 
+@@ -162,6 +163,14 @@
+     int march_writes[MEMORIES][256];
+     int mbist_tests;
+ 
++    // MBIST groups: the cycles of each group's first and last operation in
++    // the running test, and the A_CLK edges of every memory since it began
++    int group_size[GROUPS];
++    longint group_first[GROUPS];
++    longint group_last[GROUPS];
++    sram_activity::access_t group_cycle[$];
++    longint edge_cycles[MEMORIES][$];
++
+     // counts for the run's summary
+     longint bank_reads;
+     longint bank_writes;
+@@ -213,6 +222,16 @@
+       endcase
+     endfunction
+ 
++    // Even banks, even slots' stacks and the context table form group 0,
++    // the odd ones and the result buffer group 1.
++    function int group(int memory);
++      case (kinds[memory])
++        BANK, STACK: return units[memory] % 2;
++        CONTEXT: return 0;
++        default: return 1;
++      endcase
++    endfunction
++
+     function string describe(sram_activity::access_t access);
+       string what;
+       if (access.write && access.read)
+@@ -283,6 +302,11 @@
+         stacks.push_back(state);
+       end
+ 
++      foreach (group_size[g])
++        group_size[g] = 0;
++      foreach (kinds[memory])
++        group_size[group(memory)]++;
++
+       if (banks != BANKS || contexts != 1 || buffers != 1 || stack_count != slots)
+         error($sformatf("SRAM models found: %0d banks, %0d context tables, %0d result buffers, %0d stacks for slots 0 to %0d",
+                         banks, contexts, buffers, stack_count, slots - 1));
+@@ -460,6 +484,7 @@
+           mbist_running = 1'b1;
+         if (mbist_running) begin
+           march(access);
++          group_cycle.push_back(access);
+           continue;
+         end
+         if (quiet) begin
+@@ -475,6 +500,15 @@
+         endcase
+       end
+       sram_activity::accesses.delete();
++      if (group_cycle.size() != 0)
++        march_groups();
++      group_cycle.delete();
++
++      foreach (sram_activity::edges[memory]) begin
++        if (mbist_running && sram_activity::edges[memory] != 0 && memory < MEMORIES)
++          edge_cycles[memory].push_back(cycle);
++        sram_activity::edges[memory] = 0;
++      end
+ 
+       foreach (stacks[slot])
+         if (stacks[slot].step != NONE && stacks[slot].step_cycle + 1 < cycle)
+@@ -797,11 +831,94 @@
+       end
+     endfunction
+ 
++    // One cycle of MBIST operations: one group at a time, group 0 first,
++    // and every memory of the group with the same operation on the same word.
++    function void march_groups();
++      sram_activity::access_t first[GROUPS];
++      int count[GROUPS];
++      bit [63:0] ones;
++      bit [63:0] value;
++      int g;
++
++      check = "MBIST groups";
++      count = '{0, 0};
++      foreach (group_cycle[i]) begin
++        g = group(group_cycle[i].memory);
++        ones = {64{1'b1}} >> (64 - sram_activity::widths[group_cycle[i].memory]);
++        value = group_cycle[i].data == ones ? '1 : group_cycle[i].data;
++        if (count[g] == 0) begin
++          first[g] = group_cycle[i];
++          first[g].data = value;
++        end else if (group_cycle[i].write != first[g].write || group_cycle[i].address != first[g].address
++                     || (group_cycle[i].write && value != first[g].data)) begin
++          error($sformatf("%s with %0h, and %s with %0h in the same cycle", describe(first[g]), first[g].data,
++                          describe(group_cycle[i]), group_cycle[i].data));
++        end
++        count[g]++;
++      end
++
++      if (count[0] != 0 && count[1] != 0)
++        error($sformatf("%s of group 0 and %s of group 1 in the same cycle", describe(first[0]),
++                        describe(first[1])));
++      else if (count[1] != 0 && group_first[0] < 0 && group_first[1] < 0)
++        error($sformatf("%s: group 1's march began before group 0's", describe(first[1])));
++      else if (count[0] != 0 && group_first[1] >= 0)
++        error($sformatf("%s: group 0 operation %0d cycles after group 1's march began", describe(first[0]),
++                        cycle - group_first[1]));
++
++      for (g = 0; g < GROUPS; g++) begin
++        if (count[g] == 0)
++          continue;
++        if (count[g] != group_size[g])
++          error($sformatf("%s: %0d of the %0d memories of group %0d in this cycle", describe(first[g]), count[g],
++                          group_size[g], g));
++        if (group_first[g] < 0)
++          group_first[g] = cycle;
++        group_last[g] = cycle;
++      end
++    endfunction
++
++    // The banks and stacks of one group take no A_CLK edge from the first
++    // to the last operation of the other group's march.
++    function void march_clocks();
++      int g;
++      int count;
++      longint first_edge;
++
++      check = "MBIST clocks";
++      for (int memory = 0; memory < kinds.size() && memory < MEMORIES; memory++) begin
++        if (!(kinds[memory] inside {BANK, STACK}))
++          continue;
++        g = 1 - group(memory);
++        if (group_first[g] < 0)
++          continue;
++        count = 0;
++        first_edge = -1;
++        for (int i = 0; i < edge_cycles[memory].size(); i++) begin
++          if (edge_cycles[memory][i] >= group_first[g] && edge_cycles[memory][i] <= group_last[g]) begin
++            if (count == 0)
++              first_edge = edge_cycles[memory][i];
++            count++;
++          end
++        end
++        if (count != 0)
++          error($sformatf("%s: A_CLK rose in %0d cycles of group %0d's march, which ran for %0d cycles, first in its cycle %0d",
++                          label(memory), count, g, group_last[g] - group_first[g] + 1, first_edge - group_first[g]));
++      end
++    endfunction
++
+     function void clear_march();
+       foreach (march_reads[memory, address]) begin
+         march_reads[memory][address] = 0;
+         march_writes[memory][address] = 0;
+       end
++      foreach (group_first[g]) begin
++        group_first[g] = -1;
++        group_last[g] = -1;
++      end
++      group_cycle.delete();
++      foreach (edge_cycles[memory])
++        edge_cycles[memory].delete();
+     endfunction
+ 
+     function void march_end();
+@@ -819,6 +936,7 @@
+           end
+         end
+       end
++      march_clocks();
+       clear_march();
+       foreach (stacks[slot])
+         stacks[slot].clear();
