@@ -111,3 +111,11 @@ SRAM_FAULT_CASES ?=
 .PHONY: check-sram-faults
 check-sram-faults:
 	JOBS=$(THREADS) scripts/sram_fault_cases.sh $(SRAM_FAULT_DIR) $(SRAM_FAULT_CASES)
+
+# the same cases on the ECO's patched copy, with its own variants in eco1/
+SRAM_FAULT_ECO1_DIR ?= $(ECO1_WORK)/sram-faults
+
+.PHONY: check-sram-faults-eco1
+check-sram-faults-eco1: eco1-source
+	SOURCE=$(ECO1_SOURCE) VARIANT=eco1 JOBS=$(THREADS) \
+	  scripts/sram_fault_cases.sh $(SRAM_FAULT_ECO1_DIR) $(SRAM_FAULT_CASES)
