@@ -279,7 +279,7 @@ diff -ruN a/rtl/gilia_slot.sv b/rtl/gilia_slot.sv
  
 diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
 --- a/tb/gilia_ras_tb.sv	2026-12-23 04:00:23.670728291 +0000
-+++ b/tb/gilia_ras_tb.sv	2026-12-23 04:00:46.393131880 +0000
++++ b/tb/gilia_ras_tb.sv	2026-12-23 04:24:32.017373593 +0000
 @@ -35,7 +35,8 @@
    localparam int IRQ_DROPPED = 2;
    localparam int IRQ_BIST_REFUSED = 3;
@@ -300,19 +300,73 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
      $display("FIGURE mbist_start_ns %0.0f", mbist_start);
      $display("FIGURE mbist_end_ns %0.0f", $realtime);
      if (first_accept != 0 && first_accept + 2 < cycle)
+@@ -1456,8 +1460,10 @@
+     apb_write(IRQ_STATUS, 32'hf);
+     if (sram.mbist_tests != 2)
+       fail($sformatf("%0d MBIST tests seen at the memories, expected 2", sram.mbist_tests));
+-    if (sram_fault != 0)
++    if (sram_fault != 0) begin
++      last_read_faults();
+       return;
++    end
+ 
+     // refused under traffic, which goes on untouched
+     ready_percent = 20;
+@@ -1553,6 +1559,35 @@
+     start_across_reset();
+   endtask
+ 
++  // Two more tests from CONTROL without the stuck bit. In each, the
++  // memories of one group take a coupling fault that only the last read of
++  // that group's march finds, so the group's last compare must still reach
++  // bist_fail.
++  task automatic last_read_faults();
++    int cycles;
++    int count;
++
++    sram_activity::stuck_fault = 1'b0;
++    for (int g = 0; g < 2; g++) begin
++      sram.couple(g);
++      sram.expect_mbist();
++      apb_write(CONTROL, 1);
++      count = 0;
++      while (bist_done && count < 200) begin
++        @(posedge clk);
++        count++;
++      end
++      wait_bist_done($sformatf("MBIST with a last-read fault in group %0d", g), cycles);
++      if (!bist_fail)
++        fail($sformatf("bist_fail low after a fault that only the last read of group %0d's march finds", g));
++      apb_write(IRQ_STATUS, 32'hf);
++    end
++    sram.couple(-1);
++    sram_activity::stuck_fault = 1'b1;
++    if (sram.mbist_tests != 4)
++      fail($sformatf("%0d MBIST tests seen at the memories, expected 4", sram.mbist_tests));
++  endtask
++
+   // The start pin rises at each half-cycle phase from two cycles before the
+   // core reset pin rises to seven after it, and stays high past the release.
+   // A pin already high at the release must start nothing, a rise well after
 diff -ruN a/tb/models/sram_single_port_model.sv b/tb/models/sram_single_port_model.sv
 --- a/tb/models/sram_single_port_model.sv	2026-12-23 04:00:23.671001492 +0000
-+++ b/tb/models/sram_single_port_model.sv	2026-12-23 04:00:26.292505016 +0000
-@@ -15,13 +15,21 @@
++++ b/tb/models/sram_single_port_model.sv	2026-12-23 04:25:47.697076838 +0000
+@@ -15,13 +15,27 @@
    int      widths[$];
    bit      recording = 1'b0;
    access_t accesses[$];
 +  int      edges[$];
++
++  // Fault controls of the testbench: the stuck bit of +sram_fault, and a
++  // coupling fault per memory
++  bit      stuck_fault = 1'b1;
++  bit      coupling_fault[$];
  
    function automatic int register(string name, int width);
      names.push_back(name);
      widths.push_back(width);
 +    edges.push_back(0);
++    coupling_fault.push_back(1'b0);
      return names.size() - 1;
    endfunction
  
@@ -325,7 +379,15 @@ diff -ruN a/tb/models/sram_single_port_model.sv b/tb/models/sram_single_port_mod
    // data is the word written, or the word read
    function automatic void record(int memory, bit write, bit read, bit [7:0] address, bit [63:0] data);
      access_t access;
-@@ -85,6 +93,9 @@
+@@ -66,6 +80,7 @@
+ 
+   logic [WIDTH-1:0] memory [256];
+   logic [WIDTH-1:0] stored;
++  logic [WIDTH-1:0] stuck_mask;
+   logic [WIDTH-1:0] fault_mask;
+   int fault;
+   int memory_id;
+@@ -85,20 +100,29 @@
      else $error("%m: A_BIST_EN high");
    end
  
@@ -335,9 +397,31 @@ diff -ruN a/tb/models/sram_single_port_model.sv b/tb/models/sram_single_port_mod
    // Write with bit mask, then read; both together is a write-through.
    // Every enabled cycle goes to the activity record, where the testbench
    // judges whether the function needed it.
+   always @(posedge A_CLK) begin
+     if (A_MEN && !A_BIST_EN) begin
+       stored = memory[A_ADDR];
++      stuck_mask = sram_activity::stuck_fault ? fault_mask : '0;
+       if (A_WEN) begin
++        // With the coupling fault on, bit 0 of word 254 falling sets the
++        // fault bit of word 255. In a March C- only the last element's read
++        // of word 255, the last read of the march, finds it.
++        if (sram_activity::coupling_fault[memory_id] && A_ADDR == 8'd254 && stored[0] && !A_DIN[0])
++          memory[255][FAULT_BIT] <= 1'b1;
+         stored = (stored & ~A_BM) | (A_DIN & A_BM);
+         memory[A_ADDR] <= stored;
+       end
+       if (A_REN)
+-        A_DOUT <= A_ADDR == FAULT_ADDRESS ? stored ^ fault_mask : stored;
++        A_DOUT <= A_ADDR == FAULT_ADDRESS ? stored ^ stuck_mask : stored;
+       sram_activity::record(memory_id, A_WEN, A_REN, A_ADDR,
+-                            64'(A_REN && A_ADDR == FAULT_ADDRESS ? stored ^ fault_mask : stored));
++                            64'(A_REN && A_ADDR == FAULT_ADDRESS ? stored ^ stuck_mask : stored));
+     end
+   end
+ 
 diff -ruN a/tb/sram_access_checks.sv b/tb/sram_access_checks.sv
 --- a/tb/sram_access_checks.sv	2026-12-23 04:00:23.671041087 +0000
-+++ b/tb/sram_access_checks.sv	2026-12-23 04:06:36.914161264 +0000
++++ b/tb/sram_access_checks.sv	2026-12-23 04:25:09.343714058 +0000
 @@ -13,6 +13,7 @@
    localparam int MAX_SAVED = 3;
    localparam int MARCH_READS = 5;
@@ -414,7 +498,7 @@ diff -ruN a/tb/sram_access_checks.sv b/tb/sram_access_checks.sv
  
        foreach (stacks[slot])
          if (stacks[slot].step != NONE && stacks[slot].step_cycle + 1 < cycle)
-@@ -797,11 +831,94 @@
+@@ -797,11 +831,101 @@
        end
      endfunction
  
@@ -465,6 +549,13 @@ diff -ruN a/tb/sram_access_checks.sv b/tb/sram_access_checks.sv
 +      end
 +    endfunction
 +
++    // Coupling fault in the banks and stacks of group g, or in none for
++    // g = -1. These are the memories whose clock stops after their march.
++    function void couple(int g);
++      foreach (kinds[memory])
++        sram_activity::coupling_fault[memory] = group(memory) == g && kinds[memory] inside {BANK, STACK};
++    endfunction
++
 +    // The banks and stacks of one group take no A_CLK edge from the first
 +    // to the last operation of the other group's march.
 +    function void march_clocks();
@@ -509,7 +600,7 @@ diff -ruN a/tb/sram_access_checks.sv b/tb/sram_access_checks.sv
      endfunction
  
      function void march_end();
-@@ -819,6 +936,7 @@
+@@ -819,6 +943,7 @@
            end
          end
        end
