@@ -231,6 +231,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-02.rst
+   * - eco1-bench
+     - 8d99be9
+     - bench of ECO 1's patched copy with the MBIST group checks: 10 of 12 runs pass, both MBIST runs fail on a group 1 clock edge in group 0's last march cycle; coverage and mutants could not run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1-bench.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

@@ -209,7 +209,8 @@ link to a cache folder.
 | `make ci` | the test command below |
 | `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes, Liberty of scan shift at the slow and fast corners and the scan chain view, for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
 | `make check-views` | every port arc of the five Liberty models against flat timing of the final DEF and extraction in the sign-off's timer, at the model's corner and mode (run views-01); `VIEWS` picks some |
-| `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (15 cases in under a minute, run bench-01) |
+| `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (17 cases in about 70 s, runs bench-01 and eco1-bench) |
+| `make check-sram-faults-eco1` | the same cases on the ECO 1 copy of `rtl/` and `tb/` that `make eco1-source` patches, with the variants and MBIST group cases of `tests/cases/sram_faults/eco1` (run eco1-bench) |
 | `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (44 cases in run route-08, the taps and views cases among them); `SELFTEST_CASES` picks some |
 
 Each stage reruns only when the content of its inputs changes.
