@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gilia_bank.sv b/rtl/gilia_bank.sv
---- a/rtl/gilia_bank.sv	2026-12-23 04:00:23.669319975 +0000
-+++ b/rtl/gilia_bank.sv	2026-12-23 04:00:23.676597517 +0000
+--- a/rtl/gilia_bank.sv	2026-12-23 05:01:50.616219365 +0000
++++ b/rtl/gilia_bank.sv	2026-12-23 05:01:50.626295786 +0000
 @@ -23,6 +23,7 @@
    output logic [3:0]            grant_slot,
  
@@ -25,8 +25,8 @@ diff -ruN a/rtl/gilia_bank.sv b/rtl/gilia_bank.sv
    );
  
 diff -ruN a/rtl/gilia_fail_store.sv b/rtl/gilia_fail_store.sv
---- a/rtl/gilia_fail_store.sv	2026-12-23 04:00:23.669577076 +0000
-+++ b/rtl/gilia_fail_store.sv	2026-12-23 04:00:23.676850370 +0000
+--- a/rtl/gilia_fail_store.sv	2026-12-23 05:01:50.616464915 +0000
++++ b/rtl/gilia_fail_store.sv	2026-12-23 05:01:50.626546866 +0000
 @@ -2,7 +2,8 @@
  // Record i of the die at resident index p lives in bank i % 8 at entry
  // 8 * p + i / 8. Slot requests arrive decoded to their bank from the
@@ -62,8 +62,8 @@ diff -ruN a/rtl/gilia_fail_store.sv b/rtl/gilia_fail_store.sv
        .bist_data     (bist_data),
        .bist_expect   (bist_expect),
 diff -ruN a/rtl/gilia_mbist.sv b/rtl/gilia_mbist.sv
---- a/rtl/gilia_mbist.sv	2026-12-23 04:00:23.669684507 +0000
-+++ b/rtl/gilia_mbist.sv	2026-12-23 04:00:23.677009468 +0000
+--- a/rtl/gilia_mbist.sv	2026-12-23 05:01:50.616833345 +0000
++++ b/rtl/gilia_mbist.sv	2026-12-23 05:01:50.768255715 +0000
 @@ -1,10 +1,11 @@
 -// March C- controller for every SRAM of the block, all run in parallel.
 -// A request (rising edge of the bist_start pin or a CONTROL write) first
@@ -156,27 +156,29 @@ diff -ruN a/rtl/gilia_mbist.sv b/rtl/gilia_mbist.sv
        bist_address <= element_down ? ~step : step;
        bist_data    <= op_value;
      end
-@@ -212,6 +231,17 @@
+@@ -212,6 +231,19 @@
    // One register serves as write data and as the value expected by a read.
    assign bist_expect = bist_data;
  
 +  // memory groups
 +  // An operation leaves the bus register one cycle after its state, so the
 +  // group that the bus addresses follows the state with that delay: the
-+  // last operation of the first march goes out in the switch, and that of
-+  // the second in the drain. Group 0 takes the clock from the clear to the
-+  // end of the switch, group 1 from the switch to the end of the drain, and
-+  // both while the fail flags are cleared.
++  // last operation of the first march goes out in the first cycle of the
++  // switch, and that of the second in the drain. Group 0 takes the clock
++  // from the clear to the end of the switch, group 1 from the second cycle
++  // of the switch to the end of the drain, and both while the fail flags
++  // are cleared.
 +  assign bist_group    = (state == SECOND_MARCH) || (state == DRAIN);
 +  assign bist_clock[0] = bist_active && !bist_group;
-+  assign bist_clock[1] = bist_active && (state != MARCH);
++  assign bist_clock[1] = bist_active && (state != MARCH)
++                      && !(state == GROUP_SWITCH && wait_count == 3'd0);
 +
    // result
    always_ff @(posedge gated_clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
---- a/rtl/gilia_ras.sv	2026-12-23 04:00:23.669728339 +0000
-+++ b/rtl/gilia_ras.sv	2026-12-23 04:00:23.677201678 +0000
+--- a/rtl/gilia_ras.sv	2026-12-23 05:01:50.616886324 +0000
++++ b/rtl/gilia_ras.sv	2026-12-23 05:01:50.627043596 +0000
 @@ -80,11 +80,22 @@
    logic       bist_expect;
    logic       bist_clear;
@@ -256,8 +258,8 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .bist_done     (bist_done),
      .bist_fail     (bist_fail),
 diff -ruN a/rtl/gilia_slot.sv b/rtl/gilia_slot.sv
---- a/rtl/gilia_slot.sv	2026-12-23 04:00:23.670039792 +0000
-+++ b/rtl/gilia_slot.sv	2026-12-23 04:00:23.677387195 +0000
+--- a/rtl/gilia_slot.sv	2026-12-23 05:01:50.617211973 +0000
++++ b/rtl/gilia_slot.sv	2026-12-23 05:01:50.627300206 +0000
 @@ -40,6 +40,7 @@
    output logic        result_last,
  
@@ -278,8 +280,8 @@ diff -ruN a/rtl/gilia_slot.sv b/rtl/gilia_slot.sv
    );
  
 diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
---- a/tb/gilia_ras_tb.sv	2026-12-23 04:00:23.670728291 +0000
-+++ b/tb/gilia_ras_tb.sv	2026-12-23 04:24:32.017373593 +0000
+--- a/tb/gilia_ras_tb.sv	2026-12-23 05:01:50.618170217 +0000
++++ b/tb/gilia_ras_tb.sv	2026-12-23 05:01:50.627618833 +0000
 @@ -35,7 +35,8 @@
    localparam int IRQ_DROPPED = 2;
    localparam int IRQ_BIST_REFUSED = 3;
@@ -349,8 +351,8 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
    // core reset pin rises to seven after it, and stays high past the release.
    // A pin already high at the release must start nothing, a rise well after
 diff -ruN a/tb/models/sram_single_port_model.sv b/tb/models/sram_single_port_model.sv
---- a/tb/models/sram_single_port_model.sv	2026-12-23 04:00:23.671001492 +0000
-+++ b/tb/models/sram_single_port_model.sv	2026-12-23 04:25:47.697076838 +0000
+--- a/tb/models/sram_single_port_model.sv	2026-12-23 05:01:50.618434030 +0000
++++ b/tb/models/sram_single_port_model.sv	2026-12-23 05:01:50.628083673 +0000
 @@ -15,13 +15,27 @@
    int      widths[$];
    bit      recording = 1'b0;
@@ -420,8 +422,8 @@ diff -ruN a/tb/models/sram_single_port_model.sv b/tb/models/sram_single_port_mod
    end
  
 diff -ruN a/tb/sram_access_checks.sv b/tb/sram_access_checks.sv
---- a/tb/sram_access_checks.sv	2026-12-23 04:00:23.671041087 +0000
-+++ b/tb/sram_access_checks.sv	2026-12-23 04:25:09.343714058 +0000
+--- a/tb/sram_access_checks.sv	2026-12-23 05:01:50.618520803 +0000
++++ b/tb/sram_access_checks.sv	2026-12-23 05:01:50.628286672 +0000
 @@ -13,6 +13,7 @@
    localparam int MAX_SAVED = 3;
    localparam int MARCH_READS = 5;

@@ -427,15 +427,37 @@ def main():
             continue
         by_value[value].append((bit, kind, where))
 
+    # stages of buffers and inverters between a net and the root of its tree
+    depth = {}
+
+    def tree_depth(bit):
+        chain = []
+        while bit not in depth:
+            kind, *where = layout_design.driver(bit)
+            if kind != "cell":
+                depth[bit] = 0
+                break
+            cell_name, pins = layout_design.instances[where[0]]
+            repeater = cells[cell_name].repeater()
+            if repeater is None or not pins.get(repeater[0]):
+                depth[bit] = 0
+                break
+            chain.append(bit)
+            bit = resolve(layout_design, pins[repeater[0]][0])
+        base = depth[bit]
+        for step, link in enumerate(reversed(chain)):
+            depth[link] = base + step + 1
+        return depth[chain[0]] if chain else depth[bit]
+
     def unit(name):
         return name.rsplit(".", 1)[0] if "." in name else ""
 
     places = read_places(arguments.layout_def)
 
     def layout_source(value, near):
-        """net spec of the layout net that carries a value: the root of a
-        buffer tree before its branches, since the branches arrive late,
-        and of several roots the one that lies nearest to the endpoint"""
+        """net spec of the layout net that carries a value: the one nearest
+        to the root of its buffer tree, since the branches arrive late, and
+        of those the one that lies nearest to the endpoint"""
         candidates = by_value.get(value)
         if not candidates:
             return None
@@ -449,8 +471,9 @@ def main():
                 distance = float("inf")
             else:
                 distance = abs(place[0] - target[0]) + abs(place[1] - target[1])
-            repeater = kind == "cell" and cells[layout_design.instances[name][0]].repeater() is not None
-            return (repeater, distance, name)
+            # An input port's own net feeds only its buffer, which the
+            # chip's budget for the port counts on.
+            return (tree_depth(bit) if kind == "cell" else len(layout_design.instances), distance, name)
 
         bit, kind, where = min(candidates, key=score)
         if kind == "port":

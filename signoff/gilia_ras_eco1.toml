@@ -226,6 +226,7 @@ except = [
   "u_mbist._208_",
   "u_mbist._211_",
   "u_mbist._212_",
+  "u_mbist._220_",
   "u_mbist._222_",
   "u_mbist._225_",
   "u_mbist._226_",
@@ -267,22 +268,24 @@ except = [
   "u_scheduler.u_context_table.u_sram._230_",
 ]
 
-# Goals of the ECO, set from its plan before it was run: 180 new cells,
-# 201 removed, 402 nets of the layout and 180 new ones touched. The
-# allowance above the plan is for the timing ECO stage, which repairs only
-# if the change costs slack: up to 40 buffers or resized cells, 10 of them
-# moved by legalisation, and the router's reroutes of neighbouring nets.
+# Goals of the ECO, set from its plan before the signed-off run: 203 cells
+# in the new cones, 202 removed, 400 nets of the layout and 203 new ones
+# touched. The trial runs of the stage (runs eco1-01 to eco1-05) showed
+# that the new nets, which reach the memories and unit gates across the
+# die, take 119 to 157 buffers from the design-rule repair, so up to 197
+# buffers are allowed on top of the cones. No cell of the release moves.
+# The router may reroute neighbours of the touched nets as well.
 [[goal]]
 figure = "cells_added"
-max = 220
+max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 201
+max = 202
 
 [[goal]]
 figure = "cells_moved"
-max = 10
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
