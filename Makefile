@@ -20,6 +20,11 @@ RESULTS := $(WORK)/results/ihp-sg13g2/gilia_ras/base
 STAMPS := $(WORK)/stamps
 FUNCTIONAL_SDC := constraints/func.sdc
 
+# ECO 1 after release 1.1 builds in a folder of its own (see below).
+ECO1_WORK ?= $(CURDIR)/build/gilia_ras_eco1
+ECO1_STAMPS := $(ECO1_WORK)/stamps
+ECO1_RESULTS := $(ECO1_WORK)/results/ihp-sg13g2/gilia_ras/base
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
@@ -177,10 +182,14 @@ run-final:
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/gilia_ras.gds
 	$(call extract,,$(FINAL_DIR)/gilia_ras.def,$(FINAL_DIR)/parasitics)
 
-# Views for chip integration, from the final layout. Each corner's Liberty
-# model is written in a session of its own, with that corner's SPEF only.
-HANDOFF_DIR := $(WORK)/handoff
-FINAL_LAYOUT := $(RESULTS)/6_final.odb
+# Views for chip integration, from the final layout of the release, which
+# is ECO 1's since release 1.2. Each corner's Liberty model is written in a
+# session of its own, with that corner's SPEF only.
+HANDOFF_STAMP := $(ECO1_STAMPS)/final
+HANDOFF_RESULTS := $(ECO1_RESULTS)
+HANDOFF_FINAL := $(ECO1_WORK)/final
+HANDOFF_DIR := $(ECO1_WORK)/handoff
+FINAL_LAYOUT := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LIBERTY_slow := $(CHECK_SLOW_LIBERTY)
@@ -200,24 +209,24 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
 HANDOFF_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/logs/arrivals_$(corner).log)
 
 .PHONY: handoff handoff-views check-handoff check-views
-handoff: final
+handoff: eco1
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_ARRIVALS)
 
-$(HANDOFF_DIR)/gilia_ras.gds: $(STAMPS)/final
-	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/gilia_ras.gds $@
+$(HANDOFF_DIR)/gilia_ras.gds: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/gilia_ras.gds $@
 
-$(HANDOFF_DIR)/gilia_ras.def: $(STAMPS)/final
-	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/gilia_ras.def $@
+$(HANDOFF_DIR)/gilia_ras.def: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/gilia_ras.def $@
 
-$(HANDOFF_DIR)/gilia_ras.v: $(STAMPS)/final
-	mkdir -p $(HANDOFF_DIR) && cp $(RESULTS)/6_final.v $@
+$(HANDOFF_DIR)/gilia_ras.v: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_RESULTS)/6_final.v $@
 
-$(HANDOFF_DIR)/gilia_ras_%.spef: $(STAMPS)/final
-	mkdir -p $(HANDOFF_DIR) && cp $(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef $@
+$(HANDOFF_DIR)/gilia_ras_%.spef: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef $@
 
-$(HANDOFF_DIR)/gilia_ras.lef: $(STAMPS)/final flow/handoff_abstract.tcl
+$(HANDOFF_DIR)/gilia_ras.lef: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	LAYOUT=$(FINAL_LAYOUT) ABSTRACT=$@ $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_abstract.tcl \
 	  > $(HANDOFF_DIR)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
@@ -225,10 +234,10 @@ $(HANDOFF_DIR)/gilia_ras.lef: $(STAMPS)/final flow/handoff_abstract.tcl
 
 # The model times the functional mode as the layout flow does, with
 # scan_en free, so that the scan ports keep their arcs.
-$(HANDOFF_DIR)/gilia_ras_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
+$(HANDOFF_DIR)/gilia_ras_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
-	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
 	test -s $@
@@ -236,10 +245,10 @@ $(HANDOFF_DIR)/gilia_ras_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(FUNCTI
 
 # Scan shift as the tester runs it: the shift constraints alone, so
 # test_mode is held at 1 and scan_en keeps its input delay.
-$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(STAMPS)/final flow/handoff_timing.tcl $(SHIFT_SDC)
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(SHIFT_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(SHIFT_SDC) \
-	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_shift_$*.log; exit 1; }
 	test -s $@
@@ -249,27 +258,27 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(STAMPS)/final f
 # times the block: its timer, the final DEF and the constraints with their
 # driving cells, which the models leave out.
 SIGNOFF_TIMER := $(shell command -v openroad)
-$(HANDOFF_ARRIVALS): $(HANDOFF_DIR)/logs/arrivals_%.log: $(STAMPS)/final flow/handoff_arrivals.tcl $(FUNCTIONAL_SDC)
+$(HANDOFF_ARRIVALS): $(HANDOFF_DIR)/logs/arrivals_%.log: $(HANDOFF_STAMP) flow/handoff_arrivals.tcl $(FUNCTIONAL_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
-	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_DIR)/gilia_ras.def SDC=$(FUNCTIONAL_SDC) CORNER=$* \
-	  SPEF=$(FINAL_DIR)/parasitics/$(HANDOFF_SPEF_$*).spef \
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(HANDOFF_FINAL)/gilia_ras.def SDC=$(FUNCTIONAL_SDC) CORNER=$* \
+	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef \
 	  $(SIGNOFF_TIMER) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_arrivals.tcl \
 	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	grep '^arrivals ' $@.part && mv $@.part $@
 
 # Chains traced on the final netlist, and written only if they match the
 # flow's record and cover every scan flop.
-$(HANDOFF_SCAN): $(STAMPS)/final scripts/scan_chains.py scripts/netlist.py
+$(HANDOFF_SCAN): $(HANDOFF_STAMP) scripts/scan_chains.py scripts/netlist.py
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
-	python3 scripts/scan_chains.py $(RESULTS)/6_final.v --chains 16 --report $(RESULTS)/scan_chains.txt \
+	python3 scripts/scan_chains.py $(HANDOFF_RESULTS)/6_final.v --chains 16 --report $(RESULTS)/scan_chains.txt \
 	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --def $@ \
 	  > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan.log; exit 1; }
 	test -s $@
 
-$(HANDOFF_DIR)/gilia_ras_%.sdc: $(STAMPS)/final flow/handoff_sdc.tcl constraints/%.sdc
+$(HANDOFF_DIR)/gilia_ras_%.sdc: $(HANDOFF_STAMP) flow/handoff_sdc.tcl constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	SLOW_LIBERTY="$(CHECK_SLOW_LIBERTY)" FAST_LIBERTY="$(CHECK_FAST_LIBERTY)" LAYOUT=$(FINAL_LAYOUT) \
-	  SLOW_SPEF=$(FINAL_DIR)/parasitics/slow.spef FAST_SPEF=$(FINAL_DIR)/parasitics/fast.spef \
+	  SLOW_SPEF=$(HANDOFF_FINAL)/parasitics/slow.spef FAST_SPEF=$(HANDOFF_FINAL)/parasitics/fast.spef \
 	  SDC=constraints/$*.sdc CONSTRAINTS=$@ $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_sdc.tcl \
 	  > $(HANDOFF_DIR)/logs/constraints_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/constraints_$*.log; exit 1; }
 	test -s $@
@@ -288,8 +297,8 @@ check-handoff:
 # Arcs of every Liberty model against flat timing of the final layout at
 # the model's corner and mode; VIEWS picks some, such as VIEWS=func-slow.
 VIEWS_HANDOFF ?= $(HANDOFF_DIR)
-VIEWS_LAYOUT ?= $(FINAL_DIR)/gilia_ras.def
-VIEWS_PARASITICS ?= $(FINAL_DIR)/parasitics
+VIEWS_LAYOUT ?= $(HANDOFF_FINAL)/gilia_ras.def
+VIEWS_PARASITICS ?= $(HANDOFF_FINAL)/parasitics
 VIEWS_WORK ?= $(CHECKS_DIR)/views
 VIEWS ?=
 VIEWS_JOBS ?= 1
@@ -364,11 +373,9 @@ picture:
 # eco/ changes a copy of rtl/ and tb/ in the ECO's build folder, so that the
 # release's own sources and layout stay as they are. The copy's design file
 # names the patched files.
-ECO1_WORK ?= $(CURDIR)/build/gilia_ras_eco1
 ECO1_SOURCE := $(ECO1_WORK)/source
 ECO1_PATCH := eco/eco1.patch
 ECO1_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) design.json $(ECO1_PATCH)
-ECO1_STAMPS := $(ECO1_WORK)/stamps
 
 .PHONY: eco1-source run-eco1-source
 eco1-source:
@@ -391,13 +398,14 @@ run-eco1-source:
 # synthesis of the patched copy, the plan of cell edits against release
 # 1.1's final netlist, the edits on release 1.1's final database, and then
 # the release's own timing ECO and final stages in the ECO's build folder.
+# The layout stage reads the plan's edits, so a new check of the plan
+# that gives the same edits keeps the layout.
 ECO1_SYNTH := $(ECO1_WORK)/synth
-ECO1_RESULTS := $(ECO1_WORK)/results/ihp-sg13g2/gilia_ras/base
 ECO1_CONFIG := signoff/gilia_ras_eco1.toml
 ECO1_PLAN := $(ECO1_WORK)/plan/edits.tcl
 ECO1_SYNTH_INPUTS := $(ECO1_STAMPS)/source $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
 ECO1_PLAN_INPUTS := $(ECO1_STAMPS)/synth $(STAMPS)/final scripts/eco_plan.py scripts/netlist.py $(ECO1_CONFIG)
-ECO1_LAYOUT_INPUTS := $(ECO1_STAMPS)/plan flow/eco1.tcl flow/config.mk $(LAYOUT_SETTINGS)
+ECO1_LAYOUT_INPUTS := $(ECO1_PLAN) $(STAMPS)/final flow/eco1.tcl flow/config.mk $(LAYOUT_SETTINGS)
 ECO1_FINAL_INPUTS := $(ECO1_STAMPS)/layout flow/eco.tcl flow/extract.tcl flow/write_def.tcl
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \

@@ -15,7 +15,13 @@ ingest's record gate), given only the specification, the interface and the
 RTL change. It worked each case through the RTL cycle by cycle, ran the
 twelve bench runs on the RTL before and after the change with the same
 port and handshake traces in each, and ran five hand-made mutants of the
-gate enables.
+gate enables. E1 to E12 come from a review of ECO 1 after release 1.1
+(MBIST over two groups of memories), given only the specification, the
+interface and the proposed change with its RTL patch. It worked the cases
+through the patched RTL cycle by cycle and ran a bench of its own with a
+memory model that can flip one bit of a chosen read; the project's
+testbench, simulator and sign-off were not part of it. E3 was found
+afterwards by the clock check that the testbench part of the ECO adds.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
@@ -402,3 +408,99 @@ route-07.
      - The figure is now about 240, by a count of the RTL, with the queue's
        die numbers behind their own gate.
      - Document change only.
+   * - E1
+     - The plan still described release 1.1's MBIST in five places: all
+       SRAMs in parallel in 2,577 cycles, ``bist_active`` opening every
+       unit gate, the slot gate's enable, the bus strobes to all 16
+       wrappers and the power of MBIST.
+     - low
+     - The plan's sections on MBIST, the slot, the MBIST bus, the internal
+       signals and clock gating now give the groups, ``bist_group`` and
+       ``bist_clock``.
+     - Document change only.
+   * - E2
+     - The groups are not equal: group 0 holds the context table (256 x 48)
+       and group 1 the result buffer (256 x 32), so the first march draws
+       about 2 mW more in the SRAMs than the second. A drop averaged over
+       the whole test reads a little lower than the first march's.
+     - low
+     - None in the design. The sign-off's power check averages over its
+       window, which is the whole test as in run modes-01. The first march
+       alone was not measured; by the Liberty figures it draws about 1 mW
+       more than the average.
+     - Run eco1-mbist in runs/, whole test only.
+   * - E3
+     - Group 1's clock opened in the first cycle of the switch, the cycle
+       in which group 0's last operation leaves the bus register, so the
+       odd banks and stacks took one edge during group 0's march.
+     - low
+     - ``bist_clock[1]`` opens from the second cycle of the switch.
+     - The testbench's MBIST clock check, which failed on the first patch
+       (run eco1-bench).
+   * - E4
+     - A CONTROL write made during the drain reaches the core about 14
+       cycles later, after the test has ended, and starts a second test.
+     - low
+     - None: the drain and the command crossing are release 1.1's, and the
+       interface requires only that a start during a test is not acted on
+       while the test runs.
+     - Reasoning only; not run on the project's bench.
+   * - E5
+     - MBIST from idle by the pin, and refused with the core busy.
+     - none
+     - No fault: 5,144 cycles from the pin to ``bist_done``, every memory
+       accessed 2,560 times in its own march only; a refused start clocks
+       and enables no memory.
+     - ``+test=mbist``, which now checks the group of every access.
+   * - E6
+     - ``rst_n`` falling in the clear, either march, the switch and the
+       drain, with a fault already flagged.
+     - none
+     - No fault: outputs and flags clear in reset, and the next test
+       passes.
+     - ``+test=mbist`` resets around a test; the phases were run only in
+       the review's own bench.
+   * - E7
+     - An APB access and a second start (pin or CONTROL) during a test.
+     - none
+     - No fault: registers answer normally and a start is acted on only in
+       IDLE.
+     - ``+test=mbist`` (pin and CONTROL together).
+   * - E8
+     - Scan shift with ``test_mode`` set and the state register shifted to
+       each of its eight codes.
+     - none
+     - No fault: every slot and bank gate has its test enable high, and
+       every code now names a state that returns to IDLE.
+     - ``make check-scan`` on the ECO's final netlist.
+   * - E9
+     - A fault in each of the 16 memories, found on the first and on the
+       last read of its march. The collar needs three edges after group
+       0's last read, and the switch gives it eight.
+     - none
+     - No fault. A switch of two cycles missed the last-read faults of
+       group 0, so the check is not empty.
+     - Fault cases mbist-fail-group0 and mbist-fail-group1 of
+       ``make check-sram-faults-eco1``, and ``+test=mbist +sram_fault=1``.
+   * - E10
+     - A stale compare or capture when a group's clock starts again.
+     - none
+     - No fault: group 1 stops after the clear with its pipeline empty,
+       restarts with its strobes low, and group 0 stops only after its
+       pipeline drained.
+     - ``+test=mbist``.
+   * - E11
+     - The new test time against the interface's bound of 2 x 10 x 256 +
+       40 = 5,160 cycles.
+     - none
+     - No fault: 5,146 cycles from the pin, about 5,155 from a CONTROL
+       write's setup phase. The margin for a CONTROL start is small.
+     - ``+test=mbist`` fails above the bound.
+   * - E12
+     - Timing of the new paths: the group select into all 16 SRAM
+       enables and ``bist_clock`` into 14 unit gates across the die.
+     - medium
+     - Not judged by the review. The ECO stage buffers and sizes the new
+       cones; its first runs missed setup by up to 14 ns (runs eco1-01 to
+       eco1-05 in runs/).
+     - The sign-off's slack check on the ECO's layout.
