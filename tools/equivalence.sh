@@ -2,7 +2,8 @@
 # Proves a gate-level netlist of gilia_ras equal to the RTL.
 # Usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR
 # The netlist may carry scan: scan_en and test_mode are held low and the
-# scan outputs are taken off both sides.
+# scan outputs are taken off both sides. DESIGN_SOURCES names a patched
+# copy of the sources (an ECO's) whose design file gives the reference.
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -23,7 +24,8 @@ gatesyn ref --top gilia_ras --lib "$cells" \
   --remove-port scan_out \
   --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" \
-  $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root")
+  $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' \
+    "$root" "${DESIGN_SOURCES:-$root}/design.json")
 
 # The job lets an x of the reference take any value. Only the slot search's
 # state case needs that: it is a unique case, so the reference has x where
