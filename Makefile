@@ -349,6 +349,31 @@ ci: bench final check-floorplan check-route
 	rm -rf $(WORK)/signoff-early
 	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory ci-eco1
+
+# ECO 1 in CI: the bench on the patched copy, the ECO stage, the route
+# gate on its layout and the proof of its netlist against the patched RTL.
+ci-eco1: eco1-source
+	rm -rf $(ECO1_WORK)/signoff-function
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO1_WORK)/signoff-function
+	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory check-route $(ECO1_CHECK_VARIABLES) \
+	  ROUTE_DRC_REPORT=$$(ls -t $(ECO1_REPORTS)/5_4_eco_drc.rpt $(ECO1_REPORTS)/5_4_eco1_drc.rpt 2>/dev/null | head -1)
+	$(MAKE) --no-print-directory equivalence-eco1
+
+# The ECO's final netlist against the patched RTL. A run that ends without
+# a proof fails, unless signoff/pending lists it.
+.PHONY: ci-eco1 equivalence-eco1
+equivalence-eco1: eco1
+	@status=0; DESIGN_SOURCES=$(ECO1_SOURCE) $(EQUIVALENCE_SCRIPT) $(ECO1_RESULTS)/6_final.v $(ECO1_SYNTH)/stages \
+	  $(ECO1_WORK)/equivalence || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  if grep -qE '^equivalence_eco1[[:space:]]' signoff/pending 2>/dev/null; then \
+	    echo "OPEN equivalence_eco1: no proof (exit $$status), listed in signoff/pending"; \
+	  else \
+	    echo "FAIL equivalence_eco1: no proof (exit $$status)"; exit 1; \
+	  fi; \
+	fi
 
 # congestion of the placement after the clock tree (review R12)
 .PHONY: congestion-map
