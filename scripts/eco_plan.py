@@ -219,6 +219,108 @@ def simulate(model, seed, width):
     return value_of
 
 
+class Cone:
+    """A net's function over the boundary values that it depends on, for an
+    exact comparison where they are few: every combination of them is
+    evaluated at once, one pattern for each."""
+
+    def __init__(self, model, limit):
+        self.model = model
+        self.limit = limit
+        self.supports = {}
+
+    def source(self, bit):
+        design = self.model.design
+        bit = resolve(design, bit)
+        kind, *where = design.driver(bit)
+        if kind == "const":
+            return ("const", 1 if where[0] == "1" else 0), bit
+        if kind == "none":
+            return ("const", 0), bit
+        if kind == "port":
+            port = re.sub(r"\[\d+\]$", "", where[0])
+            if port in HELD_LOW:
+                return ("const", 0), bit
+            return ("var", "port:" + where[0]), bit
+        instance, label = where
+        if self.model.kind(instance) != "logic":
+            match = re.fullmatch(r"(.*)\[(\d+)\]", label)
+            pin, position = (match.group(1), int(match.group(2))) if match else (label, 0)
+            return ("var", "pin:%s/%s/%d" % (instance, pin, position)), bit
+        return ("logic", instance, label), bit
+
+    def support(self, bit):
+        """boundary values that a net depends on, or None past the limit"""
+        source, bit = self.source(bit)
+        if source[0] == "const":
+            return frozenset()
+        if source[0] == "var":
+            return frozenset([source[1]])
+        if bit in self.supports:
+            return self.supports[bit]
+        self.supports[bit] = None
+        cell_name, pins = self.model.design.instances[source[1]]
+        result = set()
+        for pin in self.model.cells[cell_name].inputs():
+            for in_bit in pins.get(pin, []):
+                part = self.support(in_bit)
+                if part is None:
+                    return None
+                result |= part
+                if len(result) > self.limit:
+                    return None
+        self.supports[bit] = frozenset(result)
+        return self.supports[bit]
+
+    def evaluate(self, bit, order):
+        """values of a net for every combination of the variables in order"""
+        width = 1 << len(order)
+        mask = (1 << width) - 1
+        patterns = {}
+        for index, key in enumerate(order):
+            block = (1 << (1 << index)) - 1
+            value = 0
+            for start in range(1 << index, width, 2 << index):
+                value |= block << start
+            patterns[key] = value
+        memo = {}
+
+        def value_of(bit):
+            source, bit = self.source(bit)
+            if source[0] == "const":
+                return mask if source[1] else 0
+            if source[0] == "var":
+                return patterns[source[1]]
+            if bit in memo:
+                return memo[bit]
+            cell_name, pins = self.model.design.instances[source[1]]
+            label = source[2]
+            inputs, function = self.model.function(cell_name, label)
+            arguments = [value_of(pins[name][0]) if pins.get(name) else 0 for name in inputs]
+            memo[bit] = function(arguments, mask) & mask
+            return memo[bit]
+
+        return value_of(bit)
+
+
+def exactly_equal(first, first_bit, second, second_bit, most=None):
+    """False where the two nets depend on different values, True or False
+    where they depend on at most most values (by default the cones' limit),
+    else None. Where synthesis left a redundant input on one side, equal
+    nets read as different: they are then not reused, which costs cells
+    but never a wrong function."""
+    first_support = first.support(first_bit)
+    second_support = second.support(second_bit)
+    if first_support is None or second_support is None:
+        return None
+    if first_support != second_support:
+        return False
+    order = sorted(first_support)
+    if len(order) > (most if most is not None else min(first.limit, second.limit)):
+        return None
+    return first.evaluate(first_bit, order) == second.evaluate(second_bit, order)
+
+
 def resolve(design, bit):
     seen = set()
     while bit in design.aliases:
@@ -322,6 +424,8 @@ def main():
                         help="sign-off configuration whose [frozen] except must list exactly the removed cells")
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="output port that scan drives in the layout only")
+    parser.add_argument("--exact-limit", type=int, default=20,
+                        help="most values that a reused net may depend on for an exact comparison")
     parser.add_argument("--max-endpoints", type=int, default=400)
     arguments = parser.parse_args()
 
@@ -376,7 +480,13 @@ def main():
     new_value = simulate(new, arguments.seed, width)
     layout_value = simulate(layout, arguments.seed, width)
 
-    # changed endpoints
+    # Changed endpoints. An endpoint that the patterns find unchanged is
+    # compared exactly as well where it depends on at most 16 values.
+    new_small = Cone(new, 16)
+    layout_small = Cone(layout, 16)
+    new_exact = Cone(new, 2000)
+    layout_exact = Cone(layout, 2000)
+    exact_changes = 0
     changed = []
     compared = 0
     for instance, pin in endpoints(new):
@@ -391,7 +501,11 @@ def main():
             if cell.clock_gate and pin == cell.gate_pins.get("test") and new_value(new_bit) == 0:
                 continue
             compared += 1
-            if new_value(new_bit) != layout_value(layout_bit):
+            differs = new_value(new_bit) != layout_value(layout_bit)
+            if not differs and exactly_equal(new_small, new_bit, layout_small, layout_bit) is False:
+                differs = True
+                exact_changes += 1
+            if differs:
                 label = pin if len(new_bits) == 1 else "%s[%d]" % (pin, len(new_bits) - 1 - position)
                 changed.append((instance, label, new_bit, layout_bit))
     for port, direction in new.design.ports.items():
@@ -401,7 +515,8 @@ def main():
             compared += 1
             if new_value(bit) != layout_value(bit):
                 nl.fail("output port %s changes, which this ECO does not handle" % bit)
-    report.append("endpoints compared: %d; changed: %d" % (compared, len(changed)))
+    report.append("endpoints compared: %d; changed: %d, of which %d were found by the exact comparison"
+                  % (compared, len(changed), exact_changes))
     if len(changed) > arguments.max_endpoints:
         nl.fail("%d changed endpoints, more than the %d allowed: the change is not local"
                 % (len(changed), arguments.max_endpoints))
@@ -454,7 +569,10 @@ def main():
 
     places = read_places(arguments.layout_def)
 
-    def layout_source(value, near):
+    refused = [0, 0]
+    unproved = []
+
+    def layout_source(value, near, new_bit):
         """net spec of the layout net that carries a value: the one nearest
         to the root of its buffer tree, since the branches arrive late, and
         of those the one that lies nearest to the endpoint"""
@@ -475,7 +593,19 @@ def main():
             # chip's budget for the port counts on.
             return (tree_depth(bit) if kind == "cell" else len(layout_design.instances), distance, name)
 
-        bit, kind, where = min(candidates, key=score)
+        # A net is taken only if it is proved equal where it depends on few
+        # enough values; equal patterns alone can hide a rare difference.
+        for bit, kind, where in sorted(candidates, key=score):
+            verdict = exactly_equal(new_exact, new_bit, layout_exact, bit, arguments.exact_limit)
+            if verdict is False:
+                refused[0] += 1
+                continue
+            if verdict is None:
+                refused[1] += 1
+                unproved.append("%s for %s" % (bit, new_bit))
+            break
+        else:
+            return None
         if kind == "port":
             return {"port": where[0]}
         return {"instance": where[0], "pin": where[1]}
@@ -499,14 +629,16 @@ def main():
         if held is not None:
             constants.append(near)
             return {"constant": held}
-        spec = layout_source(value, near)
+        spec = layout_source(value, near, bit)
         if spec is not None:
             return spec
         kind, *where = new_design.driver(bit)
         if kind != "cell" or new.kind(where[0]) != "logic":
             nl.fail("no layout net carries %s (%s), and it is not logic" % (bit, kind))
         instance, pin = where
-        name = arguments.prefix + instance.replace("$", "_")
+        # Brackets in a new name would read as a bus bit in the DEF and the
+        # netlist, which escape only the names that synthesis gave.
+        name = arguments.prefix + re.sub(r"[^A-Za-z0-9_.]", "_", instance)
         if instance not in created:
             cell_name, pins = new_design.instances[instance]
             created[instance] = None
@@ -612,6 +744,10 @@ def main():
     report.append("new cells: %d; removed cells: %d; constant inputs: %d"
                   % (len(created), len(removed), len(constants)))
     report.append("nets touched: %d of the layout and %d new" % (len(touched), len(new_nets)))
+    report.append("reused nets: %d candidates refused as not exactly equal; %d taken by the patterns alone, "
+                  "past %d values" % (refused[0], refused[1], arguments.exact_limit))
+    for line in unproved:
+        report.append("  taken by the patterns alone: %s" % line)
     report.append("changed endpoints by unit:")
     for name, count in sorted(by_unit.items()):
         report.append("  %-60s %d" % (name or "(top)", count))
