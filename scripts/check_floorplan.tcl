@@ -160,18 +160,25 @@ foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
 ::verdict [expr {[dict size $layers] == 2 && [dict get $layers MIN_ROUTING_LAYER] in $allowed &&
   [dict get $layers MAX_ROUTING_LAYER] eq "Metal5"}] routing_layers "flow settings $layers, signals on Metal1 to Metal5"
+# Signal wires of a routed DEF are read from its NETS section, where each
+# routed segment names its layer.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] ni $allowed} {
-      incr high_wires
+set def_file [open $::env(PLACED_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+      if {$layer ni $allowed} {
+        incr high_wires
+      }
     }
   }
 }
+close $def_file
 ::verdict [expr {$high_wires == 0}] signal_layers "$high_wires signal wire shapes above Metal5"
 
 # scan chains

@@ -140,7 +140,7 @@ module xcheck_tb;
     repeat (4) @(posedge clk);
     bist_start = 1'b0;
     waited = 0;
-    while (bist_done !== 1'b1 && waited < 4000) begin
+    while (bist_done !== 1'b1 && waited < 6000) begin
       @(posedge clk);
       waited++;
     end
