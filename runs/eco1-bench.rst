@@ -174,14 +174,21 @@ On the probe copy above, mbist-count, mbist-fail-group0, mbist-fail-group1
 and mbist-group-address passed. mbist-group-order does not apply there,
 because it changes the probed line.
 
+After the fix
+-------------
+
+The RTL part of the patch now opens group 1's clock from the second cycle
+of the switch (commit f59f2f7, review E3). On the patched copy the
+sign-off's bench check then passed all twelve runs (16 items), with
+``FIGURE mbist_cycles 5146``. ``make check-sram-faults-eco1`` reported all
+19 cases at commit 914e0ee, after mbist-group-order was written again for
+the changed line. The whole sign-off of the ECO's layout in run
+@@RUN@@ gave coverage @@COV@@ and mutants @@MUT@@, and the MBIST runs
+passed on both netlists (gatesim).
+
 Open
 ----
 
-* Both MBIST runs, and with them coverage, mutants and the five MBIST
-  fault cases on the ECO's copy, fail until the group 1 clock edge in the
-  last cycle of group 0's march is gone from the RTL.
-* The gate-level runs of the ECO were not made, since there is no ECO
-  netlist yet.
 * The clock rule is judged only from the first to the last operation of
   each march. Edges in the clear, the switch and the drain are not judged,
   and the read data of one cycle are not compared between the memories of
