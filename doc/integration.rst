@@ -9,19 +9,62 @@ Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it.
 
-These notes go with release 1.1 (commit 4eccf49, run route-08). Its
-final DEF is release 1.0's byte for byte, from run route-07 (commit
-58c35a1), so a figure of either run holds for both. Unless a figure names
-another source, it comes from route-07, whose whole sign-off ended SIGNOFF
-PASS, as did route-08's. The views were built and checked in route-08's
-build.
+These notes go with release 1.2 (commit
+@@FIGURE:commit of release 1.2, release 1.2 sign-off@@, run
+@@FIGURE:run that built and signed off release 1.2, release 1.2 sign-off@@),
+whose sign-off ended with
+@@FIGURE:closing line of the sign-off, release 1.2 sign-off@@. Release 1.2
+changes only how MBIST runs. It is made as an ECO on the routed database of
+release 1.1 (commit 4eccf49, runs route-08 and release-02), whose final DEF
+is release 1.0's byte for byte, from run route-07 (commit 58c35a1). The ECO
+stage (``make eco1``, commit 360d616) edits the new logic into that
+database and builds in ``build/gilia_ras_eco1``, while ``make`` alone still
+builds release 1.1's layout, which the ECO starts from.
+
+The ECO keeps the outline, the pins, the supply grid, the taps, the clock
+tree and the scan chains, so their figures are still those of route-07
+(the taps those of run taps-01). Every figure that the new cells and
+wiring can move, from timing, power, drop and wire length, is measured
+again on the ECO's final layout, and the hand-off views are built from it.
+
+Changes in release 1.2
+----------------------
+
+MBIST now tests the 16 SRAMs in two groups of eight, one group after the
+other, and the unit clock gates of the slots and banks open in MBIST only
+while their own group is cleared or tested (see MBIST). In release 1.1 all
+16 memories were accessed in every cycle and every slot took the clock,
+and MBIST's static drop of 1.82% missed the 1.6% share (run modes-01).
+
+The ECO's plan found 119 endpoints whose logic changed: the enables of all 16
+SRAMs, the read-issue flops of their wrappers, the enable and test enable
+of the six slot and eight bank unit clock gates, and registers of the MBIST
+controller. Their cones are taken from the synthesis of the patched RTL,
+218 cells that replace 215 cells of release 1.1. With the buffers and
+sizing of the new nets, 375 cells were added in all. No cell of release
+1.1 was moved or resized, and no flop or clock gate was added or removed.
+The router rerouted 603 nets, with no violation. The ECO stage's own timing
+check then read +0.054 ns of setup slack at the slow corner and +0.054 ns
+of hold slack at the fast corner, so no timing repair was run.
+
+What this means for the chip:
+
+* An MBIST test takes 5,146 ``clk`` cycles from the ``bist_start`` rise to
+  ``bist_done`` in the bench, about 32.2 us at 160 MHz, in place of 2,578,
+  within the interface's 2 x 10 x 256 + 40 = 5,160 (see MBIST).
+* The ports, the pins, the outline, the supply grid and its taps, the clock
+  tree and the scan chains are unchanged, and so are the registers and the
+  start rule of MBIST.
+* The power table under Power gives every mode again, measured on the
+  ECO's layout, and so does the drop table.
+* Every hand-off view is built from the ECO's final layout.
 
 Pins and edges
 --------------
 
 The positions are pin centres in micrometres from the south-west corner of
-the die. The outline and the pins are fixed since RTL freeze, and the
-handed-off LEF gives them exactly.
+the die. The outline and the pins are fixed since RTL freeze, the ECO of
+release 1.2 kept them, and the handed-off LEF gives them exactly.
 
 =====  =========  ==========================================  ========================================
 edge   layer      ports                                       where
@@ -56,10 +99,16 @@ drives both at 25 MHz. The block generates and divides no clock, and it
 forwards none.
 
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
-limited to 3.0 ns and skew to 0.6 ns. On route-07 the ``clk`` tree reaches
-2.953 ns at the slow corner and 1.227 ns at the fast one, with 0.520 and
-0.189 ns of skew over flops and SRAM clock pins, and 0.344 and 0.139 ns
-among the flops alone. The ``pclk`` tree reaches 1.157 and 0.504 ns.
+limited to 3.0 ns and skew to 0.6 ns. The ECO kept release 1.1's tree, with
+every buffer and gate in its place, and its delays are timed again on the
+ECO's extraction. There the ``clk`` tree reaches
+@@FIGURE:clk insertion delay at the slow and fast corners in ns, release 1.2 clock-tree check@@,
+with
+@@FIGURE:clk skew over flops and SRAM clock pins at the slow and fast corners in ns, release 1.2 clock-tree check@@
+of skew over flops and SRAM clock pins, and
+@@FIGURE:clk skew among the flops alone at the slow and fast corners in ns, release 1.2 clock-tree check@@
+among the flops alone. The ``pclk`` tree reaches
+@@FIGURE:pclk insertion delay at the slow and fast corners in ns, release 1.2 clock-tree check@@.
 
 Resets
 ------
@@ -117,22 +166,38 @@ the mean over all registers of the clock that sets the reference. They are
 timed as the sign-off times the block, with its timer on the final DEF and
 extraction and with the constraints whole, so each clock pin is driven by
 the ``sg13g2_buf_2`` that the constraints name. Each corner was timed in
-its own session with that corner's libraries and SPEF (slow 1.08 V and
-125 C with the slow extraction, typical 1.2 V and 25 C with the nominal
-one, fast 1.32 V and -40 C with the fast one). The figures are those that
-``make handoff-views`` wrote into ``logs/arrivals_CORNER.log`` in run
-views-01, on route-07's layout (commit 58c35a1), and the means over all
-registers equal those of route-07's sign-off.
+its own session with that corner's libraries and SPEF (slow 1.08 V and 125
+C with the slow extraction, typical 1.2 V and 25 C with the nominal one,
+fast 1.32 V and -40 C with the fast one). The figures are those that ``make
+handoff-views`` wrote into ``logs/arrivals_CORNER.log`` on the ECO's final
+layout, in run
+@@FIGURE:run that built the views of release 1.2, release 1.2 views run@@.
+The ECO added no register and kept the clock tree, so each group holds the
+same registers as in release 1.1.
 
-======  ======================  =======================  =======================  ==============
-corner  ``clk``, 47 ``rec_``    ``clk``, 54 ``res_``     ``pclk``, 69 APB         mean over all
-        registers, mean         registers, mean          registers, mean          registers,
-        (range)                 (range)                  (range)                  ``clk`` / ``pclk``
-======  ======================  =======================  =======================  ==============
-slow    2.635 (1.631 to 2.745)  2.614 (1.856 to 2.666)   1.059 (0.296 to 1.102)   2.632 / 1.080
-typ     1.668 (1.035 to 1.722)  1.664 (1.191 to 1.694)   0.677 (0.190 to 0.710)   1.679 / 0.687
-fast    1.105 (0.692 to 1.129)  1.112 (0.808 to 1.130)   0.458 (0.130 to 0.480)   1.129 / 0.465
-======  ======================  =======================  =======================  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 47 ``rec_`` registers, mean (range)
+     - ``clk``, 54 ``res_`` registers, mean (range)
+     - ``pclk``, 69 APB registers, mean (range)
+     - mean over all registers, ``clk`` / ``pclk``
+   * - slow
+     - @@FIGURE:slow rec port register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:slow res port register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:slow APB register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:slow mean arrival over all clk / pclk registers ns, release 1.2 views run@@
+   * - typ
+     - @@FIGURE:typ rec port register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:typ res port register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:typ APB register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:typ mean arrival over all clk / pclk registers ns, release 1.2 views run@@
+   * - fast
+     - @@FIGURE:fast rec port register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:fast res port register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:fast APB register arrival mean (range) ns, release 1.2 views run@@
+     - @@FIGURE:fast mean arrival over all clk / pclk registers ns, release 1.2 views run@@
 
 All times are in ns. The early end of each range is a clock gate, not a
 flop. ``rec_valid`` enables the gate of ingest's record bits, ``res_ready``
@@ -146,11 +211,13 @@ these inputs.
 The Liberty models count from the bare pin instead, because the chip puts
 its own driver in front of it (see Hand-off views). Their clock-tree arcs
 are earlier than the table by the delay of the ``sg13g2_buf_2``, which is
-0.090, 0.055 and 0.034 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on
-``pclk`` at the slow, typical and fast corners. Release 1.0 gave the model sessions' arrivals here,
-which were early by just that much. If the chip's driver of ``clk`` or
-``pclk`` is faster or slower than an ``sg13g2_buf_2`` into our pin, the
-arrivals move by the difference.
+@@FIGURE:sg13g2_buf_2 delay into the clk pin at the slow, typical and fast corners in ns, release 1.2 views run@@
+on ``clk`` and
+@@FIGURE:sg13g2_buf_2 delay into the pclk pin at the slow, typical and fast corners in ns, release 1.2 views run@@
+on ``pclk``. Release 1.0 gave the model sessions' arrivals here, which were
+early by just that much. If the chip's driver of ``clk`` or ``pclk`` is
+faster or slower than an ``sg13g2_buf_2`` into our pin, the arrivals move
+by the difference.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous in functional
 use. ``bist_start`` is synchronized to ``clk`` and acts on its rising edge,
@@ -210,100 +277,169 @@ lies off a TopMetal1 wire or a TopMetal2 strap of its net.
 
 The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
-full-load power, since static drop scales with current. On route-07's
-layout the sign-off gives 1.31% (15.7 mV) on VDD and 1.29% (15.5 mV) on VSS
-at its full-load power of 112.00 mW (typical corner, run taps-01). The
-worst point of each rail lies near the east edge of the core, at
-(2904.53, 1451.03) um on VDD and (2868.92, 1470.12) um on VSS. The drop in
-the chip's own grid down to the taps adds to the block's, so the chip must
+full-load power, since static drop scales with current. On the ECO's layout
+the sign-off gives
+@@FIGURE:full-load static drop on VDD, % (mV), release 1.2 sign-off@@ on
+VDD and
+@@FIGURE:full-load static drop on VSS, % (mV), release 1.2 sign-off@@ on
+VSS at its full-load power of
+@@FIGURE:full-load power mW, release 1.2 sign-off@@ (typical corner). The
+worst point of each rail is given in the drop table below. The drop in the
+chip's own grid down to the taps adds to the block's, so the chip must
 budget its share separately.
 
-The table gives the block's power in each mode. Each row is a bench run on
-route-07's final netlist, measured over a window that the run prints, at
-the typical corner (1.2 V, 25 C), from a simulation without cell delays,
-so glitch power is left out of all of them. Two checks measure them. The
-sign-off's power check reads its own typical extraction of the final DEF,
-and its ir check solves the static drop of each rail at that power from
-the ten taps. The project's power check (``make check-power``) reads the
-nominal extraction of the same DEF, which equals the sign-off's, and
-estimates the SRAMs. MBIST and scan shift were measured by the sign-off's
-own checks, each as a variant of the sign-off configuration with its run
-as the workload (``make power-mbist`` and ``make power-shift``, run
-modes-01 on commit 3a1f1b2).
+The table gives the block's power in each mode, every row measured again
+on the ECO's layout. Each row is a bench run on the ECO's final netlist,
+measured over a window that the run prints, at the typical corner (1.2 V,
+25 C), from a simulation without cell delays, so glitch power is left out
+of all of them. Two checks measure them. The sign-off's power check reads
+its own typical extraction of the final DEF, and its ir check solves the
+static drop of each rail at that power from the ten taps. The project's
+power check (``make check-power``, run on the ECO's layout by ``make
+eco1-checks``) reads the nominal extraction of the same DEF, which equals
+the sign-off's, and estimates the SRAMs. MBIST and scan shift are measured
+by the sign-off's own checks, each as a variant of the ECO's sign-off
+configuration with its run as the workload (``make power-mbist-eco1`` and
+``make power-shift-eco1``).
 
-============  ======================  =================  ========  =================  ======  ======  ======  ======  ===========
-mode          bench run               window (ns)        clocks    corner,            total   cells   clock   SRAMs   check, run
-                                                         (MHz)     parasitics         (mW)    (mW)    (mW)    (mW)
-============  ======================  =================  ========  =================  ======  ======  ======  ======  ===========
-full load     ``+test=workload``      15,466 to 31,753   160, 50   typical, sign-off  112.00  107.22  28.97   4.78    sign-off,
-                                                                   extraction                                         taps-01
-full load     ``+test=workload``      15,184 to 31,091   160, 50   typical, nominal   85.51   80.93   28.85   4.58    power check,
-                                                                   extraction                                         power-02
-quarter load  ``+test=quarter``       5,984 to 29,228    160, 50   typical, nominal   32.03   31.05   11.82   0.98    power check,
-                                                                   extraction                                         power-02
-idle          ``+test=idle``          1,966 to 33,216    160, 50   typical, nominal   1.87    1.87    1.62    0.00    power check,
-                                                                   extraction                                         power-02
-MBIST         ``+test=mbist``, its    1,747 to 17,822    160, 50   typical, sign-off  213.08  107.57  35.05   105.51  sign-off,
-              first March C- pass                                  extraction                                         modes-01
-              at idle
-scan shift    ``+test=shift``         63,230 to 104,190  25, 25    typical, sign-off  94.05   81.70   15.25   12.36   sign-off,
-                                                                   extraction                                         modes-01
-============  ======================  =================  ========  =================  ======  ======  ======  ======  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - bench run
+     - window (ns)
+     - clocks (MHz)
+     - corner, parasitics
+     - total (mW)
+     - cells (mW)
+     - clock (mW)
+     - SRAMs (mW)
+     - check, run
+   * - full load
+     - ``+test=workload``
+     - @@FIGURE:full load window ns, release 1.2 sign-off@@
+     - 160, 50
+     - typical, sign-off extraction
+     - @@FIGURE:full load total mW, release 1.2 sign-off@@
+     - @@FIGURE:full load cells mW, release 1.2 sign-off@@
+     - @@FIGURE:full load clock group mW, release 1.2 sign-off@@
+     - @@FIGURE:full load SRAMs mW, release 1.2 sign-off@@
+     - sign-off, @@FIGURE:run name, release 1.2 sign-off@@
+   * - full load
+     - ``+test=workload``
+     - @@FIGURE:full load window ns, release 1.2 power check@@
+     - 160, 50
+     - typical, nominal extraction
+     - @@FIGURE:full load total mW, release 1.2 power check@@
+     - @@FIGURE:full load cells mW, release 1.2 power check@@
+     - @@FIGURE:full load clock group mW, release 1.2 power check@@
+     - @@FIGURE:full load SRAMs mW, release 1.2 power check@@
+     - power check, @@FIGURE:run name, release 1.2 power check@@
+   * - quarter load
+     - ``+test=quarter``
+     - @@FIGURE:quarter load window ns, release 1.2 power check@@
+     - 160, 50
+     - typical, nominal extraction
+     - @@FIGURE:quarter load total mW, release 1.2 power check@@
+     - @@FIGURE:quarter load cells mW, release 1.2 power check@@
+     - @@FIGURE:quarter load clock group mW, release 1.2 power check@@
+     - @@FIGURE:quarter load SRAMs mW, release 1.2 power check@@
+     - power check, @@FIGURE:run name, release 1.2 power check@@
+   * - idle
+     - ``+test=idle``
+     - @@FIGURE:idle window ns, release 1.2 power check@@
+     - 160, 50
+     - typical, nominal extraction
+     - @@FIGURE:idle total mW, release 1.2 power check@@
+     - @@FIGURE:idle cells mW, release 1.2 power check@@
+     - @@FIGURE:idle clock group mW, release 1.2 power check@@
+     - @@FIGURE:idle SRAMs mW, release 1.2 power check@@
+     - power check, @@FIGURE:run name, release 1.2 power check@@
+   * - MBIST
+     - ``+test=mbist``, its first test, at idle
+     - @@FIGURE:MBIST window ns, release 1.2 MBIST power run@@
+     - 160, 50
+     - typical, sign-off extraction
+     - @@FIGURE:MBIST total mW, release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST cells mW, release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST clock group mW, release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST SRAMs mW, release 1.2 MBIST power run@@
+     - sign-off, @@FIGURE:run name, release 1.2 MBIST power run@@
+   * - scan shift
+     - ``+test=shift``
+     - @@FIGURE:scan shift window ns, release 1.2 shift power run@@
+     - 25, 25
+     - typical, sign-off extraction
+     - @@FIGURE:scan shift total mW, release 1.2 shift power run@@
+     - @@FIGURE:scan shift cells mW, release 1.2 shift power run@@
+     - @@FIGURE:scan shift clock group mW, release 1.2 shift power run@@
+     - @@FIGURE:scan shift SRAMs mW, release 1.2 shift power run@@
+     - sign-off, @@FIGURE:run name, release 1.2 shift power run@@
 
 The clocks are ``clk`` and ``pclk``. The clock column is each report's
 clock group, and is part of the cells' figure. The power check's SRAM
 figures are estimates from the kit's Liberty, and so are the sign-off's,
-which reads the same models. Leakage is 0.03 mW in each run.
+which reads the same models. Leakage is
+@@FIGURE:leakage mW in each run, release 1.2 sign-off and power check@@.
 
-Quarter load draws 38.36% of the full-load cell power and idle 2.31%, by
-the power check's figures. Route-07's own check timed the clocks as ideal
-and gave 81.631, 31.313 and 1.885 mW, with the same ratios.
+Quarter load draws
+@@FIGURE:quarter-load share of full-load cell power %, release 1.2 power check@@
+of the full-load cell power and idle
+@@FIGURE:idle share of full-load cell power %, release 1.2 power check@@,
+by the power check's figures.
 
-The MBIST window is the first March C- pass of ``+test=mbist``, which
-starts at idle with a record held at the port until it ends. It opens at
-the first ``clk`` edge at which ``rec_ready`` is low after ``bist_start``,
-and closes when ``bist_done`` is seen, 2,572 cycles. The scan shift run
-holds ``test_mode`` and ``scan_en`` at 1, drives both clocks in step at
-25 MHz, and shifts random data into every chain. Its window is the 1,024
-cycles after the first 1,539, by which time the longest chain holds only
-shifted data. Every flop's output then toggles at half the clock rate, and
-every SRAM is enabled at random by the flops that drive it, as on a
-tester. The run has no capture cycle.
+The MBIST window is the first test of ``+test=mbist``, which starts at idle
+with a record held at the port until it ends. It opens at the first ``clk``
+edge at which ``rec_ready`` is low after ``bist_start``, and closes when
+``bist_done`` is seen,
+@@FIGURE:MBIST window in clk cycles, release 1.2 MBIST power run@@. It
+holds both marches and the switch between them, so every memory is idle for
+one march of the window. The scan shift run holds ``test_mode`` and
+``scan_en`` at 1, drives both clocks in step at 25 MHz, and shifts random
+data into every chain. Its window is the 1,024 cycles after the first
+1,539, by which time the longest chain holds only shifted data. Every
+flop's output then toggles at half the clock rate, and every SRAM is
+enabled at random by the flops that drive it, as on a tester. The run has
+no capture cycle.
 
-The sign-off's power check on the same layout gives 112.00 mW for its
-full-load window, 15,466 to 31,753 ns of its own bench run (internal
-83.00, switching 28.97, leakage 0.03 mW). The project's check gives
-85.51 mW with the SRAMs over its own window (internal 56.76, switching
-28.71, leakage 0.03 mW). Run power-02 traced the difference. With the
-sign-off's activity read into the project's check, the two agree within a
-microwatt in switching power, leakage, the SRAMs and the clock tree, and
-in every cell whose Liberty has one internal power table for each pin and
-arc. They differ by 25.8 mW of internal power in the cells whose Liberty
-has a default table without a ``when`` condition beside state-dependent
-tables, 25.5 mW of it in the scan flops. The project's figures fit a
-default table that takes only the states that the others leave out, and
-the sign-off's fit adding it at full weight on top, which counts most
-clock edges of a flop one and a half to two times. A flop whose data stays low, for
-example, draws 10.9 fJ per clock edge in the project's check and 21.7 fJ
-in the sign-off, where no table of the cell gives more than 11.1 fJ.
+On release 1.1's layout the sign-off's power check gave 112.00 mW for its
+full-load window and the project's check 85.51 mW with the SRAMs. Run
+power-02 traced the difference. With the sign-off's activity read into the
+project's check, the two agreed within a microwatt in switching power,
+leakage, the SRAMs and the clock tree, and in every cell whose Liberty has
+one internal power table for each pin and arc. They differed by 25.8 mW of
+internal power in the cells whose Liberty has a default table without a
+``when`` condition beside state-dependent tables, 25.5 mW of it in the scan
+flops. The project's figures fit a default table that takes only the
+states that the others leave out, and the sign-off's fit adding it at full
+weight on top, which counts most clock edges of a flop one and a half to
+two times. A flop whose data stays low, for example, draws 10.9 fJ per
+clock edge in the project's check and 21.7 fJ in the sign-off, where no
+table of the cell gives more than 11.1 fJ. The ECO added and removed no
+flop, but the gap was not traced again on its layout.
 
-The chip should take the sign-off's 112.00 mW as the block's full-load
-power at the typical corner when it sizes its supply, its grid and its
-package. It is the signed-off figure, the IR drop above was checked at
-it, and by the trace above it counts about 26 mW more than the Liberty
-tables give for the full-load workload, which also leaves room for the
-glitch power that neither figure counts. For an estimate of the average
-power or heat of that workload, 85.5 mW is the closer figure.
+The chip should take the sign-off's full-load figure above as the block's
+full-load power at the typical corner when it sizes its supply, its grid
+and its package. It is the signed-off figure, the IR drop above was
+checked at it, and it counts the flops' default tables on top, which also
+leaves room for the glitch power that neither check counts. For an
+estimate of the average power or heat of that workload, the power check's
+full-load figure is the closer one.
 
-MBIST draws the most of any mode, 213.08 mW at the typical corner, which
-is 1.9 times full load. The chip's supply must carry it (178 mA at 1.2 V)
-for the 16 us that a test takes. March C- reads or writes all 16
-SRAMs in every cycle, so they draw 105.51 mW, close to the 112 mW that the
-design specification estimates from their access energies. The cells draw
-as much as at full load, because ``bist_active`` opens the unit clock gate
-of every slot and all six slots' flops take the clock, though no slot
-searches. Scan shift draws 94.05 mW, below full load, since its clocks run
-at 25 MHz.
+In release 1.1 MBIST drew 213.08 mW, 1.9 times full load (run modes-01).
+March C- read or wrote all 16 SRAMs in every cycle, which took 105.51 mW,
+and ``bist_active`` opened the unit clock gate of every slot and bank, so
+all six slots' flops took the clock though no slot searched. Now a cycle
+accesses only the eight memories of one group, and the slots and banks of
+the group that waits take no clock. The gates of the scheduler, the result
+buffer, ingest and the crossbar still open for the whole test. On the ECO's
+layout MBIST draws
+@@FIGURE:MBIST total power mW, release 1.2 MBIST power run@@, and the
+chip's supply must carry it
+(@@FIGURE:MBIST supply current mA at 1.2 V, release 1.2 MBIST power run@@)
+for the 32.2 us that a test takes. Scan shift draws
+@@FIGURE:scan shift total power mW, release 1.2 shift power run@@, with
+both clocks at 25 MHz.
 
 Both test-mode figures come from the sign-off's power check, which counts
 the flops' default clock-pin tables on top of their state tables as run
@@ -313,58 +449,95 @@ how much was not measured.
 
 The static drop of each mode, from the ten taps above:
 
-==========  ==========  ================  ================  ======================  ======================  ========
-mode        power (mW)  VDD drop          VSS drop          worst VDD point (um)    worst VSS point (um)    run
-==========  ==========  ================  ================  ======================  ======================  ========
-full load   112.00      1.31% (15.7 mV)   1.29% (15.5 mV)   2904.53, 1451.03,       2868.92, 1470.12,       taps-01
-                                                            east edge               east edge
-MBIST       213.08      1.82% (21.9 mV)   1.82% (21.8 mV)   2631.36, 48.00, slot    1473.60, 1891.01, slot  modes-01
-                                                            5's stack SRAM          0's stack SRAM
-scan shift  94.05       1.11% (13.3 mV)   1.07% (12.9 mV)   2911.73, 1368.85,       2845.20, 1462.47,       modes-01
-                                                            east edge               east edge
-==========  ==========  ================  ================  ======================  ======================  ========
+.. list-table::
+   :header-rows: 1
 
-MBIST goes over the 1.6% share on both rails, by 0.22 points, and
-signoff/pending lists it against the variant ``gilia_ras-mbist``. Its drop
-is nearly even over the core. On VDD it is 8.8 mV at the centre tap, 18.9
-mV at the median pin, 21.5 mV at worst in the bank column and 21.9 mV at
-the stack SRAMs on the north and south edges. The total current through
-five taps per rail sets it, and no one group of memories does. Taking off
-the 26 mW that the sign-off counted high in the flops at full load (run
-power-02), and drawing a line through the drops of full load, scan shift
-and MBIST, MBIST would still drop about 1.7%, an estimate that no run has
-checked. Until the block's MBIST power comes down, the chip must allow
-for 1.82% of drop inside the block while MBIST runs, or feed the rails at
-more crossings of its straps, which the sign-off has not measured.
+   * - mode
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - worst VDD point (um)
+     - worst VSS point (um)
+     - run
+   * - full load
+     - @@FIGURE:full load power mW, release 1.2 sign-off@@
+     - @@FIGURE:full load VDD drop % (mV), release 1.2 sign-off@@
+     - @@FIGURE:full load VSS drop % (mV), release 1.2 sign-off@@
+     - @@FIGURE:full load worst VDD point x, y um and where, release 1.2 sign-off@@
+     - @@FIGURE:full load worst VSS point x, y um and where, release 1.2 sign-off@@
+     - @@FIGURE:run name, release 1.2 sign-off@@
+   * - MBIST
+     - @@FIGURE:MBIST power mW, release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST VDD drop % (mV), release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST VSS drop % (mV), release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST worst VDD point x, y um and where, release 1.2 MBIST power run@@
+     - @@FIGURE:MBIST worst VSS point x, y um and where, release 1.2 MBIST power run@@
+     - @@FIGURE:run name, release 1.2 MBIST power run@@
+   * - scan shift
+     - @@FIGURE:scan shift power mW, release 1.2 shift power run@@
+     - @@FIGURE:scan shift VDD drop % (mV), release 1.2 shift power run@@
+     - @@FIGURE:scan shift VSS drop % (mV), release 1.2 shift power run@@
+     - @@FIGURE:scan shift worst VDD point x, y um and where, release 1.2 shift power run@@
+     - @@FIGURE:scan shift worst VSS point x, y um and where, release 1.2 shift power run@@
+     - @@FIGURE:run name, release 1.2 shift power run@@
+
+In release 1.1 MBIST went over the 1.6% share on both rails, with 1.82%,
+and its drop was nearly even over the core, set by the total current
+through the five taps of each rail (run modes-01). That miss is why release
+1.2 tests the groups in turn. On the ECO's layout MBIST's drop is
+@@FIGURE:MBIST drop within or over the 1.6% share on each rail, and its signoff/pending row if over, release 1.2 MBIST power run@@.
+If it is still over, the chip must allow for that drop inside the block
+while MBIST runs, or feed the rails at more crossings of its straps, which
+the sign-off has not measured.
 
 Layers
 ------
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid, and it blocks those layers over its whole area. TopMetal2 is the
-chip's, and the chip may route over the block on it. On route-07 the signal
-wires lie on Metal2 to Metal5, with 1,940, 3,258, 3,203 and 2,628 mm on
-them (11,029 mm in all), and none on Metal1 or TopMetal1.
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
+its grid, and it blocks those layers over its whole area. TopMetal2 is the
+chip's, and the chip may route over the block on it. On the ECO's layout
+the signal wires lie on
+@@FIGURE:signal wire length on each layer from Metal1 to TopMetal1 in mm, and in all, release 1.2 sign-off@@.
+Release 1.1 had 1,940, 3,258, 3,203 and 2,628 mm on Metal2 to Metal5
+(11,029 mm in all) and none on Metal1 or TopMetal1 (run route-07).
 
 MBIST
 -----
 
-MBIST runs March C- over all SRAMs at the core clock. It starts on a rising
-edge of ``bist_start`` or on an APB write of 1 to ``CONTROL`` bit 0, and
-only when the block is idle, as the interface section "MBIST" defines.
-Otherwise the request is refused and flagged in ``STATUS`` and
-``IRQ_STATUS``. A test takes 2,578 ``clk`` cycles in the bench run
-``+test=mbist`` of route-07's sign-off, or about 16 us. ``bist_done`` then
-rises, and ``bist_fail`` shows whether any read differed. The memories hold no useful
-data afterwards, which has no effect on later traffic. A core reset ends a
-running test.
+MBIST runs March C- at the core clock over the 16 SRAMs in two groups of
+eight, group 0 first. It starts on a rising edge of ``bist_start`` or on an
+APB write of 1 to ``CONTROL`` bit 0, and only when the block is idle, as
+the interface section "MBIST" defines. Otherwise the request is refused
+and flagged in ``STATUS`` and ``IRQ_STATUS``.
+
+=====  ============================================================  ======
+group  memories                                                      march
+=====  ============================================================  ======
+0      banks 0, 2, 4 and 6, the stacks of slots 0, 2 and 4, and the  first
+       context table
+1      banks 1, 3, 5 and 7, the stacks of slots 1, 3 and 5, and the  second
+       result buffer
+=====  ============================================================  ======
+
+Every memory of a group takes the same operation in the same cycle, and
+the other group's memories are not enabled while a march runs. The slots
+and banks of the group that waits take no clock then. A test takes 5,146
+``clk`` cycles from the ``bist_start`` rise to ``bist_done`` in the bench
+run ``+test=mbist`` on the ECO's patched sources (commit 360d616, as in
+run eco1-bench), about 32.2 us at 160 MHz. The interface allows 2 x 10 x
+256 + 40 = 5,160 cycles, and release 1.1 took 2,578 (run route-07).
+``bist_done`` then rises, and ``bist_fail`` shows whether any read
+differed, in either group. The memories hold no useful data afterwards,
+which has no effect on later traffic. A core reset ends a running test.
 
 Scan test
 ---------
 
 The block has 16 muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 14 shift on ``clk`` and hold 1,523 flops each, and chain 15 shifts on
-``pclk`` and holds 107. No chain crosses a clock, and none inverts.
+``pclk`` and holds 107. No chain crosses a clock, and none inverts. The
+ECO of release 1.2 added and removed no flop and kept release 1.1's
+chains as they were.
 
 For scan test the tester sets these pins.
 
@@ -381,11 +554,13 @@ pin                     in scan test
 
 With ``test_mode`` at 1 the reset pins reach every flop's reset, so they
 have recovery and removal checks. At the smallest slews the slow shift
-model asks that ``rst_n`` be released at least 3.00 ns before the ``clk``
-pin's edge and held 1.70 ns after it, and the tester must not move it
-during shift. The SRAMs are not in the chains. Their enables come from
-flops that shift, so they may be accessed during shift and hold no useful
-data after scan test.
+model asks that ``rst_n`` be released at least
+@@FIGURE:rst_n recovery before the clk pin's edge in the slow shift model ns, release 1.2 views run@@
+before the ``clk`` pin's edge and held
+@@FIGURE:rst_n removal after the clk pin's edge in the slow shift model ns, release 1.2 views run@@
+after it, and the tester must not move it during shift. The SRAMs are not
+in the chains. Their enables come from flops that shift, so they may be
+accessed during shift and hold no useful data after scan test.
 
 The chain description is the hand-off view ``gilia_ras_scan.def``, the
 SCANCHAINS section of a DEF. Each chain names its ports, its clock (as
@@ -401,8 +576,9 @@ whether it inverts, for example::
           u_apb_reset_sync.stage1$_DFF_PN0_ ( IN SCD ) ( OUT Q )
           u_apb_reset_sync.stage2$_DFF_PN0_ ( IN SCD ) ( OUT Q )
 
-Instance names are escaped as in the final DEF. Every chain shifts a
-pattern through on the final netlist (``make check-scan`` on route-07).
+Instance names are escaped as in the final DEF. On the ECO's final netlist,
+``make check-scan`` shifting a pattern through every chain ended with
+@@FIGURE:check-scan result on the ECO's netlist, release 1.2 own checks@@.
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
@@ -432,10 +608,13 @@ What the chip provides
 Hand-off views
 --------------
 
-``make handoff`` brings the layout up to date with ``make final`` and then
-builds the views into ``build/gilia_ras/handoff`` with ``make
-handoff-views``, which needs only the final stage's stamp. ``make
-check-handoff`` checks that they agree.
+Since release 1.2 the views are built from the ECO's final stage.
+``make handoff`` brings the ECO's layout up to date with ``make eco1``,
+which first brings release 1.1's layout up to date with ``make final``.
+It then builds the views into ``build/gilia_ras_eco1/handoff`` with
+``make handoff-views``, which needs only the stamp of the ECO's final
+stage. ``make check-handoff`` checks that they agree. In the table and
+below, the final stage and ``6_final.v`` are the ECO's.
 
 ==============================  ================================================  ========================================
 file                            content                                           built by
@@ -513,20 +692,55 @@ constraints as they stand, with both clocks at 40 ns, ``test_mode`` held at
 arcs as the functional models of their corner.
 
 The worst slack in each model's session is given below beside the
-sign-off's of route-07 for the same mode and corner. There is no typical
+sign-off's of release 1.2 for the same mode and corner. There is no typical
 shift model. The sessions time without the driving cells, so the two need
 not agree.
 
-=====  =======  ==============  =============  ==============  =============
-mode   corner   sign-off setup  sign-off hold  session setup   session hold
-=====  =======  ==============  =============  ==============  =============
-func   slow     +0.055          +0.180         +0.055          +0.181
-func   typ      +1.796          +0.132         +1.628          +0.121
-func   fast     +2.350          +0.054         +2.325          +0.054
-shift  slow     +3.220          +0.180         +3.258          +0.181
-shift  typ      +3.428          +0.132         (no model)      (no model)
-shift  fast     +3.546          +0.054         +3.558          +0.054
-=====  =======  ==============  =============  ==============  =============
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - sign-off setup
+     - sign-off hold
+     - session setup
+     - session hold
+   * - func
+     - slow
+     - @@FIGURE:func slow worst setup slack, release 1.2 sign-off@@
+     - @@FIGURE:func slow worst hold slack, release 1.2 sign-off@@
+     - @@FIGURE:func slow model session worst setup slack, release 1.2 views run@@
+     - @@FIGURE:func slow model session worst hold slack, release 1.2 views run@@
+   * - func
+     - typ
+     - @@FIGURE:func typ worst setup slack, release 1.2 sign-off@@
+     - @@FIGURE:func typ worst hold slack, release 1.2 sign-off@@
+     - @@FIGURE:func typ model session worst setup slack, release 1.2 views run@@
+     - @@FIGURE:func typ model session worst hold slack, release 1.2 views run@@
+   * - func
+     - fast
+     - @@FIGURE:func fast worst setup slack, release 1.2 sign-off@@
+     - @@FIGURE:func fast worst hold slack, release 1.2 sign-off@@
+     - @@FIGURE:func fast model session worst setup slack, release 1.2 views run@@
+     - @@FIGURE:func fast model session worst hold slack, release 1.2 views run@@
+   * - shift
+     - slow
+     - @@FIGURE:shift slow worst setup slack, release 1.2 sign-off@@
+     - @@FIGURE:shift slow worst hold slack, release 1.2 sign-off@@
+     - @@FIGURE:shift slow model session worst setup slack, release 1.2 views run@@
+     - @@FIGURE:shift slow model session worst hold slack, release 1.2 views run@@
+   * - shift
+     - typ
+     - @@FIGURE:shift typ worst setup slack, release 1.2 sign-off@@
+     - @@FIGURE:shift typ worst hold slack, release 1.2 sign-off@@
+     - (no model)
+     - (no model)
+   * - shift
+     - fast
+     - @@FIGURE:shift fast worst setup slack, release 1.2 sign-off@@
+     - @@FIGURE:shift fast worst hold slack, release 1.2 sign-off@@
+     - @@FIGURE:shift fast model session worst setup slack, release 1.2 views run@@
+     - @@FIGURE:shift fast model session worst hold slack, release 1.2 views run@@
 
 All slacks are in ns.
 
@@ -536,16 +750,19 @@ SDC. Each port's reference is then a fixed register clock pin, the one
 nearest the mean arrival at both corners, and the file no longer needs the
 sign-off's helper. The name of the slow library is taken out of the
 ``set_driving_cell`` lines, so that the file can be read at any one corner.
-The shift file is large (7.8 MB) because its crossing bounds list every
-register by name.
+The shift file is large
+(@@FIGURE:size of gilia_ras_shift.sdc in MB, release 1.2 views run@@)
+because its crossing bounds list every register by name.
 
-The scan view is traced on the final netlist, from each ``scan_in`` port
-through buffers, inverters and each flop's ``SCD`` pin to ``scan_out``. The
-script writes it only if the chains equal the layout flow's record of them,
-stay on one clock and cover every scan flop. OpenROAD's DEF reader read
-route-05's scan view once, joined to the final DEF, with all 16 chains and
-22,952 flops, but dropped the ``PARTITION`` lines when it wrote the chains
-back. The chains of route-07 have the same lengths and flop count.
+The scan view is traced on the ECO's final netlist, from each ``scan_in``
+port through buffers, inverters and each flop's ``SCD`` pin to
+``scan_out``. The script writes it only if the chains equal the layout
+flow's record of them, stay on one clock and cover every scan flop. The
+record is release 1.1's, since the ECO kept its chains. OpenROAD's DEF
+reader read route-05's scan view once, joined to the final DEF, with all 16
+chains and 22,952 flops, but dropped the ``PARTITION`` lines when it wrote
+the chains back. The chains of route-07, and so of release 1.2, have the
+same lengths and flop count.
 
 Exceptions that the models drop
 -------------------------------
@@ -560,21 +777,21 @@ waivers between ``clk`` and ``pclk``.
 In the functional constraints they run from clock to clock, so they cover
 port paths too. A port path crosses when its port's budget clock differs
 from the clock of the register at its other end. In the functional models
-every port has arcs against its budget clock only, except ``scan_en``.
-Its budget counts from ``clk``, and it also reaches the scan enables of
-chain 15's flops on ``pclk``. Flat timing bounds that path by 6.25 ns with
-no hold check. The models hold plain setup and hold arcs of ``scan_en``
-against ``pclk`` instead (-0.313 and 0.578 ns at the smallest slews in the
-slow model), which the chip's timing would judge by whatever relation its
-clocks have. The layout flow's multicycle of six core periods on
-``scan_en`` can't be held in a Liberty model either, so its setup arc
-against ``clk`` is a single-cycle check.
-The chip must therefore hold ``scan_en`` and ``test_mode`` at 0 by case
-analysis in its functional timing, which removes these arcs, as the
-block's own functional constraints do. If the chip drives ``scan_en`` from
-logic that can switch in functional use, it must bound that logic's path to
-our ``pclk`` registers by 6.25 ns with no hold check in its own
-constraints.
+every port has arcs against its budget clock only, except ``scan_en``. Its
+budget counts from ``clk``, and it also reaches the scan enables of chain
+15's flops on ``pclk``. Flat timing bounds that path by 6.25 ns with no
+hold check. The models hold plain setup and hold arcs of ``scan_en``
+against ``pclk`` instead
+(@@FIGURE:setup and hold of scan_en against pclk at the smallest slews in the slow functional model in ns, release 1.2 views run@@),
+which the chip's timing would judge by whatever relation its clocks have.
+The layout flow's multicycle of six core periods on ``scan_en`` can't be
+held in a Liberty model either, so its setup arc against ``clk`` is a
+single-cycle check. The chip must therefore hold ``scan_en`` and
+``test_mode`` at 0 by case analysis in its functional timing, which removes
+these arcs, as the block's own functional constraints do. If the chip
+drives ``scan_en`` from logic that can switch in functional use, it must
+bound that logic's path to our ``pclk`` registers by 6.25 ns with no hold
+check in its own constraints.
 
 In the shift constraints the four lines run from registers to registers
 (``all_registers``), so they change no port path of the shift models.
@@ -606,17 +823,11 @@ unreadable file. These are its checks.
   flop's ``SCE`` by ``scan_en``. Every scan flop of the netlist lies in
   exactly one chain.
 
-In route-07's build, ``make handoff check-handoff picture`` took 98 s at
-4 threads after the sign-off. Every stage of the layout was kept by its
-content stamp, all 15 views were built, and the check closed with ``16
-passed, 0 failed``. The five Liberty models equal, byte for byte, those
-that a trial build of the same layout (commit ea03aaa) wrote, and the
-handed-off GDS is the very file that the sign-off checked. These lines are
-from the check::
-
-    PASS scan chains gilia_ras_scan.def: 16 chains of 107, 1523 flops on clk pclk, 22952 flops in netlist order
-    PASS shift Liberty gilia_ras_shift_slow.lib: 224 ports agree, clk 127 checks, 104 output arcs,
-         pclk 52 checks, 72 output arcs, 33 scan ports on their chains' clocks
+On the ECO's build, ``make handoff check-handoff`` closed with
+@@FIGURE:number of views built and closing line of check-handoff on the ECO's views, release 1.2 views run@@.
+The handed-off GDS is the file that release 1.2's sign-off reads, since
+both take the ECO's final stage. Release 1.1's check (route-08's build)
+closed with ``16 passed, 0 failed``.
 
 ``make check-views`` compares the Liberty models with flat timing of the
 layout that they stand for. For each model it times the final DEF with the
@@ -647,19 +858,26 @@ inputs as asynchronous (see Port timing and Exceptions that the models
 drop), the bound inside the block is the sign-off's and not the chip's.
 Pulse width and minimum period arcs are not compared.
 
-In run views-01 all five models passed, with ``views: 3564 passed, 0
-failed``. The largest difference of an arc that agreed was 8 ps. The
-pessimistic arcs are the single-cycle setup of ``scan_en`` against ``clk``
-in the functional models (31.25 ns more than the flat multicycle path),
-the hold of ``scan_en`` against ``pclk``, which flat timing waives, and the
-falling hold of ``res_ready`` (16 to 38 ps more).
+On the ECO's views, ``make check-views`` closed with
+@@FIGURE:closing line of check-views and the largest difference of an arc that agreed in ps, release 1.2 views run@@,
+and its pessimistic arcs were
+@@FIGURE:arcs that passed on the pessimistic side and by how much, release 1.2 views run@@.
+On release 1.1's layout (run views-01) all five models passed with ``views:
+3564 passed, 0 failed``. Its pessimistic arcs were the single-cycle setup
+of ``scan_en`` against ``clk`` in the functional models (31.25 ns more than
+the flat multicycle path), the hold of ``scan_en`` against ``pclk``, which
+flat timing waives, and the falling hold of ``res_ready`` (16 to 38 ps
+more).
 
-Every check must be seen to fail once. ``make check-selftest`` builds
-each handoff case's bad input in the case's folder, with links to the other
+Every check must be seen to fail once. ``make check-selftest`` builds each
+handoff case's bad input in the case's folder, with links to the other
 views, and expects check-handoff to fail with the line given
-(``SELFTEST_CASES=handoff`` runs these cases alone). In route-07's build
-the whole self-test closed with ``selftest: 40 passed, 0 failed`` in 7.3
-minutes at 4 threads.
+(``SELFTEST_CASES=handoff`` runs these cases alone). On the ECO's build the
+whole self-test closed with
+@@FIGURE:closing line of check-selftest, release 1.2 self-test@@. In
+route-07's build it closed with ``selftest: 40 passed, 0 failed`` in 7.3
+minutes at 4 threads, and in route-08's with ``selftest: 44 passed, 0
+failed``.
 
 Before that, a run on the trial build of commit ea03aaa had closed with
 ``selftest: 36 passed, 4 failed``. The cases clock-leaf, clock-flop-skew,
@@ -696,10 +914,11 @@ views-missing             a folder without models                         ``FAIL
                                                                           or empty``
 ========================  ==============================================  ==================================================
 
-In every case but handoff-missing only the check named failed, and the
-other 15 passed. The two views cases ran alone in run views-01 and passed
-(``selftest: 2 passed, 0 failed``). In views-arc only that arc of the 712
-failed.
+The lines are those of route-07's build, and views-arc prints the
+model and flat values of the layout that it reads. There, in every case
+but handoff-missing only the check named failed, and the other 15 passed.
+The two views cases ran alone in run views-01 and passed (``selftest: 2
+passed, 0 failed``). In views-arc only that arc of the 712 failed.
 
 Weaknesses
 ----------
@@ -715,35 +934,50 @@ Weaknesses
   SRAMs are not in the chains and have no bypass, so by reasoning the paths
   into and out of them are left to MBIST and functional test.
 * The scan view gives length and inversion in comment lines, since DEF has
-  no field for them, and the clock as ``PARTITION``, which OpenROAD's reader
-  did not keep. It has not been loaded into a test tool.
+  no field for them, and the clock as ``PARTITION``, which OpenROAD's
+  reader did not keep. It has not been loaded into a test tool.
 * The drop is computed from the ten taps alone. The chip's TopMetal2
   straps, their vias and their own drop are not part of the sign-off's
   grid, so the chip adds its share on top.
-* The sign-off's power stands 26.5 mW above the project's check at full
-  load (run power-02). Of that, 25.8 mW comes from counting the default
-  internal power tables of the scan flops and 17 other library cells on top
-  of their state tables, and the rest from the two load windows and
-  simulations. The cause
-  was found from the sign-off's table of every instance's power, and not
-  from its code. Glitch power is left out of both.
-* MBIST and scan shift were measured by the sign-off alone (run modes-01),
-  whose flop figures count the same default tables on top, so their cell
-  power is high by the same mechanism. Both were measured at the typical
-  corner only, on one March C- pass and 1,024 shift cycles, and scan test's
-  capture cycles were not simulated. MBIST's drop is over its share.
+* On release 1.1's layout the sign-off's power stood 26.5 mW above the
+  project's check at full load (run power-02). Of that, 25.8 mW came from
+  counting the default internal power tables of the scan flops and 17 other
+  library cells on top of their state tables, and the rest from the two
+  load windows and simulations. The cause was found from the sign-off's
+  table of every instance's power, and not from its code. The gap was not
+  traced again on the ECO's layout. Glitch power is left out of both.
+* MBIST and scan shift are measured by the sign-off alone (``make
+  power-mbist-eco1`` and ``make power-shift-eco1``), whose flop figures
+  count the same default tables on top, so their cell power is high by the
+  same mechanism. Both are measured at the typical corner only, on one
+  MBIST test and 1,024 shift cycles, and scan test's capture cycles were
+  not simulated. MBIST's drop on the ECO's layout is
+  @@FIGURE:MBIST drop within or over the 1.6% share, release 1.2 MBIST power run@@.
+* The bench holds only the banks and stacks to the MBIST clock rule, and
+  judges it only from the first to the last operation of each march. Edges
+  in the clear, the switch and the drain are not judged, and the read data
+  of one cycle are not compared between the memories of a group. The
+  context table and the result buffer take the clock through the whole
+  test, as the specification allows.
 * The power check's quarter-load ratio moved from 37.57% (run power-01) to
-  38.36% on the same RTL and nearly the same layout, which differs only by
-  the ECO stage's move of the record gate behind ``rec_valid``'s buffer.
-  The cause is the load window of the netlist simulation, which moved with
-  the testbench. The full-load window was 15,341 to 29,828 ns in power-01's check and is 15,184 to 31,091 ns now. The ratio can move again with the
-  next testbench change, and 1.64 points remain to the 40% limit.
-* The clock tree has little margin at the slow corner. Flop skew stands at
-  0.344 ns against the 0.35 ns share that the design specification gives
-  it, and insertion at 2.953 ns against 3.0 ns. In a trial build, keeping
-  the port nets out of timing repair after the tree moved the flop skew
-  past its share. That build's clock-tree figures were not kept with this
-  run. A rebuild can miss either limit without any change to the RTL.
+  38.36% (run power-02) on the same RTL and nearly the same layout, which
+  differed only by the ECO stage's move of the record gate behind
+  ``rec_valid``'s buffer. The cause is the load window of the netlist
+  simulation, which moved with the testbench. The full-load window was
+  15,341 to 29,828 ns in power-01's check and 15,184 to 31,091 ns in
+  power-02's. On the ECO's layout the ratio is
+  @@FIGURE:quarter-load share of full-load cell power %, release 1.2 power check@@
+  against the 40% limit, and it can move again with the next testbench
+  change.
+* The clock tree has little margin at the slow corner. On route-07 flop
+  skew stood at 0.344 ns against the 0.35 ns share that the design
+  specification gives it, and insertion at 2.953 ns against 3.0 ns. The ECO
+  kept that tree, and on its layout they are
+  @@FIGURE:clk flop skew and insertion delay at the slow corner in ns, release 1.2 clock-tree check@@.
+  In a trial build, keeping the port nets out of timing repair after the
+  tree moved the flop skew past its share. That build's clock-tree figures
+  were not kept with its run. A rebuild of release 1.1's layout, which the
+  ECO starts from, can miss either limit without any change to the RTL.
 * The SRAMs are black boxes. Timing and power see them only through the
   kit's Liberty models (the power check's SRAM figures are estimates), and
   the sign-off's DRC and LVS do not look inside them.
@@ -752,17 +986,18 @@ Weaknesses
   views). ``make check-views`` reads the models under those conditions and
   can't see whether the chip's constraints hold them.
 * ``make check-views`` reads each table at zero slew and at the 20 fF load
-  alone, which is where flat timing of the block can be compared. The
-  other points of the tables, and the pulse width and minimum period arcs,
-  were not compared. The conversion of a model arc to the chip's view of
-  it was seen in a chip timer on two arcs (the late clock-to-output of
+  alone, which is where flat timing of the block can be compared. The other
+  points of the tables, and the pulse width and minimum period arcs, were
+  not compared. The conversion of a model arc to the chip's view of it was
+  seen in a chip timer on two arcs (the late clock-to-output of
   ``res_last`` and the hold of ``rec_valid``), not on all.
 * The setup arcs of ``rst_n``, ``presetn`` and ``bist_start``, and in the
   functional models those of ``scan_en`` against ``pclk``, are clocked
   checks at the pin, while flat timing bounds these paths without clock
-  latency. At the slow corner the model lets ``rst_n`` arrive 2.1 ns later
-  than the block's bound does. The chip must time these inputs as
+  latency. At the slow corner the model lets ``rst_n`` arrive
+  @@FIGURE:how much later the slow model lets rst_n arrive than the block's bound in ns, release 1.2 views run@@
+  later than the block's bound does. The chip must time these inputs as
   asynchronous and not read the arcs as a bound.
 * The views themselves were not put through the sign-off, beyond the GDS,
-  which is the file that route-07's DRC and LVS checked. The LEF was not
+  which is the file that release 1.2's DRC and LVS read. The LEF was not
   tried in a chip floorplan.
