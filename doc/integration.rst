@@ -9,17 +9,28 @@ Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it.
 
-These notes go with release 1.2 (commit
-@@FIGURE:commit of release 1.2, release 1.2 sign-off@@, run
-@@FIGURE:run that built and signed off release 1.2, release 1.2 sign-off@@),
-whose sign-off ended with
-@@FIGURE:closing line of the sign-off, release 1.2 sign-off@@. Release 1.2
-changes only how MBIST runs. It is made as an ECO on the routed database of
-release 1.1 (commit 4eccf49, runs route-08 and release-02), whose final DEF
-is release 1.0's byte for byte, from run route-07 (commit 58c35a1). The ECO
-stage (``make eco1``, commit 360d616) edits the new logic into that
-database and builds in ``build/gilia_ras_eco1``, while ``make`` alone still
-builds release 1.1's layout, which the ECO starts from.
+These notes go with release 1.2 (commit 360d616, run route-09), whose
+sign-off ended with ``SIGNOFF FAIL gilia_ras_eco1 (not signed off): 29
+passed; failed: goals; not applicable: rebuilt, levels, faults, record``.
+The ECO's configuration is therefore OPEN, not PASS, on one goal of its
+own. The sign-off counted 1,015 rerouted nets against the ECO's goal of at
+most 900, and signoff/pending lists that miss as ``gilia_ras_eco1:goals``.
+Every check and every target of the specification passed. In the same run,
+release 1.1's layout was rebuilt byte for byte and signed off with
+``SIGNOFF PASS gilia_ras: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``. Seven of the project's nine own
+checks passed on the ECO's layout in route-09. The floorplan check could
+not read a routed DEF's wires, and the four-state run gave MBIST 4,000
+cycles, too few for two groups. Both passed after their scripts were fixed
+(commit 7f0e5c3, run at commit 4045c33).
+
+Release 1.2 changes only how MBIST runs. It is made as an ECO on the
+routed database of release 1.1 (commit 4eccf49, runs route-08 and
+release-02), whose final DEF is release 1.0's byte for byte, from run
+route-07 (commit 58c35a1). The ECO stage (``make eco1``, commit 360d616)
+edits the new logic into that database and builds in
+``build/gilia_ras_eco1``, while ``make`` alone still builds release 1.1's
+layout, which the ECO starts from.
 
 The ECO keeps the outline, the pins, the supply grid, the taps, the clock
 tree and the scan chains, so their figures are still those of route-07
@@ -43,7 +54,10 @@ controller. Their cones are taken from the synthesis of the patched RTL,
 218 cells that replace 215 cells of release 1.1. With the buffers and
 sizing of the new nets, 375 cells were added in all. No cell of release
 1.1 was moved or resized, and no flop or clock gate was added or removed.
-The router rerouted 603 nets, with no violation. The ECO stage's own timing
+The router rerouted 603 nets, with no violation. The sign-off counts
+1,015 rerouted nets, because it also counts the nets of the removed cells
+and of the buffers on the new nets, and nets that the router rewired
+around the new wires. The ECO stage's own timing
 check then read +0.054 ns of setup slack at the slow corner and +0.054 ns
 of hold slack at the fast corner, so no timing repair was run.
 
@@ -101,14 +115,10 @@ forwards none.
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
 limited to 3.0 ns and skew to 0.6 ns. The ECO kept release 1.1's tree, with
 every buffer and gate in its place, and its delays are timed again on the
-ECO's extraction. There the ``clk`` tree reaches
-@@FIGURE:clk insertion delay at the slow and fast corners in ns, release 1.2 clock-tree check@@,
-with
-@@FIGURE:clk skew over flops and SRAM clock pins at the slow and fast corners in ns, release 1.2 clock-tree check@@
-of skew over flops and SRAM clock pins, and
-@@FIGURE:clk skew among the flops alone at the slow and fast corners in ns, release 1.2 clock-tree check@@
-among the flops alone. The ``pclk`` tree reaches
-@@FIGURE:pclk insertion delay at the slow and fast corners in ns, release 1.2 clock-tree check@@.
+ECO's extraction (run route-09). There the ``clk`` tree reaches 2.962 ns
+at the slow corner and 1.227 ns at the fast one, with 0.530 and 0.186 ns
+of skew over flops and SRAM clock pins, and 0.346 and 0.136 ns among the
+flops alone. The ``pclk`` tree reaches 1.157 and 0.504 ns.
 
 Resets
 ------
@@ -170,8 +180,7 @@ its own session with that corner's libraries and SPEF (slow 1.08 V and 125
 C with the slow extraction, typical 1.2 V and 25 C with the nominal one,
 fast 1.32 V and -40 C with the fast one). The figures are those that ``make
 handoff-views`` wrote into ``logs/arrivals_CORNER.log`` on the ECO's final
-layout, in run
-@@FIGURE:run that built the views of release 1.2, release 1.2 views run@@.
+layout, in run release-03.
 The ECO added no register and kept the clock tree, so each group holds the
 same registers as in release 1.1.
 
@@ -184,20 +193,20 @@ same registers as in release 1.1.
      - ``pclk``, 69 APB registers, mean (range)
      - mean over all registers, ``clk`` / ``pclk``
    * - slow
-     - @@FIGURE:slow rec port register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:slow res port register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:slow APB register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:slow mean arrival over all clk / pclk registers ns, release 1.2 views run@@
+     - 2.647 (1.641 to 2.755)
+     - 2.624 (1.863 to 2.676)
+     - 1.059 (0.296 to 1.102)
+     - 2.635 / 1.080
    * - typ
-     - @@FIGURE:typ rec port register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:typ res port register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:typ APB register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:typ mean arrival over all clk / pclk registers ns, release 1.2 views run@@
+     - 1.674 (1.040 to 1.727)
+     - 1.670 (1.194 to 1.701)
+     - 0.677 (0.190 to 0.710)
+     - 1.681 / 0.687
    * - fast
-     - @@FIGURE:fast rec port register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:fast res port register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:fast APB register arrival mean (range) ns, release 1.2 views run@@
-     - @@FIGURE:fast mean arrival over all clk / pclk registers ns, release 1.2 views run@@
+     - 1.108 (0.695 to 1.132)
+     - 1.116 (0.810 to 1.135)
+     - 0.458 (0.130 to 0.480)
+     - 1.130 / 0.465
 
 All times are in ns. The early end of each range is a clock gate, not a
 flop. ``rec_valid`` enables the gate of ingest's record bits, ``res_ready``
@@ -210,14 +219,13 @@ these inputs.
 
 The Liberty models count from the bare pin instead, because the chip puts
 its own driver in front of it (see Hand-off views). Their clock-tree arcs
-are earlier than the table by the delay of the ``sg13g2_buf_2``, which is
-@@FIGURE:sg13g2_buf_2 delay into the clk pin at the slow, typical and fast corners in ns, release 1.2 views run@@
-on ``clk`` and
-@@FIGURE:sg13g2_buf_2 delay into the pclk pin at the slow, typical and fast corners in ns, release 1.2 views run@@
-on ``pclk``. Release 1.0 gave the model sessions' arrivals here, which were
-early by just that much. If the chip's driver of ``clk`` or ``pclk`` is
-faster or slower than an ``sg13g2_buf_2`` into our pin, the arrivals move
-by the difference.
+are earlier than the table by the delay of the ``sg13g2_buf_2``. Taken as
+the difference between the table's means and the model sessions' means, it
+is 0.089, 0.055 and 0.034 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on
+``pclk`` at the slow, typical and fast corners (run release-03). Release
+1.0 gave the model sessions' arrivals here, which were early by just that
+much. If the chip's driver of ``clk`` or ``pclk`` is faster or slower than
+an ``sg13g2_buf_2`` into our pin, the arrivals move by the difference.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous in functional
 use. ``bist_start`` is synchronized to ``clk`` and acts on its rising edge,
@@ -278,12 +286,8 @@ lies off a TopMetal1 wire or a TopMetal2 strap of its net.
 The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
 full-load power, since static drop scales with current. On the ECO's layout
-the sign-off gives
-@@FIGURE:full-load static drop on VDD, % (mV), release 1.2 sign-off@@ on
-VDD and
-@@FIGURE:full-load static drop on VSS, % (mV), release 1.2 sign-off@@ on
-VSS at its full-load power of
-@@FIGURE:full-load power mW, release 1.2 sign-off@@ (typical corner). The
+the sign-off gives 1.31% (15.7 mV) on VDD and 1.29% (15.5 mV) on VSS at
+its full-load power of 112.19 mW (typical corner, run route-09). The
 worst point of each rail is given in the drop table below. The drop in the
 chip's own grid down to the taps adds to the block's, so the chip must
 budget its share separately.
@@ -317,82 +321,77 @@ configuration with its run as the workload (``make power-mbist-eco1`` and
      - check, run
    * - full load
      - ``+test=workload``
-     - @@FIGURE:full load window ns, release 1.2 sign-off@@
+     - 15,466 to 31,753
      - 160, 50
      - typical, sign-off extraction
-     - @@FIGURE:full load total mW, release 1.2 sign-off@@
-     - @@FIGURE:full load cells mW, release 1.2 sign-off@@
-     - @@FIGURE:full load clock group mW, release 1.2 sign-off@@
-     - @@FIGURE:full load SRAMs mW, release 1.2 sign-off@@
-     - sign-off, @@FIGURE:run name, release 1.2 sign-off@@
+     - 112.19
+     - 107.41
+     - 29.01
+     - 4.78
+     - sign-off, route-09
    * - full load
      - ``+test=workload``
-     - @@FIGURE:full load window ns, release 1.2 power check@@
+     - 15,184 to 31,091
      - 160, 50
      - typical, nominal extraction
-     - @@FIGURE:full load total mW, release 1.2 power check@@
-     - @@FIGURE:full load cells mW, release 1.2 power check@@
-     - @@FIGURE:full load clock group mW, release 1.2 power check@@
-     - @@FIGURE:full load SRAMs mW, release 1.2 power check@@
-     - power check, @@FIGURE:run name, release 1.2 power check@@
+     - 85.694
+     - 81.118
+     - 28.878
+     - 4.576
+     - power check, route-09
    * - quarter load
      - ``+test=quarter``
-     - @@FIGURE:quarter load window ns, release 1.2 power check@@
+     - 5,984 to 29,228
      - 160, 50
      - typical, nominal extraction
-     - @@FIGURE:quarter load total mW, release 1.2 power check@@
-     - @@FIGURE:quarter load cells mW, release 1.2 power check@@
-     - @@FIGURE:quarter load clock group mW, release 1.2 power check@@
-     - @@FIGURE:quarter load SRAMs mW, release 1.2 power check@@
-     - power check, @@FIGURE:run name, release 1.2 power check@@
+     - 32.117
+     - 31.139
+     - 11.844
+     - 0.978
+     - power check, route-09
    * - idle
      - ``+test=idle``
-     - @@FIGURE:idle window ns, release 1.2 power check@@
+     - 1,966 to 33,216
      - 160, 50
      - typical, nominal extraction
-     - @@FIGURE:idle total mW, release 1.2 power check@@
-     - @@FIGURE:idle cells mW, release 1.2 power check@@
-     - @@FIGURE:idle clock group mW, release 1.2 power check@@
-     - @@FIGURE:idle SRAMs mW, release 1.2 power check@@
-     - power check, @@FIGURE:run name, release 1.2 power check@@
+     - 1.876
+     - 1.874
+     - 1.622
+     - 0.002
+     - power check, route-09
    * - MBIST
      - ``+test=mbist``, its first test, at idle
-     - @@FIGURE:MBIST window ns, release 1.2 MBIST power run@@
+     - 1,747 to 33,872
      - 160, 50
      - typical, sign-off extraction
-     - @@FIGURE:MBIST total mW, release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST cells mW, release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST clock group mW, release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST SRAMs mW, release 1.2 MBIST power run@@
-     - sign-off, @@FIGURE:run name, release 1.2 MBIST power run@@
+     - 98.11
+     - 69.92
+     - 22.90
+     - 28.19
+     - sign-off, eco1-mbist
    * - scan shift
      - ``+test=shift``
-     - @@FIGURE:scan shift window ns, release 1.2 shift power run@@
+     - 63,230 to 104,190
      - 25, 25
      - typical, sign-off extraction
-     - @@FIGURE:scan shift total mW, release 1.2 shift power run@@
-     - @@FIGURE:scan shift cells mW, release 1.2 shift power run@@
-     - @@FIGURE:scan shift clock group mW, release 1.2 shift power run@@
-     - @@FIGURE:scan shift SRAMs mW, release 1.2 shift power run@@
-     - sign-off, @@FIGURE:run name, release 1.2 shift power run@@
+     - 89.82
+     - 81.77
+     - 15.26
+     - 8.05
+     - sign-off, eco1-shift
 
 The clocks are ``clk`` and ``pclk``. The clock column is each report's
 clock group, and is part of the cells' figure. The power check's SRAM
 figures are estimates from the kit's Liberty, and so are the sign-off's,
-which reads the same models. Leakage is
-@@FIGURE:leakage mW in each run, release 1.2 sign-off and power check@@.
+which reads the same models. Leakage is 0.034 to 0.035 mW in each run.
 
-Quarter load draws
-@@FIGURE:quarter-load share of full-load cell power %, release 1.2 power check@@
-of the full-load cell power and idle
-@@FIGURE:idle share of full-load cell power %, release 1.2 power check@@,
-by the power check's figures.
+Quarter load draws 38.39% of the full-load cell power and idle 2.31%, by
+the power check's figures (run route-09).
 
 The MBIST window is the first test of ``+test=mbist``, which starts at idle
 with a record held at the port until it ends. It opens at the first ``clk``
 edge at which ``rec_ready`` is low after ``bist_start``, and closes when
-``bist_done`` is seen,
-@@FIGURE:MBIST window in clk cycles, release 1.2 MBIST power run@@. It
+``bist_done`` is seen, 5,140 cycles. It
 holds both marches and the switch between them, so every memory is idle for
 one march of the window. The scan shift run holds ``test_mode`` and
 ``scan_en`` at 1, drives both clocks in step at 25 MHz, and shifts random
@@ -433,13 +432,10 @@ all six slots' flops took the clock though no slot searched. Now a cycle
 accesses only the eight memories of one group, and the slots and banks of
 the group that waits take no clock. The gates of the scheduler, the result
 buffer, ingest and the crossbar still open for the whole test. On the ECO's
-layout MBIST draws
-@@FIGURE:MBIST total power mW, release 1.2 MBIST power run@@, and the
-chip's supply must carry it
-(@@FIGURE:MBIST supply current mA at 1.2 V, release 1.2 MBIST power run@@)
-for the 32.2 us that a test takes. Scan shift draws
-@@FIGURE:scan shift total power mW, release 1.2 shift power run@@, with
-both clocks at 25 MHz.
+layout MBIST draws 98.11 mW (run eco1-mbist), and the chip's supply must
+carry it (about 81.8 mA at 1.2 V) for the 32.2 us that a test takes. Scan
+shift draws 89.82 mW (run eco1-shift), with both clocks at 25 MHz. Full
+load, at 112.19 mW (run route-09), now draws the most of any mode.
 
 Both test-mode figures come from the sign-off's power check, which counts
 the flops' default clock-pin tables on top of their state tables as run
@@ -460,35 +456,36 @@ The static drop of each mode, from the ten taps above:
      - worst VSS point (um)
      - run
    * - full load
-     - @@FIGURE:full load power mW, release 1.2 sign-off@@
-     - @@FIGURE:full load VDD drop % (mV), release 1.2 sign-off@@
-     - @@FIGURE:full load VSS drop % (mV), release 1.2 sign-off@@
-     - @@FIGURE:full load worst VDD point x, y um and where, release 1.2 sign-off@@
-     - @@FIGURE:full load worst VSS point x, y um and where, release 1.2 sign-off@@
-     - @@FIGURE:run name, release 1.2 sign-off@@
+     - 112.19
+     - 1.3075% (15.7 mV)
+     - 1.2917% (15.5 mV)
+     - 2904.53, 1451.03, east edge, a flop of slot 2's cache
+     - 2868.92, 1470.12, east edge, a clock leaf buffer
+     - route-09
    * - MBIST
-     - @@FIGURE:MBIST power mW, release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST VDD drop % (mV), release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST VSS drop % (mV), release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST worst VDD point x, y um and where, release 1.2 MBIST power run@@
-     - @@FIGURE:MBIST worst VSS point x, y um and where, release 1.2 MBIST power run@@
-     - @@FIGURE:run name, release 1.2 MBIST power run@@
+     - 98.11
+     - 1.0006% (12.0 mV)
+     - 0.98225% (11.8 mV)
+     - 1239.12, 1942.41, the clock trunk on the north edge
+     - 985.68, 1318.83, a clock leaf of the scheduler
+     - eco1-mbist
    * - scan shift
-     - @@FIGURE:scan shift power mW, release 1.2 shift power run@@
-     - @@FIGURE:scan shift VDD drop % (mV), release 1.2 shift power run@@
-     - @@FIGURE:scan shift VSS drop % (mV), release 1.2 shift power run@@
-     - @@FIGURE:scan shift worst VDD point x, y um and where, release 1.2 shift power run@@
-     - @@FIGURE:scan shift worst VSS point x, y um and where, release 1.2 shift power run@@
-     - @@FIGURE:run name, release 1.2 shift power run@@
+     - 89.82
+     - 1.0832% (13 mV)
+     - 1.0496% (12.6 mV)
+     - 2898.31, 1368.64, east edge, a clock leaf of slot 2's cache
+     - 2870.25, 1463.13, east edge, a cell of slot 2's cache
+     - eco1-shift
 
 In release 1.1 MBIST went over the 1.6% share on both rails, with 1.82%,
 and its drop was nearly even over the core, set by the total current
-through the five taps of each rail (run modes-01). That miss is why release
-1.2 tests the groups in turn. On the ECO's layout MBIST's drop is
-@@FIGURE:MBIST drop within or over the 1.6% share on each rail, and its signoff/pending row if over, release 1.2 MBIST power run@@.
-If it is still over, the chip must allow for that drop inside the block
-while MBIST runs, or feed the rails at more crossings of its straps, which
-the sign-off has not measured.
+through the five taps of each rail (run modes-01). That miss is why
+release 1.2 tests the groups in turn. On the ECO's layout MBIST's drop is
+within the share on both rails, 1.00% on VDD and 0.98% on VSS (run
+eco1-mbist), so release 1.2 has no pending row for it, and the chip needs
+no allowance beyond the block's 1.6% while MBIST runs. Release 1.1's
+layout, which ``make`` still builds, keeps its pending row
+``gilia_ras-mbist:ir``.
 
 Layers
 ------
@@ -496,8 +493,9 @@ Layers
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
 its grid, and it blocks those layers over its whole area. TopMetal2 is the
 chip's, and the chip may route over the block on it. On the ECO's layout
-the signal wires lie on
-@@FIGURE:signal wire length on each layer from Metal1 to TopMetal1 in mm, and in all, release 1.2 sign-off@@.
+the signal wires lie on Metal2 to Metal5, with 1,943.8, 3,266.1, 3,222.3
+and 2,654.3 mm on them (11,086.4 mm in all), and none on Metal1 or
+TopMetal1 (run route-09).
 Release 1.1 had 1,940, 3,258, 3,203 and 2,628 mm on Metal2 to Metal5
 (11,029 mm in all) and none on Metal1 or TopMetal1 (run route-07).
 
@@ -554,13 +552,11 @@ pin                     in scan test
 
 With ``test_mode`` at 1 the reset pins reach every flop's reset, so they
 have recovery and removal checks. At the smallest slews the slow shift
-model asks that ``rst_n`` be released at least
-@@FIGURE:rst_n recovery before the clk pin's edge in the slow shift model ns, release 1.2 views run@@
-before the ``clk`` pin's edge and held
-@@FIGURE:rst_n removal after the clk pin's edge in the slow shift model ns, release 1.2 views run@@
-after it, and the tester must not move it during shift. The SRAMs are not
-in the chains. Their enables come from flops that shift, so they may be
-accessed during shift and hold no useful data after scan test.
+model asks that ``rst_n`` be released at least 3.00 ns before the ``clk``
+pin's edge and held 1.71 ns after it (run release-03), and the tester must
+not move it during shift. The SRAMs are not in the chains. Their enables
+come from flops that shift, so they may be accessed during shift and hold
+no useful data after scan test.
 
 The chain description is the hand-off view ``gilia_ras_scan.def``, the
 SCANCHAINS section of a DEF. Each chain names its ports, its clock (as
@@ -577,8 +573,8 @@ whether it inverts, for example::
           u_apb_reset_sync.stage2$_DFF_PN0_ ( IN SCD ) ( OUT Q )
 
 Instance names are escaped as in the final DEF. On the ECO's final netlist,
-``make check-scan`` shifting a pattern through every chain ended with
-@@FIGURE:check-scan result on the ECO's netlist, release 1.2 own checks@@.
+``make check-scan`` shifted 64 bits through each of the 16 chains with no
+error and ended with ``scan shift: pass`` (run route-09).
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
@@ -707,40 +703,40 @@ not agree.
      - session hold
    * - func
      - slow
-     - @@FIGURE:func slow worst setup slack, release 1.2 sign-off@@
-     - @@FIGURE:func slow worst hold slack, release 1.2 sign-off@@
-     - @@FIGURE:func slow model session worst setup slack, release 1.2 views run@@
-     - @@FIGURE:func slow model session worst hold slack, release 1.2 views run@@
+     - +0.054
+     - +0.190
+     - +0.054
+     - +0.186
    * - func
      - typ
-     - @@FIGURE:func typ worst setup slack, release 1.2 sign-off@@
-     - @@FIGURE:func typ worst hold slack, release 1.2 sign-off@@
-     - @@FIGURE:func typ model session worst setup slack, release 1.2 views run@@
-     - @@FIGURE:func typ model session worst hold slack, release 1.2 views run@@
+     - +1.791
+     - +0.133
+     - +1.626
+     - +0.117
    * - func
      - fast
-     - @@FIGURE:func fast worst setup slack, release 1.2 sign-off@@
-     - @@FIGURE:func fast worst hold slack, release 1.2 sign-off@@
-     - @@FIGURE:func fast model session worst setup slack, release 1.2 views run@@
-     - @@FIGURE:func fast model session worst hold slack, release 1.2 views run@@
+     - +2.347
+     - +0.054
+     - +2.324
+     - +0.054
    * - shift
      - slow
-     - @@FIGURE:shift slow worst setup slack, release 1.2 sign-off@@
-     - @@FIGURE:shift slow worst hold slack, release 1.2 sign-off@@
-     - @@FIGURE:shift slow model session worst setup slack, release 1.2 views run@@
-     - @@FIGURE:shift slow model session worst hold slack, release 1.2 views run@@
+     - +3.220
+     - +0.190
+     - +3.258
+     - +0.186
    * - shift
      - typ
-     - @@FIGURE:shift typ worst setup slack, release 1.2 sign-off@@
-     - @@FIGURE:shift typ worst hold slack, release 1.2 sign-off@@
+     - +3.428
+     - +0.133
      - (no model)
      - (no model)
    * - shift
      - fast
-     - @@FIGURE:shift fast worst setup slack, release 1.2 sign-off@@
-     - @@FIGURE:shift fast worst hold slack, release 1.2 sign-off@@
-     - @@FIGURE:shift fast model session worst setup slack, release 1.2 views run@@
-     - @@FIGURE:shift fast model session worst hold slack, release 1.2 views run@@
+     - +3.546
+     - +0.054
+     - +3.558
+     - +0.054
 
 All slacks are in ns.
 
@@ -749,10 +745,9 @@ layout at the slow and the fast corner together and written back as plain
 SDC. Each port's reference is then a fixed register clock pin, the one
 nearest the mean arrival at both corners, and the file no longer needs the
 sign-off's helper. The name of the slow library is taken out of the
-``set_driving_cell`` lines, so that the file can be read at any one corner.
-The shift file is large
-(@@FIGURE:size of gilia_ras_shift.sdc in MB, release 1.2 views run@@)
-because its crossing bounds list every register by name.
+``set_driving_cell`` lines, so that the file can be read at any one
+corner. The shift file is large (7.8 MB in run release-03) because its
+crossing bounds list every register by name.
 
 The scan view is traced on the ECO's final netlist, from each ``scan_in``
 port through buffers, inverters and each flop's ``SCD`` pin to
@@ -782,7 +777,8 @@ budget counts from ``clk``, and it also reaches the scan enables of chain
 15's flops on ``pclk``. Flat timing bounds that path by 6.25 ns with no
 hold check. The models hold plain setup and hold arcs of ``scan_en``
 against ``pclk`` instead
-(@@FIGURE:setup and hold of scan_en against pclk at the smallest slews in the slow functional model in ns, release 1.2 views run@@),
+(-0.313 and 0.578 ns at the smallest slews in the slow functional model
+of run release-03),
 which the chip's timing would judge by whatever relation its clocks have.
 The layout flow's multicycle of six core periods on ``scan_en`` can't be
 held in a Liberty model either, so its setup arc against ``clk`` is a
@@ -823,8 +819,9 @@ unreadable file. These are its checks.
   flop's ``SCE`` by ``scan_en``. Every scan flop of the netlist lies in
   exactly one chain.
 
-On the ECO's build, ``make handoff check-handoff`` closed with
-@@FIGURE:number of views built and closing line of check-handoff on the ECO's views, release 1.2 views run@@.
+On the ECO's build, ``make handoff check-handoff`` built all 15 views,
+and the check closed with ``16 passed, 0 failed`` (run release-03). The
+views were built in a working build whose final DEF equals route-09's.
 The handed-off GDS is the file that release 1.2's sign-off reads, since
 both take the ECO's final stage. Release 1.1's check (route-08's build)
 closed with ``16 passed, 0 failed``.
@@ -858,23 +855,21 @@ inputs as asynchronous (see Port timing and Exceptions that the models
 drop), the bound inside the block is the sign-off's and not the chip's.
 Pulse width and minimum period arcs are not compared.
 
-On the ECO's views, ``make check-views`` closed with
-@@FIGURE:closing line of check-views and the largest difference of an arc that agreed in ps, release 1.2 views run@@,
-and its pessimistic arcs were
-@@FIGURE:arcs that passed on the pessimistic side and by how much, release 1.2 views run@@.
+On the ECO's views, ``make check-views`` closed with ``views: 3564
+passed, 0 failed`` (run release-03), and the largest difference of an arc
+that agreed was 8 ps. Its pessimistic arcs were the single-cycle setup of
+``scan_en`` against ``clk`` in the functional models (31.249 to 31.250 ns
+more than the flat multicycle path), the hold of ``scan_en`` against
+``pclk``, which flat timing waives, and the falling hold of ``res_ready``
+(16 to 38 ps more).
 On release 1.1's layout (run views-01) all five models passed with ``views:
-3564 passed, 0 failed``. Its pessimistic arcs were the single-cycle setup
-of ``scan_en`` against ``clk`` in the functional models (31.25 ns more than
-the flat multicycle path), the hold of ``scan_en`` against ``pclk``, which
-flat timing waives, and the falling hold of ``res_ready`` (16 to 38 ps
-more).
+3564 passed, 0 failed``, with the same pessimistic arcs.
 
 Every check must be seen to fail once. ``make check-selftest`` builds each
 handoff case's bad input in the case's folder, with links to the other
 views, and expects check-handoff to fail with the line given
-(``SELFTEST_CASES=handoff`` runs these cases alone). On the ECO's build the
-whole self-test closed with
-@@FIGURE:closing line of check-selftest, release 1.2 self-test@@. In
+(``SELFTEST_CASES=handoff`` runs these cases alone). The self-test was not
+run for release 1.2, so its cases and figures are still route-08's. In
 route-07's build it closed with ``selftest: 40 passed, 0 failed`` in 7.3
 minutes at 4 threads, and in route-08's with ``selftest: 44 passed, 0
 failed``.
@@ -951,8 +946,9 @@ Weaknesses
   count the same default tables on top, so their cell power is high by the
   same mechanism. Both are measured at the typical corner only, on one
   MBIST test and 1,024 shift cycles, and scan test's capture cycles were
-  not simulated. MBIST's drop on the ECO's layout is
-  @@FIGURE:MBIST drop within or over the 1.6% share, release 1.2 MBIST power run@@.
+  not simulated. MBIST's drop on the ECO's layout is within the 1.6% share,
+  1.00% on VDD and 0.98% on VSS (run eco1-mbist), while release 1.1's
+  layout keeps its pending row ``gilia_ras-mbist:ir``.
 * The bench holds only the banks and stacks to the MBIST clock rule, and
   judges it only from the first to the last operation of each march. Edges
   in the clear, the switch and the drain are not judged, and the read data
@@ -965,15 +961,14 @@ Weaknesses
   ``rec_valid``'s buffer. The cause is the load window of the netlist
   simulation, which moved with the testbench. The full-load window was
   15,341 to 29,828 ns in power-01's check and 15,184 to 31,091 ns in
-  power-02's. On the ECO's layout the ratio is
-  @@FIGURE:quarter-load share of full-load cell power %, release 1.2 power check@@
+  power-02's. On the ECO's layout the ratio is 38.39% (run route-09)
   against the 40% limit, and it can move again with the next testbench
   change.
 * The clock tree has little margin at the slow corner. On route-07 flop
   skew stood at 0.344 ns against the 0.35 ns share that the design
   specification gives it, and insertion at 2.953 ns against 3.0 ns. The ECO
-  kept that tree, and on its layout they are
-  @@FIGURE:clk flop skew and insertion delay at the slow corner in ns, release 1.2 clock-tree check@@.
+  kept that tree, and on its layout they are 0.346 ns and 2.962 ns (run
+  route-09).
   In a trial build, keeping the port nets out of timing repair after the
   tree moved the flop skew past its share. That build's clock-tree figures
   were not kept with its run. A rebuild of release 1.1's layout, which the
@@ -994,10 +989,9 @@ Weaknesses
 * The setup arcs of ``rst_n``, ``presetn`` and ``bist_start``, and in the
   functional models those of ``scan_en`` against ``pclk``, are clocked
   checks at the pin, while flat timing bounds these paths without clock
-  latency. At the slow corner the model lets ``rst_n`` arrive
-  @@FIGURE:how much later the slow model lets rst_n arrive than the block's bound in ns, release 1.2 views run@@
-  later than the block's bound does. The chip must time these inputs as
-  asynchronous and not read the arcs as a bound.
+  latency. At the slow corner the model lets ``rst_n`` arrive 2.13 ns
+  later than the block's bound does (run release-03). The chip must time
+  these inputs as asynchronous and not read the arcs as a bound.
 * The views themselves were not put through the sign-off, beyond the GDS,
   which is the file that release 1.2's DRC and LVS read. The LEF was not
   tried in a chip floorplan.
