@@ -685,9 +685,8 @@ be compared with 1.25 times full load. With all 16 SRAMs in one march and
 every slot clocked, release 1.1 drew 213.08 mW in MBIST, and its static
 drop of 1.82% missed the 1.6% share (run modes-01). That miss is why
 MBIST now tests the groups in turn. Release 1.2 draws
-@@FIGURE:MBIST power of release 1.2, sign-off power check, variant gilia_ras-mbist@@
-in MBIST, with a drop of
-@@FIGURE:MBIST static IR drop of release 1.2 on VDD and VSS@@.
+98.11 mW in MBIST, with a drop of 1.00% on VDD and 0.98% on VSS (run
+eco1-mbist, variant gilia_ras_eco1-mbist).
 
 Floorplan
 ---------
@@ -1186,7 +1185,8 @@ the 2 x 10 x 256 + 40 cycles from the request to ``bist_done`` that the
 interface section "MBIST" allows, or about 32 us at 160 MHz. The single
 march over every SRAM took 2,577 cycles (about 16 us) in the bench run
 ``+test=mbist`` of route-05, and the bench run of release 1.2 takes
-@@FIGURE:MBIST cycles of the +test=mbist bench run on release 1.2@@.
+5,146 cycles from the ``bist_start`` rise to ``bist_done`` (run
+eco1-bench).
 
 The controller only issues operations with the expected value, and each
 wrapper's collar compares its own read data and keeps a sticky fail. The

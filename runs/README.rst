@@ -241,6 +241,66 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - -
      - eco1-bench.rst
+   * - eco1-estimate
+     - d7e0e15
+     - estimate of the MBIST group change's saving from modes-01's breakdown (about 130 mW, drop 1.1 to 1.4%); nothing run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1-estimate.rst
+   * - eco1-review
+     - ae66c95
+     - review of the MBIST group change at mode changes and limits (E1 to E12): no functional fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1-review.rst
+   * - eco1-01 to eco1-08
+     - ae66c95 to 360d616
+     - functional ECO on release 1.1's routed database; eco1-01 to eco1-04 missed setup (-14.3 to -0.32 ns), eco1-06 failed equivalence; eco1-07 proved equal, timing met with no repair; eco1-08 held the other nets while routing and gave eco1-07's layout again
+     - +0.054 (flow)
+     - 0
+     - +0.054 (flow)
+     - 0
+     - 0
+     - 2.57
+     - eco1-stage.rst
+   * - eco1-mbist, eco1-shift
+     - c10672b
+     - power and ir of MBIST and scan shift on the ECO's layout (MBIST 98.11 mW, drop 1.00% VDD, 0.98% VSS; shift 89.82 mW, 1.08%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1-modes.rst
+   * - route-09
+     - 360d616
+     - clean checkout, release 1.1 rebuilt byte for byte and the ECO on it, whole sign-off of both recorded (SIGNOFF PASS at gilia_ras; gilia_ras_eco1 passed 29 checks and missed its goal nets_rerouted, 1,015 against 900) and every own check; release 1.2
+     - +0.054
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - route-09-release-signoff.rst
+   * - release-03
+     - a8a24f9
+     - sign-off of gilia_ras_eco1 with the release bars on route-09's build; release 1.2
+     - +0.054
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - release-03.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

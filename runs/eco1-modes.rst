@@ -4,7 +4,7 @@ eco1-mbist and eco1-shift: test-mode power and drop of the ECO's layout
 Run modes-01 found MBIST over its drop share on release 1.1's layout, and
 ECO 1 was made to remove the cause (runs eco1-estimate and eco1-stage). We
 measured both test modes again on the ECO's final layout (commit 360d616,
-final DEF sha256 @@DEFSHA@@, the same as run @@RUN@@ rebuilt from a clean
+final DEF sha256 419e335a..., the same as run route-09 rebuilt from a clean
 checkout), with the sign-off's own power and ir checks and each mode's
 bench run as the workload, as in modes-01 and with no discount for the
 flops' default-table count of run power-02::
@@ -58,7 +58,7 @@ drop VDD / VSS (%)     1.822/1.817  1.001/0.982  1.109/1.074    1.083/1.050
 
 MBIST lost 115 mW, 54%, and its drop is now under the 1.6% share on both
 rails, with 0.6 points in hand. The largest power of any mode is now full
-load's (@@FULLPOWER@@ mW). The worst points moved from the stack SRAMs on
+load's (112.19 mW in route-09's sign-off). The worst points moved from the stack SRAMs on
 the north and south edges to the clock trunk on the north edge and a leaf
 of the scheduler's tree, since the memories now draw much less.
 

@@ -151,6 +151,15 @@ The router left no violation. ``make equivalence-eco1`` proved the final
 netlist equal to the patched RTL, with ``scan_en`` and ``test_mode`` held
 at 0.
 
+After route-09 read 1,015 rerouted nets against the goal of 900 (see
+route-09), one more run, eco1-08, held every net but the touched ones with
+the database's do-not-touch flag while the touched nets were routed. The
+router ended clean, and the final DEF was byte for byte route-09's
+(sha256 419e335a...): the flag does not stop this router from rewiring a
+neighbour, and the same 200 neighbours changed. The change was taken
+back. Holding the other nets as special wires in a scratch session, the
+other way to keep them, was not tried.
+
 The goals of the ECO's configuration (cells added at most 400, removed at
 most 215, moved 0, nets rerouted at most 900) were set from this plan
 before its sign-off, run eco1-signoff. The first goals, at commit ae66c95,

@@ -25,3 +25,29 @@ gilia_ras,setup_slack_ns,0.055087
 gilia_ras,synth_cells,108817
 gilia_ras,timed_endpoints,163650
 gilia_ras,wire_length_um,1.10291e+07
+gilia_ras_eco1,bench_die_interval_cycles,36.19
+gilia_ras_eco1,bench_ingest_die_interval_cycles,50.19
+gilia_ras_eco1,bench_load_end_ns,31753
+gilia_ras_eco1,bench_load_start_ns,15466
+gilia_ras_eco1,bench_mbist_cycles,5146
+gilia_ras_eco1,bench_mbist_end_ns,33872
+gilia_ras_eco1,bench_mbist_start_ns,1747
+gilia_ras_eco1,bench_preemptions,0
+gilia_ras_eco1,bench_quarter_die_interval_cycles,97.79
+gilia_ras_eco1,bench_quarter_slots,2
+gilia_ras_eco1,bench_slots,6
+gilia_ras_eco1,cell_area_um2,2.56768e+06
+gilia_ras_eco1,core_area_um2,5.64429e+06
+gilia_ras_eco1,die_area_um2,5.74986e+06
+gilia_ras_eco1,die_interval_at_8_slots,27.1425
+gilia_ras_eco1,excepted_endpoints,204
+gilia_ras_eco1,exceptions,15
+gilia_ras_eco1,hold_slack_ns,0.054003
+gilia_ras_eco1,max_delays_ns,6.25
+gilia_ras_eco1,outline_aspect,1.49396
+gilia_ras_eco1,period_ns,6.25
+gilia_ras_eco1,power_mw,112.188
+gilia_ras_eco1,setup_slack_ns,0.054145
+gilia_ras_eco1,synth_cells,110861
+gilia_ras_eco1,timed_endpoints,163650
+gilia_ras_eco1,wire_length_um,1.10864e+07
