@@ -10,8 +10,9 @@ each run has its record in Runs.
 Release 1.2
 -----------
 
-Release 1.2 is the build of commit @@FIGURE:commit of release 1.2@@ in
-run @@FIGURE:run that built and signed off release 1.2@@. It changes only
+Release 1.2 is the build of commit 360d616 in run route-09, from a clean
+checkout, with the ECO's own checks finished at commit 4045c33. It
+changes only
 how MBIST runs, and it is made as an ECO on the routed layout of release
 1.1.
 
@@ -53,7 +54,8 @@ power) give the change in full.
 
 By arithmetic on modes-01's breakdown, the SRAMs' access power halves
 (about 53 mW less) and the slots of the group that waits take no clock
-(about 23 mW less). No run has checked these estimates.
+(about 23 mW less), run eco1-estimate. Run eco1-mbist measured more:
+MBIST fell by 115 mW, the SRAMs by three quarters.
 
 The change is made as an ECO so that release 1.1's placement, clock tree
 and routing are kept wherever the new logic does not reach. The RTL and
@@ -64,17 +66,34 @@ without adding or removing a flip-flop or a clock gate, places only the
 new cells, reroutes only the nets that they touch, and then runs the
 release's own timing ECO and final stages.
 
-==========================================  =============================================================
-figure                                      release 1.2
-==========================================  =============================================================
-MBIST power, typical corner                 @@FIGURE:MBIST power of release 1.2 in mW, with run@@
-MBIST static IR drop, VDD and VSS           @@FIGURE:MBIST static drop of release 1.2 per rail, with run@@
-cells added and removed by the ECO          @@FIGURE:cells added and removed by the ECO, with run@@
-MBIST cycles, bench run ``+test=mbist``     @@FIGURE:MBIST cycles of release 1.2's bench run@@
-sign-off                                    @@FIGURE:sign-off result of release 1.2, with record@@
-==========================================  =============================================================
+=====================================  ===============================================================
+figure                                 release 1.2
+=====================================  ===============================================================
+MBIST power, typical corner            98.11 mW, against 213.08 mW at release 1.1 (run eco1-mbist)
+MBIST static IR drop, VDD and VSS      1.00% and 0.98%, within the 1.6% share (run eco1-mbist)
+scan shift power and drop              89.82 mW, 1.08% and 1.05% (run eco1-shift)
+cells of the ECO                       119 endpoints changed, 375 cells added, 215 removed, none
+                                       moved, 1,015 nets rerouted (run route-09)
+MBIST cycles, ``+test=mbist``          5,146, within 5,160 (route-09's bench check)
+sign-off                               ``gilia_ras``: SIGNOFF PASS, 29 passed (release 1.1's layout);
+                                       ``gilia_ras_eco1``: 29 checks passed, goals failed on
+                                       nets_rerouted (run route-09); ``--release``: SIGNOFF
+                                       FAIL on that goal alone, 30 passed (run release-03)
+=====================================  ===============================================================
 
-Open at release 1.2: @@FIGURE:what stayed open at release 1.2@@.
+The ECO stage took seven runs (eco1-01 to eco1-07): the first left setup
+missed by up to 14 ns on the new paths into the unit gates and SRAM
+enables, and one reused a net that random patterns could not tell apart
+from the new one, which the equivalence check found. The review of the
+change (eco1-review) found no functional fault; the testbench found the
+group 1 clock one cycle early (design review E3), which the patch fixes.
+
+Open at release 1.2: the ECO rerouted 1,015 nets against its planned 900
+(signoff/pending ``gilia_ras_eco1:goals``), so release 1.2 is not signed
+off; release 1.1's layout, which ``make`` still builds, keeps its MBIST
+drop row ``gilia_ras-mbist:ir``; the clock tree's slow-corner margins
+(insertion 2.962 ns, flop skew 0.346 ns); and the weaknesses that
+release 1.1 listed.
 
 Release 1.1
 -----------

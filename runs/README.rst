@@ -293,7 +293,7 @@ flow's own extraction and the route gate; the others from the sign-off.
      - route-09-release-signoff.rst
    * - release-03
      - a8a24f9
-     - sign-off of gilia_ras_eco1 with the release bars on route-09's build; release 1.2
+     - sign-off of gilia_ras_eco1 with the release bars on route-09's build (SIGNOFF FAIL on the goal nets_rerouted alone, 30 passed, record 28 of 28), and the hand-off views with their checks (16 and 3,564 passed); release 1.2
      - +0.054
      - 0
      - +0.054

@@ -1,10 +1,10 @@
-route-09: release 1.2 from a clean checkout, both layouts signed off
-===================================================================
+route-09: release 1.2 from a clean checkout, both layouts through sign-off
+==========================================================================
 
 Release 1.2 adds ECO 1 (MBIST over two groups of memories) to release
 1.1's routed layout. The release run builds both from a clean checkout
 and signs off both: release 1.1's layout, which ``make`` must still
-rebuild byte for byte, and the ECO's layout made from it.
+rebuild byte for byte, and the ECO's layout made from it, through the whole sign-off.
 
 What was run
 ------------

@@ -10,100 +10,77 @@ host-link block. The block is one flat level, `gilia_ras`, in IHP SG13G2 at
 
 ![Routed layout](doc/pictures/layout.png)
 
-The routed layout of releases 1.0 and 1.1 (runs route-07 and route-08 built the same final DEF, byte for byte), drawn by `make picture`: the eight fail-store banks in facing pairs on the west, the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north and south edges, and the result buffer at the east end of the middle band.
+The final layout of release 1.2 (run route-09), drawn by `make picture`: the
+eight fail-store banks in facing pairs on the west, the crossbar strip, the
+3 x 2 slot array with its stack SRAMs on the north and south edges, and the
+result buffer at the east end of the middle band.
 
 ## Status
 
-The design is **signed off**. From a clean checkout of commit 4eccf49,
-`make signoff SIGNOFF_ARGS=--record` (run route-08) ended with
-`SIGNOFF PASS gilia_ras: 29 passed`, the locked outline goals among them,
-and all nine own checks passed on the same final layout. Timing is closed
-in both modes at every corner, and every target of the specification
-below is met. signoff/pending holds one row, for the static drop of the
-MBIST variant `gilia_ras-mbist`, which the plain sign-off does not run:
-MBIST draws 213.08 mW and its drop is 1.82% on each rail, over the 1.6%
-share (run modes-01). The thinnest margins are still the clock tree's at
-the slow corner (insertion 2.953 ns against 3.0 ns, flop skew 0.344 ns
-against 0.35 ns).
+Release 1.2 is release 1.1's routed layout with one functional change made
+by a scripted ECO: MBIST tests the memories in two groups of eight, and
+the slots and banks of the group that waits take no clock. From a clean
+checkout of commit 360d616, `make signoff SIGNOFF_ARGS=--record` (run
+route-09) rebuilt release 1.1's layout byte for byte, ended with
+`SIGNOFF PASS gilia_ras: 29 passed`, and built the ECO's layout on it.
+The ECO's sign-off passed 29 of its 30 checks, every target of the
+specification among them, and failed the goals check on one goal of its
+own: it rerouted 1,015 nets against a planned 900, because the plan left
+out nets that the sign-off counts. That miss stands in signoff/pending,
+so release 1.2 is **not signed off**, and `--release`, which allows nothing
+open, ended `SIGNOFF FAIL gilia_ras_eco1: 30 passed; failed: goals` on
+route-09's build (run release-03). Every
+own check passes on the ECO's layout. MBIST now draws 98.11 mW and drops
+1.00% on VDD and 0.98% on VSS (run eco1-mbist), inside the 1.6% share.
 
-## Hand-off views
+What is open:
 
-Every view is built by `make handoff` into `build/gilia_ras/handoff/` and
-checked by `make check-handoff`, and every arc of the Liberty models agrees
-with flat timing of the final layout under `make check-views` (run
-views-01), provided the chip's timing gives the models the block's clock
-uncertainty and derates (integration notes, Hand-off views):
+* The ECO's goal on rerouted nets (`gilia_ras_eco1:goals`, 1,015 against
+  900) is missed, as above.
+* signoff/pending keeps the MBIST drop of release 1.1's layout
+  (`gilia_ras-mbist:ir`, 1.82%), which `make` still builds and which still
+  misses; the release's layout is the ECO's.
+* The clock tree's margins at the slow corner stay thin: insertion
+  2.962 ns against 3.0 ns and flop skew 0.346 ns against 0.35 ns.
+* Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
+  kit's extra DRC rules and density were not run, and the SRAMs are black
+  boxes to the decks.
 
-| view | file |
-|---|---|
-| layout | `gilia_ras.gds` (the sign-off's GDS), `gilia_ras.def` |
-| abstract | `gilia_ras.lef` |
-| netlist | `gilia_ras.v` (final, with scan) |
-| timing, functional | `gilia_ras_slow.lib`, `gilia_ras_typ.lib`, `gilia_ras_fast.lib` |
-| timing, scan shift | `gilia_ras_shift_slow.lib`, `gilia_ras_shift_fast.lib` |
-| parasitics | `gilia_ras_slow.spef`, `gilia_ras_typ.spef`, `gilia_ras_fast.spef` |
-| constraints | `gilia_ras_func.sdc`, `gilia_ras_shift.sdc` |
-| scan chains | `gilia_ras_scan.def` |
-
-## RTL freeze
-
-The RTL is frozen at commit 0373772, after the bench's runs reached 99.3%
-of the RTL's lines and 99.1% of its branches (the sign-off's coverage
-check on that commit; route-05 gives 99.26% and 99.07%). The outline was
-fixed with it, at 62% starting utilization in a 3:2 rectangle as
-Gilia-RAS design (section Outline) derives it: the die is 2,930.88 x 1,961.82 um and
-the core 2,910.72 x 1,939.14 um, inset by 10.08 um on the west and east and
-11.34 um on the south and north. From here on an RTL change needs a reason
-from a report, a review or a failing test, recorded in runs/. Two have
-been made: the slot search's state vector numbered from 0 (rtl-01) and
-three clock gates for quarter-load power (power-01).
+The release history (1.0, 1.1 and 1.2, with their commits and runs) is in
+doc/release_notes.rst. The testbench is frozen at release 1.1: `tb/` stays
+as signed off then, and later test changes stand in `eco/` with the RTL
+change, which the build applies to a copy.
 
 ## Targets
 
-Every figure is from run route-08 on commit 4eccf49, the release 1.1
-sign-off: the whole sign-off and the own checks on one final layout, with
-the extraction that the sign-off reads. The test modes' figures are from
-run modes-01 on route-07's build, whose final DEF route-08 rebuilt byte
-for byte. The runs are recorded in runs/.
+Every figure is from the ECO's final layout of release 1.2: the sign-off
+of `gilia_ras_eco1` in run route-09 (commit 360d616) and the own checks
+on the same layout, and the test modes from runs eco1-mbist and
+eco1-shift on it. The runs are recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, both modes, every corner | no negative slack | +0.055 ns (func, slow); shift +3.220 ns | sign-off slack |
-| hold, both modes, every corner | no negative slack | +0.054 ns (fast); +0.180 ns at slow | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.31% (1.867 of 80.934 mW) | check-power |
-| quarter-load power | at most 40% of full load | 38.36% (31.047 of 80.934 mW), 1.64 points in hand | check-power |
-| total power, full-load window | none | 112.00 mW, typical corner (the project's check gives 85.51 mW with the SRAMs; run power-02 traces the difference) | sign-off power |
+| setup, both modes, every corner | no negative slack | +0.054 ns (func, slow); +1.791 ns typical, +2.347 ns fast; shift +3.220 ns at slow | sign-off slack |
+| hold, both modes, every corner | no negative slack | +0.054 ns (fast); +0.133 ns typical, +0.190 ns slow | sign-off slack |
+| idle standard-cell power | at most 15% of full load | 2.31% (1.874 of 81.118 mW) | check-power |
+| quarter-load power | at most 40% of full load | 38.39% (31.139 of 81.118 mW) | check-power |
 | flops behind clock gates | at least 90% | 99.59% (22,858 of 22,952) | check-gating |
-| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against the access that needs it (run bench-01); all 12 runs pass on the RTL and on both netlists | sign-off bench and gatesim |
-| clock insertion delay | at most 3.0 ns | 2.953 ns slow, 1.227 ns fast | check-clock-tree |
-| clock skew, flops and SRAM pins | at most 0.6 ns | 0.520 ns slow, 0.189 ns fast | check-clock-tree |
-| clock skew among flops | at most 0.35 ns (the plan's share of the skew) | 0.344 ns slow, 0.139 ns fast | check-clock-tree |
+| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against its access; all 12 runs pass on the patched RTL and on both netlists | sign-off bench and gatesim |
+| clock insertion delay | at most 3.0 ns | 2.962 ns slow, 1.227 ns fast | check-clock-tree |
+| clock skew, flops and SRAM pins | at most 0.6 ns | 0.530 ns slow, 0.186 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns (the plan's share) | 0.346 ns slow, 0.136 ns fast | check-clock-tree |
 | hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
-| static IR drop | 1.6% at the full-load workload (2% at 1.25 x) | 1.306% VDD, 1.291% VSS, from the taps of the strap plan | sign-off ir |
-| static IR drop in MBIST and scan shift | 1.6% | MBIST 1.822% VDD, 1.817% VSS, **missed** (signoff/pending); shift 1.109%, 1.074% (run modes-01, taps of the strap plan) | sign-off ir, variants gilia_ras-mbist and gilia_ras-shift |
-| largest power of any mode | none | 213.08 mW in MBIST, typical corner (run modes-01) | sign-off power, variant gilia_ras-mbist |
+| static IR drop, full load | 1.6% (2% at 1.25 x) | 1.308% VDD, 1.292% VSS at 112.19 mW | sign-off ir |
+| static IR drop, MBIST and scan shift | 1.6% | MBIST 1.001% VDD, 0.982% VSS; shift 1.083% VDD, 1.050% VSS | sign-off ir, variants gilia_ras_eco1-mbist and -shift |
+| largest power of any mode | none | 112.19 mW at full load; MBIST 98.11 mW (was 213.08 mW), shift 89.82 mW, typical corner | sign-off power |
 | throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
-| size | about 100,000 cells | 98,683 cells without buffers and ties, 16 SRAMs | sign-off size |
-| outline | die area 5,720,000 to 5,750,000 um2, aspect 1.485 to 1.515 | 5,749,859 um2, 1.494 | sign-off goals |
-| utilization | 62% at the start | 61.8% start, 63.4% placed | check-floorplan |
-| scan | 16 chains, clk chains within 5% | 15 x 1,523 flops on clk, 107 on pclk; all shift on the final netlist | check-floorplan, check-scan |
-| routing | no overflow, no router violation | 0 edges short of tracks, 0 violations | flow log, check-route |
+| routing | no overflow, no router violation | 0 violations | check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.49% lines, 99.21% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; five survivors that by reasoning change no output, none proved, all five driven from the ports without effect (run mutants-02) | sign-off mutants |
-| equivalence, final netlist to RTL | proved | 6 of 6 items, and the rtl check's 22,969 registers proved equal to the RTL | sign-off equiv, rtl |
-| MBIST and scan on the final netlist | pass | the mbist runs pass in gatesim on both netlists; all 16 chains shift | sign-off gatesim, check-scan |
-| supply taps | five per rail, under the chip's TopMetal2 straps | ten taps on TopMetal1 wires and TopMetal2 straps of their nets | check-taps |
-| Liberty models against the layout | every arc within 10 ps or 2%, or on the safe side | 3,564 arcs of five models, none outside the rule (run route-08), once the chip applies the block's uncertainty and derates | check-views |
-
-The power ratios divide standard-cell power from the testbench's idle and
-quarter-load runs by that of the full-load window, in which every slot
-searches, all on the final netlist with extracted parasitics. The quarter
-ratio read 37.57% in run power-01 on the same layout, and moved with the
-load windows of the testbench's netlist runs (record route-07). Since
-commit a202c62 the check propagates the clocks through the tree, which
-lowered each figure by up to 1% and left both ratios as they were (run
-power-02).
+| coverage | 90% of lines and branches | 99.60% lines, 99.34% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; the five survivors of release 1.1 (run mutants-02) | sign-off mutants |
+| equivalence to the patched RTL | proved | 6 of 6 items against the patched synthesis, and 22,969 registers against the patched RTL | sign-off equiv, rtl |
+| ECO goals | cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900 | 375 added, 215 removed, 0 moved; **1,015 nets rerouted, missed** (signoff/pending) | sign-off frozen, goals |
+| MBIST and scan on the final netlist | pass | the 12 runs pass on both netlists, MBIST among them; all 16 chains shift | sign-off gatesim, check-scan |
 
 ## Documents
 
@@ -112,8 +89,8 @@ power-02).
 | doc/plan.rst | the design specification: units, pipeline, floorplan, clocking, budgets |
 | doc/interface.rst | ports, record and result formats, the repair search, registers, resets |
 | doc/design_review.rst | review findings and the test or run that covers each |
-| doc/integration.rst | notes for chip integration |
-| doc/release_notes.rst | the releases, newest first: commit, runs, what changed and why, and what stayed open |
+| doc/integration.rst | notes for chip integration, with the hand-off views |
+| doc/release_notes.rst | the releases, newest first |
 | runs/README.rst | the table of runs and a record of each run that decided something |
 | tools/README.rst | the tools behind each step, with versions |
 
@@ -122,40 +99,25 @@ power-02).
 The installed tools are listed in tools/README.rst. The sign-off command
 `signoff` is needed too; it is the project's sign-off, and only its verdict
 SIGNOFF PASS counts as signed off. `build/` holds every result and may be a
-link to a cache folder.
+link to a cache folder. Each stage reruns only when the content of its
+inputs changes.
 
 | command | result |
 |---|---|
-| `make synth` | the synthesized netlist |
-| `make floorplan`, `make place` | floorplan with macros, grid and scan flops; placed design with stitched chains |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | clock tree, global and detailed routing, the ECO stage (setup and hold repaired against the sign-off's extraction of the routed layout), final DEF, GDS and SPEF |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make check-route` | the route gate on the final layout: placement, supplies, router violations, unrouted nets, unconstrained endpoints, setup and hold at both corners |
-| `make equivalence` | the netlist proved equal to the RTL |
-| `make check-gating`, `check-hold-buffers`, `check-clock-tree`, `check-power`, `check-xcheck`, `check-scan`, `check-taps` | the targets that the sign-off does not measure, and the supply taps of the sign-off configuration against the final layout and the chip's strap plan |
-| `make power-mbist`, `make power-shift` | the sign-off's power and ir checks with the MBIST or the scan shift run as the workload, as the variants gilia_ras-mbist and gilia_ras-shift (run modes-01) |
-| `make power-breakdown` | standard-cell power at idle, quarter and full load by unit and by clock tree, clock gates, registers and logic, from the activity that `check-power` left |
-| `make picture`, `make congestion-map` | the layout picture above; the global-route congestion map of the clock-tree database (review R12) |
-| `make signoff` | the whole sign-off on the final layout, then every own check; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make final` | release 1.1's layout, from synthesis to GDS |
+| `make eco1` | the ECO's layout: the patched copy of the sources, its synthesis, the plan of cell edits, the edits on release 1.1's routed database and the final stages |
+| `make signoff` | the whole sign-off and every own check on both layouts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make power-mbist-eco1`, `make power-shift-eco1` | the sign-off's power and ir checks with the MBIST or scan shift run as the workload |
+| `make handoff`, `make check-handoff`, `make check-views` | the views for chip integration from the ECO's layout, and their checks |
+| `make check-sram-faults`, `make check-sram-faults-eco1` | seeded RTL faults that the testbench must report, on the release's sources and on the ECO's copy |
+| `make check-selftest` | every own check run on seeded faults that it must fail |
 | `make ci` | the test command below |
-| `make handoff`, `make check-handoff` | GDS, DEF, netlist, LEF, Liberty and SPEF at three corners, SDC of both modes, Liberty of scan shift at the slow and fast corners and the scan chain view, for chip integration, and their agreement (Gilia-RAS integration notes, Hand-off views) |
-| `make check-views` | every port arc of the five Liberty models against flat timing of the final DEF and extraction in the sign-off's timer, at the model's corner and mode (run views-01); `VIEWS` picks some |
-| `make check-sram-faults` | the testbench's SRAM checks, each run on a seeded fault of a copy of the RTL that it must report (17 cases in about 70 s, runs bench-01 and eco1-bench) |
-| `make check-sram-faults-eco1` | the same cases on the ECO 1 copy of `rtl/` and `tb/` that `make eco1-source` patches, with the variants and MBIST group cases of `tests/cases/sram_faults/eco1` (run eco1-bench) |
-| `make check-selftest` | every own check above, the route gate and the hand-off check, each run on seeded faults of the final layout that it must fail (44 cases in run route-08, the taps and views cases among them); `SELFTEST_CASES` picks some |
-
-Each stage reruns only when the content of its inputs changes.
 
 ## Test command
 
-CI runs `.ci/run`, which calls `make ci`: the sign-off's function checks
-(`--only lock,design,bench,coverage,mutants`; coverage from RTL freeze on), the full-size flow from synthesis
-through detailed routing, the ECO stage and GDS, the floorplan check, the
-route gate (`make check-route`, which fails on any router violation,
-unrouted net, unconstrained endpoint or negative setup or hold slack at
-either corner that signoff/pending does not list), the early sign-off on
-the placed design and the equivalence proof of the final netlist. It takes
-about 12 to 21 minutes on 8 threads in a fresh clone with an empty HOME
-(passed on commits 400615f, 0dcd10d and e36fcbf, and in 15.1 minutes on
-commit bcad202 and in 16.2 minutes on commit 2f27112, with coverage and
-mutants).
+CI runs `.ci/run`, which calls `make ci`: the sign-off's function checks,
+the full-size flow of release 1.1 to GDS, the floorplan check, the route
+gate, the early sign-off and the equivalence proof of its final netlist,
+and then for the ECO the bench on the patched copy, the ECO stage, the
+route gate on its layout and the equivalence proof of its netlist against
+the patched RTL. It took 28.1 minutes on 8 threads in a fresh clone with an empty HOME on commit c10672b.
