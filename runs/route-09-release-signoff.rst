@@ -3,8 +3,9 @@ route-09: release 1.2 from a clean checkout, both layouts through sign-off
 
 Release 1.2 adds ECO 1 (MBIST over two groups of memories) to release
 1.1's routed layout. The release run builds both from a clean checkout
-and signs off both: release 1.1's layout, which ``make`` must still
-rebuild byte for byte, and the ECO's layout made from it, through the whole sign-off.
+and puts both through the whole sign-off: release 1.1's layout, which
+``make`` must still rebuild byte for byte, and the ECO's layout made from
+it.
 
 What was run
 ------------
