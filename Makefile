@@ -430,8 +430,9 @@ ECO1_CONFIG := signoff/gilia_ras_eco1.toml
 ECO1_PLAN := $(ECO1_WORK)/plan/edits.tcl
 ECO1_SYNTH_INPUTS := $(ECO1_STAMPS)/source $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
 ECO1_PLAN_INPUTS := $(ECO1_STAMPS)/synth $(STAMPS)/final scripts/eco_plan.py scripts/netlist.py $(ECO1_CONFIG)
-ECO1_LAYOUT_INPUTS := $(ECO1_PLAN) $(STAMPS)/final flow/eco1.tcl flow/config.mk $(LAYOUT_SETTINGS)
-ECO1_FINAL_INPUTS := $(ECO1_STAMPS)/layout flow/eco.tcl flow/extract.tcl flow/write_def.tcl
+ECO1_LAYOUT_INPUTS := $(ECO1_PLAN) $(STAMPS)/final flow/eco1.tcl flow/eco1_route.tcl flow/eco1_import.tcl \
+  scripts/eco_route_split.py scripts/eco_spots.py flow/config.mk $(LAYOUT_SETTINGS)
+ECO1_FINAL_INPUTS := $(ECO1_STAMPS)/layout flow/eco1_timing.tcl flow/eco.tcl flow/extract.tcl flow/write_def.tcl
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
@@ -447,7 +448,7 @@ else \
 fi
 endef
 
-.PHONY: eco1 eco1-synth eco1-plan eco1-layout run-eco1-synth run-eco1-plan run-eco1-layout run-eco1-final
+.PHONY: eco1 eco1-synth eco1-plan eco1-layout run-eco1-synth run-eco1-plan run-eco1-layout run-eco1-final run-eco1-timing
 eco1-synth: eco1-source
 	$(call eco1_stage,synth,$(ECO1_SYNTH_INPUTS),$(ECO1_SYNTH)/gilia_ras.v,run-eco1-synth)
 
@@ -476,12 +477,32 @@ run-eco1-layout:
 	rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
-	ECO_PLAN=$(ECO1_PLAN) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
+	ECO_PLAN=$(ECO1_PLAN) ECO_SPOTS=$(CURDIR)/scripts/eco_spots.py \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
+	python3 scripts/eco_route_split.py hold --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --edited $(ECO1_RESULTS)/5_3_eco1_edit.def --nets $(ECO1_RESULTS)/eco1_nets.txt \
+	  --free $(ECO1_RESULTS)/eco1_free_nets.txt --out $(ECO1_RESULTS)/5_3_eco1_held.def
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_4_eco1_route
+	python3 scripts/eco_route_split.py splice --edited $(ECO1_RESULTS)/5_3_eco1_edit.def \
+	  --routed $(ECO1_RESULTS)/5_3_eco1_routed.def --nets $(ECO1_RESULTS)/eco1_nets.txt \
+	  --free $(ECO1_RESULTS)/eco1_free_nets.txt --out $(ECO1_RESULTS)/5_3_eco1_spliced.def
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_import.tcl RUN_LOG_NAME_STEM=5_4_eco1_import
 	test -s $(ECO1_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 
+# The release's timing ECO runs only where the ECO's timing calls for it
+# (flow/eco1_timing.tcl).
 run-eco1-final:
-	$(MAKE) --no-print-directory run-eco run-final WORK=$(ECO1_WORK)
+	rm -f $(ECO1_REPORTS)/5_4_eco_drc.rpt
+	$(MAKE) --no-print-directory run-eco1-timing WORK=$(ECO1_WORK)
+	if [ ! -s $(ECO1_RESULTS)/6_1_fill.odb ]; then $(MAKE) --no-print-directory run-eco WORK=$(ECO1_WORK); fi
+	$(MAKE) --no-print-directory run-final WORK=$(ECO1_WORK)
+
+run-eco1-timing:
+	$(call extract,$(RESULTS)/5_route.odb,$(ECO_DIR)/5_route.def,$(ECO_DIR))
+	rm -f $(RESULTS)/6_1_fill.odb
+	EXTRACT_DIR=$(ECO_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_timing.tcl RUN_LOG_NAME_STEM=5_4_eco1_timing
+	if [ -s $(RESULTS)/6_1_fill.odb ]; then cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc; fi
 
 # Sign-off of the ECO's layout: the command on the ECO's configuration and
 # the project's own checks, each given the ECO's files. The scan chains

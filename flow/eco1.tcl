@@ -1,9 +1,11 @@
-# Functional ECO on release 1.1's routed database
+# Functional ECO on release 1.1's routed database: the edits
 # The edits come from scripts/eco_plan.py: new cells and their nets, the
 # endpoints that move to them, and the cells that then drive nothing. New
-# cells go next to the pins that they join, only they move in legalisation,
-# and only the nets whose pins changed are routed again. Timing is judged
-# and, where needed, repaired afterwards by the timing ECO stage.
+# cells go next to the pins that they join and only they move in
+# legalisation. The nets whose pins changed lose their wires and are listed;
+# flow/eco1_route.tcl routes them with every other wire held, and
+# flow/eco1_import.tcl takes the result back. Timing is judged and, where
+# needed, repaired afterwards by the timing ECO stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco1_start.odb eco1_start.sdc
 set ::clock_tree_built 1
@@ -88,7 +90,6 @@ proc ::eco_net {source near} {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # cells before the edits
 set start_masters [dict create]
@@ -323,15 +324,49 @@ dict for {id net} $::touched {
 }
 utl::info FLW 949 "ECO: [dict size $::touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -verbose 1
+# The nets to route, for the scratch session, which sees every other
+# routed net as fixed, and the new cells.
+set names [open $::env(RESULTS_DIR)/eco1_nets.txt w]
+dict for {id net} $::touched {
+  puts $names [$net getName]
 }
-check_antennas
+close $names
+set names [open $::env(RESULTS_DIR)/eco1_new_cells.txt w]
+foreach inst $new_insts {
+  puts $names [$inst getName]
+}
+close $names
+
+# With the other wires held, a new cell under another net's Metal1, or
+# with no Metal2 column free over a pin, can't be reached. Such cells go
+# to the nearest open sites (scripts/eco_spots.py), which also lists the
+# nets near the new pins that the router may move.
+write_def $::env(RESULTS_DIR)/5_3_eco1_placed.def
+set lefs [list --lef $::env(SC_LEF)]
+foreach lef $::env(ADDITIONAL_LEFS) {
+  lappend lefs --lef $lef
+}
+puts [exec python3 $::env(ECO_SPOTS) --tech-lef $::env(TECH_LEF) {*}$lefs \
+  --def $::env(RESULTS_DIR)/5_3_eco1_placed.def --new $::env(RESULTS_DIR)/eco1_new_cells.txt \
+  --nets $::env(RESULTS_DIR)/eco1_nets.txt --moves $::env(RESULTS_DIR)/eco1_moves.tcl \
+  --free $::env(RESULTS_DIR)/eco1_free_nets.txt]
+proc ::eco_move {name x y orient} {
+  set inst [::eco_inst $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    utl::error FLW 954 "ECO: $name moved to ([$box xMin] [$box yMin]), not ($x $y)"
+  }
+}
+source $::env(RESULTS_DIR)/eco1_moves.tcl
+
+# Fillers go in now, as the release placed them before its detailed route.
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_3_eco1_edit.def
+write_db $::env(RESULTS_DIR)/5_3_eco1_edit.odb
