@@ -481,11 +481,12 @@ run-eco1-layout:
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
 	python3 scripts/eco_route_split.py hold --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  --edited $(ECO1_RESULTS)/5_3_eco1_edit.def --nets $(ECO1_RESULTS)/eco1_nets.txt \
-	  --free $(ECO1_RESULTS)/eco1_free_nets.txt --out $(ECO1_RESULTS)/5_3_eco1_held.def
+	  --free $(ECO1_RESULTS)/eco1_free_nets.txt --clock-keepout --free-out $(ECO1_RESULTS)/eco1_free_all.txt \
+	  --out $(ECO1_RESULTS)/5_3_eco1_held.def
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_4_eco1_route
 	python3 scripts/eco_route_split.py splice --edited $(ECO1_RESULTS)/5_3_eco1_edit.def \
 	  --routed $(ECO1_RESULTS)/5_3_eco1_routed.def --nets $(ECO1_RESULTS)/eco1_nets.txt \
-	  --free $(ECO1_RESULTS)/eco1_free_nets.txt --out $(ECO1_RESULTS)/5_3_eco1_spliced.def
+	  --free $(ECO1_RESULTS)/eco1_free_all.txt --out $(ECO1_RESULTS)/5_3_eco1_spliced.def
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_import.tcl RUN_LOG_NAME_STEM=5_4_eco1_import
 	test -s $(ECO1_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc

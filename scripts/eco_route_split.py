@@ -13,7 +13,13 @@ keep their original wiring text.
             nets; the nets without wiring, which must be the ECO's list,
             stay ordinary nets to be routed, and so do the listed free
             nets near the new cells' pins, with their wiring, which the
-            router may move to reach those pins.
+            router may move to reach those pins. Held as special nets,
+            clock nets lose their non-default spacing and the distance
+            that the router keeps from clock wires, and new wires fill the
+            free tracks beside them (run eco1-09: 1.8 pF more coupling on
+            the clock nets, 0.11 ns more insertion). So the track on each
+            side of every long clock wire is blocked, where no other
+            wire lies near it.
     splice  edited DEF + routed scratch DEF -> DEF with the ECO's nets'
             wiring from the scratch DEF and all else from the edited DEF.
 
@@ -329,7 +335,9 @@ def hold(args):
     listed = read_names(args.nets)
     free = read_names(args.free) if args.free else set()
     routed_names, held = [], []
+    free_used = set()
     unrouted_other = 0
+    clock_shapes, all_shapes = [], []
     for name in order:
         entry_head, wiring = split_entry(nets[name])
         if name in listed:
@@ -337,10 +345,19 @@ def hold(args):
                 fail("net %s of the ECO's list still has wiring" % name)
             routed_names.append(name)
             continue
-        if name in free:
+        connections, use = connections_and_use(entry_head)
+        if wiring and args.clock_keepout:
+            shapes, vias = wiring_shapes(wiring, widths, name)
+            all_shapes.extend(shape + (name,) for shape in shapes)
+            for layer, via, x, y in vias:
+                all_shapes.extend((via_layer, x + x1, y + y1, x + x2, y + y2, name)
+                                  for via_layer, x1, y1, x2, y2 in via_shapes.get(via, ()))
+            if use == "CLOCK" and name not in free:
+                clock_shapes.extend(shape + (name,) for shape in shapes)
+        if name in free or (use in args.free_use and wiring):
+            free_used.add(name)
             routed_names.append(name)
             continue
-        connections, use = connections_and_use(entry_head)
         if not wiring:
             unrouted_other += 1
             if connections.count("(") >= 2:
@@ -350,6 +367,8 @@ def hold(args):
     missing = (listed | free) - set(nets)
     if missing:
         fail("%d listed nets are not in the DEF, such as %s" % (len(missing), sorted(missing)[0]))
+    keepouts = clock_keepouts(clock_shapes, all_shapes, widths) if args.clock_keepout else []
+    head = add_blockages(head, keepouts)
     with open(args.out, "w") as out:
         out.writelines(head)
         out.write("SPECIALNETS %d ;\n" % (len(specials) + len(held)))
@@ -362,14 +381,109 @@ def hold(args):
             out.writelines(nets[name])
         out.write("END NETS\n")
         out.writelines(tail)
-    print("eco_route_split hold: %d nets to route, %d routed nets free to move, "
+    with open(args.free_out, "w") as out:
+        for name in sorted(free_used):
+            out.write(name + "\n")
+    print("eco_route_split hold: %d nets to route, %d routed nets free to move (%d of them by their use), "
           "%d held as special nets (%d of them without wiring)"
-          % (len(listed), len(free - listed), len(held), unrouted_other))
+          % (len(listed), len(free_used), len(free_used - free), len(held), unrouted_other))
+    if args.clock_keepout:
+        print("eco_route_split hold: %d blockages beside clock wires, %.0f um long in all"
+              % (len(keepouts), sum(max(b[3] - b[1], b[4] - b[2]) for b in keepouts) / 1000.0))
 
 
 def read_names(path):
     with open(path) as stream:
         return set(line.strip() for line in stream if line.strip())
+
+
+# Metal2 is left open, since new cells reach their pins through it.
+PITCH = {"Metal3": (480, 420), "Metal4": (480, 420), "Metal5": (480, 420)}
+KEEPOUT_FROM = 5000   # clock segments at least this long get blocked tracks beside them
+KEEPOUT_SPACING = 210
+KEEPOUT_LEAST = 1000
+
+
+def clock_keepouts(clock_shapes, all_shapes, widths):
+    """Layer blockages on the track beside each long clock segment, cut
+    back wherever any routed shape comes within the spacing of them."""
+    index = {}
+    bucket = 5000
+    for shape in all_shapes:
+        layer, x1, y1, x2, y2 = shape[:5]
+        for bx in range(x1 // bucket, x2 // bucket + 1):
+            for by in range(y1 // bucket, y2 // bucket + 1):
+                index.setdefault((layer, bx, by), []).append(shape)
+    keepouts = []
+    for layer, x1, y1, x2, y2, name in clock_shapes:
+        if layer not in PITCH:
+            continue
+        horizontal = x2 - x1 >= y2 - y1
+        length = (x2 - x1) if horizontal else (y2 - y1)
+        if length < KEEPOUT_FROM:
+            continue
+        half = int(round(widths[layer] * 1000)) // 2
+        for side in (-1, 1):
+            if horizontal:
+                centre = (y1 + y2) // 2 + side * PITCH[layer][1]
+                strip = (x1, centre - half, x2, centre + half)
+            else:
+                centre = (x1 + x2) // 2 + side * PITCH[layer][0]
+                strip = (centre - half, y1, centre + half, y2)
+            near = (strip[0] - KEEPOUT_SPACING, strip[1] - KEEPOUT_SPACING,
+                    strip[2] + KEEPOUT_SPACING, strip[3] + KEEPOUT_SPACING)
+            cuts = []
+            seen = set()
+            for bx in range(near[0] // bucket, near[2] // bucket + 1):
+                for by in range(near[1] // bucket, near[3] // bucket + 1):
+                    for other in index.get((layer, bx, by), ()):
+                        if id(other) in seen:
+                            continue
+                        seen.add(id(other))
+                        if other[1] < near[2] and other[3] > near[0] and other[2] < near[3] and other[4] > near[1]:
+                            if horizontal:
+                                cuts.append((other[1] - KEEPOUT_SPACING, other[3] + KEEPOUT_SPACING))
+                            else:
+                                cuts.append((other[2] - KEEPOUT_SPACING, other[4] + KEEPOUT_SPACING))
+            low, high = (strip[0], strip[2]) if horizontal else (strip[1], strip[3])
+            position = low
+            for cut_low, cut_high in sorted(cuts) + [(high, high)]:
+                end = min(cut_low, high)
+                if end - position >= KEEPOUT_LEAST:
+                    # ends on the manufacturing grid
+                    a = -(-position // GRID) * GRID
+                    b = end // GRID * GRID
+                    if horizontal:
+                        keepouts.append((layer, a, strip[1], b, strip[3]))
+                    else:
+                        keepouts.append((layer, strip[0], a, strip[2], b))
+                position = max(position, cut_high)
+                if position >= high:
+                    break
+    return keepouts
+
+
+def add_blockages(head, keepouts):
+    """The head's lines with the keep-outs added to its BLOCKAGES section."""
+    if not keepouts:
+        return head
+    out = []
+    inside = False
+    found = False
+    for line in head:
+        words = line.split()
+        if words[:1] == ["BLOCKAGES"]:
+            out.append("BLOCKAGES %d ;\n" % (int(words[1]) + len(keepouts)))
+            inside = found = True
+            continue
+        if inside and words[:2] == ["END", "BLOCKAGES"]:
+            for layer, x1, y1, x2, y2 in keepouts:
+                out.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;\n" % (layer, x1, y1, x2, y2))
+            inside = False
+        out.append(line)
+    if not found:
+        fail("the edited design has no BLOCKAGES section")
+    return out
 
 
 def digest(lines):
@@ -395,8 +509,17 @@ def splice(args):
     free = read_names(args.free) - set(listed) if args.free else set()
     # The scratch session may add no cell, pin or blockage of its own.
     for name in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES"):
-        # a port of a held net is marked special in the scratch design
+        # a port of a held net is marked special in the scratch design,
+        # which also has blockages beside the clock wires
         routed_section = [line.replace(" + SPECIAL", "") for line in section(routed_head, name)]
+        if name == "BLOCKAGES":
+            routed_section = [line for line in routed_section if not line.strip().startswith("- LAYER")]
+            routed_section = [re.sub(r"^BLOCKAGES \d+", "BLOCKAGES", line) for line in routed_section]
+            edited_section = [re.sub(r"^BLOCKAGES \d+", "BLOCKAGES", line) for line in section(head, name)
+                              if not line.strip().startswith("- LAYER")]
+            if digest(edited_section) != digest(routed_section):
+                fail("the placement blockages of the routed scratch design differ from the edited ones")
+            continue
         if digest(section(head, name)) != digest(routed_section):
             fail("the %s section of the routed scratch design differs from the edited one" % name)
     if set(routed_order) != set(listed) | free:
@@ -449,6 +572,11 @@ def main():
     hold_parser.add_argument("--edited", required=True, help="DEF of the edited design")
     hold_parser.add_argument("--nets", required=True, help="file of the ECO's nets, one a line")
     hold_parser.add_argument("--free", help="file of routed nets that stay free to move")
+    hold_parser.add_argument("--free-use", action="append", default=[],
+                             help="routed nets of this use (such as CLOCK) stay free to move too")
+    hold_parser.add_argument("--free-out", required=True, help="file of all nets left free to move")
+    hold_parser.add_argument("--clock-keepout", action="store_true",
+                             help="block the track beside each long clock wire where it is free")
     hold_parser.add_argument("--out", required=True)
     splice_parser = commands.add_parser("splice")
     splice_parser.add_argument("--edited", required=True)
