@@ -385,8 +385,9 @@ congestion-map: cts
 	grep -E '^Total|GRT-0096|overflow' $(WORK)/congestion.log || { echo "congestion-map: no congestion report in $(WORK)/congestion.log"; exit 1; }
 	convert $(WORK)/congestion.png -resize 640x doc/pictures/congestion.png
 
-# picture of the final layout, scaled for the README
-PICTURE_DEF ?= $(FINAL_DIR)/gilia_ras.def
+# picture of the release's final layout (ECO 1's since release 1.2), scaled
+# for the README
+PICTURE_DEF ?= $(ECO1_WORK)/final/gilia_ras.def
 .PHONY: picture
 picture:
 	mkdir -p $(WORK)

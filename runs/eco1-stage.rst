@@ -2,7 +2,9 @@ eco1-stage: the functional ECO on release 1.1's routed layout
 =============================================================
 
 ECO 1 puts the MBIST group change (eco/eco1.patch, review eco1-review) into
-release 1.1's final layout without a new placement or clock tree. The stage
+release 1.1's final layout without a new placement or clock tree. Runs
+eco1-01 to eco1-08 below routed the touched nets with every other net free
+to move; eco1-09 to eco1-11, further down, hold the other nets. The stage
 has three parts. ``scripts/eco_plan.py`` simulates release 1.1's final
 netlist and the synthesis of the patched RTL with the same random values on
 every register, clock gate, macro output and input, finds the endpoints
@@ -157,8 +159,107 @@ the database's do-not-touch flag while the touched nets were routed. The
 router ended clean, and the final DEF was byte for byte route-09's
 (sha256 419e335a...): the flag does not stop this router from rewiring a
 neighbour, and the same 200 neighbours changed. The change was taken
-back. Holding the other nets as special wires in a scratch session, the
-other way to keep them, was not tried.
+back.
+
+Holding the other nets: eco1-09 to eco1-11
+-------------------------------------------
+
+The edits and the placement of eco1-07 stay; only the routing changed
+(commits 19da8e8 and 222bcb0). ``flow/eco1.tcl`` now stops after the
+edits and the legalisation, and writes the edited design as DEF with the
+list of the nets to route. ``scripts/eco_spots.py`` moves each new cell
+whose site another net's Metal1 covers, or whose signal pins have no free
+Metal2 column for a via, to the nearest open site, and lists the routed
+nets within 0.6 um of the new pins. ``scripts/eco_route_split.py hold``
+writes a scratch copy in which every other routed net is a special net
+drawn with exactly its rectangles and vias, which the router keeps and
+never moves; ``flow/eco1_route.tcl`` routes there; ``eco_route_split.py
+splice`` takes the wiring of the ECO's nets and of the listed nets back
+into the edited design, and ``flow/eco1_import.tcl`` reads it back. The
+release's timing ECO now runs only on a miss (``flow/eco1_timing.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 40 12 10 18
+
+   * - run
+     - commit
+     - change
+     - setup (ns)
+     - nets rerouted
+     - result
+   * - eco1-09
+     - 19da8e8
+     - other nets held as special nets; 89 new cells moved to open sites
+       (at most 21.8 um); 356 nets near the new pins free to move
+     - +0.040
+     - 855 (sign-off)
+     - sign-off: every check but the pending row passed, goal met; own
+       check of the clock tree failed: insertion 3.073 ns, skew 0.628 ns,
+       flop skew 0.440 ns at the slow corner
+   * - eco1-10
+     - (not committed)
+     - the clock nets, 8,917 of them, left free to move
+     - -0.020
+     - 1,957 (DEF)
+     - the router rewired 677 nets, and the timing ECO then added 158
+       cells; taken back
+   * - eco1-11
+     - 222bcb0
+     - layer blockages on the track beside each clock segment of 5 um
+       or more on Metal3 to Metal5, cut back near other wires (54,374)
+     - +0.048
+     - 859 (DEF)
+     - 0 router violations; clock insertion 2.968 ns; layout kept
+
+Nets rerouted marked DEF are 375 new, 215 removed, the nets whose pins
+changed and the nets whose wiring text changed, from a comparison of the
+NETS sections of the final DEFs with release 1.1's; the sign-off's count
+of eco1-09 was 2 below that comparison's 857.
+
+The cause of each step:
+
+* The first try of eco1-09 stopped in the router with no access point
+  for 97 pins: new cells sat under other nets' Metal1, or under Metal2
+  that left no via position over a pin. In eco1-07 the router had rewired
+  those neighbours (94 of its 200 rewired nets lay within 3 um of a new
+  cell; 77 more were beyond 10 um, on upper layers along the new long
+  wires). ``eco_spots.py`` judged 89 of the 375 new cells shut in.
+* Two more tries of eco1-09 stopped on the held copies: a special
+  rectangle is kept as a path along its centre line, so a patch whose
+  sides are both odd can't be read; grown by one unit it left 5,061
+  off-grid and 9 minimum-width markers that no route could mend. Such a
+  patch is now drawn as two overlapping rectangles one grid step shorter,
+  or, one step wide, grown by a step into another shape of its net. All
+  137,445 routed nets of route-09's ECO layout, held so, had the same
+  bounding boxes as the original wires (a read-back in the router's
+  database).
+* eco1-09: with the clock nets held as special nets, their non-default
+  spacing and the router's distance from clock wires were gone, and the
+  new nets took the free tracks beside them. The extracted coupling on
+  the clock nets rose from 3.37 pF (release 1.1; 3.66 pF in eco1-07) to
+  5.15 pF, up to 55 fF on one trunk net, mostly to the repair buffers'
+  nets of the new long wires, and the slow-corner insertion rose by
+  0.11 ns. The timing ECO stage, with its 0.05 ns setup aim, would have
+  added 38 hold buffers where nothing missed (setup +0.040 ns), so it now
+  runs only on a miss.
+* eco1-10: freed, the clock nets were rerouted wholesale.
+* eco1-11: the blockages kept the tracks beside the clock wires free, and
+  the coupling on the clock nets came back to 3.44 pF.
+
+From eco1-11's logs::
+
+    eco_spots: 375 new cells, 286 on open sites, 89 moved (largest move 21.8 um), 0 left shut; 356 nets near their pins left free to move
+    eco_route_split hold: 603 nets to route, 356 routed nets free to move (0 of them by their use), 146452 held as special nets (9966 of them without wiring)
+    eco_route_split hold: 54374 blockages beside clock wires, 993194 um long in all
+    eco_route_split splice: wiring of 603 ECO nets and 356 free nets taken from .../5_3_eco1_routed.def; 41 free nets moved
+    [INFO FLW-0970] ECO timing: setup 0.048 ns (slow), hold 0.184 ns (slow), 0.055 ns (fast)
+    [INFO FLW-0972] ECO timing: no miss, the routed design is kept as it is
+
+``eco_route_split.py`` was seen to fail on bad inputs: a net of the
+ECO's list that still had wiring, a listed net missing from the DEF, a
+scratch design with a new cell moved one site, and a list of nets that
+did not match the routed design each ended with an error and exit 1.
 
 The goals of the ECO's configuration (cells added at most 400, removed at
 most 215, moved 0, nets rerouted at most 900) were set from this plan
@@ -174,3 +275,10 @@ Not checked
   equivalence proof of the whole netlist covers that.
 * The placement's estimates drove the repair of the new cones; the routed
   timing was read only by the timing check and the sign-off.
+* ``eco_spots.py`` models pin access (Metal1 spacing to the cell's
+  shapes, one free Metal2 column over each pin); it is not the router's
+  own, and the nets near the new pins are left free for what it misses.
+  In the scratch copy the router doesn't see the held nets' non-default
+  rules; the blockages stand in for them beside long clock wires only,
+  and not on Metal2. The held copies were compared with the wires by
+  bounding box, not shape by shape.
