@@ -271,6 +271,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - eco1-stage.rst
+   * - eco1-09 to eco1-11
+     - 19da8e8 to 222bcb0
+     - the ECO's nets routed with every other net held as a special net; eco1-09 met the goal (855 nets rerouted, sign-off) but its clock insertion rose to 3.073 ns, eco1-10 freed the clock nets and rewired 677 nets, eco1-11 blocked the tracks beside long clock wires: insertion 2.968 ns, timing met with no repair
+     - +0.048 (flow)
+     - 0
+     - +0.055 (flow)
+     - 0
+     - 0
+     - 2.57
+     - eco1-stage.rst
    * - eco1-mbist, eco1-shift
      - c10672b
      - power and ir of MBIST and scan shift on the ECO's layout (MBIST 98.11 mW, drop 1.00% VDD, 0.98% VSS; shift 89.82 mW, 1.08%)
@@ -301,6 +311,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-03.rst
+   * - route-10
+     - 222bcb0
+     - clean checkout, release 1.1 rebuilt byte for byte and the ECO with the other nets held, whole sign-off of both recorded (SIGNOFF PASS at gilia_ras and at gilia_ras_eco1, 857 nets rerouted against 900) and every own check; release 1.2
+     - +0.048
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - route-10-release-signoff.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

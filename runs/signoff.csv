@@ -42,12 +42,12 @@ gilia_ras_eco1,die_area_um2,5.74986e+06
 gilia_ras_eco1,die_interval_at_8_slots,27.1425
 gilia_ras_eco1,excepted_endpoints,204
 gilia_ras_eco1,exceptions,15
-gilia_ras_eco1,hold_slack_ns,0.054003
+gilia_ras_eco1,hold_slack_ns,0.054225
 gilia_ras_eco1,max_delays_ns,6.25
 gilia_ras_eco1,outline_aspect,1.49396
 gilia_ras_eco1,period_ns,6.25
-gilia_ras_eco1,power_mw,112.188
-gilia_ras_eco1,setup_slack_ns,0.054145
+gilia_ras_eco1,power_mw,112.229
+gilia_ras_eco1,setup_slack_ns,0.047576
 gilia_ras_eco1,synth_cells,110861
 gilia_ras_eco1,timed_endpoints,163650
-gilia_ras_eco1,wire_length_um,1.10864e+07
+gilia_ras_eco1,wire_length_um,1.10924e+07

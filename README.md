@@ -10,38 +10,39 @@ host-link block. The block is one flat level, `gilia_ras`, in IHP SG13G2 at
 
 ![Routed layout](doc/pictures/layout.png)
 
-The final layout of release 1.2 (run route-09), drawn by `make picture`: the
-eight fail-store banks in facing pairs on the west, the crossbar strip, the
-3 x 2 slot array with its stack SRAMs on the north and south edges, and the
-result buffer at the east end of the middle band.
+The final layout of release 1.2 (run eco1-11, rebuilt in route-10), drawn
+by `make picture`: the eight fail-store banks in facing pairs on the west,
+the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north
+and south edges, and the result buffer at the east end of the middle band.
 
 ## Status
 
 Release 1.2 is release 1.1's routed layout with one functional change made
 by a scripted ECO: MBIST tests the memories in two groups of eight, and
-the slots and banks of the group that waits take no clock. From a clean
-checkout of commit 360d616, `make signoff SIGNOFF_ARGS=--record` (run
-route-09) rebuilt release 1.1's layout byte for byte, ended with
-`SIGNOFF PASS gilia_ras: 29 passed`, and built the ECO's layout on it.
-The ECO's sign-off passed 29 of its 30 checks, every target of the
-specification among them, and failed the goals check on one goal of its
-own: it rerouted 1,015 nets against a planned 900, because the plan left
-out nets that the sign-off counts. That miss stands in signoff/pending,
-so release 1.2 is **not signed off**, and `--release`, which allows nothing
-open, ended `SIGNOFF FAIL gilia_ras_eco1: 30 passed; failed: goals` on
-route-09's build (run release-03). Every
-own check passes on the ECO's layout. MBIST now draws 98.11 mW and drops
-1.00% on VDD and 0.98% on VSS (run eco1-mbist), inside the 1.6% share.
+the slots and banks of the group that waits take no clock. The ECO now
+routes its own nets with every other net held (runs eco1-09 to eco1-11).
+From a clean checkout of commit 222bcb0, `make signoff
+SIGNOFF_ARGS=--record` (run route-10) rebuilt release 1.1's layout byte
+for byte and ended with `SIGNOFF PASS gilia_ras: 29 passed` and
+`SIGNOFF PASS gilia_ras_eco1: 30 passed`, with every own check passing on
+both layouts; the ECO rerouted 857 nets against its goal of 900. MBIST
+draws 98.19 mW and drops 1.00% on VDD and 0.98% on VSS on this layout
+(run eco1-mbist), inside the 1.6% share.
 
 What is open:
 
-* The ECO's goal on rerouted nets (`gilia_ras_eco1:goals`, 1,015 against
-  900) is missed, as above.
+* `signoff run signoff/gilia_ras_eco1.toml --release` was not run on
+  route-10's build, and the hand-off views were not rebuilt from this
+  layout and checked; until both are, release 1.2 is not released. The
+  last `--release` (run release-03) was on the earlier ECO layout.
+* The targets table below is route-09's (the earlier ECO layout, eco1-07)
+  except where it names route-10 or eco1-11; the integration notes' figures
+  are also still route-09's.
 * signoff/pending keeps the MBIST drop of release 1.1's layout
-  (`gilia_ras-mbist:ir`, 1.82%), which `make` still builds and which still
-  misses; the release's layout is the ECO's.
-* The clock tree's margins at the slow corner stay thin: insertion
-  2.962 ns against 3.0 ns and flop skew 0.346 ns against 0.35 ns.
+  (`gilia_ras-mbist:ir`, 1.82%), which `make` still builds.
+* The clock tree's margins at the slow corner are thin: on eco1-11
+  insertion 2.968 ns against 3.0 ns and flop skew 0.350 ns against
+  0.35 ns.
 * Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
   kit's extra DRC rules and density were not run, and the SRAMs are black
   boxes to the decks.
@@ -60,15 +61,15 @@ eco1-shift on it. The runs are recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, both modes, every corner | no negative slack | +0.054 ns (func, slow); +1.791 ns typical, +2.347 ns fast; shift +3.220 ns at slow | sign-off slack |
+| setup, both modes, every corner | no negative slack | route-10: +0.048 ns (func, slow); route-09: +0.054 ns (func, slow); +1.791 ns typical, +2.347 ns fast; shift +3.220 ns at slow | sign-off slack |
 | hold, both modes, every corner | no negative slack | +0.054 ns (fast); +0.133 ns typical, +0.190 ns slow | sign-off slack |
 | idle standard-cell power | at most 15% of full load | 2.31% (1.874 of 81.118 mW) | check-power |
 | quarter-load power | at most 40% of full load | 38.39% (31.139 of 81.118 mW) | check-power |
 | flops behind clock gates | at least 90% | 99.59% (22,858 of 22,952) | check-gating |
 | no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against its access; all 12 runs pass on the patched RTL and on both netlists | sign-off bench and gatesim |
-| clock insertion delay | at most 3.0 ns | 2.962 ns slow, 1.227 ns fast | check-clock-tree |
+| clock insertion delay | at most 3.0 ns | route-10: 2.968 ns slow, 1.227 ns fast (route-09: 2.962) | check-clock-tree |
 | clock skew, flops and SRAM pins | at most 0.6 ns | 0.530 ns slow, 0.186 ns fast | check-clock-tree |
-| clock skew among flops | at most 0.35 ns (the plan's share) | 0.346 ns slow, 0.136 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns (the plan's share) | route-10: 0.350 ns slow, 0.134 ns fast (route-09: 0.346) | check-clock-tree |
 | hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
 | static IR drop, full load | 1.6% (2% at 1.25 x) | 1.308% VDD, 1.292% VSS at 112.19 mW | sign-off ir |
 | static IR drop, MBIST and scan shift | 1.6% | MBIST 1.001% VDD, 0.982% VSS; shift 1.083% VDD, 1.050% VSS | sign-off ir, variants gilia_ras_eco1-mbist and -shift |
@@ -79,7 +80,7 @@ eco1-shift on it. The runs are recorded in runs/.
 | coverage | 90% of lines and branches | 99.60% lines, 99.34% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; the five survivors of release 1.1 (run mutants-02) | sign-off mutants |
 | equivalence to the patched RTL | proved | 6 of 6 items against the patched synthesis, and 22,969 registers against the patched RTL | sign-off equiv, rtl |
-| ECO goals | cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900 | 375 added, 215 removed, 0 moved; **1,015 nets rerouted, missed** (signoff/pending) | sign-off frozen, goals |
+| ECO goals | cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900 | route-10: 375 added, 215 removed, 0 moved, 857 nets rerouted (route-09's layout: 1,015, missed) | sign-off frozen, goals |
 | MBIST and scan on the final netlist | pass | the 12 runs pass on both netlists, MBIST among them; all 16 chains shift | sign-off gatesim, check-scan |
 
 ## Documents
