@@ -88,7 +88,14 @@ from the new one, which the equivalence check found. The review of the
 change (eco1-review) found no functional fault; the testbench found the
 group 1 clock one cycle early (design review E3), which the patch fixes.
 
-Open at release 1.2: the ECO rerouted 1,015 nets against its planned 900
+Update (run route-10, commit 222bcb0): the ECO's routing was redone with
+every other net held (runs eco1-09 to eco1-11); from a clean checkout both
+``gilia_ras`` and ``gilia_ras_eco1`` end with SIGNOFF PASS, 857 nets
+rerouted against the goal of 900, and the row ``gilia_ras_eco1:goals`` is
+gone. ``--release`` and the hand-off views were not yet run on that
+layout, and the figures above are still route-09's.
+
+Open at route-09: the ECO rerouted 1,015 nets against its planned 900
 (signoff/pending ``gilia_ras_eco1:goals``), so release 1.2 is not signed
 off; release 1.1's layout, which ``make`` still builds, keeps its MBIST
 drop row ``gilia_ras-mbist:ir``; the clock tree's slow-corner margins
