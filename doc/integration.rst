@@ -9,34 +9,34 @@ Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it.
 
-These notes go with release 1.2 (commit 360d616, run route-09), whose
-sign-off ended with ``SIGNOFF FAIL gilia_ras_eco1 (not signed off): 29
-passed; failed: goals; not applicable: rebuilt, levels, faults, record``.
-The ECO's configuration is therefore OPEN, not PASS, on one goal of its
-own. The sign-off counted 1,015 rerouted nets against the ECO's goal of at
-most 900, and signoff/pending lists that miss as ``gilia_ras_eco1:goals``.
-Every check and every target of the specification passed. In the same run,
-release 1.1's layout was rebuilt byte for byte and signed off with
-``SIGNOFF PASS gilia_ras: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record``. Seven of the project's nine own
-checks passed on the ECO's layout in route-09. The floorplan check could
-not read a routed DEF's wires, and the four-state run gave MBIST 4,000
-cycles, too few for two groups. Both passed after their scripts were fixed
-(commit 7f0e5c3, run at commit 4045c33).
+These notes go with release 1.2, the build of commit 222bcb0 from a clean
+checkout in run route-10. There ``make signoff SIGNOFF_ARGS=--record``
+rebuilt release 1.1's layout byte for byte and ended with ``SIGNOFF PASS
+gilia_ras: 29 passed`` and ``SIGNOFF PASS gilia_ras_eco1: 30 passed``,
+and all nine of the project's own checks passed on both layouts. On the
+same build, ``signoff run signoff/gilia_ras_eco1.toml --release`` ended
+with ``SIGNOFF PASS gilia_ras_eco1: 31 passed`` (run release-04). The ECO
+met its own goals, with 857 rerouted nets against at most 900. The
+hand-off views were built from the ECO's final layout and passed
+``make check-handoff`` and ``make check-views`` (run release-04). The
+ECO's layout is that of run eco1-11; the earlier one of run route-09
+(commit 360d616) missed the goal on rerouted nets and is superseded.
 
 Release 1.2 changes only how MBIST runs. It is made as an ECO on the
 routed database of release 1.1 (commit 4eccf49, runs route-08 and
 release-02), whose final DEF is release 1.0's byte for byte, from run
-route-07 (commit 58c35a1). The ECO stage (``make eco1``, commit 360d616)
+route-07 (commit 58c35a1). The ECO stage (``make eco1``, commit 222bcb0)
 edits the new logic into that database and builds in
 ``build/gilia_ras_eco1``, while ``make`` alone still builds release 1.1's
 layout, which the ECO starts from.
 
-The ECO keeps the outline, the pins, the supply grid, the taps, the clock
-tree and the scan chains, so their figures are still those of route-07
-(the taps those of run taps-01). Every figure that the new cells and
-wiring can move, from timing, power, drop and wire length, is measured
-again on the ECO's final layout, and the hand-off views are built from it.
+The ECO keeps the outline, the pins, the supply grid, the taps, the cells
+and wires of the clock tree and the scan chains, so the figures of the
+outline, pins, grid and chains are still those of route-07 (the taps
+those of run taps-01). Every figure that the new cells and wiring can
+move, from timing, clock delays through the new coupling, power, drop
+and wire length, is measured again on the ECO's final layout, and the
+hand-off views are built from it.
 
 Changes in release 1.2
 ----------------------
@@ -54,12 +54,14 @@ controller. Their cones are taken from the synthesis of the patched RTL,
 218 cells that replace 215 cells of release 1.1. With the buffers and
 sizing of the new nets, 375 cells were added in all. No cell of release
 1.1 was moved or resized, and no flop or clock gate was added or removed.
-The router rerouted 603 nets, with no violation. The sign-off counts
-1,015 rerouted nets, because it also counts the nets of the removed cells
-and of the buffers on the new nets, and nets that the router rewired
-around the new wires. The ECO stage's own timing
-check then read +0.054 ns of setup slack at the slow corner and +0.054 ns
-of hold slack at the fast corner, so no timing repair was run.
+The router routed the 603 new and changed nets with every other net held
+as it was, except 356 nets near the new pins, which it could move and of
+which it moved 41; it left no violation. The sign-off counts 857 rerouted
+nets against the ECO's goal of at most 900, because it also counts the
+nets of the removed cells and of the cells whose pins changed. The ECO
+stage's own timing check then read +0.048 ns of setup slack at the slow
+corner and +0.055 ns of hold slack at the fast corner, so no timing repair
+was run (run eco1-11).
 
 What this means for the chip:
 
@@ -115,10 +117,10 @@ forwards none.
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
 limited to 3.0 ns and skew to 0.6 ns. The ECO kept release 1.1's tree, with
 every buffer and gate in its place, and its delays are timed again on the
-ECO's extraction (run route-09). There the ``clk`` tree reaches 2.962 ns
-at the slow corner and 1.227 ns at the fast one, with 0.530 and 0.186 ns
-of skew over flops and SRAM clock pins, and 0.346 and 0.136 ns among the
-flops alone. The ``pclk`` tree reaches 1.157 and 0.504 ns.
+ECO's extraction (run eco1-11, the layout that route-10 rebuilt). There
+the ``clk`` tree reaches 2.968 ns at the slow corner and 1.227 ns at the
+fast one, with 0.536 and 0.183 ns of skew over flops and SRAM clock pins,
+and 0.350 and 0.134 ns among the flops alone. The ``pclk`` tree reaches 1.157 and 0.504 ns.
 
 Resets
 ------
@@ -180,7 +182,7 @@ its own session with that corner's libraries and SPEF (slow 1.08 V and 125
 C with the slow extraction, typical 1.2 V and 25 C with the nominal one,
 fast 1.32 V and -40 C with the fast one). The figures are those that ``make
 handoff-views`` wrote into ``logs/arrivals_CORNER.log`` on the ECO's final
-layout, in run release-03.
+layout, in run release-04.
 The ECO added no register and kept the clock tree, so each group holds the
 same registers as in release 1.1.
 
@@ -193,18 +195,18 @@ same registers as in release 1.1.
      - ``pclk``, 69 APB registers, mean (range)
      - mean over all registers, ``clk`` / ``pclk``
    * - slow
-     - 2.647 (1.641 to 2.755)
-     - 2.624 (1.863 to 2.676)
+     - 2.647 (1.644 to 2.756)
+     - 2.623 (1.863 to 2.673)
      - 1.059 (0.296 to 1.102)
-     - 2.635 / 1.080
+     - 2.636 / 1.080
    * - typ
-     - 1.674 (1.040 to 1.727)
-     - 1.670 (1.194 to 1.701)
+     - 1.676 (1.043 to 1.729)
+     - 1.669 (1.195 to 1.701)
      - 0.677 (0.190 to 0.710)
-     - 1.681 / 0.687
+     - 1.682 / 0.687
    * - fast
-     - 1.108 (0.695 to 1.132)
-     - 1.116 (0.810 to 1.135)
+     - 1.110 (0.698 to 1.135)
+     - 1.115 (0.810 to 1.134)
      - 0.458 (0.130 to 0.480)
      - 1.130 / 0.465
 
@@ -221,8 +223,8 @@ The Liberty models count from the bare pin instead, because the chip puts
 its own driver in front of it (see Hand-off views). Their clock-tree arcs
 are earlier than the table by the delay of the ``sg13g2_buf_2``. Taken as
 the difference between the table's means and the model sessions' means, it
-is 0.089, 0.055 and 0.034 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on
-``pclk`` at the slow, typical and fast corners (run release-03). Release
+is 0.089, 0.055 and 0.033 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on
+``pclk`` at the slow, typical and fast corners (run release-04). Release
 1.0 gave the model sessions' arrivals here, which were early by just that
 much. If the chip's driver of ``clk`` or ``pclk`` is faster or slower than
 an ``sg13g2_buf_2`` into our pin, the arrivals move by the difference.
@@ -287,7 +289,7 @@ The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
 full-load power, since static drop scales with current. On the ECO's layout
 the sign-off gives 1.31% (15.7 mV) on VDD and 1.29% (15.5 mV) on VSS at
-its full-load power of 112.19 mW (typical corner, run route-09). The
+its full-load power of 112.23 mW (typical corner, run route-10). The
 worst point of each rail is given in the drop table below. The drop in the
 chip's own grid down to the taps adds to the block's, so the chip must
 budget its share separately.
@@ -324,49 +326,49 @@ configuration with its run as the workload (``make power-mbist-eco1`` and
      - 15,466 to 31,753
      - 160, 50
      - typical, sign-off extraction
-     - 112.19
-     - 107.41
-     - 29.01
+     - 112.23
+     - 107.45
+     - 28.99
      - 4.78
-     - sign-off, route-09
+     - sign-off, route-10
    * - full load
      - ``+test=workload``
      - 15,184 to 31,091
      - 160, 50
      - typical, nominal extraction
-     - 85.694
-     - 81.118
-     - 28.878
+     - 85.733
+     - 81.157
+     - 28.863
      - 4.576
-     - power check, route-09
+     - power check, eco1-11
    * - quarter load
      - ``+test=quarter``
      - 5,984 to 29,228
      - 160, 50
      - typical, nominal extraction
-     - 32.117
-     - 31.139
-     - 11.844
+     - 32.134
+     - 31.156
+     - 11.835
      - 0.978
-     - power check, route-09
+     - power check, eco1-11
    * - idle
      - ``+test=idle``
      - 1,966 to 33,216
      - 160, 50
      - typical, nominal extraction
+     - 1.878
      - 1.876
-     - 1.874
-     - 1.622
+     - 1.624
      - 0.002
-     - power check, route-09
+     - power check, eco1-11
    * - MBIST
      - ``+test=mbist``, its first test, at idle
      - 1,747 to 33,872
      - 160, 50
      - typical, sign-off extraction
-     - 98.11
-     - 69.92
-     - 22.90
+     - 98.19
+     - 70.00
+     - 22.89
      - 28.19
      - sign-off, eco1-mbist
    * - scan shift
@@ -374,9 +376,9 @@ configuration with its run as the workload (``make power-mbist-eco1`` and
      - 63,230 to 104,190
      - 25, 25
      - typical, sign-off extraction
-     - 89.82
-     - 81.77
-     - 15.26
+     - 89.85
+     - 81.80
+     - 15.25
      - 8.05
      - sign-off, eco1-shift
 
@@ -386,7 +388,7 @@ figures are estimates from the kit's Liberty, and so are the sign-off's,
 which reads the same models. Leakage is 0.034 to 0.035 mW in each run.
 
 Quarter load draws 38.39% of the full-load cell power and idle 2.31%, by
-the power check's figures (run route-09).
+the power check's figures (run eco1-11, on the layout of route-10).
 
 The MBIST window is the first test of ``+test=mbist``, which starts at idle
 with a record held at the port until it ends. It opens at the first ``clk``
@@ -432,10 +434,10 @@ all six slots' flops took the clock though no slot searched. Now a cycle
 accesses only the eight memories of one group, and the slots and banks of
 the group that waits take no clock. The gates of the scheduler, the result
 buffer, ingest and the crossbar still open for the whole test. On the ECO's
-layout MBIST draws 98.11 mW (run eco1-mbist), and the chip's supply must
+layout MBIST draws 98.19 mW (run eco1-mbist), and the chip's supply must
 carry it (about 81.8 mA at 1.2 V) for the 32.2 us that a test takes. Scan
-shift draws 89.82 mW (run eco1-shift), with both clocks at 25 MHz. Full
-load, at 112.19 mW (run route-09), now draws the most of any mode.
+shift draws 89.85 mW (run eco1-shift), with both clocks at 25 MHz. Full
+load, at 112.23 mW (run route-10), now draws the most of any mode.
 
 Both test-mode figures come from the sign-off's power check, which counts
 the flops' default clock-pin tables on top of their state tables as run
@@ -456,25 +458,25 @@ The static drop of each mode, from the ten taps above:
      - worst VSS point (um)
      - run
    * - full load
-     - 112.19
-     - 1.3075% (15.7 mV)
-     - 1.2917% (15.5 mV)
+     - 112.23
+     - 1.3077% (15.7 mV)
+     - 1.292% (15.5 mV)
      - 2904.53, 1451.03, east edge, a flop of slot 2's cache
      - 2868.92, 1470.12, east edge, a clock leaf buffer
-     - route-09
+     - route-10
    * - MBIST
-     - 98.11
-     - 1.0006% (12.0 mV)
-     - 0.98225% (11.8 mV)
+     - 98.19
+     - 1.0014% (12.0 mV)
+     - 0.98242% (11.8 mV)
      - 1239.12, 1942.41, the clock trunk on the north edge
      - 985.68, 1318.83, a clock leaf of the scheduler
      - eco1-mbist
    * - scan shift
-     - 89.82
-     - 1.0832% (13 mV)
-     - 1.0496% (12.6 mV)
+     - 89.85
+     - 1.0835% (13 mV)
+     - 1.0498% (12.6 mV)
      - 2898.31, 1368.64, east edge, a clock leaf of slot 2's cache
-     - 2870.25, 1463.13, east edge, a cell of slot 2's cache
+     - 2862.00, 1463.25, east edge, a clock buffer of slot 2's cache
      - eco1-shift
 
 In release 1.1 MBIST went over the 1.6% share on both rails, with 1.82%,
@@ -493,9 +495,9 @@ Layers
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
 its grid, and it blocks those layers over its whole area. TopMetal2 is the
 chip's, and the chip may route over the block on it. On the ECO's layout
-the signal wires lie on Metal2 to Metal5, with 1,943.8, 3,266.1, 3,222.3
-and 2,654.3 mm on them (11,086.4 mm in all), and none on Metal1 or
-TopMetal1 (run route-09).
+the signal wires lie on Metal2 to Metal5, with 1,938.2, 3,242.7, 3,228.6
+and 2,682.9 mm on them (11,092.4 mm in all), and none on Metal1 or
+TopMetal1 (run route-10).
 Release 1.1 had 1,940, 3,258, 3,203 and 2,628 mm on Metal2 to Metal5
 (11,029 mm in all) and none on Metal1 or TopMetal1 (run route-07).
 
@@ -521,8 +523,8 @@ Every memory of a group takes the same operation in the same cycle, and
 the other group's memories are not enabled while a march runs. The slots
 and banks of the group that waits take no clock then. A test takes 5,146
 ``clk`` cycles from the ``bist_start`` rise to ``bist_done`` in the bench
-run ``+test=mbist`` on the ECO's patched sources (commit 360d616, as in
-run eco1-bench), about 32.2 us at 160 MHz. The interface allows 2 x 10 x
+run ``+test=mbist`` on the ECO's patched sources (the sign-off's bench of
+run route-10, commit 222bcb0, as in run eco1-bench), about 32.2 us at 160 MHz. The interface allows 2 x 10 x
 256 + 40 = 5,160 cycles, and release 1.1 took 2,578 (run route-07).
 ``bist_done`` then rises, and ``bist_fail`` shows whether any read
 differed, in either group. The memories hold no useful data afterwards,
@@ -553,7 +555,7 @@ pin                     in scan test
 With ``test_mode`` at 1 the reset pins reach every flop's reset, so they
 have recovery and removal checks. At the smallest slews the slow shift
 model asks that ``rst_n`` be released at least 3.00 ns before the ``clk``
-pin's edge and held 1.71 ns after it (run release-03), and the tester must
+pin's edge and held 1.72 ns after it (run release-04), and the tester must
 not move it during shift. The SRAMs are not in the chains. Their enables
 come from flops that shift, so they may be accessed during shift and hold
 no useful data after scan test.
@@ -574,7 +576,8 @@ whether it inverts, for example::
 
 Instance names are escaped as in the final DEF. On the ECO's final netlist,
 ``make check-scan`` shifted 64 bits through each of the 16 chains with no
-error and ended with ``scan shift: pass`` (run route-09).
+error and ended with ``scan shift: pass`` (run eco1-11, in the working
+build whose final DEF equals route-10's).
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
@@ -688,7 +691,8 @@ constraints as they stand, with both clocks at 40 ns, ``test_mode`` held at
 arcs as the functional models of their corner.
 
 The worst slack in each model's session is given below beside the
-sign-off's of release 1.2 for the same mode and corner. There is no typical
+sign-off's of release 1.2 (run route-10) for the same mode and corner,
+and the sessions are those of run release-04. There is no typical
 shift model. The sessions time without the driving cells, so the two need
 not agree.
 
@@ -703,32 +707,32 @@ not agree.
      - session hold
    * - func
      - slow
-     - +0.054
-     - +0.190
-     - +0.054
-     - +0.186
+     - +0.048
+     - +0.183
+     - +0.048
+     - +0.184
    * - func
      - typ
-     - +1.791
-     - +0.133
-     - +1.626
-     - +0.117
+     - +1.801
+     - +0.132
+     - +1.625
+     - +0.115
    * - func
      - fast
-     - +2.347
+     - +2.354
      - +0.054
-     - +2.324
-     - +0.054
+     - +2.323
+     - +0.055
    * - shift
      - slow
      - +3.220
-     - +0.190
+     - +0.183
      - +3.258
-     - +0.186
+     - +0.184
    * - shift
      - typ
      - +3.428
-     - +0.133
+     - +0.132
      - (no model)
      - (no model)
    * - shift
@@ -736,7 +740,7 @@ not agree.
      - +3.546
      - +0.054
      - +3.558
-     - +0.054
+     - +0.055
 
 All slacks are in ns.
 
@@ -746,7 +750,7 @@ SDC. Each port's reference is then a fixed register clock pin, the one
 nearest the mean arrival at both corners, and the file no longer needs the
 sign-off's helper. The name of the slow library is taken out of the
 ``set_driving_cell`` lines, so that the file can be read at any one
-corner. The shift file is large (7.8 MB in run release-03) because its
+corner. The shift file is large (7.8 MB in run release-04) because its
 crossing bounds list every register by name.
 
 The scan view is traced on the ECO's final netlist, from each ``scan_in``
@@ -778,7 +782,7 @@ budget counts from ``clk``, and it also reaches the scan enables of chain
 hold check. The models hold plain setup and hold arcs of ``scan_en``
 against ``pclk`` instead
 (-0.313 and 0.578 ns at the smallest slews in the slow functional model
-of run release-03),
+of run release-04),
 which the chip's timing would judge by whatever relation its clocks have.
 The layout flow's multicycle of six core periods on ``scan_en`` can't be
 held in a Liberty model either, so its setup arc against ``clk`` is a
@@ -820,8 +824,9 @@ unreadable file. These are its checks.
   exactly one chain.
 
 On the ECO's build, ``make handoff check-handoff`` built all 15 views,
-and the check closed with ``16 passed, 0 failed`` (run release-03). The
-views were built in a working build whose final DEF equals route-09's.
+and the check closed with ``16 passed, 0 failed`` (run release-04). The
+views were built in a working build whose final DEF equals route-10's
+(sha256 43a61162...).
 The handed-off GDS is the file that release 1.2's sign-off reads, since
 both take the ECO's final stage. Release 1.1's check (route-08's build)
 closed with ``16 passed, 0 failed``.
@@ -856,7 +861,7 @@ drop), the bound inside the block is the sign-off's and not the chip's.
 Pulse width and minimum period arcs are not compared.
 
 On the ECO's views, ``make check-views`` closed with ``views: 3564
-passed, 0 failed`` (run release-03), and the largest difference of an arc
+passed, 0 failed`` (run release-04), and the largest difference of an arc
 that agreed was 8 ps. Its pessimistic arcs were the single-cycle setup of
 ``scan_en`` against ``clk`` in the functional models (31.249 to 31.250 ns
 more than the flat multicycle path), the hold of ``scan_en`` against
@@ -961,14 +966,16 @@ Weaknesses
   ``rec_valid``'s buffer. The cause is the load window of the netlist
   simulation, which moved with the testbench. The full-load window was
   15,341 to 29,828 ns in power-01's check and 15,184 to 31,091 ns in
-  power-02's. On the ECO's layout the ratio is 38.39% (run route-09)
+  power-02's. On the ECO's layout the ratio is 38.39% (run eco1-11)
   against the 40% limit, and it can move again with the next testbench
   change.
 * The clock tree has little margin at the slow corner. On route-07 flop
   skew stood at 0.344 ns against the 0.35 ns share that the design
   specification gives it, and insertion at 2.953 ns against 3.0 ns. The ECO
-  kept that tree, and on its layout they are 0.346 ns and 2.962 ns (run
-  route-09).
+  kept that tree, and on its layout they are 0.350 ns, at the share, and
+  2.968 ns (run eco1-11). The ECO's own wiring beside the clock nets moved
+  them: with the tracks beside the clock wires left free they came within
+  the limits, and without (run eco1-09) they were 0.440 and 3.073 ns.
   In a trial build, keeping the port nets out of timing repair after the
   tree moved the flop skew past its share. That build's clock-tree figures
   were not kept with its run. A rebuild of release 1.1's layout, which the
@@ -989,8 +996,8 @@ Weaknesses
 * The setup arcs of ``rst_n``, ``presetn`` and ``bist_start``, and in the
   functional models those of ``scan_en`` against ``pclk``, are clocked
   checks at the pin, while flat timing bounds these paths without clock
-  latency. At the slow corner the model lets ``rst_n`` arrive 2.13 ns
-  later than the block's bound does (run release-03). The chip must time
+  latency. At the slow corner the model lets ``rst_n`` arrive 2.15 ns
+  later than the block's bound does (run release-04). The chip must time
   these inputs as asynchronous and not read the arcs as a bound.
 * The views themselves were not put through the sign-off, beyond the GDS,
   which is the file that release 1.2's DRC and LVS read. The LEF was not

@@ -685,8 +685,8 @@ be compared with 1.25 times full load. With all 16 SRAMs in one march and
 every slot clocked, release 1.1 drew 213.08 mW in MBIST, and its static
 drop of 1.82% missed the 1.6% share (run modes-01). That miss is why
 MBIST now tests the groups in turn. Release 1.2 draws
-98.11 mW in MBIST, with a drop of 1.00% on VDD and 0.98% on VSS (run
-eco1-mbist, variant gilia_ras_eco1-mbist).
+98.19 mW in MBIST, with a drop of 1.00% on VDD and 0.98% on VSS (run
+eco1-mbist on eco1-11's layout, variant gilia_ras_eco1-mbist).
 
 Floorplan
 ---------

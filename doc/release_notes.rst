@@ -10,11 +10,10 @@ each run has its record in Runs.
 Release 1.2
 -----------
 
-Release 1.2 is the build of commit 360d616 in run route-09, from a clean
-checkout, with the ECO's own checks finished at commit 4045c33. It
-changes only
-how MBIST runs, and it is made as an ECO on the routed layout of release
-1.1.
+Release 1.2 is the build of commit 222bcb0 in run route-10, from a clean
+checkout, with the release bars and the hand-off views of run release-04.
+It changes only how MBIST runs, and it is made as an ECO on the routed
+layout of release 1.1.
 
 In release 1.1, MBIST ran one March C- over all 16 SRAMs at once, and
 ``bist_active`` opened the unit clock gate of every slot and bank, so every
@@ -69,37 +68,40 @@ release's own timing ECO and final stages.
 =====================================  ===============================================================
 figure                                 release 1.2
 =====================================  ===============================================================
-MBIST power, typical corner            98.11 mW, against 213.08 mW at release 1.1 (run eco1-mbist)
+MBIST power, typical corner            98.19 mW, against 213.08 mW at release 1.1 (run eco1-mbist)
 MBIST static IR drop, VDD and VSS      1.00% and 0.98%, within the 1.6% share (run eco1-mbist)
-scan shift power and drop              89.82 mW, 1.08% and 1.05% (run eco1-shift)
+scan shift power and drop              89.85 mW, 1.08% and 1.05% (run eco1-shift)
+full-load power and drop               112.23 mW, 1.31% and 1.29% (run route-10)
 cells of the ECO                       119 endpoints changed, 375 cells added, 215 removed, none
-                                       moved, 1,015 nets rerouted (run route-09)
-MBIST cycles, ``+test=mbist``          5,146, within 5,160 (route-09's bench check)
+                                       moved, 857 nets rerouted (run route-10)
+setup and hold, worst                  +0.048 ns (slow), +0.054 ns (fast) (run route-10)
+clock tree, slow corner                insertion 2.968 ns, flop skew 0.350 ns (run eco1-11)
+MBIST cycles, ``+test=mbist``          5,146, within 5,160 (route-10's bench check)
 sign-off                               ``gilia_ras``: SIGNOFF PASS, 29 passed (release 1.1's layout);
-                                       ``gilia_ras_eco1``: 29 checks passed, goals failed on
-                                       nets_rerouted (run route-09); ``--release``: SIGNOFF
-                                       FAIL on that goal alone, 30 passed (run release-03)
+                                       ``gilia_ras_eco1``: SIGNOFF PASS, 30 passed (run route-10);
+                                       ``--release``: SIGNOFF PASS, 31 passed (run release-04)
+hand-off views                         16 passed; 3,564 arcs passed (run release-04)
 =====================================  ===============================================================
 
-The ECO stage took seven runs (eco1-01 to eco1-07): the first left setup
+The ECO stage took eleven runs. In eco1-01 to eco1-07 the router rerouted
+the touched nets on the release's routed database: the first left setup
 missed by up to 14 ns on the new paths into the unit gates and SRAM
 enables, and one reused a net that random patterns could not tell apart
-from the new one, which the equivalence check found. The review of the
-change (eco1-review) found no functional fault; the testbench found the
-group 1 clock one cycle early (design review E3), which the patch fixes.
+from the new one, which the equivalence check found. eco1-07's layout was
+signed off in run route-09 but rerouted 1,015 nets against the goal of
+900, and ``--release`` failed on that goal alone (run release-03). In
+eco1-08 a do-not-touch flag on the other nets changed nothing. In
+eco1-09 to eco1-11 the ECO's nets are routed with every other net held as
+it was; eco1-09 met the goal, but its new wires took the tracks beside the
+clock wires and the slow-corner insertion rose to 3.073 ns, and eco1-11
+kept those tracks free (run eco1-stage). The review of the change
+(eco1-review) found no functional fault; the testbench found the group 1
+clock one cycle early (design review E3), which the patch fixes.
 
-Update (run route-10, commit 222bcb0): the ECO's routing was redone with
-every other net held (runs eco1-09 to eco1-11); from a clean checkout both
-``gilia_ras`` and ``gilia_ras_eco1`` end with SIGNOFF PASS, 857 nets
-rerouted against the goal of 900, and the row ``gilia_ras_eco1:goals`` is
-gone. ``--release`` and the hand-off views were not yet run on that
-layout, and the figures above are still route-09's.
-
-Open at route-09: the ECO rerouted 1,015 nets against its planned 900
-(signoff/pending ``gilia_ras_eco1:goals``), so release 1.2 is not signed
-off; release 1.1's layout, which ``make`` still builds, keeps its MBIST
-drop row ``gilia_ras-mbist:ir``; the clock tree's slow-corner margins
-(insertion 2.962 ns, flop skew 0.346 ns); and the weaknesses that
+Open at release 1.2: release 1.1's layout, which ``make`` still builds,
+keeps its MBIST drop row ``gilia_ras-mbist:ir``; the clock tree's
+slow-corner margins are thin (insertion 2.968 ns against 3.0 ns, flop
+skew 0.350 ns against the plan's 0.35 ns); and the weaknesses that
 release 1.1 listed.
 
 Release 1.1

@@ -282,8 +282,8 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 2.57
      - eco1-stage.rst
    * - eco1-mbist, eco1-shift
-     - c10672b
-     - power and ir of MBIST and scan shift on the ECO's layout (MBIST 98.11 mW, drop 1.00% VDD, 0.98% VSS; shift 89.82 mW, 1.08%)
+     - c10672b, 222bcb0
+     - power and ir of MBIST and scan shift on the ECO's layout, first on eco1-07's and again on eco1-11's (MBIST 98.19 mW, drop 1.00% VDD, 0.98% VSS; shift 89.85 mW, 1.08% VDD, 1.05% VSS)
      - -
      - -
      - -
@@ -293,7 +293,7 @@ flow's own extraction and the route gate; the others from the sign-off.
      - eco1-modes.rst
    * - route-09
      - 360d616
-     - clean checkout, release 1.1 rebuilt byte for byte and the ECO on it, whole sign-off of both recorded (SIGNOFF PASS at gilia_ras; gilia_ras_eco1 passed 29 checks and missed its goal nets_rerouted, 1,015 against 900) and every own check; release 1.2
+     - clean checkout, release 1.1 rebuilt byte for byte and the ECO on it, whole sign-off of both recorded (SIGNOFF PASS at gilia_ras; gilia_ras_eco1 passed 29 checks and missed its goal nets_rerouted, 1,015 against 900) and every own check; release 1.2 until route-10
      - +0.054
      - 0
      - +0.054
@@ -303,7 +303,7 @@ flow's own extraction and the route gate; the others from the sign-off.
      - route-09-release-signoff.rst
    * - release-03
      - a8a24f9
-     - sign-off of gilia_ras_eco1 with the release bars on route-09's build (SIGNOFF FAIL on the goal nets_rerouted alone, 30 passed, record 28 of 28), and the hand-off views with their checks (16 and 3,564 passed); release 1.2
+     - sign-off of gilia_ras_eco1 with the release bars on route-09's build (SIGNOFF FAIL on the goal nets_rerouted alone, 30 passed, record 28 of 28), and the hand-off views with their checks (16 and 3,564 passed); release 1.2 until route-10
      - +0.054
      - 0
      - +0.054
@@ -321,6 +321,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - route-10-release-signoff.rst
+   * - release-04
+     - a99d93f
+     - sign-off of gilia_ras_eco1 with the release bars on route-10's build (SIGNOFF PASS, 31 passed, record 28 of 28), and the hand-off views of that layout with their checks (16 and 3,564 passed); release 1.2
+     - +0.048
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - release-04.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

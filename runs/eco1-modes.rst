@@ -65,7 +65,7 @@ drop VDD / VSS (%)     1.822/1.817  1.001/0.982  1.109/1.074    1.083/1.050
 
 MBIST lost 115 mW, 54%, and its drop is now under the 1.6% share on both
 rails, with 0.6 points in hand. The largest power of any mode is now full
-load's (112.19 mW in route-09's sign-off). The worst points moved from the stack SRAMs on
+load's (112.23 mW in route-10's sign-off, 112.19 mW in route-09's). The worst points moved from the stack SRAMs on
 the north and south edges to the clock trunk on the north edge and a leaf
 of the scheduler's tree, since the memories now draw much less.
 

@@ -19,30 +19,27 @@ and south edges, and the result buffer at the east end of the middle band.
 
 Release 1.2 is release 1.1's routed layout with one functional change made
 by a scripted ECO: MBIST tests the memories in two groups of eight, and
-the slots and banks of the group that waits take no clock. The ECO now
-routes its own nets with every other net held (runs eco1-09 to eco1-11).
-From a clean checkout of commit 222bcb0, `make signoff
-SIGNOFF_ARGS=--record` (run route-10) rebuilt release 1.1's layout byte
-for byte and ended with `SIGNOFF PASS gilia_ras: 29 passed` and
-`SIGNOFF PASS gilia_ras_eco1: 30 passed`, with every own check passing on
-both layouts; the ECO rerouted 857 nets against its goal of 900. MBIST
-draws 98.19 mW and drops 1.00% on VDD and 0.98% on VSS on this layout
-(run eco1-mbist), inside the 1.6% share.
+the slots and banks of the group that waits take no clock. The ECO routes
+its own nets with every other net held (runs eco1-09 to eco1-11). From a
+clean checkout of commit 222bcb0, `make signoff SIGNOFF_ARGS=--record`
+(run route-10) rebuilt release 1.1's layout byte for byte and ended with
+`SIGNOFF PASS gilia_ras: 29 passed` and `SIGNOFF PASS gilia_ras_eco1: 30
+passed`, with every own check passing on both layouts; the ECO rerouted
+857 nets against its goal of 900. On that build `signoff run
+signoff/gilia_ras_eco1.toml --release` ended with `SIGNOFF PASS
+gilia_ras_eco1: 31 passed`, and the hand-off views built from the ECO's
+layout passed `make check-handoff` (16 passed) and `make check-views`
+(3,564 passed) (run release-04). MBIST draws 98.19 mW and drops 1.00% on
+VDD and 0.98% on VSS on this layout (run eco1-mbist), inside the 1.6%
+share.
 
 What is open:
 
-* `signoff run signoff/gilia_ras_eco1.toml --release` was not run on
-  route-10's build, and the hand-off views were not rebuilt from this
-  layout and checked; until both are, release 1.2 is not released. The
-  last `--release` (run release-03) was on the earlier ECO layout.
-* The targets table below is route-09's (the earlier ECO layout, eco1-07)
-  except where it names route-10 or eco1-11; the integration notes' figures
-  are also still route-09's.
 * signoff/pending keeps the MBIST drop of release 1.1's layout
   (`gilia_ras-mbist:ir`, 1.82%), which `make` still builds.
-* The clock tree's margins at the slow corner are thin: on eco1-11
-  insertion 2.968 ns against 3.0 ns and flop skew 0.350 ns against
-  0.35 ns.
+* The clock tree's margins at the slow corner are thin: insertion
+  2.968 ns against 3.0 ns and flop skew 0.350 ns against 0.35 ns
+  (eco1-11).
 * Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
   kit's extra DRC rules and density were not run, and the SRAMs are black
   boxes to the decks.
@@ -54,33 +51,34 @@ change, which the build applies to a copy.
 
 ## Targets
 
-Every figure is from the ECO's final layout of release 1.2: the sign-off
-of `gilia_ras_eco1` in run route-09 (commit 360d616) and the own checks
-on the same layout, and the test modes from runs eco1-mbist and
-eco1-shift on it. The runs are recorded in runs/.
+Every figure is from the ECO's final layout of release 1.2 (run eco1-11,
+rebuilt byte for byte in run route-10 from commit 222bcb0): the sign-off
+of `gilia_ras_eco1` in route-10, the own checks on the same layout, and the
+test modes from runs eco1-mbist and eco1-shift on it (runs/eco1-modes.rst).
+The runs are recorded in runs/.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, both modes, every corner | no negative slack | route-10: +0.048 ns (func, slow); route-09: +0.054 ns (func, slow); +1.791 ns typical, +2.347 ns fast; shift +3.220 ns at slow | sign-off slack |
-| hold, both modes, every corner | no negative slack | +0.054 ns (fast); +0.133 ns typical, +0.190 ns slow | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.31% (1.874 of 81.118 mW) | check-power |
-| quarter-load power | at most 40% of full load | 38.39% (31.139 of 81.118 mW) | check-power |
+| setup, both modes, every corner | no negative slack | +0.048 ns func slow, +1.801 ns typical, +2.354 ns fast; shift +3.220 ns slow | sign-off slack |
+| hold, both modes, every corner | no negative slack | +0.054 ns fast, +0.132 ns typical, +0.183 ns slow (both modes) | sign-off slack |
+| idle standard-cell power | at most 15% of full load | 2.31% (1.876 of 81.157 mW) | check-power |
+| quarter-load power | at most 40% of full load | 38.39% (31.156 of 81.157 mW) | check-power |
 | flops behind clock gates | at least 90% | 99.59% (22,858 of 22,952) | check-gating |
 | no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against its access; all 12 runs pass on the patched RTL and on both netlists | sign-off bench and gatesim |
-| clock insertion delay | at most 3.0 ns | route-10: 2.968 ns slow, 1.227 ns fast (route-09: 2.962) | check-clock-tree |
-| clock skew, flops and SRAM pins | at most 0.6 ns | 0.530 ns slow, 0.186 ns fast | check-clock-tree |
-| clock skew among flops | at most 0.35 ns (the plan's share) | route-10: 0.350 ns slow, 0.134 ns fast (route-09: 0.346) | check-clock-tree |
+| clock insertion delay | at most 3.0 ns | 2.968 ns slow, 1.227 ns fast | check-clock-tree |
+| clock skew, flops and SRAM pins | at most 0.6 ns | 0.536 ns slow, 0.183 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns (the plan's share) | 0.350 ns slow, 0.134 ns fast | check-clock-tree |
 | hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
-| static IR drop, full load | 1.6% (2% at 1.25 x) | 1.308% VDD, 1.292% VSS at 112.19 mW | sign-off ir |
-| static IR drop, MBIST and scan shift | 1.6% | MBIST 1.001% VDD, 0.982% VSS; shift 1.083% VDD, 1.050% VSS | sign-off ir, variants gilia_ras_eco1-mbist and -shift |
-| largest power of any mode | none | 112.19 mW at full load; MBIST 98.11 mW (was 213.08 mW), shift 89.82 mW, typical corner | sign-off power |
+| static IR drop, full load | 1.6% (2% at 1.25 x) | 1.308% VDD, 1.292% VSS at 112.23 mW | sign-off ir |
+| static IR drop, MBIST and scan shift | 1.6% | MBIST 1.001% VDD, 0.982% VSS; shift 1.084% VDD, 1.050% VSS | sign-off ir, variants gilia_ras_eco1-mbist and -shift |
+| largest power of any mode | none | 112.23 mW at full load; MBIST 98.19 mW (213.08 mW in release 1.1), shift 89.85 mW, typical corner | sign-off power |
 | throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
-| routing | no overflow, no router violation | 0 violations | check-route |
+| routing | no overflow, no router violation | 0 violations | sign-off routing, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.60% lines, 99.34% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; the five survivors of release 1.1 (run mutants-02) | sign-off mutants |
-| equivalence to the patched RTL | proved | 6 of 6 items against the patched synthesis, and 22,969 registers against the patched RTL | sign-off equiv, rtl |
-| ECO goals | cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900 | route-10: 375 added, 215 removed, 0 moved, 857 nets rerouted (route-09's layout: 1,015, missed) | sign-off frozen, goals |
+| mutants | 85% of all, 70% in control | 29 of 30, 16 of 20; the five survivors of release 1.1 (run mutants-02) | sign-off mutants |
+| equivalence to the patched RTL | proved | 22,969 registers, 72 outputs and 3,552 macro inputs against the patched synthesis and against the patched RTL | sign-off equiv, rtl |
+| ECO goals | cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900 | 375 added, 215 removed, 0 moved, 857 nets rerouted | sign-off frozen, goals |
 | MBIST and scan on the final netlist | pass | the 12 runs pass on both netlists, MBIST among them; all 16 chains shift | sign-off gatesim, check-scan |
 
 ## Documents
