@@ -521,10 +521,14 @@ ECO1_CHECK_VARIABLES := CHECKS_DIR=$(ECO1_WORK)/checks DESIGN_SOURCES=$(ECO1_SOU
   SCAN_RECORD=$(RESULTS)/scan_chains.txt TAPS_CONFIG=$(ECO1_CONFIG) TAPS_LAYOUT=$(ECO1_FINAL)/gilia_ras.def
 
 .PHONY: signoff-eco1 eco1-checks power-mbist-eco1 power-shift-eco1
+# The ECO was made for the MBIST drop, so its sign-off also runs the
+# MBIST and scan shift variants, whose drop must stay within the share.
 signoff-eco1: eco1
 	@status=0; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory power-mbist-eco1 || status=1; \
+	$(MAKE) --no-print-directory power-shift-eco1 || status=1; \
 	exit $$status
 
 # The route gate reads the violations of the ECO's last routing step.

@@ -105,7 +105,7 @@ inputs changes.
 |---|---|
 | `make final` | release 1.1's layout, from synthesis to GDS |
 | `make eco1` | the ECO's layout: the patched copy of the sources, its synthesis, the plan of cell edits, the edits on release 1.1's routed database and the final stages |
-| `make signoff` | the whole sign-off and every own check on both layouts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole sign-off and every own check on both layouts, and the MBIST and scan shift variants of the ECO's layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make power-mbist-eco1`, `make power-shift-eco1` | the sign-off's power and ir checks with the MBIST or scan shift run as the workload |
 | `make handoff`, `make check-handoff`, `make check-views` | the views for chip integration from the ECO's layout, and their checks |
 | `make check-sram-faults`, `make check-sram-faults-eco1` | seeded RTL faults that the testbench must report, on the release's sources and on the ECO's copy |
