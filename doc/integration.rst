@@ -873,9 +873,9 @@ On release 1.1's layout (run views-01) all five models passed with ``views:
 Every check must be seen to fail once. ``make check-selftest`` builds each
 handoff case's bad input in the case's folder, with links to the other
 views, and expects check-handoff to fail with the line given
-(``SELFTEST_CASES=handoff`` runs these cases alone). The self-test was not
-run for release 1.2, so its cases and figures are still route-08's. In
-route-07's build it closed with ``selftest: 40 passed, 0 failed`` in 7.3
+(``SELFTEST_CASES=handoff`` runs these cases alone). For release 1.2 it
+closed with ``selftest: 44 passed, 0 failed`` in 10 minutes at 4 threads
+(run release-04), its handoff cases on the ECO's views. In route-07's build it closed with ``selftest: 40 passed, 0 failed`` in 7.3
 minutes at 4 threads, and in route-08's with ``selftest: 44 passed, 0
 failed``.
 

@@ -40,6 +40,9 @@ On eco1-11's layout, the layout of release 1.2::
             drop/VSS  1.0498 % (at most 1.6), 12.6 mV at clkbuf_0_g_slot_2__u_slot_u_cache__00188_ (2862, 1463.25)
     figures: power_mw=89.849
 
+Both variants gave the same figures to the last digit on route-10's
+clean build of the same layout (run release-04).
+
 On eco1-07's layout (route-09's ECO), for comparison::
 
     gilia_ras_eco1-mbist: power_mw=98.107, drop/VDD 1.0006 %, drop/VSS 0.98225 %

@@ -26,6 +26,23 @@ their reasons. The kit's extra DRC rules and density were left out, as the
 sign-off does for a release of over 10,000 cells, and the SRAMs are black
 boxes to DRC and LVS.
 
+Test modes
+----------
+
+On the same build, ``make power-mbist-eco1 THREADS=4`` and ``make
+power-shift-eco1 THREADS=4`` (the variants ``gilia_ras_eco1-mbist`` and
+``gilia_ras_eco1-shift``, 13 and 10 minutes side by side) gave the figures
+of eco1-11's layout in the working build to the last digit::
+
+    gilia_ras_eco1-mbist: power_mw=98.185; drop/VDD 1.0014 % (at most 1.6), drop/VSS 0.98242 %
+    gilia_ras_eco1-shift: power_mw=89.849; drop/VDD 1.0835 % (at most 1.6), drop/VSS 1.0498 %
+    SIGNOFF PARTIAL gilia_ras_eco1-mbist (not signed off): 2 passed; not run: ...
+    SIGNOFF PARTIAL gilia_ras_eco1-shift (not signed off): 2 passed; not run: ...
+
+So the MBIST drop is within the share on route-10's clean build too.
+Commit 2b083c8 makes ``make signoff`` run both variants after the ECO's
+sign-off and own checks.
+
 Views
 -----
 
