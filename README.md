@@ -30,8 +30,8 @@ signoff/gilia_ras_eco1.toml --release` ended with `SIGNOFF PASS
 gilia_ras_eco1: 31 passed`, and the hand-off views built from the ECO's
 layout passed `make check-handoff` (16 passed) and `make check-views`
 (3,564 passed) (run release-04). MBIST draws 98.19 mW and drops 1.00% on
-VDD and 0.98% on VSS on this layout (run eco1-mbist), inside the 1.6%
-share.
+VDD and 0.98% on VSS on this layout (run eco1-mbist, repeated on
+route-10's build in release-04), inside the 1.6% share.
 
 What is open:
 
