@@ -331,6 +331,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-04.rst
+   * - route-11
+     - 2b083c8
+     - clean checkout, make signoff now with the ECO's MBIST and shift variants: SIGNOFF PASS at gilia_ras and gilia_ras_eco1, both layouts byte for byte route-10's, every own check, MBIST drop 1.00%/0.98%; release 1.2
+     - +0.048
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - route-11-release-signoff.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
