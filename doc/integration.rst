@@ -9,13 +9,18 @@ Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it.
 
-These notes go with release 1.2, the build of commit 222bcb0 from a clean
-checkout in run route-10. There ``make signoff SIGNOFF_ARGS=--record``
-rebuilt release 1.1's layout byte for byte and ended with ``SIGNOFF PASS
-gilia_ras: 29 passed`` and ``SIGNOFF PASS gilia_ras_eco1: 30 passed``,
-and all nine of the project's own checks passed on both layouts. On the
-same build, ``signoff run signoff/gilia_ras_eco1.toml --release`` ended
-with ``SIGNOFF PASS gilia_ras_eco1: 31 passed`` (run release-04). The ECO
+These notes go with release 1.2, the build of commit 2b083c8 from a clean
+checkout in run route-11, whose layouts are byte for byte those of run
+route-10 (commit 222bcb0). In both runs ``make signoff
+SIGNOFF_ARGS=--record`` rebuilt release 1.1's layout byte for byte and
+ended with ``SIGNOFF PASS gilia_ras: 29 passed`` and ``SIGNOFF PASS
+gilia_ras_eco1: 30 passed``, and all nine of the project's own checks
+passed on both layouts. On each build, ``signoff run
+signoff/gilia_ras_eco1.toml --release`` ended with ``SIGNOFF PASS
+gilia_ras_eco1: 31 passed`` (runs release-04 and release-05), and the
+hand-off views built on each passed their checks. The figures in these
+notes are route-10's, eco1-11's and release-04's, which route-11 and
+release-05 repeated exactly. The ECO
 met its own goals, with 857 rerouted nets against at most 900. The
 hand-off views were built from the ECO's final layout and passed
 ``make check-handoff`` and ``make check-views`` (run release-04). The

@@ -10,8 +10,11 @@ each run has its record in Runs.
 Release 1.2
 -----------
 
-Release 1.2 is the build of commit 222bcb0 in run route-10, from a clean
-checkout, with the release bars and the hand-off views of run release-04.
+Release 1.2 is the build of commit 2b083c8 in run route-11, from a clean
+checkout, with the release bars and the hand-off views of run
+release-05. Its layouts are byte for byte those of route-10 (commit
+222bcb0), whose build passed the same release bars and view checks (run
+release-04).
 It changes only how MBIST runs, and it is made as an ECO on the routed
 layout of release 1.1.
 
@@ -78,9 +81,10 @@ setup and hold, worst                  +0.048 ns (slow), +0.054 ns (fast) (run r
 clock tree, slow corner                insertion 2.968 ns, flop skew 0.350 ns (run eco1-11)
 MBIST cycles, ``+test=mbist``          5,146, within 5,160 (route-10's bench check)
 sign-off                               ``gilia_ras``: SIGNOFF PASS, 29 passed (release 1.1's layout);
-                                       ``gilia_ras_eco1``: SIGNOFF PASS, 30 passed (run route-10);
-                                       ``--release``: SIGNOFF PASS, 31 passed (run release-04)
-hand-off views                         16 passed; 3,564 arcs passed (run release-04)
+                                       ``gilia_ras_eco1``: SIGNOFF PASS, 30 passed (runs route-10
+                                       and route-11); ``--release``: SIGNOFF PASS, 31 passed (runs
+                                       release-04 and release-05)
+hand-off views                         16 passed; 3,564 arcs passed (runs release-04 and release-05)
 =====================================  ===============================================================
 
 The ECO stage took eleven runs. In eco1-01 to eco1-07 the router rerouted

@@ -341,6 +341,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - route-11-release-signoff.rst
+   * - release-05
+     - 2b083c8
+     - sign-off of gilia_ras_eco1 with the release bars on route-11's build (SIGNOFF PASS, 31 passed, record 28 of 28), and the hand-off views built there with their checks (16 and 3,564 passed, the views equal to release-04's); release 1.2
+     - +0.048
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.57
+     - release-05.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

@@ -21,17 +21,17 @@ Release 1.2 is release 1.1's routed layout with one functional change made
 by a scripted ECO: MBIST tests the memories in two groups of eight, and
 the slots and banks of the group that waits take no clock. The ECO routes
 its own nets with every other net held (runs eco1-09 to eco1-11). From a
-clean checkout of commit 222bcb0, `make signoff SIGNOFF_ARGS=--record`
-(run route-10) rebuilt release 1.1's layout byte for byte and ended with
-`SIGNOFF PASS gilia_ras: 29 passed` and `SIGNOFF PASS gilia_ras_eco1: 30
-passed`, with every own check passing on both layouts; the ECO rerouted
-857 nets against its goal of 900. On that build `signoff run
-signoff/gilia_ras_eco1.toml --release` ended with `SIGNOFF PASS
-gilia_ras_eco1: 31 passed`, and the hand-off views built from the ECO's
-layout passed `make check-handoff` (16 passed) and `make check-views`
-(3,564 passed) (run release-04). MBIST draws 98.19 mW and drops 1.00% on
-VDD and 0.98% on VSS on this layout (run eco1-mbist, repeated on
-route-10's build in release-04), inside the 1.6% share.
+clean checkout of commit 2b083c8, `make signoff SIGNOFF_ARGS=--record`
+(run route-11, 94 minutes) rebuilt release 1.1's layout byte for byte and
+ended with `SIGNOFF PASS gilia_ras: 29 passed` and `SIGNOFF PASS
+gilia_ras_eco1: 30 passed`, with every own check passing on both layouts;
+the ECO rerouted 857 nets against its goal of 900, and its MBIST variant
+drops 1.00% on VDD and 0.98% on VSS at 98.19 mW, inside the 1.6% share.
+On that build `signoff run signoff/gilia_ras_eco1.toml --release` ended
+with `SIGNOFF PASS gilia_ras_eco1: 31 passed`, and the hand-off views
+built there passed `make check-handoff` (16 passed) and `make check-views`
+(3,564 passed) (run release-05). Both layouts are byte for byte those of
+route-10 (commit 222bcb0), whose build passed the same (run release-04).
 
 What is open:
 
@@ -52,9 +52,10 @@ change, which the build applies to a copy.
 ## Targets
 
 Every figure is from the ECO's final layout of release 1.2 (run eco1-11,
-rebuilt byte for byte in run route-10 from commit 222bcb0): the sign-off
-of `gilia_ras_eco1` in route-10, the own checks on the same layout, and the
+rebuilt byte for byte in runs route-10 and route-11): the sign-off of
+`gilia_ras_eco1` in route-10, the own checks on the same layout, and the
 test modes from runs eco1-mbist and eco1-shift on it (runs/eco1-modes.rst).
+route-11 repeated every one of these figures exactly.
 The runs are recorded in runs/.
 
 | target | limit | measured | source |
