@@ -1,5 +1,5 @@
 release-04: the release bars on route-10's build, and the views of release 1.2
-=============================================================================
+==============================================================================
 
 On route-10's build (a clean checkout of commit 222bcb0, the ECO's final
 DEF sha256 43a61162..., the layout of run eco1-11), with signoff/pending
