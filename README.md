@@ -120,4 +120,4 @@ the full-size flow of release 1.1 to GDS, the floorplan check, the route
 gate, the early sign-off and the equivalence proof of its final netlist,
 and then for the ECO the bench on the patched copy, the ECO stage, the
 route gate on its layout and the equivalence proof of its netlist against
-the patched RTL. In a fresh clone with an empty HOME on 8 threads it passed in 28.1 minutes on commit c10672b, beside a whole sign-off, and in 19.3 minutes on commit 48ec4fb.
+the patched RTL. In a fresh clone with an empty HOME on 8 threads it passed in 24.6 minutes on commit b224707, with the ECO stage that holds the other nets, in 28.1 minutes on commit c10672b, beside a whole sign-off, and in 19.3 minutes on commit 48ec4fb.
