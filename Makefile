@@ -25,8 +25,10 @@ ECO1_WORK ?= $(CURDIR)/build/gilia_ras_eco1
 ECO1_STAMPS := $(ECO1_WORK)/stamps
 ECO1_RESULTS := $(ECO1_WORK)/results/ihp-sg13g2/gilia_ras/base
 
+# The flow's configuration: release 1.1's, or a derivative's that includes it.
+FLOW_CONFIG ?= flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
 
 # $(1) stage, $(2) inputs, $(3) database that the stage leaves, $(4) recipe target
@@ -41,7 +43,7 @@ fi
 endef
 
 SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
-FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/outline.tcl flow/floorplan.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl $(LAYOUT_SETTINGS)
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/pre_resize.tcl flow/capture_flops.tcl \
   flow/control_trees.tcl flow/place_repair.tcl
@@ -549,3 +551,6 @@ power-mbist-eco1: eco1
 power-shift-eco1: eco1
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --only power,ir --out $(ECO1_WORK)/modes/signoff-shift \
 	  -D variant=-shift -D power_mode=shift -D workload=+test=shift -D window=shift
+
+# The eight-slot derivative gilia_ras8, in a folder of its own
+include derivative/gilia_ras8.mk

@@ -1,0 +1,117 @@
+# The eight-slot derivative gilia_ras8
+#
+# Release 1.2's function (rtl/ with the ECO's patch) at SLOTS = 8, built
+# from a patched copy of the sources in its own folder. The copy is rtl/ and
+# tb/ with eco/eco1.patch and then derivative/gilia_ras8.patch applied, so
+# that release 1.1's and 1.2's sources, scripts and layouts stay as they
+# are. The derivative's stages are release 1.1's stages of this Makefile,
+# run on the copy in build/gilia_ras8 with the flow configuration
+# flow/gilia_ras8.mk.
+
+RAS8_WORK ?= $(CURDIR)/build/gilia_ras8
+RAS8_STAMPS := $(RAS8_WORK)/stamps
+RAS8_SOURCE := $(RAS8_WORK)/source
+RAS8_PATCH := derivative/gilia_ras8.patch
+RAS8_CONFIG := signoff/gilia_ras8.toml
+RAS8_FLOW_CONFIG := flow/gilia_ras8.mk
+RAS8_RESULTS := $(RAS8_WORK)/results/ihp-sg13g2/gilia_ras/base
+RAS8_REPORTS := $(RAS8_WORK)/reports/ihp-sg13g2/gilia_ras/base
+RAS8_FINAL := $(RAS8_WORK)/final
+RAS8_SOURCE_INPUTS := $(ECO1_SOURCE_INPUTS) $(RAS8_PATCH)
+# The derivative's layout is built at 8 threads, whatever THREADS gives the
+# release's: the placer and router repeat a layout only at one count.
+RAS8_THREADS := 8
+RAS8_VARIABLES := WORK=$(RAS8_WORK) RTL_DIR=$(RAS8_SOURCE)/rtl FLOW_CONFIG=$(RAS8_FLOW_CONFIG) THREADS=$(RAS8_THREADS)
+
+.PHONY: ras8-source run-ras8-source
+ras8-source:
+	@mkdir -p $(RAS8_STAMPS); \
+	sum=$$(sha256sum $(RAS8_SOURCE_INPUTS) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	if [ -f $(RAS8_SOURCE)/design.json ] && [ "$$(cat $(RAS8_STAMPS)/source 2>/dev/null)" = "$$sum" ]; then \
+	  echo "ras8-source: inputs unchanged, $(RAS8_SOURCE) kept"; \
+	else \
+	  rm -f $(RAS8_STAMPS)/source && $(MAKE) --no-print-directory run-ras8-source && echo $$sum > $(RAS8_STAMPS)/source; \
+	fi
+
+run-ras8-source:
+	rm -rf $(RAS8_SOURCE) && mkdir -p $(RAS8_SOURCE)
+	cp -r rtl tb $(RAS8_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $(ECO1_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $(RAS8_PATCH)
+	sed -e 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/rtl/#; s#"tb/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/tb/#' \
+	  design.json > $(RAS8_SOURCE)/design.json
+
+# The stages, each kept until the content of its inputs changes
+RAS8_STAGES := synth floorplan place cts global-route route eco final
+.PHONY: $(addprefix ras8-,$(RAS8_STAGES)) ras8
+$(addprefix ras8-,$(RAS8_STAGES)): ras8-%: ras8-source
+	$(MAKE) --no-print-directory $* $(RAS8_VARIABLES)
+
+ras8: ras8-final
+
+# The project's own checks on the derivative's layout, each given the
+# derivative's files. The floorplan check reads the routing layers from
+# release 1.1's configuration, which the derivative's includes unchanged.
+RAS8_CHECK_VARIABLES := $(RAS8_VARIABLES) CHECKS_DIR=$(RAS8_WORK)/checks DESIGN_SOURCES=$(RAS8_SOURCE) \
+  FLOORPLAN_CONFIG=flow/config.mk TAPS_CONFIG=$(RAS8_CONFIG)
+
+.PHONY: signoff-ras8 ras8-checks power-mbist-ras8 power-shift-ras8 ras8-check-floorplan
+signoff-ras8: ras8
+	@status=0; \
+	signoff run $(RAS8_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory ras8-checks || status=1; \
+	$(MAKE) --no-print-directory power-mbist-ras8 || status=1; \
+	$(MAKE) --no-print-directory power-shift-ras8 || status=1; \
+	exit $$status
+
+ras8-checks: ras8
+	@mkdir -p $(RAS8_WORK)/checks; status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(RAS8_CHECK_VARIABLES) > $(RAS8_WORK)/checks/$$check.log 2>&1 \
+	    && echo "PASS $$check (gilia_ras8)" || { echo "FAIL $$check (gilia_ras8), see $(RAS8_WORK)/checks/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
+
+ras8-check-floorplan: ras8-place
+	$(MAKE) --no-print-directory check-floorplan $(RAS8_CHECK_VARIABLES)
+
+power-mbist-ras8: ras8
+	signoff run $(RAS8_CONFIG) -j $(RAS8_THREADS) --only power,ir --out $(RAS8_WORK)/modes/signoff-mbist \
+	  -D variant=-mbist -D workload=test=mbist -D window=mbist
+
+power-shift-ras8: ras8
+	signoff run $(RAS8_CONFIG) -j $(RAS8_THREADS) --only power,ir --out $(RAS8_WORK)/modes/signoff-shift \
+	  -D variant=-shift -D power_mode=shift -D workload=+test=shift -D window=shift
+
+# function checks of the sign-off on the derivative's copy: the bench, its
+# coverage and its mutants
+.PHONY: ras8-bench
+ras8-bench: ras8-source
+	rm -rf $(RAS8_WORK)/signoff-function
+	signoff run $(RAS8_CONFIG) -j $(RAS8_THREADS) --only lock,design,bench,coverage,mutants --out $(RAS8_WORK)/signoff-function
+
+# The derivative's final netlist against its RTL. A run that ends without
+# a proof fails, unless signoff/pending lists it.
+.PHONY: equivalence-ras8 ci-ras8
+equivalence-ras8: ras8
+	@status=0; DESIGN_SOURCES=$(RAS8_SOURCE) $(EQUIVALENCE_SCRIPT) $(RAS8_RESULTS)/6_final.v $(RAS8_WORK)/synth/stages \
+	  $(RAS8_WORK)/equivalence || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  if grep -qE '^equivalence_ras8[[:space:]]' signoff/pending 2>/dev/null; then \
+	    echo "OPEN equivalence_ras8: no proof (exit $$status), listed in signoff/pending"; \
+	  else \
+	    echo "FAIL equivalence_ras8: no proof (exit $$status)"; exit 1; \
+	  fi; \
+	fi
+
+# The derivative in CI: the bench on its copy, the full-size flow through
+# routing with the route gate, the early sign-off of its placed design, the
+# floorplan check and the proof of its final netlist.
+ci-ras8: ras8-source
+	rm -rf $(RAS8_WORK)/signoff-function $(RAS8_WORK)/signoff-early
+	signoff run $(RAS8_CONFIG) -j $(RAS8_THREADS) --only lock,design,bench --out $(RAS8_WORK)/signoff-function
+	$(MAKE) --no-print-directory ras8
+	$(MAKE) --no-print-directory ras8-check-floorplan
+	$(MAKE) --no-print-directory check-route $(RAS8_CHECK_VARIABLES)
+	signoff run $(RAS8_CONFIG) --early $(RAS8_RESULTS)/placed.def --out $(RAS8_WORK)/signoff-early
+	$(MAKE) --no-print-directory equivalence-ras8
