@@ -53,8 +53,9 @@ to_ns = "${window}_end_ns"
 # points of its diagonals. VDD and VSS straps lie at different heights.
 # Written by scripts/power_taps.py from the final DEF, which also checks
 # them (make check-taps); run it again when the outline or grid changes.
-sources.VDD = [["TopMetal1", 1497.88, 970.91], ["TopMetal1", 741.88, 486.12], ["TopMetal1", 2178.28, 486.12], ["TopMetal1", 741.88, 1455.69], ["TopMetal1", 2178.28, 1455.69]]
-sources.VSS = [["TopMetal1", 1460.08, 990.91], ["TopMetal1", 704.08, 506.12], ["TopMetal1", 2216.08, 506.12], ["TopMetal1", 704.08, 1475.69], ["TopMetal1", 2216.08, 1475.69]]
+# These are the derivative's, from the grid on its own outline.
+sources.VDD = [["TopMetal1", 1649.08, 1074.86], ["TopMetal1", 817.48, 538.10], ["TopMetal1", 2405.08, 538.10], ["TopMetal1", 817.48, 1611.62], ["TopMetal1", 2405.08, 1611.62]]
+sources.VSS = [["TopMetal1", 1611.28, 1094.86], ["TopMetal1", 779.68, 558.10], ["TopMetal1", 2442.88, 558.10], ["TopMetal1", 779.68, 1631.62], ["TopMetal1", 2442.88, 1631.62]]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
