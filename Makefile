@@ -84,7 +84,8 @@ final: eco
 gds: final
 
 # The sign-off command, then the project's own checks on the same layout,
-# for release 1.1's layout and then for the ECO's.
+# for release 1.1's layout, then for the ECO's and for the eight-slot
+# derivative's (derivative/gilia_ras8.mk).
 # Every check runs, and the target fails if any of them failed. Their logs
 # stay in $(WORK)/checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-route check-gating check-hold-buffers check-clock-tree \
@@ -93,6 +94,7 @@ signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-ras8 || status=1; \
 	exit $$status
 
 signoff-release: final
@@ -318,7 +320,7 @@ clean:
 EQUIVALENCE_NETLIST ?= $(NETLIST)
 EQUIVALENCE_WORK ?= $(WORK)/equivalence
 
-.PHONY: equivalence bench check-route ci
+.PHONY: equivalence bench check-route ci ci-release
 # A run that ends without a proof fails, unless signoff/pending lists it.
 equivalence: synth
 	@status=0; $(EQUIVALENCE_SCRIPT) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_WORK) || status=$$?; \
@@ -346,8 +348,21 @@ check-route: final
 	  DRC_REPORT=$(ROUTE_DRC_REPORT) SDC=$(ROUTE_SDC) \
 	  $(LAYOUT_EXE) -threads 4 -exit scripts/route_gate.tcl
 
-# the test command of CI
-ci: bench final check-floorplan check-route
+# The test command of CI: release 1.1 and its ECO, and the eight-slot
+# derivative, side by side. The derivative's flow takes 8 threads, so the
+# releases' take CI_THREADS of the 15 cores. Each side's log is kept in
+# build/ and printed at the end.
+CI_THREADS ?= 6
+ci:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory ci-release THREADS=$(CI_THREADS) > build/ci-release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory ci-ras8 > build/ci-ras8.log 2>&1 & derivative=$$!; \
+	wait $$release || { status=1; echo "FAIL ci-release"; }; \
+	wait $$derivative || { status=1; echo "FAIL ci-ras8"; }; \
+	for side in release ras8; do echo "== ci-$$side"; tail -40 build/ci-$$side.log; done; \
+	exit $$status
+
+ci-release: bench final check-floorplan check-route
 	rm -rf $(WORK)/signoff-early
 	signoff run signoff/gilia_ras.toml --early $(RESULTS)/placed.def --out $(WORK)/signoff-early
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(RESULTS)/6_final.v
