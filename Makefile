@@ -405,12 +405,13 @@ congestion-map: cts
 # picture of the release's final layout (ECO 1's since release 1.2), scaled
 # for the README
 PICTURE_DEF ?= $(ECO1_WORK)/final/gilia_ras.def
+PICTURE_FILE ?= doc/pictures/layout.png
 .PHONY: picture
 picture:
 	mkdir -p $(WORK)
 	DEF=$(PICTURE_DEF) PICTURE=$(WORK)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(WORK)/picture.log 2>&1
-	convert $(WORK)/layout.png -resize 480x doc/pictures/layout.png
+	convert $(WORK)/layout.png -resize 480x $(PICTURE_FILE)
 
 # ECO 1 after release 1.1: MBIST over two groups of memories. The patch in
 # eco/ changes a copy of rtl/ and tb/ in the ECO's build folder, so that the

@@ -115,3 +115,9 @@ ci-ras8: ras8-source
 	$(MAKE) --no-print-directory check-route $(RAS8_CHECK_VARIABLES)
 	signoff run $(RAS8_CONFIG) --early $(RAS8_RESULTS)/placed.def --out $(RAS8_WORK)/signoff-early
 	$(MAKE) --no-print-directory equivalence-ras8
+
+# picture of the derivative's final layout
+.PHONY: ras8-picture
+ras8-picture:
+	$(MAKE) --no-print-directory picture WORK=$(RAS8_WORK) PICTURE_DEF=$(RAS8_FINAL)/gilia_ras.def \
+	  PICTURE_FILE=doc/pictures/layout_gilia_ras8.png
