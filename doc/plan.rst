@@ -19,7 +19,8 @@ it, or is marked as an estimate when it comes from arithmetic in this
 document. Runs with a name such as synth-01 have a record in the runs table,
 and a bench run is a ``+test`` run of the top-level testbench. The measured
 figures come from run route-05 unless another run is named, and the
-values that they replaced are collected in the record plan-history.
+values that they replaced are collected in the record plan-history. The
+last section, Derivative gilia_ras8, plans the same function at eight slots.
 
 The RTL described here is the frozen RTL of commit 0373772 with the
 changes recorded since: the slot search's state vector numbered from 0
@@ -1347,3 +1348,440 @@ the same sign-off, where the slots are the limit.
 The other resources are not the limit. The fail store serves eight accesses
 a cycle against 2N accesses a die, plus N for each resume, and the ``res_``
 link sends one word a cycle against about 6 packets of a few words each.
+
+Derivative gilia_ras8
+---------------------
+
+The requirements plan eight solver slots and 18 SRAMs, and the sizing rule
+chose six for the release (Sizing parameter). The derivative ``gilia_ras8``
+is release 1.2's function at ``SLOTS`` = 8: eight stacks of 256 x 32,
+eight banks of 256 x 64, the context table of 256 x 48 and the result
+buffer of 256 x 32, with an 8 x 8 crossbar of 64 bits and its arbiters.
+Its ports and registers are those of Gilia-RAS interface, with eight bits
+of ``SLOT_ENABLE``, and it is laid out by the release's scripts on an
+outline of its own. Runs plan8-clock (the clock levels and the timer's
+paths) and plan8-ir (the drop map), recorded together as plan8-01,
+measured release 1.2's layout, rebuilt from a clean checkout of commit
+c7fd56c (final DEF sha256 43a61162..., byte for byte route-11's). The
+derivative's first full pass (runs ras8-01 and ras8-02) measured what
+this section estimates, and its figures are given beside the estimates.
+
+Sources and scripts
+~~~~~~~~~~~~~~~~~~~
+
+The derivative is built from a copy of ``rtl/`` and ``tb/`` to which the
+build applies the ECO's patch and then the derivative's own patch
+(``make ras8-source``). That patch sets ``SLOTS`` = 8 at the top,
+rewords the MBIST controller for groups of nine, and keeps the crossbar's
+borders in synthesis (Crossbar tracks). Everything else already
+follows ``SLOTS``: the top level instantiates 10 + ``SLOTS`` wrappers, the
+crossbar and the arbiters are sized by it, and MBIST puts slot i and bank b
+in group i mod 2 and b mod 2. The top module keeps the name ``gilia_ras``,
+while the level and its sign-off are named ``gilia_ras8``, with its own
+configuration and limits. Its stages run in their own folder with the
+flow configuration ``flow/gilia_ras8.mk``, which includes release 1.1's and
+takes the outline that ``flow/outline.tcl`` derives.
+
+The layout scripts are shared, and none names an instance or a slot
+count. ``flow/floorplan.tcl`` finds the macros by master and sizes the
+slot columns from the number of stack SRAMs, ``flow/pdn.tcl`` draws fixed
+pitches over any core, ``flow/scan_stitch.tcl`` cuts the placed flops into
+15 stripes, ``flow/control_trees.tcl`` and ``flow/pre_cts.tcl`` find their
+nets and gates by query, and the floorplan check expects 10 macros plus
+one per stack. A stage of the release reruns only when the content of its
+``*_INPUTS`` changes, and the derivative's configuration, patch and
+sign-off files are in none of them, so the release's layouts stay as they
+are. By the same rule, any change to a shared script reruns release 1.1
+and the ECO. The derivative's own changes below therefore go into hooks
+that only its configuration names and only its stage inputs count.
+
+Floorplan at eight slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slots form a 4 x 2 array, slots 0 to 3 in the north row and 4 to 7 in
+the south row, with their stacks against the north and south edges, four a
+row. The bank column and the crossbar strip stay on the west, and the
+result buffer at the east end of the result band.
+
+::
+
+     north: APB, scan and BIST pins over the control region, clk and rst_n between stack0 and stack1
+    +---------------+-------+---------------------------------------------------+
+    | control       |       |  stack0       stack1       stack2       stack3    |
+    | region        |       |  slot0        slot1        slot2        slot3     |
+    | bank0/1 pair  |       |                                                   |
+    | bank2/3 pair  | cross |                                                   |
+    | bank4/5 pair  | bar   |  result band                          [buffer] -->| res_
+    | bank6/7 pair  | strip |  slot4        slot5        slot6        slot7     |
+    | ingest strip  |       |                                                   |
+    | context table |       |  stack4       stack5       stack6       stack7    |
+    +---------------+-------+---------------------------------------------------+
+     west: rec_ pins at the ingest strip                           east: res_ pins
+
+``flow/floorplan.tcl`` on the outline of run ras8-synth-01 (core
+3,218.88 x 2,147.04 um) places the items as follows, in micrometres from
+the south-west corner of the core. The bank column, the corridor, the
+ingest strip and the strip keep their release positions, because the
+script sets them from the core's west and south edges.
+
+=========================  ================  ================  ================================
+item                       x                 y                 note
+=========================  ================  ================  ================================
+bank column                40 to 824.5       220.0 to 1520.2   as in the release
+crossbar strip             844.5 to 1174.5   0 to 2147.0       330 um, as in the release
+slot columns               1174.5 to 3218.9                    four of 511.1 (release 578.7)
+control region             0 to 844.5        1540.2 to 2147.0  607 um high (release 399)
+south stacks (slots 4-7)   slot columns      0 to 118.8        MX, pins up
+north stacks (slots 0-3)   slot columns      2028.3 to 2147.0  R0, pins down
+bottom slot row            slot columns      138.8 to 973.5
+result band                slot columns      973.5 to 1173.5   buffer at 2802.2 to 3218.9
+top slot row               slot columns      1173.5 to 2008.3
+=========================  ================  ================  ================================
+
+The stacks now stand 94.5 um apart, which leaves 54.5 um between their
+keep-outs (162 um and 122 um in the release). Each slot region is
+508.1 x 834.7 um (0.424 mm2), or 505.1 um wide in the two middle columns
+(0.422 mm2). The regions are narrower and taller than the release's
+575.7 x 730.8 um, for nearly the same area. The floorplan stage on
+ras8-synth-01's netlist puts 14,761 to 14,812 cells and 275,665 to
+276,079 um2 of cells, as synthesized, in each region, which fills 65% of
+it (66% in route-05). The pins keep their edges and their counts, since
+the derivative adds no port: 66 ``rec_`` pins on the west edge over the
+ingest strip (core y 138.8 to 200.0), 35 ``res_`` pins on the east edge
+beside the result buffer (973.5 to 1014.7), and the 121 APB, scan, MBIST
+and test pins on the north edge over the control region, 6.65 um apart.
+The clock and the core reset are discussed under Clock tree below.
+
+Crossbar tracks
+~~~~~~~~~~~~~~~
+
+Nothing crosses a bank or a stack on Metal1 to Metal4, and Metal5 is
+shared with the grid, so the crossbar's wires must pass through three
+cuts: the east end of each bank channel, the strip at mid-height and, new
+with the longer rows, the east edge of the strip in each slot row. Per
+slot, a request is 12 wires (``fetch_valid``, ``fetch_resident`` and
+``fetch_index``) and a return 72 (valid, nack, index and data). A channel
+takes the 8-bit entry of every slot's request and a request bit per slot
+for each of its two banks, and returns a grant of 5 wires per bank (a
+valid and a slot number of 4 bits, whose width does not change).
+
+====================================  ===========================  ===========================  ========  ======
+cut                                   6 slots                      8 slots                      tracks    use
+====================================  ===========================  ===========================  ========  ======
+bank channel, east end                128 data, 60 request,        128 data, 80 request,        368       67%
+                                      10 grant, 30 other: 228      10 grant, 30 other: 248
+strip, mid-height                     512 data, 72 request,        512 data, 96 request,        1,270     51%
+                                      40 grant: 624                40 grant: 648
+slot row, east edge of the strip      3 x 84 = 252                 4 x 84 = 336                 3,870     9%
+====================================  ===========================  ===========================  ========  ======
+
+The track counts are the release's (Bank column and Crossbar strip), since
+the channels and the strip keep their sizes. A slot row offers 834.7 um of
+Metal3 and Metal5 at 0.42 um, less the spreading straps. These are
+estimates, and they rest on the return multiplexers sitting in the strip.
+In release 1.2 synthesis moved them into the slots: on the return path
+from bank 6 to slot 2 (run plan8-clock) the selecting gates lie in
+``g_slot[2].u_slot.u_fetch`` at (2,433, 1,111) um, so all eight banks'
+data runs the length of the slot rows. The derivative's first placement did the same, and its global route
+was 4,688 edges short of tracks, most of them along the result band east
+of slot 1 (run ras8-01). The derivative's patch therefore puts
+``keep_hierarchy`` on the crossbar module, which keeps the multiplexers
+in the crossbar, beside the banks. The global route then uses 39.32% of
+the resources and is 1,146 edges short (release 1.1: 671), and its
+tightest spot, at 116% of what detailed routing can fill, is (806.4,
+1,339.2) to (835.2, 1,368.0) um from the die's corner, the east end of
+the channel of banks 0 and 1, which is the tightest cut of the estimate
+too. Detailed routing ends there with no violation (ras8-01).
+
+Longest fetch
+~~~~~~~~~~~~~
+
+The longest fetch runs between slot 3, at the east end of the north row,
+and banks 6 and 7, whose channel is the lowest (core y 338.8 to 418.8).
+Slot 7 to banks 0 and 1 is about 400 um shorter. Measured as for the
+release (Request and return), from the slot's west edge at the middle of
+its row and from the strip's centre at mid-height, the request's two legs
+grow from 1.8 and 1.2 mm to 2.2 and 1.3 mm, and the return from 3.4 to
+3.9 mm. The release's own paths were timed on its final layout at the
+slow corner with the sign-off's extraction (run plan8-clock,
+``report_checks`` between the flops of slot 2 and bank 6), and the
+distances in the table are those between the cells of each path.
+
+=====  =======================================  ============================  ======================
+cycle  path                                     release 1.2, slot 2 and bank  gilia_ras8, slot 3 and
+                                                6 as placed: wire, data       banks 6 and 7: wire and
+                                                delay, slack                  slack, estimate
+=====  =======================================  ============================  ======================
+0      slot fetch flops to the strip's          2.0 mm, 4.00 ns, +1.44 ns     2.2 mm, +0.7 ns
+       request flops
+1      strip to the arbiter of banks 6 and 7,   1.0 mm, 3.58 ns, +2.03 ns     1.3 mm, +1.6 ns
+       SRAM input flops
+2      input flops to the SRAM pins             not measured                  as the release
+3      SRAM read to the capture flops           see SRAM read                 as the release
+4      capture flops, multiplexer, slot's       2.6 mm, 4.78 ns, +0.61 ns     3.9 mm, -0.2 to
+       input register                                                         -0.4 ns before repair
+=====  =======================================  ============================  ======================
+
+The derivative's slacks take the release's wire at its own delay per
+millimetre as placed and add the extra length. That delay is high: the
+return of release 1.2 crosses 1.9 mm of its 2.6 mm on one ``sg13g2_buf_2``
+and one ``sg13g2_buf_1`` (slews of 1.3 and 1.6 ns), because its slack
+needed no more, and its capture clock at slot 2 is 0.34 ns earlier than the
+launch clock at bank 6. Setup repair to the flow's 0.5 ns margin buffers
+such a wire at a fraction of that delay, so every stage is planned to fit
+its cycle with L = 4. The fifth cycle that the requirements allow stays in
+reserve: if the placed derivative shows the return under +0.3 ns after
+repair, a register at the east edge of the strip in each row splits it,
+and a typical die costs one cycle more (Throughput). Release 1.2's layout
+also shows bank 6's SRAM input flops (``memory_address``) at about
+(891, 737) um, at the strip's west edge 300 um north of their channel,
+because no script holds them beside the macro as
+``flow/capture_flops.tcl`` does for the capture flops. Cycle 2 was not
+timed, and the derivative inherits the same placement.
+
+Outline at eight slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+By the rule of Floorplan, Outline, we first estimated the core from the
+frozen RTL's 2.339 mm2 of cells with scan flops plus two slots. A slot is
+about 0.277 mm2 as synthesized (Slot array) and 3,053 registers
+(synth-01), each 14.5 um2 larger as a scan flop, so about 0.321 mm2. The
+18 macros take 8 x 93,181 + 70,850 + 9 x 49,488 um2 = 1.262 mm2. That
+gives
+
+    A_core = (2.981 + 1.262) / 0.62 = 6.843 mm2,
+
+or 3,204 x 2,136 um, by estimate. The first synthesis came out 1% larger.
+
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The outline is fixed at the RTL freeze. The derivative's RTL froze with
+its first full pass (run ras8-02), as rtl/ with the ECO's patch and the
+derivative's patch of commit 8dadaec, and ``flow/gilia_ras8.mk`` has
+carried this outline since. Its synthesis has 141,817 cells (141,799
+standard cells and the 18 SRAMs), 29,640 of them registers, with
+3,020,152 um2 of cells counted as scan flops and 1,261,691 um2 of
+macros. At 62% the core needs 6,910,034 um2, and at 3:2 on the site grid
+that is
+
+====  ====================================  ===================  ================
+      corners (um)                          size (um)            area, aspect
+====  ====================================  ===================  ================
+core  (10.08, 11.34) to (3228.48, 2158.38)  3,218.40 x 2,147.04  6.910 mm2, 1.499
+die   (0, 0) to (3238.56, 2169.72)          3,238.56 x 2,169.72  7.027 mm2, 1.493
+====  ====================================  ===================  ================
+
+The first synthesis (run ras8-synth-01, 142,114 cells) had given a die
+0.48 um wider. Later changes to the derivative's RTL need a reason from a
+report, a review or a failing test.
+
+Power grid and taps
+~~~~~~~~~~~~~~~~~~~
+
+We estimated the derivative's full-load power by unit from the
+sign-off's table of release 1.1 (run modes-01), whose total differs from
+release 1.2's 112.23 mW (route-10) by 0.23 mW. A searching slot's clock
+tree and gates take 3.52 mW (power-01, layout B), 21.1 mW for six.
+``ras8-bench-01`` retires dies 17% faster than the release, which scales
+the fail store, the crossbar, the result buffer and the bank reads.
+
+=====================  ==================  ========================================  ===================
+part                   release 1.1 (mW)    scaling                                   gilia_ras8 (mW),
+                                                                                     estimate
+=====================  ==================  ========================================  ===================
+slots                  56.09               8 / 6                                     74.8
+clock tree and gates   28.76               slots' 21.1 x 8 / 6, the rest x 1.1       36.6
+scheduler              2.74                two more busy trackers                    3.5
+rest                   19.64               fail store, crossbar, result buffer       21.4
+                                           +17%
+SRAMs                  4.78                two stacks, +17% bank reads               5.6
+total                  112.00                                                        142
+=====================  ==================  ========================================  ===================
+
+Scaling the cells of release 1.2 by the cell count (142,114 against
+110,877) gives 143 mW. We plan with 142 mW, 1.27 times release 1.2.
+
+The drop map of release 1.2 (run plan8-ir, 112.23 mW) gives 1.3077% on
+VDD and 1.292% on VSS, at the same points as route-10. It shows two parts.
+Beside the taps the rails already sit 8.4 to 10.6 mV down (medians
+within 100 um of the centre and the east taps), which is about 60% of
+the worst 15.7 mV. The rest builds up east of the east taps: east of the
+north-east tap the median rises from 10.3 mV to 15.5 mV at 700 um, and
+the slot array's east edge holds every worst point. The bank column, with its
+dense SRAM grid, sits at a median of 5.8 to 6.8 mV. The taps' currents
+agree. Of the 93.5 mA on VDD, the east taps deliver 23.2 mA (north-east)
+and 22.4 mA (south-east, by difference), the centre tap 20.2 mA and the
+two taps over the bank column 13.6 and 14.1 mA.
+
+``flow/pdn.tcl`` keeps its pitches on the larger die and adds straps, so
+the grid's resistance per square is unchanged. The part beside the taps
+then scales with the tap current, 1.27 times. The part east of the east
+taps scales with the load per area, unchanged, and with the square of the
+distance to the east edge, which grows from 742 to 824 um because the
+east taps stay at the VDD strap nearest three quarters of the width
+(x = 2,405.1 um). That gives 13.0 + 6.4 = 19.4 mV, and scaling the whole
+drop with the power gives 19.9 mV. So the derivative's full-load drop is
+1.62 to 1.66% by estimate, against the share of 1.6%, and the grid as
+it scales does not keep it under the share. The test modes stay below it.
+The first full pass measured 145.21 mW and 1.833% on VDD and 1.764% on
+VSS, with the worst points at the east edge (run ras8-02).
+
+=============  ========================================  ===============  ================
+mode           release 1.2, power and drop VDD / VSS     gilia_ras8       gilia_ras8 drop,
+                                                         power, estimate  estimate
+=============  ========================================  ===============  ================
+full load      112.23 mW, 1.308% / 1.292% (route-10)     142 mW           1.62 to 1.66%
+MBIST          98.19 mW, 1.001% / 0.982% (eco1-mbist)    114 mW           1.16%
+scan shift     89.85 mW, 1.084% / 1.050% (eco1-shift)    111 mW           1.34%
+=============  ========================================  ===============  ================
+
+The map shows that the taps' positions, more than the straps' pitch, set
+the worst drop: the east taps carry the most current and the worst points
+lie beyond them. The derivative therefore moves the four diagonal taps
+east by a tenth of the core width, the west pair from a quarter to 0.35
+of the width (x = 1,137 um, over the strip's east edge) and the east pair
+from three quarters to 0.85 (x = 2,746 um, between slot columns 2 and 3),
+on the same three strap heights. The east pair then stands 483 um from
+the east edge, the stretch between the centre and the east taps is fed
+from both sides, and the bank column, which has about 7 mV in hand on the
+map, is fed from 322 um further east. By the same split this gives about
+16 mV, or 1.3%, by estimate. The taps come from ``scripts/power_taps.py``,
+whose tap points are fixed at the quarter points, so it must take them
+from the configuration, and the chip must place its TopVia2 at the new
+crossings. If the derivative's own ir run still shows more than 1.45%,
+the spreading Metal5 straps go from 26 rows (98.28 um) to 13 rows
+(49.14 um), which costs about 12 more tracks in each bank channel (67% to
+70%). Both changes belong in the derivative's own configuration and
+hooks, because ``flow/pdn.tcl`` is one of the release's floorplan inputs.
+
+Clock tree
+~~~~~~~~~~
+
+``scripts/clock_levels.tcl`` walks ``clk`` from its port through buffers
+and gates to a flop and reports each level. On release 1.2's final layout
+at the slow corner (run plan8-clock) it reproduces the check's 2.968 ns
+of insertion and 0.350 ns of flop skew.
+
+==============================  =================  =================  ====================
+level (ns)                      latest flop,       earliest flop,     latest flop under
+                                bank 7 arbiter     slot 1 stack       a leaf gate, bank 7
+                                                                      capture
+==============================  =================  =================  ====================
+root, port to first buffer      0.050 (34 um)      0.050              0.050
+trunk, three fixed buffers to   0.535 (1,471 um)   0.590              0.535
+the core centre
+trunk, tree builder's buffers   0.937 (1,227 um,   0.636 (890 um,     0.937
+to the unit gate                4 buffers)         3 buffers)
+unit gate and buffers below it  0.261              0.220              0.551
+leaf gate                                                             0.269
+leaf buffers                    1.184 (5)          1.122 (7)          0.596 (3)
+insertion                       2.968              2.618              2.938
+==============================  =================  =================  ====================
+
+The distances are between the pins that each level drives. Half of the
+latest insertion is trunk, and the builder's part of it runs at 0.76 ns a
+millimetre on ``sg13g2_buf_2`` to ``sg13g2_buf_8``, against 0.36 ns for
+the fixed ``sg13g2_buf_16`` chain. The release's 21 unit gates on ``clk``
+see their clock between 1.07 and 2.17 ns.
+
+On the derivative the fixed trunk grows by 292 um and the builder's way
+from the core centre to bank 7's gate by 258 um, so the same tree would
+reach 2.968 + 0.11 + 0.20 = 3.27 ns by estimate. The derivative's first
+clock tree (the clock-tree stage on ras8-synth-01's netlist) agrees. The
+tree builder puts its latency at 2.570 to 2.929 ns with a skew of
+0.359 ns, against 2.292 to 2.672 ns and 0.380 ns for release 1.1's tree
+from the same flow, and release 1.2, an ECO of that layout, ends at
+2.968 ns. The same 0.26 ns more gives 3.23 ns. The derivative's tree therefore
+misses the 3.0 ns limit by about 0.25 ns unless it changes, while its
+skew is no worse. The routed first pass, still with the release's tree,
+measured 3.131 ns of insertion and 0.340 ns of flop skew at the slow
+corner, and 0.603 ns of skew with the SRAMs' early clocks (run ras8-02).
+
+Two changes, in floorplan and clock-tree hooks of the derivative's own,
+bring it to about 2.7 ns by estimate.
+
+#. The clock and the core reset enter between the keep-outs of stacks 0
+   and 1 (x = 1,668.4 to 1,722.9 um on the die, 54.5 um wide), at
+   x = 1,695.7 and 1,705.7 um. With four columns the rule of
+   ``flow/floorplan.tcl``, just west of stack 0's keep-out, puts ``clk``
+   at x = 1,196.6 um, 423 um west of the core centre (1,619.5 um), and its
+   trunk runs 1,508 um against release 1.2's 1,216 um. From the gap the
+   trunk runs 1,161 um straight down the boundary of slots 0 and 1, 0.12 ns
+   less. The middle of the north edge lies over stack 0, as in the release.
+#. A second fixed level of four ``sg13g2_buf_16`` at the centres of the
+   core's quarters, each 1,341 um from the root, takes the top of the tree
+   from the builder. The builder then starts within about 650 um of every
+   slot and bank gate, and about 1.1 mm of the way to the farthest gates
+   moves from 0.76 to 0.36 ns a millimetre, about 0.4 ns less. The four
+   branches are equal by construction, so the top of the tree adds
+   little to the flop skew of 0.35 ns.
+
+Unit gates stay at the centroids of their loads. Gating the eight slots
+and eight banks at the root instead would add a gate and the longest
+branches after it to the shared trunk, which the requirements name as the
+cost that lengthens insertion. With insertion near 2.7 ns, the 0.6 ns of
+skew and the flops' 0.35 ns are held as in the release, by the builder
+within each quarter and the early SRAM clocks of ``flow/post_cts.tcl``.
+
+Scan, MBIST and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow still stitches 16 chains. On ras8-synth-01's placement the 15
+``clk`` chains hold 1,968 or 1,969 flops and chain 15 holds 111 ``pclk``
+flops, so a full shift takes 1,969 x 40 ns = 78.8 us at 25 MHz (61 us in
+the release). MBIST tests 18 memories in two groups of nine. Group 0 holds
+banks 0, 2, 4 and 6, the stacks of slots 0, 2, 4 and 6 and the context
+table, and group 1 the odd banks and stacks and the result buffer, so each
+group takes two of the four columns in both rows. The controller's cycle
+count does not change with the group size, 2 x 2,560 + 21 = 5,141 cycles,
+and the bench measures 5,146 cycles from the ``bist_start`` rise to
+``bist_done`` (run ras8-bench-01), within the 5,160 of Gilia-RAS
+interface, MBIST, whose group table the derivative needs in its own
+version.
+
+======================================  ======================  ======================
+figure                                  release 1.2, 6 slots    gilia_ras8, 8 slots
+                                        (route-10)              (ras8-bench-01)
+======================================  ======================  ======================
+die interval at full load (cycles)      36.19, 72 intervals     30.95, 40 intervals
+slot cycles a die (slots x interval)    217                     248
+ingest die interval (cycles)            50.19                   49.96
+quarter load, 2 slots (cycles)          97.79                   97.79
+MBIST, request to done (cycles)         5,146                   5,146
+======================================  ======================  ======================
+
+The goal of 80 cycles a die at eight slots is now measured directly, and
+30.95 cycles meets it 2.6 times over. A slot spends 14% more cycles a die
+than in the release. More slots meet on each bank and in the scheduler's
+sequencer, and the window (15,597 to 23,334 ns) is shorter because the
+backlog of 32 dies drains faster (25 to 10 dies resident), but the
+difference has not been broken down.
+
+Risks
+~~~~~
+
+A review should attack these budgets first.
+
+* Cell count. 142,114 cells in one level against the sign-off's fit of
+  about 150,000 at this node leaves 5%. The size limit of 282,000 cells
+  would not catch a netlist over that fit.
+* Outline. The slot regions are 65% full as synthesized, as in the
+  release, before scan flops and repair. The pins keep their counts and
+  spans, so ``rec_`` stays at 0.93 um a pin.
+* Insertion and skew. The unchanged tree reaches about 3.23 to 3.27 ns
+  against 3.0 ns and the planned one about 2.7 ns, by estimate, while the
+  release's flop skew already stands at its 0.350 ns. The plan rests on
+  the moved clock entry and the fixed quarter buffers, and neither has
+  been built.
+* Drop. 1.62 to 1.66% at full load with quarter-point taps, that is 2.0
+  to 2.1% at 1.25 times full load against 2%. Moving the taps gives about
+  1.3%, by estimate, and needs the chip to agree.
+* Fetch at 8 x 8. The return from bank 6 to slot 3 is 3.9 mm, and the
+  release's own return ran on weak buffers with 0.34 ns of clock skew
+  against it. The multiplexers must stay in the strip, and the SRAM input
+  flops may stand far from their banks, as bank 6's do in release 1.2.
+* Port budgets. The ``rec_`` and ``res_`` registers hang on a longer tree,
+  and the east edge lies 154 um further from the root, so the port skew
+  (0.140 ns on layout B of power-01, at most 0.5 ns) must be measured
+  again.
