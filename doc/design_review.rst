@@ -22,6 +22,13 @@ through the patched RTL cycle by cycle and ran a bench of its own with a
 memory model that can flip one bit of a chosen read; the project's
 testbench, simulator and sign-off were not part of it. E3 was found
 afterwards by the clock check that the testbench part of the ECO adds.
+G1 to G8 come from a review of the plan for the eight-slot derivative
+(Gilia-RAS design, section Derivative gilia_ras8), given only the
+requirements, the specification and that plan. It worked concrete cases
+through the plan and recomputed its budgets from the requirements and the
+plan's own figures, and nothing was run. The derivative's first full pass
+(runs ras8-01 and ras8-02) then gave the figures quoted with them. Fixes
+marked open belong to the derivative's closure.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
@@ -504,3 +511,141 @@ route-07.
        cones; its first runs missed setup by up to 14 ns (runs eco1-01 to
        eco1-05 in runs/).
      - The sign-off's slack check on the ECO's layout.
+   * - G1
+     - Skew over every flop and SRAM clock pin at eight slots. The plan
+       splits the 0.6 ns into 0.35 ns among flops and the 0.25 ns SRAM
+       lead, with nothing left over, and the post-CTS step leaves any lead
+       from 0.17 to 0.33 ns alone. Release 1.2's earliest flop lies at
+       slot 1's stack, and the derivative's first tree already has
+       0.359 ns among flops. Where the earliest flops are an SRAM's
+       capture flops the total is 0.359 + 0.25 = 0.61 ns, and up to
+       0.69 ns at the edge of the lead window.
+     - medium
+     - Open. Budget the flops at 0.6 ns less the largest lead that the
+       post-CTS step leaves (0.27 ns with its present window), or have
+       that step reject a lead that takes the total over 0.6 ns. A smaller
+       lead is no way out, because the context table's read keeps only
+       0.06 ns at the table corner with the full 0.25 ns. Confirmed by
+       the first pass: flop skew 0.340 ns, but 0.603 ns over flops and
+       SRAM clock pins at the slow corner (ras8-02), a miss listed in
+       signoff/pending.
+     - ``make check-clock-tree`` on the routed ``gilia_ras8`` (both
+       corners, flops and SRAM clock pins), failing in ras8-02.
+   * - G2
+     - The four quarter buffers feed four subtrees, and the plan balances
+       skew only within each quarter. The east quarters hold about three
+       slots each (about 9,600 registers at 3,053 a slot), the west ones
+       about one slot with the banks and the control region (about
+       5,000). One tree level more on one side is about 0.24 ns (the
+       1.184 ns of five leaf buffers), which on top of 0.35 ns within a
+       quarter breaks the flop budget. It also falls on the return from
+       bank 6 (south-west quarter) to slot 3 (north-east), planned at
+       -0.2 to -0.4 ns before repair.
+     - medium
+     - Open. Balance the four subtrees against each other, either by
+       building below the quarter buffers to one latency target or by
+       padding the earlier quarters' legs, which the 0.3 ns between the
+       planned 2.7 ns and the 3.0 ns limit allows. Report the latency of
+       each quarter with ``scripts/clock_levels.tcl``. The quarter
+       buffers are not built yet; the first pass used the release's tree
+       and reached 3.131 ns of insertion (ras8-02).
+     - ``make check-clock-tree`` on the routed ``gilia_ras8``, and the
+       clock levels per quarter on its clock-tree database.
+   * - G3
+     - The south-west quarter centre, (804.7, 536.8) um in the core, lies
+       on bank 6 (x 40 to 824.5, y 418.8 to 537.6), and the 10 um gap
+       above that bank takes no cells. The nearest legal site is in the
+       strip at x = 844.5 um or beyond, so that leg is at least 40 um
+       longer than the others, and the four legs are not equal by
+       construction.
+     - low
+     - Open. Move each quarter buffer 40 um toward the core's vertical
+       centre line, which puts all four on legal sites with legs of
+       1,301 um, and have the clock-tree hook refuse a fixed buffer on a
+       macro or its halo.
+     - Layout check of the derivative's clock-tree database (sites and leg
+       lengths of the four buffers), and the sign-off's skew check.
+   * - G4
+     - The east end of the channel of banks 0 and 1. The plan counts 248
+       signals on 368 tracks there (67%), but its own global route of the
+       derivative puts the tightest spot of the die, at 116% of what
+       detailed routing can fill, at that very place, above the 112% at
+       which the release routed clean. The count misses much of what
+       fills the spot, and the drop fallback (Metal5 straps every 13
+       rows) takes about 12 more tracks from that channel.
+     - medium
+     - Open. Recount the channel from the global route before the
+       fallback is chosen. The derivative's control region is 607 um high
+       against the release's 399 um, so the bank column can take taller
+       channels (20 um more in each of the four costs 80 um) and move up
+       toward the strip's mid-height, which also shortens the fetch to
+       banks 6 and 7.
+     - The flow's route gate on the derivative: its first route ended
+       with no router violation at 1,146 global-route edges short, the
+       tightest at this channel (ras8-01). No fallback strap was added.
+   * - G5
+     - MBIST paths on the larger die. The bus register in the control
+       region drives the strobes and address of stack 7 in the
+       south-east corner, about 4.3 mm away, in one cycle into ``A_MEN``
+       (0.447 ns setup, SRAM clock 0.25 ns early). ``bist_clock`` reaches
+       the gates of slots 3 and 7 over about 3.8 mm into latch enables
+       whose clock leads the flops by 0.8 to 1.9 ns. Both are longer than
+       the 3.9 mm return that the plan treats as its longest path, and
+       neither is budgeted. At the 1.84 ns a millimetre of the release's
+       unrepaired return, the strobe path is about 3 ns short of its
+       4.97 ns. The release's versions missed by up to 14 ns in the ECO's
+       first runs.
+     - medium
+     - Open. Add these paths to the derivative's timing budget and time
+       them on its placed layout. If repair leaves them short, register
+       the MBIST bus and the group select once more in each slot row. The
+       switch's eight cycles cover one more stage, since the collar needs
+       three edges, and the test stays at 5,146 cycles.
+     - The sign-off's slack check on the routed ``gilia_ras8``, which
+       passed 42 of 42 items in ras8-02 with no extra stage, and
+       ``+test=mbist`` with and without ``+sram_fault=1`` if a stage is
+       ever added.
+   * - G6
+     - Two of the derivative's changes touch the release's own files.
+       ``scripts/power_taps.py`` must take the moved taps from the
+       configuration, and keeping the crossbar's multiplexers in the strip
+       needs a synthesis setting. By the plan's own rule a change to a
+       script that both builds use reruns release 1.1 and the ECO, while
+       the plan puts every derivative change in hooks that only its own
+       configuration names.
+     - low
+     - Partly done. The crossbar's hierarchy is kept by an attribute in
+       the derivative's patch, so the release's synthesis script is
+       unchanged. The taps are not moved yet (open). Release 1.1 and 1.2
+       were rebuilt from a clean checkout after the derivative's changes
+       and their final DEFs compared by sha256 (run rebuild-01).
+     - Run rebuild-01, and the ir check of ``gilia_ras8``, which failed
+       at 1.83% with the quarter-point taps (ras8-02).
+   * - G7
+     - The ``res_`` link at eight slots. The last packet of a grid-style
+       die costs 3 + w = 7.95 cycles, so w is about 5 words, and six such
+       packets make about 30 words a die. At the measured die every
+       30.95 cycles the link, one word a cycle, is about 96% busy (82% at
+       six slots), so the plan's statement that it is not the limit no
+       longer holds. Slots that wait on their previous packet may be the
+       14% more cycles a die that the plan has not broken down. Then not
+       every slot searches in the full-load window, and the power on which
+       the drop is signed off comes out low.
+     - low
+     - Open. Have ``+test=workload`` print the link's busy fraction and
+       the cycles that slots wait for a result grant in its window. If the
+       link binds, say so under Throughput and place the full-load window
+       where every slot searches.
+     - ``+test=workload`` on ``gilia_ras8``.
+   * - G8
+     - ``SLOT_ENABLE`` written with 0x100 in mid-traffic. Gilia-RAS
+       interface refuses only a write of 0 and ignores the unlisted bits,
+       so the register takes 0x00. No slot starts a new die, the store
+       fills, and ``rec_ready`` stays low until the register is written
+       again. The same holds at six slots with 0x40.
+     - low
+     - The RTL already refuses, with ``pslverr``, every write whose bits
+       SLOTS-1:0 are all 0, and Gilia-RAS interface now says so. The
+       test of such a write with upper bits set is open.
+     - ``+test=enable`` writes 0 only, in mid-traffic; a write of 0x100
+       is not in the testbench yet.

@@ -280,8 +280,9 @@ with ``pready`` low. The counters wrap at 16 bits. In ``STATUS``,
 empty, and ``die_open`` is 1 while ingest holds an open die. After a core
 reset ``STATUS`` reads 0x10.
 
-A write of 0 to ``SLOT_ENABLE`` is refused: the register keeps its value
-and the access completes with ``pslverr``. A cleared bit stops new dies on
+A write to ``SLOT_ENABLE`` whose bits SLOTS-1:0 are all 0 is refused,
+whatever the bits above them hold: the register keeps its value and the
+access completes with ``pslverr``. A cleared bit stops new dies on
 that slot, which still finishes its saved searches. ``SLOT_ENABLE`` and
 ``BUDGET`` reach the core within a few cycles of the write, and a change
 never alters a result. ``IRQ_STATUS`` bits are set by core events and
