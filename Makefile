@@ -350,9 +350,11 @@ check-route: final
 
 # The test command of CI: release 1.1 and its ECO, and the eight-slot
 # derivative, side by side. The derivative's flow takes 8 threads, so the
-# releases' take CI_THREADS of the 15 cores. Each side's log is kept in
-# build/ and printed at the end.
-CI_THREADS ?= 6
+# releases' take the other 7 of the 15 cores. CI checks the flow at full
+# size; the released layouts themselves are rebuilt at 4 threads by make
+# final and make eco1. Each side's log is kept in build/ and printed at
+# the end.
+CI_THREADS ?= 7
 ci:
 	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory ci-release THREADS=$(CI_THREADS) > build/ci-release.log 2>&1 & release=$$!; \

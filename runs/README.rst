@@ -351,6 +351,56 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 2.57
      - release-05.rst
+   * - plan8-01
+     - c7fd56c
+     - release 1.2's clock levels (insertion 2.968 ns split by level) and drop map (1.308% / 1.292%) for the derivative's plan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - plan8-01-release-measurements.rst
+   * - rebuild-01
+     - dbb6059
+     - make eco1 in clean clones of c7fd56c and dbb6059: release 1.1's and 1.2's final DEFs byte for byte route-11's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuild-01-releases.rst
+   * - ras8-01
+     - 533fbc7
+     - gilia_ras8, global route after the clock tree; return multiplexers moved into the slots by synthesis
+     - -0.04 (flow)
+     - -
+     - -
+     - 4,688
+     - -
+     - -
+     - ras8-01-first-route.rst
+   * - ras8-01
+     - 8dadaec
+     - gilia_ras8, GDS; crossbar kept whole by synthesis, route gate passed
+     - +0.015 (flow)
+     - 0
+     - +0.085 (flow)
+     - 1,146
+     - 0
+     - 3.32
+     - ras8-01-first-route.rst
+   * - ras8-02
+     - 8dadaec
+     - gilia_ras8, whole sign-off: SIGNOFF FAIL, 28 passed, ir failed (1.833% / 1.764%); own checks all pass but the clock tree (insertion 3.131 ns, skew 0.603 ns)
+     - +0.016
+     - 0
+     - +0.052
+     - 1,146
+     - 0
+     - 3.32
+     - ras8-02-first-signoff.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

@@ -25,6 +25,31 @@ gilia_ras,setup_slack_ns,0.055087
 gilia_ras,synth_cells,108817
 gilia_ras,timed_endpoints,163650
 gilia_ras,wire_length_um,1.10291e+07
+gilia_ras8,bench_die_interval_cycles,30.95
+gilia_ras8,bench_ingest_die_interval_cycles,49.96
+gilia_ras8,bench_load_end_ns,23334
+gilia_ras8,bench_load_start_ns,15597
+gilia_ras8,bench_mbist_cycles,5146
+gilia_ras8,bench_mbist_end_ns,33872
+gilia_ras8,bench_mbist_start_ns,1747
+gilia_ras8,bench_preemptions,0
+gilia_ras8,bench_quarter_die_interval_cycles,97.79
+gilia_ras8,bench_quarter_slots,2
+gilia_ras8,bench_slots,8
+gilia_ras8,cell_area_um2,3.32061e+06
+gilia_ras8,core_area_um2,6.91003e+06
+gilia_ras8,die_area_um2,7.02677e+06
+gilia_ras8,die_interval_at_8_slots,30.95
+gilia_ras8,excepted_endpoints,212
+gilia_ras8,exceptions,15
+gilia_ras8,hold_slack_ns,0.052115
+gilia_ras8,max_delays_ns,6.25
+gilia_ras8,period_ns,6.25
+gilia_ras8,power_mw,145.211
+gilia_ras8,setup_slack_ns,0.01575
+gilia_ras8,synth_cells,141799
+gilia_ras8,timed_endpoints,210924
+gilia_ras8,wire_length_um,1.30684e+07
 gilia_ras_eco1,bench_die_interval_cycles,36.19
 gilia_ras_eco1,bench_ingest_die_interval_cycles,50.19
 gilia_ras_eco1,bench_load_end_ns,31753

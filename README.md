@@ -40,6 +40,13 @@ What is open:
 * The clock tree's margins at the slow corner are thin: insertion
   2.968 ns against 3.0 ns and flop skew 0.350 ns against 0.35 ns
   (eco1-11).
+* The eight-slot derivative `gilia_ras8` (derivative/, 18 SRAMs) has had
+  its first full pass and its RTL freeze, and is not signed off: on commit
+  8dadaec the whole sign-off ended `SIGNOFF FAIL gilia_ras8: 28 passed`,
+  failing only the static drop (1.83% on VDD, 1.76% on VSS), and of the
+  own checks only the clock tree fails (insertion 3.131 ns, skew
+  0.603 ns); setup +0.016 ns, hold +0.052 ns, 0 DRC (runs ras8-01,
+  ras8-02, ras8-03; picture in doc/pictures/layout_gilia_ras8.png).
 * Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
   kit's extra DRC rules and density were not run, and the SRAMs are black
   boxes to the decks.
@@ -106,11 +113,12 @@ inputs changes.
 |---|---|
 | `make final` | release 1.1's layout, from synthesis to GDS |
 | `make eco1` | the ECO's layout: the patched copy of the sources, its synthesis, the plan of cell edits, the edits on release 1.1's routed database and the final stages |
-| `make signoff` | the whole sign-off and every own check on both layouts, and the MBIST and scan shift variants of the ECO's layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole sign-off and every own check on release 1.1's, the ECO's and the derivative's layouts, and the MBIST and scan shift variants of the ECO's and the derivative's; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make power-mbist-eco1`, `make power-shift-eco1` | the sign-off's power and ir checks with the MBIST or scan shift run as the workload |
 | `make handoff`, `make check-handoff`, `make check-views` | the views for chip integration from the ECO's layout, and their checks |
 | `make check-sram-faults`, `make check-sram-faults-eco1` | seeded RTL faults that the testbench must report, on the release's sources and on the ECO's copy |
 | `make check-selftest` | every own check run on seeded faults that it must fail |
+| `make ras8`, `make signoff-ras8` | the eight-slot derivative `gilia_ras8` from its patched copy of the sources to GDS, and its sign-off, own checks and test-mode variants (derivative/gilia_ras8.mk) |
 | `make ci` | the test command below |
 
 ## Test command
