@@ -7,7 +7,9 @@
 # netlist. Only the outline is its own.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Outline: until the derivative's RTL freeze, the one that flow/outline.tcl
-# derives from its synthesis (62% starting utilization at 3:2), which the
-# floorplan stage writes to outline.mk before the floorplan is made.
--include $(WORK_HOME)/outline.mk
+# The outline is frozen with the derivative's RTL. It is the one that
+# flow/outline.tcl derives from the frozen synthesis (62% starting
+# utilization at 3:2), which the floorplan stage still writes to outline.mk
+# for the floorplan check.
+export DIE_AREA = 0 0 3238.56 2169.72
+export CORE_AREA = 10.08 11.34 3228.48 2158.38
