@@ -292,8 +292,9 @@ the same bit of ``IRQ_ENABLE`` are both set.
 MBIST
 -----
 
-MBIST runs March C- over the 16 SRAMs in two groups of eight, one group
-after the other, at the core clock, through the functional port of each
+MBIST runs March C- over the 10 + ``SLOTS`` SRAMs in two groups, one group
+after the other (two groups of eight at ``SLOTS`` = 6, and of nine in the
+eight-slot derivative ``gilia_ras8``), at the core clock, through the functional port of each
 memory. It is requested by a rising edge of
 ``bist_start`` or by a write of 1 to ``CONTROL`` bit 0. A request is
 accepted only when the core is idle: no die open, no die resident, the
@@ -311,13 +312,13 @@ since residency is held in flip-flops.
 =======  ==========================================================  =====================
 group    memories                                                    March C-
 =======  ==========================================================  =====================
-0        banks 0, 2, 4 and 6, the stacks of slots 0, 2 and 4, and    first
-         the context table
-1        banks 1, 3, 5 and 7, the stacks of slots 1, 3 and 5, and    second
-         the result buffer
+0        banks 0, 2, 4 and 6, the stacks of the even slots, and the   first
+         context table
+1        banks 1, 3, 5 and 7, the stacks of the odd slots, and the    second
+         result buffer
 =======  ==========================================================  =====================
 
-Within a group all eight memories take the same operation in the same
+Within a group all memories take the same operation in the same
 cycle. A memory of the other group is never enabled while a group's march
 runs, and the stacks and banks of the other group get no clock edge then.
 The test takes 2 x 10 x 256 + 40 cycles or fewer from the request to
