@@ -104,12 +104,13 @@ equivalence-ras8: ras8
 	  fi; \
 	fi
 
-# The derivative in CI: the bench on its copy, the full-size flow through
-# routing with the route gate, the early sign-off of its placed design, the
-# floorplan check and the proof of its final netlist.
+# The derivative in CI: the bench on its copy with coverage and mutants,
+# since its RTL is frozen, the full-size flow through routing with the
+# route gate, the early sign-off of its placed design, the floorplan check
+# and the proof of its final netlist.
 ci-ras8: ras8-source
 	rm -rf $(RAS8_WORK)/signoff-function $(RAS8_WORK)/signoff-early
-	signoff run $(RAS8_CONFIG) -j $(RAS8_THREADS) --only lock,design,bench --out $(RAS8_WORK)/signoff-function
+	signoff run $(RAS8_CONFIG) -j $(RAS8_THREADS) --only lock,design,bench,coverage,mutants --out $(RAS8_WORK)/signoff-function
 	$(MAKE) --no-print-directory ras8
 	$(MAKE) --no-print-directory ras8-check-floorplan
 	$(MAKE) --no-print-directory check-route $(RAS8_CHECK_VARIABLES)
