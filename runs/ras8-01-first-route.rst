@@ -34,8 +34,12 @@ crossings, resets      90           90
 total                  141,799      29,640
 =====================  ===========  =========
 
-That is within the estimate of about 141,000 and under the sign-off's fit
-of about 150,000 cells in one level, so ``patience`` is 4 against the
+The sign-off's size check counts 128,089 of these ("the design has
+128089 of the 282000 cells planned", run ras8-02), leaving out buffers
+and tie cells as synth-01 describes, and reports ``synth_cells`` =
+141,799. Either way the count
+is within the estimate of about 141,000 and under the sign-off's fit of
+about 150,000 cells in one level, so ``patience`` is 4 against the
 release's 3 only for the larger size. The outline from this synthesis is a
 die of 3,239.04 x 2,169.72 um (core 3,218.88 x 2,147.04 um), with cells of
 3.02 mm2 counted with scan flops and 1.26 mm2 of SRAM.

@@ -123,9 +123,17 @@ inputs changes.
 
 ## Test command
 
-CI runs `.ci/run`, which calls `make ci`: the sign-off's function checks,
-the full-size flow of release 1.1 to GDS, the floorplan check, the route
-gate, the early sign-off and the equivalence proof of its final netlist,
-and then for the ECO the bench on the patched copy, the ECO stage, the
-route gate on its layout and the equivalence proof of its netlist against
-the patched RTL. In a fresh clone with an empty HOME on 8 threads it passed in 24.6 minutes on commit b224707, with the ECO stage that holds the other nets, in 28.1 minutes on commit c10672b, beside a whole sign-off, and in 19.3 minutes on commit 48ec4fb.
+CI runs `.ci/run`, which calls `make ci`. It runs two sides at once and
+fails if either fails. The releases' side, on 7 threads: the sign-off's
+function checks, the full-size flow of release 1.1 to GDS, the floorplan
+check, the route gate, the early sign-off and the equivalence proof of its
+final netlist, and then for the ECO the bench on the patched copy, the ECO
+stage, the route gate on its layout and the equivalence proof of its
+netlist against the patched RTL. The derivative's side (`make ci-ras8`),
+on 8 threads: the function checks on its patched copy with coverage and
+mutants, its full-size flow to GDS, the floorplan check, the route gate,
+the early sign-off of its placed design and the equivalence proof of its
+final netlist. In a fresh clone with an empty HOME it passed in 26.0
+minutes on commit f46a6e0, and in 26.1 minutes on commit 142344d, before
+the derivative's coverage and mutants joined it. The releases' side alone,
+on 8 threads, passed in 24.6 minutes on commit b224707.
