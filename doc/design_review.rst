@@ -646,6 +646,8 @@ route-07.
      - low
      - The RTL already refuses, with ``pslverr``, every write whose bits
        SLOTS-1:0 are all 0, and Gilia-RAS interface now says so. The
-       test of such a write with upper bits set is open.
-     - ``+test=enable`` writes 0 only, in mid-traffic; a write of 0x100
-       is not in the testbench yet.
+       derivative's testbench adds such a write.
+     - ``+test=enable`` on ``gilia_ras8`` writes 0x100 in mid-traffic
+       and expects ``pslverr`` and the register unchanged. It passes, and
+       it failed on a copy whose register compared the whole word with 0.
+       The release's frozen testbench writes 0 only.
