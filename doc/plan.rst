@@ -1636,6 +1636,9 @@ MBIST          98.19 mW, 1.001% / 0.982% (eco1-mbist)    114 mW           1.16%
 scan shift     89.85 mW, 1.084% / 1.050% (eco1-shift)    111 mW           1.34%
 =============  ========================================  ===============  ================
 
+The derivative's own test-mode runs measured 114.98 mW and 1.14% for
+MBIST and 110.17 mW and 1.32% for scan shift (run ras8-03).
+
 The map shows that the taps' positions, more than the straps' pitch, set
 the worst drop: the east taps carry the most current and the worst points
 lie beyond them. The derivative therefore moves the four diagonal taps

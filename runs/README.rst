@@ -362,8 +362,8 @@ flow's own extraction and the route gate; the others from the sign-off.
      - -
      - plan8-01-release-measurements.rst
    * - rebuild-01
-     - dbb6059
-     - make eco1 in clean clones of c7fd56c and dbb6059: release 1.1's and 1.2's final DEFs byte for byte route-11's
+     - 2bdceb6
+     - make eco1 in clean clones of c7fd56c, dbb6059 and 2bdceb6: release 1.1's and 1.2's final DEFs byte for byte route-11's
      - -
      - -
      - -
@@ -401,6 +401,16 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 3.32
      - ras8-02-first-signoff.rst
+   * - ras8-03
+     - f46a6e0
+     - gilia_ras8 from a clean checkout, make signoff-ras8: SIGNOFF OPEN, 28 passed, ir open; MBIST 1.14% and shift 1.32% drops within the share, their runs failing only on the stale-row item; release 1.1's sign-off on 2bdceb6 SIGNOFF PASS, 29 passed
+     - +0.016
+     - 0
+     - +0.052
+     - 1,146
+     - 0
+     - 3.32
+     - ras8-03-clean-signoff.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

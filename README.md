@@ -41,12 +41,18 @@ What is open:
   2.968 ns against 3.0 ns and flop skew 0.350 ns against 0.35 ns
   (eco1-11).
 * The eight-slot derivative `gilia_ras8` (derivative/, 18 SRAMs) has had
-  its first full pass and its RTL freeze, and is not signed off: on commit
-  8dadaec the whole sign-off ended `SIGNOFF FAIL gilia_ras8: 28 passed`,
-  failing only the static drop (1.83% on VDD, 1.76% on VSS), and of the
-  own checks only the clock tree fails (insertion 3.131 ns, skew
-  0.603 ns); setup +0.016 ns, hold +0.052 ns, 0 DRC (runs ras8-01,
-  ras8-02, ras8-03; picture in doc/pictures/layout_gilia_ras8.png).
+  its first full pass and its RTL freeze, and is not signed off. From a
+  clean checkout of commit f46a6e0, `make signoff-ras8` ended `SIGNOFF OPEN
+  gilia_ras8: 28 passed; open: ir`: the static drop is 1.83% on VDD and
+  1.76% on VSS at 145.21 mW, and of the own checks only the clock tree
+  fails (insertion 3.131 ns, skew 0.603 ns); setup +0.016 ns, hold
+  +0.052 ns, 0 DRC. MBIST (1.14%) and scan shift (1.32%) stay within the
+  share, but their runs fail on the sign-off's stale-row rule while the
+  full-load row is open, a 'tool:' row in signoff/pending (runs ras8-01
+  to ras8-03; picture in doc/pictures/layout_gilia_ras8.png). The whole
+  `make signoff` did not run in one piece: its release 1.1 part passed
+  on commit 2bdceb6 (ras8-03) and its ECO part last ran in route-11, on
+  layouts that rebuild-01 shows unchanged.
 * Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
   kit's extra DRC rules and density were not run, and the SRAMs are black
   boxes to the decks.
