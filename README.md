@@ -99,7 +99,7 @@ The runs are recorded in runs/.
 
 | document | content |
 |---|---|
-| doc/plan.rst | the design specification: units, pipeline, floorplan, clocking, budgets |
+| doc/plan.rst | the design specification: units, pipeline, floorplan, clocking, budgets, and the plan of the eight-slot derivative |
 | doc/interface.rst | ports, record and result formats, the repair search, registers, resets |
 | doc/design_review.rst | review findings and the test or run that covers each |
 | doc/integration.rst | notes for chip integration, with the hand-off views |
