@@ -403,7 +403,7 @@ flow's own extraction and the route gate; the others from the sign-off.
      - ras8-02-first-signoff.rst
    * - ras8-03
      - f46a6e0
-     - gilia_ras8 from a clean checkout, make signoff-ras8: SIGNOFF OPEN, 28 passed, ir open; MBIST 1.14% and shift 1.32% drops within the share, their runs failing only on the stale-row item; release 1.1's sign-off on 2bdceb6 SIGNOFF PASS, 29 passed
+     - gilia_ras8 from a clean checkout, make signoff-ras8: SIGNOFF OPEN, 28 passed, ir open; MBIST 1.14% and shift 1.32% drops within the share, their runs failing only on the stale-row item; release 1.1's and the ECO's sign-offs on 2bdceb6 SIGNOFF PASS, 29 and 30 passed
      - +0.016
      - 0
      - +0.052

@@ -57,4 +57,7 @@ Releases beside it
 In a clean clone of commit 2bdceb6 whose build had rebuilt both releases
 (run rebuild-01), ``make signoff-release SIGNOFF_ARGS=--record`` ended
 ``SIGNOFF PASS gilia_ras: 29 passed`` with every own check passing, in 27
-minutes.
+minutes, and then ``make signoff-eco1`` ended ``SIGNOFF PASS
+gilia_ras_eco1: 30 passed`` with every own check passing. Its MBIST and
+shift variants were stopped unfinished at the end of the session; they
+last ran on the same layout in route-11.

@@ -50,9 +50,10 @@ What is open:
   share, but their runs fail on the sign-off's stale-row rule while the
   full-load row is open, a 'tool:' row in signoff/pending (runs ras8-01
   to ras8-03; picture in doc/pictures/layout_gilia_ras8.png). The whole
-  `make signoff` did not run in one piece: its release 1.1 part passed
-  on commit 2bdceb6 (ras8-03) and its ECO part last ran in route-11, on
-  layouts that rebuild-01 shows unchanged.
+  `make signoff` did not run in one piece: on commit 2bdceb6 its release
+  1.1 and ECO sign-offs passed again with every own check (29 and 30
+  passed, ras8-03), and the ECO's test-mode variants last ran in
+  route-11, on layouts that rebuild-01 shows unchanged.
 * Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
   kit's extra DRC rules and density were not run, and the SRAMs are black
   boxes to the decks.
