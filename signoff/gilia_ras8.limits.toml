@@ -97,3 +97,16 @@ max = 80
 figure = "bench_slots"
 min = 8
 max = 8
+
+# Outline, fixed at RTL freeze: a 3:2 rectangle at 62% starting utilization,
+# which gave a die of 3,238.56 x 2,169.72 um.
+[[goal]]
+figure = "die_area_um2"
+min = 7010000
+max = 7040000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
