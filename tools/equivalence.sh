@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Proves a gate-level netlist of gilia_ras equal to the RTL.
+# Proves a gate-level netlist of Gilia-RAS equal to the RTL.
 # Usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR
 # The netlist may carry scan: scan_en and test_mode are held low and the
 # scan outputs are taken off both sides. DESIGN_SOURCES names a patched
-# copy of the sources (an ECO's) whose design file gives the reference.
+# copy of the sources (an ECO's) whose design file gives the reference
+# and its top.
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -15,17 +16,20 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 macros=(RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist)
 
+design_file=${DESIGN_SOURCES:-$root}/design.json
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_file")
+
 # eqcheck takes no path through a link and no input in its own folder
 mkdir -p "$work/in"
 rm -f "$work/in"/*
 
-gatesyn ref --top gilia_ras --lib "$cells" \
+gatesyn ref --top "$top" --lib "$cells" \
   $(for m in "${macros[@]}"; do echo --lib $kit/sg13g2_sram/lib/${m}_slow_1p08V_125C.lib; done) \
   --remove-port scan_out \
   --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" \
   $(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' \
-    "$root" "${DESIGN_SOURCES:-$root}/design.json")
+    "$root" "$design_file")
 
 # The job lets an x of the reference take any value. Only the slot search's
 # state case needs that: it is a unique case, so the reference has x where
@@ -41,12 +45,14 @@ if [ -n "$unexpected" ]; then
 fi
 
 # the netlist without its scan outputs
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r'^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)', r'\1wire\2', text, count=1, flags=re.M)
-text = re.sub(r'(module\s+gilia_ras\s*\()([^;]*?)\)\s*;',
-              lambda m: m.group(1) + re.sub(r'\s*,?\s*scan_out\b', '', m.group(2)) + ');', text, count=1, flags=re.S)
+text, found = re.subn(r'(module\s+' + re.escape(sys.argv[3]) + r'\s*\()([^;]*?)\)\s*;',
+                      lambda m: m.group(1) + re.sub(r'\s*,?\s*scan_out\b', '', m.group(2)) + ');', text, count=1, flags=re.S)
+if not found:
+    sys.exit('%s: no module %s' % (sys.argv[1], sys.argv[3]))
 open(sys.argv[2], 'w').write(text)
 PY
 
@@ -54,8 +60,8 @@ cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'gilia_ras'
-verilog_design2_top: 'gilia_ras'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['$cells', $(for m in "${macros[@]}"; do printf "'%s', " $kit/sg13g2_sram/lib/${m}_slow_1p08V_125C.lib; done | sed 's/, $//')]
 mode: replace
 golden_x: dont_care

@@ -1,7 +1,7 @@
-# Synthesis of gilia_ras with gatesyn.
-# Usage: gatesyn tools/synth.tcl RTL_DIR OUT_DIR
+# Synthesis of a Gilia-RAS level with gatesyn.
+# Usage: gatesyn tools/synth.tcl RTL_DIR OUT_DIR TOP
 
-lassign $argv rtl_dir out_dir
+lassign $argv rtl_dir out_dir top
 file mkdir $out_dir
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -22,7 +22,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 # latch-based gate and probe cells are never wanted.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-read_rtl -top gilia_ras [lsort [glob $rtl_dir/*.sv]]
+read_rtl -top $top [lsort [glob $rtl_dir/*.sv]]
 set_thread_count 8
 
 # Keep registers by name. Constant and duplicate registers stay, so that
@@ -42,7 +42,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
-write_netlist -flat -paths $out_dir/gilia_ras.v
+write_netlist -flat -paths $out_dir/$top.v
 
 report_cell_usage -flat
 report_design_area

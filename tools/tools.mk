@@ -16,6 +16,13 @@ export PRE_FLOORPLAN_TCL := $(CURDIR)/$(LAYOUT_SETTINGS)
 export CTS_ARGS := -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
   -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.30
 
+# The eight-slot derivative's tree, which its flow configuration takes as
+# CTS_ARGS: sink clusters up to 150 um and no sg13g2_buf_2. The flow unsets
+# a CTS_ARGS that a configuration derives from the one above before each
+# stage, so the derivative's flags stand here in full.
+export DERIVATIVE_CTS_ARGS := -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_skew 0.30
+
 # simulation
 SIMULATOR := poppy
 
