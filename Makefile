@@ -14,9 +14,11 @@ include scripts/targets.mk
 THREADS ?= 4
 RTL_DIR ?= rtl
 WORK ?= $(CURDIR)/build/gilia_ras
+TOP ?= gilia_ras
 SYNTH_DIR := $(WORK)/synth
-NETLIST := $(SYNTH_DIR)/gilia_ras.v
-RESULTS := $(WORK)/results/ihp-sg13g2/gilia_ras/base
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+RESULTS := $(WORK)/results/ihp-sg13g2/$(TOP)/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/$(TOP)/base
 STAMPS := $(WORK)/stamps
 FUNCTIONAL_SDC := constraints/func.sdc
 
@@ -25,8 +27,10 @@ ECO1_WORK ?= $(CURDIR)/build/gilia_ras_eco1
 ECO1_STAMPS := $(ECO1_WORK)/stamps
 ECO1_RESULTS := $(ECO1_WORK)/results/ihp-sg13g2/gilia_ras/base
 
-# The flow's configuration: release 1.1's, or a derivative's that includes it.
+# The flow's configuration: release 1.1's, or a derivative's that includes it,
+# with the derivative's own floorplan script as a further stage input.
 FLOW_CONFIG ?= flow/config.mk
+FLOORPLAN_HOOKS ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
@@ -44,7 +48,7 @@ endef
 
 SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(SYNTHESIS_SCRIPT) tools/tools.mk $(FUNCTIONAL_SDC)
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/outline.tcl flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl $(LAYOUT_SETTINGS)
+  flow/scan_swap.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl $(LAYOUT_SETTINGS) $(FLOORPLAN_HOOKS)
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/pre_resize.tcl flow/capture_flops.tcl \
   flow/control_trees.tcl flow/place_repair.tcl
 CTS_INPUTS := $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl
@@ -79,7 +83,7 @@ eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/6_1_fill.odb,run-eco)
 
 final: eco
-	$(call stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/gilia_ras.gds,run-final)
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/$(TOP).gds,run-final)
 
 gds: final
 
@@ -123,14 +127,15 @@ power-shift: final
 # floorplan and scan targets of the placed design
 PLACED_DEF ?= $(RESULTS)/placed.def
 FLOORPLAN_CONFIG ?= flow/config.mk
+CLOCK_ENTRY ?=
 FLOORPLAN_OUTLINE ?= $(WORK)/outline.mk
 check-floorplan: place
-	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOORPLAN_CONFIG) OUTLINE_FILE=$(FLOORPLAN_OUTLINE) \
+	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOORPLAN_CONFIG) OUTLINE_FILE=$(FLOORPLAN_OUTLINE) CLOCK_ENTRY=$(CLOCK_ENTRY) \
 	  $(LAYOUT_EXE) -exit scripts/check_floorplan.tcl
 
 run-synth:
 	mkdir -p $(SYNTH_DIR)
-	TEST_PINS_FREE=1 $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(RTL_DIR) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	TEST_PINS_FREE=1 $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(RTL_DIR) $(SYNTH_DIR) $(TOP) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log
 
@@ -182,17 +187,24 @@ run-eco:
 run-final:
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.def $(FINAL_DIR)/gilia_ras.def
-	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/gilia_ras.gds
-	$(call extract,,$(FINAL_DIR)/gilia_ras.def,$(FINAL_DIR)/parasitics)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	$(call extract,,$(FINAL_DIR)/$(TOP).def,$(FINAL_DIR)/parasitics)
 
 # Views for chip integration, from the final layout of the release, which
-# is ECO 1's since release 1.2. Each corner's Liberty model is written in a
-# session of its own, with that corner's SPEF only.
-HANDOFF_STAMP := $(ECO1_STAMPS)/final
-HANDOFF_RESULTS := $(ECO1_RESULTS)
-HANDOFF_FINAL := $(ECO1_WORK)/final
-HANDOFF_DIR := $(ECO1_WORK)/handoff
+# is ECO 1's since release 1.2. HANDOFF_TOP and HANDOFF_WORK give another
+# build's views, such as the derivative's (derivative/gilia_ras8.mk). Each
+# corner's Liberty model is written in a session of its own, with that
+# corner's SPEF only.
+HANDOFF_TOP ?= gilia_ras
+HANDOFF_WORK ?= $(ECO1_WORK)
+HANDOFF_STAMP := $(HANDOFF_WORK)/stamps/final
+HANDOFF_RESULTS := $(HANDOFF_WORK)/results/ihp-sg13g2/$(HANDOFF_TOP)/base
+HANDOFF_FINAL := $(HANDOFF_WORK)/final
+HANDOFF_DIR ?= $(HANDOFF_WORK)/handoff
+HANDOFF_NAME := $(HANDOFF_DIR)/$(HANDOFF_TOP)
+# The ECO keeps release 1.1's scan chains, so their record is release 1.1's.
+HANDOFF_SCAN_RECORD ?= $(RESULTS)/scan_chains.txt
 FINAL_LAYOUT := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -204,11 +216,11 @@ HANDOFF_SPEF_typ := nominal
 HANDOFF_SPEF_fast := fast
 SHIFT_SDC := constraints/shift.sdc
 HANDOFF_SHIFT_CORNERS := slow fast
-HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib)
-HANDOFF_SCAN := $(HANDOFF_DIR)/gilia_ras_scan.def
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/gilia_ras,.gds .def .v .lef) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gilia_ras_$(corner).lib $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
+HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_NAME)_shift_$(corner).lib)
+HANDOFF_SCAN := $(HANDOFF_NAME)_scan.def
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_NAME),.gds .def .v .lef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib $(HANDOFF_NAME)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc) \
   $(HANDOFF_SHIFT_MODELS) $(HANDOFF_SCAN)
 HANDOFF_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/logs/arrivals_$(corner).log)
 
@@ -218,19 +230,19 @@ handoff: eco1
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_ARRIVALS)
 
-$(HANDOFF_DIR)/gilia_ras.gds: $(HANDOFF_STAMP)
-	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/gilia_ras.gds $@
+$(HANDOFF_NAME).gds: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/$(HANDOFF_TOP).gds $@
 
-$(HANDOFF_DIR)/gilia_ras.def: $(HANDOFF_STAMP)
-	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/gilia_ras.def $@
+$(HANDOFF_NAME).def: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/$(HANDOFF_TOP).def $@
 
-$(HANDOFF_DIR)/gilia_ras.v: $(HANDOFF_STAMP)
+$(HANDOFF_NAME).v: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_RESULTS)/6_final.v $@
 
-$(HANDOFF_DIR)/gilia_ras_%.spef: $(HANDOFF_STAMP)
+$(HANDOFF_NAME)_%.spef: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR) && cp $(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef $@
 
-$(HANDOFF_DIR)/gilia_ras.lef: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
+$(HANDOFF_NAME).lef: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	LAYOUT=$(FINAL_LAYOUT) ABSTRACT=$@ $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_abstract.tcl \
 	  > $(HANDOFF_DIR)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
@@ -238,10 +250,10 @@ $(HANDOFF_DIR)/gilia_ras.lef: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
 
 # The model times the functional mode as the layout flow does, with
 # scan_en free, so that the scan ports keep their arcs.
-$(HANDOFF_DIR)/gilia_ras_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(FUNCTIONAL_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(FUNCTIONAL_SDC) TEST_PINS_FREE=1 \
-	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ DESIGN_NAME=$(HANDOFF_TOP) \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
 	test -s $@
@@ -249,10 +261,10 @@ $(HANDOFF_DIR)/gilia_ras_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(FUNCT
 
 # Scan shift as the tester runs it: the shift constraints alone, so
 # test_mode is held at 1 and scan_en keeps its input delay.
-$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(SHIFT_SDC)
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_NAME)_shift_%.lib: $(HANDOFF_STAMP) flow/handoff_timing.tcl $(SHIFT_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(FINAL_LAYOUT) SDC=$(SHIFT_SDC) \
-	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ \
+	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef MODEL=$@ DESIGN_NAME=$(HANDOFF_TOP) \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_shift_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_shift_$*.log; exit 1; }
 	test -s $@
@@ -264,7 +276,7 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/gilia_ras_shift_%.lib: $(HANDOFF_STAMP) 
 SIGNOFF_TIMER := $(shell command -v openroad)
 $(HANDOFF_ARRIVALS): $(HANDOFF_DIR)/logs/arrivals_%.log: $(HANDOFF_STAMP) flow/handoff_arrivals.tcl $(FUNCTIONAL_SDC)
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
-	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(HANDOFF_FINAL)/gilia_ras.def SDC=$(FUNCTIONAL_SDC) CORNER=$* \
+	LIBERTY="$(HANDOFF_LIBERTY_$*)" LAYOUT=$(HANDOFF_FINAL)/$(HANDOFF_TOP).def SDC=$(FUNCTIONAL_SDC) CORNER=$* \
 	  SPEF=$(HANDOFF_FINAL)/parasitics/$(HANDOFF_SPEF_$*).spef \
 	  $(SIGNOFF_TIMER) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_arrivals.tcl \
 	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
@@ -274,12 +286,12 @@ $(HANDOFF_ARRIVALS): $(HANDOFF_DIR)/logs/arrivals_%.log: $(HANDOFF_STAMP) flow/h
 # flow's record and cover every scan flop.
 $(HANDOFF_SCAN): $(HANDOFF_STAMP) scripts/scan_chains.py scripts/netlist.py
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
-	python3 scripts/scan_chains.py $(HANDOFF_RESULTS)/6_final.v --chains 16 --report $(RESULTS)/scan_chains.txt \
+	python3 scripts/scan_chains.py $(HANDOFF_RESULTS)/6_final.v --chains 16 --report $(HANDOFF_SCAN_RECORD) \
 	  $(addprefix --liberty ,$(CHECK_TYPICAL_LIBERTY)) --def $@ \
 	  > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan.log; exit 1; }
 	test -s $@
 
-$(HANDOFF_DIR)/gilia_ras_%.sdc: $(HANDOFF_STAMP) flow/handoff_sdc.tcl constraints/%.sdc
+$(HANDOFF_NAME)_%.sdc: $(HANDOFF_STAMP) flow/handoff_sdc.tcl constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)/logs && rm -f $@
 	SLOW_LIBERTY="$(CHECK_SLOW_LIBERTY)" FAST_LIBERTY="$(CHECK_FAST_LIBERTY)" LAYOUT=$(FINAL_LAYOUT) \
 	  SLOW_SPEF=$(HANDOFF_FINAL)/parasitics/slow.spef FAST_SPEF=$(HANDOFF_FINAL)/parasitics/fast.spef \
@@ -289,25 +301,25 @@ $(HANDOFF_DIR)/gilia_ras_%.sdc: $(HANDOFF_STAMP) flow/handoff_sdc.tcl constraint
 
 # ports, clocks and contents of the views against the netlist
 check-handoff:
-	python3 scripts/check_handoff.py --top gilia_ras --clock clk --clock pclk \
-	  --netlist $(HANDOFF_DIR)/gilia_ras.v --def $(HANDOFF_DIR)/gilia_ras.def \
-	  --lef $(HANDOFF_DIR)/gilia_ras.lef --gds $(HANDOFF_DIR)/gilia_ras.gds \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/gilia_ras_$(corner).lib) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/gilia_ras_$(corner).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/gilia_ras_$(mode).sdc) \
-	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--shift-liberty $(HANDOFF_DIR)/gilia_ras_shift_$(corner).lib) \
+	python3 scripts/check_handoff.py --top $(HANDOFF_TOP) --clock clk --clock pclk \
+	  --netlist $(HANDOFF_NAME).v --def $(HANDOFF_NAME).def \
+	  --lef $(HANDOFF_NAME).lef --gds $(HANDOFF_NAME).gds \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_NAME)_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_NAME)_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_NAME)_$(mode).sdc) \
+	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--shift-liberty $(HANDOFF_NAME)_shift_$(corner).lib) \
 	  --scan $(HANDOFF_SCAN) $(addprefix --cell-liberty ,$(CHECK_TYPICAL_LIBERTY))
 
 # Arcs of every Liberty model against flat timing of the final layout at
 # the model's corner and mode; VIEWS picks some, such as VIEWS=func-slow.
 VIEWS_HANDOFF ?= $(HANDOFF_DIR)
-VIEWS_LAYOUT ?= $(HANDOFF_FINAL)/gilia_ras.def
+VIEWS_LAYOUT ?= $(HANDOFF_FINAL)/$(HANDOFF_TOP).def
 VIEWS_PARASITICS ?= $(HANDOFF_FINAL)/parasitics
 VIEWS_WORK ?= $(CHECKS_DIR)/views
 VIEWS ?=
 VIEWS_JOBS ?= 1
 check-views:
-	python3 scripts/check_views.py --top gilia_ras --handoff $(VIEWS_HANDOFF) --layout $(VIEWS_LAYOUT) \
+	python3 scripts/check_views.py --top $(HANDOFF_TOP) --handoff $(VIEWS_HANDOFF) --layout $(VIEWS_LAYOUT) \
 	  --parasitics $(VIEWS_PARASITICS) --sdc-func $(FUNCTIONAL_SDC) --sdc-shift $(SHIFT_SDC) \
 	  --liberty-slow "$(CHECK_SLOW_LIBERTY)" --liberty-typ "$(CHECK_TYPICAL_LIBERTY)" \
 	  --liberty-fast "$(CHECK_FAST_LIBERTY)" --work $(VIEWS_WORK) \
@@ -341,7 +353,7 @@ bench:
 ROUTE_LAYOUT ?= $(RESULTS)/6_final.odb
 ROUTE_SPEF_SLOW ?= $(FINAL_DIR)/parasitics/slow.spef
 ROUTE_SPEF_FAST ?= $(FINAL_DIR)/parasitics/fast.spef
-ROUTE_DRC_REPORT ?= $(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt
+ROUTE_DRC_REPORT ?= $(REPORTS)/5_route_drc.rpt
 ROUTE_SDC ?= $(FUNCTIONAL_SDC)
 check-route: final
 	LAYOUT=$(ROUTE_LAYOUT) SPEF_SLOW=$(ROUTE_SPEF_SLOW) SPEF_FAST=$(ROUTE_SPEF_FAST) \

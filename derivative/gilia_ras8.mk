@@ -9,19 +9,21 @@
 # flow/gilia_ras8.mk.
 
 RAS8_WORK ?= $(CURDIR)/build/gilia_ras8
+RAS8_TOP := gilia_ras8
 RAS8_STAMPS := $(RAS8_WORK)/stamps
 RAS8_SOURCE := $(RAS8_WORK)/source
 RAS8_PATCH := derivative/gilia_ras8.patch
 RAS8_CONFIG := signoff/gilia_ras8.toml
 RAS8_FLOW_CONFIG := flow/gilia_ras8.mk
-RAS8_RESULTS := $(RAS8_WORK)/results/ihp-sg13g2/gilia_ras/base
-RAS8_REPORTS := $(RAS8_WORK)/reports/ihp-sg13g2/gilia_ras/base
+RAS8_RESULTS := $(RAS8_WORK)/results/ihp-sg13g2/$(RAS8_TOP)/base
+RAS8_REPORTS := $(RAS8_WORK)/reports/ihp-sg13g2/$(RAS8_TOP)/base
 RAS8_FINAL := $(RAS8_WORK)/final
 RAS8_SOURCE_INPUTS := $(ECO1_SOURCE_INPUTS) $(RAS8_PATCH)
 # The derivative's layout is built at 8 threads, whatever THREADS gives the
 # release's: the placer and router repeat a layout only at one count.
 RAS8_THREADS := 8
-RAS8_VARIABLES := WORK=$(RAS8_WORK) RTL_DIR=$(RAS8_SOURCE)/rtl FLOW_CONFIG=$(RAS8_FLOW_CONFIG) THREADS=$(RAS8_THREADS)
+RAS8_VARIABLES := WORK=$(RAS8_WORK) TOP=$(RAS8_TOP) RTL_DIR=$(RAS8_SOURCE)/rtl FLOW_CONFIG=$(RAS8_FLOW_CONFIG) THREADS=$(RAS8_THREADS) \
+  FLOORPLAN_HOOKS=flow/ras8_floorplan.tcl
 
 .PHONY: ras8-source run-ras8-source
 ras8-source:
@@ -38,8 +40,11 @@ run-ras8-source:
 	cp -r rtl tb $(RAS8_SOURCE)/
 	patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $(ECO1_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $(RAS8_PATCH)
-	sed -e 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/rtl/#; s#"tb/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/tb/#' \
+	sed -e 's#"top": "gilia_ras"#"top": "$(RAS8_TOP)"#; s#"rtl/gilia_ras\.sv"#"rtl/$(RAS8_TOP).sv"#' \
+	  -e 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/rtl/#; s#"tb/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/tb/#' \
 	  design.json > $(RAS8_SOURCE)/design.json
+	grep -q '"top": "$(RAS8_TOP)"' $(RAS8_SOURCE)/design.json
+	grep -q '/rtl/$(RAS8_TOP)\.sv"' $(RAS8_SOURCE)/design.json
 
 # The stages, each kept until the content of its inputs changes
 RAS8_STAGES := synth floorplan place cts global-route route eco final
@@ -49,11 +54,26 @@ $(addprefix ras8-,$(RAS8_STAGES)): ras8-%: ras8-source
 
 ras8: ras8-final
 
+# Supply taps, as fractions of the core. The east pair of diagonal taps
+# stands at 0.85 of the core's width, east of the quarter point, because
+# the full-load drop builds up east of it. The west pair stays at the
+# quarter point: moved to 0.35 it left the bank column and the south-west
+# corner short, and MBIST dropped 2.07% (run ras8-05). The chip's
+# TopMetal2 straps keep their three heights.
+RAS8_TAP_POINTS := 0.5,0.5 0.25,0.25 0.85,0.25 0.25,0.75 0.85,0.75
+
 # The project's own checks on the derivative's layout, each given the
 # derivative's files. The floorplan check reads the routing layers from
 # release 1.1's configuration, which the derivative's includes unchanged.
 RAS8_CHECK_VARIABLES := $(RAS8_VARIABLES) CHECKS_DIR=$(RAS8_WORK)/checks DESIGN_SOURCES=$(RAS8_SOURCE) \
-  FLOORPLAN_CONFIG=flow/config.mk TAPS_CONFIG=$(RAS8_CONFIG)
+  FLOORPLAN_CONFIG=flow/config.mk CLOCK_ENTRY=between_stacks TAPS_CONFIG=$(RAS8_CONFIG) \
+  TAPS_POINTS="$(RAS8_TAP_POINTS)"
+
+# The taps' lines for the sign-off configuration, from the derivative's
+# layout
+.PHONY: ras8-taps
+ras8-taps: ras8-place
+	python3 scripts/power_taps.py $(RAS8_RESULTS)/placed.def --points $(RAS8_TAP_POINTS)
 
 .PHONY: signoff-ras8 ras8-checks power-mbist-ras8 power-shift-ras8 ras8-check-floorplan
 signoff-ras8: ras8
@@ -120,5 +140,21 @@ ci-ras8: ras8-source
 # picture of the derivative's final layout
 .PHONY: ras8-picture
 ras8-picture:
-	$(MAKE) --no-print-directory picture WORK=$(RAS8_WORK) PICTURE_DEF=$(RAS8_FINAL)/gilia_ras.def \
+	$(MAKE) --no-print-directory picture WORK=$(RAS8_WORK) PICTURE_DEF=$(RAS8_FINAL)/$(RAS8_TOP).def \
 	  PICTURE_FILE=doc/pictures/layout_gilia_ras8.png
+
+# Hand-off views of the derivative, built and checked by the release's
+# rules in build/gilia_ras8/handoff. The models and arrivals take THREADS,
+# as the release's do, since they lay out nothing.
+RAS8_HANDOFF_VARIABLES := HANDOFF_TOP=$(RAS8_TOP) HANDOFF_WORK=$(RAS8_WORK) \
+  HANDOFF_SCAN_RECORD=$(RAS8_RESULTS)/scan_chains.txt VIEWS_WORK=$(RAS8_WORK)/checks/views
+
+.PHONY: ras8-handoff check-handoff-ras8 check-views-ras8
+ras8-handoff: ras8
+	@$(MAKE) --no-print-directory handoff-views $(RAS8_HANDOFF_VARIABLES)
+
+check-handoff-ras8:
+	@$(MAKE) --no-print-directory check-handoff $(RAS8_HANDOFF_VARIABLES)
+
+check-views-ras8:
+	@$(MAKE) --no-print-directory check-views $(RAS8_HANDOFF_VARIABLES)

@@ -47,4 +47,8 @@ foreach clock {clk pclk} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name $library -cell_name gilia_ras $::env(MODEL)
+set cell gilia_ras
+if {[info exists ::env(DESIGN_NAME)] && $::env(DESIGN_NAME) ne ""} {
+  set cell $::env(DESIGN_NAME)
+}
+write_timing_model -library_name $library -cell_name $cell $::env(MODEL)

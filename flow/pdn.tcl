@@ -21,10 +21,22 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # others. They join the TopMetal1 straps of the core grid but are defined
 # apart from it, because pdngen takes Metal5 in the grid of the rails for
 # the rails' next layer and fails to repair the channels (PDN-0179). The
-# pitch is 26 rows, so that every strap lies in the middle of a row, clear
-# of the rails' via stacks.
+# pitch is 26 rows. A strap sits 0.9 um above a row edge, over the rail
+# there and the via stacks that join that rail to TopMetal1, so the rail
+# must be of the strap's own net. The VDD straps lie over even rails, so
+# a pitch must be an even number of rows whose half is odd, or the VSS
+# straps short to VDD stacks (at 12 and 13 rows they did, 1,530 and 1,401
+# shorts). A configuration may set another such pitch (SPREAD_PITCH), and
+# move the straps by an even number of rows (SPREAD_OFFSET).
+set spread_pitch 98.28
+set spread_offset 23.57
+foreach {name variable} {SPREAD_PITCH spread_pitch SPREAD_OFFSET spread_offset} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
 define_pdn_grid -name spread -voltage_domains CORE
-add_pdn_stripe -grid spread -layer Metal5 -width 2.0 -pitch 98.28 -offset 23.57
+add_pdn_stripe -grid spread -layer Metal5 -width 2.0 -pitch $spread_pitch -offset $spread_offset
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # SRAMs

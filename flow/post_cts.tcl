@@ -28,6 +28,28 @@ set most_slowdown 0.02
 set trials 8
 set taps 0
 
+# Skew budget
+# An early SRAM clock counts in the skew over every sink. Where the flow
+# gives a budget (CLOCK_SKEW_BUDGET), no SRAM clock may arrive more than
+# that before the latest flop, so a tap that leads further is refused.
+set skew_budget ""
+if {[info exists ::env(CLOCK_SKEW_BUDGET)] && $::env(CLOCK_SKEW_BUDGET) ne ""} {
+  set skew_budget $::env(CLOCK_SKEW_BUDGET)
+  set latest_flop 0.0
+  foreach register [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {![[[[sta::sta_to_db_pin $register] getInst] getMaster] isBlock]} {
+      set latest_flop [expr {max($latest_flop, [get_property $register arrival_max_rise])}]
+    }
+  }
+  utl::info FLW 923 [format "latest flop clock %.3f ns, so no SRAM clock before %.3f ns" \
+    $latest_flop [expr {$latest_flop - $skew_budget}]]
+}
+
+proc ::over_budget {arrival} {
+  upvar 1 skew_budget budget latest_flop latest
+  expr {$budget ne "" && $latest - $arrival > $budget}
+}
+
 proc ::clock_arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
@@ -111,7 +133,7 @@ foreach macro [$block getInsts] {
     error "post_cts: [$macro getName] has no capture flops to lead"
   }
   set lead [expr {[::mean_arrival $captures] - [::clock_arrival $pin]}]
-  if {abs($lead - $lead_wanted) <= $lead_tolerance} {
+  if {abs($lead - $lead_wanted) <= $lead_tolerance && ![::over_budget [::clock_arrival $pin]]} {
     utl::info FLW 921 [format "%s: clock %.3f ns ahead of its capture flops, kept" [$macro getName] $lead]
     continue
   }
@@ -155,6 +177,7 @@ foreach macro [$block getInsts] {
       } else {
         lassign [::trial $pin $net $cell $name $captures [lindex $loads 0]] trial slowdown
       }
+      if {[::over_budget [expr {$capture - $trial}]]} continue
       if {$slowdown <= $most_slowdown && abs($trial - $lead_wanted) < abs([lindex $best 2] - $lead_wanted)} {
         set best [list $net $cell $trial]
       }
@@ -164,6 +187,10 @@ foreach macro [$block getInsts] {
   lassign $best net cell moved_lead
   ::tap $pin $net $cell $name
   estimate_parasitics -placement
+  if {[::over_budget [::clock_arrival $pin]]} {
+    utl::warn FLW 922 [format "%s: clock %.3f ns before the latest flop, over the skew budget of %.3f ns" \
+      [$macro getName] [expr {$latest_flop - [::clock_arrival $pin]}] $skew_budget]
+  }
   set how [expr {$cell eq "" ? "on [$net getName]" : "through $cell from [$net getName]"}]
   utl::info FLW 921 [format "%s: clock %.3f ns ahead of its capture flops, %.3f ns %s" \
     [$macro getName] $lead $moved_lead $how]

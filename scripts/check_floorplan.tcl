@@ -149,6 +149,45 @@ foreach bterm [$block getBTerms] {
 ::verdict [expr {[llength $misplaced] == 0}] pin_sides \
   "[llength [$block getBTerms]] pins, off their edge: [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {, }] : {none}}]"
 
+# clock entry
+# clk and rst_n enter the north edge where no macro's keep-out lies under
+# them. With CLOCK_ENTRY=between_stacks they must also lie between the
+# keep-outs of the two westmost stacks against the north edge.
+set north_macros {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box yMax] >= [$core yMax] - $margin} {
+    lappend north_macros [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] [$macro getName]]
+  }
+}
+set north_macros [lsort -integer -index 0 $north_macros]
+set entry_faults {}
+set entry_where {}
+foreach name {clk rst_n} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend entry_faults "no $name pin"
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend entry_where [format "%s at x = %.2f" $name [expr {$x / $dbu}]]
+  foreach item $north_macros {
+    lassign $item low high macro
+    if {$x > $low && $x < $high} {
+      lappend entry_faults "$name over the keep-out of $macro"
+    }
+  }
+  if {[info exists ::env(CLOCK_ENTRY)] && $::env(CLOCK_ENTRY) eq "between_stacks"} {
+    set stacks_north [lsearch -all -inline -glob -index 2 $north_macros {g_slot*}]
+    if {[llength $stacks_north] < 2 || $x < [lindex $stacks_north 0 1] || $x > [lindex $stacks_north 1 0]} {
+      lappend entry_faults "$name not between the keep-outs of the first two north stacks"
+    }
+  }
+}
+::verdict [expr {[llength $entry_faults] == 0}] clock_entry \
+  "[join $entry_where {, }][expr {[llength $entry_faults] ? ": [join $entry_faults {, }]" : ", clear of every keep-out"}]"
+
 # routing layers
 set config_text [read [open $flow_config]]
 set layers {}

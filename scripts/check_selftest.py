@@ -81,6 +81,27 @@ class Seeds:
         count_edits("rec_valid pin", edits, 1)
         return {"PLACED_DEF": target}
 
+    def clock_over_stack(self):
+        """clk moved 100 um east on the north edge, onto the keep-out of slot 0's stack SRAM"""
+        in_pin = False
+        edits = 0
+
+        def edit(line):
+            nonlocal in_pin, edits
+            if line.lstrip().startswith("- clk + NET clk"):
+                in_pin = True
+            elif in_pin and re.search(r"\+ (FIXED|PLACED) \(", line):
+                in_pin = False
+                edits += 1
+                match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+                return line.replace(match.group(0), "( %d %s )" % (int(match.group(1)) + 100000, match.group(2)))
+            return line
+
+        target = self.path("placed.def")
+        rewrite(self.inputs.placed_def, target, edit)
+        count_edits("clk pin", edits, 1)
+        return {"PLACED_DEF": target}
+
     def macro_in_halo(self):
         """slot 0's stack SRAM moved 15 um south, toward the logic below it"""
         name = r"g_slot\[0\].u_slot.u_stack.g_256x32.u_macro "
@@ -324,6 +345,14 @@ class Seeds:
                    r'(sources\.VDD = \[\["TopMetal1", [0-9.]+, [0-9.]+\], \["TopMetal1", )741\.88', r"\g<1>704.08", 1)
         return {"TAPS_CONFIG": target}
 
+    def tap_off_plan(self):
+        """sign-off configuration with the south-east VDD tap moved to the next VDD strap east, off its planned crossing"""
+        target = self.path("gilia_ras.toml")
+        substitute(os.path.join(ROOT, "signoff", "gilia_ras.toml"), target,
+                   r'(sources\.VDD = \[\["TopMetal1", [0-9.]+, [0-9.]+\], \["TopMetal1", [0-9.]+, [0-9.]+\], \["TopMetal1", )2178\.28',
+                   r"\g<1>2253.88", 1)
+        return {"TAPS_CONFIG": target}
+
     # hand-off views
 
     def handoff_views(self, changed):
@@ -426,6 +455,7 @@ class Seeds:
 CASES = [
     ("floorplan-pin", "check-floorplan", "pin_off_edge", r"^FAIL  pin_sides: .*rec_valid on north"),
     ("floorplan-halo", "check-floorplan", "macro_in_halo", r"^FAIL  macro_halo: [1-9]"),
+    ("floorplan-clock", "check-floorplan", "clock_over_stack", r"^FAIL  clock_entry: .*clk over the keep-out"),
     ("floorplan-layers", "check-floorplan", "routing_above_metal5", r"^FAIL  routing_layers: "),
     ("floorplan-missing", "check-floorplan", {"PLACED_DEF": None}, r"^check_floorplan: cannot read"),
     ("route-unconstrained", "check-route", "unconstrained_outputs", r"^FAIL route_unconstrained: 2 unconstrained"),
@@ -448,6 +478,7 @@ CASES = [
     ("power-missing", "check-power", {"POWER_NETLIST": None}, r"^FAIL .*gatesim\.sh exited"),
     ("taps-off-wire", "check-taps", "tap_off_wire",
      r"^FAIL VDD tap 1 at \(704\.08, 486\.12\) lies off every TopMetal1 wire of VDD"),
+    ("taps-off-plan", "check-taps", "tap_off_plan", r"^FAIL VDD tap 2 at \(2253\.88, 486\.12\) is not the planned crossing"),
     ("taps-missing", "check-taps", {"TAPS_LAYOUT": None}, r"^FAIL .*No such file"),
     ("xcheck-reset", "check-xcheck", "reset_removed", r"XCHECK FAIL: unknown control outputs"),
     ("xcheck-missing", "check-xcheck", {"XCHECK_NETLIST": None}, r"^xcheck netlist: FAIL"),

@@ -18,13 +18,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ABSOLUTE_NS = 0.010
 RELATIVE = 0.02
 
-# mode, corner, model file and SPEF file of each view
+# mode, corner, model file after the top's name and SPEF file of each view
 VIEWS = {
-    "func-slow": ("func", "slow", "gilia_ras_slow.lib", "slow.spef"),
-    "func-typ": ("func", "typ", "gilia_ras_typ.lib", "nominal.spef"),
-    "func-fast": ("func", "fast", "gilia_ras_fast.lib", "fast.spef"),
-    "shift-slow": ("shift", "slow", "gilia_ras_shift_slow.lib", "slow.spef"),
-    "shift-fast": ("shift", "fast", "gilia_ras_shift_fast.lib", "fast.spef"),
+    "func-slow": ("func", "slow", "_slow.lib", "slow.spef"),
+    "func-typ": ("func", "typ", "_typ.lib", "nominal.spef"),
+    "func-fast": ("func", "fast", "_fast.lib", "fast.spef"),
+    "shift-slow": ("shift", "slow", "_shift_slow.lib", "slow.spef"),
+    "shift-fast": ("shift", "fast", "_shift_fast.lib", "fast.spef"),
 }
 
 # The side of each arc kind on which the view may lie beyond the bounds.
@@ -321,7 +321,7 @@ def compare(view, model_path, arcs_path, arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--handoff", required=True, help="folder of the Liberty models")
+    parser.add_argument("--handoff", required=True, help="folder of the Liberty models, named after --top")
     parser.add_argument("--layout", required=True, help="final DEF")
     parser.add_argument("--parasitics", required=True, help="folder of slow, nominal and fast SPEF")
     parser.add_argument("--sdc-func", required=True)
@@ -342,9 +342,10 @@ def main():
     if unknown:
         print(f"FAIL unknown views {' '.join(unknown)}")
         return 1
+    models = {view: os.path.join(arguments.handoff, arguments.top + VIEWS[view][2]) for view in views}
     status = 0
     for view in views:
-        model = os.path.join(arguments.handoff, VIEWS[view][2])
+        model = models[view]
         if not os.path.isfile(model) or os.path.getsize(model) == 0:
             print(f"FAIL {view}: {model}: missing or empty")
             status = 1
@@ -367,8 +368,7 @@ def main():
         if view not in timings:
             continue
         try:
-            lines, counts = compare(view, os.path.join(arguments.handoff, VIEWS[view][2]),
-                                               timings[view], arguments)
+            lines, counts = compare(view, models[view], timings[view], arguments)
         except (CheckError, check_handoff.ViewError) as error:
             print(f"FAIL {view}: {error}")
             status = 1

@@ -221,3 +221,40 @@ foreach depth [lsort -integer [dict keys $depths]] {
   set arrivals [lsort -real [dict get $depths $depth]]
   puts [format "    %d  %5d  %.3f  %.3f" $depth [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 }
+
+# clk by quarter of the core
+# Earliest and latest flop and SRAM clock in each quarter, by where the
+# sink lies, so that the quarters can be held against each other
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set quarters {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [::centre $iterm] x y
+  set quarter [expr {$y < $middle_y ? "south" : "north"}]_[expr {$x < $middle_x ? "west" : "east"}]
+  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "flop"}]
+  dict lappend quarters $quarter $kind [get_property $pin arrival_max_rise]
+}
+puts "clk by quarter of the core: flops and SRAM clocks, earliest and latest arrival (ns)"
+foreach quarter {north_west north_east south_west south_east} {
+  if {![dict exists $quarters $quarter]} {
+    puts "ERROR: no clk sink in the $quarter quarter"
+    exit 1
+  }
+  set flops {}
+  set memories {}
+  foreach {kind arrival} [dict get $quarters $quarter] {
+    if {$kind eq "sram"} {
+      lappend memories $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  set flops [lsort -real $flops]
+  set memories [lsort -real $memories]
+  puts [format "    %-10s  flops %5d  %.3f to %.3f  SRAMs %2d  %s" $quarter [llength $flops] \
+    [lindex $flops 0] [lindex $flops end] [llength $memories] \
+    [expr {[llength $memories] ? [format "%.3f to %.3f" [lindex $memories 0] [lindex $memories end]] : "-"}]]
+  puts [format "FIGURE clock_%s_latest_ns %.3f" $quarter [lindex $flops end]]
+}

@@ -3,11 +3,12 @@
 
 The chip feeds each rail from TopMetal2 straps that cross the block at
 three heights. A tap lies where a strap of its net crosses a TopMetal1
-strap of the same net, near the core centre and the quarter points of the
-core's diagonals.
+strap of the same net, near the core centre and four points on the core's
+diagonals, by default its quarter points.
 
   power_taps.py LAYOUT.def            prints the plan and the sources lines
   power_taps.py LAYOUT.def --check F  checks the sources in configuration F
+  --points X,Y ...                    tap points as fractions of the core
 """
 import argparse
 import re
@@ -25,7 +26,7 @@ KIT_WIDE_SPACE = 5.0
 KIT_SLIT_WIDTH = 30.0
 
 # tap points, as fractions of the core
-POINTS = ((0.5, 0.5), (0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75))
+QUARTER_POINTS = ((0.5, 0.5), (0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75))
 NETS = ("VDD", "VSS")
 
 
@@ -98,12 +99,12 @@ def nearest_strap(plan, net, y):
     return min(plan[net], key=lambda height: abs(height - y))
 
 
-def taps(core, wires, plan):
+def taps(core, wires, plan, points):
     left, bottom, right, top = core
     result = {}
     for net in NETS:
         result[net] = []
-        for fx, fy in POINTS:
+        for fx, fy in points:
             px = left + (right - left) * fx
             height = nearest_strap(plan, net, bottom + (top - bottom) * fy)
             crossing = [wire for wire in wires[net] if crosses(wire, height)]
@@ -114,13 +115,19 @@ def taps(core, wires, plan):
     return result
 
 
-def check(config, core, wires, plan):
+def check(config, core, wires, plan, points):
     sources = tomllib.load(open(config, 'rb')).get('power', {}).get('sources', {})
+    planned = taps(core, wires, plan, points)
     faults = []
     for net in NETS:
         listed = sources.get(net, [])
-        if len(listed) != len(POINTS):
-            faults.append(f'{net}: {len(listed)} taps listed, {len(POINTS)} wanted')
+        if len(listed) != len(points):
+            faults.append(f'{net}: {len(listed)} taps listed, {len(points)} wanted')
+        # Each listed tap must be the crossing that the plan gives for its point.
+        for index, (want, entry) in enumerate(zip(planned[net], listed)):
+            if len(entry) == 3 and (abs(entry[1] - want[0]) > 0.01 or abs(entry[2] - want[1]) > 0.01):
+                faults.append(f'{net} tap {index} at ({entry[1]}, {entry[2]}) is not the planned crossing '
+                              f'({want[0]}, {want[1]}) of point {points[index]}')
         for index, (layer, x, y) in enumerate(listed):
             where = f'{net} tap {index} at ({x}, {y})'
             if layer != 'TopMetal1':
@@ -138,23 +145,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('layout', help='final DEF')
     parser.add_argument('--check', metavar='CONFIG', help='sign-off configuration whose taps are checked')
+    parser.add_argument('--points', nargs='+', metavar='X,Y', help='tap points as fractions of the core')
     arguments = parser.parse_args()
     try:
+        points = QUARTER_POINTS
+        if arguments.points:
+            points = tuple(tuple(float(value) for value in point.split(',')) for point in arguments.points)
+            if any(len(point) != 2 or not all(0 < value < 1 for value in point) for point in points):
+                raise TapError(f'tap points {arguments.points} are not pairs of fractions of the core')
         core, wires = read_layout(arguments.layout)
         plan = strap_plan(core)
         if arguments.check:
-            faults = check(arguments.check, core, wires, plan)
+            faults = check(arguments.check, core, wires, plan, points)
             for fault in faults:
                 print(f'FAIL {fault}')
             if faults:
                 return 1
-            print(f'PASS {2 * len(POINTS)} taps of {arguments.check} lie on TopMetal1 wires and TopMetal2 straps of their nets')
+            print(f'PASS {2 * len(points)} taps of {arguments.check} are the planned crossings of TopMetal1 wires and TopMetal2 straps of their nets')
             return 0
         print(f'# TopMetal2 straps {STRAP_WIDTH} um wide, {STRAP_SPACE} um apart')
         for net in NETS:
             print(f'# {net} straps at y = {", ".join(str(h) for h in plan[net])}')
-        for net, points in taps(core, wires, plan).items():
-            listed = ', '.join('["TopMetal1", %.2f, %.2f]' % point for point in points)
+        for net, crossings in taps(core, wires, plan, points).items():
+            listed = ', '.join('["TopMetal1", %.2f, %.2f]' % point for point in crossings)
             print(f'sources.{net} = [{listed}]')
         return 0
     except (OSError, ValueError, TapError, tomllib.TOMLDecodeError) as error:

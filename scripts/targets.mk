@@ -5,7 +5,9 @@
 #   make check-clock-tree CLOCK_TREE_LAYOUT=$(RESULTS)/4_cts.odb CLOCK_TREE_SPEF_SLOW= CLOCK_TREE_SPEF_FAST=
 
 WORK ?= $(CURDIR)/build/gilia_ras
-RESULTS ?= $(WORK)/results/ihp-sg13g2/gilia_ras/base
+TOP ?= gilia_ras
+RESULTS ?= $(WORK)/results/ihp-sg13g2/$(TOP)/base
+REPORTS ?= $(WORK)/reports/ihp-sg13g2/$(TOP)/base
 FUNCTIONAL_SDC ?= constraints/func.sdc
 CHECKS_DIR ?= $(WORK)/checks
 
@@ -67,9 +69,10 @@ power-breakdown:
 
 # supply taps of the sign-off configuration on the chip's strap plan
 TAPS_CONFIG ?= signoff/gilia_ras.toml
-TAPS_LAYOUT ?= $(WORK)/final/gilia_ras.def
+TAPS_LAYOUT ?= $(WORK)/final/$(TOP).def
+TAPS_POINTS ?=
 check-taps:
-	python3 scripts/power_taps.py $(TAPS_LAYOUT) --check $(TAPS_CONFIG)
+	python3 scripts/power_taps.py $(TAPS_LAYOUT) --check $(TAPS_CONFIG) $(if $(TAPS_POINTS),--points $(TAPS_POINTS))
 
 check-xcheck:
 	tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck
@@ -87,9 +90,9 @@ SELFTEST_CASES ?=
 .PHONY: check-selftest
 check-selftest: handoff
 	python3 scripts/check_selftest.py --work $(SELFTEST_DIR) --results $(RESULTS) \
-	  --placed-def $(RESULTS)/placed.def --flow-config flow/config.mk --final-def $(FINAL_DIR)/gilia_ras.def \
+	  --placed-def $(RESULTS)/placed.def --flow-config flow/config.mk --final-def $(FINAL_DIR)/$(TOP).def \
 	  --netlist $(RESULTS)/6_final.v --nominal-spef $(FINAL_PARASITICS)/nominal.spef --sdc $(FUNCTIONAL_SDC) \
-	  --drc-report $(WORK)/reports/ihp-sg13g2/gilia_ras/base/5_route_drc.rpt \
+	  --drc-report $(REPORTS)/5_route_drc.rpt \
 	  --scan-record $(RESULTS)/scan_chains.txt --handoff $(HANDOFF_DIR) $(addprefix --case ,$(SELFTEST_CASES))
 
 # A copy of a routed database with one fault that the route gate must

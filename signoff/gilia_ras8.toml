@@ -1,7 +1,7 @@
 include = "signoff/gilia_ras8.limits.toml"
 name = "gilia_ras8$variant"
 # The derivative's patched copy of rtl/ and tb/, written by make ras8-source:
-# release 1.2's sources at SLOTS = 8. The top module keeps its name.
+# release 1.2's sources at SLOTS = 8, with the top module named gilia_ras8.
 design = "build/gilia_ras8/source/design.json"
 # About 142,000 cells against release 1.1's 111,000
 patience = 4
@@ -17,9 +17,9 @@ workload = "test=workload"
 window = "load"
 
 [files]
-synth = "build/gilia_ras8/synth/gilia_ras.v"
-def = "build/gilia_ras8/final/gilia_ras.def"
-gds = "build/gilia_ras8/final/gilia_ras.gds"
+synth = "build/gilia_ras8/synth/gilia_ras8.v"
+def = "build/gilia_ras8/final/gilia_ras8.def"
+gds = "build/gilia_ras8/final/gilia_ras8.gds"
 
 [[mode]]
 name = "func"
@@ -49,13 +49,13 @@ workload = "$workload"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 # Five taps per rail on TopMetal1, where the chip's TopMetal2 straps of
-# each net cross its TopMetal1 straps: near the core centre and the quarter
-# points of its diagonals. VDD and VSS straps lie at different heights.
-# Written by scripts/power_taps.py from the final DEF, which also checks
-# them (make check-taps); run it again when the outline or grid changes.
-# These are the derivative's, from the grid on its own outline.
-sources.VDD = [["TopMetal1", 1649.08, 1074.86], ["TopMetal1", 817.48, 538.10], ["TopMetal1", 2405.08, 538.10], ["TopMetal1", 817.48, 1611.62], ["TopMetal1", 2405.08, 1611.62]]
-sources.VSS = [["TopMetal1", 1611.28, 1094.86], ["TopMetal1", 779.68, 558.10], ["TopMetal1", 2442.88, 558.10], ["TopMetal1", 779.68, 1631.62], ["TopMetal1", 2442.88, 1631.62]]
+# each net cross its TopMetal1 straps: near the core centre, at the west
+# quarter points of the diagonals and at 0.85 of the core's width on their
+# east side (specification, Derivative gilia_ras8, Power grid and taps).
+# Written by make ras8-taps (scripts/power_taps.py with the derivative's tap
+# points) from its layout, which also checks them (make check-taps).
+sources.VDD = [["TopMetal1", 1649.08, 1074.86], ["TopMetal1", 817.48, 538.10], ["TopMetal1", 2783.08, 538.10], ["TopMetal1", 817.48, 1611.62], ["TopMetal1", 2783.08, 1611.62]]
+sources.VSS = [["TopMetal1", 1611.28, 1094.86], ["TopMetal1", 779.68, 558.10], ["TopMetal1", 2745.28, 558.10], ["TopMetal1", 779.68, 1631.62], ["TopMetal1", 2745.28, 1631.62]]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

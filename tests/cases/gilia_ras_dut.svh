@@ -28,7 +28,12 @@ logic        scan_en;
 logic [15:0] scan_in;
 logic [15:0] scan_out;
 
-gilia_ras dut (
+// The derivative's top is gilia_ras8, which its checks pass in as GILIA_TOP.
+`ifndef GILIA_TOP
+`define GILIA_TOP gilia_ras
+`endif
+
+`GILIA_TOP dut (
   .clk        (clk),
   .rst_n      (rst_n),
   .rec_valid  (rec_valid),
