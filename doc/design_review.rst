@@ -27,8 +27,14 @@ G1 to G8 come from a review of the plan for the eight-slot derivative
 requirements, the specification and that plan. It worked concrete cases
 through the plan and recomputed its budgets from the requirements and the
 plan's own figures, and nothing was run. The derivative's first full pass
-(runs ras8-01 and ras8-02) then gave the figures quoted with them. Fixes
-marked open belong to the derivative's closure.
+(runs ras8-01 and ras8-02) then gave the figures quoted with them, and its
+closure (runs ras8-04 onward) the figures of their fix status. D1 to D7
+come from a review of the change that the closure made to the
+derivative's plan (its clock entry, the dropped quarter level, the tree
+builder's settings, the skew budget of the SRAM taps, the moved supply
+taps and the top module's name), given only the requirements, the
+specification and that change. It recomputed the change's figures from
+the plan's own numbers, and nothing was run.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
@@ -521,14 +527,13 @@ route-07.
        capture flops the total is 0.359 + 0.25 = 0.61 ns, and up to
        0.69 ns at the edge of the lead window.
      - medium
-     - Open. Budget the flops at 0.6 ns less the largest lead that the
-       post-CTS step leaves (0.27 ns with its present window), or have
-       that step reject a lead that takes the total over 0.6 ns. A smaller
-       lead is no way out, because the context table's read keeps only
-       0.06 ns at the table corner with the full 0.25 ns. Confirmed by
-       the first pass: flop skew 0.340 ns, but 0.603 ns over flops and
-       SRAM clock pins at the slow corner (ras8-02), a miss listed in
-       signoff/pending.
+     - Fixed. The post-CTS step takes a skew budget from the
+       derivative's flow (0.55 ns) and refuses a tap, or keeps no SRAM
+       where it is, that puts an SRAM clock more than that before the
+       latest flop. Confirmed by the first pass (flop skew 0.340 ns,
+       0.603 ns over flops and SRAM clock pins, ras8-02). With the
+       closure's tree the routed skew is 0.473 ns over every sink and
+       0.276 ns among the flops at the slow corner (ras8-05).
      - ``make check-clock-tree`` on the routed ``gilia_ras8`` (both
        corners, flops and SRAM clock pins), failing in ras8-02.
    * - G2
@@ -542,13 +547,14 @@ route-07.
        bank 6 (south-west quarter) to slot 3 (north-east), planned at
        -0.2 to -0.4 ns before repair.
      - medium
-     - Open. Balance the four subtrees against each other, either by
-       building below the quarter buffers to one latency target or by
-       padding the earlier quarters' legs, which the 0.3 ns between the
-       planned 2.7 ns and the 3.0 ns limit allows. Report the latency of
-       each quarter with ``scripts/clock_levels.tcl``. The quarter
-       buffers are not built yet; the first pass used the release's tree
-       and reached 3.131 ns of insertion (ras8-02).
+     - Confirmed, and the quarter level dropped. Built and measured at
+       the clock-tree stage, the quarters' flop skew stayed at 0.31 to
+       0.38 ns and their latest flop at 2.93 to 3.01 ns, because the
+       builder grew each quarter's tree from the centre of its loads and
+       the loads were uneven (7, 4, 61 and 3). The builder's own tree
+       with wider clusters and no ``sg13g2_buf_2`` gave 2.646 ns and
+       0.174 ns (ras8-04). ``scripts/clock_levels.tcl`` reports the
+       earliest and latest sink of each core quarter.
      - ``make check-clock-tree`` on the routed ``gilia_ras8``, and the
        clock levels per quarter on its clock-tree database.
    * - G3
@@ -559,10 +565,12 @@ route-07.
        longer than the others, and the four legs are not equal by
        construction.
      - low
-     - Open. Move each quarter buffer 40 um toward the core's vertical
-       centre line, which puts all four on legal sites with legs of
-       1,301 um, and have the clock-tree hook refuse a fixed buffer on a
-       macro or its halo.
+     - Confirmed and moot. The trial hook moved a centre on a keep-out
+       along the diagonal that keeps its distance to the root (the
+       south-west buffer went to (854.4, 510.3) um, 1,339.7 um from the
+       root, the others 1,341 to 1,347 um) and refused a buffer
+       legalized onto a keep-out. The quarter level is not used (G2,
+       ras8-04).
      - Layout check of the derivative's clock-tree database (sites and leg
        lengths of the four buffers), and the sign-off's skew check.
    * - G4
@@ -582,7 +590,11 @@ route-07.
        banks 6 and 7.
      - The flow's route gate on the derivative: its first route ended
        with no router violation at 1,146 global-route edges short, the
-       tightest at this channel (ras8-01). No fallback strap was added.
+       tightest at this channel (ras8-01). With the fallback straps of
+       the drop fix (every 14 rows) the global route is 1,562 edges
+       short, the tightest spot here at 123%, and detailed routing still
+       ends with no violation (ras8-06). The channel was not recounted
+       and its height not changed; this stays open.
    * - G5
      - MBIST paths on the larger die. The bus register in the control
        region drives the strobes and address of stack 7 in the
@@ -596,13 +608,15 @@ route-07.
        4.97 ns. The release's versions missed by up to 14 ns in the ECO's
        first runs.
      - medium
-     - Open. Add these paths to the derivative's timing budget and time
-       them on its placed layout. If repair leaves them short, register
+     - Timed, not budgeted apart. The sign-off times these paths on
+       every routed layout, and none misses; no separate budget was
+       written and no stage was added. If repair ever leaves them short, register
        the MBIST bus and the group select once more in each slot row. The
        switch's eight cycles cover one more stage, since the collar needs
        three edges, and the test stays at 5,146 cycles.
      - The sign-off's slack check on the routed ``gilia_ras8``, which
-       passed 42 of 42 items in ras8-02 with no extra stage, and
+       passed 42 of 42 items in ras8-02, ras8-05 and ras8-06 with no
+       extra stage, and
        ``+test=mbist`` with and without ``+sram_fault=1`` if a stage is
        ever added.
    * - G6
@@ -614,13 +628,14 @@ route-07.
        the plan puts every derivative change in hooks that only its own
        configuration names.
      - low
-     - Partly done. The crossbar's hierarchy is kept by an attribute in
-       the derivative's patch, so the release's synthesis script is
-       unchanged. The taps are not moved yet (open). Release 1.1 and 1.2
-       were rebuilt from a clean checkout after the derivative's changes
-       and their final DEFs compared by sha256 (run rebuild-01).
-     - Run rebuild-01, and the ir check of ``gilia_ras8``, which failed
-       at 1.83% with the quarter-point taps (ras8-02).
+     - Done. The crossbar's hierarchy is kept by an attribute in the
+       derivative's patch. ``scripts/power_taps.py`` takes the tap points
+       as an option, and the other shared scripts that the closure
+       changed (synthesis, the post-CTS step, the grid) act as before
+       unless the derivative's configuration sets their variables. Clean
+       builds gave release 1.1's and 1.2's final DEFs byte for byte after
+       each such change (runs rebuild-01 to rebuild-03).
+     - Runs rebuild-01, rebuild-02 and rebuild-03.
    * - G7
      - The ``res_`` link at eight slots. The last packet of a grid-style
        die costs 3 + w = 7.95 cycles, so w is about 5 words, and six such
@@ -632,10 +647,13 @@ route-07.
        every slot searches in the full-load window, and the power on which
        the drop is signed off comes out low.
      - low
-     - Open. Have ``+test=workload`` print the link's busy fraction and
-       the cycles that slots wait for a result grant in its window. If the
-       link binds, say so under Throughput and place the full-load window
-       where every slot searches.
+     - Not confirmed. ``+test=workload`` prints the link's load: a word
+       leaves in 67.21% of the window's cycles, because a die sends 20.8
+       words, not 30. The result arbiter is 87.6% busy and slots spend
+       about 31 of 248 cycles a die waiting on the result path, counted by
+       a monitor outside the bench (ras8-bench-02). Every slot holds a
+       die throughout the window, so the window stays. The specification
+       says so under the derivative's throughput.
      - ``+test=workload`` on ``gilia_ras8``.
    * - G8
      - ``SLOT_ENABLE`` written with 0x100 in mid-traffic. Gilia-RAS
@@ -651,3 +669,86 @@ route-07.
        and expects ``pslverr`` and the register unchanged. It passes, and
        it failed on a copy whose register compared the whole word with 0.
        The release's frozen testbench writes 0 only.
+   * - D1
+     - The skew budget of the SRAM taps checks only a tap that the step
+       makes. An SRAM whose lead is already within 0.25 +- 0.08 ns is
+       kept, and with capture flops 0.30 ns before the latest flop a lead
+       of 0.33 ns puts its clock 0.63 ns before that flop. Where the
+       budget binds, no stretch of the tree may meet both it and the
+       tolerance, and the change did not say what the step does then.
+     - medium
+     - Fixed. A kept SRAM must meet the budget as well as the tolerance.
+       Where no tap meets both, the step keeps the nearest lead that it
+       found and warns (FLW-922), and the clock-tree check, which holds
+       the skew over every flop and SRAM clock pin to 0.6 ns, decides.
+       The specification says so.
+     - The post-CTS log of ras8-05 (no warning) and ``make
+       check-clock-tree`` on the routed layout.
+   * - D2
+     - The insertion of 2.646 ns and the flop skew of 0.174 ns are
+       clock-tree-stage figures. From that stage to the routed layout
+       the first pass grew by 0.20 ns, so the routed tree could reach
+       2.80 to 2.95 ns, and the change dropped the quarter level without
+       a fallback or a skew figure that counts the SRAM clock pins.
+     - medium
+     - Not confirmed. The routed layout of ras8-05 measured 2.654 ns of
+       insertion, 0.473 ns of skew over flops and SRAM clock pins and
+       0.276 ns among the flops at the slow corner, and 1.161, 0.233 and
+       0.141 ns at the fast corner.
+     - ``make check-clock-tree`` on the routed ``gilia_ras8``.
+   * - D3
+     - The change edits scripts that the releases use
+       (``flow/post_cts.tcl``, ``scripts/power_taps.py``, and later
+       ``flow/pdn.tcl``), so by the specification's own rule release 1.1
+       and the ECO must be rebuilt and compared.
+     - medium
+     - Done. Each shared script keeps the release's behaviour unless the
+       derivative's configuration sets its variable, and clean builds
+       gave release 1.1's and 1.2's final DEFs byte for byte (run
+       rebuild-02 after the clock and tap changes, rebuild-03 after the
+       grid change).
+     - Runs rebuild-02 and rebuild-03.
+   * - D4
+     - The tap crossings handed to the chip had no stated origin. Read
+       from the core's corner instead of the die's, a TopVia2 lands
+       10.08 um off, on no strap, and the centre taps had no x.
+     - medium
+     - Fixed. The specification and the integration notes give all ten
+       crossings in micrometres from the die's south-west corner, the
+       origin of the hand-off LEF.
+     - ``make check-taps``, which holds the sign-off's taps to the
+       planned crossings on the layout.
+   * - D5
+     - The 1.3% estimate for the moved taps used the method that read 8
+       to 11% low on the first pass. Corrected, it gives 1.44 to 1.51%,
+       at or over the 1.45% trigger of the denser Metal5 straps, and the
+       chip was asked for vias before any ir run with the moved taps.
+     - low
+     - Confirmed, and worse. The moved taps gave 1.64% and 1.71% at full
+       load and pushed MBIST to 2.07% (ras8-05). The derivative now has
+       Metal5 spreading straps every 14 rows and its west taps back at
+       the quarter points, and drops 1.47% and 1.49% at full load
+       (ras8-06).
+     - The sign-off's ir check of ``gilia_ras8`` and its MBIST and scan
+       shift variants.
+   * - D6
+     - The Risks section still gave about 2.7 ns and said the plan rested
+       on the quarter buffers, which the change dropped.
+     - low
+     - Fixed. The risks give the trials of ras8-04 and the routed figure
+       of ras8-05.
+     - Reading of the specification.
+   * - D7
+     - The top module's rename changes the derivative's RTL after its
+       freeze, and its aim, one chip library holding both releases, was
+       not shown, since the derivative keeps the crossbar's hierarchy in
+       synthesis.
+     - low
+     - The reason is the chip library: the GDS, LEF, Liberty cell and
+       netlist module of both levels were named ``gilia_ras``. The
+       hand-off netlist is flat, one module named ``gilia_ras8``, so no
+       other module name reaches the chip. The synthesized netlist of the
+       renamed copy differs from the one before only in its module line,
+       and it is proved equal to its RTL.
+     - ``make check-handoff-ras8`` (one cell named ``gilia_ras8`` in each
+       model, the LEF's macro and the netlist's module).

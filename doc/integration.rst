@@ -7,7 +7,9 @@ project's Makefile. It takes fault records from the fail-capture block on its
 west edge and sends repair results to the host-link block on its east edge.
 Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
-needs to place it, clock it, feed it and test it.
+needs to place it, clock it, feed it and test it. The section Derivative
+gilia_ras8 gives the same for the eight-slot build, which is signed off
+at its level (run ras8-06) and not yet released.
 
 These notes go with release 1.2, the build of commit 2b083c8 from a clean
 checkout in run route-11, whose layouts are byte for byte those of run
@@ -924,6 +926,137 @@ model and flat values of the layout that it reads. There, in every case
 but handoff-missing only the check named failed, and the other 15 passed.
 The two views cases ran alone in run views-01 and passed (``selftest: 2
 passed, 0 failed``). In views-arc only that arc of the 712 failed.
+
+Derivative gilia_ras8
+---------------------
+
+``gilia_ras8`` is the same function at eight solver slots, with 18 SRAMs
+and an 8 x 8 crossbar, built by ``make ras8`` from a patched copy of the
+sources (Gilia-RAS design, section Derivative gilia_ras8). Its ports,
+registers, port budgets, resets, scan ports and MBIST control are those
+of release 1.2 above, with eight bits of ``SLOT_ENABLE`` and MBIST over
+two groups of nine memories. Its cell is named ``gilia_ras8``, in the GDS,
+the LEF, the Liberty models and the flat netlist, so that a chip library
+can hold it beside ``gilia_ras``. Its views come from ``make ras8-handoff``
+into ``build/gilia_ras8/handoff``, with the file names of Hand-off views
+and ``gilia_ras8`` in place of ``gilia_ras``, and ``make
+check-handoff-ras8`` and ``make check-views-ras8`` check them.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3,238.56 x 2,169.72 um and the core runs from (10.08, 11.34)
+to (3,228.48, 2,158.38) um, fixed at the derivative's RTL freeze. The
+pins keep their layers and, but for the clock, their places along the
+west and north edges.
+
+=====  =========  ==========================================  ========================================
+edge   layer      ports                                       where
+=====  =========  ==========================================  ========================================
+west   Metal3     ``rec_valid``, ``rec_data[63:0]``,          y = 150.78 to 210.84
+                  ``rec_ready``
+east   Metal3     ``res_valid``, ``res_data[31:0]``,          y = 985.32 to 1025.64
+                  ``res_last``, ``res_ready``
+north  Metal2     ``clk``, ``rst_n``                          x = 1695.36 and 1705.44, between the
+                                                              keep-outs of the stacks of slots 0
+                                                              and 1
+north  Metal2     APB, MBIST, ``test_mode``, ``scan_en``      x = 33.60 to 618.72
+north  Metal2     ``scan_in[15:0]``, ``scan_out[15:0]``       x = 624.96 to 724.80 and 731.52 to 831.36
+=====  =========  ==========================================  ========================================
+
+Power and taps
+~~~~~~~~~~~~~~
+
+The grid is release 1.2's, with TopMetal1 straps at the same 75.6 um
+pitch, but its Metal5 spreading straps run every 52.92 um (14 rows) from
+an offset of 38.69 um. The chip's TopMetal2 straps follow the plan of
+Power at this die's quarter heights: VDD centred at 538.10, 1,074.86 and
+1,611.62 um and VSS 20 um higher, each 10 um wide. The taps are not at the
+quarter points of the diagonals. The east pair stands at 0.85 of the core
+width, because the full-load current builds up in the slot array's east
+columns, and the west pair at the quarter points, over the bank column.
+The chip places TopVia2 at these ten crossings, given in micrometres from
+the die's south-west corner, which is the origin of the LEF.
+
+=====  ==========================  ==========================
+point  VDD tap (x, y)              VSS tap (x, y)
+=====  ==========================  ==========================
+C      1,649.08, 1,074.86          1,611.28, 1,094.86
+SW     817.48, 538.10              779.68, 558.10
+SE     2,783.08, 538.10            2,745.28, 558.10
+NW     817.48, 1,611.62            779.68, 1,631.62
+NE     2,783.08, 1,611.62          2,745.28, 1,631.62
+=====  ==========================  ==========================
+
+The block takes 1.6% of each rail as its static drop at the full-load
+power, measured from these taps, as in Power. The sign-off gives these
+figures on the final layout of run ras8-06, at the typical corner.
+
+==============  ==============  ===================  ==========================
+mode            power (mW)      drop, VDD / VSS      source
+==============  ==============  ===================  ==========================
+full load       145.59          1.47% / 1.49%        sign-off, ``gilia_ras8``
+MBIST           115.0           1.07% / 1.06%        ``make power-mbist-ras8``
+scan shift      108.86          1.08% / 1.10%        ``make power-shift-ras8``
+==============  ==============  ===================  ==========================
+
+The project's power check puts the standard cells at 103.78 mW at full
+load, 31.76 mW at quarter load (two slots searching) and 2.56 mW at idle
+(``make check-power``; 30.61% and 2.47% of full load).
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters between the stacks of slots 0 and 1 and runs straight down
+to a root at the core centre, and the tree builder grows the tree from
+there. Insertion and skew at the slow corner are 2.806 ns and 0.462 ns (0.291 ns among the flops), and
+at the fast corner 1.213 ns and 0.201 ns (0.130 ns) (``make check-clock-tree``, run
+ras8-06). The port budgets count from the register clock, as in Port
+timing, and the table gives the arrivals that ``make ras8-handoff`` wrote
+into ``logs/arrivals_CORNER.log`` on the final layout of run ras8-06, in
+ns. The APB group holds 73 registers here, against 69 in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 47 ``rec_`` registers, mean (range)
+     - ``clk``, 54 ``res_`` registers, mean (range)
+     - ``pclk``, 73 APB registers, mean (range)
+     - mean over all registers, ``clk`` / ``pclk``
+   * - slow
+     - 2.607 (1.461 to 2.645)
+     - 2.552 (2.009 to 2.595)
+     - 0.969 (0.309 to 1.021)
+     - 2.505 / 0.994
+   * - typ
+     - 1.636 (0.910 to 1.659)
+     - 1.651 (1.308 to 1.680)
+     - 0.624 (0.200 to 0.660)
+     - 1.601 / 0.636
+   * - fast
+     - 1.080 (0.599 to 1.096)
+     - 1.131 (0.904 to 1.151)
+     - 0.421 (0.138 to 0.444)
+     - 1.082 / 0.431
+
+The Liberty models count from the bare pin. Their sessions' mean ``clk``
+arrival is 2.415 ns at the slow corner and 1.048 ns at the fast one, and
+``pclk``'s 0.910 and 0.399 ns, earlier than the table by the delay of
+the ``sg13g2_buf_2`` that the constraints put in front of each clock pin.
+
+What the chip provides for gilia_ras8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list of What the chip provides holds, with these changes:
+
+* ``clk`` and ``rst_n`` reach the pins at x = 1,695.36 and 1,705.44 um on
+  the north edge, balanced at our port registers by the arrivals above.
+* VDD and VSS TopMetal2 straps at the heights of Power and taps above,
+  with TopVia2 at its ten crossings, and the chip's own drop budgeted
+  apart from the block's 1.6% at full load.
+* A library that holds the cell ``gilia_ras8``; it can hold ``gilia_ras``
+  beside it, since no name of the flat netlist or the views is shared.
 
 Weaknesses
 ----------

@@ -5,7 +5,9 @@ Gilia-RAS takes fault records for up to 256 DRAM dies from the fail-capture
 block and returns, for every die and repair region, the spare rows and
 columns that repair it, or the reason that it can't be repaired. This
 document gives everything that can be seen at the ports and registers of
-``gilia_ras``. The testbench and the reference model are written from it.
+``gilia_ras``, and of the eight-slot derivative, whose top module
+``gilia_ras8`` has the same ports. The testbench and the reference model
+are written from it.
 
 Ports
 -----

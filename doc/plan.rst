@@ -1376,9 +1376,12 @@ rewords the MBIST controller for groups of nine, and keeps the crossbar's
 borders in synthesis (Crossbar tracks). Everything else already
 follows ``SLOTS``: the top level instantiates 10 + ``SLOTS`` wrappers, the
 crossbar and the arbiters are sized by it, and MBIST puts slot i and bank b
-in group i mod 2 and b mod 2. The top module keeps the name ``gilia_ras``,
-while the level and its sign-off are named ``gilia_ras8``, with its own
-configuration and limits. Its stages run in their own folder with the
+in group i mod 2 and b mod 2. The patch also renames the top module
+``gilia_ras8``, in ``rtl/gilia_ras8.sv``, and the testbench instantiates it
+by that name. The level and its sign-off carry the same name, so the
+derivative's GDS, LEF, Liberty and netlist can sit in one chip library
+beside release 1.2's ``gilia_ras``. The level has its own configuration and
+limits. Its stages run in their own folder with the
 flow configuration ``flow/gilia_ras8.mk``, which includes release 1.1's and
 takes the outline that ``flow/outline.tcl`` derives.
 
@@ -1393,7 +1396,11 @@ one per stack. A stage of the release reruns only when the content of its
 sign-off files are in none of them, so the release's layouts stay as they
 are. By the same rule, any change to a shared script reruns release 1.1
 and the ECO. The derivative's own changes below therefore go into hooks
-that only its configuration names and only its stage inputs count.
+and settings that only its configuration names. Where a shared script
+had to take such a setting (the synthesis script's top module, the SRAM
+taps' skew budget, the grid's strap pitch and the taps' points), it acts
+as before when the setting is absent, and clean builds gave the releases'
+final DEFs byte for byte (runs rebuild-02 and rebuild-03).
 
 Floorplan at eight slots
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1649,14 +1656,49 @@ on the same three strap heights. The east pair then stands 483 um from
 the east edge, the stretch between the centre and the east taps is fed
 from both sides, and the bank column, which has about 7 mV in hand on the
 map, is fed from 322 um further east. By the same split this gives about
-16 mV, or 1.3%, by estimate. The taps come from ``scripts/power_taps.py``,
-whose tap points are fixed at the quarter points, so it must take them
-from the configuration, and the chip must place its TopVia2 at the new
-crossings. If the derivative's own ir run still shows more than 1.45%,
-the spreading Metal5 straps go from 26 rows (98.28 um) to 13 rows
-(49.14 um), which costs about 12 more tracks in each bank channel (67% to
-70%). Both changes belong in the derivative's own configuration and
-hooks, because ``flow/pdn.tcl`` is one of the release's floorplan inputs.
+16 mV, or 1.3%, by estimate. ``scripts/power_taps.py`` takes the tap
+points from the derivative's make file (``RAS8_TAP_POINTS``), with the
+quarter points as its default for the releases, and each tap lies on the
+TopMetal1 strap of its net nearest its point.
+
+Built, the move fell short of the estimate (run ras8-05): 1.642% on VDD
+and 1.705% on VSS at 144.37 mW, with the worst points now in the
+south-west corner over the ingest strip. Even the points beside a tap sat
+6.5 to 7 mV down and the far points of every region 14 to 20 mV, so most
+of the drop comes from spreading the current sideways between the upright
+TopMetal1 straps, which only the Metal5 straps and the Metal1 rails
+carry. Moving the west pair east had also left the bank column short,
+and MBIST, whose current sits largely in the SRAMs, dropped 2.07% on VDD
+and 2.18% on VSS. Taps at 0.3 and 0.8 of the width gave 1.68% and 1.59%,
+so the taps' position moves the drop between regions without lowering it.
+
+The derivative therefore takes the fallback as well. Its Metal5 spreading
+straps run every 14 rows (52.92 um) instead of 26. A strap lies over the
+rail of its own net, 0.9 um above the row edge, so the pitch must be an
+even number of rows whose half is odd; trials at 12 and 13 rows shorted
+the VSS straps to VDD via stacks. The straps sit 4 rows above the
+release's offset, which keeps them clear of the ends of the TopMetal1
+pieces over the west corridor (run ras8-06). The east pair of diagonal
+taps stays at 0.85 of the width and the west pair returns to the quarter
+points, for the bank column's sake. On a trial layout with 12-row straps
+these taps gave 1.49% and 1.45% at full load and 1.09% and 1.05% in
+MBIST (ras8-06).
+
+=====  ==========================  ==========================
+point  VDD tap (x, y)              VSS tap (x, y)
+=====  ==========================  ==========================
+C      1,649.08, 1,074.86          1,611.28, 1,094.86
+SW     817.48, 538.10              779.68, 558.10
+SE     2,783.08, 538.10            2,745.28, 558.10
+NW     817.48, 1,611.62            779.68, 1,631.62
+NE     2,783.08, 1,611.62          2,745.28, 1,631.62
+=====  ==========================  ==========================
+
+The points are in micrometres from the die's south-west corner, which is
+the origin of the hand-off LEF. The chip places its TopVia2 at these
+crossings. Both changes belong to the derivative's own configuration:
+``flow/pdn.tcl`` takes the pitch and offset from it and keeps the
+release's 26 rows otherwise.
 
 Clock tree
 ~~~~~~~~~~
@@ -1701,31 +1743,57 @@ skew is no worse. The routed first pass, still with the release's tree,
 measured 3.131 ns of insertion and 0.340 ns of flop skew at the slow
 corner, and 0.603 ns of skew with the SRAMs' early clocks (run ras8-02).
 
-Two changes, in floorplan and clock-tree hooks of the derivative's own,
-bring it to about 2.7 ns by estimate.
+We planned two changes, and built and measured both at the clock-tree
+stage on one placement of the frozen RTL (run ras8-04).
 
 #. The clock and the core reset enter between the keep-outs of stacks 0
-   and 1 (x = 1,668.4 to 1,722.9 um on the die, 54.5 um wide), at
-   x = 1,695.7 and 1,705.7 um. With four columns the rule of
+   and 1 (x = 1,668.3 to 1,722.4 um on the die, 54.1 um wide), at
+   x = 1,695.4 and 1,705.4 um. With four columns the rule of
    ``flow/floorplan.tcl``, just west of stack 0's keep-out, puts ``clk``
    at x = 1,196.6 um, 423 um west of the core centre (1,619.5 um), and its
    trunk runs 1,508 um against release 1.2's 1,216 um. From the gap the
-   trunk runs 1,161 um straight down the boundary of slots 0 and 1, 0.12 ns
-   less. The middle of the north edge lies over stack 0, as in the release.
+   trunk runs 1,161 um straight down the boundary of slots 0 and 1. The
+   middle of the north edge lies over stack 0, as in the release.
+   ``flow/ras8_floorplan.tcl`` runs the release's floorplan and then
+   places the two pins, and the floorplan check holds them there.
 #. A second fixed level of four ``sg13g2_buf_16`` at the centres of the
-   core's quarters, each 1,341 um from the root, takes the top of the tree
-   from the builder. The builder then starts within about 650 um of every
-   slot and bank gate, and about 1.1 mm of the way to the farthest gates
-   moves from 0.76 to 0.36 ns a millimetre, about 0.4 ns less. The four
-   branches are equal by construction, so the top of the tree adds
-   little to the flop skew of 0.35 ns.
+   core's quarters, each 1,341 um from the root, was to take the top of
+   the tree from the builder. It did not pay. The builder balances every
+   branch, the ones behind gates included, so insertion is set by the
+   slowest branch by nature, and that branch runs inside the slots: a slot's
+   unit gate saw its clock at 1.17 ns and its cache entries' gates and
+   leaf buffers took 1.67 ns more. The builder also grew each quarter's
+   tree from the centre of the quarter's loads rather than from the
+   buffer, which sent the north-west quarter 540 um back south first, and
+   the four quarters' loads were uneven (7, 4, 61 and 3). With the quarter
+   level the latest flop stayed at 2.93 to 3.01 ns and the flop skew at
+   0.31 to 0.38 ns, whatever the builder's settings.
+
+What did pay were the builder's own settings. Sink clusters up to 150 um
+wide, against 60 in the release, and no ``sg13g2_buf_2`` took the latest
+flop to 2.646 ns and the flop skew to 0.174 ns at the clock-tree stage,
+with 6,253 clock buffers against 10,823, because the slot trees reached
+their cache entries' gates in 0.58 ns instead of 0.85 ns. The derivative
+therefore keeps the moved entry, takes these settings
+(``DERIVATIVE_CTS_ARGS`` of the tool settings, named by
+``flow/gilia_ras8.mk``), and has no quarter level. The release's trunk of
+three fixed buffers stays, now from the moved pin.
 
 Unit gates stay at the centroids of their loads. Gating the eight slots
 and eight banks at the root instead would add a gate and the longest
 branches after it to the shared trunk, which the requirements name as the
-cost that lengthens insertion. With insertion near 2.7 ns, the 0.6 ns of
-skew and the flops' 0.35 ns are held as in the release, by the builder
-within each quarter and the early SRAM clocks of ``flow/post_cts.tcl``.
+cost that lengthens insertion.
+
+The skew counts the early SRAM clocks of ``flow/post_cts.tcl``, whose lead
+of 0.25 ns may come out at up to 0.33 ns within its tolerance. Over 0.35
+ns of flop skew that could pass 0.6 ns, so the derivative's flow gives the
+step a budget (``CLOCK_SKEW_BUDGET``, 0.55 ns) and the step refuses any
+tap that puts an SRAM clock more than that before the latest flop. An SRAM
+whose lead is already within the tolerance is kept only if it is also
+within the budget. Where no tap meets both, the step keeps the nearest
+lead that it found and warns, and the clock-tree check, which holds the
+skew over every flop and SRAM clock pin to 0.6 ns, decides. The releases'
+flow gives no budget, and their step is unchanged.
 
 Scan, MBIST and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1761,6 +1829,20 @@ sequencer, and the window (15,597 to 23,334 ns) is shorter because the
 backlog of 32 dies drains faster (25 to 10 dies resident), but the
 difference has not been broken down.
 
+The ``res_`` link does not bind at eight slots. The workload run prints
+its load over the full-load window, and a word leaves in 67.21% of the
+window's 1,238 cycles, because a die sends 20.8 words there and not the
+30 that the review estimated (run ras8-bench-02). The result arbiter is
+busier, at 87.6%, since a packet of w words holds it for w + 1 cycles.
+A monitor outside the project's bench counted about 31 of a slot's 248
+cycles a die spent waiting on the result path (a finished search waiting
+for its last packet's grant, or a pop held for the previous packet), which
+is most of the 14% above. Every slot holds a die throughout the window,
+apart from gaps of 7 to 11 cycles between dies, and about a quarter of a
+slot's cycles go to loading records. The full-load window therefore stays
+where it is: every slot is busy in it, and the power that the drop and the
+power ratios are signed off against is that of every slot working.
+
 Risks
 ~~~~~
 
@@ -1772,14 +1854,21 @@ A review should attack these budgets first.
 * Outline. The slot regions are 65% full as synthesized, as in the
   release, before scan flops and repair. The pins keep their counts and
   spans, so ``rec_`` stays at 0.93 um a pin.
-* Insertion and skew. The unchanged tree reaches about 3.23 to 3.27 ns
-  against 3.0 ns and the planned one about 2.7 ns, by estimate, while the
-  release's flop skew already stands at its 0.350 ns. The plan rests on
-  the moved clock entry and the fixed quarter buffers, and neither has
-  been built.
-* Drop. 1.62 to 1.66% at full load with quarter-point taps, that is 2.0
-  to 2.1% at 1.25 times full load against 2%. Moving the taps gives about
-  1.3%, by estimate, and needs the chip to agree.
+* Insertion and skew. The release's tree reached 3.131 ns and 0.603 ns
+  of skew on the derivative (ras8-02). The moved entry and the builder's
+  settings of Clock tree, without the quarter level, gave 2.646 ns at the
+  clock-tree stage (ras8-04). From that stage to the routed layout the
+  first pass grew by 0.20 ns, so the routed tree was expected at about
+  2.85 ns. The routed layout of run ras8-05 measured 2.654 ns of insertion,
+  0.473 ns of skew and 0.276 ns among the flops at the slow corner, and
+  the final one of ras8-06, with the denser grid, 2.806, 0.462 and
+  0.291 ns.
+* Drop. 1.62 to 1.66% at full load with quarter-point taps by estimate,
+  and 1.83% measured (ras8-02), that is 2.3% at 1.25 times full load
+  against 2%. The moved taps alone gave 1.64% and 1.71% and pushed MBIST
+  to 2.07% (ras8-05). With Metal5 spreading straps every 14 rows and
+  the west taps back at the quarter points the final layout drops 1.47%
+  and 1.49% (ras8-06). The chip must agree to the taps.
 * Fetch at 8 x 8. The return from bank 6 to slot 3 is 3.9 mm, and the
   release's own return ran on weak buffers with 0.34 ns of clock skew
   against it. The multiplexers must stay in the strip, and the SRAM input

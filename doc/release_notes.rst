@@ -102,6 +102,107 @@ kept those tracks free (run eco1-stage). The review of the change
 (eco1-review) found no functional fault; the testbench found the group 1
 clock one cycle early (design review E3), which the patch fixes.
 
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from the ECO's final layout (run eco1-11, rebuilt byte for
+byte in runs route-10 and route-11): the sign-off of ``gilia_ras_eco1`` in
+route-10, the own checks on the same layout, and the test modes from runs
+eco1-mbist and eco1-shift. route-11 repeated every one of these figures
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - setup, both modes, every corner
+     - no negative slack
+     - +0.048 ns func slow, +1.801 ns typical, +2.354 ns fast; shift +3.220 ns slow
+     - sign-off slack
+   * - hold, both modes, every corner
+     - no negative slack
+     - +0.054 ns fast, +0.132 ns typical, +0.183 ns slow (both modes)
+     - sign-off slack
+   * - idle standard-cell power
+     - at most 15% of full load
+     - 2.31% (1.876 of 81.157 mW)
+     - check-power
+   * - quarter-load power
+     - at most 40% of full load
+     - 38.39% (31.156 of 81.157 mW)
+     - check-power
+   * - flops behind clock gates
+     - at least 90%
+     - 99.59% (22,858 of 22,952)
+     - check-gating
+   * - no SRAM enabled without an access
+     - asserted in the testbench
+     - every enabled SRAM cycle is checked against its access; all 12 runs pass on the patched RTL and on both netlists
+     - sign-off bench and gatesim
+   * - clock insertion delay
+     - at most 3.0 ns
+     - 2.968 ns slow, 1.227 ns fast
+     - check-clock-tree
+   * - clock skew, flops and SRAM pins
+     - at most 0.6 ns
+     - 0.536 ns slow, 0.183 ns fast
+     - check-clock-tree
+   * - clock skew among flops
+     - at most 0.35 ns (the plan's share)
+     - 0.350 ns slow, 0.134 ns fast
+     - check-clock-tree
+   * - hold buffers
+     - under 2% of cell area
+     - 0.555% (1,165 buffers)
+     - check-hold-buffers
+   * - static IR drop, full load
+     - 1.6% (2% at 1.25 x)
+     - 1.308% VDD, 1.292% VSS at 112.23 mW
+     - sign-off ir
+   * - static IR drop, MBIST and scan shift
+     - 1.6%
+     - MBIST 1.001% VDD, 0.982% VSS; shift 1.084% VDD, 1.050% VSS
+     - sign-off ir, variants gilia_ras_eco1-mbist and -shift
+   * - largest power of any mode
+     - none
+     - 112.23 mW at full load; MBIST 98.19 mW (213.08 mW in release 1.1), shift 89.85 mW, typical corner
+     - sign-off power
+   * - throughput, all slots busy
+     - a die every 80 cycles at 8 slots
+     - 27.14 (36.19 at 6 slots)
+     - sign-off bench
+   * - routing
+     - no overflow, no router violation
+     - 0 violations
+     - sign-off routing, check-route
+   * - DRC and LVS
+     - clean
+     - clean (main rules; the extra rules left out, density not checked)
+     - sign-off drc, lvs
+   * - coverage
+     - 90% of lines and branches
+     - 99.60% lines, 99.34% branches
+     - sign-off coverage
+   * - mutants
+     - 85% of all, 70% in control
+     - 29 of 30, 16 of 20; the five survivors of release 1.1 (run mutants-02)
+     - sign-off mutants
+   * - equivalence to the patched RTL
+     - proved
+     - 22,969 registers, 72 outputs and 3,552 macro inputs against the patched synthesis and against the patched RTL
+     - sign-off equiv, rtl
+   * - ECO goals
+     - cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900
+     - 375 added, 215 removed, 0 moved, 857 nets rerouted
+     - sign-off frozen, goals
+   * - MBIST and scan on the final netlist
+     - pass
+     - the 12 runs pass on both netlists, MBIST among them; all 16 chains shift
+     - sign-off gatesim, check-scan
+
 Open at release 1.2: release 1.1's layout, which ``make`` still builds,
 keeps its MBIST drop row ``gilia_ras-mbist:ir``; the clock tree's
 slow-corner margins are thin (insertion 2.968 ns against 3.0 ns, flop

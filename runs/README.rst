@@ -411,6 +411,66 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 3.32
      - ras8-03-clean-signoff.rst
+   * - ras8-04
+     - e8b7378 (sources), 032b54c (settings)
+     - gilia_ras8 clock-tree stage, seven trials of entry, quarter level and builder settings on one placement; latest flop 3.046 ns with the release's tree, 2.646 ns with the moved entry, clusters up to 150 um and no sg13g2_buf_2
+     - +0.33 (flow, placement parasitics)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ras8-04-clock-tree.rst
+   * - ras8-bench-02
+     - e208796
+     - gilia_ras8, bench, coverage and mutant checks with checks of context entries and stack headers: 28 of 30 and 20 of 20 mutants caught, survivors 10 and 25; result link 67.21% busy in the full-load window
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ras8-bench-02-survivors.rst
+   * - ras8-05
+     - d5af541
+     - gilia_ras8 to GDS with the new tree and the taps at 0.35 and 0.85, make signoff-ras8 from a clean clone: SIGNOFF FAIL, 28 passed, record failed (not renewed), ir open at 1.642% VDD / 1.705% VSS; every own check passes, clock tree 2.654 ns and 0.473 ns at slow; MBIST drop 2.07% / 2.18%, scan shift 1.17%
+     - +0.110
+     - 0
+     - +0.064
+     - 1,153
+     - 0
+     - 3.29
+     - ras8-05-moved-taps.rst
+   * - rebuild-02
+     - c95e878
+     - make eco1 in a clean clone after the top-module argument, the skew budget and the derivative's tree flags: release 1.1's and 1.2's final DEFs byte for byte route-11's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuild-02-releases.rst
+   * - rebuild-03
+     - c4a5876
+     - make eco1 in a clean clone after the grid settings became configurable: both final DEFs byte for byte route-11's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuild-03-releases.rst
+   * - ras8-06
+     - c4a5876 (layout), b0b6515 (sign-off)
+     - gilia_ras8 with Metal5 spreading straps every 14 rows and the west taps at the quarter points, make ras8 then make signoff-ras8 SIGNOFF_ARGS=--record in a clean clone: SIGNOFF PASS, 29 passed; every own check passes; drop 1.47% / 1.49% full load, 1.07% / 1.06% MBIST, 1.08% / 1.10% shift; clock 2.806 ns, skew 0.462 ns at slow; hand-off views 16 and 3,564 passed
+     - +0.095
+     - 0
+     - +0.045
+     - 1,562
+     - 0
+     - 3.30
+     - ras8-06-denser-grid.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

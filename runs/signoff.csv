@@ -36,20 +36,21 @@ gilia_ras8,bench_preemptions,0
 gilia_ras8,bench_quarter_die_interval_cycles,97.79
 gilia_ras8,bench_quarter_slots,2
 gilia_ras8,bench_slots,8
-gilia_ras8,cell_area_um2,3.32061e+06
+gilia_ras8,cell_area_um2,3.29626e+06
 gilia_ras8,core_area_um2,6.91003e+06
 gilia_ras8,die_area_um2,7.02677e+06
 gilia_ras8,die_interval_at_8_slots,30.95
 gilia_ras8,excepted_endpoints,212
 gilia_ras8,exceptions,15
-gilia_ras8,hold_slack_ns,0.052115
+gilia_ras8,hold_slack_ns,0.045235
 gilia_ras8,max_delays_ns,6.25
+gilia_ras8,outline_aspect,1.49262
 gilia_ras8,period_ns,6.25
-gilia_ras8,power_mw,145.211
-gilia_ras8,setup_slack_ns,0.01575
+gilia_ras8,power_mw,145.592
+gilia_ras8,setup_slack_ns,0.095355
 gilia_ras8,synth_cells,141799
 gilia_ras8,timed_endpoints,210924
-gilia_ras8,wire_length_um,1.30684e+07
+gilia_ras8,wire_length_um,1.25923e+07
 gilia_ras_eco1,bench_die_interval_cycles,36.19
 gilia_ras_eco1,bench_ingest_die_interval_cycles,50.19
 gilia_ras_eco1,bench_load_end_ns,31753

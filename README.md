@@ -5,106 +5,94 @@ ASIC. It takes fault records for up to 256 dies from the fail-capture block,
 stores them per die in an eight-bank fail store, and searches each repair
 region of each die for the assignment of four spare rows and four spare
 columns that uses the fewest spares. Results leave as packets toward the
-host-link block. The block is one flat level, `gilia_ras`, in IHP SG13G2 at
-160 MHz, with SLOTS = 6 solver slots, about 100,000 cells and 16 SRAMs.
+host-link block. The block is one flat level in IHP SG13G2 at 160 MHz.
+Its eight-slot build, `gilia_ras8`, has SLOTS = 8 solver slots, 141,817
+cells as synthesized with its 18 SRAMs, and is the planned configuration of the requirements.
+Release 1.2, `gilia_ras`, is the same function at six slots with 16 SRAMs,
+and stays buildable beside it.
 
-![Routed layout](doc/pictures/layout.png)
+![Routed layout of gilia_ras8](doc/pictures/layout_gilia_ras8.png)
 
-The final layout of release 1.2 (run eco1-11, rebuilt in route-10), drawn
-by `make picture`: the eight fail-store banks in facing pairs on the west,
-the crossbar strip, the 3 x 2 slot array with its stack SRAMs on the north
-and south edges, and the result buffer at the east end of the middle band.
+The final layout of `gilia_ras8` (run ras8-06, commit b0b6515), drawn by
+`make ras8-picture`: the eight fail-store banks in facing pairs on the
+west, the crossbar strip, the 4 x 2 slot array with its stack SRAMs on the
+north and south edges, the result buffer at the east end of the middle
+band, and `clk` entering between the first two north stacks.
 
 ## Status
 
-Release 1.2 is release 1.1's routed layout with one functional change made
-by a scripted ECO: MBIST tests the memories in two groups of eight, and
-the slots and banks of the group that waits take no clock. The ECO routes
-its own nets with every other net held (runs eco1-09 to eco1-11). From a
-clean checkout of commit 2b083c8, `make signoff SIGNOFF_ARGS=--record`
-(run route-11, 94 minutes) rebuilt release 1.1's layout byte for byte and
-ended with `SIGNOFF PASS gilia_ras: 29 passed` and `SIGNOFF PASS
-gilia_ras_eco1: 30 passed`, with every own check passing on both layouts;
-the ECO rerouted 857 nets against its goal of 900, and its MBIST variant
-drops 1.00% on VDD and 0.98% on VSS at 98.19 mW, inside the 1.6% share.
-On that build `signoff run signoff/gilia_ras_eco1.toml --release` ended
-with `SIGNOFF PASS gilia_ras_eco1: 31 passed`, and the hand-off views
-built there passed `make check-handoff` (16 passed) and `make check-views`
-(3,564 passed) (run release-05). Both layouts are byte for byte those of
-route-10 (commit 222bcb0), whose build passed the same (run release-04).
+`gilia_ras8` is signed off at its level. In a clean clone, `make ras8`
+built it on commit c4a5876, and `make signoff-ras8 SIGNOFF_ARGS=--record`
+on commit b0b6515, which changed only signoff/pending, kept every stage
+and ended with `SIGNOFF PASS gilia_ras8: 29 passed`. Every own check
+passed on the same routed database, and so did the MBIST and scan shift variants' power and
+drop (run ras8-06). Its hand-off views passed `make check-handoff-ras8`
+(16 passed) and `make check-views-ras8` (3,564 passed) on that build.
+
+It is not yet released as 2.0. The one-piece `make signoff` over all three
+levels from a clean checkout and `signoff run signoff/gilia_ras8.toml
+--release` have not been run. Release 1.2 remains the last release
+(doc/release_notes.rst), and both of its layouts rebuild byte for byte after every change made for
+`gilia_ras8` (runs rebuild-02 and rebuild-03).
 
 What is open:
 
-* signoff/pending keeps the MBIST drop of release 1.1's layout
-  (`gilia_ras-mbist:ir`, 1.82%), which `make` still builds.
-* The clock tree's margins at the slow corner are thin: insertion
-  2.968 ns against 3.0 ns and flop skew 0.350 ns against 0.35 ns
-  (eco1-11).
-* The eight-slot derivative `gilia_ras8` (derivative/, 18 SRAMs) has had
-  its first full pass and its RTL freeze, and is not signed off. From a
-  clean checkout of commit f46a6e0, `make signoff-ras8` ended `SIGNOFF OPEN
-  gilia_ras8: 28 passed; open: ir`: the static drop is 1.83% on VDD and
-  1.76% on VSS at 145.21 mW, and of the own checks only the clock tree
-  fails (insertion 3.131 ns, skew 0.603 ns); setup +0.016 ns, hold
-  +0.052 ns, 0 DRC. MBIST (1.14%) and scan shift (1.32%) stay within the
-  share, but their runs fail on the sign-off's stale-row rule while the
-  full-load row is open, a 'tool:' row in signoff/pending (runs ras8-01
-  to ras8-03; picture in doc/pictures/layout_gilia_ras8.png). The whole
-  `make signoff` did not run in one piece: on commit 2bdceb6 its release
-  1.1 and ECO sign-offs passed again with every own check (29 and 30
-  passed, ras8-03), and the ECO's test-mode variants last ran in
-  route-11, on layouts that rebuild-01 shows unchanged.
-* Five mutants survive on reasoning (run mutants-02), no ATPG was run, the
-  kit's extra DRC rules and density were not run, and the SRAMs are black
-  boxes to the decks.
+* Hold slack of `gilia_ras8` is +0.045 ns at the fast corner, 5 ps short
+  of the +0.05 ns aim that release 1.2 met; it was not worked on.
+* Mutants 10 and 25 of `gilia_ras8`'s draw survive. No check within the
+  sign-off's rules for the testbench sees them: they change no port and no
+  SRAM pin, and the sign-off refuses a bench that looks inside the design
+  (run ras8-bench-02).
+* The global route of `gilia_ras8` is 1,562 edges short before detailed
+  routing, the tightest at the east end of the channel of banks 0 and 1
+  (123%), against 1,153 with the sparser grid; detailed routing ends with
+  no violation. The bank channels were not recounted (review finding G4).
+* signoff/pending keeps release 1.1's MBIST drop (`gilia_ras-mbist:ir`,
+  1.82%), which `make` still builds.
+* Release 1.2's clock tree has thin margins at the slow corner (insertion
+  2.968 ns, flop skew 0.350 ns, eco1-11).
+* No ATPG was run, the kit's extra DRC rules and density were not run, and
+  the SRAMs are black boxes to the decks.
 
-The release history (1.0, 1.1 and 1.2, with their commits and runs) is in
-doc/release_notes.rst. The testbench is frozen at release 1.1: `tb/` stays
-as signed off then, and later test changes stand in `eco/` with the RTL
-change, which the build applies to a copy.
+## Targets of gilia_ras8
 
-## Targets
-
-Every figure is from the ECO's final layout of release 1.2 (run eco1-11,
-rebuilt byte for byte in runs route-10 and route-11): the sign-off of
-`gilia_ras_eco1` in route-10, the own checks on the same layout, and the
-test modes from runs eco1-mbist and eco1-shift on it (runs/eco1-modes.rst).
-route-11 repeated every one of these figures exactly.
-The runs are recorded in runs/.
+Every figure is from the routed database of run ras8-06 (final DEF sha256
+15d12b0e...): the sign-off of `gilia_ras8` on commit b0b6515, the own
+checks and the MBIST and scan shift variants of the same `make
+signoff-ras8`. Release 1.2's figures are in doc/release_notes.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, both modes, every corner | no negative slack | +0.048 ns func slow, +1.801 ns typical, +2.354 ns fast; shift +3.220 ns slow | sign-off slack |
-| hold, both modes, every corner | no negative slack | +0.054 ns fast, +0.132 ns typical, +0.183 ns slow (both modes) | sign-off slack |
-| idle standard-cell power | at most 15% of full load | 2.31% (1.876 of 81.157 mW) | check-power |
-| quarter-load power | at most 40% of full load | 38.39% (31.156 of 81.157 mW) | check-power |
-| flops behind clock gates | at least 90% | 99.59% (22,858 of 22,952) | check-gating |
-| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against its access; all 12 runs pass on the patched RTL and on both netlists | sign-off bench and gatesim |
-| clock insertion delay | at most 3.0 ns | 2.968 ns slow, 1.227 ns fast | check-clock-tree |
-| clock skew, flops and SRAM pins | at most 0.6 ns | 0.536 ns slow, 0.183 ns fast | check-clock-tree |
-| clock skew among flops | at most 0.35 ns (the plan's share) | 0.350 ns slow, 0.134 ns fast | check-clock-tree |
-| hold buffers | under 2% of cell area | 0.555% (1,165 buffers) | check-hold-buffers |
-| static IR drop, full load | 1.6% (2% at 1.25 x) | 1.308% VDD, 1.292% VSS at 112.23 mW | sign-off ir |
-| static IR drop, MBIST and scan shift | 1.6% | MBIST 1.001% VDD, 0.982% VSS; shift 1.084% VDD, 1.050% VSS | sign-off ir, variants gilia_ras_eco1-mbist and -shift |
-| largest power of any mode | none | 112.23 mW at full load; MBIST 98.19 mW (213.08 mW in release 1.1), shift 89.85 mW, typical corner | sign-off power |
-| throughput, all slots busy | a die every 80 cycles at 8 slots | 27.14 (36.19 at 6 slots) | sign-off bench |
-| routing | no overflow, no router violation | 0 violations | sign-off routing, check-route |
+| setup, both modes, every corner | no negative slack | +0.095 ns worst (func, slow); route gate +0.095 ns slow, +2.312 ns fast | sign-off slack, check-route |
+| hold, both modes, every corner | no negative slack | +0.045 ns worst (fast); route gate +0.163 ns slow, +0.045 ns fast | sign-off slack, check-route |
+| idle standard-cell power | at most 15% of full load | 2.47% (2.562 of 103.778 mW) | check-power |
+| quarter-load power (2 of 8 slots) | at most 40% of full load | 30.61% (31.762 of 103.778 mW) | check-power |
+| flops behind clock gates | at least 90% | 99.67% (29,542 of 29,640) | check-gating |
+| no SRAM enabled without an access | asserted in the testbench | every enabled SRAM cycle is checked against its access; the 12 runs pass on the RTL and on both netlists | sign-off bench and gatesim |
+| clock insertion delay | at most 3.0 ns | 2.806 ns slow, 1.213 ns fast | check-clock-tree |
+| clock skew, flops and SRAM pins | at most 0.6 ns | 0.462 ns slow, 0.201 ns fast | check-clock-tree |
+| clock skew among flops | at most 0.35 ns (the plan's share) | 0.291 ns slow, 0.130 ns fast | check-clock-tree |
+| hold buffers | under 2% of cell area | 0.503% (1,423 buffers) | check-hold-buffers |
+| static IR drop, full load | 1.6% (2% at 1.25 x) | 1.47% VDD, 1.49% VSS at 145.59 mW | sign-off ir |
+| static IR drop, MBIST and scan shift | 1.6% | MBIST 1.07% VDD, 1.06% VSS at 115.0 mW; shift 1.08% VDD, 1.10% VSS at 108.86 mW | sign-off ir, variants gilia_ras8-mbist and -shift |
+| throughput, all slots busy | a die every 80 cycles at 8 slots | 30.95 cycles (40 die intervals) | sign-off bench, goals |
+| routing | no router violation | 0 violations; global route 1,562 edges short before detailed routing | sign-off routing, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.60% lines, 99.34% branches | sign-off coverage |
-| mutants | 85% of all, 70% in control | 29 of 30, 16 of 20; the five survivors of release 1.1 (run mutants-02) | sign-off mutants |
-| equivalence to the patched RTL | proved | 22,969 registers, 72 outputs and 3,552 macro inputs against the patched synthesis and against the patched RTL | sign-off equiv, rtl |
-| ECO goals | cells added at most 400, removed at most 215, moved 0, nets rerouted at most 900 | 375 added, 215 removed, 0 moved, 857 nets rerouted | sign-off frozen, goals |
+| coverage | 90% of lines and branches | 99.60% lines, 99.21% branches | sign-off coverage |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20; survivors 10 and 25 (run ras8-bench-02) | sign-off mutants |
+| equivalence to the RTL | proved | 29,659 registers, 72 outputs and 3,860 macro inputs against the synthesis, which is proved against the RTL | sign-off equiv, rtl |
 | MBIST and scan on the final netlist | pass | the 12 runs pass on both netlists, MBIST among them; all 16 chains shift | sign-off gatesim, check-scan |
+| outline | die 7,010,000 to 7,040,000 um2, aspect 1.485 to 1.515 | 7,026,768 um2, 1.4926 | sign-off goals |
 
 ## Documents
 
 | document | content |
 |---|---|
-| doc/plan.rst | the design specification: units, pipeline, floorplan, clocking, budgets, and the plan of the eight-slot derivative |
+| doc/plan.rst | the design specification: units, pipeline, floorplan, clocking, budgets, and the eight-slot derivative |
 | doc/interface.rst | ports, record and result formats, the repair search, registers, resets |
 | doc/design_review.rst | review findings and the test or run that covers each |
-| doc/integration.rst | notes for chip integration, with the hand-off views |
-| doc/release_notes.rst | the releases, newest first |
+| doc/integration.rst | notes for chip integration, with the hand-off views of both levels |
+| doc/release_notes.rst | the releases, newest first, with release 1.2's targets |
 | runs/README.rst | the table of runs and a record of each run that decided something |
 | tools/README.rst | the tools behind each step, with versions |
 
@@ -118,6 +106,7 @@ inputs changes.
 
 | command | result |
 |---|---|
+| `make ras8`, `make signoff-ras8` | `gilia_ras8` from its patched copy of the sources to GDS, and its sign-off, own checks and test-mode variants (derivative/gilia_ras8.mk) |
 | `make final` | release 1.1's layout, from synthesis to GDS |
 | `make eco1` | the ECO's layout: the patched copy of the sources, its synthesis, the plan of cell edits, the edits on release 1.1's routed database and the final stages |
 | `make signoff` | the whole sign-off and every own check on release 1.1's, the ECO's and the derivative's layouts, and the MBIST and scan shift variants of the ECO's and the derivative's; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
@@ -125,7 +114,7 @@ inputs changes.
 | `make handoff`, `make check-handoff`, `make check-views` | the views for chip integration from the ECO's layout, and their checks |
 | `make check-sram-faults`, `make check-sram-faults-eco1` | seeded RTL faults that the testbench must report, on the release's sources and on the ECO's copy |
 | `make check-selftest` | every own check run on seeded faults that it must fail |
-| `make ras8`, `make signoff-ras8` | the eight-slot derivative `gilia_ras8` from its patched copy of the sources to GDS, and its sign-off, own checks and test-mode variants (derivative/gilia_ras8.mk) |
+| `make ras8-handoff`, `make check-handoff-ras8`, `make check-views-ras8` | the derivative's views for chip integration in build/gilia_ras8/handoff, and the release's checks on them |
 | `make ci` | the test command below |
 
 ## Test command
@@ -140,7 +129,7 @@ netlist against the patched RTL. The derivative's side (`make ci-ras8`),
 on 8 threads: the function checks on its patched copy with coverage and
 mutants, its full-size flow to GDS, the floorplan check, the route gate,
 the early sign-off of its placed design and the equivalence proof of its
-final netlist. In a fresh clone with an empty HOME it passed in 26.0
-minutes on commit f46a6e0, and in 26.1 minutes on commit 142344d, before
-the derivative's coverage and mutants joined it. The releases' side alone,
+final netlist. In a fresh clone with an empty HOME it passed in 21.4
+minutes on commit 4ba00ac, whose derivative flow gave the final DEF of
+run ras8-06 byte for byte, and in 26.0 minutes on commit f46a6e0. The releases' side alone,
 on 8 threads, passed in 24.6 minutes on commit b224707.
