@@ -64,10 +64,11 @@ worst hold path of ``clk`` as the sign-off's +0.045 ns::
     slack                                                               0.045
 
 The next three are A_DIN pins of banks 0 and 1 too, at +0.05 to
-+0.06 ns. The SRAM's write-data hold time at the fast corner is 0.385 ns,
-and the flow repairs hold to 0.1 ns on the placement's estimates; routing
-took about 55 ps of it back on these paths, and the ECO stage on the
-routed database repairs hold only below its margin of 0.03 ns
-(``flow/eco.tcl``), so it left them. A derivative's ECO margin of 0.06 ns
-would be the fix at the cause; it was not run, since it changes the
-routed database that release 2.0 signs off.
++0.06 ns. The SRAM's write-data hold time at the fast corner is 0.385 ns.
+The flow repairs hold to 0.1 ns on the placement's estimates, but on the
+routed parasitics the worst fast hold was +0.004 ns when the ECO stage
+began (its log: ``ECO before: setup -0.022 ns (slow), hold 0.069 ns
+(slow), 0.004 ns (fast)``). The ECO stage repairs hold to its margin of
+0.03 ns (``flow/eco.tcl``); it inserted 100 hold buffers at 4 endpoints
+and left the worst path at +0.045 ns. A larger margin for the derivative
+is the fix at the cause; run ras8-08 tried it.
