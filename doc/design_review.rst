@@ -593,8 +593,13 @@ route-07.
        tightest at this channel (ras8-01). With the fallback straps of
        the drop fix (every 14 rows) the global route is 1,562 edges
        short, the tightest spot here at 123%, and detailed routing still
-       ends with no violation (ras8-06). The channel was not recounted
-       and its height not changed; this stays open.
+       ends with no violation (ras8-06). The recount from that global
+       route (ras8-07) found 327 nets across the channel's east end: 167
+       of banks 0 and 1, which the channel is there to carry, and 47 of
+       banks 2 and 3, whose arbitration logic, about a third of each
+       bank's cells, the placer put at that end. A placement region per
+       bank channel, or the taller channels above, would remove them;
+       neither was built, and this stays open.
    * - G5
      - MBIST paths on the larger die. The bus register in the control
        region drives the strobes and address of stack 7 in the

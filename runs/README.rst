@@ -8,6 +8,13 @@ violation count and area is standard-cell area in mm2. A dash means the
 stage did not produce that figure. Slack marked (flow) comes from the
 flow's own extraction and the route gate; the others from the sign-off.
 
+The commits that runs ras8-04 to ras8-06, ras8-bench-02, rebuild-02 and
+rebuild-03 name are not in this history: the files they held were
+committed again, unchanged, as 122a7dd (the locked outline), 92a4ee9 (tools),
+2a0b538 (flow, checks and the derivative's patch) and 8fd3eaa (documents
+and records). Runs release-06 (cut off by a machine stop) and release-07
+built the layouts again from 8fd3eaa.
+
 .. list-table::
    :header-rows: 1
 
@@ -471,6 +478,36 @@ flow's own extraction and the route gate; the others from the sign-off.
      - 0
      - 3.30
      - ras8-06-denser-grid.rst
+   * - ras8-07
+     - 8fd3eaa
+     - gilia_ras8 rebuilt with make ras8 in a working clone (final DEF ras8-06's byte for byte); nets across the east end of the channel of banks 0 and 1 counted from the global route (327, of which 47 belong to banks 2 and 3, whose arbitration logic sits there), and the worst hold path read (SRAM write-data hold, +0.045 ns, left by the ECO's 0.03 ns margin)
+     - -
+     - -
+     - +0.045 (fast)
+     - 1,562
+     - 0
+     - 3.30
+     - ras8-07-channel-count.rst
+   * - ras8-08
+     - 7bf524b, with the ECO's hold margin at 0.06 ns (not committed)
+     - trial on ras8-07's build, ECO and final stages only: hold +0.075 ns at fast on the flow's extraction (from +0.045), setup +0.094 ns, 426 hold buffers, no router violation; not signed off, not taken into release 2.0
+     - +0.094 (flow)
+     - -
+     - +0.075 (flow)
+     - 1,562
+     - 0
+     - -
+     - ras8-08-hold-margin.rst
+   * - release-06
+     - 8fd3eaa
+     - make signoff SIGNOFF_ARGS=--record in a clean checkout, cut off by a machine stop during the ECO's MBIST variant: SIGNOFF PASS at gilia_ras (29 passed) and gilia_ras_eco1 (30 passed), both final DEFs byte for byte the releases', their own checks passed; the derivative not reached
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-06.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
