@@ -508,6 +508,16 @@ built the layouts again from 8fd3eaa.
      - -
      - -
      - release-06.rst
+   * - release-07
+     - 8fd3eaa
+     - make signoff SIGNOFF_ARGS=--record in a clean checkout: all three layouts rebuilt (release 1.1, 1.2 and ras8-06 byte for byte), SIGNOFF PASS at gilia_ras (29), gilia_ras_eco1 (30) and gilia_ras8 (29), runs/signoff.csv unchanged, every own check on all three, the four test-mode variants pass; release 2.0
+     - +0.095
+     - 0
+     - +0.045
+     - 1,562
+     - 0
+     - 3.30
+     - release-07.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
