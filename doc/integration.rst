@@ -8,8 +8,9 @@ west edge and sends repair results to the host-link block on its east edge.
 Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it. The section Derivative
-gilia_ras8 gives the same for the eight-slot build, which is signed off
-at its level (run ras8-06) and not yet released.
+gilia_ras8 gives the same for the eight-slot build, released as 2.0
+(runs release-07 and release-08): the block at the requirements' planned
+size, and the one to integrate. Release 1.2 stays buildable beside it.
 
 These notes go with release 1.2, the build of commit 2b083c8 from a clean
 checkout in run route-11, whose layouts are byte for byte those of run
@@ -929,6 +930,11 @@ passed, 0 failed``). In views-arc only that arc of the 712 failed.
 
 Derivative gilia_ras8
 ---------------------
+
+Release 2.0 is the build of commit 8fd3eaa from a clean checkout in run
+release-07, whose ``gilia_ras8`` layout is run ras8-06's byte for byte, so
+the figures of ras8-06 below stand for it; the release bars and the
+hand-off views are those of run release-08.
 
 ``gilia_ras8`` is the same function at eight solver slots, with 18 SRAMs
 and an 8 x 8 crossbar, built by ``make ras8`` from a patched copy of the

@@ -1,11 +1,64 @@
 Gilia-RAS release notes
 =======================
 
-Gilia-RAS is handed to the chip as one hard block, ``gilia_ras``, in IHP
-SG13G2 at 160 MHz. A release is the build of one commit from a clean
+Gilia-RAS is handed to the chip as one hard block in IHP SG13G2 at
+160 MHz: ``gilia_ras8`` with eight solver slots from release 2.0, and
+``gilia_ras`` with six before it. A release is the build of one commit from a clean
 checkout, signed off by the project's sign-off command, and the releases
 are given here newest first. Every figure names the run that made it, and
 each run has its record in Runs.
+
+Release 2.0
+-----------
+
+Release 2.0 is ``gilia_ras8``, the block at the requirements' planned
+size: eight solver slots, 18 SRAMs and an 8 x 8 crossbar. It is the build
+of commit 8fd3eaa in run release-07, from a clean checkout, with the
+release bars and the hand-off views of run release-08. Its function is
+release 1.2's at ``SLOTS`` = 8, built from a patched copy of release 1.2's
+sources (Gilia-RAS design, section Derivative gilia_ras8), and release 1.2
+stays buildable beside it from the same commit.
+
+For the chip, the changes from release 1.2 are these:
+
+* The cell is named ``gilia_ras8`` in every view, so that a chip library
+  can hold it beside ``gilia_ras``.
+* The die is 3,238.56 x 2,169.72 um, 10% wider and taller than release
+  1.2's 2,930.88 x 1,961.82 um.
+* ``SLOT_ENABLE`` has eight bits, and MBIST tests two groups of nine
+  memories, in 5,146 cycles as before.
+* ``clk`` and ``rst_n`` enter on the north edge between the keep-outs of
+  the stacks of slots 0 and 1, at x = 1,695.36 and 1,705.44 um. Every
+  other pin keeps its layer and edge.
+* The grid's Metal5 spreading straps run every 14 rows, and the east pair
+  of the five supply taps on each rail stands at 0.85 of the core's width.
+  The chip must place its TopMetal2 straps and TopVia2 at the ten
+  crossings that Gilia-RAS integration notes, section Derivative
+  gilia_ras8, gives.
+
+=====================================  ===============================================================
+figure                                 release 2.0
+=====================================  ===============================================================
+sign-off                               SIGNOFF PASS gilia_ras8: 29 passed (release-07); the release bars (release-08) not yet ended
+setup and hold, worst                  setup +0.095 ns (func, slow), hold +0.045 ns (func, fast)
+clock tree, slow corner                insertion 2.806 ns, skew 0.462 ns, flop skew 0.291 ns
+full-load power and drop               145.59 mW, drop 1.47% VDD / 1.49% VSS
+MBIST and scan shift, power and drop   MBIST 115.0 mW, 1.07% / 1.06%; scan shift 108.86 mW, 1.08% / 1.10%
+die interval at full load              30.95 cycles at 8 slots, against 80 (sign-off bench)
+hand-off views                         16 and 3,564 checks passed (make check-handoff-ras8, check-views-ras8; release-08)
+=====================================  ===============================================================
+
+The README gives every target of release 2.0 against its limit. What
+stays open at this release is the hold slack's aim of +0.05 ns at the
+fast corner (+0.045 ns, on an SRAM write-data pin; a larger hold margin
+in the ECO stage gave +0.075 ns on the flow's extraction in trial run
+ras8-08, not taken into this release), two surviving mutants of the
+derivative's draw (10 and 25) that no test within the sign-off's rules
+for a testbench sees, and a global route that is 1,562 edges short of
+tracks before detailed routing, the tightest at the east end of the
+channel of banks 0 and 1, where the placer put the arbitration logic of
+banks 2 and 3 (run ras8-07); detailed routing still ends with no
+violation.
 
 Release 1.2
 -----------

@@ -13,7 +13,8 @@ and stays buildable beside it.
 
 ![Routed layout of gilia_ras8](doc/pictures/layout_gilia_ras8.png)
 
-The final layout of `gilia_ras8` (run ras8-06, commit b0b6515), drawn by
+The final layout of `gilia_ras8` (release 2.0; run release-07, commit
+8fd3eaa, whose final DEF is run ras8-06's byte for byte), drawn by
 `make ras8-picture`: the eight fail-store banks in facing pairs on the
 west, the crossbar strip, the 4 x 2 slot array with its stack SRAMs on the
 north and south edges, the result buffer at the east end of the middle
@@ -21,24 +22,27 @@ band, and `clk` entering between the first two north stacks.
 
 ## Status
 
-`gilia_ras8` is signed off at its level. In a clean clone, `make ras8`
-built it on commit c4a5876, and `make signoff-ras8 SIGNOFF_ARGS=--record`
-on commit b0b6515, which changed only signoff/pending, kept every stage
-and ended with `SIGNOFF PASS gilia_ras8: 29 passed`. Every own check
-passed on the same routed database, and so did the MBIST and scan shift variants' power and
-drop (run ras8-06). Its hand-off views passed `make check-handoff-ras8`
-(16 passed) and `make check-views-ras8` (3,564 passed) on that build.
-
-It is not yet released as 2.0. The one-piece `make signoff` over all three
-levels from a clean checkout and `signoff run signoff/gilia_ras8.toml
---release` have not been run. Release 1.2 remains the last release
-(doc/release_notes.rst), and both of its layouts rebuild byte for byte after every change made for
-`gilia_ras8` (runs rebuild-02 and rebuild-03).
+Release 2.0, `gilia_ras8`, is signed off at its level; its release bars are still running. In a clean checkout of commit
+8fd3eaa, `make signoff SIGNOFF_ARGS=--record THREADS=4` (run release-07)
+rebuilt all three layouts in one piece, release 1.1's and 1.2's final DEFs
+byte for byte, and ended with `SIGNOFF PASS` at `gilia_ras` (29 passed), `gilia_ras_eco1` (30 passed)
+and `gilia_ras8` (29 passed). Every own check passed on each
+of the three routed databases, and the MBIST and scan shift variants of
+the ECO's layout and of `gilia_ras8` passed their power and drop checks.
+On that build, `signoff run signoff/gilia_ras8.toml --release` was
+started (run release-08) and had not ended when this was written, and the hand-off views passed `make check-handoff-ras8`
+(16 passed) and `make check-views-ras8` (3,564 passed) (run release-08).
+doc/release_notes.rst gives release 2.0 and keeps release 1.2's figures.
 
 What is open:
 
 * Hold slack of `gilia_ras8` is +0.045 ns at the fast corner, 5 ps short
-  of the +0.05 ns aim that release 1.2 met; it was not worked on.
+  of the +0.05 ns aim that release 1.2 met; it meets the requirement (no
+  negative slack). The worst path ends on an SRAM write-data pin, whose
+  hold time is 0.385 ns at that corner, and the ECO stage repairs hold
+  only to 0.03 ns (run ras8-07). A margin of 0.06 ns there gave +0.075 ns
+  on the flow's extraction with setup unchanged (trial run ras8-08); it
+  is not in release 2.0, since it changes the signed-off layout.
 * Mutants 10 and 25 of `gilia_ras8`'s draw survive. No check within the
   sign-off's rules for the testbench sees them: they change no port and no
   SRAM pin, and the sign-off refuses a bench that looks inside the design
@@ -46,7 +50,10 @@ What is open:
 * The global route of `gilia_ras8` is 1,562 edges short before detailed
   routing, the tightest at the east end of the channel of banks 0 and 1
   (123%), against 1,153 with the sparser grid; detailed routing ends with
-  no violation. The bank channels were not recounted (review finding G4).
+  no violation. The recount from the global route (run ras8-07, finding
+  G4) found 327 nets across that spot, 47 of them inside banks 2 and 3,
+  whose arbitration logic the placer put there; no placement region or
+  taller channel was built.
 * signoff/pending keeps release 1.1's MBIST drop (`gilia_ras-mbist:ir`,
   1.82%), which `make` still builds.
 * Release 1.2's clock tree has thin margins at the slow corner (insertion
@@ -56,10 +63,11 @@ What is open:
 
 ## Targets of gilia_ras8
 
-Every figure is from the routed database of run ras8-06 (final DEF sha256
-15d12b0e...): the sign-off of `gilia_ras8` on commit b0b6515, the own
-checks and the MBIST and scan shift variants of the same `make
-signoff-ras8`. Release 1.2's figures are in doc/release_notes.rst.
+Every figure is from the routed database of run release-07 on commit
+8fd3eaa (final DEF sha256 15d12b0e..., run ras8-06's byte for byte): the
+sign-off of `gilia_ras8`, the own checks and the MBIST and scan shift
+variants of the same `make signoff`. Release 1.2's figures are in
+doc/release_notes.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -79,7 +87,7 @@ signoff-ras8`. Release 1.2's figures are in doc/release_notes.rst.
 | routing | no router violation | 0 violations; global route 1,562 edges short before detailed routing | sign-off routing, check-route |
 | DRC and LVS | clean | clean (main rules; the extra rules left out, density not checked) | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.60% lines, 99.21% branches | sign-off coverage |
-| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20; survivors 10 and 25 (run ras8-bench-02) | sign-off mutants |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20; survivors 10 and 25 (their tests: run ras8-bench-02) | sign-off mutants |
 | equivalence to the RTL | proved | 29,659 registers, 72 outputs and 3,860 macro inputs against the synthesis, which is proved against the RTL | sign-off equiv, rtl |
 | MBIST and scan on the final netlist | pass | the 12 runs pass on both netlists, MBIST among them; all 16 chains shift | sign-off gatesim, check-scan |
 | outline | die 7,010,000 to 7,040,000 um2, aspect 1.485 to 1.515 | 7,026,768 um2, 1.4926 | sign-off goals |
