@@ -518,6 +518,16 @@ built the layouts again from 8fd3eaa.
      - 0
      - 3.30
      - release-07.rst
+   * - release-08
+     - 8fd3eaa
+     - signoff run signoff/gilia_ras8.toml --release on release-07's build: 26 checks passed (slack, power, ir, routing, drc, lvs among them), mutants and gatesim not ended at the session's end, no verdict; hand-off views of gilia_ras8 built there, 16 and 3,564 checks passed
+     - +0.095
+     - 0
+     - +0.045
+     - 1,562
+     - 0
+     - 3.30
+     - release-08.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

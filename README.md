@@ -22,15 +22,18 @@ band, and `clk` entering between the first two north stacks.
 
 ## Status
 
-Release 2.0, `gilia_ras8`, is signed off at its level; its release bars are still running. In a clean checkout of commit
+Release 2.0, `gilia_ras8`, is signed off at its level and not yet tagged: its release bars had not finished. In a clean checkout of commit
 8fd3eaa, `make signoff SIGNOFF_ARGS=--record THREADS=4` (run release-07)
 rebuilt all three layouts in one piece, release 1.1's and 1.2's final DEFs
 byte for byte, and ended with `SIGNOFF PASS` at `gilia_ras` (29 passed), `gilia_ras_eco1` (30 passed)
 and `gilia_ras8` (29 passed). Every own check passed on each
 of the three routed databases, and the MBIST and scan shift variants of
 the ECO's layout and of `gilia_ras8` passed their power and drop checks.
-On that build, `signoff run signoff/gilia_ras8.toml --release` was
-started (run release-08) and had not ended when this was written, and the hand-off views passed `make check-handoff-ras8`
+On that build, `signoff run signoff/gilia_ras8.toml --release` (run
+release-08) had passed 26 checks with the release bars, among them slack,
+power, ir, routing, drc and lvs, when this was written at 18:10 UTC; its
+mutants and gatesim checks had not ended, so it has no verdict here and
+release 2.0 is tagged only when it passes. The hand-off views passed `make check-handoff-ras8`
 (16 passed) and `make check-views-ras8` (3,564 passed) (run release-08).
 doc/release_notes.rst gives release 2.0 and keeps release 1.2's figures.
 
@@ -137,7 +140,11 @@ netlist against the patched RTL. The derivative's side (`make ci-ras8`),
 on 8 threads: the function checks on its patched copy with coverage and
 mutants, its full-size flow to GDS, the floorplan check, the route gate,
 the early sign-off of its placed design and the equivalence proof of its
-final netlist. In a fresh clone with an empty HOME it passed in 21.4
-minutes on commit 4ba00ac, whose derivative flow gave the final DEF of
-run ras8-06 byte for byte, and in 26.0 minutes on commit f46a6e0. The releases' side alone,
-on 8 threads, passed in 24.6 minutes on commit b224707.
+final netlist. A run of `.ci/run` in a fresh clone of commit 6b43f7e
+with an empty HOME, started at 17:19 UTC beside the release bars of run
+release-08, had not ended when this was written (it was in the ECO stage
+and the derivative's early sign-off at 48 minutes, slowed by the
+release bars beside it). Its earlier passes, 21.4 minutes for both sides
+and 24.6 minutes for the releases' side alone, were timed on commits that
+are not in this history (runs/README.rst), so CI's time on a commit of
+this history is open.
