@@ -12,7 +12,7 @@ Release 2.0
 -----------
 
 Release 2.0 is not yet tagged: the release bars of run release-08 had
-passed 26 checks and not ended when this was written. It is ``gilia_ras8``, the block at the requirements' planned
+passed 27 checks and not ended when this was written. It is ``gilia_ras8``, the block at the requirements' planned
 size: eight solver slots, 18 SRAMs and an 8 x 8 crossbar. It is the build
 of commit 8fd3eaa in run release-07, from a clean checkout, with the
 release bars and the hand-off views of run release-08. Its function is
@@ -40,7 +40,7 @@ For the chip, the changes from release 1.2 are these:
 =====================================  ===============================================================
 figure                                 release 2.0
 =====================================  ===============================================================
-sign-off                               SIGNOFF PASS gilia_ras8: 29 passed (release-07); with the release bars 26 checks passed and mutants and gatesim not ended (release-08)
+sign-off                               SIGNOFF PASS gilia_ras8: 29 passed (release-07); with the release bars 27 checks passed and mutants not ended (release-08)
 setup and hold, worst                  setup +0.095 ns (func, slow), hold +0.045 ns (func, fast)
 clock tree, slow corner                insertion 2.806 ns, skew 0.462 ns, flop skew 0.291 ns
 full-load power and drop               145.59 mW, drop 1.47% VDD / 1.49% VSS

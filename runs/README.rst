@@ -520,7 +520,7 @@ built the layouts again from 8fd3eaa.
      - release-07.rst
    * - release-08
      - 8fd3eaa
-     - signoff run signoff/gilia_ras8.toml --release on release-07's build: 26 checks passed (slack, power, ir, routing, drc, lvs among them), mutants and gatesim not ended at the session's end, no verdict; hand-off views of gilia_ras8 built there, 16 and 3,564 checks passed
+     - signoff run signoff/gilia_ras8.toml --release on release-07's build: 27 checks passed (slack, power, ir, routing, drc, lvs, gatesim among them), mutants not ended at the session's end, no verdict; hand-off views of gilia_ras8 built there, 16 and 3,564 checks passed
      - +0.095
      - 0
      - +0.045

@@ -8,19 +8,20 @@ signoff/pending and runs/signoff.csv as at that commit::
 
 It started at 15:58 UTC, after the sign-off and own checks of
 ``gilia_ras8`` and beside that run's two test-mode variants and the views
-below. At 18:10 UTC it had passed 26 checks and was still running its
-mutants and gatesim checks; the goals and record checks come after them.
+below. At 18:18 UTC it had passed 27 checks and was still running its
+mutants check; the goals and record checks come after them.
 Its last lines then::
 
     PASS  drc          3 of 3 items passed, 5140 s
     PASS  power        4 of 4 items passed, 5213 s
     PASS  routing      6 of 6 items passed, 6504 s
     PASS  ir           2 of 2 items passed, 7227 s
+    PASS  gatesim      24 of 24 items passed, 7999 s
 
 The checks passed were lock, design, size, structure, antenna, grid,
 bench, placement, equiv, crossings, parasitics, electrical, corners,
 slack, coverage, exceptions, clocks, constrained, sdc, rtl, lvs, macros,
-drc, power, routing and ir. It ran slower than the sign-off of run
+drc, power, routing, ir and gatesim. It ran slower than the sign-off of run
 release-07 (ir at 7,227 s against 3,692 s), sharing the machine with the
 variants, the views and, from 17:19, a CI run. Its verdict is not known
 here: release 2.0 is tagged only when it passes.

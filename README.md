@@ -30,9 +30,9 @@ and `gilia_ras8` (29 passed). Every own check passed on each
 of the three routed databases, and the MBIST and scan shift variants of
 the ECO's layout and of `gilia_ras8` passed their power and drop checks.
 On that build, `signoff run signoff/gilia_ras8.toml --release` (run
-release-08) had passed 26 checks with the release bars, among them slack,
-power, ir, routing, drc and lvs, when this was written at 18:10 UTC; its
-mutants and gatesim checks had not ended, so it has no verdict here and
+release-08) had passed 27 checks with the release bars, among them slack, gatesim,
+power, ir, routing, drc and lvs, when this was written at 18:18 UTC; its
+mutants check had not ended, so it has no verdict here and
 release 2.0 is tagged only when it passes. The hand-off views passed `make check-handoff-ras8`
 (16 passed) and `make check-views-ras8` (3,564 passed) (run release-08).
 doc/release_notes.rst gives release 2.0 and keeps release 1.2's figures.
