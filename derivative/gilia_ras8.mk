@@ -1,12 +1,10 @@
 # The eight-slot derivative gilia_ras8
 #
-# Release 1.2's function (rtl/ with the ECO's patch) at SLOTS = 8, built
-# from a patched copy of the sources in its own folder. The copy is rtl/ and
-# tb/ with eco/eco1.patch and then derivative/gilia_ras8.patch applied, so
-# that release 1.1's and 1.2's sources, scripts and layouts stay as they
-# are. The derivative's stages are release 1.1's stages of this Makefile,
-# run on the copy in build/gilia_ras8 with the flow configuration
-# flow/gilia_ras8.mk.
+# The release's function at SLOTS = 8, built from a patched copy of the
+# sources in its own folder. The copy is rtl/ and tb/ with the release's
+# patches and then derivative/gilia_ras8.patch applied. The derivative's
+# stages are the release's stages of this Makefile, run on the copy in
+# build/gilia_ras8 with the flow configuration flow/gilia_ras8.mk.
 
 RAS8_WORK ?= $(CURDIR)/build/gilia_ras8
 RAS8_TOP := gilia_ras8
@@ -18,12 +16,12 @@ RAS8_FLOW_CONFIG := flow/gilia_ras8.mk
 RAS8_RESULTS := $(RAS8_WORK)/results/ihp-sg13g2/$(RAS8_TOP)/base
 RAS8_REPORTS := $(RAS8_WORK)/reports/ihp-sg13g2/$(RAS8_TOP)/base
 RAS8_FINAL := $(RAS8_WORK)/final
-RAS8_SOURCE_INPUTS := $(ECO1_SOURCE_INPUTS) $(RAS8_PATCH)
+RAS8_SOURCE_INPUTS := $(RELEASE_SOURCE_INPUTS) $(RAS8_PATCH)
 # The derivative's layout is built at 8 threads, whatever THREADS gives the
 # release's: the placer and router repeat a layout only at one count.
 RAS8_THREADS := 8
 RAS8_VARIABLES := WORK=$(RAS8_WORK) TOP=$(RAS8_TOP) RTL_DIR=$(RAS8_SOURCE)/rtl FLOW_CONFIG=$(RAS8_FLOW_CONFIG) THREADS=$(RAS8_THREADS) \
-  FLOORPLAN_HOOKS=flow/ras8_floorplan.tcl
+  FLOORPLAN_HOOKS=flow/ras8_floorplan.tcl SOURCE_STAGE=ras8-source
 
 .PHONY: ras8-source run-ras8-source
 ras8-source:
@@ -38,8 +36,9 @@ ras8-source:
 run-ras8-source:
 	rm -rf $(RAS8_SOURCE) && mkdir -p $(RAS8_SOURCE)
 	cp -r rtl tb $(RAS8_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $(ECO1_PATCH)
-	patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $(RAS8_PATCH)
+	for patch in $(RELEASE_PATCHES) $(RAS8_PATCH); do \
+	  patch -p1 --no-backup-if-mismatch -d $(RAS8_SOURCE) < $$patch || exit 1; \
+	done
 	sed -e 's#"top": "gilia_ras"#"top": "$(RAS8_TOP)"#; s#"rtl/gilia_ras\.sv"#"rtl/$(RAS8_TOP).sv"#' \
 	  -e 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/rtl/#; s#"tb/#"$(patsubst $(CURDIR)/%,%,$(RAS8_SOURCE))/tb/#' \
 	  design.json > $(RAS8_SOURCE)/design.json

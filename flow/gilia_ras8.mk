@@ -1,6 +1,6 @@
 # OpenROAD-flow-scripts configuration of the eight-slot derivative gilia_ras8
 #
-# The derivative is release 1.2's design at SLOTS = 8, built from its own
+# The derivative is the release's design at SLOTS = 8, built from its own
 # patched copy of the sources (make ras8-source). It takes every setting of
 # release 1.1's configuration and lays out with the same scripts, which find
 # the macros, slots and pins by query and take the slot count from the

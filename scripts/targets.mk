@@ -106,19 +106,13 @@ selftest-layout: final
 	LAYOUT=$(EDIT_SOURCE) EDIT=$(EDIT_FAULT) TARGET=$(EDIT_TARGET) \
 	  $(LAYOUT_EXE) -threads 4 -exit scripts/selftest_edit_layout.tcl
 
-# seeded RTL faults that the bench's SRAM checks must report (run bench-01);
-# SRAM_FAULT_CASES picks cases by name
+# seeded RTL faults that the bench's SRAM checks must report (run bench-01),
+# on the release's patched sources, whose MBIST groups take the cases of
+# eco1/ in place of release 1.1's; SRAM_FAULT_CASES picks cases by name
 SRAM_FAULT_DIR ?= $(WORK)/sram-faults
 SRAM_FAULT_CASES ?=
 
 .PHONY: check-sram-faults
-check-sram-faults:
-	JOBS=$(THREADS) scripts/sram_fault_cases.sh $(SRAM_FAULT_DIR) $(SRAM_FAULT_CASES)
-
-# the same cases on the ECO's patched copy, with its own variants in eco1/
-SRAM_FAULT_ECO1_DIR ?= $(ECO1_WORK)/sram-faults
-
-.PHONY: check-sram-faults-eco1
-check-sram-faults-eco1: eco1-source
-	SOURCE=$(ECO1_SOURCE) VARIANT=eco1 JOBS=$(THREADS) \
-	  scripts/sram_fault_cases.sh $(SRAM_FAULT_ECO1_DIR) $(SRAM_FAULT_CASES)
+check-sram-faults: source
+	SOURCE=$(RELEASE_SOURCE) VARIANT=eco1 JOBS=$(THREADS) \
+	  scripts/sram_fault_cases.sh $(SRAM_FAULT_DIR) $(SRAM_FAULT_CASES)

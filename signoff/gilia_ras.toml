@@ -1,6 +1,7 @@
 include = "signoff/gilia_ras.limits.toml"
 name = "gilia_ras$variant"
-design = "design.json"
+# The release's patched copy of rtl/ and tb/, written by make source.
+design = "build/gilia_ras/source/design.json"
 patience = 3
 
 # The plain run signs off the full-load workload. The test modes are
@@ -28,15 +29,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
+model = ["build/gilia_ras/source/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "build/gilia_ras/source/tb/models/sram_single_port_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
+model = ["build/gilia_ras/source/tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "build/gilia_ras/source/tb/models/sram_single_port_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/sram_single_port_model.sv"]
+model = ["build/gilia_ras/source/tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "build/gilia_ras/source/tb/models/sram_single_port_model.sv"]
 
 [power]
 mode = "$power_mode"
@@ -104,13 +105,19 @@ reason = "the core's in-reset flag, cleared by the core reset at once and read i
 scheme = "qualified"
 from = ["u_read_crossing.held_data", "u_event_crossing.held_data", "u_command_crossing.held_data"]
 to = ["u_read_crossing.destination_data", "u_event_crossing.destination_data", "u_command_crossing.destination_data"]
-reason = "handshake data held stable while its request toggle crosses; the destination loads it on the synchronized toggle"
+reason = "handshake data, loaded only with a request toggle and kept until its acknowledge has crossed back; a reset of either domain alone leaves it, since only link_rst_n (both domains in reset) clears it; the destination loads it on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.read_answer"]
-to = ["u_apb_regs.prdata", "u_apb_regs.pslverr"]
-reason = "the core register answer is held until its acknowledge toggle has crossed, and the APB side loads it on the synchronized toggle"
+to = ["u_apb_regs.prdata"]
+reason = "the core register answer has no reset and changes only when a read is answered; the APB side sends the next read only after it has seen the acknowledge of the last one, and loads the answer on that synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2", "u_apb_reset_sync.stage2"]
+reason = "link_rst_n, the OR of the two synchronized resets, resets the crossings' toggles and held words only while both domains are in reset; it asserts only when the second domain enters reset, with every flop that reads the crossings in reset, and releases when either domain's reset ends, with every reset flop's data input at its reset value since no word can be sent until a side is out of reset"
 
 [[crossing]]
 scheme = "other"
