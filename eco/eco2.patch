@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
---- a/rtl/gilia_apb_regs.sv	2026-12-25 01:46:43.455627711 +0000
-+++ b/rtl/gilia_apb_regs.sv	2026-12-25 01:46:43.461938138 +0000
+--- a/rtl/gilia_apb_regs.sv	2026-12-25 01:59:29.372869461 +0000
++++ b/rtl/gilia_apb_regs.sv	2026-12-25 01:59:29.382928599 +0000
 @@ -2,8 +2,8 @@
  // A transfer is decoded in its first cycle with psel, and a local register
  // answers with no wait state, while a core register read goes through the
@@ -87,24 +87,29 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
    end
  
 diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
---- a/rtl/gilia_cdc_handshake.sv	2026-12-25 01:46:43.455813159 +0000
-+++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 01:46:43.463789756 +0000
-@@ -2,16 +2,21 @@
- // The source loads the word into a holding register and toggles the request,
- // and the word stays there until the acknowledge toggle has come back through
- // a synchronizer. The destination sees the request through a synchronizer,
+--- a/rtl/gilia_cdc_handshake.sv	2026-12-25 01:59:29.373565995 +0000
++++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 01:59:29.384586593 +0000
+@@ -1,15 +1,22 @@
+ // Request/acknowledge crossing of one data word between two clock domains.
+-// The source loads the word into a holding register and toggles the request,
+-// and the word stays there until the acknowledge toggle has come back through
+-// a synchronizer. The destination sees the request through a synchronizer,
 -// copies the held word and toggles the acknowledge once its consumer reports
 -// done. After a reset, each side waits for its synchronizer to settle, and the
 -// destination takes the request phase it then finds as already served, so no
 -// word is delivered twice.
-+// copies the held word, and toggles the acknowledge in the cycle that it
-+// presents the word.
++// The source loads the word into a holding register, toggles the request in
++// the next cycle, and keeps the word until the acknowledge toggle has come
++// back through a synchronizer. The destination sees the request through a
++// synchronizer, copies the held word, and toggles the acknowledge in the
++// cycle that it presents the word.
 +//
 +// The toggles and the words are reset only while both domains are in reset
 +// (link_rst_n), so a reset of one side alone never changes them: a word in
 +// flight is still delivered once, and every acknowledge answers the last
-+// toggle. The destination presents a word only while its own domain is out
-+// of reset, so a word that arrives during that reset waits for its end.
++// toggle. Each side's own reset only stops it taking part. The destination
++// presents a word only while its domain is out of reset, so a word that
++// arrives during that reset waits for its end.
  module gilia_cdc_handshake #(
    parameter int               WIDTH       = 8,
    parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -112,11 +117,9 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
 +  input  logic             link_rst_n,
 +
    input  logic             source_clk,
--  input  logic             source_rst_n,
+   input  logic             source_rst_n,
    input  logic             source_valid,
-   input  logic [WIDTH-1:0] source_data,
-   output logic             source_ready,
-@@ -19,42 +24,29 @@
+@@ -19,77 +26,69 @@
    input  logic             destination_clk,
    input  logic             destination_rst_n,
    output logic             destination_valid,
@@ -125,6 +128,7 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
 +  output logic [WIDTH-1:0] destination_data
  );
  
++  logic             loaded;
    logic             request;
    logic [WIDTH-1:0] held_data;
    logic             acknowledge;
@@ -151,20 +155,43 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
 -      source_settle <= 2'd0;
 -    end else if (source_settle != 2'd3) begin
 -      source_settle <= source_settle + 2'd1;
--    end
--  end
-+  assign source_ready = request == acknowledge_sync;
++  assign source_ready = (request == acknowledge_sync) && !loaded;
++
++  always_ff @(posedge source_clk or negedge link_rst_n) begin
++    if (!link_rst_n) begin
++      held_data <= RESET_VALUE;
++    end else if (source_valid && source_ready) begin
++      held_data <= source_data;
+     end
+   end
  
 -  assign source_ready = (source_settle == 2'd3) && (request == acknowledge_sync);
 -
--  always_ff @(posedge source_clk or negedge source_rst_n) begin
--    if (!source_rst_n) begin
++  // The request toggles one cycle after the load, and only if the source
++  // domain is still out of reset then. A source reset that falls on the load
++  // edge may leave the held word torn, and it clears this flag, so that word
++  // is never sent.
+   always_ff @(posedge source_clk or negedge source_rst_n) begin
+     if (!source_rst_n) begin
+-      request   <= 1'b0;
+-      held_data <= RESET_VALUE;
+-    end else if (source_valid && source_ready) begin
+-      request   <= ~request;
+-      held_data <= source_data;
++      loaded <= 1'b0;
++    end else begin
++      loaded <= source_valid && source_ready;
++    end
++  end
++
 +  always_ff @(posedge source_clk or negedge link_rst_n) begin
 +    if (!link_rst_n) begin
-       request   <= 1'b0;
-       held_data <= RESET_VALUE;
-     end else if (source_valid && source_ready) begin
-@@ -66,30 +58,16 @@
++      request <= 1'b0;
++    end else if (loaded) begin
++      request <= ~request;
+     end
+   end
+ 
    // destination side
    gilia_sync u_request_sync (
      .clk      (destination_clk),
@@ -200,7 +227,7 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
      if (!destination_rst_n) begin
        destination_valid <= 1'b0;
-@@ -98,23 +76,19 @@
+@@ -98,23 +97,19 @@
      end
    end
  
@@ -230,9 +257,9 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    end
  
 diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
---- a/rtl/gilia_core_regs.sv	2026-12-25 01:46:43.455987855 +0000
-+++ b/rtl/gilia_core_regs.sv	2026-12-25 01:46:43.462473341 +0000
-@@ -1,9 +1,8 @@
+--- a/rtl/gilia_core_regs.sv	2026-12-25 01:59:29.374063707 +0000
++++ b/rtl/gilia_core_regs.sv	2026-12-25 01:59:29.383249960 +0000
+@@ -1,14 +1,14 @@
  // Core-domain side of the register file.
  // It holds the event counters, answers register reads that arrive through the
  // read crossing, unpacks the settings word from the APB side and collects
@@ -244,7 +271,13 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
  module gilia_core_regs #(
    parameter int SLOTS = 8
  ) (
-@@ -22,8 +21,7 @@
+   input  logic             clk,
+   input  logic             rst_n,
++  input  logic             link_rst_n,
+   input  logic             test_mode,
+   output logic             core_alive,
+ 
+@@ -22,8 +22,7 @@
    // register read
    input  logic             read_valid,
    input  logic [2:0]       read_index,
@@ -254,7 +287,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
  
    // counted events
    input  logic             die_closed_event,
-@@ -47,7 +45,7 @@
+@@ -47,7 +46,7 @@
    // interrupt events to the APB side
    input  logic             event_ready,
    output logic             event_valid,
@@ -263,7 +296,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
  );
  
    localparam logic [2:0] STATUS          = 3'd0;
-@@ -64,8 +62,8 @@
+@@ -64,8 +63,8 @@
    logic        dropped_record;
    logic        reported;
    logic        preempted;
@@ -274,7 +307,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
    logic        event_send;
    logic        enable;
    logic        gated_clk;
-@@ -114,8 +112,8 @@
+@@ -114,8 +113,8 @@
      end
    end
  
@@ -285,7 +318,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
    assign event_valid    = event_send;
    assign event_data     = pending_events;
  
-@@ -124,7 +122,7 @@
+@@ -124,7 +123,7 @@
                  | report_valid | preempt_event
                  | closed | protocol_error | overflow | dropped_record | reported | preempted
                  | bist_done_event | bist_refused_event | read_valid
@@ -294,7 +327,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
  
    gilia_clock_gate u_clock_gate (
      .clk         (clk),
-@@ -133,10 +131,10 @@
+@@ -133,10 +132,10 @@
      .gated_clk   (gated_clk)
    );
  
@@ -307,7 +340,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
      end else if (event_send) begin
        pending_events <= new_events;
      end else begin
-@@ -196,16 +194,12 @@
+@@ -196,16 +195,15 @@
      endcase
    end
  
@@ -316,12 +349,14 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
 -  always_ff @(posedge gated_clk or negedge rst_n) begin
 -    if (!rst_n) begin
 -      read_answer <= 17'd0;
--    end else if (read_valid) begin
++  // The APB side loads the answer once the acknowledge of its read has
++  // crossed, so the answer takes the crossings' reset and not the core's,
++  // which must not change it under that load.
++  always_ff @(posedge gated_clk or negedge link_rst_n) begin
++    if (!link_rst_n) begin
++      read_answer <= 16'd0;
+     end else if (read_valid) begin
 -      read_answer <= {1'b1, read_value};
-+  // The answer has no reset. The APB side loads it once the acknowledge of
-+  // its read has crossed, and a core reset must not change it under that load.
-+  always_ff @(posedge gated_clk) begin
-+    if (read_valid) begin
 +      read_answer <= read_value;
      end
    end
@@ -330,8 +365,8 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
 -
  endmodule
 diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
---- a/rtl/gilia_ras.sv	2026-12-25 01:46:43.456316541 +0000
-+++ b/rtl/gilia_ras.sv	2026-12-25 01:46:43.462730031 +0000
+--- a/rtl/gilia_ras.sv	2026-12-25 01:59:29.374834631 +0000
++++ b/rtl/gilia_ras.sv	2026-12-25 01:59:29.383622678 +0000
 @@ -69,6 +69,13 @@
      .rst_n       (apb_rst_n)
    );
@@ -363,7 +398,7 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    logic                     control_start;
    logic                     bist_refused;
    logic                     bist_done_event;
-@@ -407,51 +413,49 @@
+@@ -407,11 +413,13 @@
    );
  
    // The core copy of the settings is the destination register of this
@@ -376,10 +411,9 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    ) u_command_crossing (
 +    .link_rst_n        (link_rst_n),
      .source_clk        (pclk),
--    .source_rst_n      (apb_rst_n),
+     .source_rst_n      (apb_rst_n),
      .source_valid      (command_valid),
-     .source_data       (command_data),
-     .source_ready      (command_ready),
+@@ -420,13 +428,13 @@
      .destination_clk   (clk),
      .destination_rst_n (core_rst_n),
      .destination_valid (command_delivered),
@@ -393,10 +427,9 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    ) u_read_crossing (
 +    .link_rst_n        (link_rst_n),
      .source_clk        (pclk),
--    .source_rst_n      (apb_rst_n),
+     .source_rst_n      (apb_rst_n),
      .source_valid      (read_valid),
-     .source_data       (read_index),
-     .source_ready      (read_ready),
+@@ -435,13 +443,13 @@
      .destination_clk   (clk),
      .destination_rst_n (core_rst_n),
      .destination_valid (read_delivered),
@@ -411,10 +444,9 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    ) u_event_crossing (
 +    .link_rst_n        (link_rst_n),
      .source_clk        (clk),
--    .source_rst_n      (core_rst_n),
+     .source_rst_n      (core_rst_n),
      .source_valid      (event_valid),
-     .source_data       (event_data),
-     .source_ready      (event_ready),
+@@ -450,8 +458,7 @@
      .destination_clk   (pclk),
      .destination_rst_n (apb_rst_n),
      .destination_valid (event_delivered),
@@ -424,7 +456,15 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    );
  
    gilia_core_regs #(
-@@ -468,7 +472,6 @@
+@@ -459,6 +466,7 @@
+   ) u_core_regs (
+     .clk                  (clk),
+     .rst_n                (core_rst_n),
++    .link_rst_n           (link_rst_n),
+     .test_mode            (test_mode),
+     .core_alive           (core_alive),
+     .command_valid        (command_delivered),
+@@ -468,7 +476,6 @@
      .control_start        (control_start),
      .read_valid           (read_delivered),
      .read_index           (read_index_core),
