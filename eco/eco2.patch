@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
---- a/rtl/gilia_apb_regs.sv	2026-12-25 01:59:29.372869461 +0000
-+++ b/rtl/gilia_apb_regs.sv	2026-12-25 01:59:29.382928599 +0000
+--- a/rtl/gilia_apb_regs.sv	2026-12-25 02:05:11.278774569 +0000
++++ b/rtl/gilia_apb_regs.sv	2026-12-25 02:05:11.284155726 +0000
 @@ -2,8 +2,8 @@
  // A transfer is decoded in its first cycle with psel, and a local register
  // answers with no wait state, while a core register read goes through the
@@ -87,8 +87,8 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
    end
  
 diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
---- a/rtl/gilia_cdc_handshake.sv	2026-12-25 01:59:29.373565995 +0000
-+++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 01:59:29.384586593 +0000
+--- a/rtl/gilia_cdc_handshake.sv	2026-12-25 02:05:11.279010411 +0000
++++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 02:05:11.285614868 +0000
 @@ -1,15 +1,22 @@
  // Request/acknowledge crossing of one data word between two clock domains.
 -// The source loads the word into a holding register and toggles the request,
@@ -257,8 +257,8 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    end
  
 diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
---- a/rtl/gilia_core_regs.sv	2026-12-25 01:59:29.374063707 +0000
-+++ b/rtl/gilia_core_regs.sv	2026-12-25 01:59:29.383249960 +0000
+--- a/rtl/gilia_core_regs.sv	2026-12-25 02:05:11.279146515 +0000
++++ b/rtl/gilia_core_regs.sv	2026-12-25 02:05:11.284412928 +0000
 @@ -1,14 +1,14 @@
  // Core-domain side of the register file.
  // It holds the event counters, answers register reads that arrive through the
@@ -365,8 +365,8 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
 -
  endmodule
 diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
---- a/rtl/gilia_ras.sv	2026-12-25 01:59:29.374834631 +0000
-+++ b/rtl/gilia_ras.sv	2026-12-25 01:59:29.383622678 +0000
+--- a/rtl/gilia_ras.sv	2026-12-25 02:05:11.279516408 +0000
++++ b/rtl/gilia_ras.sv	2026-12-25 02:05:11.284637168 +0000
 @@ -69,6 +69,13 @@
      .rst_n       (apb_rst_n)
    );
@@ -472,3 +472,396 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .read_answer          (read_answer),
      .die_closed_event     (die_closed_event),
      .protocol_error_event (protocol_error_event),
+diff -ruN a/tb/gilia_apb_master.sv b/tb/gilia_apb_master.sv
+--- a/tb/gilia_apb_master.sv	2026-12-25 02:05:11.280857820 +0000
++++ b/tb/gilia_apb_master.sv	2026-12-25 02:05:11.285729854 +0000
+@@ -45,11 +45,15 @@
+     paddr = address;
+     pwdata = data;
+ 
+-    @(posedge pclk);
+-    #1;
+-    penable = 1'b1;
++    // A reset in the setup phase ends the transfer there.
++    @(posedge pclk or negedge presetn);
++    if (!presetn)
++      abandoned = 1'b1;
++    else
++      #1;
++    penable = !abandoned;
+ 
+-    forever begin
++    while (!abandoned) begin
+       @(posedge pclk or negedge presetn);
+       if (!presetn) begin
+         abandoned = 1'b1;
+diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
+--- a/tb/gilia_ras_tb.sv	2026-12-25 02:05:11.280761359 +0000
++++ b/tb/gilia_ras_tb.sv	2026-12-25 02:05:11.286236603 +0000
+@@ -172,8 +172,10 @@
+   bit [31:0] value;
+ 
+   // clocks, pclk with its own phase
+-  // The shift run stops both and drives them itself, in step.
++  // The shift run stops both and drives them itself, in step. The reset run
++  // changes pclk's half period for a while and then sets it back to 10 ns.
+   real clk_period_ns;
++  real pclk_half_period_ns;
+   bit tester_clocks;
+ 
+   initial begin
+@@ -186,9 +188,10 @@
+ 
+   initial begin
+     pclk = 1'b0;
++    pclk_half_period_ns = 10.0;
+     #3.7;
+     while (!tester_clocks)
+-      #10.0 pclk = ~pclk;
++      #(pclk_half_period_ns) pclk = ~pclk;
+   end
+ 
+   // The design runs from an unknown state until the first reset, so its
+@@ -406,9 +409,10 @@
+   end
+ 
+   // Core reset drops every die and partly sent packet
++  bit sram_reset_due;
+   always @(negedge rst_n) begin
+     model.core_reset();
+-    sram.core_reset();
++    sram_reset_due = 1'b1;
+     packet_open = 1'b0;
+     packet_expected.delete();
+     held_valid = 1'b0;
+@@ -416,17 +420,27 @@
+   end
+ 
+   // SRAM accesses of each cycle, judged between clock edges, once the
+-  // first reset has acted
++  // first reset has acted. The memories take their accesses on the rising
++  // edge, so the accesses of a cycle in which a core reset falls after that
++  // edge are judged as valid, and the SRAM checks forget their state only
++  // after them.
+   initial begin : sram_monitor
++    bit reset_at_edge;
+     forever begin
++      @(posedge clk);
++      reset_at_edge = !rst_n;
+       @(negedge clk);
+       if (armed) begin
+-        sram.step(bist_done, !rst_n);
++        sram.step(bist_done, reset_at_edge);
+         while (sram.errors.size() != 0)
+           fail(sram.errors.pop_front(), 1'b1);
+       end else begin
+         sram_activity::accesses.delete();
+       end
++      if (sram_reset_due) begin
++        sram.core_reset();
++        sram_reset_due = 1'b0;
++      end
+     end
+   end
+ 
+@@ -1056,6 +1070,220 @@
+ 
+     wait_drained(100000, "traffic through the APB reset");
+     expect_counters("after the APB reset");
++
++    events_across_core_reset();
++    dies_after_core_reset();
++    reads_across_apb_reset();
++  endtask
++
++  // Core events around short core resets at the rated clocks. Each step
++  // makes an event, resets the core 0 to 130 ns later for 0.3 to 25 ns, and
++  // at once after the release offers a die cut by the next die's first
++  // record, a record without a die, and a die that BUDGET 0 must preempt
++  // three times. The event before the reset is a drop in even steps and a
++  // protocol error in odd ones, so that each flag is also seen set by the
++  // post-reset event alone.
++  task automatic events_across_core_reset();
++    localparam int STEPS = 128;
++    real delay;
++    real width;
++    string first_event;
++    string what;
++    int taken;
++    bit [31:0] data;
++
++    watchdog_cycles += STEPS * 2000;
++    apb_write(SLOT_ENABLE, 1);
++    apb_write(BUDGET, 0);
++    wait_cycles(100);
++
++    for (int step = 0; step < STEPS; step++) begin
++      // Neither reset edge falls on a clock edge.
++      delay = 0.03 + 0.1 * ((37 * step) % 1301);
++      width = 0.31 + 0.1 * ((59 * step) % 248);
++      apb_write(IRQ_STATUS, 32'hf);
++
++      // event, then the reset
++      taken = accepted;
++      if (step % 2 == 0) begin
++        first_event = "drop";
++        send_queue.push_back(make_record(8'h60, 0, step, 0, CELL, 1'b0, 1'b0));
++        wait_accepted(taken + 1);
++      end else begin
++        first_event = "protocol error";
++        send_queue.push_back(make_record(8'h61, 0, step, 0, CELL, 1'b1, 1'b0));
++        send_queue.push_back(make_record(8'h62, 0, step, 1, NO_FAIL, 1'b1, 1'b1));
++        wait_accepted(taken + 2);
++      end
++      #(delay);
++      rst_n = 1'b0;
++      #(width);
++      rst_n = 1'b1;
++      what = $sformatf("step %0d, core reset %0.2f ns after a %s for %0.2f ns", step, delay, first_event, width);
++
++      // protocol error, drop and a searched die
++      send_queue.push_back(make_record(8'h63, 1, step, 1, CELL, 1'b1, 1'b0));
++      send_queue.push_back(make_record(8'h64, 1, step, 2, NO_FAIL, 1'b1, 1'b1));
++      send_queue.push_back(make_record(8'h65, 1, step, 3, CELL, 1'b0, 1'b0));
++      builder.start(8'h66);
++      builder.cluster(2, 8, 3, 3);
++      builder.frame();
++      send_die();
++      wait_drained(20000, what);
++
++      apb_read(IRQ_STATUS, data);
++      if (data != ((32'd1 << IRQ_PROTOCOL_ERROR) | (32'd1 << IRQ_DROPPED)))
++        fail($sformatf("%s: IRQ_STATUS reads %08h after a protocol error and a drop, expected %08h", what, data,
++                       (32'd1 << IRQ_PROTOCOL_ERROR) | (32'd1 << IRQ_DROPPED)));
++      apb_read(PREEMPTIONS, data);
++      if (data[15:0] != 3)
++        fail($sformatf("%s: die with fail records preempted %0d times under BUDGET 0, expected 3", what,
++                       data[15:0]));
++      expect_counters(what);
++    end
++    apb_write(IRQ_STATUS, 32'hf);
++  endtask
++
++  // Dies offered two cycles after a two-cycle core reset, with slot 0
++  // alone under BUDGET 0 and then under BUDGET 255, each for two resets in
++  // a row. Slot 0 finishes one die before it starts the last run of the
++  // next, so every result must follow the one before by about the search
++  // of a die, which two dies sent back to back give beforehand. An eighth
++  // of it is left as margin.
++  task automatic dies_after_core_reset();
++    localparam int DIES = 4;
++    int budgets[2] = '{0, 255};
++    longint search_cycles;
++    longint spacing;
++    int first;
++    int preemptions;
++    string what;
++    bit [31:0] data;
++
++    // eight cells on a diagonal of region 2, twice on slot 0
++    apb_write(SLOT_ENABLE, 1);
++    apb_write(BUDGET, 255);
++    first = retire_cycle.size();
++    for (int i = 0; i < 2; i++) begin
++      builder.start(8'h70 + i);
++      builder.diagonal(2, 8);
++      builder.frame();
++      send_die();
++    end
++    wait_drained(20000, "two dies on slot 0 alone");
++    search_cycles = retire_cycle[first + 1] - retire_cycle[first];
++    $display("dies of eight diagonal cells on one slot: %0d cycles apart", search_cycles);
++
++    foreach (budgets[part]) begin
++      apb_write(BUDGET, budgets[part]);
++      wait_cycles(100);
++
++      for (int round = 0; round < 2; round++) begin
++        what = $sformatf("%0d dies after core reset %0d with slot 0 alone and BUDGET %0d", DIES, round + 1,
++                         budgets[part]);
++        core_reset_assert();
++        wait_cycles(2);
++        @(negedge clk);
++        #1;
++        rst_n = 1'b1;
++        wait_cycles(2);
++
++        first = retire_cycle.size();
++        for (int i = 0; i < DIES; i++) begin
++          builder.start(8'h70 + i);
++          builder.diagonal(2, 8);
++          builder.frame();
++          send_die();
++        end
++        wait_drained(40000, what);
++
++        if (retire_cycle.size() != first + DIES) begin
++          fail($sformatf("%s: %0d dies retired, expected %0d", what, retire_cycle.size() - first, DIES));
++        end else begin
++          for (int i = first + 1; i < first + DIES; i++) begin
++            spacing = retire_cycle[i] - retire_cycle[i - 1];
++            if (spacing < search_cycles - search_cycles / 8)
++              fail($sformatf("%s: die %0d retired %0d cycles after die %0d, expected at least %0d for one search",
++                             what, retire_die[i], spacing, retire_die[i - 1], search_cycles - search_cycles / 8));
++          end
++        end
++        preemptions = budgets[part] == 0 ? 3 * DIES : 0;
++        apb_read(PREEMPTIONS, data);
++        if (data[15:0] != preemptions)
++          fail($sformatf("%s: %0d preemptions, expected %0d", what, data[15:0], preemptions));
++        expect_counters(what);
++      end
++    end
++  endtask
++
++  // Core register reads cut by an APB reset of 4.5 ns, with pclk at least
++  // as fast as clk. A read completes, the next one is cut from 1 to 20 ns
++  // after it starts, and a read of DIES_OUT right after the reset must
++  // return its own value, not an answer left over from the cut read. DIES_OUT
++  // differs from the other counters and from STATUS.
++  task automatic reads_across_apb_reset();
++    real periods[3] = '{2.5, 3.2, 5.5};
++    real delay;
++    bit [31:0] data;
++    bit access_error;
++    bit abandoned;
++    string what;
++
++    // three dies out since a core reset
++    core_reset_assert();
++    wait_cycles(2);
++    @(negedge clk);
++    #1;
++    rst_n = 1'b1;
++    wait_cycles(8);
++    for (int i = 0; i < 3; i++) begin
++      builder.typical(8'h78 + i);
++      send_die();
++    end
++    wait_drained(20000, "three dies before the APB resets");
++    expect_register(DIES_OUT, 3, '1, "three dies before the APB resets");
++
++    foreach (periods[p]) begin
++      pclk_half_period_ns = periods[p] / 2.0;
++      repeat (4) @(posedge pclk);
++
++      // Neither reset edge falls on a clock edge.
++      for (int step = 0; step < 39; step++) begin
++        delay = 1.03 + 0.5 * step;
++        what = $sformatf("pclk period %0.1f ns, APB reset %0.2f ns into an OVERFLOWS read", periods[p], delay);
++
++        apb_read(PROTOCOL_ERRORS, data);
++        if (data != model.protocol_errors)
++          fail($sformatf("%s: PROTOCOL_ERRORS reads %08h before it, expected %08h", what, data,
++                         model.protocol_errors));
++
++        @(posedge pclk);
++        #1;
++        fork
++          u_apb.transfer(1'b0, OVERFLOWS, '0, data, access_error, abandoned);
++          begin
++            #(delay);
++            presetn = 1'b0;
++            #4.5;
++            presetn = 1'b1;
++          end
++        join
++        if (!abandoned && data != model.overflows)
++          fail($sformatf("%s: the read completed before the reset with %08h, expected %08h", what, data,
++                         model.overflows));
++
++        u_apb.transfer(1'b0, DIES_OUT, '0, data, access_error, abandoned);
++        if (access_error || abandoned || data != dies_out)
++          fail($sformatf("%s: DIES_OUT read right after the reset gives %08h, pslverr %0d, abandoned %0d, expected %08h without pslverr",
++                         what, data, access_error, abandoned, dies_out));
++      end
++    end
++
++    pclk_half_period_ns = 10.0;
++    repeat (4) @(posedge pclk);
++    expect_register(SLOT_ENABLE, all_slots, '1, "after the APB resets");
++    expect_register(BUDGET, 8, '1, "after the APB resets");
++    expect_counters("after the APB resets");
+   endtask
+ 
+   // Stream errors: the same stream under two budget factors
+@@ -1557,6 +1785,7 @@
+     expect_register(STATUS, 32'h10, '1, "after a core reset that bist_start fell in");
+ 
+     start_across_reset();
++    control_across_reset();
+   endtask
+ 
+   // Two more tests from CONTROL without the stuck bit. In each, the
+@@ -1652,6 +1881,71 @@
+     $display("bist_start across the core reset: tests from a rise %0d half cycles after it", first_start);
+   endtask
+ 
++  // A CONTROL write of 1 with the core idle and in reset, the reset ending
++  // from two pclk cycles before the write starts to well after it has
++  // ended. The write must complete without pslverr, and the request must
++  // then end in a test or in a refusal.
++  task automatic control_across_reset();
++    real releases[10] = '{-40.0, -20.0, -14.0, -6.0, 0.0, 15.0, 30.0, 45.0, 70.0, 120.0};
++    bit write_error;
++    bit abandoned;
++    bit [31:0] data;
++    int waited;
++    string what;
++
++    watchdog_cycles += $size(releases) * (MBIST_CYCLES + 600);
++    foreach (releases[i]) begin
++      if (releases[i] < 0)
++        what = $sformatf("CONTROL write starting %0.0f ns after the core reset ends", -releases[i]);
++      else
++        what = $sformatf("CONTROL write starting %0.0f ns before the core reset ends", releases[i]);
++      core_reset_assert();
++      wait_cycles(2);
++      sram.expect_mbist();
++      apb_write(IRQ_STATUS, 32'hf);
++
++      // The write starts three pclk cycles on, and the reset ends off every
++      // clock edge.
++      @(posedge pclk);
++      #1;
++      fork
++        begin
++          repeat (3) @(posedge pclk);
++          #1;
++          u_apb.transfer(1'b1, CONTROL, 32'd1, data, write_error, abandoned);
++        end
++        begin
++          #(60.03 + releases[i]);
++          rst_n = 1'b1;
++        end
++      join
++      if (write_error || abandoned)
++        fail($sformatf("%s: completed with pslverr %0d, abandoned %0d", what, write_error, abandoned));
++
++      waited = 0;
++      while (!bist_done && waited < MBIST_CYCLES + 200) begin
++        @(posedge clk);
++        waited++;
++      end
++      wait_cycles(4);
++      apb_read(STATUS, data);
++      if (bist_done) begin
++        if (bist_fail)
++          fail($sformatf("%s: bist_fail with no fault", what));
++        if (data[3:0] != (32'd1 << BIST_DONE))
++          fail($sformatf("%s: STATUS reads %08h after bist_done, expected bit %0d alone of bits 3:0", what,
++                         data, BIST_DONE));
++        expect_register(IRQ_STATUS, 32'd1 << IRQ_BIST_DONE, '1, what);
++      end else if (data[BIST_REFUSED]) begin
++        expect_register(IRQ_STATUS, 32'd1 << IRQ_BIST_REFUSED, '1, what);
++      end else begin
++        fail($sformatf("%s: no bist_done within %0d cycles and no refusal, STATUS reads %08h", what,
++                       MBIST_CYCLES + 200, data));
++      end
++    end
++    apb_write(IRQ_STATUS, 32'hf);
++  endtask
++
+   // Random res_ready and record gaps with settings changed under traffic
+   task automatic test_backpressure();
+     int dies;
