@@ -117,10 +117,19 @@ Clocks
 ------
 
 ``clk`` is the core clock, 160 MHz (6.25 ns). ``pclk`` is the APB clock,
-50 MHz (20 ns), and may have any phase and frequency relation to ``clk``,
-since every crossing inside is synchronized. In scan shift the tester
-drives both at 25 MHz. The block generates and divides no clock, and it
-forwards none.
+50 MHz (20 ns), and may have any phase relation to ``clk``, since every
+crossing inside is synchronized. It may also run slower. The constraints
+of the crossings cover any ``pclk`` period of 3.2 ns or more (Gilia-RAS
+design, section Clocks, resets and modes), but the APB logic and its port
+budgets are timed at 20 ns, which is therefore the shortest period.
+``pclk`` may stop between APB accesses, and the core goes on with the
+settings that it holds. A write of ``SLOT_ENABLE``, ``BUDGET`` or a 1 to
+``CONTROL`` reaches the core only once ``pclk`` has run on for at least
+two edges after it, or longer while an earlier word is on its way (the
+interface section "APB registers"). ``IRQ_STATUS`` and ``irq`` follow the
+core's events only while ``pclk`` runs. In scan shift the tester drives
+both at 25 MHz. The block generates and divides no clock, and it forwards
+none.
 
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
 limited to 3.0 ns and skew to 0.6 ns. The ECO kept release 1.1's tree, with
@@ -134,12 +143,15 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
-asserted asynchronously, may be asserted alone at any time, and is released
-inside through a two-flop synchronizer on its own clock, so the chip need
-not align the release with a clock edge. The effect of each is given in
-the interface section "Resets". In short, ``rst_n`` drops all dies and
-queued results but keeps the APB registers, and ``presetn`` returns the
-APB registers to their defaults without losing a die.
+asserted asynchronously, may be asserted alone, and is released inside
+through a two-flop synchronizer on its own clock, so the chip need not
+align the release with a clock edge. The handshakes between the domains are
+reset only while both resets are low, so the chip's reset sequence must
+keep to the limits that Gilia-RAS design gives in section Clock and reset
+logic. The effect of each reset is given in the interface section "Resets".
+In short, ``rst_n`` drops all dies and queued results but keeps the APB
+registers and the settings that the core uses, and ``presetn`` returns the
+APB registers and those settings to their defaults without losing a die.
 
 In scan test (``test_mode`` = 1) the synchronizers are bypassed and the
 reset pins drive the flops' resets directly, so they are no longer
@@ -536,7 +548,8 @@ run route-10, commit 222bcb0, as in run eco1-bench), about 32.2 us at 160 MHz. T
 256 + 40 = 5,160 cycles, and release 1.1 took 2,578 (run route-07).
 ``bist_done`` then rises, and ``bist_fail`` shows whether any read
 differed, in either group. The memories hold no useful data afterwards,
-which has no effect on later traffic. A core reset ends a running test.
+which has no effect on later traffic. A core reset ends a running test
+without ``bist_done``.
 
 Scan test
 ---------

@@ -86,7 +86,8 @@ Ingest keeps one open die at a time. For every accepted record, in order:
 #. A record with ``first`` set while a die is open, or a record whose
    ``die`` differs from the open die, closes the open die with
    protocol-error status and increments ``PROTOCOL_ERRORS``. The record is
-   then treated as if no die were open.
+   then treated as if no die were open. This holds for an overflowed die
+   too, which counts in ``PROTOCOL_ERRORS`` and not in ``OVERFLOWS``.
 #. A record without ``first`` while no die is open is dropped and
    increments ``DROPPED``.
 #. A record with ``first`` while no die is open opens its die. If that die
@@ -232,9 +233,8 @@ slot and ``PREEMPTIONS`` is incremented. After three preemptions a die
 has no budget and runs to the end. A preemption that falls while the slot
 is loading records takes effect as soon as they are loaded, and one that
 falls after the die's last packet has started is ignored. With ``BUDGET``
-at 0, every die that holds a fail record is therefore preempted exactly
-three times. A slot
-holds at most three saved
+at 0, every die that is searched (closed normally with a fail record) is
+therefore preempted exactly three times. A slot holds at most three saved
 searches. A free slot resumes its oldest saved search when it holds three,
 when no new die is waiting, when four dies have finished on it since that
 search was saved, or when its bit in ``SLOT_ENABLE`` is clear. Otherwise
@@ -249,8 +249,9 @@ APB registers
 
 The APB port follows AMBA APB with ``pready`` and ``pslverr``. Addresses are
 byte addresses of 32-bit registers. Bits not listed read as 0 and ignore
-writes. An address not in the table reads as 0, ignores writes and
-completes with ``pslverr``.
+writes. A write to a read-only register changes nothing and completes
+without ``pslverr``. An address not in the table reads as 0, ignores
+writes and completes with ``pslverr``.
 
 ======  ===================  ======  ===========  =====================================
 offset  name                 access  reset        content
@@ -262,7 +263,8 @@ offset  name                 access  reset        content
 0x008   ``SLOT_ENABLE``      RW      all ones     SLOTS-1:0 slot may start new dies
 0x00C   ``BUDGET``           RW      8            7:0 budget factor, in quarters
 0x010   ``IRQ_STATUS``       RW1C    0            0 bist_done, 1 protocol_error,
-                                                  2 dropped, 3 bist_refused
+                                                  2 dropped (a record counted in
+                                                  ``DROPPED``), 3 bist_refused
 0x014   ``IRQ_ENABLE``       RW      0            3:0 as ``IRQ_STATUS``
 0x100   ``STATUS``           RO, C   see text     0 bist_active, 1 bist_done,
                                                   2 bist_fail, 3 bist_refused,
@@ -275,9 +277,13 @@ offset  name                 access  reset        content
 0x118   ``PREEMPTIONS``      RO, C   0            15:0 searches preempted
 ======  ===================  ======  ===========  =====================================
 
-Registers marked C are core registers: they are read from the core domain
-through a handshake, so the access takes up to about 12 ``pclk`` cycles
-with ``pready`` low. The counters wrap at 16 bits. In ``STATUS``,
+Registers marked C are core registers. A read of one goes to the core
+domain and back through a handshake, so it holds ``pready`` low for at most
+4 ``pclk`` cycles plus 4 ``clk`` cycles (5 ``pclk`` cycles at the nominal
+clocks). A write of one has no wait state. This figure and the others
+below that cross between the clocks take each synchronizer as passing a
+change on the first edge of its clock after it, and metastability can add
+one cycle of that clock. The counters wrap at 16 bits. In ``STATUS``,
 ``idle`` is 1 when no die is open or resident and the result buffer is
 empty, and ``die_open`` is 1 while ingest holds an open die. After a core
 reset ``STATUS`` reads 0x10.
@@ -285,11 +291,17 @@ reset ``STATUS`` reads 0x10.
 A write to ``SLOT_ENABLE`` whose bits SLOTS-1:0 are all 0 is refused,
 whatever the bits above them hold: the register keeps its value and the
 access completes with ``pslverr``. A cleared bit stops new dies on
-that slot, which still finishes its saved searches. ``SLOT_ENABLE`` and
-``BUDGET`` reach the core within a few cycles of the write, and a change
-never alters a result. ``IRQ_STATUS`` bits are set by core events and
-cleared by writing 1. ``irq`` is high while any bit of ``IRQ_STATUS`` and
-the same bit of ``IRQ_ENABLE`` are both set.
+that slot, which still finishes its saved searches.
+
+A write of ``SLOT_ENABLE``, ``BUDGET`` or a 1 to ``CONTROL`` sends one word
+to the core. The word is sent on the second ``pclk`` edge after the write,
+or, while an earlier word is on its way, once the core has taken that one,
+which is at most 4 ``clk`` cycles plus 4 ``pclk`` cycles after it was
+sent. The core takes a word at most 3 ``clk`` cycles after it is sent, and
+a change of ``SLOT_ENABLE`` or ``BUDGET`` never alters a result.
+``IRQ_STATUS`` bits are set by core events and cleared by writing 1.
+``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
+``IRQ_ENABLE`` are both set.
 
 MBIST
 -----
@@ -323,10 +335,18 @@ group    memories                                                    March C-
 Within a group all memories take the same operation in the same
 cycle. A memory of the other group is never enabled while a group's march
 runs, and the stacks and banks of the other group get no clock edge then.
-The test takes 2 x 10 x 256 + 40 cycles or fewer from the request to
-``bist_done``: two start cycles, three to clear the fail flags, 2,560 for
-each group, eight between the groups and eight to drain the last
-compares.
+The test takes 2 x 10 x 256 + 40 cycles or fewer from the ``bist_start``
+edge, or from the ``pclk`` edge on which a ``CONTROL`` request is sent to
+the core (see APB registers), to ``bist_done``: two start cycles, three to
+clear the fail flags, 2,560 for each group, eight between the groups and
+eight to drain the last compares.
+
+A request while a test runs, or while an earlier request is being decided,
+is ignored. A ``bist_start`` edge while the core is in reset is ignored,
+and so may be one in the first 3 ``clk`` cycles after ``rst_n`` rises. A
+``CONTROL`` request that the core has not yet taken when ``rst_n`` falls,
+or that is written while the core is in reset, waits, and the core accepts
+or refuses it once it leaves reset.
 
 Resets
 ------
@@ -336,15 +356,33 @@ Resets
 open and resident die and every queued or partly sent result is dropped.
 After it rises, ingest drops records until one with ``first`` arrives, and
 the first word sent is a header. ``rec_ready`` may rise in the first cycle
-after the synchronized reset ends. An APB access to a core register while
-the core is in reset completes with ``pslverr`` and reads 0. The APB
-registers keep their values, and the core takes ``SLOT_ENABLE`` and
-``BUDGET`` from them again once it leaves reset.
+after the synchronized reset ends. A running MBIST test ends without
+``bist_done``, and a request that the core is deciding is dropped. A core
+event that shows in ``STATUS`` or in its counter less than 6 ``clk`` cycles
+plus 4 ``pclk`` cycles before ``rst_n`` falls (19 ``clk`` cycles at the
+nominal clocks) may not set its ``IRQ_STATUS`` bit.
+
+An APB access to a core register while the core is in reset completes with
+``pslverr`` and reads 0. Because the APB side sees the end of the reset
+through a synchronizer, such an access that starts less than 3 ``clk``
+cycles plus 1 ``pclk`` cycle after ``rst_n`` rises may complete this way
+too. A core register read in flight when ``rst_n`` falls also ends with
+``pslverr``, and the core answers it once it leaves reset, so the next core
+register read may first wait for that answer. If the reset is too short for
+the APB side to see, the read is not ended and gets that answer, the
+register's value after the reset. The APB registers keep their values, and
+so does the core's copy of ``SLOT_ENABLE`` and ``BUDGET``, so from the
+first die after the reset the core uses the settings that the APB registers
+hold.
 
 ``presetn`` resets the APB domain alone. The APB registers return to their
 reset values, ``irq`` falls, and the core goes on with the reset values of
-``SLOT_ENABLE`` and ``BUDGET``. No die or result is lost. An APB access in
-the first ``pclk`` cycle after ``presetn`` rises completes normally.
+``SLOT_ENABLE`` and ``BUDGET``. No die or result is lost. A core event that
+has not set its ``IRQ_STATUS`` bit when ``presetn`` falls sets it once the
+reset ends. A ``CONTROL`` request that ``presetn`` meets before it has been
+sent to the core (see APB registers) is lost, and so is one that waits for
+the core to leave reset. An APB access in the first ``pclk`` cycle after
+``presetn`` rises completes normally.
 
 Requests that meet
 ------------------
@@ -358,8 +396,16 @@ several slots finish a packet at once       packets are sent whole, one after an
                                             an order that is free
 APB write of ``SLOT_ENABLE`` while a die    the die keeps its slot; the setting applies to
 starts                                      the next start
-``bist_start`` and a record in one cycle    the record is held (``rec_ready`` low) until
+``bist_start`` and a record in one cycle    a record accepted before ``rec_ready`` falls
+                                            comes first and the request is then refused
+                                            (a record dropped under rule 2 may let it
+                                            run), and a later record is held until
                                             MBIST has been refused or has ended
 ``bist_start`` and ``CONTROL`` write        one test runs
-APB reset during a core register read       the read is abandoned, the core is unaffected
+``CONTROL`` write while the core is in      the write completes without ``pslverr``, and
+reset                                       the request is accepted or refused once the
+                                            core leaves reset
+APB reset during a core register read       the read is abandoned and the core still
+                                            answers it, so a core register read after
+                                            the reset may first wait for that answer
 ==========================================  ================================================

@@ -134,8 +134,10 @@ straight from flops beside the macro. The result buffer drives them from
 its input register and FIFO pointers, through the short local decode that
 chooses between a read and a write.
 
-Every flop has an asynchronous reset, and every unit in the core domain runs
-on ``clk`` or a gated copy of it with the synchronized core reset.
+Every flop has an asynchronous reset. Every unit in the core domain runs
+on ``clk`` or a gated copy of it with the synchronized core reset, while the
+crossings between the domains and the core register answer take a reset of
+their own (see Clock and reset logic).
 ``SLOTS`` is set only at the top and passed down.
 
 Ingest
@@ -407,16 +409,50 @@ The register map and the ``pslverr`` rules are those of the interface
 section "APB registers". ``gilia_apb_regs`` holds the APB registers in the
 ``pclk`` domain behind its own clock gate, and ``gilia_core_regs`` holds the
 16-bit counters and ``STATUS`` in the core domain. Three
-``gilia_cdc_handshake`` crossings join them. Each holds its word in a source
-register while the request toggle passes a two-flop synchronizer and the
-acknowledge comes back. The command crossing carries the settings
-(``SLOT_ENABLE``, ``BUDGET``) and the ``CONTROL`` start request, the read
-crossing carries the index of a core register read (offset 0x100 and up),
-and the event crossing brings the core events for ``IRQ_STATUS``.
+``gilia_cdc_handshake`` crossings join them. In each, the source loads its
+word into a held register and toggles the request in the next cycle, which
+passes a two-flop synchronizer. The destination copies the word, presents it for one cycle
+and toggles the acknowledge, which comes back through a second
+synchronizer before the source may send again. The command crossing
+carries the settings (``SLOT_ENABLE``, ``BUDGET``) and the ``CONTROL``
+start request as one word, the read crossing carries the index of a core
+register read (offset 0x100 and up), and the event crossing brings the
+four ``IRQ_STATUS`` events from the core.
 
-After ``presetn`` the APB side sends its reset values again. After a core
-reset the core uses the reset values until its first event word asks the
-APB side to send the settings again.
+The core's copy of ``SLOT_ENABLE`` and ``BUDGET`` is the command crossing's
+destination register. It starts from the reset values of the APB registers
+and a core reset leaves it as it is, so from the first die after a core
+reset the core uses the settings that the APB registers hold. The APB side
+sends a word after each write of ``SLOT_ENABLE``, ``BUDGET`` or a 1 to
+``CONTROL``, and it sends its reset values when an APB reset ends. The
+core never waits for ``pclk``, which
+may stop between APB accesses. A ``CONTROL`` request that the core has not
+yet taken when ``rst_n`` falls, or that is written while the core is in
+reset, waits in the crossing or behind an earlier word there. The core runs
+or refuses it once it leaves reset, so such a write completes without
+``pslverr`` and is not dropped.
+
+For a core register read the APB side holds ``pready`` low while the index
+crosses and the acknowledge returns. The core loads ``read_answer`` (16
+bits) on the edge on which it toggles the acknowledge, and the APB side
+loads it into ``prdata`` once that acknowledge has crossed. ``read_answer``
+changes only when a read is answered, and like the held words of the
+crossings (``held_data``, ``destination_data``) it is reset only by
+``link_rst_n``. No held word therefore changes while the other side may
+capture it, across a reset of either domain too. The APB side sees the
+core's reset through ``core_alive``, a flag that rises on the first ``clk``
+edge after the core reset and passes a ``gilia_sync``. While it sees the
+core in reset, a core register access ends at once with ``pslverr``, and a
+read in flight is abandoned with ``pslverr``. The core still answers an
+abandoned read once it leaves reset, and the APB side sends the next read
+only when that acknowledge is back. A read that was sent just before a core
+reset that the APB side does not see is answered once the core leaves
+reset, with the register's value then.
+
+The core registers its events, ORs them into a pending word and loads that
+word into the event crossing whenever the crossing is free. A core reset
+loses only the events whose word has not yet been sent, that is, whose
+request has not yet toggled.
 
 Clock and reset logic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -425,6 +461,27 @@ Each domain has a ``gilia_reset_sync`` (asynchronous assertion, release
 through two flops), which passes the raw reset through in scan test. The
 asynchronous ``bist_start`` passes a ``gilia_sync`` and an edge detector in
 the core. Every first synchronizer stage feeds only its second stage.
+
+The toggles, synchronizers and held words of the three crossings, and the
+core register answer, take ``link_rst_n``, the OR of the two synchronized
+resets, so they are reset only while both domains are in reset at once, as
+at power-up. A reset of one domain alone leaves them as they are. A word in
+flight is then still delivered once, and every acknowledge answers the last
+toggle, so no stale acknowledge can complete a later word. Two flags take
+their own domain's reset. The source's load flag, which toggles the request
+one cycle after the word is loaded, is cleared by the source's reset, so a
+word whose load that reset meets is never sent and nothing is sent while
+the source is in reset. The destination's valid flag is held by the
+destination's reset, so a word that arrives during that reset waits in the
+crossing and is presented when the reset ends.
+
+Because ``link_rst_n`` is an OR of two resets, the crossings can see a
+short reset pulse if one domain's synchronized reset ends within a few
+tens of picoseconds of the other's beginning. The chip's reset sequence
+must avoid this. Both resets must be low together at power-up, and
+neither may be asserted while the other one's release passes its
+synchronizer, which takes up to 3 cycles of that domain's clock after its
+pin rises.
 
 Internal interfaces
 -------------------
@@ -594,14 +651,20 @@ core. Unit clock gates sit at the roots of their own
 subtrees and not at the clock root, so that gating adds no stage to the
 shared trunk. ``pclk`` drives a small tree in the control region.
 
-Each reset acts on its own domain alone, with the visible behaviour of the
-interface section "Resets". Residency is held in flops, so no SRAM needs
-clearing after ``rst_n``. No port accepts a transfer while the logic behind
-it is in reset.
+Each reset clears its own domain but leaves the toggles and held words of
+the crossings as they are (see Clock and reset logic), with the visible
+behaviour of the interface section "Resets". Residency is held in flops,
+so no SRAM needs clearing after ``rst_n``. No port accepts a transfer while
+the logic behind it is in reset.
 
-Every crossing between the domains is a handshake with held data, or the
-synchronized ``bist_start``. The constraints bound each crossing and each
-asynchronous input by one core period (6.25 ns), with no hold check.
+Every crossing between the domains is a handshake with held data, the
+synchronized ``core_alive`` flag, or the crossings' reset ``link_rst_n``,
+and the asynchronous ``bist_start`` enters through a synchronizer. The
+constraints bound each crossing and each asynchronous input by one core
+period (6.25 ns), with no hold check. The ``pclk`` side loads held core
+data (``read_answer`` into ``prdata``, an event word into the event
+crossing's destination register) two ``pclk`` periods after the toggle at
+the earliest, so this bound covers any ``pclk`` period of 3.2 ns or more.
 
 Clock gating and power
 ----------------------
