@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
---- a/rtl/gilia_apb_regs.sv	2026-12-25 02:05:11.278774569 +0000
-+++ b/rtl/gilia_apb_regs.sv	2026-12-25 02:05:11.284155726 +0000
+--- a/rtl/gilia_apb_regs.sv	2026-12-25 02:30:00.547296208 +0000
++++ b/rtl/gilia_apb_regs.sv	2026-12-25 02:30:00.558951063 +0000
 @@ -2,8 +2,8 @@
  // A transfer is decoded in its first cycle with psel, and a local register
  // answers with no wait state, while a core register read goes through the
@@ -12,12 +12,13 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
  module gilia_apb_regs #(
    parameter int SLOTS = 8
  ) (
-@@ -36,11 +36,11 @@
+@@ -36,11 +36,12 @@
    input  logic             read_ready,
    output logic             read_valid,
    output logic [2:0]       read_index,
 -  input  logic [16:0]      read_answer,
 +  input  logic [15:0]      read_answer,
++  input  logic             read_answered,
  
    // event crossing
    input  logic             event_valid,
@@ -26,7 +27,16 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
  );
  
    localparam logic [2:0] ID          = 3'd0;
-@@ -131,13 +131,13 @@
+@@ -79,6 +80,8 @@
+   logic             read_request;
+   logic             read_waiting;
+   logic             answer_arrived;
++  logic             answer_check;
++  logic             answer_flag;
+   logic             read_abandon;
+ 
+   // core reset seen from the APB side
+@@ -131,13 +134,13 @@
    assign read_abandon   = (read_request || read_waiting) && !answer_arrived && !core_running;
  
    // settings and bist request
@@ -42,18 +52,39 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
  
    gilia_clock_gate u_clock_gate (
      .clk         (pclk),
-@@ -154,8 +154,8 @@
+@@ -146,16 +149,28 @@
+     .gated_clk   (gated_clk)
+   );
+ 
++  // The core's answer flag is taken one cycle before it is judged, since a
++  // core reset may clear it at any time.
++  always_ff @(posedge gated_clk or negedge presetn) begin
++    if (!presetn) begin
++      answer_check <= 1'b0;
++      answer_flag  <= 1'b0;
++    end else begin
++      answer_check <= answer_arrived;
++      answer_flag  <= read_answered;
++    end
++  end
++
+   // response
+   always_ff @(posedge gated_clk or negedge presetn) begin
+     if (!presetn) begin
+       pready  <= 1'b0;
+       pslverr <= 1'b0;
        prdata  <= 32'd0;
-     end else if (answer_arrived) begin
+-    end else if (answer_arrived) begin
++    end else if (answer_check) begin
        pready  <= 1'b1;
 -      pslverr <= !read_answer[16];
 -      prdata  <= {16'd0, read_answer[15:0]};
-+      pslverr <= 1'b0;
-+      prdata  <= {16'd0, read_answer};
++      pslverr <= !answer_flag;
++      prdata  <= answer_flag ? {16'd0, read_answer} : 32'd0;
      end else if (read_abandon) begin
        pready  <= 1'b1;
        pslverr <= 1'b1;
-@@ -215,26 +215,24 @@
+@@ -215,26 +230,24 @@
        irq_status <= 4'd0;
      end else begin
        irq_status <= (irq_status & ~((write_accept && (paddr[4:2] == IRQ_STATUS)) ? pwdata[3:0] : 4'd0))
@@ -87,9 +118,9 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
    end
  
 diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
---- a/rtl/gilia_cdc_handshake.sv	2026-12-25 02:05:11.279010411 +0000
-+++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 02:05:11.285614868 +0000
-@@ -1,15 +1,22 @@
+--- a/rtl/gilia_cdc_handshake.sv	2026-12-25 02:30:00.547761359 +0000
++++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 02:30:00.559976924 +0000
+@@ -1,15 +1,24 @@
  // Request/acknowledge crossing of one data word between two clock domains.
 -// The source loads the word into a holding register and toggles the request,
 -// and the word stays there until the acknowledge toggle has come back through
@@ -109,7 +140,9 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
 +// flight is still delivered once, and every acknowledge answers the last
 +// toggle. Each side's own reset only stops it taking part. The destination
 +// presents a word only while its domain is out of reset, so a word that
-+// arrives during that reset waits for its end.
++// arrives during that reset waits for its end, unless destination_keep is
++// low: then the copy is all that the destination needs, and the word is
++// acknowledged at once so that a later one can follow during the reset.
  module gilia_cdc_handshake #(
    parameter int               WIDTH       = 8,
    parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -119,9 +152,11 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    input  logic             source_clk,
    input  logic             source_rst_n,
    input  logic             source_valid,
-@@ -19,77 +26,69 @@
+@@ -18,78 +27,73 @@
+ 
    input  logic             destination_clk,
    input  logic             destination_rst_n,
++  input  logic             destination_keep,
    output logic             destination_valid,
 -  output logic [WIDTH-1:0] destination_data,
 -  input  logic             destination_done
@@ -140,6 +175,8 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
 -  logic [1:0]       destination_settle;
 -  logic             settled;
    logic             new_request;
++  logic             destination_running;
++  logic             copied;
  
    // source side
    gilia_sync u_acknowledge_sync (
@@ -227,7 +264,7 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
      if (!destination_rst_n) begin
        destination_valid <= 1'b0;
-@@ -98,23 +97,19 @@
+@@ -98,23 +102,35 @@
      end
    end
  
@@ -243,13 +280,27 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
  
 -  // Until settled, the acknowledge follows the request, so a request left
 -  // over from before this side's reset is answered without being delivered.
--  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
--    if (!destination_rst_n) begin
+   always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+     if (!destination_rst_n) begin
++      destination_running <= 1'b0;
++    end else begin
++      destination_running <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge destination_clk or negedge link_rst_n) begin
++    if (!link_rst_n) begin
++      copied <= 1'b0;
++    end else begin
++      copied <= new_request;
++    end
++  end
++
 +  always_ff @(posedge destination_clk or negedge link_rst_n) begin
 +    if (!link_rst_n) begin
        acknowledge <= 1'b0;
 -    end else if (!settled) begin
-+    end else if (destination_valid) begin
++    end else if (destination_valid || (copied && !destination_running && !destination_keep)) begin
        acknowledge <= request_sync;
 -    end else if (destination_done) begin
 -      acknowledge <= request_seen;
@@ -257,8 +308,8 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    end
  
 diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
---- a/rtl/gilia_core_regs.sv	2026-12-25 02:05:11.279146515 +0000
-+++ b/rtl/gilia_core_regs.sv	2026-12-25 02:05:11.284412928 +0000
+--- a/rtl/gilia_core_regs.sv	2026-12-25 02:30:00.548039550 +0000
++++ b/rtl/gilia_core_regs.sv	2026-12-25 02:30:00.559166837 +0000
 @@ -1,14 +1,14 @@
  // Core-domain side of the register file.
  // It holds the event counters, answers register reads that arrive through the
@@ -277,17 +328,18 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
    input  logic             test_mode,
    output logic             core_alive,
  
-@@ -22,8 +22,7 @@
+@@ -22,8 +22,8 @@
    // register read
    input  logic             read_valid,
    input  logic [2:0]       read_index,
 -  output logic             read_done,
 -  output logic [16:0]      read_answer,
 +  output logic [15:0]      read_answer,
++  output logic             read_answered,
  
    // counted events
    input  logic             die_closed_event,
-@@ -47,7 +46,7 @@
+@@ -47,7 +47,7 @@
    // interrupt events to the APB side
    input  logic             event_ready,
    output logic             event_valid,
@@ -296,7 +348,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
  );
  
    localparam logic [2:0] STATUS          = 3'd0;
-@@ -64,8 +63,8 @@
+@@ -64,8 +64,8 @@
    logic        dropped_record;
    logic        reported;
    logic        preempted;
@@ -307,7 +359,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
    logic        event_send;
    logic        enable;
    logic        gated_clk;
-@@ -114,8 +113,8 @@
+@@ -114,8 +114,8 @@
      end
    end
  
@@ -318,7 +370,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
    assign event_valid    = event_send;
    assign event_data     = pending_events;
  
-@@ -124,7 +123,7 @@
+@@ -124,7 +124,7 @@
                  | report_valid | preempt_event
                  | closed | protocol_error | overflow | dropped_record | reported | preempted
                  | bist_done_event | bist_refused_event | read_valid
@@ -327,7 +379,7 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
  
    gilia_clock_gate u_clock_gate (
      .clk         (clk),
-@@ -133,10 +132,10 @@
+@@ -133,10 +133,10 @@
      .gated_clk   (gated_clk)
    );
  
@@ -340,24 +392,32 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
      end else if (event_send) begin
        pending_events <= new_events;
      end else begin
-@@ -196,16 +195,15 @@
+@@ -196,16 +196,25 @@
      endcase
    end
  
 -  // The top bit marks an answer made by a read. It is 0 after a core reset,
 -  // which the APB side turns into an error response.
--  always_ff @(posedge gated_clk or negedge rst_n) begin
--    if (!rst_n) begin
--      read_answer <= 17'd0;
 +  // The APB side loads the answer once the acknowledge of its read has
 +  // crossed, so the answer takes the crossings' reset and not the core's,
-+  // which must not change it under that load.
++  // which must not change it under that load. The flag beside it is the
++  // core's: a core reset that meets a read clears it, and the APB side then
++  // ends the read with an error.
 +  always_ff @(posedge gated_clk or negedge link_rst_n) begin
 +    if (!link_rst_n) begin
 +      read_answer <= 16'd0;
++    end else if (read_valid) begin
++      read_answer <= read_value;
++    end
++  end
++
+   always_ff @(posedge gated_clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      read_answer <= 17'd0;
++      read_answered <= 1'b0;
      end else if (read_valid) begin
 -      read_answer <= {1'b1, read_value};
-+      read_answer <= read_value;
++      read_answered <= 1'b1;
      end
    end
  
@@ -365,8 +425,8 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
 -
  endmodule
 diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
---- a/rtl/gilia_ras.sv	2026-12-25 02:05:11.279516408 +0000
-+++ b/rtl/gilia_ras.sv	2026-12-25 02:05:11.284637168 +0000
+--- a/rtl/gilia_ras.sv	2026-12-25 02:30:00.548486396 +0000
++++ b/rtl/gilia_ras.sv	2026-12-25 02:30:00.559315285 +0000
 @@ -69,6 +69,13 @@
      .rst_n       (apb_rst_n)
    );
@@ -381,13 +441,14 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    assign scan_out = 16'd0;
  
    // MBIST bus
-@@ -366,13 +373,12 @@
+@@ -366,13 +373,13 @@
    logic [2:0]               read_index;
    logic                     read_delivered;
    logic [2:0]               read_index_core;
 -  logic                     read_done;
 -  logic [16:0]              read_answer;
 +  logic [15:0]              read_answer;
++  logic                     read_answered;
    logic                     event_ready;
    logic                     event_valid;
 -  logic [4:0]               event_data;
@@ -398,7 +459,13 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    logic                     control_start;
    logic                     bist_refused;
    logic                     bist_done_event;
-@@ -407,11 +413,13 @@
+@@ -402,16 +409,19 @@
+     .read_valid    (read_valid),
+     .read_index    (read_index),
+     .read_answer   (read_answer),
++    .read_answered (read_answered),
+     .event_valid   (event_delivered),
+     .event_data    (event_word)
    );
  
    // The core copy of the settings is the destination register of this
@@ -413,9 +480,11 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .source_clk        (pclk),
      .source_rst_n      (apb_rst_n),
      .source_valid      (command_valid),
-@@ -420,13 +428,13 @@
+@@ -419,14 +429,15 @@
+     .source_ready      (command_ready),
      .destination_clk   (clk),
      .destination_rst_n (core_rst_n),
++    .destination_keep  (command_word[COMMAND_WIDTH-1]),
      .destination_valid (command_delivered),
 -    .destination_data  (command_word),
 -    .destination_done  (command_delivered)
@@ -429,9 +498,11 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .source_clk        (pclk),
      .source_rst_n      (apb_rst_n),
      .source_valid      (read_valid),
-@@ -435,13 +443,13 @@
+@@ -434,14 +445,15 @@
+     .source_ready      (read_ready),
      .destination_clk   (clk),
      .destination_rst_n (core_rst_n),
++    .destination_keep  (1'b1),
      .destination_valid (read_delivered),
 -    .destination_data  (read_index_core),
 -    .destination_done  (read_done)
@@ -446,9 +517,11 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .source_clk        (clk),
      .source_rst_n      (core_rst_n),
      .source_valid      (event_valid),
-@@ -450,8 +458,7 @@
+@@ -449,9 +461,9 @@
+     .source_ready      (event_ready),
      .destination_clk   (pclk),
      .destination_rst_n (apb_rst_n),
++    .destination_keep  (1'b1),
      .destination_valid (event_delivered),
 -    .destination_data  (event_word),
 -    .destination_done  (event_delivered)
@@ -456,7 +529,7 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
    );
  
    gilia_core_regs #(
-@@ -459,6 +466,7 @@
+@@ -459,6 +471,7 @@
    ) u_core_regs (
      .clk                  (clk),
      .rst_n                (core_rst_n),
@@ -464,17 +537,19 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .test_mode            (test_mode),
      .core_alive           (core_alive),
      .command_valid        (command_delivered),
-@@ -468,7 +476,6 @@
+@@ -468,8 +481,8 @@
      .control_start        (control_start),
      .read_valid           (read_delivered),
      .read_index           (read_index_core),
 -    .read_done            (read_done),
      .read_answer          (read_answer),
++    .read_answered        (read_answered),
      .die_closed_event     (die_closed_event),
      .protocol_error_event (protocol_error_event),
+     .overflow_event       (overflow_event),
 diff -ruN a/tb/gilia_apb_master.sv b/tb/gilia_apb_master.sv
---- a/tb/gilia_apb_master.sv	2026-12-25 02:05:11.280857820 +0000
-+++ b/tb/gilia_apb_master.sv	2026-12-25 02:05:11.285729854 +0000
+--- a/tb/gilia_apb_master.sv	2026-12-25 02:30:00.554542508 +0000
++++ b/tb/gilia_apb_master.sv	2026-12-25 02:30:00.560058778 +0000
 @@ -45,11 +45,15 @@
      paddr = address;
      pwdata = data;
@@ -496,8 +571,8 @@ diff -ruN a/tb/gilia_apb_master.sv b/tb/gilia_apb_master.sv
        if (!presetn) begin
          abandoned = 1'b1;
 diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
---- a/tb/gilia_ras_tb.sv	2026-12-25 02:05:11.280761359 +0000
-+++ b/tb/gilia_ras_tb.sv	2026-12-25 02:05:11.286236603 +0000
+--- a/tb/gilia_ras_tb.sv	2026-12-25 02:30:00.554339768 +0000
++++ b/tb/gilia_ras_tb.sv	2026-12-25 02:30:00.564044872 +0000
 @@ -172,8 +172,10 @@
    bit [31:0] value;
  
