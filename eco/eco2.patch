@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
---- a/rtl/gilia_apb_regs.sv	2026-12-25 02:30:00.547296208 +0000
-+++ b/rtl/gilia_apb_regs.sv	2026-12-25 02:30:00.558951063 +0000
+--- a/rtl/gilia_apb_regs.sv	2026-12-25 02:47:01.251064287 +0000
++++ b/rtl/gilia_apb_regs.sv	2026-12-25 02:47:01.256212919 +0000
 @@ -2,8 +2,8 @@
  // A transfer is decoded in its first cycle with psel, and a local register
  // answers with no wait state, while a core register read goes through the
@@ -118,8 +118,8 @@ diff -ruN a/rtl/gilia_apb_regs.sv b/rtl/gilia_apb_regs.sv
    end
  
 diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
---- a/rtl/gilia_cdc_handshake.sv	2026-12-25 02:30:00.547761359 +0000
-+++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 02:30:00.559976924 +0000
+--- a/rtl/gilia_cdc_handshake.sv	2026-12-25 02:47:01.251252450 +0000
++++ b/rtl/gilia_cdc_handshake.sv	2026-12-25 02:47:01.257742834 +0000
 @@ -1,15 +1,24 @@
  // Request/acknowledge crossing of one data word between two clock domains.
 -// The source loads the word into a holding register and toggles the request,
@@ -308,8 +308,8 @@ diff -ruN a/rtl/gilia_cdc_handshake.sv b/rtl/gilia_cdc_handshake.sv
    end
  
 diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
---- a/rtl/gilia_core_regs.sv	2026-12-25 02:30:00.548039550 +0000
-+++ b/rtl/gilia_core_regs.sv	2026-12-25 02:30:00.559166837 +0000
+--- a/rtl/gilia_core_regs.sv	2026-12-25 02:47:01.251437106 +0000
++++ b/rtl/gilia_core_regs.sv	2026-12-25 02:47:01.256502802 +0000
 @@ -1,14 +1,14 @@
  // Core-domain side of the register file.
  // It holds the event counters, answers register reads that arrive through the
@@ -425,8 +425,8 @@ diff -ruN a/rtl/gilia_core_regs.sv b/rtl/gilia_core_regs.sv
 -
  endmodule
 diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
---- a/rtl/gilia_ras.sv	2026-12-25 02:30:00.548486396 +0000
-+++ b/rtl/gilia_ras.sv	2026-12-25 02:30:00.559315285 +0000
+--- a/rtl/gilia_ras.sv	2026-12-25 02:47:01.251716930 +0000
++++ b/rtl/gilia_ras.sv	2026-12-25 02:47:01.256738814 +0000
 @@ -69,6 +69,13 @@
      .rst_n       (apb_rst_n)
    );
@@ -548,8 +548,8 @@ diff -ruN a/rtl/gilia_ras.sv b/rtl/gilia_ras.sv
      .protocol_error_event (protocol_error_event),
      .overflow_event       (overflow_event),
 diff -ruN a/tb/gilia_apb_master.sv b/tb/gilia_apb_master.sv
---- a/tb/gilia_apb_master.sv	2026-12-25 02:30:00.554542508 +0000
-+++ b/tb/gilia_apb_master.sv	2026-12-25 02:30:00.560058778 +0000
+--- a/tb/gilia_apb_master.sv	2026-12-25 02:47:01.252858197 +0000
++++ b/tb/gilia_apb_master.sv	2026-12-25 02:47:01.257893596 +0000
 @@ -45,11 +45,15 @@
      paddr = address;
      pwdata = data;
@@ -571,9 +571,17 @@ diff -ruN a/tb/gilia_apb_master.sv b/tb/gilia_apb_master.sv
        if (!presetn) begin
          abandoned = 1'b1;
 diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
---- a/tb/gilia_ras_tb.sv	2026-12-25 02:30:00.554339768 +0000
-+++ b/tb/gilia_ras_tb.sv	2026-12-25 02:30:00.564044872 +0000
-@@ -172,8 +172,10 @@
+--- a/tb/gilia_ras_tb.sv	2026-12-25 02:47:01.252752298 +0000
++++ b/tb/gilia_ras_tb.sv	2026-12-25 02:47:01.258382692 +0000
+@@ -162,6 +162,7 @@
+   int capture_pass;
+   word_t capture[2][256][$];
+   longint header_cycle[256][16];
++  longint search_cycles;
+ 
+   // hold rule
+   bit held_valid;
+@@ -172,8 +173,10 @@
    bit [31:0] value;
  
    // clocks, pclk with its own phase
@@ -585,7 +593,7 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
    bit tester_clocks;
  
    initial begin
-@@ -186,9 +188,10 @@
+@@ -186,9 +189,10 @@
  
    initial begin
      pclk = 1'b0;
@@ -597,7 +605,7 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
    end
  
    // The design runs from an unknown state until the first reset, so its
-@@ -406,9 +409,10 @@
+@@ -406,9 +410,10 @@
    end
  
    // Core reset drops every die and partly sent packet
@@ -609,7 +617,7 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
      packet_open = 1'b0;
      packet_expected.delete();
      held_valid = 1'b0;
-@@ -416,17 +420,27 @@
+@@ -416,17 +421,27 @@
    end
  
    // SRAM accesses of each cycle, judged between clock edges, once the
@@ -639,7 +647,7 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
      end
    end
  
-@@ -1056,6 +1070,220 @@
+@@ -1056,6 +1071,359 @@
  
      wait_drained(100000, "traffic through the APB reset");
      expect_counters("after the APB reset");
@@ -647,6 +655,8 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
 +    events_across_core_reset();
 +    dies_after_core_reset();
 +    reads_across_apb_reset();
++    settings_in_core_reset();
++    control_then_settings_in_core_reset();
 +  endtask
 +
 +  // Core events around short core resets at the rated clocks. Each step
@@ -726,12 +736,8 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
 +  task automatic dies_after_core_reset();
 +    localparam int DIES = 4;
 +    int budgets[2] = '{0, 255};
-+    longint search_cycles;
-+    longint spacing;
 +    int first;
-+    int preemptions;
 +    string what;
-+    bit [31:0] data;
 +
 +    // eight cells on a diagonal of region 2, twice on slot 0
 +    apb_write(SLOT_ENABLE, 1);
@@ -762,31 +768,57 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
 +        wait_cycles(2);
 +
 +        first = retire_cycle.size();
-+        for (int i = 0; i < DIES; i++) begin
-+          builder.start(8'h70 + i);
-+          builder.diagonal(2, 8);
-+          builder.frame();
-+          send_die();
-+        end
-+        wait_drained(40000, what);
-+
-+        if (retire_cycle.size() != first + DIES) begin
-+          fail($sformatf("%s: %0d dies retired, expected %0d", what, retire_cycle.size() - first, DIES));
-+        end else begin
-+          for (int i = first + 1; i < first + DIES; i++) begin
-+            spacing = retire_cycle[i] - retire_cycle[i - 1];
-+            if (spacing < search_cycles - search_cycles / 8)
-+              fail($sformatf("%s: die %0d retired %0d cycles after die %0d, expected at least %0d for one search",
-+                             what, retire_die[i], spacing, retire_die[i - 1], search_cycles - search_cycles / 8));
-+          end
-+        end
-+        preemptions = budgets[part] == 0 ? 3 * DIES : 0;
-+        apb_read(PREEMPTIONS, data);
-+        if (data[15:0] != preemptions)
-+          fail($sformatf("%s: %0d preemptions, expected %0d", what, data[15:0], preemptions));
-+        expect_counters(what);
++        send_diagonal_dies(DIES);
++        check_slot_zero_dies(first, DIES, budgets[part] == 0 ? 3 * DIES : 0, what);
 +      end
 +    end
++  endtask
++
++  task automatic send_diagonal_dies(input int dies);
++    for (int i = 0; i < dies; i++) begin
++      builder.start(8'h70 + i);
++      builder.diagonal(2, 8);
++      builder.frame();
++      send_die();
++    end
++  endtask
++
++  // A die of one cell leads, since it is the first that the core can start
++  // after a reset.
++  task automatic send_one_cell_then_diagonals(input int dies);
++    builder.start(8'h6f);
++    builder.diagonal(2, 1);
++    builder.frame();
++    send_die();
++    send_diagonal_dies(dies - 1);
++  endtask
++
++  // Dies since a core reset, which must run on slot 0 alone, each result
++  // following the one before by most of a search. A die is preempted at
++  // most three times, so a count of three per die under BUDGET 0 shows that
++  // every one of them ran under it.
++  task automatic check_slot_zero_dies(input int first, input int dies, input int preemptions,
++                                      input string what);
++    longint spacing;
++    bit [31:0] data;
++
++    if (search_cycles == 0)
++      fail($sformatf("%s: no search time measured to space the results against", what));
++    wait_drained(40000, what);
++    if (retire_cycle.size() != first + dies) begin
++      fail($sformatf("%s: %0d dies retired, expected %0d", what, retire_cycle.size() - first, dies));
++    end else begin
++      for (int i = first + 1; i < first + dies; i++) begin
++        spacing = retire_cycle[i] - retire_cycle[i - 1];
++        if (spacing < search_cycles - search_cycles / 8)
++          fail($sformatf("%s: die %0d retired %0d cycles after die %0d, expected at least %0d for one search",
++                         what, retire_die[i], spacing, retire_die[i - 1], search_cycles - search_cycles / 8));
++      end
++    end
++    apb_read(PREEMPTIONS, data);
++    if (data[15:0] != preemptions)
++      fail($sformatf("%s: %0d preemptions, expected %0d", what, data[15:0], preemptions));
++    expect_counters(what);
 +  endtask
 +
 +  // Core register reads cut by an APB reset of 4.5 ns, with pclk at least
@@ -857,10 +889,125 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
 +    expect_register(SLOT_ENABLE, all_slots, '1, "after the APB resets");
 +    expect_register(BUDGET, 8, '1, "after the APB resets");
 +    expect_counters("after the APB resets");
++  endtask
++
++  // SLOT_ENABLE and BUDGET written while the core is held in reset for
++  // about 2 us, in both orders and then three writes deep, over every slot
++  // enabled and BUDGET 255. The crossing holds one word at a time, so the
++  // later words have to reach the core before the reset ends. The dies are
++  // offered through the reset and must run on slot 0 alone under BUDGET 0.
++  task automatic settings_in_core_reset();
++    localparam int DIES = 4;
++    int first;
++    string what;
++
++    watchdog_cycles += 3 * 41000;
++    for (int variant = 0; variant < 3; variant++) begin
++      apb_write(SLOT_ENABLE, all_slots);
++      apb_write(BUDGET, 255);
++      wait_cycles(100);
++      core_reset_assert();
++      wait_cycles(16);
++
++      case (variant)
++        0: begin
++          what = "SLOT_ENABLE and then BUDGET written during a core reset";
++          apb_write(SLOT_ENABLE, 1);
++          apb_write(BUDGET, 0);
++        end
++        1: begin
++          what = "BUDGET and then SLOT_ENABLE written during a core reset";
++          apb_write(BUDGET, 0);
++          apb_write(SLOT_ENABLE, 1);
++        end
++        default: begin
++          what = "BUDGET 128, SLOT_ENABLE and BUDGET 0 written during a core reset";
++          apb_write(BUDGET, 128);
++          apb_write(SLOT_ENABLE, 1);
++          apb_write(BUDGET, 0);
++        end
++      endcase
++      expect_register(SLOT_ENABLE, 1, '1, what);
++      expect_register(BUDGET, 0, '1, what);
++
++      first = retire_cycle.size();
++      send_one_cell_then_diagonals(DIES);
++      wait_cycles(280);
++      @(negedge clk);
++      #1;
++      rst_n = 1'b1;
++      check_slot_zero_dies(first, DIES, 3 * DIES, what);
++    end
++  endtask
++
++  // A CONTROL write of 1 and then settings written while the core is held
++  // in reset. The test must run once the reset ends, with rec_ready low
++  // until bist_done, and the dies offered during it must then run on slot 0
++  // alone under BUDGET 0. The later words carry no second request, so
++  // STATUS still shows the one test once the dies have left.
++  task automatic control_then_settings_in_core_reset();
++    localparam int DIES = 4;
++    // The request waits in the crossing until the reset synchronizer lets
++    // the core go, 3 cycles after rst_n rises at most, and the core takes
++    // it within 3 more.
++    localparam int START_LIMIT = 6;
++    int first;
++    longint released;
++    longint first_ready;
++    string what;
++
++    what = "CONTROL and then SLOT_ENABLE and BUDGET written during a core reset";
++    watchdog_cycles += MBIST_CYCLES + 41000;
++    apb_write(SLOT_ENABLE, all_slots);
++    apb_write(BUDGET, 255);
++    apb_write(IRQ_STATUS, 32'hf);
++    wait_cycles(100);
++    core_reset_assert();
++    wait_cycles(16);
++
++    sram.expect_mbist();
++    apb_write(CONTROL, 1);
++    apb_write(SLOT_ENABLE, 1);
++    apb_write(BUDGET, 0);
++    wait_cycles(300);
++    @(negedge clk);
++    #1;
++    rst_n = 1'b1;
++    released = cycle;
++
++    // test running, then dies offered against it
++    // The dies wait until the test is seen running, because a record taken
++    // before the core decides the request would have it refused. Eight
++    // cycles on, a core register read is past the pslverr window of a core
++    // reset.
++    wait_cycles(8);
++    expect_register(STATUS, 32'd1 << BIST_ACTIVE, 32'hf, {what, ", soon after the reset"});
++    first = retire_cycle.size();
++    send_one_cell_then_diagonals(DIES);
++    first_ready = 0;
++    while (!bist_done && cycle - released < MBIST_CYCLES + START_LIMIT) begin
++      @(posedge clk);
++      if (rec_ready && first_ready == 0)
++        first_ready = cycle;
++    end
++    if (!bist_done)
++      fail($sformatf("%s: bist_done not seen within %0d cycles of the reset", what, MBIST_CYCLES + START_LIMIT));
++    else
++      $display("bist_done %0d cycles after the core reset that a CONTROL write waited in", cycle - released);
++    if (first_ready != 0 && first_ready + 2 < cycle)
++      fail($sformatf("%s: rec_ready high %0d cycles after the reset, %0d before the test ended", what,
++                     first_ready - released, cycle - first_ready));
++    if (bist_fail)
++      fail($sformatf("%s: bist_fail with no fault", what));
++
++    check_slot_zero_dies(first, DIES, 3 * DIES, what);
++    expect_register(STATUS, 32'd1 << BIST_DONE, 32'hf, {what, ", after the dies"});
++    expect_register(IRQ_STATUS, 32'd1 << IRQ_BIST_DONE, '1, {what, ", after the dies"});
++    apb_write(IRQ_STATUS, 32'hf);
    endtask
  
    // Stream errors: the same stream under two budget factors
-@@ -1557,6 +1785,7 @@
+@@ -1557,6 +1925,7 @@
      expect_register(STATUS, 32'h10, '1, "after a core reset that bist_start fell in");
  
      start_across_reset();
@@ -868,7 +1015,7 @@ diff -ruN a/tb/gilia_ras_tb.sv b/tb/gilia_ras_tb.sv
    endtask
  
    // Two more tests from CONTROL without the stuck bit. In each, the
-@@ -1652,6 +1881,71 @@
+@@ -1652,6 +2021,71 @@
      $display("bist_start across the core reset: tests from a rise %0d half cycles after it", first_start);
    endtask
  
