@@ -607,7 +607,10 @@ What the chip provides
 
 * ``clk`` at 160 MHz and ``pclk`` at 50 MHz, each balanced at our port
   registers against the neighbouring block's, using the arrivals above.
-* ``rst_n`` and ``presetn``, each of which may be asserted alone.
+* ``rst_n`` and ``presetn``, each of which may be asserted alone, both low
+  together at power-up and after scan test, and neither asserted while the
+  other's release passes its synchronizer (Gilia-RAS design, section Clock
+  and reset logic).
 * ``test_mode`` and ``scan_en`` tied to 0 outside scan test, and held at 0
   by case analysis in the chip's functional timing (see Exceptions that the
   models drop).

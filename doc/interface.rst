@@ -279,7 +279,7 @@ offset  name                 access  reset        content
 
 Registers marked C are core registers. A read of one goes to the core
 domain and back through a handshake, so it holds ``pready`` low for at most
-4 ``pclk`` cycles plus 4 ``clk`` cycles (5 ``pclk`` cycles at the nominal
+5 ``pclk`` cycles plus 4 ``clk`` cycles (6 ``pclk`` cycles at the nominal
 clocks). A write of one has no wait state. This figure and the others
 below that cross between the clocks take each synchronizer as passing a
 change on the first edge of its clock after it, and metastability can add
@@ -297,7 +297,8 @@ A write of ``SLOT_ENABLE``, ``BUDGET`` or a 1 to ``CONTROL`` sends one word
 to the core. The word is sent on the second ``pclk`` edge after the write,
 or, while an earlier word is on its way, once the core has taken that one,
 which is at most 4 ``clk`` cycles plus 4 ``pclk`` cycles after it was
-sent. The core takes a word at most 3 ``clk`` cycles after it is sent, and
+sent. The core takes a word at most 3 ``clk`` cycles after it is sent, or
+after the core reset ends if it is in reset then, and
 a change of ``SLOT_ENABLE`` or ``BUDGET`` never alters a result.
 ``IRQ_STATUS`` bits are set by core events and cleared by writing 1.
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
@@ -337,7 +338,8 @@ cycle. A memory of the other group is never enabled while a group's march
 runs, and the stacks and banks of the other group get no clock edge then.
 The test takes 2 x 10 x 256 + 40 cycles or fewer from the ``bist_start``
 edge, or from the ``pclk`` edge on which a ``CONTROL`` request is sent to
-the core (see APB registers), to ``bist_done``: two start cycles, three to
+the core (see APB registers) or the end of the core reset that it waited
+for, to ``bist_done``: two start cycles, three to
 clear the fail flags, 2,560 for each group, eight between the groups and
 eight to drain the last compares.
 
@@ -369,11 +371,14 @@ cycles plus 1 ``pclk`` cycle after ``rst_n`` rises may complete this way
 too. A core register read in flight when ``rst_n`` falls also ends with
 ``pslverr``, and the core answers it once it leaves reset, so the next core
 register read may first wait for that answer. If the reset is too short for
-the APB side to see, the read is not ended and gets that answer, the
-register's value after the reset. The APB registers keep their values, and
-so does the core's copy of ``SLOT_ENABLE`` and ``BUDGET``, so from the
-first die after the reset the core uses the settings that the APB registers
-hold.
+the APB side to see, the read gets the register's value after the reset,
+or ends with ``pslverr`` if the reset fell after the core had answered it.
+The APB registers keep their values, and so does the core's copy of
+``SLOT_ENABLE`` and ``BUDGET``. Writes of them while the core is in reset
+are in force when it leaves reset, so from the first die after the reset
+the core uses the settings that the APB registers hold. A ``CONTROL``
+request that waited through the reset starts its test at once, and
+``STATUS`` then reads 0x11 instead of 0x10.
 
 ``presetn`` resets the APB domain alone. The APB registers return to their
 reset values, ``irq`` falls, and the core goes on with the reset values of
@@ -382,7 +387,18 @@ has not set its ``IRQ_STATUS`` bit when ``presetn`` falls sets it once the
 reset ends. A ``CONTROL`` request that ``presetn`` meets before it has been
 sent to the core (see APB registers) is lost, and so is one that waits for
 the core to leave reset. An APB access in the first ``pclk`` cycle after
-``presetn`` rises completes normally.
+``presetn`` rises completes normally. Inside, the APB reset ends on the
+second ``pclk`` edge after ``presetn`` rises, so with ``pclk`` stopped the
+APB domain stays in reset.
+
+While both domains are in reset at once, the handshakes between them
+return to their reset state. An event that has not yet set its
+``IRQ_STATUS`` bit, a ``CONTROL`` request on its way and a core register
+read in flight are then lost, and the core's copy of ``SLOT_ENABLE`` and
+``BUDGET`` returns to the reset values. Both resets must be low together
+at power-up and after scan test, since the handshakes start from that
+state, and the chip's reset sequence keeps to the limits of Gilia-RAS
+design, section Clock and reset logic.
 
 Requests that meet
 ------------------

@@ -435,8 +435,9 @@ or refuses it once it leaves reset, so such a write completes without
 For a core register read the APB side holds ``pready`` low while the index
 crosses and the acknowledge returns. The core loads ``read_answer`` (16
 bits) on the edge on which it toggles the acknowledge, and the APB side
-loads it into ``prdata`` once that acknowledge has crossed. ``read_answer``
-changes only when a read is answered, and like the held words of the
+loads it into ``prdata`` one cycle after that acknowledge has crossed,
+with the check of ``read_answered`` (see Clock and reset logic).
+``read_answer`` changes only when a read is answered, and like the held words of the
 crossings (``held_data``, ``destination_data``) it is reset only by
 ``link_rst_n``. No held word therefore changes while the other side may
 capture it, across a reset of either domain too. The APB side sees the
@@ -447,7 +448,8 @@ read in flight is abandoned with ``pslverr``. The core still answers an
 abandoned read once it leaves reset, and the APB side sends the next read
 only when that acknowledge is back. A read that was sent just before a core
 reset that the APB side does not see is answered once the core leaves
-reset, with the register's value then.
+reset, with the register's value then, or ends with ``pslverr`` if the
+reset fell after the answer.
 
 The core registers its events, ORs them into a pending word and loads that
 word into the event crossing whenever the crossing is free. A core reset
@@ -473,15 +475,30 @@ one cycle after the word is loaded, is cleared by the source's reset, so a
 word whose load that reset meets is never sent and nothing is sent while
 the source is in reset. The destination's valid flag is held by the
 destination's reset, so a word that arrives during that reset waits in the
-crossing and is presented when the reset ends.
+crossing and is presented when the reset ends. The command crossing makes
+one exception. A word without the ``CONTROL`` bit is acknowledged during
+the core's reset as soon as the core's copy holds it, since the copy is
+all that the core needs of it, so settings written during a core reset
+follow one another and are all in force when the reset ends.
+
+A core reset can fall on the edge that answers a read, and the answer
+loaded then may be torn while the acknowledge toggles. So the answer
+carries a flag, ``read_answered``, set with each answer and cleared by the
+core reset. The APB side takes the flag into a flop on the cycle in which
+the acknowledge arrives and judges it on the next, so that a flag cleared
+under it has a cycle to settle. A clear flag ends the read with ``pslverr``
+and 0, and the answer's bits, which no single-domain reset changes, are
+then not used.
 
 Because ``link_rst_n`` is an OR of two resets, the crossings can see a
 short reset pulse if one domain's synchronized reset ends within a few
 tens of picoseconds of the other's beginning. The chip's reset sequence
-must avoid this. Both resets must be low together at power-up, and
-neither may be asserted while the other one's release passes its
-synchronizer, which takes up to 3 cycles of that domain's clock after its
-pin rises.
+must avoid this. Both resets must be low together at power-up and after
+scan test, which leaves the crossings in any state, and neither may be
+asserted while the other one's release passes its synchronizer, which
+takes up to 3 cycles of that domain's clock after its pin rises. While
+both are low the crossings lose what they hold (see the interface section
+"Resets").
 
 Internal interfaces
 -------------------
