@@ -378,7 +378,12 @@ The APB registers keep their values, and so does the core's copy of
 are in force when it leaves reset, so from the first die after the reset
 the core uses the settings that the APB registers hold. A ``CONTROL``
 request that waited through the reset starts its test at once, and
-``STATUS`` then reads 0x11 instead of 0x10.
+``STATUS`` then reads 0x11 instead of 0x10. Settings written after such a
+request in the same reset wait behind it and are in force once the core
+has taken it, at most 4 ``clk`` cycles plus 4 ``pclk`` cycles after the
+reset ends. Dies then wait for the test, unless a record accepted in those
+cycles gets the request refused, in which case a die can start on the
+settings that the request carried.
 
 ``presetn`` resets the APB domain alone. The APB registers return to their
 reset values, ``irq`` falls, and the core goes on with the reset values of
