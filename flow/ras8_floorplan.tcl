@@ -31,3 +31,40 @@ foreach name {clk rst_n} x [list $clock_entry_x [expr {$clock_entry_x + 10.0}]] 
 }
 utl::info FLW 905 [format "clk and rst_n enter at x = %.1f um, between the keep-outs of stacks 0 and 1 (%.1f to %.1f um)" \
   $clock_entry_x $gap_west $gap_east]
+
+# Bank regions
+# Each bank's arbiter takes requests from every slot, so global placement
+# drew about half of each bank's cells toward the middle of the slot array,
+# up to 1 mm from the bank, and the bank's gated clock had to reach them
+# there. One region for each facing pair of banks holds their cells to the
+# pair's height, from the banks to the slot array, and leaves the strip to
+# the crossbar's cells as well.
+set bank_members {}
+foreach index [dict keys $bank_by_index] {
+  lassign [::macro_index [dict get $bank_by_index $index] $banks] unused prefix
+  dict set bank_members $index {}
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+      dict lappend bank_members $index $inst
+    }
+  }
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set lower_y [expr {$bank_column_bottom + (3 - $pair) * ($bank_pair_h + $bank_pair_gap)}]
+  set low_y [expr {$lower_y - $bank_pair_gap / 2}]
+  set high_y [expr {$lower_y + $bank_pair_h + $bank_pair_gap / 2}]
+  set high_x [expr {$slots_x - $region_gap / 2}]
+  set region [odb::dbRegion_create $block bank_pair$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($bank_x * $dbu)}] [expr {round($low_y * $dbu)}] \
+    [expr {round($high_x * $dbu)}] [expr {round($high_y * $dbu)}]
+  set group [odb::dbGroup_create $region bank_pair$pair]
+  set count 0
+  foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    foreach inst [dict get $bank_members $index] {
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 906 [format "bank pair %d: %d cells in a region %.0f to %.0f um high" $pair $count $low_y $high_y]
+}
