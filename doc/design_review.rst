@@ -34,7 +34,14 @@ derivative's plan (its clock entry, the dropped quarter level, the tree
 builder's settings, the skew budget of the SRAM taps, the moved supply
 taps and the top module's name), given only the requirements, the
 specification and that change. It recomputed the change's figures from
-the plan's own numbers, and nothing was run.
+the plan's own numbers, and nothing was run. X1 to X5 come from a review of the
+repair of the clock-domain crossings around a reset of one domain (the
+crossings' own reset ``link_rst_n``, the core's copy of the settings kept
+through a core reset, ``CONTROL`` requests kept through it, the core
+register answer on the crossings' reset), given only the requirements, the
+specification and that change with its RTL patch. It worked cases through
+the patched RTL cycle by cycle and ran a bench of its own on it for X1 to
+X4; X5 was reasoned only.
 
 Every fix below is in the design specification (Gilia-RAS design) or in
 Gilia-RAS interface. In the last column, a bench run is a ``+test`` run of
@@ -757,3 +764,59 @@ route-07.
        and it is proved equal to its RTL.
      - ``make check-handoff-ras8`` (one cell named ``gilia_ras8`` in each
        model, the LEF's macro and the netlist's module).
+   * - X1
+     - With ``BUDGET`` at 255, ``SLOT_ENABLE`` and then ``BUDGET`` 0 are
+       written while ``rst_n`` is low. The first word is copied into the
+       core during the reset, and the second waits for its acknowledge,
+       which came only once the reset had ended. A die offered as
+       ``rst_n`` rises ran under the old budget and was preempted 0 times
+       where 3 were due.
+     - medium
+     - The command crossing acknowledges a word without the ``CONTROL``
+       bit as soon as the core's copy holds it, during the core's reset
+       too, so settings written in a reset follow one another. A
+       ``CONTROL`` word still waits, and settings behind it take effect
+       once the core has taken it (Gilia-RAS interface, Resets).
+     - reset run, settings written in three orders during a core reset
+       (two of them fail without the fix); review bench case ``settings``
+   * - X2
+     - Both resets low at once (``presetn``, then ``rst_n`` about 950 ns
+       later, or ``rst_n`` while ``pclk`` is stopped after ``presetn``)
+       clear an event word that had not yet set its ``IRQ_STATUS`` bit,
+       which the interface did not say.
+     - low
+     - Documented: while both domains are in reset the handshakes return
+       to their reset state and lose what they hold, and with ``pclk``
+       stopped the APB domain stays in reset (Gilia-RAS interface,
+       Resets).
+     - review bench cases ``events_apb_first`` and ``events_pclk_stopped``
+   * - X3
+     - After scan test the crossings hold whatever was shifted in. A reset
+       of one domain alone no longer clears them, so a shifted-in
+       ``CONTROL`` word started a test and a shifted-in event word set
+       ``IRQ_STATUS`` bits.
+     - medium
+     - Documented: both resets must be low together at power-up and after
+       scan test (Gilia-RAS design, Clock and reset logic; integration
+       notes, What the chip provides).
+     - review bench cases ``scan`` and ``scan_apb_first`` (state forced)
+   * - X4
+     - A ``CONTROL`` write during a 20 us core reset: ``bist_done`` came
+       8,344 cycles after the word was sent, against 5,160 from the send,
+       and ``STATUS`` read 0x11 after the reset, against 0x10.
+     - low
+     - Documented: the test time counts from the end of the core reset
+       that the request waited for, and ``STATUS`` reads 0x11 then.
+     - reset run, ``CONTROL`` then settings during a core reset (bist_done
+       within 5,166 cycles of the release); review bench case ``control``
+   * - X5
+     - ``rst_n`` falls within the setup and hold window of the edge that
+       answers a read. The answer can load torn while the acknowledge
+       toggles, and the read completed without ``pslverr``.
+     - low
+     - The answer carries a flag, ``read_answered``, that the core reset
+       clears. The APB side takes it one cycle before it judges it and
+       ends the read with ``pslverr`` when it is clear, which costs one
+       ``pclk`` cycle a read.
+     - none in simulation, which cannot place an edge in a flop's
+       window; the argument is in run cross-01
