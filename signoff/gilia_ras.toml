@@ -115,6 +115,12 @@ reason = "the core register answer has no reset and changes only when a read is 
 
 [[crossing]]
 scheme = "other"
+from = ["u_core_regs.read_answered"]
+to = ["u_apb_regs.answer_flag"]
+reason = "the core's answer flag, cleared by a core reset at any time; the APB side takes it into one flop and judges it in the next cycle, on the synchronized acknowledge of its read, so the flop has a whole pclk period to settle, and either value it settles to is a correct outcome because the answer's bits do not change"
+
+[[crossing]]
+scheme = "other"
 modes = ["func"]
 from = ["u_core_reset_sync.stage2", "u_apb_reset_sync.stage2"]
 reason = "link_rst_n, the OR of the two synchronized resets, resets the crossings' toggles and held words only while both domains are in reset; it asserts only when the second domain enters reset, with every flop that reads the crossings in reset, and releases when either domain's reset ends, with every reset flop's data input at its reset value since no word can be sent until a side is out of reset"
