@@ -75,7 +75,18 @@ if {[dict size $port_nets] != 0} {
   lassign [::eco_slacks] setup slow_hold fast_hold
 }
 
-if {[dict size $port_nets] == 0 && $setup >= $setup_margin && min($slow_hold, $fast_hold) >= $hold_margin} {
+# Capacitance
+# Drivers that the routed wires take over their cell's capacitance limit,
+# which placement's estimate missed (four on one layout of the derivative,
+# run ras8-12), are repaired here as well, with a margin for the reroute.
+set cap_violations [sta::max_capacitance_violation_count]
+set cap_margin 10
+if {$cap_violations != 0} {
+  utl::info FLW 936 "ECO: $cap_violations drivers over their capacitance limit"
+}
+
+if {[dict size $port_nets] == 0 && $cap_violations == 0 && $setup >= $setup_margin
+    && min($slow_hold, $fast_hold) >= $hold_margin} {
   utl::info FLW 931 "ECO: timing met with margin, the routed design is kept as it is"
 } else {
   remove_fillers
@@ -89,6 +100,9 @@ if {[dict size $port_nets] == 0 && $setup >= $setup_margin && min($slow_hold, $f
     dict set places [$inst getName] [$inst getLocation]
   }
 
+  if {$cap_violations != 0} {
+    repair_design -cap_margin $cap_margin
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
 
