@@ -528,6 +528,96 @@ built the layouts again from 8fd3eaa.
      - 0
      - 3.30
      - release-08.rst
+   * - cross-01
+     - 7be54ac to b2c7024
+     - RTL and bench: the crossings' repair (eco/eco2.patch); the new bench cases fail on release 1.2's and 2.0's RTL and pass after it; all twelve bench runs pass on both levels' copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cross-01-crossing-repair.rst
+   * - rebuild-04
+     - 63cd48e
+     - make ras8 in a clean checkout on this machine: release 2.0's final DEF byte for byte (15d12b0e...), the reference of ras8-09 to ras8-12
+     - +0.095
+     - 0
+     - +0.045
+     - 1,562
+     - 0
+     - 3.30
+     - rebuild-04-release-20.rst
+   * - route-12
+     - dc5c8fc
+     - release 1.3's first layout by the release's own flow, to GDS; route gate passed; clock tree failed on flop skew (0.359 ns)
+     - +0.052 (flow)
+     - 0
+     - +0.050 (flow)
+     - 579
+     - 0
+     - -
+     - route-12-release-layout.rst
+   * - route-13
+     - 4c24941
+     - release 1.3's layout, to GDS; route gate passed, every own check passed; signed off in release-09
+     - +0.064
+     - 0
+     - +0.069
+     - 1,211
+     - 0
+     - 2.57
+     - route-12-release-layout.rst
+   * - ras8-09
+     - dc5c8fc
+     - derivative to GDS on the first repair; clock tree failed (insertion 3.144 ns, skew 0.829 ns, flop skew 0.594 ns at slow)
+     - -
+     - -
+     - -
+     - 2,340
+     - 0
+     - -
+     - ras8-09-bank-regions.rst
+   * - ras8-10
+     - 4c24941
+     - derivative to GDS on the repair as released; flop skew 0.444 ns failed the flops' share
+     - -
+     - -
+     - -
+     - 3,858
+     - 0
+     - -
+     - ras8-09-bank-regions.rst
+   * - ras8-11
+     - 939a0f6
+     - derivative with a region for each bank pair, to GDS; every own check passed; sign-off failed electrical on 4 drivers over 300 fF
+     - +0.129 (flow)
+     - 0
+     - +0.086 (flow)
+     - 6,656
+     - 0
+     - -
+     - ras8-09-bank-regions.rst
+   * - ras8-12
+     - 76dfb0d
+     - ras8-11 with the timing ECO's capacitance repair; 0 drivers over; signed off in release-09
+     - +0.140
+     - 0
+     - +0.088
+     - 6,656
+     - 0
+     - 3.30
+     - ras8-09-bank-regions.rst
+   * - release-09
+     - 76dfb0d
+     - sign-off of release 1.3 (route-13's layout, SIGNOFF PASS gilia_ras, 29 passed, every own check, MBIST and scan shift variants) and of release 2.1 (ras8-12's layout, SIGNOFF PASS gilia_ras8, 29 passed, every own check, MBIST and scan shift variants); hand-off views of both
+     - +0.064 / +0.140
+     - 0
+     - +0.069 / +0.088
+     - 1,211 / 6,656
+     - 0
+     - 2.57 / 3.30
+     - release-09.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
