@@ -8,80 +8,46 @@ west edge and sends repair results to the host-link block on its east edge.
 Its function, ports and registers are specified in Gilia-RAS interface, and
 its inner design in Gilia-RAS design. These notes give what the chip team
 needs to place it, clock it, feed it and test it. The section Derivative
-gilia_ras8 gives the same for the eight-slot build, released as 2.0
-(runs release-07 and release-08): the block at the requirements' planned
-size, and the one to integrate. Release 1.2 stays buildable beside it.
+gilia_ras8 gives the same for the eight-slot build, released as 2.1: the
+block at the requirements' planned size, and the one to integrate. Release
+1.3 of the six-slot ``gilia_ras`` stays buildable beside it.
 
-These notes go with release 1.2, the build of commit 2b083c8 from a clean
-checkout in run route-11, whose layouts are byte for byte those of run
-route-10 (commit 222bcb0). In both runs ``make signoff
-SIGNOFF_ARGS=--record`` rebuilt release 1.1's layout byte for byte and
-ended with ``SIGNOFF PASS gilia_ras: 29 passed`` and ``SIGNOFF PASS
-gilia_ras_eco1: 30 passed``, and all nine of the project's own checks
-passed on both layouts. On each build, ``signoff run
-signoff/gilia_ras_eco1.toml --release`` ended with ``SIGNOFF PASS
-gilia_ras_eco1: 31 passed`` (runs release-04 and release-05), and the
-hand-off views built on each passed their checks. The figures in these
-notes are route-10's, eco1-11's and release-04's, which route-11 and
-release-05 repeated exactly. The ECO
-met its own goals, with 857 rerouted nets against at most 900. The
-hand-off views were built from the ECO's final layout and passed
-``make check-handoff`` and ``make check-views`` (run release-04). The
-ECO's layout is that of run eco1-11; the earlier one of run route-09
-(commit 360d616) missed the goal on rerouted nets and is superseded.
+These notes go with releases 1.3 and 2.1. Both carry the repair of the
+register crossings (Changes in releases 1.3 and 2.1) and are laid out
+again from their patched sources: release 1.3 by the release's own flow
+(run route-13), in place of release 1.2's ECO on release 1.1's routed
+database, and release 2.1 by the derivative's flow (run ras8-11). The
+outlines, pins, supply grids, strap plans and taps come from the same
+scripts and settings as before and are unchanged. The sign-off of each
+layout is run release-09, with its own checks and test-mode variants.
+A figure below names the run that made it. Where it names a run of
+release 1.2's ECO layout (route-10, eco1-11, release-04) or of release
+2.0 (release-07, release-08, ras8-06), it is that release's and has not
+been measured again on the new layouts.
 
-Release 1.2 changes only how MBIST runs. It is made as an ECO on the
-routed database of release 1.1 (commit 4eccf49, runs route-08 and
-release-02), whose final DEF is release 1.0's byte for byte, from run
-route-07 (commit 58c35a1). The ECO stage (``make eco1``, commit 222bcb0)
-edits the new logic into that database and builds in
-``build/gilia_ras_eco1``, while ``make`` alone still builds release 1.1's
-layout, which the ECO starts from.
+Changes in releases 1.3 and 2.1
+-------------------------------
 
-The ECO keeps the outline, the pins, the supply grid, the taps, the cells
-and wires of the clock tree and the scan chains, so the figures of the
-outline, pins, grid and chains are still those of route-07 (the taps
-those of run taps-01). Every figure that the new cells and wiring can
-move, from timing, clock delays through the new coupling, power, drop
-and wire length, is measured again on the ECO's final layout, and the
-hand-off views are built from it.
+The three handshakes between the core and the APB side now keep their
+state through a reset of one domain, so a reset of either side no longer
+loses settings or events or returns a stale register answer. For the
+chip this means:
 
-Changes in release 1.2
-----------------------
-
-MBIST now tests the 16 SRAMs in two groups of eight, one group after the
-other, and the unit clock gates of the slots and banks open in MBIST only
-while their own group is cleared or tested (see MBIST). In release 1.1 all
-16 memories were accessed in every cycle and every slot took the clock,
-and MBIST's static drop of 1.82% missed the 1.6% share (run modes-01).
-
-The ECO's plan found 119 endpoints whose logic changed: the enables of all 16
-SRAMs, the read-issue flops of their wrappers, the enable and test enable
-of the six slot and eight bank unit clock gates, and registers of the MBIST
-controller. Their cones are taken from the synthesis of the patched RTL,
-218 cells that replace 215 cells of release 1.1. With the buffers and
-sizing of the new nets, 375 cells were added in all. No cell of release
-1.1 was moved or resized, and no flop or clock gate was added or removed.
-The router routed the 603 new and changed nets with every other net held
-as it was, except 356 nets near the new pins, which it could move and of
-which it moved 41; it left no violation. The sign-off counts 857 rerouted
-nets against the ECO's goal of at most 900, because it also counts the
-nets of the removed cells and of the cells whose pins changed. The ECO
-stage's own timing check then read +0.048 ns of setup slack at the slow
-corner and +0.055 ns of hold slack at the fast corner, so no timing repair
-was run (run eco1-11).
-
-What this means for the chip:
-
-* An MBIST test takes 5,146 ``clk`` cycles from the ``bist_start`` rise to
-  ``bist_done`` in the bench, about 32.2 us at 160 MHz, in place of 2,578,
-  within the interface's 2 x 10 x 256 + 40 = 5,160 (see MBIST).
-* The ports, the pins, the outline, the supply grid and its taps, the clock
-  tree and the scan chains are unchanged, and so are the registers and the
-  start rule of MBIST.
-* The power table under Power gives every mode again, measured on the
-  ECO's layout, and so does the drop table.
-* Every hand-off view is built from the ECO's final layout.
+* ``rst_n`` and ``presetn`` must be low together at power-up and after
+  scan test, and neither may be asserted while the other one's release
+  passes its synchronizer, up to 3 cycles of that domain's clock after its
+  pin rises (Gilia-RAS design, section Clock and reset logic). While both
+  are low, the handshakes lose what they hold.
+* A core reset keeps the core's ``SLOT_ENABLE`` and ``BUDGET``, and a
+  ``CONTROL`` request made during it runs or is refused once it ends.
+* ``pclk`` may stop between APB accesses, and the core keeps its settings.
+* A core register read holds ``pready`` low for at most 5 ``pclk`` plus
+  4 ``clk`` cycles, 6 ``pclk`` cycles at the nominal clocks.
+* Release 1.3 is a new layout, not an ECO of release 1.2, so every view,
+  the scan chains among them, must be taken from it anew. The ports, the
+  outline and the pins are unchanged.
+* Release 2.1 holds each bank pair's logic to the pair's height (run
+  ras8-09), and its views are likewise new.
 
 Pins and edges
 --------------
@@ -132,12 +98,11 @@ both at 25 MHz. The block generates and divides no clock, and it forwards
 none.
 
 The block's clock tree starts at its ``clk`` pin. Insertion delay is
-limited to 3.0 ns and skew to 0.6 ns. The ECO kept release 1.1's tree, with
-every buffer and gate in its place, and its delays are timed again on the
-ECO's extraction (run eco1-11, the layout that route-10 rebuilt). There
-the ``clk`` tree reaches 2.968 ns at the slow corner and 1.227 ns at the
-fast one, with 0.536 and 0.183 ns of skew over flops and SRAM clock pins,
-and 0.350 and 0.134 ns among the flops alone. The ``pclk`` tree reaches 1.157 and 0.504 ns.
+limited to 3.0 ns and skew to 0.6 ns. On release 1.3's layout (run
+route-13, checked in run release-09) the ``clk`` tree reaches 2.842 ns at
+the slow corner and 1.234 ns at the fast one, with 0.460 and 0.208 ns of
+skew over flops and SRAM clock pins, and 0.261 and 0.136 ns among the
+flops alone. The ``pclk`` tree reaches 0.944 and 0.415 ns.
 
 Resets
 ------
@@ -201,10 +166,8 @@ the ``sg13g2_buf_2`` that the constraints name. Each corner was timed in
 its own session with that corner's libraries and SPEF (slow 1.08 V and 125
 C with the slow extraction, typical 1.2 V and 25 C with the nominal one,
 fast 1.32 V and -40 C with the fast one). The figures are those that ``make
-handoff-views`` wrote into ``logs/arrivals_CORNER.log`` on the ECO's final
-layout, in run release-04.
-The ECO added no register and kept the clock tree, so each group holds the
-same registers as in release 1.1.
+handoff-views`` wrote into ``logs/arrivals_CORNER.log`` on release 1.3's
+final layout (run release-09).
 
 .. list-table::
    :header-rows: 1
@@ -212,23 +175,23 @@ same registers as in release 1.1.
    * - corner
      - ``clk``, 47 ``rec_`` registers, mean (range)
      - ``clk``, 54 ``res_`` registers, mean (range)
-     - ``pclk``, 69 APB registers, mean (range)
+     - ``pclk``, 66 APB registers, mean (range)
      - mean over all registers, ``clk`` / ``pclk``
    * - slow
-     - 2.647 (1.644 to 2.756)
-     - 2.623 (1.863 to 2.673)
-     - 1.059 (0.296 to 1.102)
-     - 2.636 / 1.080
+     - 2.588 (1.415 to 2.648)
+     - 2.650 (1.884 to 2.682)
+     - 0.885 (0.302 to 0.899)
+     - 2.600 / 0.890
    * - typ
-     - 1.676 (1.043 to 1.729)
-     - 1.669 (1.195 to 1.701)
-     - 0.677 (0.190 to 0.710)
-     - 1.682 / 0.687
+     - 1.662 (0.920 to 1.704)
+     - 1.682 (1.206 to 1.705)
+     - 0.568 (0.194 to 0.579)
+     - 1.661 / 0.570
    * - fast
-     - 1.110 (0.698 to 1.135)
-     - 1.115 (0.810 to 1.134)
-     - 0.458 (0.130 to 0.480)
-     - 1.130 / 0.465
+     - 1.126 (0.636 to 1.157)
+     - 1.126 (0.820 to 1.143)
+     - 0.386 (0.133 to 0.396)
+     - 1.121 / 0.387
 
 All times are in ns. The early end of each range is a clock gate, not a
 flop. ``rec_valid`` enables the gate of ingest's record bits, ``res_ready``
@@ -243,10 +206,9 @@ The Liberty models count from the bare pin instead, because the chip puts
 its own driver in front of it (see Hand-off views). Their clock-tree arcs
 are earlier than the table by the delay of the ``sg13g2_buf_2``. Taken as
 the difference between the table's means and the model sessions' means, it
-is 0.089, 0.055 and 0.033 ns on ``clk`` and 0.083, 0.052 and 0.032 ns on
-``pclk`` at the slow, typical and fast corners (run release-04). Release
-1.0 gave the model sessions' arrivals here, which were early by just that
-much. If the chip's driver of ``clk`` or ``pclk`` is faster or slower than
+is 0.089, 0.054 and 0.032 ns on ``clk`` and 0.086, 0.054 and 0.033 ns on
+``pclk`` at the slow, typical and fast corners (run release-09). If the
+chip's driver of ``clk`` or ``pclk`` is faster or slower than
 an ``sg13g2_buf_2`` into our pin, the arrivals move by the difference.
 
 ``bist_start``, ``rst_n`` and ``presetn`` are asynchronous in functional
@@ -309,13 +271,18 @@ The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
 full-load power, since static drop scales with current. On the ECO's layout
 the sign-off gives 1.31% (15.7 mV) on VDD and 1.29% (15.5 mV) on VSS at
-its full-load power of 112.23 mW (typical corner, run route-10). The
+its full-load power of 112.23 mW (typical corner, run route-10), and on
+release 1.3's layout 1.37% (16.5 mV) and 1.35% (16.2 mV) at 112.53 mW (run
+release-09). The
 worst point of each rail is given in the drop table below. The drop in the
 chip's own grid down to the taps adds to the block's, so the chip must
 budget its share separately.
 
-The table gives the block's power in each mode, every row measured again
-on the ECO's layout. Each row is a bench run on the ECO's final netlist,
+The tables of this section are release 1.2's, measured on its ECO
+layout. Release 1.3's figures for full load, quarter load, idle, MBIST
+and scan shift, with their drops, are in the release notes (Targets of
+release 1.3, run release-09). The table gives the block's power in each
+mode, every row measured on the ECO's layout. Each row is a bench run on the ECO's final netlist,
 measured over a window that the run prints, at the typical corner (1.2 V,
 25 C), from a simulation without cell delays, so glitch power is left out
 of all of them. Two checks measure them. The sign-off's power check reads
@@ -947,16 +914,15 @@ passed, 0 failed``). In views-arc only that arc of the 712 failed.
 Derivative gilia_ras8
 ---------------------
 
-Release 2.0 is the build of commit 8fd3eaa from a clean checkout in run
-release-07, whose ``gilia_ras8`` layout is run ras8-06's byte for byte, so
-the figures of ras8-06 below stand for it; the release bars and the
-hand-off views are those of run release-08.
+Release 2.1's layout is run ras8-12's (final DEF sha256 f0cdd621...),
+signed off in run release-09; the figures below that name those runs are
+its own.
 
 ``gilia_ras8`` is the same function at eight solver slots, with 18 SRAMs
 and an 8 x 8 crossbar, built by ``make ras8`` from a patched copy of the
 sources (Gilia-RAS design, section Derivative gilia_ras8). Its ports,
 registers, port budgets, resets, scan ports and MBIST control are those
-of release 1.2 above, with eight bits of ``SLOT_ENABLE`` and MBIST over
+of release 1.3 above, with eight bits of ``SLOT_ENABLE`` and MBIST over
 two groups of nine memories. Its cell is named ``gilia_ras8``, in the GDS,
 the LEF, the Liberty models and the flat netlist, so that a chip library
 can hold it beside ``gilia_ras``. Its views come from ``make ras8-handoff``
@@ -989,7 +955,7 @@ north  Metal2     ``scan_in[15:0]``, ``scan_out[15:0]``       x = 624.96 to 724.
 Power and taps
 ~~~~~~~~~~~~~~
 
-The grid is release 1.2's, with TopMetal1 straps at the same 75.6 um
+The grid is release 1.3's, with TopMetal1 straps at the same 75.6 um
 pitch, but its Metal5 spreading straps run every 52.92 um (14 rows) from
 an offset of 38.69 um. The chip's TopMetal2 straps follow the plan of
 Power at this die's quarter heights: VDD centred at 538.10, 1,074.86 and
@@ -1012,28 +978,29 @@ NE     2,783.08, 1,611.62          2,745.28, 1,631.62
 
 The block takes 1.6% of each rail as its static drop at the full-load
 power, measured from these taps, as in Power. The sign-off gives these
-figures on the final layout of run ras8-06, at the typical corner.
+figures on the final layout of run ras8-12, at the typical corner (run
+release-09).
 
 ==============  ==============  ===================  ==========================
 mode            power (mW)      drop, VDD / VSS      source
 ==============  ==============  ===================  ==========================
-full load       145.59          1.47% / 1.49%        sign-off, ``gilia_ras8``
-MBIST           115.0           1.07% / 1.06%        ``make power-mbist-ras8``
-scan shift      108.86          1.08% / 1.10%        ``make power-shift-ras8``
+full load       142.92          1.47% / 1.48%        sign-off, ``gilia_ras8``
+MBIST           114.69          1.10% / 1.09%        ``make power-mbist-ras8``
+scan shift      109.43          1.08% / 1.09%        ``make power-shift-ras8``
 ==============  ==============  ===================  ==========================
 
-The project's power check puts the standard cells at 103.78 mW at full
-load, 31.76 mW at quarter load (two slots searching) and 2.56 mW at idle
-(``make check-power``; 30.61% and 2.47% of full load).
+The project's power check puts the standard cells at 104.89 mW at full
+load, 31.90 mW at quarter load (two slots searching) and 2.08 mW at idle
+(``make check-power``; 30.41% and 1.98% of full load).
 
 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` enters between the stacks of slots 0 and 1 and runs straight down
 to a root at the core centre, and the tree builder grows the tree from
-there. Insertion and skew at the slow corner are 2.806 ns and 0.462 ns (0.291 ns among the flops), and
-at the fast corner 1.213 ns and 0.201 ns (0.130 ns) (``make check-clock-tree``, run
-ras8-06). The port budgets count from the register clock, as in Port
+there. Insertion and skew at the slow corner are 2.854 ns and 0.491 ns
+(0.308 ns among the flops), and at the fast corner 1.230 ns and 0.203 ns
+(0.118 ns) (``make check-clock-tree``, run release-09). The port budgets count from the register clock, as in Port
 timing, and the table gives the arrivals that ``make ras8-handoff`` wrote
 into ``logs/arrivals_CORNER.log`` on the final layout of run ras8-06, in
 ns. The APB group holds 73 registers here, against 69 in release 1.2.

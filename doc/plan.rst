@@ -1539,6 +1539,21 @@ beside the result buffer (973.5 to 1014.7), and the 121 APB, scan, MBIST
 and test pins on the north edge over the control region, 6.65 um apart.
 The clock and the core reset are discussed under Clock tree below.
 
+The derivative's floorplan (``flow/ras8_floorplan.tcl``) also holds each
+facing pair of banks to its own height. An inclusive region for each pair
+runs from the banks' west edge to the slot columns (x 40 to 1171.5) over
+the pair's 327.6 um, so the pair's own cells must stay in it while the
+crossbar's may use the strip as well. Each bank's arbiter takes requests
+from every slot, and without the regions global placement drew 40 to 55%
+of each bank's cells out of its pair's height toward the middle of the
+slot array, up to 1 mm away. The bank's gated clock then had to reach
+them, which set the latest flops of the tree, and banks 2 and 3 crowded
+the east end of the channel of banks 0 and 1 (finding G4). With the
+regions the routed tree came to 2.854 ns and 0.308 ns of flop skew at the
+slow corner and the tightest gcells to 111%, against 2.948 ns, 0.444 ns
+and 140% on the same RTL without them (runs ras8-10 and ras8-12). Like the
+slot regions, they are removed before the clock tree is built.
+
 Crossbar tracks
 ~~~~~~~~~~~~~~~
 

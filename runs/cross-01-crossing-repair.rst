@@ -99,24 +99,40 @@ Each was run with the repaired bench on the RTL before the repair
 (release 1.2's and release 2.0's) and after it. The reset run prints its
 first 20 failures, so each of the first three cases was also run alone.
 
-==========================================  ===================================================  ========================  ========
-case                                        before the repair (6 and 8 slots)                    failures                  after
-==========================================  ===================================================  ========================  ========
-128 core resets 0.03 to 130 ns after a      "step 0, core reset 0.03 ns after a drop for         26 alone; 47 and 45 in    pass
-core event, 0.31 to 25 ns long, with a      0.31 ns: die with fail records preempted 0 times     the whole reset run
-protocol error, a drop and a searched die   under BUDGET 0, expected 3"; "step 13 ... IRQ_STATUS
-after each                                  reads 00000004 ..., expected 00000006"
-a ``DIES_OUT`` read after an APB reset in   "pclk period 2.5 ns, APB reset 7.53 ns into an       14                        pass
-an ``OVERFLOWS`` read, ``pclk`` 2.5, 3.2    OVERFLOWS read: DIES_OUT read right after the reset
-and 5.5 ns                                  gives 00000010, pslverr 0, abandoned 0, expected
-                                            00000003 without pslverr"
-four dies two cycles after a 2-cycle core   "4 dies after core reset 1 with slot 0 alone and     8                         pass
-reset, slot 0 alone, ``BUDGET`` 0 and 255   BUDGET 0: die 112 retired 333 cycles after die 113,
-                                            expected at least 378 for one search"
-``CONTROL`` writes from 40 ns before to     "CONTROL write starting 14 ns after the core reset   8 of 10 cases (mbist run)  pass
-120 ns after the end of a core reset        ends: no bist_done within 5360 cycles and no
-                                            refusal, STATUS reads 00000010"
-==========================================  ===================================================  ========================  ========
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before the repair (6 and 8 slots)
+     - failures
+     - after
+   * - 128 core resets 0.03 to 130 ns after a core event, 0.31 to 25 ns
+       long, with a protocol error, a drop and a searched die after each
+     - "step 0, core reset 0.03 ns after a drop for 0.31 ns: die with fail
+       records preempted 0 times under BUDGET 0, expected 3"; "step 13 ...
+       IRQ_STATUS reads 00000004 ..., expected 00000006"
+     - 26 alone; 47 and 45 in the whole reset run
+     - pass
+   * - a ``DIES_OUT`` read after an APB reset in an ``OVERFLOWS`` read,
+       ``pclk`` 2.5, 3.2 and 5.5 ns
+     - "pclk period 2.5 ns, APB reset 7.53 ns into an OVERFLOWS read:
+       DIES_OUT read right after the reset gives 00000010, pslverr 0,
+       abandoned 0, expected 00000003 without pslverr"
+     - 14
+     - pass
+   * - four dies two cycles after a 2-cycle core reset, slot 0 alone,
+       ``BUDGET`` 0 and 255
+     - "4 dies after core reset 1 with slot 0 alone and BUDGET 0: die 112
+       retired 333 cycles after die 113, expected at least 378 for one
+       search"
+     - 8
+     - pass
+   * - ``CONTROL`` writes from 40 ns before to 120 ns after the end of a
+       core reset
+     - "CONTROL write starting 14 ns after the core reset ends: no bist_done
+       within 5360 cycles and no refusal, STATUS reads 00000010"
+     - 8 of 10 cases (mbist run)
+     - pass
 
 The read case fails only with ``pclk`` at 5.0 ns or less on the old RTL,
 and 2.5 and 3.2 ns are faster than the 20 ns at which the APB logic is
@@ -156,6 +172,8 @@ What stays open
   settings. The interface says so; the bench does not test it.
 * The SRAM checks' change was probed once with a read forced during a
   core reset, which neither the old nor the new bench reported, because no
-  memory clock edge came in the reset. The check itself was not seen to
-  fail on a fault since.
+  memory clock edge came in the reset. ``make check-sram-faults`` on the
+  release's patched sources then reported all 19 seeded faults (run
+  release-09), but none of them is an access during a core reset, so that
+  part of the check has not been seen to fail.
 * X5 rests on the argument above and was not simulated.

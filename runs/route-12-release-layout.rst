@@ -1,5 +1,5 @@
 route-12 and route-13: release 1.3 laid out by the release's own flow
-====================================================================
+=====================================================================
 
 Release 1.2 was an ECO on release 1.1's routed database. The crossing
 repair (run cross-01) moves about a hundred registers to another reset
