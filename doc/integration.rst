@@ -814,13 +814,10 @@ unreadable file. These are its checks.
   flop's ``SCE`` by ``scan_en``. Every scan flop of the netlist lies in
   exactly one chain.
 
-On the ECO's build, ``make handoff check-handoff`` built all 15 views,
-and the check closed with ``16 passed, 0 failed`` (run release-04). The
-views were built in a working build whose final DEF equals route-10's
-(sha256 43a61162...).
-The handed-off GDS is the file that release 1.2's sign-off reads, since
-both take the ECO's final stage. Release 1.1's check (route-08's build)
-closed with ``16 passed, 0 failed``.
+On release 1.3's build, ``make handoff check-handoff`` built all 15
+views, and the check closed with ``16 passed, 0 failed`` (run release-09,
+final DEF sha256 f3b1b499..., route-13's). The handed-off GDS is the file
+that the sign-off reads.
 
 ``make check-views`` compares the Liberty models with flat timing of the
 layout that they stand for. For each model it times the final DEF with the
@@ -851,9 +848,10 @@ inputs as asynchronous (see Port timing and Exceptions that the models
 drop), the bound inside the block is the sign-off's and not the chip's.
 Pulse width and minimum period arcs are not compared.
 
-On the ECO's views, ``make check-views`` closed with ``views: 3564
-passed, 0 failed`` (run release-04), and the largest difference of an arc
-that agreed was 8 ps. Its pessimistic arcs were the single-cycle setup of
+On release 1.3's views, ``make check-views`` closed with ``views: 3572
+passed, 0 failed`` (run release-09). On release 1.2's, it closed with
+``views: 3564 passed, 0 failed`` (run release-04), and the largest
+difference of an arc that agreed was 8 ps. Its pessimistic arcs were the single-cycle setup of
 ``scan_en`` against ``clk`` in the functional models (31.249 to 31.250 ns
 more than the flat multicycle path), the hold of ``scan_en`` against
 ``pclk``, which flat timing waives, and the falling hold of ``res_ready``
@@ -1002,8 +1000,9 @@ there. Insertion and skew at the slow corner are 2.854 ns and 0.491 ns
 (0.308 ns among the flops), and at the fast corner 1.230 ns and 0.203 ns
 (0.118 ns) (``make check-clock-tree``, run release-09). The port budgets count from the register clock, as in Port
 timing, and the table gives the arrivals that ``make ras8-handoff`` wrote
-into ``logs/arrivals_CORNER.log`` on the final layout of run ras8-06, in
-ns. The APB group holds 73 registers here, against 69 in release 1.2.
+into ``logs/arrivals_CORNER.log`` on the final layout of run ras8-12, in
+ns (run release-09). The APB group holds 68 registers here, against 66 in
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1011,27 +1010,27 @@ ns. The APB group holds 73 registers here, against 69 in release 1.2.
    * - corner
      - ``clk``, 47 ``rec_`` registers, mean (range)
      - ``clk``, 54 ``res_`` registers, mean (range)
-     - ``pclk``, 73 APB registers, mean (range)
+     - ``pclk``, 68 APB registers, mean (range)
      - mean over all registers, ``clk`` / ``pclk``
    * - slow
-     - 2.607 (1.461 to 2.645)
-     - 2.552 (2.009 to 2.595)
-     - 0.969 (0.309 to 1.021)
-     - 2.505 / 0.994
+     - 2.573 (1.177 to 2.659)
+     - 2.532 (2.000 to 2.552)
+     - 0.889 (0.305 to 0.901)
+     - 2.545 / 0.894
    * - typ
-     - 1.636 (0.910 to 1.659)
-     - 1.651 (1.308 to 1.680)
-     - 0.624 (0.200 to 0.660)
-     - 1.601 / 0.636
+     - 1.640 (0.757 to 1.698)
+     - 1.626 (1.290 to 1.642)
+     - 0.571 (0.195 to 0.580)
+     - 1.631 / 0.571
    * - fast
-     - 1.080 (0.599 to 1.096)
-     - 1.131 (0.904 to 1.151)
-     - 0.421 (0.138 to 0.444)
-     - 1.082 / 0.431
+     - 1.112 (0.521 to 1.150)
+     - 1.107 (0.884 to 1.118)
+     - 0.389 (0.133 to 0.395)
+     - 1.106 / 0.388
 
 The Liberty models count from the bare pin. Their sessions' mean ``clk``
-arrival is 2.415 ns at the slow corner and 1.048 ns at the fast one, and
-``pclk``'s 0.910 and 0.399 ns, earlier than the table by the delay of
+arrival is 2.455 ns at the slow corner and 1.073 ns at the fast one, and
+``pclk``'s 0.808 and 0.356 ns, earlier than the table by the delay of
 the ``sg13g2_buf_2`` that the constraints put in front of each clock pin.
 
 What the chip provides for gilia_ras8
