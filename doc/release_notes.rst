@@ -8,11 +8,178 @@ checkout, signed off by the project's sign-off command, and the releases
 are given here newest first. Every figure names the run that made it, and
 each run has its record in Runs.
 
+Releases 2.1 and 1.3
+--------------------
+
+Releases 2.1 (``gilia_ras8``) and 1.3 (``gilia_ras``) repair the register
+crossings between the core and the APB side around a reset of one
+domain, and are otherwise releases 2.0's and 1.2's function. They are
+signed off at their levels in run release-09, on builds whose layout
+inputs are those of commit 76dfb0d, and are not yet tagged: the release
+bars (``signoff run ... --release``) were not run, and the layouts were
+not built in one ``make signoff`` from a clean checkout. Release 2.0 was never
+tagged, and release 1.2 stays the last tagged release of ``gilia_ras``.
+
+In releases 1.2 and 2.0, a reset of one domain reset its side of each
+handshake and the other side not, so a stale acknowledge could complete
+the next word: core events and the settings were lost after a short core
+reset, and with ``pclk`` faster than ``clk`` a core register read after an
+APB reset could return the answer of an earlier read. The core's copy of
+``SLOT_ENABLE`` and ``BUDGET`` returned to the reset values on a core
+reset, so dies started on them until the APB side had sent its settings
+again, a ``CONTROL`` request near a core reset could be dropped without an
+error, and the held words were cleared by one domain's reset while the
+other side could load them (run cross-01). For the chip, the changes are
+these:
+
+* The handshakes keep their state through a reset of one domain.
+  ``rst_n`` and ``presetn`` must be low together at power-up and after
+  scan test, and neither may be asserted while the other one's release
+  passes its synchronizer (Gilia-RAS design, section Clock and reset
+  logic).
+* A core reset keeps the core's settings, settings written during it are
+  in force when it ends, and a ``CONTROL`` request made during it runs or
+  is refused afterwards.
+* A core register read waits at most 5 ``pclk`` plus 4 ``clk`` cycles,
+  6 ``pclk`` cycles at the nominal clocks, one more than before, because
+  the answer's flag is checked a cycle before it is used.
+* ``pclk`` may stop between APB accesses.
+* Both levels are laid out again. Release 1.3 is no longer an ECO on
+  release 1.1's database but the release's own flow on the patched
+  sources (run route-13), and release 2.1 holds each bank pair's logic to
+  the pair's height (run ras8-09), which took its clock tree back within
+  the limits. The ECO stage of release 1.2 runs at commit 63cd48e.
+  Outlines, pins, grids, strap plans and taps are unchanged, and every
+  view is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 1.3
+   * - sign-off (release-09)
+     - SIGNOFF PASS gilia_ras8: 29 passed
+     - SIGNOFF PASS gilia_ras: 29 passed
+   * - setup and hold, worst
+     - +0.140 ns (func, slow), +0.088 ns (fast)
+     - +0.064 ns (func, slow), +0.069 ns (fast)
+   * - clock tree, slow corner
+     - insertion 2.854 ns, skew 0.491 ns, flop skew 0.308 ns
+     - insertion 2.842 ns, skew 0.460 ns, flop skew 0.261 ns
+   * - full-load power and drop
+     - 142.92 mW, 1.47% VDD / 1.48% VSS
+     - 112.53 mW, 1.37% VDD / 1.35% VSS
+   * - MBIST and scan shift, power and drop
+     - MBIST 114.69 mW, 1.10% / 1.09%; shift 109.43 mW, 1.08% / 1.09%
+     - MBIST 97.38 mW, 0.98% / 0.99%; shift 89.79 mW, 1.08% / 1.06%
+   * - die interval at full load
+     - 33.0 cycles at 8 slots
+     - 36.67 cycles at 6 slots (27.50 at 8)
+   * - mutants
+     - 28 of 30, 20 of 20 in control (survivors 10 and 25)
+     - 29 of 30, 16 of 20 in control (survivors 25; 90, 99, 102, 107)
+   * - hand-off views
+     - 16 and 3,572 checks passed
+     - 16 and 3,572 checks passed
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from release 1.3's final layout (run route-13, final DEF
+sha256 f3b1b499...): the sign-off of ``gilia_ras``, the own checks and the
+MBIST and scan shift variants of run release-09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - setup, both modes, every corner
+     - no negative slack
+     - +0.064 ns func slow, +1.802 ns typical, +2.330 ns fast; shift +3.213 ns slow
+     - sign-off slack
+   * - hold, both modes, every corner
+     - no negative slack
+     - +0.069 ns fast, +0.139 ns typical, +0.213 ns slow (both modes)
+     - sign-off slack
+   * - idle standard-cell power
+     - at most 15% of full load
+     - 2.02% (1.686 of 83.449 mW)
+     - check-power
+   * - quarter-load power
+     - at most 40% of full load
+     - 37.18% (31.028 of 83.449 mW)
+     - check-power
+   * - flops behind clock gates
+     - at least 90%
+     - 99.64% (22,859 of 22,941)
+     - check-gating
+   * - no SRAM enabled without an access
+     - asserted in the testbench
+     - every enabled SRAM cycle is checked against its access; the 12 runs pass on the patched RTL and on both netlists
+     - sign-off bench and gatesim
+   * - clock insertion delay
+     - at most 3.0 ns
+     - 2.842 ns slow, 1.234 ns fast
+     - check-clock-tree
+   * - clock skew, flops and SRAM pins
+     - at most 0.6 ns
+     - 0.460 ns slow, 0.208 ns fast
+     - check-clock-tree
+   * - clock skew among flops
+     - at most 0.35 ns (the plan's share)
+     - 0.261 ns slow, 0.136 ns fast
+     - check-clock-tree
+   * - hold buffers
+     - under 2% of cell area
+     - 0.615% (1,358 buffers)
+     - check-hold-buffers
+   * - static IR drop, full load
+     - 1.6% (2% at 1.25 x)
+     - 1.37% VDD, 1.35% VSS at 112.53 mW
+     - sign-off ir
+   * - static IR drop, MBIST and scan shift
+     - 1.6%
+     - MBIST 0.98% VDD, 0.99% VSS at 97.38 mW; shift 1.08% VDD, 1.06% VSS at 89.79 mW
+     - sign-off ir, variants gilia_ras-mbist and -shift
+   * - throughput, all slots busy
+     - a die every 80 cycles at 8 slots
+     - 27.50 (36.67 at 6 slots)
+     - sign-off bench
+   * - routing
+     - no router violation
+     - 0 violations; global route 1,211 edges over before detailed routing
+     - sign-off routing, check-route
+   * - DRC and LVS
+     - clean
+     - clean (main rules; the extra rules left out, density not checked)
+     - sign-off drc, lvs
+   * - coverage
+     - 90% of lines and branches
+     - 99.61% lines, 99.09% branches
+     - sign-off coverage
+   * - mutants
+     - 85% of all, 70% in control
+     - 29 of 30, 16 of 20; survivors 25 (all) and 90, 99, 102, 107 (control)
+     - sign-off mutants
+   * - equivalence to the patched RTL
+     - proved
+     - final netlist against the patched synthesis and against the patched RTL
+     - sign-off equiv, rtl
+   * - MBIST and scan on the final netlist
+     - pass
+     - the 12 runs pass on both netlists, MBIST among them; all 16 chains shift
+     - sign-off gatesim, check-scan
+
 Release 2.0
 -----------
 
-Release 2.0 is not yet tagged: the release bars of run release-08 had
-passed 27 checks and not ended when this was written. It is ``gilia_ras8``, the block at the requirements' planned
+Release 2.0 was not tagged: the release bars of run release-08 had passed
+27 checks and not ended, and releases 2.1 and 1.3 replaced it before they
+were run again. It is ``gilia_ras8``, the block at the requirements' planned
 size: eight solver slots, 18 SRAMs and an 8 x 8 crossbar. It is the build
 of commit 8fd3eaa in run release-07, from a clean checkout, with the
 release bars and the hand-off views of run release-08. Its function is
