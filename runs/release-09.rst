@@ -84,7 +84,9 @@ All nine own checks passed, and the test-mode variants passed
 their power and ir checks: MBIST 114.69 mW with 1.10% / 1.09% of drop on
 VDD / VSS, and scan shift 109.43 mW with 1.08% / 1.09%.
 The mutant check's survivors are 10 and 25, as in release 2.0 (run
-ras8-bench-02).
+ras8-bench-02). The hand-off views, ``make ras8-handoff`` on this layout,
+passed ``make check-handoff-ras8`` (16 passed) and ``make
+check-views-ras8`` (3,572 passed).
 
 ================================  ====================  =====================
 figure                            release 2.0           release 2.1
