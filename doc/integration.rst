@@ -289,11 +289,12 @@ of all of them. Two checks measure them. The sign-off's power check reads
 its own typical extraction of the final DEF, and its ir check solves the
 static drop of each rail at that power from the ten taps. The project's
 power check (``make check-power``, run on the ECO's layout by ``make
-eco1-checks``) reads the nominal extraction of the same DEF, which equals
-the sign-off's, and estimates the SRAMs. MBIST and scan shift are measured
-by the sign-off's own checks, each as a variant of the ECO's sign-off
-configuration with its run as the workload (``make power-mbist-eco1`` and
-``make power-shift-eco1``).
+eco1-checks`` at commit 63cd48e) reads the nominal extraction of the same
+DEF, which equals the sign-off's, and estimates the SRAMs. MBIST and scan
+shift are measured by the sign-off's own checks, each as a variant of the
+ECO's sign-off configuration with its run as the workload (``make
+power-mbist-eco1`` and ``make power-shift-eco1`` at that commit; ``make
+power-mbist`` and ``make power-shift`` for release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -598,12 +599,10 @@ What the chip provides
 Hand-off views
 --------------
 
-Since release 1.2 the views are built from the ECO's final stage.
-``make handoff`` brings the ECO's layout up to date with ``make eco1``,
-which first brings release 1.1's layout up to date with ``make final``.
-It then builds the views into ``build/gilia_ras_eco1/handoff`` with
-``make handoff-views``, which needs only the stamp of the ECO's final
-stage. ``make check-handoff`` checks that they agree. In the table and
+The views are built from the release's final stage. ``make handoff``
+brings the release's layout up to date with ``make final`` and then
+builds the views into ``build/gilia_ras/handoff`` with ``make
+handoff-views``, which needs only the stamp of the final stage. ``make check-handoff`` checks that they agree. In the table and
 below, the final stage and ``6_final.v`` are the ECO's.
 
 ==============================  ================================================  ========================================
@@ -1073,7 +1072,7 @@ Weaknesses
   table of every instance's power, and not from its code. The gap was not
   traced again on the ECO's layout. Glitch power is left out of both.
 * MBIST and scan shift are measured by the sign-off alone (``make
-  power-mbist-eco1`` and ``make power-shift-eco1``), whose flop figures
+  power-mbist`` and ``make power-shift``), whose flop figures
   count the same default tables on top, so their cell power is high by the
   same mechanism. Both are measured at the typical corner only, on one
   MBIST test and 1,024 shift cycles, and scan test's capture cycles were
