@@ -14,10 +14,10 @@ Releases 2.1 and 1.3
 Releases 2.1 (``gilia_ras8``) and 1.3 (``gilia_ras``) repair the register
 crossings between the core and the APB side around a reset of one
 domain, and are otherwise releases 2.0's and 1.2's function. They are
-signed off at their levels in run release-09, on builds whose layout
-inputs are those of commit 76dfb0d, and are not yet tagged: the release
-bars (``signoff run ... --release``) were not run, and the layouts were
-not built in one ``make signoff`` from a clean checkout. Release 2.0 was never
+signed off at their levels in run release-09, and in one ``make signoff``
+from a clean checkout of commit 76dfb0d in run release-10, which rebuilt
+both layouts byte for byte. They are not yet tagged, because the release
+bars (``signoff run ... --release``) were not run. Release 2.0 was never
 tagged, and release 1.2 stays the last tagged release of ``gilia_ras``.
 
 In releases 1.2 and 2.0, a reset of one domain reset its side of each

@@ -618,6 +618,16 @@ built the layouts again from 8fd3eaa.
      - 0
      - 2.57 / 3.30
      - release-09.rst
+   * - release-10
+     - 76dfb0d
+     - make signoff SIGNOFF_ARGS=--record THREADS=4 in a clean checkout: both layouts rebuilt byte for byte (route-13, ras8-12), SIGNOFF PASS gilia_ras (29) and gilia_ras8 (29), every own check at both levels, runs/signoff.csv renewed; release 1.3's test-mode variants passed, the derivative's had not ended when recorded (they passed on the same layout in release-09)
+     - +0.064 / +0.140
+     - 0
+     - +0.069 / +0.088
+     - 1,211 / 6,656
+     - 0
+     - 2.57 / 3.30
+     - release-10.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

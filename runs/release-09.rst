@@ -19,8 +19,8 @@ checkout that had built its layout, with ``SIGNOFF_ARGS=--record``:
   final DEF is ras8-12's (sha256 f0cdd621...).
 
 So both layouts are those of commit 76dfb0d's sources and scripts, but
-neither was built in one ``make signoff`` from a clean checkout, which a
-tagged release needs.
+neither was built in one ``make signoff`` from a clean checkout here; run
+release-10 did that afterwards and rebuilt both byte for byte.
 
 Release 1.3, gilia_ras
 ----------------------
@@ -112,8 +112,8 @@ traced, and it stays well within the 80 cycles of the requirement.
 Not run
 -------
 
-* The release bars (``--release``) at either level, and one
-  ``make signoff`` from a clean checkout.
+* The release bars (``--release``) at either level. One ``make signoff``
+  from a clean checkout is run release-10.
 * The kit's extra DRC rules and density, left out at this size as in
   every release; the SRAMs are black boxes to DRC and LVS.
 * ``make check-selftest`` on these builds. ``make check-sram-faults`` ran
