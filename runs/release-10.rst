@@ -1,5 +1,5 @@
 release-10: the one-piece sign-off of commit 76dfb0d
-===================================================
+====================================================
 
 In a clean checkout of commit 76dfb0d on this machine, with an empty build
 folder (a link to the machine's cache)::
