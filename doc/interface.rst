@@ -297,9 +297,10 @@ A write of ``SLOT_ENABLE``, ``BUDGET`` or a 1 to ``CONTROL`` sends one word
 to the core. The word is sent on the second ``pclk`` edge after the write,
 or, while an earlier word is on its way, once the core has taken that one,
 which is at most 4 ``clk`` cycles plus 4 ``pclk`` cycles after it was
-sent. The core takes a word at most 3 ``clk`` cycles after it is sent, or
-after the core reset ends if it is in reset then, and
-a change of ``SLOT_ENABLE`` or ``BUDGET`` never alters a result.
+sent. The core takes a word at most 3 ``clk`` cycles after it is sent,
+while it is in reset too, except a ``CONTROL`` request that reaches it in
+reset, which it takes once the core reset has ended (see Resets). A change
+of ``SLOT_ENABLE`` or ``BUDGET`` never alters a result.
 ``IRQ_STATUS`` bits are set by core events and cleared by writing 1.
 ``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set.
@@ -375,15 +376,15 @@ the APB side to see, the read gets the register's value after the reset,
 or ends with ``pslverr`` if the reset fell after the core had answered it.
 The APB registers keep their values, and so does the core's copy of
 ``SLOT_ENABLE`` and ``BUDGET``. Writes of them while the core is in reset
-are in force when it leaves reset, so from the first die after the reset
-the core uses the settings that the APB registers hold. A ``CONTROL``
-request that waited through the reset starts its test at once, and
-``STATUS`` then reads 0x11 instead of 0x10. Settings written after such a
-request in the same reset wait behind it and are in force once the core
-has taken it, at most 4 ``clk`` cycles plus 4 ``pclk`` cycles after the
-reset ends. Dies then wait for the test, unless a record accepted in those
-cycles gets the request refused, in which case a die can start on the
-settings that the request carried.
+take effect as any write does (see APB registers), so a write whose word
+has reached the core by the end of the reset is in force from the first
+die after it. A ``CONTROL`` request that waited through the reset starts
+its test at once, and ``STATUS`` then reads 0x11 instead of 0x10. Settings
+written after such a request in the same reset wait behind it and are in
+force once the core has taken it, at most 4 ``clk`` cycles plus 4 ``pclk``
+cycles after the reset ends. Dies then wait for the test, unless a record
+accepted in those cycles gets the request refused, in which case a die can
+start on the settings that the request carried.
 
 ``presetn`` resets the APB domain alone. The APB registers return to their
 reset values, ``irq`` falls, and the core goes on with the reset values of

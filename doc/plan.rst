@@ -421,12 +421,12 @@ four ``IRQ_STATUS`` events from the core.
 
 The core's copy of ``SLOT_ENABLE`` and ``BUDGET`` is the command crossing's
 destination register. It starts from the reset values of the APB registers
-and a core reset leaves it as it is, so from the first die after a core
-reset the core uses the settings that the APB registers hold. The APB side
-sends a word after each write of ``SLOT_ENABLE``, ``BUDGET`` or a 1 to
-``CONTROL``, and it sends its reset values when an APB reset ends. The
-core never waits for ``pclk``, which
-may stop between APB accesses. A ``CONTROL`` request that the core has not
+and a core reset leaves it as it is, so after a core reset the core uses
+the last settings whose word has crossed (Gilia-RAS interface, section
+Resets). The APB side sends a word after each write of ``SLOT_ENABLE``,
+``BUDGET`` or a 1 to ``CONTROL``, and it sends its reset values when an
+APB reset ends. The core never waits for ``pclk``, which may stop between
+APB accesses. A ``CONTROL`` request that the core has not
 yet taken when ``rst_n`` falls, or that is written while the core is in
 reset, waits in the crossing or behind an earlier word there. The core runs
 or refuses it once it leaves reset, so such a write completes without
@@ -479,7 +479,7 @@ crossing and is presented when the reset ends. The command crossing makes
 one exception. A word without the ``CONTROL`` bit is acknowledged during
 the core's reset as soon as the core's copy holds it, since the copy is
 all that the core needs of it, so settings written during a core reset
-follow one another and are all in force when the reset ends.
+cross one after another as they do outside it.
 
 A core reset can fall on the edge that answers a read, and the answer
 loaded then may be torn while the acknowledge toggles. So the answer

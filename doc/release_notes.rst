@@ -37,8 +37,9 @@ these:
   scan test, and neither may be asserted while the other one's release
   passes its synchronizer (Gilia-RAS design, section Clock and reset
   logic).
-* A core reset keeps the core's settings, settings written during it are
-  in force when it ends, and a ``CONTROL`` request made during it runs or
+* A core reset keeps the core's settings, settings written during it
+  reach the core as they do outside it (Gilia-RAS interface, sections APB
+  registers and Resets), and a ``CONTROL`` request made during it runs or
   is refused afterwards.
 * A core register read waits at most 5 ``pclk`` plus 4 ``clk`` cycles,
   6 ``pclk`` cycles at the nominal clocks, one more than before, because

@@ -44,7 +44,7 @@ b2c7024).
   leaves alone. The restart event and the resend are gone (the event word
   is 4 bits). A word without the ``CONTROL`` bit is acknowledged as soon as
   the core's copy holds it, during a core reset too, so settings written
-  in a reset are all in force when it ends.
+  in a reset cross one after another as they do outside it.
 * A ``CONTROL`` request waits in the crossing through a core reset and
   then runs or is refused.
 * The core register answer takes ``link_rst_n``. Beside it, the flag
