@@ -5,6 +5,10 @@
 # compared with the layout flow's record when one is given.
 set -euo pipefail
 
+if [ ! -e "$1" ]; then
+  echo "ERROR: $1: No such file"
+  exit 1
+fi
 netlist=$(realpath "$1")
 mkdir -p "$2"
 work=$(realpath "$2")
