@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # The leaf buffer above the latest flop of clk at the slow corner in the
 # final layout (check-clock-tree names the flop). It follows the layout, so
 # it is looked up again whenever the tree is built anew.
-LATEST_LEAF = "clkbuf_leaf_5_u_fail_store_g_bank_7__u_bank__001_"
+LATEST_LEAF = "clkbuf_leaf_2_u_result_buffer__0035_"
 
 
 class SeedError(Exception):
@@ -301,9 +301,9 @@ class Seeds:
         return {"CLOCK_TREE_LAYOUT": target}
 
     def weak_leaf(self):
-        """the leaf buffer of the latest flop of clk in the final DEF made two sizes smaller (buf_4 to buf_1)"""
+        """the leaf buffer of the latest flop of clk in the final DEF made the shortest delay cell"""
         target = self.swap_masters("weak_leaf.def", lambda name, master: name == LATEST_LEAF
-                                   and master == "sg13g2_buf_4", "sg13g2_buf_1", 1)
+                                   and master == "sg13g2_buf_4", "sg13g2_dlygate4sd1_1", 1)
         return {"CLOCK_TREE_LAYOUT": target}
 
     # parasitics
