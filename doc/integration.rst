@@ -14,16 +14,15 @@ block at the requirements' planned size, and the one to integrate. Release
 
 These notes go with releases 1.3 and 2.1. Both carry the repair of the
 register crossings (Changes in releases 1.3 and 2.1) and are laid out
-again from their patched sources: release 1.3 by the release's own flow
-(run route-13), in place of release 1.2's ECO on release 1.1's routed
-database, and release 2.1 by the derivative's flow (run ras8-11). The
-outlines, pins, supply grids, strap plans and taps come from the same
-scripts and settings as before and are unchanged. The sign-off of each
-layout is run release-09, with its own checks and test-mode variants.
-A figure below names the run that made it. Where it names a run of
-release 1.2's ECO layout (route-10, eco1-11, release-04) or of release
-2.0 (release-07, release-08, ras8-06), it is that release's and has not
-been measured again on the new layouts.
+from their patched sources: release 1.3 by the release's own flow (run
+route-13) and release 2.1 by the derivative's flow (run ras8-12). Their
+outlines, pins, supply grids, strap plans and taps are those of releases
+1.2 and 2.0. The sign-off of each layout, with its own checks and
+test-mode variants, is run release-09, and run release-10 rebuilt both
+layouts byte for byte from a clean checkout and signed them off again.
+Release 1.3's hand-off views and their checks are run views-02. A figure
+below names the run that made it, and one measured on an earlier
+release's layout says so.
 
 Changes in releases 1.3 and 2.1
 -------------------------------
@@ -53,8 +52,8 @@ Pins and edges
 --------------
 
 The positions are pin centres in micrometres from the south-west corner of
-the die. The outline and the pins are fixed since RTL freeze, the ECO of
-release 1.2 kept them, and the handed-off LEF gives them exactly.
+the die. The outline and the pins are fixed since RTL freeze, and the
+handed-off LEF gives them exactly.
 
 =====  =========  ==========================================  ========================================
 edge   layer      ports                                       where
@@ -269,32 +268,26 @@ lies off a TopMetal1 wire or a TopMetal2 strap of its net.
 
 The block takes 1.6% of each rail as its static IR drop at the full-load
 power, measured from these taps. That is the limit of 2% at 1.25 times the
-full-load power, since static drop scales with current. On the ECO's layout
-the sign-off gives 1.31% (15.7 mV) on VDD and 1.29% (15.5 mV) on VSS at
-its full-load power of 112.23 mW (typical corner, run route-10), and on
-release 1.3's layout 1.37% (16.5 mV) and 1.35% (16.2 mV) at 112.53 mW (run
-release-09). The
-worst point of each rail is given in the drop table below. The drop in the
-chip's own grid down to the taps adds to the block's, so the chip must
+full-load power, since static drop scales with current. On release 1.3's
+layout the sign-off gives 1.37% (16.5 mV) on VDD and 1.35% (16.2 mV) on
+VSS at its full-load power of 112.53 mW (typical corner, run release-10).
+The worst point of each rail is given in the drop table below. The drop in
+the chip's own grid down to the taps adds to the block's, so the chip must
 budget its share separately.
 
-The tables of this section are release 1.2's, measured on its ECO
-layout. Release 1.3's figures for full load, quarter load, idle, MBIST
-and scan shift, with their drops, are in the release notes (Targets of
-release 1.3, run release-09). The table gives the block's power in each
-mode, every row measured on the ECO's layout. Each row is a bench run on the ECO's final netlist,
-measured over a window that the run prints, at the typical corner (1.2 V,
-25 C), from a simulation without cell delays, so glitch power is left out
-of all of them. Two checks measure them. The sign-off's power check reads
-its own typical extraction of the final DEF, and its ir check solves the
-static drop of each rail at that power from the ten taps. The project's
-power check (``make check-power``, run on the ECO's layout by ``make
-eco1-checks`` at commit 63cd48e) reads the nominal extraction of the same
-DEF, which equals the sign-off's, and estimates the SRAMs. MBIST and scan
-shift are measured by the sign-off's own checks, each as a variant of the
-ECO's sign-off configuration with its run as the workload (``make
-power-mbist-eco1`` and ``make power-shift-eco1`` at that commit; ``make
-power-mbist`` and ``make power-shift`` for release 1.3).
+The table gives the block's power in each mode on release 1.3's final
+layout, from run release-10, whose final DEF is route-13's byte for byte.
+Each row is a bench run on the final netlist, measured over a window that
+the run prints, at the typical corner (1.2 V, 25 C), from a simulation
+without cell delays, so glitch power is left out of all of them. Two
+checks measure them. The sign-off's power check reads its own typical
+extraction of the final DEF, and its ir check solves the static drop of
+each rail at that power from the ten taps. The project's power check
+(``make check-power``) reads the nominal extraction of the same DEF, which
+equals the sign-off's, and estimates the SRAMs. MBIST and scan shift are
+measured by the sign-off's own checks, each as a variant of the sign-off
+configuration with its run as the workload (``make power-mbist`` and
+``make power-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -308,92 +301,91 @@ power-mbist`` and ``make power-shift`` for release 1.3).
      - cells (mW)
      - clock (mW)
      - SRAMs (mW)
-     - check, run
+     - check
    * - full load
      - ``+test=workload``
-     - 15,466 to 31,753
+     - 15,372 to 31,872
      - 160, 50
      - typical, sign-off extraction
-     - 112.23
-     - 107.45
-     - 28.99
-     - 4.78
-     - sign-off, route-10
+     - 112.53
+     - 107.94
+     - 29.77
+     - 4.59
+     - sign-off
    * - full load
      - ``+test=workload``
-     - 15,184 to 31,091
+     - 15,091 to 29,203
      - 160, 50
      - typical, nominal extraction
-     - 85.733
-     - 81.157
-     - 28.863
-     - 4.576
-     - power check, eco1-11
+     - 88.770
+     - 83.449
+     - 30.003
+     - 5.321
+     - power check
    * - quarter load
      - ``+test=quarter``
-     - 5,984 to 29,228
+     - 6,328 to 29,572
      - 160, 50
      - typical, nominal extraction
-     - 32.134
-     - 31.156
-     - 11.835
+     - 32.006
+     - 31.028
+     - 11.890
      - 0.978
-     - power check, eco1-11
+     - power check
    * - idle
      - ``+test=idle``
-     - 1,966 to 33,216
+     - 2,303 to 33,553
      - 160, 50
      - typical, nominal extraction
-     - 1.878
-     - 1.876
-     - 1.624
+     - 1.688
+     - 1.686
+     - 1.462
      - 0.002
-     - power check, eco1-11
+     - power check
    * - MBIST
      - ``+test=mbist``, its first test, at idle
-     - 1,747 to 33,872
+     - 2,084 to 34,209
      - 160, 50
      - typical, sign-off extraction
-     - 98.19
-     - 70.00
-     - 22.89
+     - 97.38
+     - 69.20
+     - 23.35
      - 28.19
-     - sign-off, eco1-mbist
+     - sign-off, variant ``gilia_ras-mbist``
    * - scan shift
      - ``+test=shift``
-     - 63,230 to 104,190
+     - 63,570 to 104,530
      - 25, 25
      - typical, sign-off extraction
-     - 89.85
-     - 81.80
-     - 15.25
-     - 8.05
-     - sign-off, eco1-shift
+     - 89.79
+     - 81.86
+     - 15.60
+     - 7.93
+     - sign-off, variant ``gilia_ras-shift``
 
 The clocks are ``clk`` and ``pclk``. The clock column is each report's
 clock group, and is part of the cells' figure. The power check's SRAM
 figures are estimates from the kit's Liberty, and so are the sign-off's,
 which reads the same models. Leakage is 0.034 to 0.035 mW in each run.
 
-Quarter load draws 38.39% of the full-load cell power and idle 2.31%, by
-the power check's figures (run eco1-11, on the layout of route-10).
+Quarter load draws 37.18% of the full-load cell power and idle 2.02%, by
+the power check's figures, against limits of 40% and 15%.
 
 The MBIST window is the first test of ``+test=mbist``, which starts at idle
 with a record held at the port until it ends. It opens at the first ``clk``
 edge at which ``rec_ready`` is low after ``bist_start``, and closes when
-``bist_done`` is seen, 5,140 cycles. It
-holds both marches and the switch between them, so every memory is idle for
-one march of the window. The scan shift run holds ``test_mode`` and
-``scan_en`` at 1, drives both clocks in step at 25 MHz, and shifts random
-data into every chain. Its window is the 1,024 cycles after the first
-1,539, by which time the longest chain holds only shifted data. Every
-flop's output then toggles at half the clock rate, and every SRAM is
-enabled at random by the flops that drive it, as on a tester. The run has
-no capture cycle.
+``bist_done`` is seen, 5,140 cycles. It holds both marches and the switch
+between them, so every memory is idle for one march of the window. The
+scan shift run holds ``test_mode`` and ``scan_en`` at 1, drives both clocks
+in step at 25 MHz, and shifts random data into every chain. Its window is
+the 1,024 cycles after the first 1,539, by which time the longest chain
+holds only shifted data. Every flop's output then toggles at half the
+clock rate, and every SRAM is enabled at random by the flops that drive
+it, as on a tester. The run has no capture cycle.
 
-On release 1.1's layout the sign-off's power check gave 112.00 mW for its
-full-load window and the project's check 85.51 mW with the SRAMs. Run
-power-02 traced the difference. With the sign-off's activity read into the
+The two checks differ by 23.76 mW at full load (112.53 against 88.770 mW).
+On release 1.1's layout, where they differed by 26.5 mW, run power-02
+traced the difference. With the sign-off's activity read into the
 project's check, the two agreed within a microwatt in switching power,
 leakage, the SRAMs and the clock tree, and in every cell whose Liberty has
 one internal power table for each pin and arc. They differed by 25.8 mW of
@@ -404,8 +396,8 @@ states that the others leave out, and the sign-off's fit adding it at full
 weight on top, which counts most clock edges of a flop one and a half to
 two times. A flop whose data stays low, for example, draws 10.9 fJ per
 clock edge in the project's check and 21.7 fJ in the sign-off, where no
-table of the cell gives more than 11.1 fJ. The ECO added and removed no
-flop, but the gap was not traced again on its layout.
+table of the cell gives more than 11.1 fJ. The difference was not traced
+again on release 1.3's layout.
 
 The chip should take the sign-off's full-load figure above as the block's
 full-load power at the typical corner when it sizes its supply, its grid
@@ -415,17 +407,13 @@ leaves room for the glitch power that neither check counts. For an
 estimate of the average power or heat of that workload, the power check's
 full-load figure is the closer one.
 
-In release 1.1 MBIST drew 213.08 mW, 1.9 times full load (run modes-01).
-March C- read or wrote all 16 SRAMs in every cycle, which took 105.51 mW,
-and ``bist_active`` opened the unit clock gate of every slot and bank, so
-all six slots' flops took the clock though no slot searched. Now a cycle
+MBIST tests the memories in two groups, one after the other. A cycle
 accesses only the eight memories of one group, and the slots and banks of
 the group that waits take no clock. The gates of the scheduler, the result
-buffer, ingest and the crossbar still open for the whole test. On the ECO's
-layout MBIST draws 98.19 mW (run eco1-mbist), and the chip's supply must
-carry it (about 81.8 mA at 1.2 V) for the 32.2 us that a test takes. Scan
-shift draws 89.85 mW (run eco1-shift), with both clocks at 25 MHz. Full
-load, at 112.23 mW (run route-10), now draws the most of any mode.
+buffer, ingest and the crossbar stay open for the whole test. MBIST draws
+97.38 mW, and the chip's supply must carry it (about 81.2 mA at 1.2 V) for
+the 32.2 us that a test takes. Scan shift draws 89.79 mW, with both clocks
+at 25 MHz. Full load, at 112.53 mW, draws the most of any mode.
 
 Both test-mode figures come from the sign-off's power check, which counts
 the flops' default clock-pin tables on top of their state tables as run
@@ -433,7 +421,7 @@ power-02 found at full load. By that reasoning their register power is
 high as well, but the project's check was not run on their windows, so by
 how much was not measured.
 
-The static drop of each mode, from the ten taps above:
+The static drop of each mode, from the ten taps above (run release-10):
 
 .. list-table::
    :header-rows: 1
@@ -444,50 +432,37 @@ The static drop of each mode, from the ten taps above:
      - VSS drop
      - worst VDD point (um)
      - worst VSS point (um)
-     - run
    * - full load
-     - 112.23
-     - 1.3077% (15.7 mV)
-     - 1.292% (15.5 mV)
-     - 2904.53, 1451.03, east edge, a flop of slot 2's cache
-     - 2868.92, 1470.12, east edge, a clock leaf buffer
-     - route-10
+     - 112.53
+     - 1.3732% (16.5 mV)
+     - 1.3478% (16.2 mV)
+     - 2909.81, 1110.83, east edge, a flop of slot 2's search
+     - 2875.16, 1107.84, east edge, a clock buffer
    * - MBIST
-     - 98.19
-     - 1.0014% (12.0 mV)
-     - 0.98242% (11.8 mV)
-     - 1239.12, 1942.41, the clock trunk on the north edge
-     - 985.68, 1318.83, a clock leaf of the scheduler
-     - eco1-mbist
+     - 97.38
+     - 0.98483% (11.8 mV)
+     - 0.99425% (11.9 mV)
+     - 1012.56, 1081.59, the crossbar's clock buffer
+     - 1034.36, 1085.16, a clock buffer of the scheduler
    * - scan shift
-     - 89.85
-     - 1.0835% (13 mV)
-     - 1.0498% (12.6 mV)
-     - 2898.31, 1368.64, east edge, a clock leaf of slot 2's cache
-     - 2862.00, 1463.25, east edge, a clock buffer of slot 2's cache
-     - eco1-shift
+     - 89.79
+     - 1.0848% (13.0 mV)
+     - 1.0627% (12.8 mV)
+     - 2911.18, 1724.17, east edge, a clock leaf buffer of slot 2's cache
+     - 2906.82, 480.36, east edge, a flop of slot 5's cache
 
-In release 1.1 MBIST went over the 1.6% share on both rails, with 1.82%,
-and its drop was nearly even over the core, set by the total current
-through the five taps of each rail (run modes-01). That miss is why
-release 1.2 tests the groups in turn. On the ECO's layout MBIST's drop is
-within the share on both rails, 1.00% on VDD and 0.98% on VSS (run
-eco1-mbist), so release 1.2 has no pending row for it, and the chip needs
-no allowance beyond the block's 1.6% while MBIST runs. Release 1.1's
-layout, which ``make`` still builds, keeps its pending row
-``gilia_ras-mbist:ir``.
+Each test mode's drop is within the block's 1.6% share on both rails, so
+the chip needs no allowance beyond it while MBIST or scan shift runs.
 
 Layers
 ------
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
 its grid, and it blocks those layers over its whole area. TopMetal2 is the
-chip's, and the chip may route over the block on it. On the ECO's layout
-the signal wires lie on Metal2 to Metal5, with 1,938.2, 3,242.7, 3,228.6
-and 2,682.9 mm on them (11,092.4 mm in all), and none on Metal1 or
-TopMetal1 (run route-10).
-Release 1.1 had 1,940, 3,258, 3,203 and 2,628 mm on Metal2 to Metal5
-(11,029 mm in all) and none on Metal1 or TopMetal1 (run route-07).
+chip's, and the chip may route over the block on it. On release 1.3's
+layout the signal wires lie on Metal2 to Metal5, with 1,913.6, 3,168.4,
+3,120.2 and 2,661.9 mm on them (10,864.0 mm in all), and none on Metal1 or
+TopMetal1 (sign-off of run release-10).
 
 MBIST
 -----
@@ -509,11 +484,11 @@ group  memories                                                      march
 
 Every memory of a group takes the same operation in the same cycle, and
 the other group's memories are not enabled while a march runs. The slots
-and banks of the group that waits take no clock then. A test takes 5,146
+and banks of the group that waits take no clock then. A test takes 5,145
 ``clk`` cycles from the ``bist_start`` rise to ``bist_done`` in the bench
-run ``+test=mbist`` on the ECO's patched sources (the sign-off's bench of
-run route-10, commit 222bcb0, as in run eco1-bench), about 32.2 us at 160 MHz. The interface allows 2 x 10 x
-256 + 40 = 5,160 cycles, and release 1.1 took 2,578 (run route-07).
+run ``+test=mbist`` (its figure ``mbist_cycles`` in the sign-off of run
+release-10), about 32.2 us at 160 MHz. The interface allows 2 x 10 x 256 +
+40 = 5,160 cycles.
 ``bist_done`` then rises, and ``bist_fail`` shows whether any read
 differed, in either group. The memories hold no useful data afterwards,
 which has no effect on later traffic. A core reset ends a running test
@@ -523,10 +498,9 @@ Scan test
 ---------
 
 The block has 16 muxed-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 shift on ``clk`` and hold 1,523 flops each, and chain 15 shifts on
-``pclk`` and holds 107. No chain crosses a clock, and none inverts. The
-ECO of release 1.2 added and removed no flop and kept release 1.1's
-chains as they were.
+to 14 shift on ``clk`` and hold 1,522 or 1,523 flops each, and chain 15
+shifts on ``pclk`` and holds 103, 22,941 flops in all on release 1.3's
+layout (run release-10). No chain crosses a clock, and none inverts.
 
 For scan test the tester sets these pins.
 
@@ -542,12 +516,15 @@ pin                     in scan test
 ======================  ==================================================
 
 With ``test_mode`` at 1 the reset pins reach every flop's reset, so they
-have recovery and removal checks. At the smallest slews the slow shift
-model asks that ``rst_n`` be released at least 3.00 ns before the ``clk``
-pin's edge and held 1.72 ns after it (run release-04), and the tester must
-not move it during shift. The SRAMs are not in the chains. Their enables
-come from flops that shift, so they may be accessed during shift and hold
-no useful data after scan test.
+have recovery and removal checks. ``rst_n`` also reaches the crossings'
+flops on ``pclk`` then, since their reset ``link_rst_n`` takes both pins.
+At the smallest slews the slow shift model asks that ``rst_n`` be released
+at least 3.47 ns before the ``clk`` pin's edge and held 1.51 ns after it,
+and released at least 4.34 ns before the ``pclk`` pin's edge (release
+1.3's views, run views-02). The tester must not move it during shift.
+The SRAMs are not in the chains. Their enables come from flops that shift,
+so they may be accessed during shift and hold no useful data after scan
+test.
 
 The chain description is the hand-off view ``gilia_ras_scan.def``, the
 SCANCHAINS section of a DEF. Each chain names its ports, its clock (as
@@ -555,18 +532,17 @@ SCANCHAINS section of a DEF. Each chain names its ports, its clock (as
 ``scan_in`` feeds. A comment line above each chain gives its length and
 whether it inverts, for example::
 
-    # chain 15: scan_in[15] to scan_out[15], clock pclk, 107 flops, not inverted
+    # chain 15: scan_in[15] to scan_out[15], clock pclk, 103 flops, not inverted
       - chain_15
         + PARTITION pclk
         + START PIN scan_in[15]
         + ORDERED
           u_apb_reset_sync.stage1$_DFF_PN0_ ( IN SCD ) ( OUT Q )
-          u_apb_reset_sync.stage2$_DFF_PN0_ ( IN SCD ) ( OUT Q )
+          u_apb_regs.prdata\[12\]$_DFFE_PP0P_ ( IN SCD ) ( OUT Q )
 
-Instance names are escaped as in the final DEF. On the ECO's final netlist,
-``make check-scan`` shifted 64 bits through each of the 16 chains with no
-error and ended with ``scan shift: pass`` (run eco1-11, in the working
-build whose final DEF equals route-10's).
+Instance names are escaped as in the final DEF. On release 1.3's final
+netlist, ``make check-scan`` shifted 64 bits through each of the 16 chains
+with no error and ended with ``scan shift: pass`` (run release-10).
 
 In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0.
 
@@ -602,8 +578,8 @@ Hand-off views
 The views are built from the release's final stage. ``make handoff``
 brings the release's layout up to date with ``make final`` and then
 builds the views into ``build/gilia_ras/handoff`` with ``make
-handoff-views``, which needs only the stamp of the final stage. ``make check-handoff`` checks that they agree. In the table and
-below, the final stage and ``6_final.v`` are the ECO's.
+handoff-views``, which needs only the stamp of the final stage. ``make
+check-handoff`` checks that they agree.
 
 ==============================  ================================================  ========================================
 file                            content                                           built by
@@ -681,10 +657,10 @@ constraints as they stand, with both clocks at 40 ns, ``test_mode`` held at
 arcs as the functional models of their corner.
 
 The worst slack in each model's session is given below beside the
-sign-off's of release 1.2 (run route-10) for the same mode and corner,
-and the sessions are those of run release-04. There is no typical
-shift model. The sessions time without the driving cells, so the two need
-not agree.
+sign-off's of release 1.3 (run release-10) for the same mode and corner,
+and the sessions are those of run views-02, on the same final DEF. There
+is no typical shift model. The sessions time without the driving cells,
+so the two need not agree.
 
 .. list-table::
    :header-rows: 1
@@ -697,40 +673,40 @@ not agree.
      - session hold
    * - func
      - slow
-     - +0.048
-     - +0.183
-     - +0.048
-     - +0.184
+     - +0.064
+     - +0.213
+     - +0.062
+     - +0.188
    * - func
      - typ
-     - +1.801
-     - +0.132
-     - +1.625
-     - +0.115
+     - +1.802
+     - +0.139
+     - +1.637
+     - +0.112
    * - func
      - fast
-     - +2.354
-     - +0.054
+     - +2.330
+     - +0.069
      - +2.323
-     - +0.055
+     - +0.062
    * - shift
      - slow
-     - +3.220
-     - +0.183
-     - +3.258
-     - +0.184
+     - +3.213
+     - +0.213
+     - +3.260
+     - +0.188
    * - shift
      - typ
-     - +3.428
-     - +0.132
+     - +3.425
+     - +0.139
      - (no model)
      - (no model)
    * - shift
      - fast
-     - +3.546
-     - +0.054
-     - +3.558
-     - +0.055
+     - +3.545
+     - +0.069
+     - +3.561
+     - +0.062
 
 All slacks are in ns.
 
@@ -740,18 +716,16 @@ SDC. Each port's reference is then a fixed register clock pin, the one
 nearest the mean arrival at both corners, and the file no longer needs the
 sign-off's helper. The name of the slow library is taken out of the
 ``set_driving_cell`` lines, so that the file can be read at any one
-corner. The shift file is large (7.8 MB in run release-04) because its
+corner. The shift file is large (7.8 MB in run views-02) because its
 crossing bounds list every register by name.
 
-The scan view is traced on the ECO's final netlist, from each ``scan_in``
-port through buffers, inverters and each flop's ``SCD`` pin to
-``scan_out``. The script writes it only if the chains equal the layout
-flow's record of them, stay on one clock and cover every scan flop. The
-record is release 1.1's, since the ECO kept its chains. OpenROAD's DEF
-reader read route-05's scan view once, joined to the final DEF, with all 16
-chains and 22,952 flops, but dropped the ``PARTITION`` lines when it wrote
-the chains back. The chains of route-07, and so of release 1.2, have the
-same lengths and flop count.
+The scan view is traced on the final netlist, from each ``scan_in`` port
+through buffers, inverters and each flop's ``SCD`` pin to ``scan_out``.
+The script writes it only if the chains equal the layout flow's record of
+them, stay on one clock and cover every scan flop. OpenROAD's DEF reader
+read an earlier layout's scan view once (run route-05), joined to the
+final DEF, with all 16 chains, but dropped the ``PARTITION`` lines when it
+wrote the chains back. Release 1.3's view was not read back that way.
 
 Exceptions that the models drop
 -------------------------------
@@ -770,9 +744,8 @@ every port has arcs against its budget clock only, except ``scan_en``. Its
 budget counts from ``clk``, and it also reaches the scan enables of chain
 15's flops on ``pclk``. Flat timing bounds that path by 6.25 ns with no
 hold check. The models hold plain setup and hold arcs of ``scan_en``
-against ``pclk`` instead
-(-0.313 and 0.578 ns at the smallest slews in the slow functional model
-of run release-04),
+against ``pclk`` instead (-0.112 and 0.365 ns for a rising ``scan_en``
+at the smallest slews in the slow functional model of run views-02),
 which the chip's timing would judge by whatever relation its clocks have.
 The layout flow's multicycle of six core periods on ``scan_en`` can't be
 held in a Liberty model either, so its setup arc against ``clk`` is a
@@ -848,31 +821,20 @@ drop), the bound inside the block is the sign-off's and not the chip's.
 Pulse width and minimum period arcs are not compared.
 
 On release 1.3's views, ``make check-views`` closed with ``views: 3572
-passed, 0 failed`` (run release-09). On release 1.2's, it closed with
-``views: 3564 passed, 0 failed`` (run release-04), and the largest
-difference of an arc that agreed was 8 ps. Its pessimistic arcs were the single-cycle setup of
-``scan_en`` against ``clk`` in the functional models (31.249 to 31.250 ns
-more than the flat multicycle path), the hold of ``scan_en`` against
-``pclk``, which flat timing waives, and the falling hold of ``res_ready``
-(16 to 38 ps more).
-On release 1.1's layout (run views-01) all five models passed with ``views:
-3564 passed, 0 failed``, with the same pessimistic arcs.
+passed, 0 failed`` (runs release-09 and views-02), and in views-02 the
+largest difference of an arc that agreed was 10 ps. Its pessimistic arcs
+are the single-cycle setup of ``scan_en`` against ``clk`` in the
+functional models (31.250 to 31.251 ns more than the flat multicycle
+path), the hold of ``scan_en`` against ``pclk``, which flat timing waives,
+and the hold of ``paddr[4]`` and the falling hold of ``res_ready`` (16 to
+39 ps more).
 
 Every check must be seen to fail once. ``make check-selftest`` builds each
 handoff case's bad input in the case's folder, with links to the other
 views, and expects check-handoff to fail with the line given
-(``SELFTEST_CASES=handoff`` runs these cases alone). For release 1.2 it
-closed with ``selftest: 44 passed, 0 failed`` in 10 minutes at 4 threads
-(run release-04), its handoff cases on the ECO's views. In route-07's build it closed with ``selftest: 40 passed, 0 failed`` in 7.3
-minutes at 4 threads, and in route-08's with ``selftest: 44 passed, 0
-failed``.
-
-Before that, a run on the trial build of commit ea03aaa had closed with
-``selftest: 36 passed, 4 failed``. The cases clock-leaf, clock-flop-skew,
-power-trunk and equivalence-inverted named cells and a SPEF line of
-route-05's layout, so on the closing layout two bad inputs could not be
-built, clock-flop-skew's passed the check, and clock-leaf's failed it
-without the expected line. Commit d866e43 aims them at the closing layout.
+(``SELFTEST_CASES=handoff`` runs these cases alone). On release 1.3's
+build, with its views, it closed with ``selftest: 46 passed, 0 failed`` in
+12 minutes at 4 threads (run views-02, at commit 2784191).
 
 ========================  ==============================================  ==================================================
 case                      bad input                                       line printed
@@ -885,28 +847,27 @@ handoff-shift-clock       slow shift model with the arcs of               ``scan
 handoff-shift-functional  the functional slow model in place of the       ``library gilia_ras_slow is not named as a shift
                           slow shift model                                model after its file``
 handoff-scan-order        scan view with the ninth and tenth flops of     ``chain 5: flop 9 ... takes SCD from
-                          chain 5 swapped                                 ...stored_row[10]$_DFF_PN0_.Q, not from
-                                                                          ...stored_row[2]$_DFF_PN0_.Q``
+                          chain 5 swapped                                 ...g_entry[56].stored_row[0]$_DFF_PN0_.Q, not
+                                                                          from ...g_entry[59].stored_row[3]$_DFF_PN0_.Q``
 handoff-scan-length       scan view whose comment gives chain 3           ``chain 3: lists 1523 flops, its comment says
                           1,524 flops                                     1524``
 handoff-scan-end          scan view with chain 7 ending at                ``chain 7: scan_out[8] is driven from
-                          ``scan_out[8]``                                 ...read_data[18]$_DFF_PP0_.Q, not from the last
+                          ``scan_out[8]``                                 ...stored_row[15]$_DFF_PN0_.Q, not from the last
                                                                           flop ...``
 handoff-scan-clock        scan view with chain 3 on ``pclk``              ``chain 3: flop 1 ... is clocked from clk, the
                                                                           chain from pclk``
 handoff-scan-enable       netlist with the ``SCE`` of chain 5's tenth     ``chain 5: flop 10 ... takes SCE from constant 0,
                           flop tied low                                   not from scan_en``
 views-arc                 slow model with the rise setup of               ``FAIL func-slow setup rec_valid clk rise: model
-                          ``rec_valid`` 0.2 ns smaller                    -0.649, flat -0.449, difference -0.200 ns``
+                          ``rec_valid`` 0.2 ns smaller                    -0.571, flat -0.371, difference -0.200 ns``
 views-missing             a folder without models                         ``FAIL func-slow: .../gilia_ras_slow.lib: missing
                                                                           or empty``
 ========================  ==============================================  ==================================================
 
-The lines are those of route-07's build, and views-arc prints the
-model and flat values of the layout that it reads. There, in every case
-but handoff-missing only the check named failed, and the other 15 passed.
-The two views cases ran alone in run views-01 and passed (``selftest: 2
-passed, 0 failed``). In views-arc only that arc of the 712 failed.
+The lines are those of run views-02, and views-arc prints the model and
+flat values of the layout that it reads. There, in every handoff case but
+handoff-missing only the check named failed, and the other 15 passed. In
+views-arc only that arc of the 712 failed.
 
 Derivative gilia_ras8
 ---------------------
@@ -1064,47 +1025,36 @@ Weaknesses
 * The drop is computed from the ten taps alone. The chip's TopMetal2
   straps, their vias and their own drop are not part of the sign-off's
   grid, so the chip adds its share on top.
-* On release 1.1's layout the sign-off's power stood 26.5 mW above the
-  project's check at full load (run power-02). Of that, 25.8 mW came from
-  counting the default internal power tables of the scan flops and 17 other
-  library cells on top of their state tables, and the rest from the two
-  load windows and simulations. The cause was found from the sign-off's
-  table of every instance's power, and not from its code. The gap was not
-  traced again on the ECO's layout. Glitch power is left out of both.
+* The sign-off's full-load power stands 23.76 mW above the project's
+  check on release 1.3's layout (run release-10). On release 1.1's layout
+  the gap was 26.5 mW, and run power-02 traced 25.8 mW of it to counting
+  the default internal power tables of the scan flops and 17 other library
+  cells on top of their state tables, and the rest to the two load windows
+  and simulations. The cause was found from the sign-off's table of every
+  instance's power, and not from its code. The gap was not traced again on
+  release 1.3's layout. Glitch power is left out of both.
 * MBIST and scan shift are measured by the sign-off alone (``make
   power-mbist`` and ``make power-shift``), whose flop figures
   count the same default tables on top, so their cell power is high by the
   same mechanism. Both are measured at the typical corner only, on one
   MBIST test and 1,024 shift cycles, and scan test's capture cycles were
-  not simulated. MBIST's drop on the ECO's layout is within the 1.6% share,
-  1.00% on VDD and 0.98% on VSS (run eco1-mbist), while release 1.1's
-  layout keeps its pending row ``gilia_ras-mbist:ir``.
+  not simulated.
 * The bench holds only the banks and stacks to the MBIST clock rule, and
   judges it only from the first to the last operation of each march. Edges
   in the clear, the switch and the drain are not judged, and the read data
   of one cycle are not compared between the memories of a group. The
   context table and the result buffer take the clock through the whole
   test, as the specification allows.
-* The power check's quarter-load ratio moved from 37.57% (run power-01) to
-  38.36% (run power-02) on the same RTL and nearly the same layout, which
-  differed only by the ECO stage's move of the record gate behind
-  ``rec_valid``'s buffer. The cause is the load window of the netlist
-  simulation, which moved with the testbench. The full-load window was
-  15,341 to 29,828 ns in power-01's check and 15,184 to 31,091 ns in
-  power-02's. On the ECO's layout the ratio is 38.39% (run eco1-11)
-  against the 40% limit, and it can move again with the next testbench
-  change.
-* The clock tree has little margin at the slow corner. On route-07 flop
-  skew stood at 0.344 ns against the 0.35 ns share that the design
-  specification gives it, and insertion at 2.953 ns against 3.0 ns. The ECO
-  kept that tree, and on its layout they are 0.350 ns, at the share, and
-  2.968 ns (run eco1-11). The ECO's own wiring beside the clock nets moved
-  them: with the tracks beside the clock wires left free they came within
-  the limits, and without (run eco1-09) they were 0.440 and 3.073 ns.
-  In a trial build, keeping the port nets out of timing repair after the
-  tree moved the flop skew past its share. That build's clock-tree figures
-  were not kept with its run. A rebuild of release 1.1's layout, which the
-  ECO starts from, can miss either limit without any change to the RTL.
+* The power check's quarter-load ratio depends on the load windows of the
+  netlist simulation, which move with the testbench. It is 37.18% on
+  release 1.3's layout (run release-10) against the 40% limit, and it
+  stood at 38.39% on release 1.2's (run eco1-11), so a testbench change
+  can move it by a point.
+* The clock tree is built anew with each layout, and at the slow corner
+  its insertion delay, 2.842 ns on release 1.3's layout (run release-09),
+  is 0.158 ns under the 3.0 ns limit. A layout change can use that up, as
+  it did for the derivative's tree before its bank pairs were held to their
+  regions (run ras8-09).
 * The SRAMs are black boxes. Timing and power see them only through the
   kit's Liberty models (the power check's SRAM figures are estimates), and
   the sign-off's DRC and LVS do not look inside them.
@@ -1122,8 +1072,8 @@ Weaknesses
   functional models those of ``scan_en`` against ``pclk``, are clocked
   checks at the pin, while flat timing bounds these paths without clock
   latency. At the slow corner the model lets ``rst_n`` arrive 2.15 ns
-  later than the block's bound does (run release-04). The chip must time
+  later than the block's bound does (run views-02). The chip must time
   these inputs as asynchronous and not read the arcs as a bound.
 * The views themselves were not put through the sign-off, beyond the GDS,
-  which is the file that release 1.2's DRC and LVS read. The LEF was not
+  which is the file that release 1.3's DRC and LVS read. The LEF was not
   tried in a chip floorplan.

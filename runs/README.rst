@@ -628,6 +628,16 @@ built the layouts again from 8fd3eaa.
      - 0
      - 2.57 / 3.30
      - release-10.rst
+   * - views-02
+     - 2784191
+     - release 1.3's hand-off views rebuilt on release-10's build (16 passed, views: 3572 passed); self-test 44 passed, 2 failed at 8e72ab5 (two cases wrong for the build), 46 passed after commits a90874e and 2784191
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views-02-release-13-views.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.
