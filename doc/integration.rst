@@ -18,9 +18,11 @@ from their patched sources: release 1.3 by the release's own flow (run
 route-13) and release 2.1 by the derivative's flow (run ras8-12). Their
 outlines, pins, supply grids, strap plans and taps are those of releases
 1.2 and 2.0. The sign-off of each layout, with its own checks and
-test-mode variants, is run release-09, and run release-10 rebuilt both
-layouts byte for byte from a clean checkout and signed them off again.
-Release 1.3's hand-off views and their checks are run views-02. A figure
+test-mode variants, is run release-09. Runs release-10 and release-11
+rebuilt both layouts byte for byte from clean checkouts and signed them
+off again, release-11 with the release bars at commit 8e72ab5, the
+releases' commit. The hand-off views of both levels passed their checks
+again in run views-02. A figure
 below names the run that made it, and one measured on an earlier
 release's layout says so.
 

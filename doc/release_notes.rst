@@ -14,11 +14,10 @@ Releases 2.1 and 1.3
 Releases 2.1 (``gilia_ras8``) and 1.3 (``gilia_ras``) repair the register
 crossings between the core and the APB side around a reset of one
 domain, and are otherwise releases 2.0's and 1.2's function. They are
-signed off at their levels in run release-09, and in one ``make signoff``
-from a clean checkout of commit 76dfb0d in run release-10, which rebuilt
-both layouts byte for byte. They are not yet tagged, because the release
-bars (``signoff run ... --release``) were not run. Release 2.0 was never
-tagged, and release 1.2 stays the last tagged release of ``gilia_ras``.
+the build of commit 8e72ab5: in run release-11, one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of that commit rebuilt both
+layouts byte for byte, those signed off in runs release-09 and release-10,
+and passed the release bars at both levels. Release 2.0 was never tagged.
 
 In releases 1.2 and 2.0, a reset of one domain reset its side of each
 handshake and the other side not, so a stale acknowledge could complete
@@ -59,11 +58,12 @@ these:
    * - figure
      - release 2.1
      - release 1.3
-   * - sign-off (release-09)
-     - SIGNOFF PASS gilia_ras8: 29 passed
-     - SIGNOFF PASS gilia_ras: 29 passed
+   * - sign-off with the release bars (release-11)
+     - SIGNOFF PASS gilia_ras8: 30 passed
+     - SIGNOFF PASS gilia_ras: 30 passed
    * - setup and hold, worst
-     - +0.140 ns (func, slow), +0.088 ns (fast)
+     - +0.140 ns (func, slow); hold +0.088 ns (fast), removal +0.020 ns
+       (shift, fast)
      - +0.064 ns (func, slow), +0.069 ns (fast)
    * - clock tree, slow corner
      - insertion 2.854 ns, skew 0.491 ns, flop skew 0.308 ns

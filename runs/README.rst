@@ -630,7 +630,7 @@ built the layouts again from 8fd3eaa.
      - release-10.rst
    * - views-02
      - 2784191
-     - release 1.3's hand-off views rebuilt on release-10's build (16 passed, views: 3572 passed); self-test 44 passed, 2 failed at 8e72ab5 (two cases wrong for the build), 46 passed after commits a90874e and 2784191
+     - hand-off views of releases 1.3 and 2.1 rebuilt on release-10's build (16 passed, views: 3572 passed, at each level); self-test 44 passed, 2 failed at 8e72ab5 (two cases wrong for the build), 46 passed after commits a90874e and 2784191
      - -
      - -
      - -
@@ -638,6 +638,16 @@ built the layouts again from 8fd3eaa.
      - -
      - -
      - views-02-release-13-views.rst
+   * - release-11
+     - 8e72ab5
+     - make signoff SIGNOFF_ARGS=--release THREADS=4 in a clean checkout: both layouts rebuilt byte for byte (route-13, ras8-12), release bars passed, SIGNOFF PASS gilia_ras (30) and gilia_ras8 (30), every own check and test-mode variant at both levels
+     - +0.064 / +0.140
+     - 0
+     - +0.069 / +0.088
+     - 1,211 / 6,656
+     - 0
+     - 2.57 / 3.30
+     - release-11.rst
 
 plan-history.rst is not a run. It keeps the figures that earlier versions
 of the design specification gave, with the values that replaced them.

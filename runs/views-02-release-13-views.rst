@@ -63,6 +63,25 @@ shift  slow    +3.260  +0.188
 shift  fast    +3.561  +0.062
 =====  ======  ======  ======
 
+Release 2.1's views
+-------------------
+
+On the same build, at commit 0aca795 (the same stage inputs), the
+derivative's final DEF is ras8-12's (sha256 f0cdd621...), and::
+
+    make ras8-handoff THREADS=4 RAS8_THREADS=4 && make check-handoff-ras8 && make check-views-ras8 THREADS=4 RAS8_THREADS=4
+
+took 31 minutes and closed with ``16 passed, 0 failed`` and::
+
+    func-slow: 700 agree, 6 pessimistic, 6 bounded, 0 differ, 0 missing
+    func-typ: 697 agree, 9 pessimistic, 6 bounded, 0 differ, 0 missing
+    func-fast: 700 agree, 6 pessimistic, 6 bounded, 0 differ, 0 missing
+    shift-slow: 714 agree, 2 pessimistic, 2 bounded, 0 differ, 0 missing
+    shift-fast: 714 agree, 2 pessimistic, 2 bounded, 0 differ, 0 missing
+    views: 3572 passed, 0 failed
+
+as in run release-09.
+
 Self-test
 ---------
 
@@ -109,6 +128,4 @@ failed.
 Not run
 -------
 
-* The derivative's views were not built again here; run release-09's
-  checks of them stand.
 * The self-test runs at the release level only.

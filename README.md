@@ -24,32 +24,23 @@ south edges, the result buffer at the east end of the middle band, and
 ## Status
 
 Releases 2.1 and 1.3 repair the register crossings between the core and
-the APB side around a reset of one domain (run cross-01): stale
-acknowledges no longer lose events, settings or read answers, the core
-keeps its settings through a core reset, `CONTROL` requests are kept
-through it, and no held word changes while the other side may load it.
-Both levels were laid out again and signed off at their levels in run
-release-09, on builds whose layout inputs are those of commit 76dfb0d:
-`SIGNOFF PASS gilia_ras8: 29 passed` and `SIGNOFF PASS gilia_ras: 29
-passed`. Every own check passed on both routed databases, the MBIST and
-scan shift variants of both passed their power and drop checks, and the
-hand-off views of both passed their checks (16 and 3,572 passed at each
-level). The one-piece sign-off followed: `make signoff
-SIGNOFF_ARGS=--record THREADS=4` in a clean checkout of commit 76dfb0d
-(run release-10) rebuilt both layouts byte for byte and ended with
-`SIGNOFF PASS gilia_ras: 29 passed` and `SIGNOFF PASS gilia_ras8: 29
-passed`, every own check passing at both levels, and runs/signoff.csv
-comes from it. Release 1.3's MBIST and scan shift variants passed there
-too; the derivative's were still running when this was written, and on
-the same layout, byte for byte, they passed in run release-09. They are
-not tagged, because the release bars (`--release`) were not run.
+the APB side around a reset of one domain (run cross-01): a reset of one
+domain loses no event, setting or read answer, the core keeps its
+settings through a core reset, `CONTROL` requests are kept through it,
+and no held word changes while the other side may load it. They are the
+build of commit 8e72ab5. In run release-11, `make signoff
+SIGNOFF_ARGS=--release THREADS=4` in a clean checkout of that commit
+rebuilt both layouts byte for byte (those of runs route-13 and ras8-12)
+and ended with `SIGNOFF PASS gilia_ras: 30 passed` and `SIGNOFF PASS
+gilia_ras8: 30 passed` with the release bars, every own check passing
+at both levels, and the MBIST and scan shift variants of both passing
+their power and drop checks. The hand-off views of both levels passed
+their checks (16 and 3,572 passed at each level, run views-02), and so
+did the self-test of every own check on release 1.3's build (46 passed).
 doc/release_notes.rst gives both releases and keeps release 1.3's targets.
 
 What is open:
 
-* No release is tagged: the release bars (`--release`) were not run for
-  releases 2.1 and 1.3. Release 2.0 was never tagged, and release 1.2 is
-  the last tagged release of `gilia_ras`.
 * The crossings' reset `link_rst_n` is the OR of the two domains'
   resets, so the chip must keep to a reset sequence: both resets low
   together at power-up and after scan test, and neither asserted while
@@ -73,11 +64,11 @@ What is open:
   routing, spread wider than release 2.0's 1,562 but at most 111% at the
   tightest gcells against 123%; detailed routing ends with no violation
   (run ras8-09).
-* doc/integration.rst gives both releases' clock trees, port arrivals,
-  full-load drops and view checks and release 2.1's power by mode; the
-  power tables of release 1.3's section (quarter load, idle, MBIST and
-  scan shift, worst drop points) are still release 1.2's, and say so.
-  Release 1.3's figures for them are in doc/release_notes.rst.
+* `gilia_ras8`'s thinnest timing margin is the removal of `presetn` at
+  the command crossing's word in scan shift at the fast corner, +0.020 ns
+  (run release-11); its hold checks have +0.088 ns. Release 1.3's removal
+  there is +0.129 ns.
+* The self-test of the own checks runs on release 1.3's build only.
 * No ATPG was run, the kit's extra DRC rules and density were not run,
   and the SRAMs are black boxes to the decks.
 
@@ -85,13 +76,15 @@ What is open:
 
 Every figure is from the routed database of run ras8-12 (final DEF sha256
 f0cdd621...): the sign-off of `gilia_ras8` in run release-09, the own
-checks and the MBIST and scan shift variants on the same layout. Release
-1.3's figures are in doc/release_notes.rst.
+checks and the MBIST and scan shift variants on the same layout. Run
+release-11 rebuilt that layout and repeated them with the release bars,
+whose record check found every recorded figure as runs/signoff.csv holds
+it. Release 1.3's figures are in doc/release_notes.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, both modes, every corner | no negative slack | +0.140 ns func slow, +1.684 ns typical, +2.241 ns fast; shift +3.269 ns slow | sign-off slack |
-| hold, both modes, every corner | no negative slack | +0.088 ns fast, +0.132 ns typical, +0.201 ns slow | sign-off slack |
+| hold, both modes, every corner | no negative slack | +0.088 ns fast, +0.132 ns typical, +0.201 ns slow; removal +0.020 ns at the fast corner in shift (`presetn` to the command crossing's word) | sign-off slack |
 | idle standard-cell power | at most 15% of full load | 1.98% (2.082 of 104.890 mW) | check-power |
 | quarter-load power (2 of 8 slots) | at most 40% of full load | 30.41% (31.901 of 104.890 mW) | check-power |
 | flops behind clock gates | at least 90% | 99.71% (29,543 of 29,629) | check-gating |
@@ -156,8 +149,5 @@ function checks with coverage and mutants on the release's patched
 sources, its full-size flow to GDS, the floorplan check, the route gate,
 the early sign-off of its placed design and the equivalence proof of its
 final netlist. The derivative's side (`make ci-ras8`), on 8 threads: the
-same on its own patched copy and layout. `.ci/run` has not been timed
-on a commit of this history. The release's side was run in pieces on
-release 1.3's build: its flow at CI's 7 threads gave route-13's final DEF
-byte for byte and passed the route gate, and its early sign-off and the
-equivalence proof passed (run release-09).
+same on its own patched copy and layout. On commit 04eddb7 CI passed in
+1,214 s.
