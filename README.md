@@ -150,4 +150,6 @@ sources, its full-size flow to GDS, the floorplan check, the route gate,
 the early sign-off of its placed design and the equivalence proof of its
 final netlist. The derivative's side (`make ci-ras8`), on 8 threads: the
 same on its own patched copy and layout. On commit 04eddb7 CI passed in
-1,214 s.
+1,214 s. On commit 082fb21, `.ci/run` with an empty HOME passed on this
+machine in 1,378 s, and its flows gave both final DEFs of run release-11
+byte for byte.
